@@ -1,0 +1,424 @@
+kvsched specification
+=====================
+
+kvsched is the key-value operation scheduler of one port of a 2x200G SmartNIC key-value offload. It takes one request
+beat per cycle from the request parser on the west edge, hashes each key to one of 512 buckets, keeps the operations
+of a bucket in a chain in a reservation station of ENTRIES entries, sends table reads and writes to the hash-table
+engine on the south edge, and returns one answer for every request to the response builder on the east edge. This
+manual describes the design as built. What is seen at the ports is defined in the kvsched interface manual, which
+this specification follows in every point.
+
+The design is one flat level, kvsched, on the single clock clk_core at 800 MHz. ENTRIES is a local parameter of the
+top, planned at 64 and accepted from 48 to 64. Station tags are always 6 bits wide.
+
+Units
+-----
+
+Each unit is one module in its own file. The top holds only instances and wiring.
+
+==============  ===============  =====================================================================================
+Unit            Module           Contents
+==============  ===============  =====================================================================================
+top             kvsched          instances and wiring, the 14 memory wrappers, the reset register chain
+ingress         kvs_ingress      west skid entry, beat register P0, framing check, decode, the stage registers P1 to
+                                 P6, the pipeline advance, the configuration barrier
+hash            kvs_hash         seeded Toeplitz hash of the masked key and its length to a 9-bit bucket
+bucket          kvs_bucket       bucket table read and write, the bucket word images of P2 to P5, the collision bypass,
+                                 the table scrub after reset
+link            kvs_link         tail key compare with its corrections, the P4 recheck, allocation and the outcome
+station         kvs_station      status flops of every entry, release, wake, retry and reservation
+select          kvs_select       age matrix, oldest-ready pick, the read stage and the data stage of a station issue
+issue           kvs_issue        south request register, its source arbitration, the CAS register
+response        kvs_response     response fast path, skid and capture register, answer formation, atomic compute
+atomic          kvs_atomic       64-bit add, saturating subtract and compare for incr, decr and CAS
+egress          kvs_egress       east answer register and its arbitration
+control         kvs_csr          seed, enables, counters, counter read, drain window
+wrappers        kvs_sram_64x64,  the register-file macro fakeregfile_64x64 and the clock-gate cell
+                kvs_clock_gate
+==============  ===============  =====================================================================================
+
+The memories are 14 instances of kvs_sram_64x64, each with one write port and one read port on clk_core.
+
+=================  ===================  ==============================================================================
+Memory             Instances            Word at index i
+=================  ===================  ==============================================================================
+bucket table       u_bucket_memory      buckets 8i to 8i + 7, one byte each (parity, valid, 6-bit tail entry)
+headers            u_header_memory      answer fields of entry i (tag, flow, opcode)
+keys               u_key_memory_0 to 3  256-bit key of entry i, zero at and above its length, 64 bits a macro
+values             u_value_memory_0     512-bit value slot of entry i, lane n (bits 64n + 63 to 64n) in macro n
+                   to 7
+=================  ===================  ==============================================================================
+
+A read of a macro presents the address before a rising edge and gives the word during the next cycle. A read of a
+word that is written on the same edge gives no defined result, so the design never uses such a read. Every case is
+listed under Memory ports.
+
+Pipeline
+--------
+
+A beat transferred on the west port at edge c enters the beat register P0 and moves one stage a cycle while the
+pipeline advances. Stages P1 to P6 advance together on one signal, so a value beat stays directly behind its beat
+one. P0 and P1 form the front, which can hold while the stages behind it drain.
+
+=====  ==========  ====================================================================================================
+Stage  Cycle       Work
+=====  ==========  ====================================================================================================
+P0     c + 1       beat register behind the skid entry
+P1     c + 2       framing check against P0, decode, key mask, hash, bucket table read address, configuration barrier
+P2     c + 3       bucket word from the table or the collision bypass, tail entry, key memory read address
+P3     c + 4       tail key compare against the key memory and against operations ahead, first tail check
+P4     c + 5       recheck of the tail, allocation, link, outcome, direct south request
+P5     c + 6       writes of the key, header and bucket table, value slot write of a value beat, forwarded value read
+P6     c + 7       answer of an operation that needs no entry (forwarded get, configuration, counter read, error)
+P7     c + 8       east answer register, east_valid
+=====  ==========  ====================================================================================================
+
+Every stage register of P1 to P6 holds 512 data bits and the decoded control. A beat one uses the low 256 data bits
+for its key. A value beat uses all 512 bits. P6 uses its data bits for a counter value or for a forwarded value that
+the east register could not take.
+
+The pipeline stops for a cycle in these cases, all of which hold P1 to P6 and the feed into P1.
+
+- P4 needs an entry and none is free or released in that cycle.
+- P6 has an answer and the east register is full and not taken in that cycle.
+- The read stage of a station issue uses the key memory read port while P2 holds a beat one.
+- The read stage or the response path uses the value memory read port while P5 holds a forwarded get.
+- The response path writes an atomic result into the value memory while P5 holds a value beat.
+
+The front also holds while P1 waits for the value beat of a two-beat request and while a configuration write waits at
+its barrier. A macro read is issued for the operation in the stage before its consumer in every cycle. The consumer
+uses the macro word only in its first cycle in the stage and keeps what it needs (the bucket image, a compare result,
+or the forwarded value in P6) in its own register while the pipeline is stopped. Memory writes of P5 happen at the end
+of the first cycle of the operation in P5.
+
+Station
+-------
+
+The station holds one entry per tag. An entry is reserved in P4 and stays reserved until its operation has
+completed. Its status lives in flops.
+
+============  =====  =================================================================================================
+Field         Bits   Meaning
+============  =====  =================================================================================================
+state         3      free, waiting, ready, picked, issued, compute, done
+opcode        3      get, set, incr, decr, CAS
+phase         1      0 for the table read of an atomic, 1 for its table write
+loaded        1      the memories hold the entry's key and value, so it may be picked
+bucket        9      bucket of the key
+length        6      key length in bytes
+next          6      entry of the successor in the chain
+has next      1      a successor is linked behind this entry
+retries       2      error responses retried so far
+holding       1      a forwarded get between P4 and the end of P5 reads this entry's value slot
+============  =====  =================================================================================================
+
+===========  =========================================================================================================
+State        Meaning
+===========  =========================================================================================================
+free         not reserved
+waiting      linked behind a predecessor that has not completed
+ready        wants the engine, may be picked when loaded
+picked       chosen by the select, its memory reads are under way
+issued       its table request was taken, a response is outstanding
+compute      an atomic whose table read hit, waiting for its compute in the response path
+done         completed, held until a forwarded read of its slot ends or until an atomic's answer is formed
+===========  =========================================================================================================
+
+An entry is live while it is reserved and not done. The tail of a bucket is the live entry of that bucket with no
+successor. At most one such entry exists for each bucket.
+
+Wake and select
+---------------
+
+The select unit keeps an age matrix of ENTRIES x (ENTRIES - 1) / 2 bits (2,016 at 64 entries). Bit (i, j) for i < j
+says that entry i was reserved before entry j. A reservation of entry e makes every other entry older than e.
+
+In every cycle the select picks the oldest eligible entry. An entry is eligible when it is ready and loaded, unless it
+is a CAS in its read phase while the CAS register is held by another CAS. The winner's state becomes picked at the end
+of the cycle. This pick and the state update form the one-cycle loop of the block. Wakes from the response fast path
+set ready bits in the same cycle and are seen by the pick of the next cycle.
+
+A pick in cycle s starts a station issue.
+
+- Cycle s + 1, read stage: the key memory and, for a write, the value memory are read at the winner's index. These
+  reads have priority over the pipeline, which stops for that cycle if it needs the same port.
+- Cycle s + 2, data stage: the key and value words go into the south request register when it is free or taken in
+  that cycle. The entry becomes issued.
+- Cycle s + 3: south_req_valid is high.
+
+When the data stage cannot load the south request register, or when the response path takes the value read port in
+the read stage's cycle, the winner returns to ready with its age unchanged and is picked again.
+
+Ingress and decode
+------------------
+
+west_ready comes from a flop and is high while the skid entry is empty and the drain window has ended. A beat
+accepted while P0 cannot move is kept in the skid entry. The beat type decides how a beat is taken, as the interface
+manual gives under Framing. P1 holds a beat one of a two-beat request until P0 holds the next beat, then checks that
+beat.
+
+=================================  ==================================================================================
+P0 beat, while P1 waits for value  Result
+=================================  ==================================================================================
+type 2 with the same tag           both advance together, the value beat directly behind its beat one
+type 2 with another tag            the request is answered with framing error and the value beat is consumed
+type 1                             the request is answered with framing error and the beat becomes a new beat one
+type 0 or 3                        the beat is dropped and the request is answered with framing error
+=================================  ==================================================================================
+
+A value beat or a beat of type 0 or 3 at P0 while P1 does not wait is dropped. Each such case counts once in framing
+errors. A reserved opcode, or a get, set, incr, decr or CAS with a key length of 0 or above 32, is answered with bad
+request and needs no entry. A two-beat request with a bad length still takes its value beat. P1 sets the key bytes at
+and above the length to zero, so every later compare and every south request sees the canonical key.
+
+Hash
+----
+
+The hash unit computes in P1 the 9-bit bucket of {length, key} as the interface manual gives. Each bucket bit is an
+exclusive OR of up to 262 seed bits selected by the input bits. The top 6 bits of the bucket address the bucket table
+word, and the low 3 bits select its byte.
+
+P4 outcomes
+-----------
+
+P4 reads the tail T of the operation's bucket from its bucket image and decides. T is live when its byte is valid
+with good parity, T is below ENTRIES, the entry is live, holds the same bucket and has no successor, and the response
+fast path does not complete it in this cycle.
+
+================================  ====================================================================================
+Case                              Outcome
+================================  ====================================================================================
+no live tail                      new chain head: an entry is reserved. The request goes straight into the south
+                                  request register at the end of P4 when the register is free or taken, the data
+                                  stage does not load it, and a CAS finds the CAS register free. Otherwise the entry
+                                  is ready in the station.
+live tail, get on the same key,   forwarded get: no entry is reserved. P5 reads T's value slot, and the answer hit
+T is a set, forwarding enabled    with that value leaves from P6. T is marked holding until the read ends.
+live tail otherwise               the operation reserves an entry, is linked behind T (next and has next of T) and
+                                  waits
+================================  ====================================================================================
+
+Every outcome that reserves entry e makes e the new tail of the bucket. P5 writes the bucket byte, and the same edge
+of the P4 decision corrects the bucket images of the operations in P1 to P3 that share the word. A tail that
+completes in the P4 cycle is not live, so its operation becomes a new chain head and can still go straight south. No
+operation is ever linked behind a completed entry.
+
+A head completes in the cycle of its response transfer. Its successor is then ready at the end of that cycle and is
+picked in the next cycle when it is the oldest eligible entry. A forwarded get holds the set it reads from, so a set
+that completes while such a read is in P5 is done but not free until the read has ended.
+
+Forwarding rules
+----------------
+
+Only the P4 outcome forwards. A get whose bucket tail is a live set on the same key answers from that set's value slot
+without a table access and counts in forwarded gets. Every operation that is linked in a chain goes to the engine when
+it is woken, whether its predecessor was on the same key or not. Under the engine assumptions the table then holds
+exactly the word that the earlier operations on the key left, so the values the interface manual gives hold without
+copying a value between slots. With forwarding disabled the P4 outcome is never taken.
+
+Atomics
+-------
+
+Incr, decr and CAS never take a forwarded value. Each reads its word from the table, computes on lane 0 and writes the
+whole word back, so the other 448 bits are exactly those the engine returned. A set, a mismatching CAS and a get on
+one key, issued back to back, therefore run as follows: the set is written, the CAS waits behind it and then reads the
+set's full value, answers not swapped and writes nothing, and the get waits behind the CAS and reads the unchanged
+word. Incr and decr behave alike but always write.
+
+================================  ====================================================================================
+Step                              Work
+================================  ====================================================================================
+read                              the atomic issues a table read (direct or from the station)
+read response, miss               answered miss, completed
+read response, hit (cycle t)      state compute. The response goes through the response path, which reads lanes 0 and
+                                  1 of the slot (the operands) at its first cycle and computes in the second.
+compute, incr or decr             the slot becomes {V[511:64], new lane 0}, phase 1, ready
+compute, CAS equal                the slot becomes {V[511:64], swap}, the CAS register keeps the old lane 0, phase 1,
+                                  ready
+compute, CAS not equal            answered not swapped with V[63:0], completed
+write response, stored            answered stored, with lane 0 of the slot (incr, decr) or the CAS register (CAS)
+================================  ====================================================================================
+
+Decrement stops at zero and increment wraps at 2^64. The CAS register holds 64 bits for one CAS at a time, from its
+pick or direct issue for the table read until its answer, because the slot cannot hold the whole new word and the old
+lane 0 together. Other CAS operations wait in the station as ready until it is free.
+
+Response path
+-------------
+
+The response fast path takes south_rsp_valid and south_rsp_data[7:0] from the pins through buffers only. In the
+cycle of the transfer it decodes the tag, looks up the entry's state, opcode and phase, and gives the release, wake,
+retry and completion vectors, the P4 completion check and the allocation of a released entry. The same pin tag is the
+header memory read address. This path has the 540 ps south window.
+
+=========================================  ==========================================================================
+Response                                   Action in the transfer cycle
+=========================================  ==========================================================================
+tag not issued, or drain window            dropped and counted, nothing else
+error, retries left and retry enabled      counted in south errors, retries plus one, entry ready again. No release,
+                                           no wake and no P4 completion in this cycle, so a set stays the live tail
+error, last attempt                        counted in south errors and engine errors, answered engine error, released
+                                           and its successor woken
+get or set, or atomic read miss            answered, released (or done while holding), successor woken
+atomic read hit                            state compute, no release, no wake
+atomic write, not error                    successor woken, state done until the answer is formed
+=========================================  ==========================================================================
+
+A captured response goes into the capture register C, or into the skid entry S when C is busy. south_rsp_ready comes
+from a flop and is high while S is empty. The header word read at the transfer edge is kept with the response. C
+forms the answer in its first cycle, or in its second for an atomic, and an atomic is freed there.
+
+Egress
+------
+
+The east answer register loads when it is empty or taken in that cycle. An answer from P6 has priority over one from
+C, so the pipeline keeps moving. east_ready reaches only the clock-gate enables and the few control flops of this
+choice.
+
+Configuration and counters
+--------------------------
+
+A seed write or an enables write waits in P1 until P2 to P6 and the station are empty. It then writes its register at
+the edge on which it leaves P1 and is answered stored, so every later request is hashed and run with the new setting.
+A counter read takes its counter at P5 and is answered hit from P6. Counters count at these points: requests, gets,
+sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, south requests when the south
+request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
+P1, configuration writes at the barrier.
+
+Errors and retry
+----------------
+
+An error response of an entry with fewer than three retries, while retries are enabled, makes the entry ready again.
+The new request carries the same key and, for a write, the value from its slot. After the fourth failed attempt the
+operation answers engine error and completes. Its successors go to the engine as every successor does. A forwarded get
+taken from a set that then fails on every attempt has answered with the set's value while the table keeps the older
+word. This is the listed weakness of the interface manual.
+
+Reset and drain window
+----------------------
+
+rst_n is sampled by a flop at the pin and passes two more flops. The first of them resets the port control flops
+(west_ready, south_rsp_ready, east_valid, south_req_valid), so they are low after edge R + 2. The second resets every
+other flop at edge R + 3. Every flop has a synchronous reset, and every gated register has the reset in its gate
+enable.
+
+After rst_n rises, every register runs from edge E + 3. south_rsp_ready is high after edge E + 3. The drain counter
+then counts W = 512 cycles, during which no entry is issued, so every response is dropped and counted, and
+south_req_valid stays low. west_ready rises after edge E + 3 + W. During the window the bucket table is written with
+zero words at all 64 addresses, so that the four-state simulation never reads an unknown tail. The engine assumptions
+of the interface manual apply: it serves only this block's keys, stores a write unless it answers error, answers every
+request exactly once, and within W cycles.
+
+Memory ports
+------------
+
+Each port has one user at a time. Among readers of one port, and among writers, the order below is a fixed priority.
+
+============  =================================================  ===================================================
+Port          Users, highest priority first                      A lower user that loses
+============  =================================================  ===================================================
+bucket read   P1                                                 none
+bucket write  scrub during the drain window, P5                  none, they never overlap
+key read      read stage, P2                                     P2 holds, the pipeline stops one cycle
+key write     P5                                                 none
+header read   response fast path                                 none
+header write  P5                                                 none
+value read    response path atomic operands, read stage, P5      the read stage replays, P5 holds
+value write   response path atomic result, P5 value beat          P5 holds
+============  =================================================  ===================================================
+
+No user starves under the sustained workload, which issues every operation straight from P4 and uses neither the
+station issue nor an atomic. In general the response path takes the value read port only in the first of the two
+cycles that an atomic response spends in C, so the read stage loses that port at most every other cycle, and the
+entry it replays stays the oldest eligible one and is picked again. The read stage takes the key and value read ports
+for one cycle per station issue, and the station issues at most once for each outstanding response, so the pipeline
+is not held forever. In the case of a set woken behind a get on another key while gets on the set's key arrive every
+cycle and forward from it, the woken set is picked in the cycle after the completion, its read stage stops the
+pipeline for one cycle, and it issues.
+
+Every read that can follow a write to the same word within two cycles:
+
+================================  ===============================  =================================================
+Write                             Read                             Bypass or interlock
+================================  ===============================  =================================================
+bucket byte by P5 at edge e       P1 read at edge e, same word     the bypass register takes P5's image with its new
+                                                                   byte, and P2 uses it
+bucket byte by P5 at edge e       P1 read at edge e - 1            P2 applies the byte of the operation in P5
+bucket tail decided at P4         images in P1 to P3               corrected on the edge of the decision
+key by P5 at edge e               P2 tail read at edge e           the key compare uses the operation in P5
+key of an operation decided       tail key read earlier            compare against P4 at each decision edge
+after the tail read
+header by P5 at edge e            fast path read at edge e         same entry only for a response to a tag not yet
+                                                                   issued, which is dropped
+value beat by P5 at edge e        forwarded read of the same set   the get is at least one stage behind, so it reads
+                                                                   at edge e + 1 or later
+value beat by P5 at edge e        read stage of the same entry     the entry is not loaded until that edge, so it is
+                                                                   picked at e + 1 and read at e + 2
+atomic result at edge e           read stage of the atomic         it becomes ready at edge e, so it is read at
+                                                                   e + 2 or later
+new owner's writes                old owner's reads              the old owner's header is read at its response
+                                                                   edge t, and the new owner writes from edge t + 1
+================================  ===============================  =================================================
+
+Throughput and occupancy
+------------------------
+
+At the 1:1 get/set mix, three beats carry two operations, so the block accepts 2/3 operation per cycle, 533.3 M
+operations per second at 800 MHz. Each new chain head reserves its entry in P4 and, with the south port free, its
+request is transferred in the next cycle. Its response is transferred RT - 1 cycles later, where RT is the round trip
+counted with both handshake cycles. The fast path frees the entry in that cycle, and a P4 operation can reserve it in
+the same cycle, because the allocation takes the released tag from the pins when no entry is free. The hold of an
+entry is therefore exactly RT cycles.
+
+With ENTRIES entries the station sustains ENTRIES / RT operations per cycle. At 64 entries and RT = 96 this is
+64 / 96 = 2/3, the full rate. At 48 entries the same holds for RT = 72. Full rate also needs outstanding operations in
+different buckets, because a chain holds an entry for two round trips. With gets alone the block accepts one
+operation per cycle for RT up to ENTRIES cycles.
+
+Latency
+-------
+
+A forwarded get transferred at edge c is in P4 at cycle c + 5, reads the set's slot at the end of P5 (edge c + 6),
+takes the word in P6 into the east register at edge c + 7, and is transferred at edge c + 8 when east_ready is high.
+That is 8 cycles, one within the limit of 9.
+
+A head whose response is transferred in cycle t wakes its successor at the end of t. The select picks it in t + 1,
+the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
+of t + 3, and south_req_valid is high in t + 4.
+
+A new chain head transferred at edge c has south_req_valid high in cycle c + 6.
+
+Known weaknesses
+----------------
+
+- A forwarded get taken from a set that then fails on every attempt has answered the set's value.
+- A duplicate response to a tag that has a new owner completes the new owner.
+- A parity error on a live tail byte makes its operation a new chain head, which breaks the order on that bucket.
+  Parity errors are not counted.
+- Only one CAS is between its table read and its answer at a time.
+- Atomics take two round trips, and same-key successors go to the engine instead of taking a forwarded value, so a
+  chain on one key runs at one operation per round trip.
+- The pipeline stops as a whole, so a full station or a held east port also holds forwarded gets and answers that do
+  not need an entry.
+- The header memory read address comes from the pins in the response transfer cycle, inside the 540 ps south window.
+
+Sizes
+-----
+
+Flop counts at 64 entries, from the RTL.
+
+==========  ======  ==================================================================================================
+Unit        Flops   Main contents
+==========  ======  ==================================================================================================
+ingress     4,700   skid 576, P0 576, P1 to P6 stage registers of about 580
+bucket      330     bucket images of P2 to P5, bypass register
+link        20      compare results and override flags
+station     2,050   64 entries of 32 bits
+select      2,060   age matrix 2,016, read and data stage
+issue       900     south request register 833, CAS register 65
+response    1,180   skid and capture registers with headers
+egress      580     east answer register
+control     700     seed 270, enables, 12 counters of 32 bits, drain counter
+top         3       reset chain
+total       12,500
+==========  ======  ==================================================================================================
