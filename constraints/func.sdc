@@ -46,8 +46,8 @@ set_output_delay {*}$outside -max 560 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # south, hash-table engine
-# south_rsp_valid and the station tag in south_rsp_data[5:0] run unregistered into the release and wake logic, so
-# their paths have only the 540 ps that remain after the budget and the uncertainty.
+# south_rsp_valid and south_rsp_data[7:0] (tag and status) run unregistered into the release and wake logic and
+# the header memory read address, so their paths have only the 540 ps left after the budget and the uncertainty.
 set south_inputs [get_ports {south_req_ready south_rsp_valid south_rsp_data[*]}]
 set south_outputs [get_ports {south_req_valid south_req_data[*] south_rsp_ready}]
 set_input_delay {*}$outside -max 680 $south_inputs
