@@ -19,7 +19,7 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # An always-enabled clock gate would be removed, so every instantiated gate is held.
 set clock_gates {}
-foreach cell [get_cells -hierarchical *.u_cell] {
+foreach cell [get_cells -quiet -hierarchical *.u_cell] {
   if {[string match ICG* [get_property $cell ref_name]]} {
     lappend clock_gates $cell
   }
