@@ -17,9 +17,9 @@ SYNTH_CELL_LIBS = $(foreach vt,LVT SLVT,\
 SYNTH_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 SYNTH_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
 
-# Flops map only to DFFHQN, whose SDFH twins replace them at scan insertion. Every other flop and latch, the scan
+# Flops map only to LVT DFFHQN, whose SDFH twins replace them at scan insertion. Every other flop and latch, the scan
 # cells themselves and new clock gates are barred, as are the fractional drives that the platform bars.
-SYNTH_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE = DFFHQx4_* DFFHQN*_ASAP7_75t_SL DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 
