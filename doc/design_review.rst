@@ -1,0 +1,118 @@
+kvsched design review
+=====================
+
+The plan was read against the requirements before design work began, once for ordinary operation, once for limits,
+errors and mode changes, and once for the budgets. A second reading of the plan added cases 15 to 17. Each row gives
+the failing case, its severity, the change made to the design, and the test or run that covers it. Bench runs are
+named by their plusargs (test=review and so on), model runs by the model, and layout runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tail completes between the tail check and the link, so its successor links behind a released entry and is
+       never woken. With the station full the operation can take the released entry and link to itself.
+     - high
+     - P4 rechecks the tail in every cycle against the status flops and that cycle's completion. A completed tail
+       makes the operation a new chain head. A set with a forwarding reader is held until the read.
+     - pipeline model; test=review, completions swept over the P3 and P4 cycles, with and without a full station
+   * - 2
+     - The third get of a same-key chain reads the released slot of its predecessor.
+     - high
+     - A forwarded value is written into the successor's own slot as part of the completion.
+     - pipeline model; test=review, get get get, get get incr, set get get
+   * - 3
+     - Forwarded gets overtake earlier answers on the same key, so answers leave out of order.
+     - high
+     - Effects on one key follow arrival order and the order of answers is free. Each answer carries its tag and
+       flow, and the interface gives the outcome of every pair of operations on one key.
+     - testbench scoreboard, which matches answers by tag against the reference model; test=review, get set get
+   * - 4
+     - Capturing the response tag adds a cycle to every entry's hold, which gives 527.8 M ops/s at a 96-cycle round
+       trip.
+     - high
+     - The response fast path takes valid, tag and status from the pins to release and wake in the handshake cycle.
+       The new owner writes the memories only from P5.
+     - test=workload, bench_mops; placed and signed-off timing of the fast path in mode func at SS
+   * - 5
+     - A successor reads its slot before the returned value is written, because a value beat holds the write port.
+     - medium
+     - The specification gives the write-port priority and every read that can follow a write to the same word
+       within two cycles, with its bypass or interlock.
+     - test=review, a value beat in the completion cycle; pipeline model
+   * - 6
+     - A 2-bit reset epoch wraps after four resets, and an epoch flop without reset makes every tag unknown.
+     - high
+     - The epoch is removed and every flop is reset. After a reset the block drops every south response for a drain
+       window of W cycles and sends no request.
+     - test=reset, mid-traffic with late responses and repeated resets; the four-state simulation; message model
+   * - 7
+     - A set fails at the engine after a get has forwarded its value, and a later get reads the old word.
+     - high
+     - An error is retried up to the retry limit and counted. After the limit the operation answers with the error
+       and its same-key successors go to the engine. The forwarded get is a listed weakness.
+     - test=errors, single errors and errors beyond the limit; message model
+   * - 8
+     - A missing or extra value beat shifts the framing.
+     - medium
+     - Both beats carry a beat type that ingress checks against the opcode.
+     - test=review, missing and extra value beats followed by good traffic
+   * - 9
+     - The key length is in neither the hash nor the compare, so "ab" and "ab" with a zero byte match.
+     - high
+     - The hash covers the key and its 6-bit length, and the length is kept and compared with the key.
+     - test=review, keys that differ only in length
+   * - 10
+     - Macro pin channels of 6 um take fewer vertical tracks than the 416 nets of two pin edges.
+     - medium
+     - Interior channels of about 10 um and end channels of about 5 um.
+     - first placement and global route, with the congestion of the macro row read (runs/)
+   * - 11
+     - A 50 ps clock advance at SS is about 28 ps at FF, which misses macro hold.
+     - medium
+     - The advance is specified at FF, about 60 ps. Write paths into the macros are budgeted at about 995 ps.
+     - hold at FF on the macro inputs after the clock tree; sign-off slack
+   * - 12
+     - The cell estimate leaves out the skid and staging registers.
+     - medium
+     - The estimate is recounted, outputs hold their register by clock-gate enables, the value beat rides behind its
+       header, and the entry count is set from the first synthesis.
+     - cell count of the first synthesis and the entry count chosen from it (runs/)
+   * - 13
+     - A configuration barrier that waits only for the station misses operations in the pipeline.
+     - medium
+     - The barrier waits until P0 to P4 and the station are empty.
+     - test=review, a seed write directly behind operations on one key
+   * - 14
+     - A duplicate response after its tag has a new owner cannot be told from a real one.
+     - medium
+     - The engine is assumed to answer each request exactly once. A duplicate to a released tag is dropped and
+       counted, and one to a reused tag is a listed weakness.
+     - test=review, a duplicate response to a released tag; message model
+   * - 15
+     - Forwarding to an atomic copies only a 64-bit lane of the set's value, so the get behind the atomic, and the
+       atomic's table write, lose the other 448 bits.
+     - high
+     - The atomic's operands are read out of its slot before the whole word is copied in. Only lane 0 changes, and
+       the full word goes to the table and to the next successor.
+     - test=review, set, mismatching CAS, get on one key, and incr and decr alike; pipeline model
+   * - 16
+     - The response fast path releases an entry on an error response, so a get in P4 becomes a new head and the
+       entry can be reserved while its set must be retried.
+     - high
+     - The status bits come from the pins into the fast path, and an error blocks release, wake and the P4
+       completion check in that cycle.
+     - test=review, an error response swept against a same-key get in P4; pipeline model; fast-path timing
+   * - 17
+     - A stream of forwarded gets holds the key and value read ports every cycle, so the set they read from is
+       woken but never issued.
+     - medium
+     - A selected station entry has priority over the pipeline on the key, header and value read ports, and the
+       pipeline stalls for that cycle.
+     - test=review, gets every cycle behind a woken set, with a bound on its issue; pipeline model liveness
