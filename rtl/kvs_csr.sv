@@ -1,0 +1,97 @@
+module kvs_csr #(
+  parameter int DRAIN_CYCLES = 512
+) (
+  input  logic         clock,
+  input  logic         rst_n,
+  output logic         port_reset_n,
+  output logic         core_reset_n,
+
+  input  logic         seed_write_valid,
+  input  logic [269:0] seed_write_data,
+  input  logic         enables_write_valid,
+  input  logic [1:0]   enables_write_data,
+  output logic [269:0] seed,
+  output logic         forward_enable,
+  output logic         retry_enable,
+
+  input  logic [11:0]  count_event,
+  input  logic [3:0]   counter_index,
+  output logic [31:0]  counter_value,
+
+  output logic         drain_done
+);
+
+  localparam logic [31:0] SEED_PATTERN = 32'h9E3779B9;
+
+  logic        reset_pin;
+  logic        reset_first;
+  logic        reset_second;
+  logic [9:0]  drain_count;
+  logic [31:0] counter [12];
+  logic [269:0] seed_reset_value;
+
+  // reset chain, the first stage resets the port controls one cycle early
+  always_ff @(posedge clock) begin
+    reset_pin <= rst_n;
+    reset_first <= reset_pin;
+    reset_second <= reset_first;
+  end
+
+  assign port_reset_n = reset_first;
+  assign core_reset_n = reset_second;
+
+  always_comb begin
+    for (int i = 0; i < 270; i++) begin
+      seed_reset_value[i] = SEED_PATTERN[i % 32];
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge clock) begin
+    if (!core_reset_n) begin
+      seed <= seed_reset_value;
+      forward_enable <= 1'b1;
+      retry_enable <= 1'b1;
+    end else begin
+      if (seed_write_valid) begin
+        seed <= seed_write_data;
+      end
+      if (enables_write_valid) begin
+        forward_enable <= enables_write_data[0];
+        retry_enable <= enables_write_data[1];
+      end
+    end
+  end
+
+  // event counters
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < 12; i++) begin
+      if (!core_reset_n) begin
+        counter[i] <= '0;
+      end else if (count_event[i]) begin
+        counter[i] <= counter[i] + 32'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < 12; i++) begin
+      if (counter_index == 4'(i)) begin
+        counter_value = counter[i];
+      end
+    end
+  end
+
+  // drain window after reset
+  always_ff @(posedge clock) begin
+    if (!core_reset_n) begin
+      drain_count <= 10'(DRAIN_CYCLES);
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 10'd1;
+    end
+  end
+
+  assign drain_done = drain_count == '0;
+
+endmodule

@@ -1,0 +1,149 @@
+module kvs_issue (
+  input  logic         clock,
+  input  logic         port_reset_n,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  output logic         south_req_valid,
+  output logic [831:0] south_req_data,
+  input  logic         south_req_ready,
+
+  // station issue from the data stage
+  input  logic         data_valid,
+  input  logic [5:0]   data_index,
+  input  logic         data_write,
+  input  logic [5:0]   data_length,
+  input  logic [255:0] key_word,
+  output logic         data_loaded,
+
+  // new chain head from P4
+  input  logic         direct_valid,
+  input  logic [5:0]   direct_index,
+  input  logic         direct_write,
+  input  logic [5:0]   direct_length,
+  input  logic [255:0] direct_key,
+  input  logic [511:0] direct_value,
+  output logic         direct_loaded,
+  output logic         request_loaded,
+
+  // value memory ports, highest priority first
+  input  logic         lane_read_valid,
+  input  logic [5:0]   lane_read_index,
+  input  logic         read_value,
+  input  logic [5:0]   read_index,
+  input  logic         forward_read_valid,
+  input  logic [5:0]   forward_read_index,
+  output logic         value_read_enable,
+  output logic [5:0]   value_read_address,
+  input  logic [511:0] value_read_data,
+
+  input  logic         result_write_valid,
+  input  logic [5:0]   result_write_index,
+  input  logic [511:0] result_write_data,
+  input  logic         beat_write_valid,
+  input  logic [5:0]   beat_write_index,
+  input  logic [511:0] beat_write_data,
+  output logic         value_write_enable,
+  output logic [5:0]   value_write_address,
+  output logic [511:0] value_write_data,
+
+  // compare operand of the one CAS between its table read and its answer
+  input  logic         cas_claim,
+  input  logic         cas_unclaim,
+  input  logic         cas_release,
+  input  logic         cas_load_valid,
+  input  logic [63:0]  cas_load_value,
+  output logic         cas_free,
+  output logic [63:0]  cas_value
+);
+
+  logic         south_free;
+  logic         cas_busy;
+  logic         gated_clock;
+  logic [831:0] request_d;
+
+  // south_req_ready reaches only the gate enable and these controls
+  assign south_free = !south_req_valid || south_req_ready;
+  assign data_loaded = south_free && data_valid;
+  assign direct_loaded = south_free && !data_valid && direct_valid;
+  assign request_loaded = data_loaded || direct_loaded;
+
+  always_comb begin
+    request_d = '0;
+    if (data_valid) begin
+      request_d[5:0] = data_index;
+      request_d[7:6] = {1'b0, data_write};
+      request_d[13:8] = data_length;
+      request_d[319:64] = key_word;
+      request_d[831:320] = data_write ? value_read_data : 512'd0;
+    end else begin
+      request_d[5:0] = direct_index;
+      request_d[7:6] = {1'b0, direct_write};
+      request_d[13:8] = direct_length;
+      request_d[319:64] = direct_key;
+      request_d[831:320] = direct_write ? direct_value : 512'd0;
+    end
+  end
+
+  kvs_clock_gate u_request_gate (
+    .clock       (clock),
+    .enable      (request_loaded || !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      south_req_data <= '0;
+    end else begin
+      south_req_data <= request_d;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!port_reset_n) begin
+      south_req_valid <= 1'b0;
+    end else begin
+      south_req_valid <= reset_n && (request_loaded || (south_req_valid && !south_req_ready));
+    end
+  end
+
+  // value read port
+  assign value_read_enable = lane_read_valid || read_value || forward_read_valid;
+
+  always_comb begin
+    if (lane_read_valid) begin
+      value_read_address = lane_read_index;
+    end else if (read_value) begin
+      value_read_address = read_index;
+    end else begin
+      value_read_address = forward_read_index;
+    end
+  end
+
+  // value write port
+  assign value_write_enable = result_write_valid || beat_write_valid;
+  assign value_write_address = result_write_valid ? result_write_index : beat_write_index;
+  assign value_write_data = result_write_valid ? result_write_data : beat_write_data;
+
+  // cas register
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      cas_busy <= 1'b0;
+      cas_value <= '0;
+    end else begin
+      if (cas_claim) begin
+        cas_busy <= 1'b1;
+      end
+      if (cas_unclaim || cas_release) begin
+        cas_busy <= 1'b0;
+      end
+      if (cas_load_valid) begin
+        cas_value <= cas_load_value;
+      end
+    end
+  end
+
+  assign cas_free = !cas_busy;
+
+endmodule

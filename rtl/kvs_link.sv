@@ -1,0 +1,115 @@
+module kvs_link (
+  input  logic         clock,
+  input  logic         reset_n,
+
+  input  logic         advance,
+  input  logic         fresh,
+  input  logic         forward_enable,
+
+  input  logic [255:0] p2_key,
+  input  logic [5:0]   p2_length,
+  input  logic [8:0]   p2_bucket,
+  input  logic [5:0]   p2_tail,
+  input  logic [255:0] p3_key,
+  input  logic [5:0]   p3_length,
+  input  logic [8:0]   p3_bucket,
+  input  logic [5:0]   p3_tail,
+  input  logic [255:0] p4_key,
+  input  logic [5:0]   p4_length,
+  input  logic [8:0]   p4_bucket,
+  input  logic         p4_entry_op,
+  input  logic [2:0]   p4_opcode,
+  input  logic [255:0] p5_key,
+  input  logic [5:0]   p5_length,
+  input  logic [8:0]   p5_bucket,
+  input  logic         p5_reserve,
+
+  // key memory read port, the read stage first
+  input  logic         read_valid,
+  input  logic [5:0]   read_index,
+  output logic [5:0]   key_read_address,
+  input  logic [255:0] key_read_data,
+
+  // station
+  input  logic         tail_live,
+  input  logic [2:0]   tail_opcode,
+  output logic [5:0]   length_index,
+  input  logic [5:0]   length_of_index,
+  input  logic         alloc_available,
+
+  output logic         p4_forward,
+  output logic         p4_link,
+  output logic         p4_new_head,
+  output logic         p4_reserve,
+  output logic         stall_no_entry
+);
+
+  localparam logic [2:0] OPCODE_GET = 3'd0;
+  localparam logic [2:0] OPCODE_SET = 3'd1;
+
+  logic p3_override_valid;
+  logic p3_override;
+  logic p3_memory_match;
+  logic p4_override_valid;
+  logic p4_override;
+  logic p4_memory_match;
+
+  logic p2_same_as_p4;
+  logic p2_same_as_p5;
+  logic p3_same_as_p4;
+  logic p3_memory_current;
+  logic p4_same_key;
+  logic p4_wants_entry;
+
+  assign key_read_address = read_valid ? read_index : p2_tail;
+  assign length_index = p3_tail;
+
+  // keys not yet in the key memory are compared in the pipeline
+  assign p2_same_as_p4 = p2_key == p4_key && p2_length == p4_length;
+  assign p2_same_as_p5 = p2_key == p5_key && p2_length == p5_length;
+  assign p3_same_as_p4 = p3_key == p4_key && p3_length == p4_length;
+  assign p3_memory_current = fresh ? (key_read_data == p3_key && length_of_index == p3_length) : p3_memory_match;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      p3_override_valid <= 1'b0;
+      p3_override <= 1'b0;
+      p3_memory_match <= 1'b0;
+      p4_override_valid <= 1'b0;
+      p4_override <= 1'b0;
+      p4_memory_match <= 1'b0;
+    end else if (advance) begin
+      if (p4_reserve && p2_bucket == p4_bucket) begin
+        p3_override_valid <= 1'b1;
+        p3_override <= p2_same_as_p4;
+      end else if (fresh && p5_reserve && p2_bucket == p5_bucket) begin
+        p3_override_valid <= 1'b1;
+        p3_override <= p2_same_as_p5;
+      end else begin
+        p3_override_valid <= 1'b0;
+        p3_override <= 1'b0;
+      end
+      if (p4_reserve && p3_bucket == p4_bucket) begin
+        p4_override_valid <= 1'b1;
+        p4_override <= p3_same_as_p4;
+      end else begin
+        p4_override_valid <= p3_override_valid;
+        p4_override <= p3_override;
+      end
+      p4_memory_match <= p3_memory_current;
+    end else begin
+      p3_memory_match <= p3_memory_current;
+    end
+  end
+
+  // P4 outcome
+  assign p4_same_key = p4_override_valid ? p4_override : p4_memory_match;
+  assign p4_forward = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live && p4_same_key
+                   && tail_opcode == OPCODE_SET;
+  assign p4_wants_entry = p4_entry_op && !p4_forward;
+  assign p4_link = p4_wants_entry && tail_live;
+  assign p4_new_head = p4_wants_entry && !tail_live;
+  assign stall_no_entry = p4_wants_entry && !alloc_available;
+  assign p4_reserve = p4_wants_entry && advance;
+
+endmodule

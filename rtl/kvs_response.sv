@@ -1,0 +1,300 @@
+module kvs_response (
+  input  logic         clock,
+  input  logic         port_reset_n,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  input  logic         south_rsp_valid,
+  input  logic [575:0] south_rsp_data,
+  output logic         south_rsp_ready,
+
+  // fast path, pins through buffers only
+  output logic         response_fire,
+  output logic [5:0]   response_tag,
+  output logic [1:0]   response_status,
+  input  logic [2:0]   response_kind,
+  output logic         header_read_enable,
+  output logic [5:0]   header_read_address,
+  input  logic [63:0]  header_read_data,
+
+  // atomic operands and results
+  output logic         lane_read_valid,
+  output logic [5:0]   lane_read_index,
+  input  logic [127:0] lane_read_data,
+  output logic         result_write_valid,
+  output logic [5:0]   result_write_index,
+  output logic [511:0] result_write_data,
+  input  logic [63:0]  cas_value,
+  output logic         cas_release,
+  output logic         cas_load_valid,
+  output logic [63:0]  cas_load_value,
+
+  // station events
+  output logic         compute_ready_valid,
+  output logic         compute_done_valid,
+  output logic         free_valid,
+  output logic [5:0]   event_index,
+
+  output logic         answer_valid,
+  output logic [575:0] answer_data,
+  input  logic         answer_taken
+);
+
+  localparam logic [2:0] KIND_NONE   = 3'd0;
+  localparam logic [2:0] KIND_PLAIN  = 3'd1;
+  localparam logic [2:0] KIND_ERROR  = 3'd2;
+  localparam logic [2:0] KIND_ATOMIC = 3'd3;
+  localparam logic [2:0] KIND_DONE   = 3'd4;
+
+  localparam logic [2:0] OPCODE_GET = 3'd0;
+  localparam logic [2:0] OPCODE_SET = 3'd1;
+  localparam logic [2:0] OPCODE_CAS = 3'd4;
+
+  localparam logic [3:0] STATUS_HIT         = 4'd0;
+  localparam logic [3:0] STATUS_MISS        = 4'd1;
+  localparam logic [3:0] STATUS_STORED      = 4'd2;
+  localparam logic [3:0] STATUS_NOT_SWAPPED = 4'd3;
+  localparam logic [3:0] STATUS_ENGINE      = 4'd4;
+
+  localparam logic [1:0] STEP_FIRST  = 2'd0;
+  localparam logic [1:0] STEP_SECOND = 2'd1;
+  localparam logic [1:0] STEP_FORMED = 2'd2;
+
+  // skid entry
+  logic         skid_valid;
+  logic [2:0]   skid_kind;
+  logic [1:0]   skid_status;
+  logic [5:0]   skid_tag;
+  logic [511:0] skid_value;
+  logic [43:0]  skid_header;
+  logic         skid_header_pending;
+
+  // capture register
+  logic         capture_valid;
+  logic [2:0]   capture_kind;
+  logic [1:0]   capture_status;
+  logic [5:0]   capture_tag;
+  logic [511:0] capture_value;
+  logic [43:0]  capture_header;
+  logic         capture_header_pending;
+  logic [1:0]   capture_step;
+  logic [3:0]   capture_answer_status;
+
+  logic         take;
+  logic         capture_free;
+  logic         capture_leave;
+  logic         load_from_skid;
+  logic         load_from_pins;
+  logic         load_skid;
+  logic         skid_valid_d;
+  logic         forming;
+
+  logic [43:0]  header;
+  logic [2:0]   opcode;
+  logic         is_cas;
+  logic [63:0]  word;
+  logic [63:0]  result;
+  logic         equal;
+  logic         compute_step;
+  logic         done_step;
+  logic         not_swapped;
+  logic [3:0]   status;
+  logic [511:0] value;
+
+  logic         skid_clock;
+  logic         capture_clock;
+
+  assign response_fire = south_rsp_valid && south_rsp_ready;
+  assign response_tag = south_rsp_data[5:0];
+  assign response_status = south_rsp_data[7:6];
+  assign header_read_enable = response_fire;
+  assign header_read_address = south_rsp_data[5:0];
+
+  assign take = response_fire && response_kind != KIND_NONE;
+
+  // answer of the capture register
+  assign header = capture_header_pending ? header_read_data[43:0] : capture_header;
+  assign opcode = header[42:40];
+  assign is_cas = opcode == OPCODE_CAS;
+  assign word = capture_value[63:0];
+  assign compute_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC;
+  assign done_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_DONE;
+  assign not_swapped = is_cas && !equal;
+
+  kvs_atomic u_atomic (
+    .opcode  (opcode),
+    .word    (word),
+    .operand (lane_read_data[63:0]),
+    .swap    (lane_read_data[127:64]),
+    .result  (result),
+    .equal   (equal)
+  );
+
+  always_comb begin
+    answer_valid = 1'b0;
+    status = STATUS_HIT;
+    value = '0;
+    if (capture_valid) begin
+      if (capture_step == STEP_FORMED) begin
+        answer_valid = 1'b1;
+        status = capture_answer_status;
+        value = capture_value;
+      end else if (capture_step == STEP_FIRST && capture_kind == KIND_PLAIN) begin
+        answer_valid = 1'b1;
+        if (opcode == OPCODE_GET) begin
+          status = capture_status == 2'd0 ? STATUS_HIT : STATUS_MISS;
+          value = capture_status == 2'd0 ? capture_value : 512'd0;
+        end else if (opcode == OPCODE_SET) begin
+          status = STATUS_STORED;
+        end else begin
+          status = STATUS_MISS;
+        end
+      end else if (capture_step == STEP_FIRST && capture_kind == KIND_ERROR) begin
+        answer_valid = 1'b1;
+        status = STATUS_ENGINE;
+      end else if (compute_step && not_swapped) begin
+        answer_valid = 1'b1;
+        status = STATUS_NOT_SWAPPED;
+        value = {448'd0, word};
+      end else if (done_step) begin
+        answer_valid = 1'b1;
+        status = STATUS_STORED;
+        value = {448'd0, is_cas ? cas_value : lane_read_data[63:0]};
+      end
+    end
+  end
+
+  assign answer_data = {header[31:0], 12'd0, header[39:32], 2'd0, status, header[43:40], 2'b11, value};
+
+  // side effects of the capture register, once per response
+  assign lane_read_valid = capture_valid && capture_step == STEP_FIRST
+                        && (capture_kind == KIND_ATOMIC || capture_kind == KIND_DONE);
+  assign lane_read_index = capture_tag;
+  assign result_write_valid = compute_step && !not_swapped;
+  assign result_write_index = capture_tag;
+  assign result_write_data = {capture_value[511:64], result};
+  assign cas_load_valid = compute_step && is_cas && equal;
+  assign cas_load_value = word;
+  assign compute_ready_valid = compute_step && !not_swapped;
+  assign compute_done_valid = compute_step && not_swapped;
+  assign free_valid = done_step;
+  assign event_index = capture_tag;
+  assign cas_release = is_cas && ((capture_valid && capture_step == STEP_FIRST
+                                   && (capture_kind == KIND_PLAIN || capture_kind == KIND_ERROR))
+                                  || (compute_step && not_swapped) || done_step);
+
+  assign capture_leave = capture_valid && ((answer_valid && answer_taken) || (compute_step && !not_swapped));
+  assign forming = capture_valid && !capture_leave && answer_valid && capture_step != STEP_FORMED;
+
+  // movement through the skid entry and the capture register
+  assign capture_free = !capture_valid || capture_leave;
+  assign load_from_skid = skid_valid && capture_free;
+  assign load_from_pins = take && !skid_valid && capture_free;
+  assign load_skid = take && !capture_free;
+  assign skid_valid_d = (skid_valid && !capture_free) || load_skid;
+
+  always_ff @(posedge clock) begin
+    if (!port_reset_n) begin
+      south_rsp_ready <= 1'b0;
+    end else begin
+      south_rsp_ready <= reset_n && !skid_valid_d;
+    end
+  end
+
+  kvs_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (load_skid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    if (!reset_n) begin
+      skid_value <= '0;
+    end else begin
+      skid_value <= south_rsp_data[575:64];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+      skid_kind <= KIND_NONE;
+      skid_status <= '0;
+      skid_tag <= '0;
+      skid_header <= '0;
+      skid_header_pending <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_d;
+      if (load_skid) begin
+        skid_kind <= response_kind;
+        skid_status <= response_status;
+        skid_tag <= response_tag;
+        skid_header_pending <= 1'b1;
+      end else if (skid_header_pending) begin
+        skid_header <= header_read_data[43:0];
+        skid_header_pending <= 1'b0;
+      end
+    end
+  end
+
+  kvs_clock_gate u_capture_gate (
+    .clock       (clock),
+    .enable      (load_from_skid || load_from_pins || forming || !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    if (!reset_n) begin
+      capture_value <= '0;
+    end else if (load_from_skid) begin
+      capture_value <= skid_value;
+    end else if (load_from_pins) begin
+      capture_value <= south_rsp_data[575:64];
+    end else begin
+      capture_value <= value;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      capture_valid <= 1'b0;
+      capture_kind <= KIND_NONE;
+      capture_status <= '0;
+      capture_tag <= '0;
+      capture_header <= '0;
+      capture_header_pending <= 1'b0;
+      capture_step <= STEP_FIRST;
+      capture_answer_status <= '0;
+    end else if (load_from_skid) begin
+      capture_valid <= 1'b1;
+      capture_kind <= skid_kind;
+      capture_status <= skid_status;
+      capture_tag <= skid_tag;
+      capture_header <= skid_header_pending ? header_read_data[43:0] : skid_header;
+      capture_header_pending <= 1'b0;
+      capture_step <= STEP_FIRST;
+    end else if (load_from_pins) begin
+      capture_valid <= 1'b1;
+      capture_kind <= response_kind;
+      capture_status <= response_status;
+      capture_tag <= response_tag;
+      capture_header_pending <= 1'b1;
+      capture_step <= STEP_FIRST;
+    end else if (capture_leave) begin
+      capture_valid <= 1'b0;
+      capture_header_pending <= 1'b0;
+    end else if (capture_valid) begin
+      capture_header <= header;
+      capture_header_pending <= 1'b0;
+      if (capture_step == STEP_FIRST && !answer_valid) begin
+        capture_step <= STEP_SECOND;
+      end else if (answer_valid) begin
+        capture_step <= STEP_FORMED;
+        capture_answer_status <= status;
+      end
+    end
+  end
+
+endmodule
