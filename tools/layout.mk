@@ -1,0 +1,78 @@
+# Layout stages through the stock flow, run by laypnr. Each stage keeps its database in
+# build/layout/results/asap7/kvsched/$(LAYOUT_VARIANT), and a call redoes only the stages whose inputs changed.
+LAYOUT_NETLIST ?= build/synth/kvsched.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_VARIANT ?= base
+LAYOUT_HOME := $(abspath build/layout)
+LAYOUT_RESULTS := $(LAYOUT_HOME)/results/asap7/kvsched/$(LAYOUT_VARIANT)
+LAYOUT_LOGS := $(LAYOUT_HOME)/logs/asap7/kvsched/$(LAYOUT_VARIANT)
+LAYOUT_THREADS := 4
+
+# The netlist comes from synthesis: the flow takes a copy as its own synthesis result, and -o keeps it from
+# synthesizing again.
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=$(LAYOUT_VARIANT) \
+  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-inputs floorplan place layout-timing layout-ci layout-route-estimate layout-picture check-floorplan check-floorplan-bad
+
+layout-inputs:
+	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	@cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	@cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+floorplan: layout-inputs
+	$(LAYOUT_FLOW) floorplan
+
+place: layout-inputs
+	$(LAYOUT_FLOW) place
+
+# placed timing at SS, ideal clocks
+layout-timing:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=$(LAYOUT_RESULTS)/3_place.sdc
+
+# placed DEF, for the floorplan check and the early sign-off
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef
+
+$(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ /usr/local/bin/laypnr -exit -no_init flow/export_def.tcl > $(LAYOUT_LOGS)/3_place_def.log 2>&1
+
+check-floorplan: $(LAYOUT_RESULTS)/3_place.def
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_PINS=pins \
+	  /usr/local/bin/laypnr -exit -no_init scripts/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(LAYOUT_LOGS)/check_floorplan.log; exit $$status
+
+# the check on its bad input, which must fail
+check-floorplan-bad:
+	@mkdir -p $(LAYOUT_HOME)
+	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=tests/cases/check_floorplan_bad.def CHECK_CONFIG=flow/config.mk CHECK_PINS=pins \
+	  /usr/local/bin/laypnr -exit -no_init scripts/check_floorplan.tcl > $(LAYOUT_HOME)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(LAYOUT_HOME)/check_floorplan_bad.log; test $$status -ne 0
+
+# CI: the flow through placement, held to its constraints, macros and supplies, with the DEF for the early
+# sign-off and the floorplan check
+layout-ci: place
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/place_check.tcl) RUN_LOG_NAME_STEM=3_place_check \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=$(abspath $(LAYOUT_SDC))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+
+# global route estimate of the placed design, with the congestion of the macro row
+layout-route-estimate:
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/route_estimate.tcl) RUN_LOG_NAME_STEM=3_route_estimate \
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb
+
+# picture of the placed design
+layout-picture: $(LAYOUT_RESULTS)/3_place.def
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_HOME)/$(LAYOUT_VARIANT)_placement.png \
+	  PICTURE_HEIGHT=700.0 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
+
+# the committed picture, reduced to 16 colours to stay small
+runs/placement.png: $(LAYOUT_RESULTS)/3_place.def
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-picture
+	magick $(LAYOUT_HOME)/$(LAYOUT_VARIANT)_placement.png -resize 900x -colors 16 $@
