@@ -1,0 +1,49 @@
+export DESIGN_NAME = kvsched
+export DESIGN_NICKNAME = kvsched
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPOSITORY := $(abspath $(FLOW_DIR)/..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(REPOSITORY)/build/synth/kvsched.v
+export SDC_FILE ?= $(REPOSITORY)/constraints/func.sdc
+
+# libraries
+# LVT first gives the flops and clock buffers; SLVT is there for the paths that need it. Setup is judged at SS.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Flops without a scan twin stay out, so that every flop can be swapped for SDFH. The platform sets this list
+# after the design's settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# floorplan
+# The outline is computed from the netlist's area in floorplan.tcl; the macro row, the pins and the scan swap follow.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_DIR = $(REPOSITORY)/pins
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+# Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# A changed hook script redoes its stage and those after it.
+STAGE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl $(wildcard $(REPOSITORY)/pins/*.txt)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
