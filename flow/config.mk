@@ -10,7 +10,8 @@ export SYNTH_NETLIST_FILES ?= $(REPOSITORY)/build/synth/kvsched.v
 export SDC_FILE ?= $(REPOSITORY)/constraints/func.sdc
 
 # libraries
-# LVT first gives the flops and clock buffers; SLVT is there for the paths that need it. Setup is judged at SS.
+# LVT comes first, so it gives the flops and clock buffers, and SLVT serves the paths that need it. Setup is
+# judged at SS.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
