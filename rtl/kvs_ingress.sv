@@ -46,6 +46,7 @@ module kvs_ingress (
   input  logic         p4_link,
   input  logic         p4_new_head,
   input  logic         p4_reserve,
+  input  logic         p4_wants_entry,
   input  logic         stall_no_entry,
   input  logic [5:0]   p4_tail,
   input  logic [5:0]   alloc_index,
@@ -71,6 +72,7 @@ module kvs_ingress (
   output logic [255:0] direct_key,
   output logic [511:0] direct_value,
   input  logic         direct_loaded,
+  input  logic         direct_free,
 
   // shared ports
   input  logic         read_valid,
@@ -193,6 +195,7 @@ module kvs_ingress (
   logic         value_conflict;
   logic         write_conflict;
   logic         p6_blocked;
+  logic         advance_other;
   logic [3:0]   p6_status;
   logic [511:0] p6_value;
 
@@ -326,7 +329,8 @@ module kvs_ingress (
   assign value_conflict = stage_valid[5] && stage_beat_one[5] && stage_forward[5] && value_port_busy;
   assign write_conflict = p5_beat_needs_write && result_write_valid;
   assign p6_blocked = pipe_valid && !pipe_taken;
-  assign advance = !(stall_no_entry || p6_blocked || key_conflict || value_conflict || write_conflict);
+  assign advance_other = !(p6_blocked || key_conflict || value_conflict || write_conflict);
+  assign advance = advance_other && !stall_no_entry;
 
   // stage registers
   kvs_clock_gate u_p1_gate (
@@ -486,8 +490,9 @@ module kvs_ingress (
   assign p5_reserve = stage_valid[5] && stage_reserve[5];
   assign p5_entry = stage_entry[5];
 
-  // P4 events
-  assign reserve_valid = p4_reserve;
+  // P4 events. The station reserves only the entry it offers, so the reservation and the state of the new entry
+  // need not wait for the allocation result of the response fast path.
+  assign reserve_valid = p4_wants_entry && advance_other;
   assign reserve_opcode = stage_opcode[4][2:0];
   assign reserve_bucket = stage_bucket[4];
   assign reserve_length = stage_length[4];
@@ -496,7 +501,7 @@ module kvs_ingress (
   assign hold_set_index = p4_tail;
 
   always_comb begin
-    if (direct_loaded) begin
+    if (p4_new_head && stage_opcode[4] != OPCODE_CAS && direct_free) begin
       reserve_state = STATE_ISSUED;
     end else if (p4_link) begin
       reserve_state = STATE_WAIT;

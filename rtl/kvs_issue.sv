@@ -24,6 +24,7 @@ module kvs_issue (
   input  logic [255:0] direct_key,
   input  logic [511:0] direct_value,
   output logic         direct_loaded,
+  output logic         direct_free,
   output logic         request_loaded,
 
   // value memory ports, highest priority first
@@ -50,6 +51,7 @@ module kvs_issue (
   // compare operand of the one CAS between its table read and its answer
   input  logic         cas_claim,
   input  logic         cas_unclaim,
+  input  logic         cas_retry,
   input  logic         cas_release,
   input  logic         cas_load_valid,
   input  logic [63:0]  cas_load_value,
@@ -65,7 +67,8 @@ module kvs_issue (
   // south_req_ready reaches only the gate enable and these controls
   assign south_free = !south_req_valid || south_req_ready;
   assign data_loaded = south_free && data_valid;
-  assign direct_loaded = south_free && !data_valid && direct_valid;
+  assign direct_free = south_free && !data_valid;
+  assign direct_loaded = direct_free && direct_valid;
   assign request_loaded = data_loaded || direct_loaded;
 
   always_comb begin
@@ -135,7 +138,7 @@ module kvs_issue (
       if (cas_claim) begin
         cas_busy <= 1'b1;
       end
-      if (cas_unclaim || cas_release) begin
+      if (cas_unclaim || cas_retry || cas_release) begin
         cas_busy <= 1'b0;
       end
       if (cas_load_valid) begin

@@ -41,6 +41,7 @@ module kvs_link (
   output logic         p4_link,
   output logic         p4_new_head,
   output logic         p4_reserve,
+  output logic         p4_wants_entry,
   output logic         stall_no_entry
 );
 
@@ -59,7 +60,6 @@ module kvs_link (
   logic p3_same_as_p4;
   logic p3_memory_current;
   logic p4_same_key;
-  logic p4_wants_entry;
 
   assign key_read_address = read_valid ? read_index : p2_tail;
   assign length_index = p3_tail;

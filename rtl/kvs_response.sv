@@ -59,6 +59,7 @@ module kvs_response (
   localparam logic [1:0] STEP_FIRST  = 2'd0;
   localparam logic [1:0] STEP_SECOND = 2'd1;
   localparam logic [1:0] STEP_FORMED = 2'd2;
+  localparam logic [1:0] STEP_THIRD  = 2'd3;
 
   // skid entry
   logic         skid_valid;
@@ -79,6 +80,8 @@ module kvs_response (
   logic         capture_header_pending;
   logic [1:0]   capture_step;
   logic [3:0]   capture_answer_status;
+  logic [63:0]  capture_result;
+  logic         capture_equal;
 
   logic         take;
   logic         capture_free;
@@ -117,9 +120,9 @@ module kvs_response (
   assign opcode = header[42:40];
   assign is_cas = opcode == OPCODE_CAS;
   assign word = capture_value[63:0];
-  assign compute_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC;
+  assign compute_step = capture_valid && capture_step == STEP_THIRD && capture_kind == KIND_ATOMIC;
   assign done_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_DONE;
-  assign not_swapped = is_cas && !equal;
+  assign not_swapped = is_cas && !capture_equal;
 
   kvs_atomic u_atomic (
     .opcode  (opcode),
@@ -172,8 +175,8 @@ module kvs_response (
   assign lane_read_index = capture_tag;
   assign result_write_valid = compute_step && !not_swapped;
   assign result_write_index = capture_tag;
-  assign result_write_data = {capture_value[511:64], result};
-  assign cas_load_valid = compute_step && is_cas && equal;
+  assign result_write_data = {capture_value[511:64], capture_result};
+  assign cas_load_valid = compute_step && is_cas && capture_equal;
   assign cas_load_value = word;
   assign compute_ready_valid = compute_step && !not_swapped;
   assign compute_done_valid = compute_step && not_swapped;
@@ -267,6 +270,8 @@ module kvs_response (
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
       capture_answer_status <= '0;
+      capture_result <= '0;
+      capture_equal <= 1'b0;
     end else if (load_from_skid) begin
       capture_valid <= 1'b1;
       capture_kind <= skid_kind;
@@ -290,6 +295,10 @@ module kvs_response (
       capture_header_pending <= 1'b0;
       if (capture_step == STEP_FIRST && !answer_valid) begin
         capture_step <= STEP_SECOND;
+      end else if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin
+        capture_step <= STEP_THIRD;
+        capture_result <= result;
+        capture_equal <= equal;
       end else if (answer_valid) begin
         capture_step <= STEP_FORMED;
         capture_answer_status <= status;

@@ -15,6 +15,7 @@ module kvs_station #(
   output logic               response_dropped,
   output logic               response_error,
   output logic               response_final_error,
+  output logic               response_cas_retry,
 
   // allocation and tail check for P4
   output logic               alloc_available,
@@ -191,6 +192,14 @@ module kvs_station #(
   assign response_dropped = response_fire && !(|hit);
   assign response_error = response_fire && (|hit) && response_is_error;
   assign response_final_error = |final_hit;
+
+  // a CAS whose table read is retried gives the CAS register back and claims it again when picked
+  always_comb begin
+    response_cas_retry = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      response_cas_retry = response_cas_retry | (retry_hit[e] && opcode[e] == OPCODE_CAS && !phase[e]);
+    end
+  end
   assign complete_any = |complete;
 
   // successor of the completing entry

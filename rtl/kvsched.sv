@@ -80,6 +80,7 @@ module kvsched (
   logic         p4_link;
   logic         p4_new_head;
   logic         p4_reserve;
+  logic         p4_wants_entry;
   logic         stall_no_entry;
 
   // station
@@ -133,6 +134,7 @@ module kvsched (
   logic [255:0] direct_key;
   logic [511:0] direct_value;
   logic         direct_loaded;
+  logic         direct_free;
   logic         request_loaded;
   logic         cas_free;
   logic [63:0]  cas_value;
@@ -145,6 +147,7 @@ module kvsched (
   logic         response_dropped;
   logic         response_error;
   logic         response_final_error;
+  logic         response_cas_retry;
   logic         lane_read_valid;
   logic [5:0]   lane_read_index;
   logic         result_write_valid;
@@ -256,6 +259,7 @@ module kvsched (
     .p4_link             (p4_link),
     .p4_new_head         (p4_new_head),
     .p4_reserve          (p4_reserve),
+    .p4_wants_entry      (p4_wants_entry),
     .stall_no_entry      (stall_no_entry),
     .p4_tail             (p4_tail),
     .alloc_index         (alloc_index),
@@ -277,6 +281,7 @@ module kvsched (
     .direct_key          (direct_key),
     .direct_value        (direct_value),
     .direct_loaded       (direct_loaded),
+    .direct_free         (direct_free),
     .read_valid          (read_valid),
     .value_port_busy     (lane_read_valid || read_value),
     .result_write_valid  (result_write_valid),
@@ -379,6 +384,7 @@ module kvsched (
     .p4_link          (p4_link),
     .p4_new_head      (p4_new_head),
     .p4_reserve       (p4_reserve),
+    .p4_wants_entry   (p4_wants_entry),
     .stall_no_entry   (stall_no_entry)
   );
 
@@ -396,6 +402,7 @@ module kvsched (
     .response_dropped     (response_dropped),
     .response_error       (response_error),
     .response_final_error (response_final_error),
+    .response_cas_retry   (response_cas_retry),
     .alloc_available      (alloc_available),
     .alloc_index          (alloc_index),
     .reserve_onehot       (reserve_onehot),
@@ -488,6 +495,7 @@ module kvsched (
     .direct_key          (direct_key),
     .direct_value        (direct_value),
     .direct_loaded       (direct_loaded),
+    .direct_free         (direct_free),
     .request_loaded      (request_loaded),
     .lane_read_valid     (lane_read_valid),
     .lane_read_index     (lane_read_index),
@@ -509,6 +517,7 @@ module kvsched (
     .value_write_data    (value_write_data),
     .cas_claim           (cas_claim),
     .cas_unclaim         (cas_unclaim),
+    .cas_retry           (response_cas_retry),
     .cas_release         (cas_release),
     .cas_load_valid      (cas_load_valid),
     .cas_load_value      (cas_load_value),
