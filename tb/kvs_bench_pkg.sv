@@ -1,0 +1,320 @@
+package kvs_bench_pkg;
+
+  // entry count of the specification; the workload round trip follows it
+  localparam int ENTRIES = 64;
+  localparam int ROUND_TRIP = ENTRIES * 3 / 2;
+  localparam int DRAIN_WINDOW = 512;
+  localparam int RETRY_LIMIT = 3;
+
+  localparam int OPCODE_GET = 0;
+  localparam int OPCODE_SET = 1;
+  localparam int OPCODE_INCR = 2;
+  localparam int OPCODE_DECR = 3;
+  localparam int OPCODE_CAS = 4;
+  localparam int OPCODE_SEED = 8;
+  localparam int OPCODE_ENABLES = 9;
+  localparam int OPCODE_COUNTER = 10;
+
+  localparam int STATUS_HIT = 0;
+  localparam int STATUS_MISS = 1;
+  localparam int STATUS_STORED = 2;
+  localparam int STATUS_NOT_SWAPPED = 3;
+  localparam int STATUS_ENGINE_ERROR = 4;
+  localparam int STATUS_FRAMING_ERROR = 5;
+  localparam int STATUS_BAD_REQUEST = 6;
+
+  localparam int ENGINE_HIT = 0;
+  localparam int ENGINE_MISS = 1;
+  localparam int ENGINE_STORED = 2;
+  localparam int ENGINE_ERROR = 3;
+
+  localparam int COUNTER_REQUESTS = 0;
+  localparam int COUNTER_GETS = 1;
+  localparam int COUNTER_SETS = 2;
+  localparam int COUNTER_ATOMICS = 3;
+  localparam int COUNTER_FORWARDED = 4;
+  localparam int COUNTER_SOUTH_REQUESTS = 5;
+  localparam int COUNTER_SOUTH_ERRORS = 6;
+  localparam int COUNTER_ENGINE_ERRORS = 7;
+  localparam int COUNTER_FRAMING = 8;
+  localparam int COUNTER_DROPPED = 9;
+  localparam int COUNTER_BAD_REQUESTS = 10;
+  localparam int COUNTER_CONFIG_WRITES = 11;
+
+  localparam int NO_TAG = -1;
+  localparam int PRINTED_FAILURES = 60;
+
+  typedef struct packed {
+    logic [5:0]   length;
+    logic [255:0] bytes;
+  } key_t;
+
+  // edge count, advanced by the bench at every rising edge of clk_core
+  int unsigned cycle;
+  int unsigned failures;
+
+  function automatic void check_fail(string what, longint tag = NO_TAG);
+    failures++;
+    if (failures <= PRINTED_FAILURES) begin
+      if (tag == NO_TAG) begin
+        $display("CHECK FAIL cycle %0d: %s", cycle, what);
+      end else begin
+        $display("CHECK FAIL cycle %0d tag %08h: %s", cycle, tag[31:0], what);
+      end
+    end else if (failures == PRINTED_FAILURES + 1) begin
+      $display("CHECK FAIL cycle %0d: further failures are counted, not printed", cycle);
+    end
+  endfunction
+
+  // xorshift generator, so that both simulators draw the same stimulus
+  logic [63:0] random_state = 64'h2545f4914f6cdd1d;
+
+  function automatic void random_seed(int unsigned seed);
+    random_state = {seed ^ 32'h9e3779b9, ~seed} | 64'h1;
+    repeat (8) begin
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+    end
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic logic [511:0] random512();
+    logic [511:0] word;
+    for (int lane = 0; lane < 16; lane++) begin
+      word[32 * lane +: 32] = random32();
+    end
+    return word;
+  endfunction
+
+  function automatic logic [269:0] random_seed_word();
+    logic [269:0] seed;
+    for (int i = 0; i < 270; i += 30) begin
+      seed[i +: 30] = random32();
+    end
+    return seed;
+  endfunction
+
+  function automatic bit two_beat(int opcode);
+    return opcode inside {OPCODE_SET, OPCODE_INCR, OPCODE_DECR, OPCODE_CAS, OPCODE_SEED};
+  endfunction
+
+  function automatic bit table_operation(int opcode);
+    return opcode inside {OPCODE_GET, OPCODE_SET, OPCODE_INCR, OPCODE_DECR, OPCODE_CAS};
+  endfunction
+
+  function automatic logic [269:0] reset_seed();
+    logic [269:0] seed;
+    logic [31:0] pattern = 32'h9e3779b9;
+    for (int i = 0; i < 270; i++) begin
+      seed[i] = pattern[i % 32];
+    end
+    return seed;
+  endfunction
+
+  // keys
+
+  function automatic logic [255:0] masked_bytes(key_t key);
+    logic [255:0] bytes;
+    bytes = key.bytes;
+    for (int i = 0; i < 32; i++) begin
+      if (i >= key.length) begin
+        bytes[8 * i +: 8] = 8'h00;
+      end
+    end
+    return bytes;
+  endfunction
+
+  function automatic string key_name(key_t key);
+    return $sformatf("%02h:%064h", key.length, masked_bytes(key));
+  endfunction
+
+  function automatic string short_name(key_t key);
+    return $sformatf("len %0d %016h", key.length, masked_bytes(key) & 256'hffffffffffffffff);
+  endfunction
+
+  function automatic logic [8:0] bucket_of(key_t key, logic [269:0] seed);
+    logic [261:0] hash_input;
+    logic [8:0] bucket;
+    hash_input = {key.length, masked_bytes(key)};
+    bucket = '0;
+    for (int i = 0; i < 262; i++) begin
+      if (hash_input[i]) begin
+        bucket ^= seed[i +: 9];
+      end
+    end
+    return bucket;
+  endfunction
+
+  function automatic key_t random_key(int length);
+    key_t key;
+    key.length = length[5:0];
+    key.bytes = {random64(), random64(), random64(), random64()};
+    key.bytes = masked_bytes(key);
+    return key;
+  endfunction
+
+  // the hash is linear in the key bits, so a key is moved into a bucket by
+  // flipping the key bits whose seed windows sum to the bucket difference
+  function automatic key_t key_in_bucket(int bucket, int length, logic [269:0] seed);
+    key_t key;
+    logic [8:0] basis_vector [9];
+    logic [255:0] basis_mask [9];
+    bit basis_valid [9];
+    logic [8:0] vector;
+    logic [255:0] mask;
+    logic [8:0] difference;
+    int pivot;
+
+    key = random_key(length);
+    for (int i = 0; i < 9; i++) begin
+      basis_valid[i] = 0;
+    end
+
+    for (int bit_index = 0; bit_index < 8 * length && bit_index < 256; bit_index++) begin
+      vector = seed[bit_index +: 9];
+      mask = '0;
+      mask[bit_index] = 1'b1;
+      for (int i = 8; i >= 0; i--) begin
+        if (vector[i] && basis_valid[i]) begin
+          vector ^= basis_vector[i];
+          mask ^= basis_mask[i];
+        end
+      end
+      if (vector != 0) begin
+        pivot = 0;
+        for (int i = 0; i < 9; i++) begin
+          if (vector[i]) begin
+            pivot = i;
+          end
+        end
+        basis_vector[pivot] = vector;
+        basis_mask[pivot] = mask;
+        basis_valid[pivot] = 1;
+      end
+    end
+
+    difference = bucket_of(key, seed) ^ bucket[8:0];
+    mask = '0;
+    for (int i = 8; i >= 0; i--) begin
+      if (difference[i] && basis_valid[i]) begin
+        difference ^= basis_vector[i];
+        mask ^= basis_mask[i];
+      end
+    end
+    key.bytes ^= mask;
+    if (bucket_of(key, seed) != bucket[8:0]) begin
+      check_fail($sformatf("bench: no key of length %0d reaches bucket %0d", length, bucket));
+    end
+    return key;
+  endfunction
+
+  function automatic key_t text_key(string text, int length);
+    key_t key;
+    key.length = length[5:0];
+    key.bytes = '0;
+    for (int i = 0; i < text.len() && i < 32; i++) begin
+      key.bytes[8 * i +: 8] = text[i];
+    end
+    return key;
+  endfunction
+
+  // beats
+
+  function automatic logic [575:0] beat_one(int opcode, key_t key, logic [31:0] tag, logic [7:0] flow);
+    logic [63:0] header;
+    logic [255:0] bytes;
+    header = '0;
+    header[63:32] = tag;
+    header[1:0] = 2'd1;
+    header[5:2] = opcode[3:0];
+    header[11:6] = key.length;
+    header[19:12] = flow;
+    header[31:20] = random32();
+
+    // bytes at and above the length are ignored, so they carry noise
+    bytes = key.bytes;
+    for (int i = 0; i < 32; i++) begin
+      if (i >= key.length) begin
+        bytes[8 * i +: 8] = random32();
+      end
+    end
+    return {header, random64(), random64(), random64(), random64(), bytes};
+  endfunction
+
+  function automatic logic [575:0] value_beat(logic [31:0] tag, logic [511:0] value);
+    logic [63:0] trailer;
+    trailer = {tag, random32()};
+    trailer[1:0] = 2'd2;
+    return {trailer, value};
+  endfunction
+
+  function automatic logic [575:0] typed_beat(logic [1:0] beat_type, logic [31:0] tag, logic [511:0] payload);
+    logic [63:0] control;
+    control = {tag, random32()};
+    control[1:0] = beat_type;
+    return {control, payload};
+  endfunction
+
+  function automatic logic [1:0] beat_type_of(logic [575:0] beat);
+    return beat[513:512];
+  endfunction
+
+  function automatic logic [31:0] beat_tag_of(logic [575:0] beat);
+    return beat[575:544];
+  endfunction
+
+  function automatic key_t beat_key(logic [575:0] beat);
+    key_t key;
+    key.length = beat[523:518];
+    key.bytes = beat[255:0];
+    key.bytes = masked_bytes(key);
+    return key;
+  endfunction
+
+  function automatic string operation_name(int opcode);
+    case (opcode)
+      OPCODE_GET: return "get";
+      OPCODE_SET: return "set";
+      OPCODE_INCR: return "incr";
+      OPCODE_DECR: return "decr";
+      OPCODE_CAS: return "cas";
+      OPCODE_SEED: return "seed write";
+      OPCODE_ENABLES: return "enables write";
+      OPCODE_COUNTER: return "counter read";
+      default: return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  // table requests
+
+  function automatic key_t request_key(logic [831:0] request);
+    key_t key;
+    key.length = request[13:8];
+    key.bytes = request[319:64];
+    return key;
+  endfunction
+
+endpackage

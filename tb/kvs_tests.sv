@@ -1,0 +1,1301 @@
+package kvs_tests_pkg;
+
+  import kvs_bench_pkg::*;
+  import kvs_reference_pkg::*;
+  import kvs_engine_pkg::*;
+
+  // stimulus and directed cases; the bench top drives the ports from the
+  // state kept here
+  class kvs_bench;
+
+    kvs_reference reference;
+    kvs_reference shadow;
+    kvs_engine    engine;
+    event         tick_event;
+
+    logic [575:0] west_queue[$];
+    bit           west_presenting;
+    bit           response_presented;
+    int           west_valid_percent = 100;
+    int           east_ready_percent = 100;
+    logic         reset_level = 1'b0;
+    logic [31:0]  next_tag = 32'h0000_1000;
+    bit           use_shadow;
+    longint       accepted_operations;
+    int unsigned  reset_exit;
+    int unsigned  first_west_after_reset;
+    string        test_name;
+
+    function new();
+      reference = new();
+      shadow = new(1);
+      engine = new(reference);
+    endfunction
+
+    function void list_outstanding();
+      int shown = 0;
+      foreach (reference.expected[tag]) begin
+        if (shown < 20) begin
+          check_fail($sformatf("no answer for %s %s accepted in cycle %0d", operation_name(reference.expected[tag].opcode),
+                               reference.expected[tag].key, reference.expected[tag].accept_cycle), tag);
+        end else begin
+          failures++;
+        end
+        shown++;
+      end
+      for (int tag = 0; tag < 64; tag++) begin
+        if (engine.owed[tag]) begin
+          check_fail($sformatf("the engine still owes an answer to station tag %0d", tag));
+        end
+      end
+    endfunction
+
+    // stimulus helpers
+
+    task tick();
+      @(tick_event);
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) tick();
+    endtask
+
+    task wait_until(int unsigned edge_number);
+      while (cycle < edge_number) begin
+        tick();
+      end
+    endtask
+
+    function void push_beat(logic [575:0] beat);
+      west_queue.push_back(beat);
+      if (use_shadow) begin
+        shadow.accept_beat(beat);
+      end
+    endfunction
+
+    function logic [31:0] take_tag();
+      next_tag++;
+      return next_tag;
+    endfunction
+
+    function logic [31:0] send(int opcode, key_t key, logic [511:0] value = '0);
+      logic [31:0] tag;
+      tag = take_tag();
+      push_beat(beat_one(opcode, key, tag, random32()));
+      if (two_beat(opcode)) begin
+        push_beat(value_beat(tag, value));
+      end
+      return tag;
+    endfunction
+
+    function logic [31:0] send_failing(int opcode, key_t key, logic [511:0] value = '0);
+      reference.planned_failure[next_tag + 1] = 1;
+      return send(opcode, key, value);
+    endfunction
+
+    function logic [511:0] cas_operands(logic [63:0] compare, logic [63:0] swap);
+      return {random64(), random64(), random64(), random64(), random64(), random64(), swap, compare};
+    endfunction
+
+    function logic [511:0] delta_operand(logic [63:0] delta);
+      return {random64(), random64(), random64(), random64(), random64(), random64(), random64(), delta};
+    endfunction
+
+    function key_t config_key(logic [7:0] byte_zero);
+      key_t key;
+      key.length = 6'd1;
+      key.bytes = '0;
+      key.bytes[7:0] = byte_zero;
+      return key;
+    endfunction
+
+    task wait_answer(logic [31:0] tag, int limit = 3000);
+      int unsigned start;
+      start = cycle;
+      while (reference.expected.exists(tag) || !reference.answer_cycle.exists(tag)) begin
+        tick();
+        if (cycle - start > limit) begin
+          check_fail($sformatf("no answer within %0d cycles", limit), tag);
+          return;
+        end
+      end
+    endtask
+
+    task wait_accepted(logic [31:0] tag, int limit = 3000);
+      int unsigned start;
+      start = cycle;
+      while (!reference.beat_one_cycle.exists(tag)) begin
+        tick();
+        if (cycle - start > limit) begin
+          check_fail($sformatf("beat one not accepted within %0d cycles", limit), tag);
+          return;
+        end
+      end
+    endtask
+
+    function bit bench_idle();
+      return reference.expected.num() == 0 && west_queue.size() == 0 && !west_presenting && engine.idle() && !response_presented;
+    endfunction
+
+    task wait_idle(int limit = 4000);
+      int unsigned start;
+      start = cycle;
+      while (!bench_idle()) begin
+        tick();
+        if (cycle - start > limit) begin
+          check_fail($sformatf("not at rest after %0d cycles (%0d responses waiting at the engine, %0d beats to send)", limit, engine.waiting.size(), west_queue.size()));
+          foreach (engine.waiting[i]) begin
+            $display("  waiting response: station tag %0d due %0d held %0d", engine.waiting[i].data[5:0], engine.waiting[i].due, engine.waiting[i].held);
+          end
+          list_outstanding();
+          return;
+        end
+      end
+    endtask
+
+    // at rest: everything answered and the counters settled
+    task wait_rest();
+      wait_idle();
+      wait_cycles(8);
+    endtask
+
+    task wait_request(string name, int limit = 1000);
+      int unsigned start;
+      int count_before;
+      start = cycle;
+      while (engine.request_count(name, 0, 0) + engine.request_count(name, 1, 0) == 0) begin
+        tick();
+        if (cycle - start > limit) begin
+          check_fail($sformatf("no table request for key %s within %0d cycles", name, limit));
+          return;
+        end
+      end
+    endtask
+
+    task read_counters();
+      logic [31:0] tag;
+      wait_rest();
+      tag = send(OPCODE_COUNTER, config_key(COUNTER_REQUESTS));
+      wait_answer(tag);
+      for (int index = 1; index < 16; index++) begin
+        tag = send(OPCODE_COUNTER, config_key(index));
+      end
+      wait_rest();
+    endtask
+
+    task write_enables(logic [1:0] enables);
+      logic [31:0] tag;
+      tag = send(OPCODE_ENABLES, config_key({6'd0, enables}));
+      wait_answer(tag);
+      engine.retry_enabled = enables[1];
+    endtask
+
+    task write_seed(logic [269:0] seed);
+      logic [31:0] tag;
+      tag = send(OPCODE_SEED, config_key(0), {242'd0, seed});
+      wait_answer(tag);
+    endtask
+
+    // rst_n follows reset_level at the next falling edge, so edge R is the
+    // next rising edge
+    task reset_block(int low_cycles);
+      reset_level = 1'b0;
+      wait_cycles(low_cycles);
+      reset_level = 1'b1;
+      tick();
+    endtask
+
+    task wait_drain_end();
+      wait_until(reset_exit + 3 + DRAIN_WINDOW);
+    endtask
+
+    function key_t fresh_key(int length = 0);
+      return random_key(length == 0 ? random_range(4, 32) : length);
+    endfunction
+
+    function key_t fresh_key_in_bucket(int bucket, int length = 0);
+      return key_in_bucket(bucket, length == 0 ? random_range(4, 32) : length, reference.seed);
+    endfunction
+
+    function string name_of(key_t key);
+      return key_name(key);
+    endfunction
+
+
+    // operand words
+
+    function logic [511:0] operand_for(int opcode, key_t key);
+      string name;
+      logic [63:0] current;
+      name = key_name(key);
+      current = random64();
+      if (reference.words.exists(name)) begin
+        current = reference.words[name][63:0];
+      end
+      case (opcode)
+        OPCODE_SET: return random512();
+        OPCODE_INCR: return delta_operand(random_below(1000));
+        OPCODE_DECR: return delta_operand(random_below(1000));
+        OPCODE_CAS: return cas_operands(chance(50) ? current : random64(), random64());
+        default: return '0;
+      endcase
+    endfunction
+
+    // random mix on a key pool; the shadow model tracks the words as sent, so
+    // that compare operands hit and decrements reach zero
+
+    key_t pool[$];
+
+    function void random_operation(int get_weight, int set_weight, int atomic_weight);
+      key_t key;
+      string name;
+      logic [63:0] current;
+      int pick;
+      key = pool[random_below(pool.size())];
+      name = key_name(key);
+      current = random64();
+      if (shadow.words.exists(name)) begin
+        current = shadow.words[name][63:0];
+      end
+      pick = random_below(get_weight + set_weight + atomic_weight);
+      if (pick < get_weight) begin
+        void'(send(OPCODE_GET, key));
+      end else if (pick < get_weight + set_weight) begin
+        void'(send(OPCODE_SET, key, random512()));
+      end else begin
+        case (random_below(4))
+          0: void'(send(OPCODE_INCR, key, delta_operand(chance(20) ? random64() : random_below(5000))));
+          1: void'(send(OPCODE_DECR, key, delta_operand(chance(30) ? current + random_below(3) : random_below(5000))));
+          default: void'(send(OPCODE_CAS, key, cas_operands(chance(60) ? current : random64(), random64())));
+        endcase
+      end
+    endfunction
+
+    task start_shadow();
+      shadow.restart();
+      shadow.words = reference.words;
+      shadow.seed = reference.seed;
+      shadow.enables = reference.enables;
+      use_shadow = 1;
+    endtask
+
+    // workload: alternating get and set, one beat in every cycle, a round trip
+    // of 1.5 times the entry count, and buckets that differ among the
+    // operations in flight
+
+    task test_workload();
+      key_t bucket_key[512];
+      int bucket;
+      longint first_count;
+      longint last_count;
+      int unsigned start;
+
+      for (int b = 0; b < 512; b++) begin
+        bucket_key[b] = key_in_bucket(b, random_range(8, 32), reference.seed);
+        engine.preload(bucket_key[b], random512());
+      end
+
+      // operation i takes bucket i + i / 512 (mod 512), so two operations
+      // share a bucket only when they are 511 operations apart
+      for (int i = 0; i < 4800; i++) begin
+        bucket = (i + i / 512) % 512;
+        if (i % 2 == 0) begin
+          void'(send(OPCODE_GET, bucket_key[bucket]));
+        end else begin
+          void'(send(OPCODE_SET, bucket_key[bucket], random512()));
+        end
+      end
+
+      while (accepted_operations == 0) begin
+        tick();
+      end
+      start = cycle + 400;
+      wait_until(start);
+      first_count = accepted_operations;
+      wait_until(start + 6000);
+      last_count = accepted_operations;
+      $display("FIGURE mops %0.2f", real'(last_count - first_count) * 800.0 / 6000.0);
+    endtask
+
+    // random: uniformly drawn keys, the same mix and round trip
+
+    task test_random();
+      longint first_count;
+      longint last_count;
+      int unsigned start;
+
+      for (int i = 0; i < 3000; i++) begin
+        pool.push_back(fresh_key());
+        if (i % 5 != 0) begin
+          engine.preload(pool[i], random512());
+        end
+      end
+      for (int i = 0; i < 3000; i++) begin
+        if (i % 2 == 0) begin
+          void'(send(OPCODE_GET, pool[random_below(3000)]));
+        end else begin
+          void'(send(OPCODE_SET, pool[random_below(3000)], random512()));
+        end
+      end
+
+      while (accepted_operations == 0) begin
+        tick();
+      end
+      start = cycle + 300;
+      wait_until(start);
+      first_count = accepted_operations;
+      wait_until(start + 3500);
+      last_count = accepted_operations;
+      $display("FIGURE random_mops %0.2f", real'(last_count - first_count) * 800.0 / 3500.0);
+    endtask
+
+    // forward: latency of a forwarded get, issue of a successor four cycles
+    // after its head completes, and chains of gets behind a head
+
+    // The optimizer of Verilator 5.046 can lose the value of a variable that
+    // a loop with waits writes and the code after the loop reads, so every
+    // loop body with waits is a task of its own and results go to member
+    // queues.
+    int latencies[$];
+    int reached[$];
+
+    function int largest(int values[$]);
+      int result;
+      result = values.size() > 0 ? values[0] : 0;
+      foreach (values[i]) begin
+        if (values[i] > result) result = values[i];
+      end
+      return result;
+    endfunction
+
+    function int smallest(int values[$]);
+      int result;
+      result = values.size() > 0 ? values[0] : 0;
+      foreach (values[i]) begin
+        if (values[i] < result) result = values[i];
+      end
+      return result;
+    endfunction
+
+    // forwarded get without contention, gap cycles after the set's value beat
+    task forwarded_get_case(int gap);
+      key_t key;
+      string name;
+      logic [31:0] get_tag;
+      int unsigned since;
+      int latency;
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      wait_accepted(send(OPCODE_SET, key, random512()));
+      wait_cycles(1 + gap);
+      since = cycle;
+      get_tag = send(OPCODE_GET, key);
+      wait_answer(get_tag);
+      latency = reference.answer_cycle[get_tag] - reference.beat_one_cycle[get_tag];
+      latencies.push_back(latency);
+      if (latency > 9) begin
+        check_fail($sformatf("forwarded get answered %0d cycles after its beat one, the limit is 9", latency), get_tag);
+      end
+      if (engine.request_count(name, 0, since) != 0) begin
+        check_fail("a get behind a set in flight read the table instead of forwarding", get_tag);
+      end
+      wait_idle();
+    endtask
+
+    // a successor that needs the engine is presented in cycle t + 4
+    task successor_case(int opcode);
+      key_t key;
+      string name;
+      int unsigned head_response;
+      int index;
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.round_trip_key[name] = 40;
+      void'(send(OPCODE_GET, key));
+      void'(send(opcode, key, operand_for(opcode, key)));
+      wait_idle();
+      head_response = first_response_cycle(name);
+      index = engine.first_request_after(name, head_response);
+      if (index < 0) begin
+        check_fail($sformatf("%s behind a get sent no table request", operation_name(opcode)));
+      end else if (engine.requests[index].presented != head_response + 4) begin
+        check_fail($sformatf("%s behind a get: table request presented in cycle t + %0d, expected t + 4 (t = %0d)",
+                             operation_name(opcode), int'(engine.requests[index].presented) - int'(head_response), head_response));
+      end
+    endtask
+
+    function int unsigned first_response_cycle(string name);
+      foreach (engine.responses[j]) begin
+        if (engine.responses[j].key == name && !engine.responses[j].extra) begin
+          return engine.responses[j].transferred;
+        end
+      end
+      return 0;
+    endfunction
+
+    // a chain of gets behind a head on one key
+    task get_chain_case(int head_opcode);
+      key_t key;
+      key = fresh_key();
+      engine.preload(key, random512());
+      engine.round_trip_key[key_name(key)] = 60;
+      void'(send(head_opcode, key, operand_for(head_opcode, key)));
+      repeat (6) begin
+        void'(send(OPCODE_GET, key));
+      end
+      wait_idle();
+    endtask
+
+    task test_forward();
+      forwarded_get_case(0);
+      forwarded_get_case(1);
+      forwarded_get_case(3);
+      forwarded_get_case(12);
+      $display("FIGURE fwd_get_cycles %0d", largest(latencies));
+
+      successor_case(OPCODE_SET);
+      successor_case(OPCODE_INCR);
+      successor_case(OPCODE_DECR);
+      successor_case(OPCODE_CAS);
+
+      get_chain_case(OPCODE_GET);
+      get_chain_case(OPCODE_INCR);
+      get_chain_case(OPCODE_SET);
+    endtask
+
+    // review: a directed case for each finding of the design review that the
+    // bench can reach; the throughput finding is the workload run, the reset
+    // epoch the reset run, errors on a set the errors run, and the floorplan,
+    // clock and size findings are not bench matters
+
+    key_t parked[$];
+    int unsigned parked_since;
+
+    // entries - 1 gets on distinct buckets whose answers the engine holds, so
+    // that the next operation takes the last free entry
+    task park_station(int avoid_bucket);
+      key_t key;
+      int unsigned start;
+      parked.delete();
+      for (int i = 0; i < ENTRIES - 1; i++) begin
+        key = fresh_key_in_bucket((avoid_bucket + 1 + 7 * i) % 512);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        parked.push_back(key);
+        void'(send(OPCODE_GET, key));
+      end
+      start = cycle;
+      while (engine.owed_count() < ENTRIES - 1) begin
+        tick();
+        if (cycle - start > 1000) begin
+          check_fail("bench: the parked gets were not all sent to the engine");
+          break;
+        end
+      end
+      parked_since = cycle;
+    endtask
+
+    task unpark_station();
+      foreach (parked[i]) begin
+        engine.release_key(key_name(parked[i]), cycle + 1 + i);
+      end
+      parked.delete();
+      wait_idle();
+    endtask
+
+    // The first operation's response is transferred in cycle c + offset, where
+    // c is the cycle of the second operation's beat one. With the stages of
+    // the specification (beat register, decode and hash, bucket read, tail
+    // check, decide), offsets 4 and 5 land the completion in the tail-check
+    // and decide cycles of the second operation; the sweep from -2 to 10
+    // also covers a pipeline shifted by a few cycles.
+    task completion_point(int first_opcode, int second_opcode, bit same_key, bit full, int bucket, int offset);
+      key_t first_key;
+      key_t second_key;
+      string first_name;
+      logic [31:0] first_tag;
+      logic [31:0] second_tag;
+      logic [31:0] third_tag;
+
+      if (full && cycle - parked_since > 300) begin
+        unpark_station();
+        park_station(bucket);
+      end
+      first_key = fresh_key_in_bucket(bucket);
+      second_key = same_key ? first_key : fresh_key_in_bucket(bucket);
+      first_name = key_name(first_key);
+      engine.preload(first_key, random512());
+      if (!same_key) begin
+        engine.preload(second_key, random512());
+      end
+      engine.hold_key[first_name] = 1;
+      first_tag = send(first_opcode, first_key, operand_for(first_opcode, first_key));
+      wait_request(first_name);
+      wait_cycles(2);
+      engine.release_key(first_name, longint'(cycle) + 1 + offset);
+      second_tag = send(second_opcode, second_key, operand_for(second_opcode, second_key));
+      if (full) begin
+        // a third operation in a free bucket takes the entry that completes
+        third_tag = send(OPCODE_SET, fresh_key_in_bucket((bucket + 256) % 512), random512());
+      end
+      wait_answer(first_tag);
+      wait_answer(second_tag);
+      if (full) begin
+        wait_answer(third_tag);
+      end
+      reached.push_back(int'(engine.last_response_cycle(first_name)) - int'(reference.beat_one_cycle[second_tag]));
+    endtask
+
+    task completion_sweep(int first_opcode, int second_opcode, bit same_key, bit full);
+      int bucket;
+      bucket = random_below(512);
+      reached.delete();
+      if (full) begin
+        park_station(bucket);
+      end
+      for (int offset = -2; offset <= 10; offset++) begin
+        completion_point(first_opcode, second_opcode, same_key, full, bucket, offset);
+      end
+      if (full) begin
+        unpark_station();
+      end
+      wait_idle();
+      $display("BENCH review: %s then %s, %s, %s: completion offsets %0d to %0d reached", operation_name(first_opcode),
+               operation_name(second_opcode), same_key ? string'("same key") : string'("same bucket"), full ? string'("station full") : string'("station free"),
+               smallest(reached), largest(reached));
+    endtask
+
+    // three operations on one key, with the head's response swept against the
+    // beat one of the last
+    task chain_point(int first_opcode, int second_opcode, int third_opcode, int offset);
+      key_t key;
+      string name;
+      logic [31:0] third_tag;
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.hold_key[name] = 1;
+      void'(send(first_opcode, key, operand_for(first_opcode, key)));
+      void'(send(second_opcode, key, operand_for(second_opcode, key)));
+      third_tag = send(third_opcode, key, operand_for(third_opcode, key));
+      wait_request(name);
+      wait_accepted(third_tag);
+      engine.release_key(name, longint'(reference.beat_one_cycle[third_tag]) + offset);
+      wait_idle();
+    endtask
+
+    task chain_sweep(int first_opcode, int second_opcode, int third_opcode);
+      for (int offset = 0; offset <= 8; offset++) begin
+        chain_point(first_opcode, second_opcode, third_opcode, offset);
+      end
+    endtask
+
+    // a set's value beat in the cycle in which a head with a waiting successor
+    // completes, and in the cycles around it
+    task value_beat_point(int successor_opcode, int offset);
+      key_t key;
+      string name;
+      int unsigned beat_cycle;
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.hold_key[name] = 1;
+      void'(send(OPCODE_GET, key));
+      void'(send(successor_opcode, key, operand_for(successor_opcode, key)));
+      wait_request(name);
+      wait_cycles(4);
+      beat_cycle = cycle + 2;
+      engine.release_key(name, longint'(beat_cycle) + offset);
+      void'(send(OPCODE_SET, fresh_key(), random512()));
+      wait_idle();
+    endtask
+
+    task value_beat_sweep(int successor_opcode);
+      for (int offset = -3; offset <= 3; offset++) begin
+        value_beat_point(successor_opcode, offset);
+      end
+    endtask
+
+    task framing_case();
+      key_t key;
+      logic [31:0] tag;
+      logic [575:0] beat;
+
+      key = fresh_key();
+      engine.preload(key, random512());
+
+      // a set whose value beat is missing: the next beat one is a new request
+      tag = take_tag();
+      push_beat(beat_one(OPCODE_SET, key, tag, random32()));
+      void'(send(OPCODE_GET, key));
+
+      // a value beat with another tag is consumed
+      tag = take_tag();
+      push_beat(beat_one(OPCODE_SET, key, tag, random32()));
+      push_beat(value_beat(tag ^ 32'h0100_0000, random512()));
+      void'(send(OPCODE_GET, key));
+
+      // an extra value beat whose low control bits read as a seed write
+      beat = value_beat(take_tag(), random512());
+      beat[517:514] = OPCODE_SEED;
+      push_beat(beat);
+      void'(send(OPCODE_GET, key));
+
+      // beats of type 0 and 3
+      push_beat(typed_beat(2'd0, take_tag(), random512()));
+      push_beat(typed_beat(2'd3, take_tag(), random512()));
+      void'(send(OPCODE_SET, key, random512()));
+      void'(send(OPCODE_GET, key));
+      wait_rest();
+      read_counters();
+
+      // a set followed by a beat of type 0
+      tag = take_tag();
+      push_beat(beat_one(OPCODE_SET, key, tag, random32()));
+      push_beat(typed_beat(2'd0, take_tag(), random512()));
+
+      // good traffic after the framing faults
+      void'(send(OPCODE_SET, key, random512()));
+      void'(send(OPCODE_INCR, key, delta_operand(7)));
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_GET, fresh_key()));
+      wait_rest();
+    endtask
+
+    task length_case();
+      key_t short_key;
+      key_t long_key;
+      key_t full_key;
+      key_t cut_key;
+
+      short_key = text_key("ab", 2);
+      long_key = text_key("ab", 3);
+      void'(send(OPCODE_SET, short_key, random512()));
+      void'(send(OPCODE_GET, long_key));
+      void'(send(OPCODE_SET, long_key, random512()));
+      void'(send(OPCODE_GET, short_key));
+      void'(send(OPCODE_GET, long_key));
+      void'(send(OPCODE_INCR, short_key, delta_operand(3)));
+      void'(send(OPCODE_GET, long_key));
+
+      full_key = fresh_key(32);
+      full_key.bytes[255:248] = 8'h00;
+      cut_key = full_key;
+      cut_key.length = 6'd31;
+      void'(send(OPCODE_SET, full_key, random512()));
+      void'(send(OPCODE_GET, cut_key));
+      void'(send(OPCODE_INCR, cut_key, delta_operand(1)));
+      void'(send(OPCODE_SET, cut_key, random512()));
+      void'(send(OPCODE_GET, full_key));
+      void'(send(OPCODE_GET, cut_key));
+      wait_idle();
+    endtask
+
+    // a seed write right behind operations on one key waits for their last
+    // engine access, and the operations after it see their results
+    task seed_barrier_case();
+      key_t key;
+      string name;
+      logic [511:0] word;
+      logic [511:0] incremented;
+      logic [31:0] seed_tag;
+      int index;
+      int unsigned incr_response;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      word = random512();
+      incremented = word;
+      incremented[63:0] = word[63:0] + 64'd11;
+      void'(send(OPCODE_SET, key, word));
+      void'(send(OPCODE_INCR, key, delta_operand(11)));
+      seed_tag = send(OPCODE_SEED, config_key(0), {242'd0, random_seed_word()});
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_INCR, key, delta_operand(5)));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+
+      index = -1;
+      foreach (engine.requests[i]) begin
+        if (engine.requests[i].key == name && engine.requests[i].write && engine.requests[i].value == incremented) begin
+          index = i;
+        end
+      end
+      if (index < 0) begin
+        check_fail("the incr before the seed write never wrote its result", seed_tag);
+      end else begin
+        incr_response = engine.response_after(engine.requests[index].tag, engine.requests[index].transferred);
+        if (reference.answer_cycle[seed_tag] <= incr_response) begin
+          check_fail($sformatf("seed write answered in cycle %0d, before the last engine access of an earlier request (cycle %0d)",
+                               reference.answer_cycle[seed_tag], incr_response), seed_tag);
+        end
+      end
+    endtask
+
+    // a second response to a released station tag is dropped and counted
+    task duplicate_point(int delay);
+      key_t key;
+      key = fresh_key();
+      engine.preload(key, random512());
+      engine.duplicate_delay[key_name(key)] = delay;
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      void'(send(OPCODE_SET, key, random512()));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+    endtask
+
+    task duplicate_case();
+      duplicate_point(1);
+      duplicate_point(4);
+      duplicate_point(20);
+      read_counters();
+    endtask
+
+    task test_review();
+      engine.round_trip_low = 30;
+      engine.round_trip_high = 30;
+
+      // finding 1: completion in the tail-check and decide cycles
+      completion_sweep(OPCODE_GET, OPCODE_GET, 1, 0);
+      completion_sweep(OPCODE_GET, OPCODE_GET, 0, 0);
+      completion_sweep(OPCODE_SET, OPCODE_GET, 1, 0);
+      completion_sweep(OPCODE_GET, OPCODE_GET, 1, 1);
+      completion_sweep(OPCODE_GET, OPCODE_GET, 0, 1);
+      completion_sweep(OPCODE_SET, OPCODE_GET, 1, 1);
+
+      // findings 2 and 3: chains on one key
+      chain_sweep(OPCODE_GET, OPCODE_GET, OPCODE_GET);
+      chain_sweep(OPCODE_GET, OPCODE_GET, OPCODE_INCR);
+      chain_sweep(OPCODE_SET, OPCODE_GET, OPCODE_GET);
+      chain_sweep(OPCODE_GET, OPCODE_SET, OPCODE_GET);
+
+      // finding 5: value beat in the completion cycle
+      value_beat_sweep(OPCODE_GET);
+      value_beat_sweep(OPCODE_INCR);
+
+      // finding 8: missing and extra value beats
+      framing_case();
+
+      // finding 9: keys that differ only in length
+      length_case();
+
+      // finding 13: seed write behind operations on one key
+      seed_barrier_case();
+
+      // finding 14: duplicate response to a released tag
+      duplicate_case();
+    endtask
+
+    // issues: forwarding into atomics, an error on a set while a get on its
+    // key is deciding, and starvation of a set behind a bucket head
+
+    task starvation_case();
+      key_t first_key;
+      key_t second_key;
+      int bucket;
+      int index;
+      int unsigned head_response;
+
+      bucket = random_below(512);
+      second_key = fresh_key_in_bucket(bucket);
+      first_key = fresh_key_in_bucket(bucket);
+      engine.preload(first_key, random512());
+      engine.preload(second_key, random512());
+      engine.round_trip_key[key_name(second_key)] = 100;
+      void'(send(OPCODE_GET, second_key));
+      void'(send(OPCODE_SET, first_key, random512()));
+      repeat (200) begin
+        void'(send(OPCODE_GET, first_key));
+      end
+      wait_idle();
+
+      head_response = engine.last_response_cycle(key_name(second_key));
+      index = engine.first_request(key_name(first_key), 1, 0);
+      if (index < 0) begin
+        check_fail("a set waiting behind another key of its bucket never reached the engine");
+      end else if (engine.requests[index].presented > head_response + 64) begin
+        check_fail($sformatf("a set behind another key of its bucket was presented %0d cycles after that head completed, under gets of its own key every cycle; the bound is 64",
+                             engine.requests[index].presented - head_response));
+      end
+    endtask
+
+    // forwarding to an atomic keeps the whole word; spaced waits for each
+    // set to complete first, so the atomic reads the table instead
+    task atomic_word_case(bit spaced);
+      key_t key;
+      logic [511:0] word;
+      key = fresh_key();
+      engine.preload(key, random512());
+      word = random512();
+      void'(send(OPCODE_SET, key, word));
+      if (spaced) wait_idle();
+      void'(send(OPCODE_CAS, key, cas_operands(~word[63:0], random64())));
+      void'(send(OPCODE_GET, key));
+      word = random512();
+      void'(send(OPCODE_SET, key, word));
+      if (spaced) wait_idle();
+      void'(send(OPCODE_INCR, key, delta_operand(random_below(100000))));
+      void'(send(OPCODE_GET, key));
+      word = random512();
+      void'(send(OPCODE_SET, key, word));
+      if (spaced) wait_idle();
+      void'(send(OPCODE_DECR, key, delta_operand(word[63:0] + 64'd9)));
+      void'(send(OPCODE_GET, key));
+      word = random512();
+      void'(send(OPCODE_SET, key, word));
+      if (spaced) wait_idle();
+      void'(send(OPCODE_CAS, key, cas_operands(word[63:0], random64())));
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_DECR, key, delta_operand(3)));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+    endtask
+
+    // error on a set in flight, its response offset cycles after the beat
+    // one of a get on its key; the retry must succeed and the get answer the
+    // set's value
+    task set_error_point(int offset);
+      key_t key;
+      string name;
+      logic [31:0] set_tag;
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.add_error_rule(key, 1, 1);
+      engine.hold_key[name] = 1;
+      set_tag = send(OPCODE_SET, key, random512());
+      wait_request(name);
+      wait_cycles(2);
+      engine.release_key(name, longint'(cycle) + 1 + offset);
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      if (engine.request_count(name, 1, 0) != 2) begin
+        check_fail($sformatf("a set with one error response was sent %0d times, expected 2", engine.request_count(name, 1, 0)), set_tag);
+      end
+    endtask
+
+    task test_issues();
+      engine.round_trip_low = 40;
+      engine.round_trip_high = 40;
+
+      atomic_word_case(0);
+      atomic_word_case(1);
+
+      for (int offset = -2; offset <= 9; offset++) begin
+        set_error_point(offset);
+      end
+
+      starvation_case();
+    endtask
+
+    // reset: mid-traffic with requests outstanding, late responses in the
+    // drain window, the first access after the window, and resets in a row
+
+    task reset_traffic(int operations);
+      for (int i = 0; i < operations; i++) begin
+        random_operation(50, 50, 0);
+      end
+    endtask
+
+    task check_first_access();
+      if (first_west_after_reset != reset_exit + 4 + DRAIN_WINDOW) begin
+        check_fail($sformatf("first west transfer after the reset at edge E + %0d, expected E + 4 + W", first_west_after_reset - reset_exit));
+      end
+    endtask
+
+    task reset_in_traffic(int low_cycles);
+      west_queue.delete();
+      void'(send(OPCODE_GET, pool[0]));
+      void'(send(OPCODE_GET, pool[1]));
+      void'(send(OPCODE_GET, pool[2]));
+      reset_block(low_cycles);
+    endtask
+
+    task test_reset();
+      for (int i = 0; i < 200; i++) begin
+        pool.push_back(fresh_key());
+        if (i % 2 == 0) begin
+          engine.preload(pool[i], random512());
+        end
+      end
+      start_shadow();
+      engine.round_trip_low = 150;
+      engine.round_trip_high = 300;
+      east_ready_percent = 70;
+
+      // reset in mid-traffic with requests outstanding at the engine
+      reset_traffic(300);
+      wait_cycles(260);
+      if (engine.owed_count() == 0) begin
+        check_fail("bench: no table request outstanding at the reset");
+      end
+      use_shadow = 0;
+      reset_in_traffic(6);
+      wait_drain_end();
+      wait_cycles(3);
+      check_first_access();
+      wait_idle();
+      read_counters();
+
+      // traffic after the reset
+      start_shadow();
+      engine.round_trip_low = 20;
+      engine.round_trip_high = 80;
+      reset_traffic(200);
+      wait_idle();
+
+      // four resets in a row with responses from before the first
+      engine.round_trip_low = 350;
+      engine.round_trip_high = 420;
+      reset_traffic(100);
+      wait_cycles(120);
+      use_shadow = 0;
+      for (int i = 0; i < 3; i++) begin
+        reset_in_traffic(3);
+        wait_cycles(8);
+      end
+      reset_in_traffic(4);
+      wait_drain_end();
+      wait_cycles(3);
+      check_first_access();
+      wait_idle();
+      read_counters();
+
+      start_shadow();
+      engine.round_trip_low = 20;
+      engine.round_trip_high = 80;
+      reset_traffic(200);
+      wait_idle();
+      use_shadow = 0;
+    endtask
+
+    // backpressure: random valid and ready on every port, late responses,
+    // a small key pool with same-bucket keys, chains and forwarding
+
+    task test_backpressure();
+      key_t key;
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          key = fresh_key_in_bucket((61 * b) % 512);
+          pool.push_back(key);
+          if (chance(75)) begin
+            engine.preload(key, random512());
+          end
+        end
+      end
+      start_shadow();
+      west_valid_percent = 70;
+      east_ready_percent = 40;
+      engine.request_ready_percent = 50;
+      engine.round_trip_low = 5;
+      engine.round_trip_high = 150;
+      for (int i = 0; i < 1200; i++) begin
+        random_operation(40, 25, 35);
+      end
+      wait_idle(20000);
+      use_shadow = 0;
+    endtask
+
+    // errors: single errors under traffic, failures beyond the retry limit,
+    // retry disabled, and responses with a tag nobody waits for
+
+    task test_errors();
+      key_t key;
+      string name;
+      logic [511:0] word;
+      logic [31:0] tag;
+      int unsigned failed;
+      int index;
+
+      for (int i = 0; i < 40; i++) begin
+        pool.push_back(fresh_key());
+        engine.preload(pool[i], random512());
+      end
+      engine.round_trip_low = 20;
+      engine.round_trip_high = 60;
+
+      // single errors, never more than the retry limit on one operation
+      start_shadow();
+      engine.error_percent = 15;
+      west_valid_percent = 80;
+      for (int i = 0; i < 500; i++) begin
+        random_operation(40, 30, 30);
+      end
+      wait_idle();
+      engine.error_percent = 0;
+      west_valid_percent = 100;
+      use_shadow = 0;
+
+      // a set failing on every attempt with an incr and a get behind it
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      word = random512();
+      engine.add_error_rule(key, 1, 4);
+      tag = send_failing(OPCODE_SET, key, word);
+      void'(send(OPCODE_INCR, key, delta_operand(17)));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      if (engine.write_count(name, word) != 4) begin
+        check_fail($sformatf("a set failing on every attempt was sent %0d times, expected 4", engine.write_count(name, word)), tag);
+      end
+      failed = engine.last_error_cycle(name);
+      index = engine.first_request_after(name, failed);
+      if (index < 0) begin
+        check_fail("the incr behind a failed set sent no table request", tag);
+      end else if (engine.requests[index].presented != failed + 4) begin
+        check_fail($sformatf("incr behind a failed set: table request presented in cycle t + %0d, expected t + 4",
+                             int'(engine.requests[index].presented) - int'(failed)), tag);
+      end
+
+      // forwarding off: gets behind a failing set read the table
+      write_enables(2'b10);
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.add_error_rule(key, 1, 4);
+      tag = send_failing(OPCODE_SET, key, random512());
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      failed = engine.last_error_cycle(name);
+      if (engine.request_count(name, 0, failed) != 2) begin
+        check_fail($sformatf("with forwarding off, %0d table reads followed a failed set, expected 2", engine.request_count(name, 0, failed)), tag);
+      end
+      write_enables(2'b11);
+
+      // forwarding on: a get right behind a failing set may answer the set's
+      // value, a listed weakness that the reference accepts
+      key = fresh_key();
+      engine.preload(key, random512());
+      engine.add_error_rule(key, 1, 4);
+      void'(send_failing(OPCODE_SET, key, random512()));
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_INCR, key, delta_operand(2)));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+
+      // a get head failing on every attempt with a set behind it
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.add_error_rule(key, 0, 4);
+      tag = send_failing(OPCODE_GET, key);
+      void'(send(OPCODE_SET, key, random512()));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      failed = engine.last_error_cycle(name);
+      index = engine.first_request_after(name, failed);
+      if (index < 0) begin
+        check_fail("the set behind a failed get sent no table request", tag);
+      end else if (engine.requests[index].presented != failed + 4) begin
+        check_fail($sformatf("set behind a failed get: table request presented in cycle t + %0d, expected t + 4",
+                             int'(engine.requests[index].presented) - int'(failed)), tag);
+      end
+
+      // three errors, then the fourth attempt stores
+      key = fresh_key();
+      name = key_name(key);
+      word = random512();
+      engine.add_error_rule(key, 1, 3);
+      tag = send(OPCODE_SET, key, word);
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      if (engine.write_count(name, word) != 4) begin
+        check_fail($sformatf("a set with three errors was sent %0d times, expected 4", engine.write_count(name, word)), tag);
+      end
+
+      // retry disabled: the first error answers at once
+      write_enables(2'b01);
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      word = random512();
+      engine.add_error_rule(key, 1, 1);
+      tag = send_failing(OPCODE_SET, key, word);
+      wait_idle();
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+      if (engine.write_count(name, word) != 1) begin
+        check_fail($sformatf("with retry off, a failing set was sent %0d times, expected 1", engine.write_count(name, word)), tag);
+      end
+      write_enables(2'b11);
+
+      // responses with station tags that nobody waits for
+      wait_rest();
+      for (int i = 0; i < 3; i++) begin
+        engine.inject_unknown(random_below(ENTRIES), cycle);
+        wait_cycles(6);
+      end
+      for (int i = 0; i < 10; i++) begin
+        void'(send(chance(50) ? OPCODE_GET : OPCODE_SET, pool[random_below(pool.size())], random512()));
+      end
+      wait_idle();
+      read_counters();
+    endtask
+
+    // config: exact counters at rest, forwarding off, seed changes, reserved
+    // opcodes and bad lengths
+
+    // two gets on keys of one bucket serialize: the second reads the table
+    // only after the first has its response
+    task serial_check(key_t first_key, key_t second_key, bit same_bucket, string label);
+      int unsigned since;
+      int unsigned first_response;
+      int index;
+      engine.round_trip_key[key_name(first_key)] = 150;
+      engine.round_trip_key[key_name(second_key)] = 20;
+      since = cycle;
+      void'(send(OPCODE_GET, first_key));
+      void'(send(OPCODE_GET, second_key));
+      wait_idle();
+      first_response = engine.last_response_cycle(key_name(first_key));
+      index = engine.first_request(key_name(second_key), 0, since);
+      if (index < 0) begin
+        check_fail($sformatf("%s: the second get sent no table request", label));
+      end else if (same_bucket && engine.requests[index].transferred < first_response) begin
+        check_fail($sformatf("%s: gets on two keys of one bucket did not serialize", label));
+      end else if (!same_bucket && engine.requests[index].transferred > first_response) begin
+        check_fail($sformatf("%s: gets on keys of different buckets serialized", label));
+      end
+    endtask
+
+    task seed_case();
+      logic [269:0] old_seed;
+      logic [269:0] new_seed;
+      key_t new_first;
+      key_t new_second;
+      key_t old_first;
+      key_t old_second;
+
+      old_seed = reference.seed;
+      new_seed = random_seed_word();
+      do begin
+        new_first = key_in_bucket(random_below(512), 32, new_seed);
+        new_second = key_in_bucket(bucket_of(new_first, new_seed), 32, new_seed);
+      end while (bucket_of(new_first, old_seed) == bucket_of(new_second, old_seed));
+      do begin
+        old_first = key_in_bucket(random_below(512), 32, old_seed);
+        old_second = key_in_bucket(bucket_of(old_first, old_seed), 32, old_seed);
+      end while (bucket_of(old_first, new_seed) == bucket_of(old_second, new_seed));
+      engine.preload(new_first, random512());
+      engine.preload(new_second, random512());
+      engine.preload(old_first, random512());
+      engine.preload(old_second, random512());
+
+      serial_check(old_first, old_second, 1, "reset seed, one bucket");
+      serial_check(new_first, new_second, 0, "reset seed, two buckets");
+      write_seed(new_seed);
+      serial_check(new_first, new_second, 1, "new seed, one bucket");
+      serial_check(old_first, old_second, 0, "new seed, two buckets");
+    endtask
+
+    task test_config();
+      key_t keys[8];
+      int reserved[8] = '{5, 6, 7, 11, 12, 13, 14, 15};
+      key_t bad;
+
+      for (int i = 0; i < 8; i++) begin
+        keys[i] = fresh_key();
+      end
+      engine.preload(keys[2], random512());
+      engine.preload(keys[5], random512());
+      engine.preload(keys[6], random512());
+
+      // three gets forwarded from sets in flight
+      void'(send(OPCODE_SET, keys[0], random512()));
+      void'(send(OPCODE_GET, keys[0]));
+      void'(send(OPCODE_SET, keys[1], random512()));
+      void'(send(OPCODE_GET, keys[1]));
+      void'(send(OPCODE_GET, keys[1]));
+      wait_rest();
+
+      // gets and atomics from the table
+      void'(send(OPCODE_GET, keys[2]));
+      void'(send(OPCODE_GET, keys[3]));
+      void'(send(OPCODE_INCR, keys[2], delta_operand(40)));
+      void'(send(OPCODE_DECR, keys[5], delta_operand(64'hffff_ffff_ffff_ffff)));
+      void'(send(OPCODE_CAS, keys[0], cas_operands(reference.words[key_name(keys[0])][63:0], random64())));
+      void'(send(OPCODE_INCR, keys[4], delta_operand(1)));
+      wait_rest();
+      reference.forwarded_known = 1;
+      reference.forwarded_exact = 3;
+      read_counters();
+
+      // forwarding off: a get behind a set in flight reads the table
+      write_enables(2'b10);
+      void'(send(OPCODE_SET, keys[6], random512()));
+      void'(send(OPCODE_GET, keys[6]));
+      wait_rest();
+      if (engine.request_count(key_name(keys[6]), 0, 0) != 1) begin
+        check_fail("with forwarding off, a get behind a set in flight did not read the table");
+      end
+      write_enables(2'b11);
+      read_counters();
+
+      // the seed moves keys between buckets
+      seed_case();
+
+      // reserved opcodes and bad key lengths
+      foreach (reserved[i]) begin
+        void'(send(reserved[i], fresh_key()));
+      end
+      bad = fresh_key();
+      bad.length = 6'd0;
+      void'(send(OPCODE_GET, bad));
+      void'(send(OPCODE_CAS, bad, cas_operands(1, 2)));
+      bad = fresh_key(32);
+      bad.length = 6'd33;
+      void'(send(OPCODE_SET, bad, random512()));
+      bad.length = 6'd40;
+      void'(send(OPCODE_INCR, bad, delta_operand(1)));
+      bad.length = 6'd63;
+      void'(send(OPCODE_DECR, bad, delta_operand(1)));
+      void'(send(OPCODE_GET, bad));
+      wait_rest();
+      read_counters();
+    endtask
+
+    task run(string name);
+      test_name = name;
+      tick();
+      reset_block(4);
+      wait_drain_end();
+      $display("BENCH %s: %0d entries", test_name, ENTRIES);
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random();
+        "forward": test_forward();
+        "review": test_review();
+        "issues": test_issues();
+        "reset": test_reset();
+        "backpressure": test_backpressure();
+        "errors": test_errors();
+        "config": test_config();
+        default: check_fail($sformatf("bench: unknown test %s", test_name));
+      endcase
+      wait_idle(6000);
+      list_outstanding();
+
+      foreach (reference.words[name]) begin
+        if (!engine.words.exists(name)) begin
+          check_fail($sformatf("at the end, key %s is in the reference table but not in the engine", name));
+        end else if (engine.words[name] != reference.words[name]) begin
+          check_fail($sformatf("at the end, key %s holds lane 0 %016h in the engine, expected %016h", name,
+                               engine.words[name][63:0], reference.words[name][63:0]));
+        end
+      end
+      foreach (engine.words[name]) begin
+        if (!reference.words.exists(name)) begin
+          check_fail($sformatf("at the end, key %s is in the engine but not in the reference table", name));
+        end
+      end
+    endtask
+
+  endclass
+
+endpackage
