@@ -14,8 +14,8 @@ model: rumur-present
 	@$(MAKE) --no-print-directory one RUN="pipeline:::"
 	@$(MAKE) --no-print-directory one RUN="south_protocol:DUPLICATE_TO_OUTSTANDING:true:does not own the request"
 	@$(MAKE) --no-print-directory one RUN="south_protocol:DRAIN:1:still outstanding after the drain window"
-	@$(MAKE) --no-print-directory one RUN="pipeline:WHOLE_WORD_TO_ATOMIC:false:differs from arrival-order value"
-	@$(MAKE) --no-print-directory one RUN="pipeline:STATUS_IN_FAST_PATH:false:differs from arrival-order value"
+	@$(MAKE) --no-print-directory one RUN="pipeline:WHOLE_WORD_TO_ATOMIC:false:arrival.order"
+	@$(MAKE) --no-print-directory one RUN="pipeline:STATUS_IN_FAST_PATH:false:arrival.order"
 	@$(MAKE) --no-print-directory one RUN="pipeline:STATION_READ_PRIORITY:false:deadlock: work left and no progress"
 	@cat $(BUILD)/summary.txt
 
