@@ -19,7 +19,7 @@ Each unit is one module in its own file. The top holds only instances and wiring
 ==============  ===============  =====================================================================================
 Unit            Module           Contents
 ==============  ===============  =====================================================================================
-top             kvsched          instances and wiring, the 14 memory wrappers, the reset register chain
+top             kvsched          instances and wiring, the 14 memory wrappers
 ingress         kvs_ingress      west skid entry, beat register P0, framing check, decode, the stage registers P1 to
                                  P6, the pipeline advance, the configuration barrier
 hash            kvs_hash         seeded Toeplitz hash of the masked key and its length to a 9-bit bucket
@@ -32,7 +32,7 @@ issue           kvs_issue        south request register, its source arbitration,
 response        kvs_response     response fast path, skid and capture register, answer formation, atomic compute
 atomic          kvs_atomic       64-bit add, saturating subtract and compare for incr, decr and CAS
 egress          kvs_egress       east answer register and its arbitration
-control         kvs_csr          seed, enables, counters, counter read, drain window
+control         kvs_csr          reset register chain, seed, enables, counters, counter read, drain window
 wrappers        kvs_sram_64x64,  the register-file macro fakeregfile_64x64 and the clock-gate cell
                 kvs_clock_gate
 ==============  ===============  =====================================================================================
@@ -89,7 +89,8 @@ The front also holds while P1 waits for the value beat of a two-beat request and
 its barrier. A macro read is issued for the operation in the stage before its consumer in every cycle. The consumer
 uses the macro word only in its first cycle in the stage and keeps what it needs (the bucket image, a compare result,
 or the forwarded value in P6) in its own register while the pipeline is stopped. Memory writes of P5 happen at the end
-of the first cycle of the operation in P5.
+of the first cycle of the operation in P5. A value beat whose write loses the value write port to an atomic result
+writes in the next cycle, and the pipeline holds until it has.
 
 Station
 -------
@@ -193,7 +194,8 @@ no live tail                      new chain head: an entry is reserved. The requ
                                   stage does not load it, and a CAS finds the CAS register free. Otherwise the entry
                                   is ready in the station.
 live tail, get on the same key,   forwarded get: no entry is reserved. P5 reads T's value slot, and the answer hit
-T is a set, forwarding enabled    with that value leaves from P6. T is marked holding until the read ends.
+T is a set, forwarding enabled,   with that value leaves from P6. T is marked holding until the read ends.
+no response for T in this cycle
 live tail otherwise               the operation reserves an entry, is linked behind T (next and has next of T) and
                                   waits
 ================================  ====================================================================================
@@ -230,8 +232,9 @@ Step                              Work
 ================================  ====================================================================================
 read                              the atomic issues a table read (direct or from the station)
 read response, miss               answered miss, completed
-read response, hit (cycle t)      state compute. The response goes through the response path, which reads lanes 0 and
-                                  1 of the slot (the operands) at its first cycle and computes in the second.
+read response, hit (cycle t)      state compute. In the capture register the response path reads lanes 0 and 1 of
+                                  the slot (the operands) in its first cycle, computes into a register in the second,
+                                  and writes the slot and updates the entry in the third.
 compute, incr or decr             the slot becomes {V[511:64], new lane 0}, phase 1, ready
 compute, CAS equal                the slot becomes {V[511:64], swap}, the CAS register keeps the old lane 0, phase 1,
                                   ready
@@ -241,7 +244,9 @@ write response, stored            answered stored, with lane 0 of the slot (incr
 
 Decrement stops at zero and increment wraps at 2^64. The CAS register holds 64 bits for one CAS at a time, from its
 pick or direct issue for the table read until its answer, because the slot cannot hold the whole new word and the old
-lane 0 together. Other CAS operations wait in the station as ready until it is free.
+lane 0 together. Other CAS operations wait in the station as ready until it is free. A CAS gives the register back
+when its table read is retried or its data stage replays, and claims it again when it is picked. A CAS never issues
+straight from P4.
 
 Response path
 -------------
@@ -266,7 +271,8 @@ atomic write, not error                    successor woken, state done until the
 
 A captured response goes into the capture register C, or into the skid entry S when C is busy. south_rsp_ready comes
 from a flop and is high while S is empty. The header word read at the transfer edge is kept with the response. C
-forms the answer in its first cycle, or in its second for an atomic, and an atomic is freed there.
+forms the answer in its first cycle. For an atomic it reads the slot in its first cycle and answers in its second
+(write response) or computes as the Atomics table gives, and an atomic is freed there.
 
 Egress
 ------
@@ -356,7 +362,7 @@ value beat by P5 at edge e        read stage of the same entry     the entry is 
                                                                    picked at e + 1 and read at e + 2
 atomic result at edge e           read stage of the atomic         it becomes ready at edge e, so it is read at
                                                                    e + 2 or later
-new owner's writes                old owner's reads              the old owner's header is read at its response
+new owner's writes                old owner's reads                the old owner's header is read at its response
                                                                    edge t, and the new owner writes from edge t + 1
 ================================  ===============================  =================================================
 
@@ -405,20 +411,20 @@ Known weaknesses
 Sizes
 -----
 
-Flop counts at 64 entries, from the RTL.
+Flop counts at 64 entries, from the register record of a first synthesis of the RTL. That synthesis gives about
+52,000 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents
 ==========  ======  ==================================================================================================
-ingress     4,700   skid 576, P0 576, P1 to P6 stage registers of about 580
-bucket      330     bucket images of P2 to P5, bypass register
-link        20      compare results and override flags
-station     2,050   64 entries of 32 bits
-select      2,060   age matrix 2,016, read and data stage
-issue       900     south request register 833, CAS register 65
-response    1,180   skid and capture registers with headers
-egress      580     east answer register
-control     700     seed 270, enables, 12 counters of 32 bits, drain counter
-top         3       reset chain
-total       12,500
+ingress     4,628   skid 576, P0 576, P1 to P6 stage registers of about 580
+bucket      327     bucket images of P2 to P5, bypass register, scrub address
+link        6       compare results and override flags
+station     2,112   64 entries of 33 bits
+select      2,050   age matrix 2,016, read and data stage
+issue       898     south request register 833, CAS register and its flag
+response    1,275   skid and capture registers with headers, atomic result
+egress      577     east answer register
+control     672     reset chain 3, seed 270, enables, 12 counters of 32 bits, drain counter
+total       12,545
 ==========  ======  ==================================================================================================

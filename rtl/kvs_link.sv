@@ -32,6 +32,10 @@ module kvs_link (
 
   // station
   input  logic         tail_live,
+  input  logic         tail_live_static,
+  input  logic [5:0]   p4_tail,
+  input  logic         response_fire,
+  input  logic [5:0]   response_tag,
   input  logic [2:0]   tail_opcode,
   output logic [5:0]   length_index,
   input  logic [5:0]   length_of_index,
@@ -104,8 +108,10 @@ module kvs_link (
 
   // P4 outcome
   assign p4_same_key = p4_override_valid ? p4_override : p4_memory_match;
-  assign p4_forward = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live && p4_same_key
-                   && tail_opcode == OPCODE_SET;
+  // A get does not forward from a set that has any response in this cycle. This keeps the full completion check of
+  // the fast path out of the reservation.
+  assign p4_forward = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live_static && p4_same_key
+                   && tail_opcode == OPCODE_SET && !(response_fire && response_tag == p4_tail);
   assign p4_wants_entry = p4_entry_op && !p4_forward;
   assign p4_link = p4_wants_entry && tail_live;
   assign p4_new_head = p4_wants_entry && !tail_live;

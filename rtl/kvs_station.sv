@@ -288,9 +288,7 @@ module kvs_station #(
       retries_d[e] = retries[e];
       holding_d[e] = holding[e];
 
-      if (wake[e]) begin
-        state_d[e] = STATE_READY;
-      end
+      // events of the stored state first, the late events of the response fast path last
       if (pick_valid && pick_onehot[e]) begin
         state_d[e] = STATE_PICKED;
       end
@@ -299,19 +297,6 @@ module kvs_station #(
       end
       if (issued_valid && issued_index == 6'(e)) begin
         state_d[e] = STATE_ISSUED;
-      end
-      if (retry_hit[e]) begin
-        state_d[e] = STATE_READY;
-        retries_d[e] = retries[e] + 2'd1;
-      end
-      if (atomic_hit[e]) begin
-        state_d[e] = STATE_COMPUTE;
-      end
-      if (release_now[e]) begin
-        state_d[e] = STATE_FREE;
-      end
-      if (done_now[e]) begin
-        state_d[e] = STATE_DONE;
       end
       if (compute_ready_valid && event_onehot[e]) begin
         state_d[e] = STATE_READY;
@@ -326,6 +311,12 @@ module kvs_station #(
       if (hold_set_valid && hold_set_index == 6'(e)) begin
         holding_d[e] = 1'b1;
       end
+
+      // a held set that is done goes free once its last forwarded read has ended
+      if (state[e] == STATE_DONE && !holding_d[e] && !is_atomic[e]) begin
+        state_d[e] = STATE_FREE;
+      end
+
       if (link_valid && tail_onehot[e]) begin
         next_d[e] = alloc_index;
         has_next_d[e] = 1'b1;
@@ -333,10 +324,20 @@ module kvs_station #(
       if (loaded_valid && loaded_index == 6'(e)) begin
         loaded_d[e] = 1'b1;
       end
-
-      // a held set that is done goes free once its last forwarded read has ended
-      if (state_d[e] == STATE_DONE && !holding_d[e] && opcode[e] < 3'd2) begin
+      if (retry_hit[e]) begin
+        state_d[e] = STATE_READY;
+        retries_d[e] = retries[e] + 2'd1;
+      end
+      if (atomic_hit[e]) begin
+        state_d[e] = STATE_COMPUTE;
+      end
+      if (release_now[e] || (done_now[e] && !holding_d[e] && !is_atomic[e])) begin
         state_d[e] = STATE_FREE;
+      end else if (done_now[e]) begin
+        state_d[e] = STATE_DONE;
+      end
+      if (wake[e]) begin
+        state_d[e] = STATE_READY;
       end
 
       if (reserve_valid && reserve_onehot[e]) begin
