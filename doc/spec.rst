@@ -191,8 +191,8 @@ Case                              Outcome
 ================================  ====================================================================================
 no live tail                      new chain head: an entry is reserved. The request goes straight into the south
                                   request register at the end of P4 when the register is free or taken, the data
-                                  stage does not load it, and a CAS finds the CAS register free. Otherwise the entry
-                                  is ready in the station.
+                                  stage does not load it, and the operation is a get or a set. Otherwise the entry is
+                                  ready in the station.
 live tail, get on the same key,   forwarded get: no entry is reserved. P5 reads T's value slot, and the answer hit
 T is a set, forwarding enabled,   with that value leaves from P6. T is marked holding until the read ends.
 no response for T in this cycle
@@ -245,8 +245,9 @@ write response, stored            answered stored, with lane 0 of the slot (incr
 Decrement stops at zero and increment wraps at 2^64. The CAS register holds 64 bits for one CAS at a time, from its
 pick or direct issue for the table read until its answer, because the slot cannot hold the whole new word and the old
 lane 0 together. Other CAS operations wait in the station as ready until it is free. A CAS gives the register back
-when its table read is retried or its data stage replays, and claims it again when it is picked. A CAS never issues
-straight from P4.
+when its table read is retried or its data stage replays, and claims it again when it is picked. No atomic issues
+straight from P4. The station picks only a loaded entry, so the read response of an atomic always finds its operands
+in the slot, even at a round trip of two cycles.
 
 Response path
 -------------

@@ -501,7 +501,7 @@ module kvs_ingress (
   assign hold_set_index = p4_tail;
 
   always_comb begin
-    if (p4_new_head && stage_opcode[4] != OPCODE_CAS && direct_free) begin
+    if (p4_new_head && stage_opcode[4] <= OPCODE_SET && direct_free) begin
       reserve_state = STATE_ISSUED;
     end else if (p4_link) begin
       reserve_state = STATE_WAIT;
@@ -510,8 +510,9 @@ module kvs_ingress (
     end
   end
 
-  // a CAS always goes through the station, which holds the CAS register for it
-  assign direct_valid = p4_new_head && advance && stage_opcode[4] != OPCODE_CAS;
+  // Atomics go through the station, which issues an entry only once its slot is loaded, so an atomic's read
+  // response always finds its operands. The station also holds the CAS register for a CAS.
+  assign direct_valid = p4_new_head && advance && stage_opcode[4] <= OPCODE_SET;
   assign direct_write = stage_opcode[4] == OPCODE_SET;
   assign direct_length = stage_length[4];
   assign direct_key = stage_data[4][255:0];

@@ -250,7 +250,7 @@ module kvs_station #(
     length_of_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       tail_static_any = tail_static_any | (tail_onehot[e] && live_vector[e] && !has_next[e]);
-      tail_completing = tail_completing | (tail_onehot[e] && complete[e]);
+      tail_completing = tail_completing | (tail_onehot[e] && (complete[e] || (compute_done_valid && event_onehot[e])));
       tail_bucket_of = tail_bucket_of | (bucket[e] & {9{tail_onehot[e]}});
       tail_opcode = tail_opcode | (opcode[e] & {3{tail_onehot[e]}});
       length_of_index = length_of_index | (length[e] & {6{length_onehot[e]}});
@@ -301,6 +301,7 @@ module kvs_station #(
       if (compute_ready_valid && event_onehot[e]) begin
         state_d[e] = STATE_READY;
         phase_d[e] = 1'b1;
+        retries_d[e] = '0;
       end
       if ((compute_done_valid || free_valid) && event_onehot[e]) begin
         state_d[e] = STATE_FREE;
