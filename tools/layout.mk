@@ -18,10 +18,13 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: layout-inputs floorplan place layout-timing layout-ci layout-route-estimate layout-picture check-floorplan check-floorplan-bad
 
+# Since -o hides the copies' dates from the flow, a copy whose content changed removes every later database.
 layout-inputs:
 	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	@cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	@cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || \
+	  (cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && find $(LAYOUT_RESULTS) -name '[1-6]_*' ! -name '1_2_yosys.*' -delete)
+	@cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc || \
+	  (cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc && find $(LAYOUT_RESULTS) -name '[1-6]_*' ! -name '1_2_yosys.*' -delete)
 
 floorplan: layout-inputs
 	$(LAYOUT_FLOW) floorplan
