@@ -107,7 +107,7 @@ phase         1      0 for the table read of an atomic, 1 for its table write
 loaded        1      the memories hold the entry's key and value, so it may be picked
 bucket        9      bucket of the key
 length        6      key length in bytes
-next          6      entry of the successor in the chain
+previous      6      entry of the predecessor in the chain, valid while waiting
 has next      1      a successor is linked behind this entry
 retries       2      error responses retried so far
 holding       1      a forwarded get between P4 and the end of P5 reads this entry's value slot
@@ -196,8 +196,8 @@ no live tail                      new chain head: an entry is reserved. The requ
 live tail, get on the same key,   forwarded get: no entry is reserved. P5 reads T's value slot, and the answer hit
 T is a set, forwarding enabled,   with that value leaves from P6. T is marked holding until the read ends.
 no response for T in this cycle
-live tail otherwise               the operation reserves an entry, is linked behind T (next and has next of T) and
-                                  waits
+live tail otherwise               the operation reserves an entry with T as its predecessor, T is marked has next,
+                                  and the operation waits
 ================================  ====================================================================================
 
 Every outcome that reserves entry e makes e the new tail of the bucket. P5 writes the bucket byte, and the same edge
@@ -205,8 +205,9 @@ of the P4 decision corrects the bucket images of the operations in P1 to P3 that
 completes in the P4 cycle is not live, so its operation becomes a new chain head and can still go straight south. No
 operation is ever linked behind a completed entry.
 
-A head completes in the cycle of its response transfer. Its successor is then ready at the end of that cycle and is
-picked in the next cycle when it is the oldest eligible entry. A forwarded get holds the set it reads from, so a set
+A head completes in the cycle of its response transfer. Each waiting entry compares its predecessor with the tag on
+the pins, so its successor is ready at the end of that cycle without a next-pointer lookup, and is picked in the next
+cycle when it is the oldest eligible entry. A forwarded get holds the set it reads from, so a set
 that completes while such a read is in P5 is done but not free until the read has ended.
 
 Forwarding rules
@@ -233,8 +234,8 @@ Step                              Work
 read                              the atomic issues a table read (direct or from the station)
 read response, miss               answered miss, completed
 read response, hit (cycle t)      state compute. In the capture register the response path reads lanes 0 and 1 of
-                                  the slot (the operands) in its first cycle, computes into a register in the second,
-                                  and writes the slot and updates the entry in the third.
+                                  the slot (the operands) in its first cycle, registers them in the second, and
+                                  computes, writes the slot and updates the entry in the third.
 compute, incr or decr             the slot becomes {V[511:64], new lane 0}, phase 1, ready
 compute, CAS equal                the slot becomes {V[511:64], swap}, the CAS register keeps the old lane 0, phase 1,
                                   ready
@@ -296,6 +297,7 @@ Errors and retry
 ----------------
 
 An error response of an entry with fewer than three retries, while retries are enabled, makes the entry ready again.
+Retries are counted for each table request, so the write of an atomic starts again from zero.
 The new request carries the same key and, for a write, the value from its slot. After the fourth failed attempt the
 operation answers engine error and completes. Its successors go to the engine as every successor does. A forwarded get
 taken from a set that then fails on every attempt has answered with the set's value while the table keeps the older
@@ -413,7 +415,7 @@ Sizes
 -----
 
 Flop counts at 64 entries, from the register record of a first synthesis of the RTL. That synthesis gives about
-52,000 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
+53,400 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents
@@ -424,8 +426,8 @@ link        6       compare results and override flags
 station     2,112   64 entries of 33 bits
 select      2,050   age matrix 2,016, read and data stage
 issue       898     south request register 833, CAS register and its flag
-response    1,275   skid and capture registers with headers, atomic result
+response    1,273   skid and capture registers with headers, atomic operands
 egress      577     east answer register
-control     672     reset chain 3, seed 270, enables, 12 counters of 32 bits, drain counter
-total       12,545
+control     669     reset chain 3, seed 270, enables, 12 counters of 32 bits, drain counter
+total       12,540
 ==========  ======  ==================================================================================================

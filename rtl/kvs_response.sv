@@ -80,8 +80,8 @@ module kvs_response (
   logic         capture_header_pending;
   logic [1:0]   capture_step;
   logic [3:0]   capture_answer_status;
-  logic [63:0]  capture_result;
-  logic         capture_equal;
+  logic [63:0]  capture_operand;
+  logic [63:0]  capture_swap;
 
   logic         take;
   logic         capture_free;
@@ -122,13 +122,13 @@ module kvs_response (
   assign word = capture_value[63:0];
   assign compute_step = capture_valid && capture_step == STEP_THIRD && capture_kind == KIND_ATOMIC;
   assign done_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_DONE;
-  assign not_swapped = is_cas && !capture_equal;
+  assign not_swapped = is_cas && !equal;
 
   kvs_atomic u_atomic (
     .opcode  (opcode),
     .word    (word),
-    .operand (lane_read_data[63:0]),
-    .swap    (lane_read_data[127:64]),
+    .operand (capture_operand),
+    .swap    (capture_swap),
     .result  (result),
     .equal   (equal)
   );
@@ -175,8 +175,8 @@ module kvs_response (
   assign lane_read_index = capture_tag;
   assign result_write_valid = compute_step && !not_swapped;
   assign result_write_index = capture_tag;
-  assign result_write_data = {capture_value[511:64], capture_result};
-  assign cas_load_valid = compute_step && is_cas && capture_equal;
+  assign result_write_data = {capture_value[511:64], result};
+  assign cas_load_valid = compute_step && is_cas && equal;
   assign cas_load_value = word;
   assign compute_ready_valid = compute_step && !not_swapped;
   assign compute_done_valid = compute_step && not_swapped;
@@ -270,8 +270,8 @@ module kvs_response (
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
       capture_answer_status <= '0;
-      capture_result <= '0;
-      capture_equal <= 1'b0;
+      capture_operand <= '0;
+      capture_swap <= '0;
     end else if (load_from_skid) begin
       capture_valid <= 1'b1;
       capture_kind <= skid_kind;
@@ -297,8 +297,8 @@ module kvs_response (
         capture_step <= STEP_SECOND;
       end else if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin
         capture_step <= STEP_THIRD;
-        capture_result <= result;
-        capture_equal <= equal;
+        capture_operand <= lane_read_data[63:0];
+        capture_swap <= lane_read_data[127:64];
       end else if (answer_valid) begin
         capture_step <= STEP_FORMED;
         capture_answer_status <= status;

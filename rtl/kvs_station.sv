@@ -68,6 +68,7 @@ module kvs_station #(
 );
 
   localparam logic [2:0] STATE_FREE    = 3'd0;
+  localparam logic [2:0] STATE_WAIT    = 3'd1;
   localparam logic [2:0] STATE_READY   = 3'd2;
   localparam logic [2:0] STATE_PICKED  = 3'd3;
   localparam logic [2:0] STATE_ISSUED  = 3'd4;
@@ -88,7 +89,7 @@ module kvs_station #(
   logic       loaded    [ENTRIES];
   logic [8:0] bucket    [ENTRIES];
   logic [5:0] length    [ENTRIES];
-  logic [5:0] next      [ENTRIES];
+  logic [5:0] previous  [ENTRIES];
   logic       has_next  [ENTRIES];
   logic [1:0] retries   [ENTRIES];
   logic       holding   [ENTRIES];
@@ -99,7 +100,7 @@ module kvs_station #(
   logic       loaded_d   [ENTRIES];
   logic [8:0] bucket_d   [ENTRIES];
   logic [5:0] length_d   [ENTRIES];
-  logic [5:0] next_d     [ENTRIES];
+  logic [5:0] previous_d [ENTRIES];
   logic       has_next_d [ENTRIES];
   logic [1:0] retries_d  [ENTRIES];
   logic       holding_d  [ENTRIES];
@@ -127,10 +128,6 @@ module kvs_station #(
   logic       response_is_error;
   logic       any_free;
   logic [5:0] first_free_index;
-  logic [5:0] response_next;
-  logic       response_has_next;
-  logic [5:0] event_next;
-  logic       event_has_next;
   logic       complete_any;
   logic       tail_static_any;
   logic       tail_completing;
@@ -202,24 +199,11 @@ module kvs_station #(
   end
   assign complete_any = |complete;
 
-  // successor of the completing entry
-  always_comb begin
-    response_next = '0;
-    response_has_next = 1'b0;
-    event_next = '0;
-    event_has_next = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      response_next = response_next | (next[e] & {6{tag_onehot[e]}});
-      response_has_next = response_has_next | (has_next[e] && tag_onehot[e]);
-      event_next = event_next | (next[e] & {6{event_onehot[e]}});
-      event_has_next = event_has_next | (has_next[e] && event_onehot[e]);
-    end
-  end
-
+  // a waiting entry is woken when its predecessor completes, found by comparing the pin tag with its predecessor
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      wake[e] = (complete_any && response_has_next && response_next == 6'(e))
-             || (compute_done_valid && event_has_next && event_next == 6'(e));
+      wake[e] = state[e] == STATE_WAIT
+             && ((complete_any && previous[e] == response_tag) || (compute_done_valid && previous[e] == event_index));
     end
   end
 
@@ -283,7 +267,7 @@ module kvs_station #(
       loaded_d[e] = loaded[e];
       bucket_d[e] = bucket[e];
       length_d[e] = length[e];
-      next_d[e] = next[e];
+      previous_d[e] = previous[e];
       has_next_d[e] = has_next[e];
       retries_d[e] = retries[e];
       holding_d[e] = holding[e];
@@ -319,7 +303,6 @@ module kvs_station #(
       end
 
       if (link_valid && tail_onehot[e]) begin
-        next_d[e] = alloc_index;
         has_next_d[e] = 1'b1;
       end
       if (loaded_valid && loaded_index == 6'(e)) begin
@@ -348,7 +331,7 @@ module kvs_station #(
         loaded_d[e] = 1'b0;
         bucket_d[e] = reserve_bucket;
         length_d[e] = reserve_length;
-        next_d[e] = '0;
+        previous_d[e] = tail_index;
         has_next_d[e] = 1'b0;
         retries_d[e] = '0;
         holding_d[e] = 1'b0;
@@ -365,7 +348,7 @@ module kvs_station #(
         loaded[e] <= 1'b0;
         bucket[e] <= '0;
         length[e] <= '0;
-        next[e] <= '0;
+        previous[e] <= '0;
         has_next[e] <= 1'b0;
         retries[e] <= '0;
         holding[e] <= 1'b0;
@@ -376,7 +359,7 @@ module kvs_station #(
         loaded[e] <= loaded_d[e];
         bucket[e] <= bucket_d[e];
         length[e] <= length_d[e];
-        next[e] <= next_d[e];
+        previous[e] <= previous_d[e];
         has_next[e] <= has_next_d[e];
         retries[e] <= retries_d[e];
         holding[e] <= holding_d[e];
