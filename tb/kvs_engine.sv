@@ -6,6 +6,7 @@ package kvs_engine_pkg;
   typedef struct {
     logic [575:0] data;
     longint       due;
+    longint       deadline;
     bit           held;
     bit           extra;
     string        key;
@@ -36,6 +37,11 @@ package kvs_engine_pkg;
     bit    write;
     int    remaining;
   } error_rule_t;
+
+  // a held response is presented at the latest this many cycles after its
+  // request, so that the engine keeps its promise of an answer within the
+  // drain window
+  localparam int HOLD_LIMIT = 480;
 
   // hash-table engine on the south port: executes each request when it is
   // taken and answers after a round trip, in any order
@@ -207,6 +213,7 @@ package kvs_engine_pkg;
         round_trip = random_range(round_trip_low, round_trip_high);
       end
       response.due = longint'(now) + round_trip - 1;
+      response.deadline = longint'(now) + HOLD_LIMIT;
       response.held = hold_key.exists(name);
       response.extra = 0;
       response.key = name;
@@ -230,7 +237,7 @@ package kvs_engine_pkg;
     function int choose(int unsigned next_edge);
       int best = -1;
       foreach (waiting[i]) begin
-        if (!waiting[i].held && waiting[i].due <= longint'(next_edge)) begin
+        if ((!waiting[i].held && waiting[i].due <= longint'(next_edge)) || (waiting[i].held && waiting[i].deadline <= longint'(next_edge))) begin
           if (best < 0 || waiting[i].due < waiting[best].due) begin
             best = i;
           end
@@ -288,6 +295,7 @@ package kvs_engine_pkg;
       response.data[5:0] = tag;
       response.data[7:6] = chance(50) ? ENGINE_HIT : ENGINE_STORED;
       response.due = now + 1;
+      response.deadline = now + 1;
       response.held = 0;
       response.extra = 1;
       response.key = "";

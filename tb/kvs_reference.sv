@@ -15,6 +15,7 @@ package kvs_reference_pkg;
     longint       counter_high;
     int unsigned  accept_cycle;
     string        key;
+    string        key_full;
   } answer_t;
 
   // one operation in the history of a key: the value it writes to the table
@@ -115,6 +116,7 @@ package kvs_reference_pkg;
       answer.counter_low = 0;
       answer.counter_high = 0;
       answer.key = "";
+      answer.key_full = "";
       return answer;
     endfunction
 
@@ -244,6 +246,7 @@ package kvs_reference_pkg;
 
       answer = plain_answer(beat, STATUS_HIT);
       answer.key = short_name(key);
+      answer.key_full = key_name(key);
       operate(opcode, key, value, tag, answer);
     endfunction
 

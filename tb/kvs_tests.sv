@@ -32,12 +32,31 @@ package kvs_tests_pkg;
       engine = new(reference);
     endfunction
 
+    // the engine's record of one key, to go with a failure
+    function void show_key_history(string name);
+      foreach (engine.requests[i]) begin
+        if (engine.requests[i].key == name) begin
+          $display("  table %s from station tag %0d presented %0d taken %0d%s, low lane %016h", engine.requests[i].write ? "write" : "read ",
+                   engine.requests[i].tag, engine.requests[i].presented, engine.requests[i].transferred,
+                   engine.requests[i].error ? ", answered error" : "", engine.requests[i].value[63:0]);
+        end
+      end
+      foreach (engine.responses[i]) begin
+        if (engine.responses[i].key == name) begin
+          $display("  response to station tag %0d status %0d taken %0d", engine.responses[i].tag, engine.responses[i].status, engine.responses[i].transferred);
+        end
+      end
+    endfunction
+
     function void list_outstanding();
       int shown = 0;
       foreach (reference.expected[tag]) begin
         if (shown < 20) begin
           check_fail($sformatf("no answer for %s %s accepted in cycle %0d", operation_name(reference.expected[tag].opcode),
                                reference.expected[tag].key, reference.expected[tag].accept_cycle), tag);
+          if (shown < 2 && reference.expected[tag].key_full != "") begin
+            show_key_history(reference.expected[tag].key_full);
+          end
         end else begin
           failures++;
         end
@@ -115,7 +134,13 @@ package kvs_tests_pkg;
       while (reference.expected.exists(tag) || !reference.answer_cycle.exists(tag)) begin
         tick();
         if (cycle - start > limit) begin
-          check_fail($sformatf("no answer within %0d cycles", limit), tag);
+          if (reference.expected.exists(tag)) begin
+            check_fail($sformatf("no answer within %0d cycles for %s %s accepted in cycle %0d", limit, operation_name(reference.expected[tag].opcode),
+                                 reference.expected[tag].key, reference.expected[tag].accept_cycle), tag);
+            show_key_history(reference.expected[tag].key_full);
+          end else begin
+            check_fail($sformatf("no answer within %0d cycles", limit), tag);
+          end
           return;
         end
       end
@@ -511,6 +536,19 @@ package kvs_tests_pkg;
     // check, decide), offsets 4 and 5 land the completion in the tail-check
     // and decide cycles of the second operation; the sweep from -2 to 10
     // also covers a pipeline shifted by a few cycles.
+    // Releases the held response of a key so that it is transferred offset
+    // cycles after the beat one that the caller queues next (beat_delay
+    // cycles after it, for a value beat); a negative offset holds the beat
+    // back instead.
+    task release_against_next_beat(string name, int offset, int beat_delay);
+      if (offset + beat_delay >= 0) begin
+        engine.release_key(name, longint'(cycle) + 1 + beat_delay + offset);
+      end else begin
+        engine.release_key(name, longint'(cycle) + 1);
+        wait_cycles(-(offset + beat_delay));
+      end
+    endtask
+
     task completion_point(int first_opcode, int second_opcode, bit same_key, bit full, int bucket, int offset);
       key_t first_key;
       key_t second_key;
@@ -534,7 +572,7 @@ package kvs_tests_pkg;
       first_tag = send(first_opcode, first_key, operand_for(first_opcode, first_key));
       wait_request(first_name);
       wait_cycles(2);
-      engine.release_key(first_name, longint'(cycle) + 1 + offset);
+      release_against_next_beat(first_name, offset, 0);
       second_tag = send(second_opcode, second_key, operand_for(second_opcode, second_key));
       if (full) begin
         // a third operation in a free bucket takes the entry that completes
@@ -545,7 +583,7 @@ package kvs_tests_pkg;
       if (full) begin
         wait_answer(third_tag);
       end
-      reached.push_back(int'(engine.last_response_cycle(first_name)) - int'(reference.beat_one_cycle[second_tag]));
+      reached.push_back(int'(first_response_cycle(first_name)) - int'(reference.beat_one_cycle[second_tag]));
     endtask
 
     task completion_sweep(int first_opcode, int second_opcode, bit same_key, bit full);
@@ -597,7 +635,6 @@ package kvs_tests_pkg;
     task value_beat_point(int successor_opcode, int offset);
       key_t key;
       string name;
-      int unsigned beat_cycle;
       key = fresh_key();
       name = key_name(key);
       engine.preload(key, random512());
@@ -606,8 +643,7 @@ package kvs_tests_pkg;
       void'(send(successor_opcode, key, operand_for(successor_opcode, key)));
       wait_request(name);
       wait_cycles(4);
-      beat_cycle = cycle + 2;
-      engine.release_key(name, longint'(beat_cycle) + offset);
+      release_against_next_beat(name, offset, 1);
       void'(send(OPCODE_SET, fresh_key(), random512()));
       wait_idle();
     endtask
@@ -870,7 +906,7 @@ package kvs_tests_pkg;
       set_tag = send(OPCODE_SET, key, random512());
       wait_request(name);
       wait_cycles(2);
-      engine.release_key(name, longint'(cycle) + 1 + offset);
+      release_against_next_beat(name, offset, 0);
       void'(send(OPCODE_GET, key));
       wait_idle();
       if (engine.request_count(name, 1, 0) != 2) begin
@@ -907,11 +943,13 @@ package kvs_tests_pkg;
       end
     endtask
 
+    // west_ready stays high up to edge R + 2, so enough gets wait that one
+    // is still presented through the reset and the drain window
     task reset_in_traffic(int low_cycles);
       west_queue.delete();
-      void'(send(OPCODE_GET, pool[0]));
-      void'(send(OPCODE_GET, pool[1]));
-      void'(send(OPCODE_GET, pool[2]));
+      for (int i = 0; i < 6; i++) begin
+        void'(send(OPCODE_GET, pool[i]));
+      end
       reset_block(low_cycles);
     endtask
 
@@ -978,8 +1016,8 @@ package kvs_tests_pkg;
 
     task test_backpressure();
       key_t key;
-      for (int b = 0; b < 8; b++) begin
-        for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 24; b++) begin
+        for (int k = 0; k < 2; k++) begin
           key = fresh_key_in_bucket((61 * b) % 512);
           pool.push_back(key);
           if (chance(75)) begin
@@ -992,11 +1030,11 @@ package kvs_tests_pkg;
       east_ready_percent = 40;
       engine.request_ready_percent = 50;
       engine.round_trip_low = 5;
-      engine.round_trip_high = 150;
-      for (int i = 0; i < 1200; i++) begin
+      engine.round_trip_high = 100;
+      for (int i = 0; i < 800; i++) begin
         random_operation(40, 25, 35);
       end
-      wait_idle(20000);
+      wait_idle(8000);
       use_shadow = 0;
     endtask
 

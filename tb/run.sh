@@ -1,14 +1,20 @@
 #!/bin/sh
-# Usage: tb/run.sh [--design FILE] [RUN ...]
+# Usage: tb/run.sh [--rtl DIR] [--design FILE] [RUN ...]
 # RUN is a run name such as test=review or test=backpressure,seed=2; without
-# one every run of the bench is built and run in Verilator. --design replaces
-# the RTL by another top, such as a bad input from tests/cases.
+# one every run of the bench is built and run in Verilator. --rtl takes the
+# design from another folder, such as an export of a commit, and --design
+# replaces the top by another, such as a bad input from tests/cases.
 set -eu
 cd "$(dirname "$0")/.."
 
 runs_all="test=workload test=random test=forward test=review test=issues test=reset test=backpressure test=backpressure,seed=2 test=errors test=config"
 build=build/tb
 design=""
+rtl=rtl
+if [ "${1:-}" = "--rtl" ]; then
+  rtl=$2
+  shift 2
+fi
 if [ "${1:-}" = "--design" ]; then
   design=$2
   shift 2
@@ -19,10 +25,10 @@ mkdir -p $build
 list=$build/files.f
 ls macros/*.sv > $list
 if [ -n "$design" ]; then
-  ls rtl/*.sv | grep -v '^rtl/kvsched.sv$' >> $list
+  ls $rtl/*.sv | grep -v "^$rtl/kvsched.sv\$" >> $list
   echo "$design" >> $list
 else
-  ls rtl/*.sv >> $list
+  ls $rtl/*.sv >> $list
 fi
 cat tb/bench.f >> $list
 
