@@ -35,15 +35,18 @@ place: layout-inputs
 # placed timing at SS, ideal clocks
 layout-timing:
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
-	  LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=$(LAYOUT_RESULTS)/3_place.sdc
+	  LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_SDC=$(LAYOUT_RESULTS)/3_place.sdc \
+	  LAYOUT_ENDPOINTS=$(LAYOUT_LOGS)/3_endpoints.rpt
+	python3 scripts/slack_groups.py $(LAYOUT_LOGS)/3_endpoints.rpt | head -40
 
 # placed DEF, for the floorplan check and the early sign-off
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef
 
-$(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
-	LAYOUT_ODB=$< LAYOUT_DEF=$@ /usr/local/bin/laypnr -exit -no_init flow/export_def.tcl > $(LAYOUT_LOGS)/3_place_def.log 2>&1
+$(LAYOUT_RESULTS)/3_place.def $(LAYOUT_RESULTS)/3_place.v &: $(LAYOUT_RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$(LAYOUT_RESULTS)/3_place.def LAYOUT_VERILOG=$(LAYOUT_RESULTS)/3_place.v \
+	  /usr/local/bin/laypnr -exit -no_init flow/export_def.tcl > $(LAYOUT_LOGS)/3_place_def.log 2>&1
 
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def
 	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_PINS=pins \
