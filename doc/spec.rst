@@ -135,7 +135,7 @@ The select unit keeps an age matrix of ENTRIES x (ENTRIES - 1) / 2 bits (2,016 a
 says that entry i was reserved before entry j. A reservation of entry e makes every other entry older than e.
 
 In every cycle the select picks the oldest eligible entry. An entry is eligible when it is ready and loaded, unless it
-is a CAS in its read phase while the CAS register is held by another CAS. The winner's state becomes picked at the end
+is a CAS in its read phase while the CAS register is held. The winner's state becomes picked at the end
 of the cycle. This pick and the state update form the one-cycle loop of the block. Wakes from the response fast path
 set ready bits in the same cycle and are seen by the pick of the next cycle.
 
@@ -395,7 +395,8 @@ A head whose response is transferred in cycle t wakes its successor at the end o
 the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
 of t + 3, and south_req_valid is high in t + 4.
 
-A new chain head transferred at edge c has south_req_valid high in cycle c + 6.
+A get or set that becomes a new chain head, transferred at edge c, has south_req_valid high in cycle c + 6 when the
+south port is free. An atomic new head waits for its slot and issues from the station.
 
 Known weaknesses
 ----------------
