@@ -291,7 +291,8 @@ the edge on which it leaves P1 and is answered stored, so every later request is
 A counter read takes its counter at P5 and is answered hit from P6. Counters count at these points: requests, gets,
 sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, south requests when the south
 request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
-P1, configuration writes at the barrier.
+P1, configuration writes at the barrier. Gets, sets and atomics are counted by opcode, so a get with a bad key length
+counts in gets and in bad requests.
 
 Errors and retry
 ----------------
