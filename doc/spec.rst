@@ -297,7 +297,9 @@ counts in gets and in bad requests.
 Errors and retry
 ----------------
 
-An error response of an entry with fewer than three retries, while retries are enabled, makes the entry ready again.
+A response status that does not fit the request, stored to a read or hit or miss to a write, breaks the engine
+protocol and is taken as an error in every respect below, counts included. An error response of an entry with fewer
+than three retries, while retries are enabled, makes the entry ready again.
 Retries are counted for each table request, so the write of an atomic starts again from zero.
 The new request carries the same key and, for a write, the value from its slot. After the fourth failed attempt the
 operation answers engine error and completes. Its successors go to the engine as every successor does. A forwarded get

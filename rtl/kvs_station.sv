@@ -75,6 +75,7 @@ module kvs_station #(
   localparam logic [2:0] STATE_COMPUTE = 3'd5;
   localparam logic [2:0] STATE_DONE    = 3'd6;
 
+  localparam logic [2:0] OPCODE_SET = 3'd1;
   localparam logic [2:0] OPCODE_CAS = 3'd4;
 
   localparam logic [2:0] KIND_NONE   = 3'd0;
@@ -124,6 +125,8 @@ module kvs_station #(
   logic [ENTRIES-1:0] event_onehot;
   logic [ENTRIES-1:0] is_atomic;
   logic [ENTRIES-1:0] retry_allowed;
+  logic [ENTRIES-1:0] is_write;
+  logic [ENTRIES-1:0] status_error;
 
   logic       response_is_error;
   logic       any_free;
@@ -149,21 +152,24 @@ module kvs_station #(
   // response fast path
   assign response_is_error = response_status == 2'd3;
 
+  // a status that does not fit the request (stored to a read, hit or miss to a write) is taken as an error
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       is_atomic[e] = opcode[e] >= 3'd2;
       retry_allowed[e] = retry_enable && retries[e] != 2'd3;
+      is_write[e] = opcode[e] == OPCODE_SET || (is_atomic[e] && phase[e]);
+      status_error[e] = response_is_error || (is_write[e] ? response_status != 2'd2 : response_status == 2'd2);
     end
   end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       hit[e] = tag_onehot[e] && state[e] == STATE_ISSUED;
-      retry_hit[e] = hit[e] && response_is_error && retry_allowed[e];
-      final_hit[e] = hit[e] && response_is_error && !retry_allowed[e];
-      atomic_hit[e] = hit[e] && !response_is_error && is_atomic[e] && !phase[e] && response_status == 2'd0;
-      atomic_done_hit[e] = hit[e] && !response_is_error && is_atomic[e] && phase[e];
-      plain_hit[e] = hit[e] && !response_is_error && !(is_atomic[e] && (phase[e] || response_status == 2'd0));
+      retry_hit[e] = hit[e] && status_error[e] && retry_allowed[e];
+      final_hit[e] = hit[e] && status_error[e] && !retry_allowed[e];
+      atomic_hit[e] = hit[e] && !status_error[e] && is_atomic[e] && !phase[e] && response_status == 2'd0;
+      atomic_done_hit[e] = hit[e] && !status_error[e] && is_atomic[e] && phase[e];
+      plain_hit[e] = hit[e] && !status_error[e] && !(is_atomic[e] && (phase[e] || response_status == 2'd0));
       complete[e] = final_hit[e] || atomic_done_hit[e] || plain_hit[e];
       release_now[e] = (final_hit[e] || plain_hit[e]) && !holding[e];
       done_now[e] = ((final_hit[e] || plain_hit[e]) && holding[e]) || atomic_done_hit[e];
@@ -187,7 +193,7 @@ module kvs_station #(
   end
 
   assign response_dropped = response_fire && !(|hit);
-  assign response_error = response_fire && (|hit) && response_is_error;
+  assign response_error = |(hit & status_error);
   assign response_final_error = |final_hit;
 
   // a CAS whose table read is retried gives the CAS register back and claims it again when picked
