@@ -50,8 +50,8 @@ package kvs_bench_pkg;
   } key_t;
 
   // edge count, advanced by the bench at every rising edge of clk_core
-  int unsigned cycle;
-  int unsigned failures;
+  int unsigned cycle = 0;
+  int unsigned failures = 0;
 
   function automatic void check_fail(string what, longint tag = NO_TAG);
     failures++;

@@ -66,30 +66,30 @@ module kvsched_tb;
 
   // bench state
 
-  bit           west_taken;
+  bit           west_taken = 0;
   response_t    presented_response;
-  bit           response_presented;
-  bit           response_taken;
-  int unsigned  last_progress;
+  bit           response_presented = 0;
+  bit           response_taken = 0;
+  int unsigned  last_progress = 0;
   int unsigned  cycle_limit = 60000;
 
   // reset timeline, edges as counted by cycle
-  bit           reset_low;
-  int unsigned  resets_seen;
-  int unsigned  reset_edge;
-  int unsigned  reset_exit;
-  bit           reset_cleared;
-  bit           reset_hold;
-  bit           drain_window;
-  bit           outputs_known;
-  bit           response_waiting_at_exit;
+  bit           reset_low = 0;
+  int unsigned  resets_seen = 0;
+  int unsigned  reset_edge = 0;
+  int unsigned  reset_exit = 0;
+  bit           reset_cleared = 0;
+  bit           reset_hold = 0;
+  bit           drain_window = 0;
+  bit           outputs_known = 0;
+  bit           response_waiting_at_exit = 0;
 
-  bit           east_waiting;
-  logic [575:0] east_previous;
-  bit           request_waiting;
-  logic [831:0] request_previous;
-  bit           request_open;
-  int unsigned  request_presented;
+  bit           east_waiting = 0;
+  logic [575:0] east_previous = '0;
+  bit           request_waiting = 0;
+  logic [831:0] request_previous = '0;
+  bit           request_open = 0;
+  int unsigned  request_presented = 0;
 
   // monitor: every port at every rising edge
 
@@ -117,6 +117,11 @@ module kvsched_tb;
     outputs_known = resets_seen > 0 && (cycle >= reset_edge + 3 || resets_seen > 1);
     reset_hold = resets_seen > 0 && cycle >= reset_edge + 3 && (reset_low || cycle <= reset_exit + 3);
     drain_window = resets_seen > 0 && !reset_low && reset_exit != 0 && cycle >= reset_exit + 4 && cycle <= reset_exit + 3 + DRAIN_WINDOW;
+
+    // no output is judged before the first reset has acted
+    if (!outputs_known) begin
+      return;
+    end
 
     if (outputs_known) begin
       if ($isunknown({west_ready, east_valid, south_req_valid, south_rsp_ready})) begin
