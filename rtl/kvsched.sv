@@ -23,7 +23,7 @@ module kvsched (
   output logic         south_rsp_ready
 );
 
-  localparam int ENTRIES = 64;
+  localparam int ENTRIES = 56;
 
   logic         port_reset_n;
   logic         core_reset_n;
