@@ -157,7 +157,7 @@ Table requests and responses
 ----------------------------
 
 kvsched sends one table request for each engine access. Each carries a station tag, the index of the station entry
-that owns the operation (0 to ENTRIES - 1, where ENTRIES is the entry count of the specification, planned 64).
+that owns the operation (0 to ENTRIES - 1, where ENTRIES is the entry count of the specification, 56).
 
 ====================  =======================================================================================
 south_req_data bits   Field
@@ -197,10 +197,12 @@ from a real answer to that operation. This is a known weakness, and the third en
 Errors and retry
 ----------------
 
-A response with status error is counted in south errors, and the request is sent again from its entry. At most three
-retries follow the first attempt. When the fourth attempt also answers error, the operation is answered with engine
+A response with status error is counted in south errors, and the same table request is sent again from its entry.
+At most three retries follow the first attempt of each table request, so an incr, decr or CAS, which reads and then
+writes, has up to four attempts for its read and four for its write. A status that does not fit the request (stored
+to a read, hit or miss to a write) is taken as error. When the fourth attempt also answers error, the operation is answered with engine
 error and counted in engine errors. The table is then unchanged by that operation, and later operations on the same
-key go to the engine instead of taking a forwarded value from it. When the retry enable is 0, the first error is
+key read the table. When the retry enable is 0, the first error is
 answered at once with engine error.
 
 A get that was forwarded from a set before that set failed on all four attempts has already answered with the set's
@@ -311,20 +313,24 @@ accepted at rest gives the exact count.
 Throughput and latency
 ----------------------
 
-kvsched accepts one beat in every cycle in which the station has a free entry, so one get per cycle, or one two-beat
-operation every two cycles. With the planned 64 entries, the 1:1 get/set mix runs at 2/3 operation per cycle
-(533.3 M operations per second at 800 MHz) while every table round trip is at most 96 cycles and outstanding
-operations are in different buckets. A round trip is counted from the cycle of the request transfer to the cycle of
+kvsched accepts one beat per cycle, so one get per cycle, or one two-beat operation every two cycles. It holds
+west_ready low while the station has no free entry, while an answer waits for east_ready, for a cycle in which a
+station issue takes a memory read port that the pipeline needs, while a configuration write waits for earlier
+operations, and while a two-beat request waits for its value beat. With the 56 entries of the specification, the
+1:1 get/set mix runs at 2/3 operation per cycle (533.3 M operations per second at 800 MHz) while every table round
+trip is at most 84 cycles and outstanding operations are in different buckets. Each entry is held for exactly one
+round trip, so the limit is 1.5 round-trip cycles an entry (96 cycles at 64 entries, 72 at 48). A round trip is counted from the cycle of the request transfer to the cycle of
 the response transfer, both included.
 
-A forwarded get, one whose key's last operation in the station is a set, answers without an engine access. Without
+A forwarded get answers without an engine access. A get is forwarded when forwarding is enabled and the latest
+operation still in the station on its bucket (the tail of the bucket's chain) is a set of the same key. Without
 contention (east_ready high, no other answer waiting) its answer is transferred at most 9 cycles after its beat one,
 that is, in cycle c + 9 or earlier when its beat one was transferred in cycle c.
 
 A same-key successor is selected in the cycle after its head completes. A head completes in the cycle of its
-response transfer. When the head's response is transferred in cycle t and its successor needs the engine (a set,
-incr, decr or CAS behind a get, or any operation behind a head that failed), the successor's table request is
-presented with south_req_valid high in cycle t + 4, when the south port is free and no older ready entry waits. The
+response transfer. Every operation linked behind another reads or writes the table once it is woken, so when the
+head's response is transferred in cycle t, the successor's table request is presented with south_req_valid high in
+cycle t + 4, when the south port is free and no older ready entry waits. The
 three cycles after the selection are the memory read of the key, header and value and the request register.
 
 Reset
