@@ -25,8 +25,10 @@ named by their plusargs (test=review and so on), model runs by the model, and la
    * - 2
      - The third get of a same-key chain reads the released slot of its predecessor.
      - high
-     - A forwarded value is written into the successor's own slot as part of the completion.
-     - pipeline model; test=review, get get get, get get incr, set get get
+     - No operation reads another entry's slot after that entry is released. A successor reads the table once it is
+       woken, and a forwarded get reads the slot of a live set, which is held until the read ends.
+     - test=review, get get get, get get incr, set get get; the pipeline model checks the plan's forward copies,
+       which the design does not build
    * - 3
      - Forwarded gets overtake earlier answers on the same key, so answers leave out of order.
      - high
@@ -99,20 +101,21 @@ named by their plusargs (test=review and so on), model runs by the model, and la
      - Forwarding to an atomic copies only a 64-bit lane of the set's value, so the get behind the atomic, and the
        atomic's table write, lose the other 448 bits.
      - high
-     - The atomic's operands are read out of its slot before the whole word is copied in. Only lane 0 changes, and
-       the full word goes to the table and to the next successor.
-     - test=review, set, mismatching CAS, get on one key, and incr and decr alike; pipeline model
+     - An atomic never takes a forwarded value. It reads its whole word from the table, changes only lane 0, and
+       writes the whole word back. The pipeline model shows the failure of the lane copy and the rule that mends it.
+     - test=issues, set, mismatching CAS, get on one key, and incr and decr alike; pipeline model
    * - 16
      - The response fast path releases an entry on an error response, so a get in P4 becomes a new head and the
        entry can be reserved while its set must be retried.
      - high
      - The status bits come from the pins into the fast path, and an error blocks release, wake and the P4
        completion check in that cycle.
-     - test=review, an error response swept against a same-key get in P4; pipeline model; fast-path timing
+     - test=issues, an error response swept against a same-key get in P4; pipeline model; fast-path timing
    * - 17
      - A stream of forwarded gets holds the key and value read ports every cycle, so the set they read from is
        woken but never issued.
      - medium
      - A selected station entry has priority over the pipeline on the key, header and value read ports, and the
        pipeline stalls for that cycle.
-     - test=review, gets every cycle behind a woken set, with a bound on its issue; pipeline model liveness
+     - test=issues, gets every cycle behind a woken set, with a bound on its issue; pipeline model, where the
+       pipeline's priority deadlocks

@@ -140,6 +140,19 @@ Rules for the specification
 17. An entry is not selected while its P5 writes are pending.
 18. A set with a forwarded get in P5 completes normally, and its entry is not reserved until that read is done.
 
+Rules and the design as built
+-----------------------------
+
+The design keeps rules 1 to 11 and 15 to 18. It departs from the models in two places, and neither departure is
+model-checked.
+
+- Rule 8: the design repeats a failed atomic write itself, with the whole new word that its value slot holds, instead
+  of starting again from the table read. The south model carries no atomics, so neither choice is checked there.
+- Rules 12 to 14: the design builds no forward copies. Every operation linked behind another reads or writes the
+  table once it is woken, and only a get whose bucket tail is a live set on its key is answered from the station.
+  The pipeline model's forward copies are therefore a mechanism that the RTL lacks, and its data checks of them say
+  nothing about the RTL. A model of the design as built, with successors that read the table, is not written.
+
 What the models leave out
 -------------------------
 
