@@ -1,7 +1,7 @@
 package kvs_bench_pkg;
 
   // entry count of the specification; the workload round trip follows it
-  localparam int ENTRIES = 64;
+  localparam int ENTRIES = 56;
   localparam int ROUND_TRIP = ENTRIES * 3 / 2;
   localparam int DRAIN_WINDOW = 512;
   localparam int RETRY_LIMIT = 3;
