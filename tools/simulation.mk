@@ -1,36 +1,23 @@
-# Bench runs in Verilator, as sign-off builds them, and in Poppy with four states. The runs are the plusargs of
-# design.json, so both simulators and sign-off run the same list.
+# The bench runs in Verilator through tb/run.sh, as sign-off builds it, and in Poppy with four states from the
+# same file list. The runs are the plusargs of design.json.
 SIM_DIR ?= build/sim
-SIM_FILES ?= tb/files.f
-SIM_TOP ?= kvsched_tb
-SIM_PERIOD ?= 1.25
-SIM_THREADS ?= 2
-SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-SIM_SOURCES = $(shell sed -e '/^+/d' $(SIM_FILES))
+SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: sim sim-poppy
 
-$(SIM_DIR)/verilator/bench: $(SIM_FILES) $(SIM_SOURCES) tb/kvs_tests.svh
-	mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique -j $(SIM_THREADS) \
-	  --Mdir $(SIM_DIR)/verilator/obj --top-module $(SIM_TOP) -o ../bench -f $(SIM_FILES) \
-	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -30 $(SIM_DIR)/verilator/build.log; exit 1)
+sim:
+	sh tb/run.sh $(SIM_RUNS)
 
 # each run must end in BENCH PASS
-sim: $(SIM_DIR)/verilator/bench
-	@status=0; for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/verilator/$$(echo $$run | tr -d '+').log; \
-	  $(SIM_DIR)/verilator/bench $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	  last=$$(tail -1 $$log); grep -h '^FIGURE' $$log; \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run: $$last"; status=1; fi; \
-	done; exit $$status
-
 sim-poppy:
 	mkdir -p $(SIM_DIR)/poppy
+	ls macros/*.sv rtl/*.sv > $(SIM_DIR)/poppy/files.f
+	cat tb/bench.f >> $(SIM_DIR)/poppy/files.f
 	@status=0; for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/poppy/$$(echo $$run | tr -d '+').log; \
-	  poppy sim -f $(SIM_FILES) --top $(SIM_TOP) $$(echo $$run | tr ',' ' ') +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	  last=$$(tail -1 $$log); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run: $$last"; status=1; fi; \
+	  log=$(SIM_DIR)/poppy/$$(echo $$run | tr '=,' '__').log; \
+	  poppy sim -f $(SIM_DIR)/poppy/files.f --top kvsched_tb --timescale 1ns/1ps --threads 3 \
+	    $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=1.25 > $$log 2>&1; \
+	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)$$' $$log | tail -1); \
+	  echo "$$run $${verdict:-BENCH ERROR} $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  if [ "$$verdict" != "BENCH PASS" ]; then status=1; fi; \
 	done; exit $$status
