@@ -1,0 +1,59 @@
+kvsched runs
+============
+
+Every run that decided something is listed here, failed ones too. Timing is setup at SS (0.63 V, 100 C) with scan
+flip-flops, clock gates, 5% OCV, 10% on the macros, 30 ps uncertainty and ideal clocks, read from the placed database
+with placement parasitics. Overflow is the global route estimate's total overflow in tracks. Hold, DRC and the
+sign-off figures come once the clock tree and routing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Entries
+     - Stage reached
+     - Cells
+     - WNS ps
+     - TNS ns
+     - Hold
+     - Overflow
+     - DRC
+     - Core um
+     - Record
+   * - 1
+     - working tree before c3a9a6e
+     - 64
+     - detailed placement
+     - 53,577 synthesized, 64,051 placed
+     - -194.9
+     - -589.5
+     - not run
+     - 117
+     - not run
+     - 218.70 x 109.35
+     - first_placement.rst
+   * - 2
+     - af270be
+     - 64
+     - detailed placement
+     - 53,699 synthesized
+     - -232.1
+     - -373.9
+     - not run
+     - not run
+     - not run
+     - 219.24 x 109.62
+     - first_placement.rst
+   * - 3
+     - 827bde3
+     - 56
+     - detailed placement
+     - 49,873 synthesized
+     - -197.3
+     - -296.4
+     - not run
+     - 60
+     - not run
+     - 213.84 x 106.92
+     - entry_count.rst
