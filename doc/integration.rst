@@ -1,0 +1,79 @@
+kvsched integration notes
+=========================
+
+kvsched is one hardened block, instantiated once for each port of the NIC. It has one clock, one reset and no
+asynchronous input in function. This note gives what the chip needs to place, connect, time and test it. The ports
+and their behaviour are defined in the kvsched interface manual.
+
+Neighbours and pins
+-------------------
+
+=====================  ========  ==========================================================================
+Neighbour              Edge      Ports
+=====================  ========  ==========================================================================
+request parser         west      west_valid, west_data[575:0], west_ready
+response builder       east      east_valid, east_data[575:0], east_ready
+hash-table engine      south     south_req_* in the middle third, south_rsp_* in the east third
+clock, reset, scan     north     clk_core in the middle, rst_n, scan_en, scan_in[15:0], scan_out[15:0]
+=====================  ========  ==========================================================================
+
+The pin order files in pins/ give the exact order on each edge, one port bit a line. The west edge follows the
+parser's output order, west_valid and west_ready at the north end and west_data[575] down to west_data[0]. The
+neighbours should place their pins in the same order to keep the buses straight.
+
+Timing budgets
+--------------
+
+Every budget counts from the mean clock arrival at the block's registers. Inputs are driven by BUFx4_ASAP7_75t_L
+and outputs see 10 fF in the block's sign-off.
+
+============================  =================  ================================================================
+Ports                         External delay     Time left inside the block at 800 MHz
+============================  =================  ================================================================
+west_*, east_*                560 ps             660 ps
+south_*                       680 ps             540 ps, used by the response fast path from south_rsp_valid and
+                                                 south_rsp_data[7:0]
+rst_n, scan_en, scan_*        500 ps             720 ps
+============================  =================  ================================================================
+
+All outputs come from registers. All inputs but south_rsp_valid and south_rsp_data[7:0] reach registers through
+buffers alone. The clock's insertion delay and skew are given here once the tree is built.
+
+Reset
+-----
+
+rst_n is active low and synchronous to clk_core. The block registers it and spreads it through two more stages. The
+ready and valid outputs go low two cycles after rst_n is sampled low, and every other register resets a cycle
+later. After rst_n is sampled high the block drains the engine for 512 cycles, accepting and dropping every table
+response and sending no table request, and then raises west_ready. The interface manual gives the timeline edge by
+edge.
+
+Hash-table engine
+-----------------
+
+The block relies on four properties of the engine, which the chip must hold: it serves this block's keys to no other
+requester, a write stores unless it answers error, it answers every request exactly once, and it presents each
+response within 512 cycles of its request, not counting cycles in which south_rsp_ready is low. A duplicate answer
+to a tag that has a new owner cannot be detected.
+
+Power
+-----
+
+The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 and M9 inside the block carry power
+only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
+grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
+less the block's measured drop, which the runs record once the block is routed.
+
+Scan
+----
+
+Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i], with 734
+or 735 flip-flops at the placement of run 3. Every scan flip-flop inverts, so the value at scan_out[i] is the bit
+shifted in that many cycles earlier, inverted when the chain's length is odd. The chain lengths are final once the
+routed block is signed off, and its scan definition is then handed over with it.
+
+Hand-off views
+--------------
+
+The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of each mode, built by make
+from the routed database. The clock tree, routing and these views are not yet built at this point of the design.
