@@ -77,9 +77,15 @@ Every stage register of P1 to P6 holds 512 data bits and the decoded control. A 
 for its key. A value beat uses all 512 bits. P6 uses its data bits for a counter value or for a forwarded value that
 the east register could not take.
 
+The stage registers are clocked through clock gates. The gate of P1 opens when a beat enters P1, and the gate of P2 to
+P6, which also clocks the bucket images of P3 to P5, opens when the pipeline advances. The advance therefore reaches a
+few gate enables instead of a hold multiplexer on every bit. P1 tells a beat one from a value beat by the beat type in
+P0, so its data input does not wait for the advance.
+
 The pipeline stops for a cycle in these cases, all of which hold P1 to P6 and the feed into P1.
 
-- P4 needs an entry and none is free or released in that cycle.
+- P4 needs an entry and none is free or released in that cycle. Whether an entry is free comes from the status
+  flops, and only a full station waits for the release of the response fast path.
 - P6 has an answer and the east register is full and not taken in that cycle.
 - The read stage of a station issue uses the key memory read port while P2 holds a beat one.
 - The read stage or the response path uses the value memory read port while P5 holds a forwarded get.
@@ -110,7 +116,7 @@ length        6      key length in bytes
 previous      6      entry of the predecessor in the chain, valid while waiting
 has next      1      a successor is linked behind this entry
 retries       2      error responses retried so far
-holding       1      a forwarded get between P4 and the end of P5 reads this entry's value slot
+holding       1      a forwarded get between P4 and its first cycle in P6 reads this entry's value slot
 ============  =====  =================================================================================================
 
 ===========  =========================================================================================================
@@ -136,8 +142,8 @@ says that entry i was reserved before entry j. A reservation of entry e makes ev
 
 In every cycle the select picks the oldest eligible entry. An entry is eligible when it is ready and loaded, unless it
 is a CAS in its read phase while the CAS register is held. The winner's state becomes picked at the end
-of the cycle. This pick and the state update form the one-cycle loop of the block. Wakes from the response fast path
-set ready bits in the same cycle and are seen by the pick of the next cycle.
+of the cycle. This pick and the state update form the one-cycle loop of the block. A waiting entry that is woken in
+this cycle (see P4 outcomes) is eligible as if it were ready.
 
 A pick in cycle s starts a station issue.
 
@@ -205,10 +211,13 @@ of the P4 decision corrects the bucket images of the operations in P1 to P3 that
 completes in the P4 cycle is not live, so its operation becomes a new chain head and can still go straight south. No
 operation is ever linked behind a completed entry.
 
-A head completes in the cycle of its response transfer. Each waiting entry compares its predecessor with the tag on
-the pins, so its successor is ready at the end of that cycle without a next-pointer lookup, and is picked in the next
-cycle when it is the oldest eligible entry. A forwarded get holds the set it reads from, so a set
-that completes while such a read is in P5 is done but not free until the read has ended.
+A head completes in the cycle of its response transfer. The completion and the pin tag are registered at the end of
+that cycle. In the next cycle each waiting entry compares its predecessor with the registered tag, and the successor
+that matches is eligible at once, without a next-pointer lookup, and is picked in that cycle when it is the oldest
+eligible entry. It becomes ready at the end of the cycle otherwise. A head whose CAS compare fails completes from the
+capture register and sets its successor ready directly. A forwarded get holds the set it reads from until the get's
+first cycle in P6, unless the get behind it reads the same set, so a set that completes while such a read is in P5 is
+done until then and free in the next cycle.
 
 Forwarding rules
 ----------------
@@ -258,10 +267,15 @@ cycle of the transfer it decodes the tag, looks up the entry's state, opcode and
 retry and completion vectors, the P4 completion check and the allocation of a released entry. The same pin tag is the
 header memory read address. This path has the 540 ps south window.
 
+For every entry and each of the four statuses, the outcome of a response (retry, final error, atomic compute,
+completion, release) is prepared from the status flops before the response arrives. The pins then select one entry by
+the decoded tag and one outcome by the status bits, so the release, the allocation of a released entry and the stall
+of a full station are a few gate levels behind the pins.
+
 =========================================  ==========================================================================
 Response                                   Action in the transfer cycle
 =========================================  ==========================================================================
-tag not issued, or drain window            dropped and counted, nothing else
+tag not issued, or drain window            dropped and counted, passes C with kind none and no other effect
 error, retries left and retry enabled      counted in south errors, retries plus one, entry ready again. No release,
                                            no wake and no P4 completion in this cycle, so a set stays the live tail
 error, last attempt                        counted in south errors and engine errors, answered engine error, released
@@ -272,7 +286,10 @@ atomic write, not error                    successor woken, state done until the
 =========================================  ==========================================================================
 
 A captured response goes into the capture register C, or into the skid entry S when C is busy. south_rsp_ready comes
-from a flop and is high while S is empty. The header word read at the transfer edge is kept with the response. C
+from a flop and is high while S is empty. Every transfer loads C, or S when C is busy, dropped responses included,
+so that no load waits for the classification of the response. The kind of the response (none for a dropped one) is
+stored with it, and a response of kind none leaves C in its first cycle without an answer. The header word read at
+the transfer edge is kept with the response. C
 forms the answer in its first cycle. For an atomic it reads the slot in its first cycle and answers in its second
 (write response) or computes as the Atomics table gives, and an atomic is freed there.
 
@@ -291,7 +308,8 @@ the edge on which it leaves P1 and is answered stored, so every later request is
 A counter read takes its counter at P5 and is answered hit from P6. Counters count at these points: requests, gets,
 sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, south requests when the south
 request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
-P1, configuration writes at the barrier. Gets, sets and atomics are counted by opcode, so a get with a bad key length
+P1, configuration writes at the barrier. Each event is registered and counted one cycle later, which keeps the late
+events of the response fast path and of the pipeline advance off the counter bits. Gets, sets and atomics are counted by opcode, so a get with a bad key length
 counts in gets and in bad requests.
 
 Errors and retry
@@ -394,7 +412,8 @@ A forwarded get transferred at edge c is in P4 at cycle c + 5, reads the set's s
 takes the word in P6 into the east register at edge c + 7, and is transferred at edge c + 8 when east_ready is high.
 That is 8 cycles, one within the limit of 9.
 
-A head whose response is transferred in cycle t wakes its successor at the end of t. The select picks it in t + 1,
+A head whose response is transferred in cycle t wakes its successor through the registered tag in t + 1, and the
+select picks it in t + 1,
 the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
 of t + 3, and south_req_valid is high in t + 4.
 

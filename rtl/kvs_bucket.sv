@@ -1,6 +1,7 @@
 module kvs_bucket (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        advance,
   input  logic        fresh,
@@ -12,7 +13,7 @@ module kvs_bucket (
   input  logic [8:0]  p5_bucket,
 
   // P4 decision and the operation in P5
-  input  logic        p4_reserve,
+  input  logic        p4_wants_entry,
   input  logic [5:0]  p4_entry,
   input  logic        p5_reserve,
   input  logic [5:0]  p5_entry,
@@ -50,6 +51,8 @@ module kvs_bucket (
   logic [7:0]  p5_byte;
   logic        p5_write;
   logic [5:0]  scrub_address;
+  logic        hold_clock;
+  logic        advance_clock;
 
   function automatic logic [7:0] tail_byte(input logic [5:0] entry);
     tail_byte = {~^{1'b1, entry}, 1'b1, entry};
@@ -88,23 +91,48 @@ module kvs_bucket (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       scrub_address <= '0;
-      image_p2 <= '0;
-      image_p3 <= '0;
-      image_p4 <= '0;
-      image_p5 <= '0;
       bypass <= '0;
       collision <= 1'b0;
     end else begin
       scrub_address <= scrub_address + 6'd1;
       collision <= p5_write && read_bucket[8:3] == p5_bucket[8:3];
       bypass <= p5_after;
-      if (advance) begin
-        image_p3 <= correct(p2_current, p2_bucket, p4_reserve, p4_bucket, p4_byte);
-        image_p4 <= correct(image_p3, p3_bucket, p4_reserve, p4_bucket, p4_byte);
-        image_p5 <= p4_after;
-      end else begin
-        image_p2 <= p2_current;
-      end
+    end
+  end
+
+  // P2 keeps its word while the pipeline holds, and the images move on the advance, each through a clock gate
+  kvs_clock_gate u_hold_gate (
+    .clock       (clock),
+    .enable      ((fresh && !advance) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    if (!reset_n) begin
+      image_p2 <= '0;
+    end else begin
+      image_p2 <= p2_current;
+    end
+  end
+
+  // a reservation in P4 happens exactly when the pipeline advances with an operation that wants an entry
+  kvs_clock_gate u_advance_gate (
+    .clock       (clock),
+    .enable      (advance || !reset_n),
+    .test_enable (scan_en),
+    .gated_clock (advance_clock)
+  );
+
+  always_ff @(posedge advance_clock) begin
+    if (!reset_n) begin
+      image_p3 <= '0;
+      image_p4 <= '0;
+      image_p5 <= '0;
+    end else begin
+      image_p3 <= correct(p2_current, p2_bucket, p4_wants_entry, p4_bucket, p4_byte);
+      image_p4 <= correct(image_p3, p3_bucket, p4_wants_entry, p4_bucket, p4_byte);
+      image_p5 <= p4_after;
     end
   end
 

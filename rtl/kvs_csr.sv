@@ -5,6 +5,7 @@ module kvs_csr #(
   input  logic         rst_n,
   output logic         port_reset_n,
   output logic         core_reset_n,
+  input  logic         scan_en,
 
   input  logic         seed_write_valid,
   input  logic [269:0] seed_write_data,
@@ -28,7 +29,9 @@ module kvs_csr #(
   logic        reset_second;
   logic [9:0]  drain_count;
   logic [31:0] counter [12];
+  logic [11:0] counted;
   logic [269:0] seed_reset_value;
+  logic        seed_clock;
 
   // reset chain, the first stage resets the port controls one cycle early
   always_ff @(posedge clock) begin
@@ -47,19 +50,38 @@ module kvs_csr #(
   end
 
   // configuration registers
-  always_ff @(posedge clock) begin
+  kvs_clock_gate u_seed_gate (
+    .clock       (clock),
+    .enable      (seed_write_valid || !core_reset_n),
+    .test_enable (scan_en),
+    .gated_clock (seed_clock)
+  );
+
+  always_ff @(posedge seed_clock) begin
     if (!core_reset_n) begin
       seed <= seed_reset_value;
+    end else begin
+      seed <= seed_write_data;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!core_reset_n) begin
       forward_enable <= 1'b1;
       retry_enable <= 1'b1;
+    end else if (enables_write_valid) begin
+      forward_enable <= enables_write_data[0];
+      retry_enable <= enables_write_data[1];
+    end
+  end
+
+  // Events are registered before they are counted, so that the late events of the response fast path and the
+  // pipeline advance reach one flop each instead of every counter bit.
+  always_ff @(posedge clock) begin
+    if (!core_reset_n) begin
+      counted <= '0;
     end else begin
-      if (seed_write_valid) begin
-        seed <= seed_write_data;
-      end
-      if (enables_write_valid) begin
-        forward_enable <= enables_write_data[0];
-        retry_enable <= enables_write_data[1];
-      end
+      counted <= count_event;
     end
   end
 
@@ -68,7 +90,7 @@ module kvs_csr #(
     for (int i = 0; i < 12; i++) begin
       if (!core_reset_n) begin
         counter[i] <= '0;
-      end else if (count_event[i]) begin
+      end else if (counted[i]) begin
         counter[i] <= counter[i] + 32'd1;
       end
     end

@@ -141,12 +141,18 @@ module kvs_ingress (
 
   // stage registers P1 to P6
   logic         stage_valid    [1:LAST];
-  logic         stage_beat_one [1:LAST];
-  logic [3:0]   stage_opcode   [1:LAST];
-  logic [5:0]   stage_length   [1:LAST];
-  logic [7:0]   stage_flow     [1:LAST];
-  logic [31:0]  stage_tag      [1:LAST];
-  logic [1:0]   stage_error    [1:LAST];
+  logic         p1_beat_one;
+  logic [3:0]   p1_opcode;
+  logic [5:0]   p1_length;
+  logic [7:0]   p1_flow;
+  logic [31:0]  p1_tag;
+  logic [1:0]   p1_error;
+  logic         stage_beat_one [2:LAST];
+  logic [3:0]   stage_opcode   [2:LAST];
+  logic [5:0]   stage_length   [2:LAST];
+  logic [7:0]   stage_flow     [2:LAST];
+  logic [31:0]  stage_tag      [2:LAST];
+  logic [1:0]   stage_error    [2:LAST];
   logic [8:0]   stage_bucket   [2:LAST];
   logic [5:0]   stage_entry    [5:LAST];
   logic         stage_reserve  [5:LAST];
@@ -285,12 +291,12 @@ module kvs_ingress (
   end
 
   // framing check of P1 against the beat register
-  assign p1_two_beat = stage_valid[1] && stage_beat_one[1] && two_beat(stage_opcode[1])
-                    && stage_error[1] != ERROR_FRAMING;
-  assign p1_value_ok = beat_valid && beat_type == 2'd2 && beat_header[63:32] == stage_tag[1];
+  assign p1_two_beat = stage_valid[1] && p1_beat_one && two_beat(p1_opcode)
+                    && p1_error != ERROR_FRAMING;
+  assign p1_value_ok = beat_valid && beat_type == 2'd2 && beat_header[63:32] == p1_tag;
   assign p1_framing = p1_two_beat && beat_valid && !p1_value_ok;
-  assign p1_config = stage_valid[1] && stage_beat_one[1] && stage_error[1] == ERROR_NONE
-                  && (stage_opcode[1] == OPCODE_SEED || stage_opcode[1] == OPCODE_ENABLES);
+  assign p1_config = stage_valid[1] && p1_beat_one && p1_error == ERROR_NONE
+                  && (p1_opcode == OPCODE_SEED || p1_opcode == OPCODE_ENABLES);
   assign barrier_clear = station_empty && !stage_valid[2] && !stage_valid[3] && !stage_valid[4]
                       && !stage_valid[5] && !stage_valid[6];
   assign p1_ready = stage_valid[1] && (!p1_two_beat || beat_valid) && (!p1_config || p1_framing || barrier_clear);
@@ -299,18 +305,18 @@ module kvs_ingress (
 
   assign beat_stray = beat_valid && beat_type != 2'd1 && !p1_two_beat;
   assign beat_consumed = p1_two_beat && p1_leave && beat_type != 2'd1;
-  assign beat_to_p1_value = p1_two_beat && p1_leave && p1_value_ok && stage_opcode[1] != OPCODE_SEED;
+  assign beat_to_p1_value = p1_two_beat && p1_leave && p1_value_ok && p1_opcode != OPCODE_SEED;
   assign beat_to_p1_one = beat_valid && beat_type == 2'd1 && p1_free;
   assign beat_to_p1 = beat_to_p1_value || beat_to_p1_one;
   assign beat_free = !beat_valid || beat_to_p1_one || beat_consumed || beat_stray;
 
-  assign seed_write_valid = p1_leave && p1_config && !p1_framing && stage_opcode[1] == OPCODE_SEED;
+  assign seed_write_valid = p1_leave && p1_config && !p1_framing && p1_opcode == OPCODE_SEED;
   assign seed_write_data = beat_data[269:0];
-  assign enables_write_valid = p1_leave && p1_config && stage_opcode[1] == OPCODE_ENABLES;
+  assign enables_write_valid = p1_leave && p1_config && p1_opcode == OPCODE_ENABLES;
   assign enables_write_data = stage_data[1][1:0];
 
   assign hash_key = stage_data[1][255:0];
-  assign hash_length = stage_length[1];
+  assign hash_length = p1_length;
 
   // counting points
   assign count_request = beat_to_p1_one;
@@ -320,7 +326,7 @@ module kvs_ingress (
   assign count_bad = beat_to_p1_one && beat_bad;
   assign count_framing = (p1_leave && p1_framing) || beat_stray;
   assign count_configuration = seed_write_valid || enables_write_valid;
-  assign count_forwarded = advance && p4_forward;
+  assign count_forwarded = advance_other && p4_forward;
 
   // pipeline advance
   assign p5_beat_needs_write = stage_valid[5] && !stage_beat_one[5] && stage_valid[6] && stage_reserve[6]
@@ -340,13 +346,28 @@ module kvs_ingress (
     .gated_clock (p1_clock)
   );
 
+  // the beat type tells the two loads apart, so no late signal selects the data
   always_ff @(posedge p1_clock) begin
     if (!reset_n) begin
       p1_data <= '0;
-    end else if (beat_to_p1_one) begin
-      p1_data <= {256'd0, beat_key};
+      p1_beat_one <= 1'b0;
+      p1_opcode <= '0;
+      p1_length <= '0;
+      p1_flow <= '0;
+      p1_tag <= '0;
+      p1_error <= ERROR_NONE;
     end else begin
-      p1_data <= beat_data[511:0];
+      if (beat_type == 2'd1) begin
+        p1_data <= {256'd0, beat_key};
+      end else begin
+        p1_data <= beat_data[511:0];
+      end
+      p1_beat_one <= beat_type == 2'd1;
+      p1_opcode <= beat_opcode;
+      p1_length <= beat_length;
+      p1_flow <= beat_header[19:12];
+      p1_tag <= beat_header[63:32];
+      p1_error <= beat_bad ? ERROR_BAD : ERROR_NONE;
     end
   end
 
@@ -357,13 +378,55 @@ module kvs_ingress (
     .gated_clock (middle_clock)
   );
 
+  // P2 to P6 move on the gated clock, so the advance drives one gate enable instead of a hold on every bit
   always_ff @(posedge middle_clock) begin
-    for (int k = 2; k <= 5; k++) begin
-      if (!reset_n) begin
+    if (!reset_n) begin
+      for (int k = 2; k <= 5; k++) begin
         middle_data[k] <= '0;
-      end else begin
+      end
+      for (int k = 2; k <= LAST; k++) begin
+        stage_beat_one[k] <= 1'b0;
+        stage_opcode[k] <= '0;
+        stage_length[k] <= '0;
+        stage_flow[k] <= '0;
+        stage_tag[k] <= '0;
+        stage_error[k] <= ERROR_NONE;
+        stage_bucket[k] <= '0;
+      end
+      for (int k = 5; k <= LAST; k++) begin
+        stage_entry[k] <= '0;
+        stage_reserve[k] <= 1'b0;
+        stage_forward[k] <= 1'b0;
+        stage_tail[k] <= '0;
+      end
+    end else begin
+      for (int k = 2; k <= 5; k++) begin
         middle_data[k] <= stage_data[k - 1];
       end
+      stage_beat_one[2] <= p1_beat_one;
+      stage_opcode[2] <= p1_opcode;
+      stage_length[2] <= p1_length;
+      stage_flow[2] <= p1_flow;
+      stage_tag[2] <= p1_tag;
+      stage_error[2] <= p1_framing ? ERROR_FRAMING : p1_error;
+      stage_bucket[2] <= hash_bucket;
+      for (int k = 3; k <= LAST; k++) begin
+        stage_beat_one[k] <= stage_beat_one[k - 1];
+        stage_opcode[k] <= stage_opcode[k - 1];
+        stage_length[k] <= stage_length[k - 1];
+        stage_flow[k] <= stage_flow[k - 1];
+        stage_tag[k] <= stage_tag[k - 1];
+        stage_error[k] <= stage_error[k - 1];
+        stage_bucket[k] <= stage_bucket[k - 1];
+      end
+      stage_entry[5] <= alloc_index;
+      stage_reserve[5] <= p4_wants_entry;
+      stage_forward[5] <= p4_forward;
+      stage_tail[5] <= p4_tail;
+      stage_entry[LAST] <= stage_entry[5];
+      stage_reserve[LAST] <= stage_reserve[5];
+      stage_forward[LAST] <= stage_forward[5];
+      stage_tail[LAST] <= stage_tail[5];
     end
   end
 
@@ -399,21 +462,6 @@ module kvs_ingress (
     if (!reset_n) begin
       for (int k = 1; k <= LAST; k++) begin
         stage_valid[k] <= 1'b0;
-        stage_beat_one[k] <= 1'b0;
-        stage_opcode[k] <= '0;
-        stage_length[k] <= '0;
-        stage_flow[k] <= '0;
-        stage_tag[k] <= '0;
-        stage_error[k] <= ERROR_NONE;
-      end
-      for (int k = 2; k <= LAST; k++) begin
-        stage_bucket[k] <= '0;
-      end
-      for (int k = 5; k <= LAST; k++) begin
-        stage_entry[k] <= '0;
-        stage_reserve[k] <= 1'b0;
-        stage_forward[k] <= 1'b0;
-        stage_tail[k] <= '0;
       end
       fresh <= 1'b0;
       p5_written <= 1'b0;
@@ -424,43 +472,15 @@ module kvs_ingress (
 
       if (beat_to_p1) begin
         stage_valid[1] <= 1'b1;
-        stage_beat_one[1] <= beat_to_p1_one;
-        stage_opcode[1] <= beat_opcode;
-        stage_length[1] <= beat_length;
-        stage_flow[1] <= beat_header[19:12];
-        stage_tag[1] <= beat_header[63:32];
-        stage_error[1] <= beat_bad ? ERROR_BAD : ERROR_NONE;
       end else if (p1_leave) begin
         stage_valid[1] <= 1'b0;
       end
 
       if (advance) begin
         stage_valid[2] <= p1_leave;
-        stage_beat_one[2] <= stage_beat_one[1];
-        stage_opcode[2] <= stage_opcode[1];
-        stage_length[2] <= stage_length[1];
-        stage_flow[2] <= stage_flow[1];
-        stage_tag[2] <= stage_tag[1];
-        stage_error[2] <= p1_framing ? ERROR_FRAMING : stage_error[1];
-        stage_bucket[2] <= hash_bucket;
         for (int k = 3; k <= LAST; k++) begin
           stage_valid[k] <= stage_valid[k - 1];
-          stage_beat_one[k] <= stage_beat_one[k - 1];
-          stage_opcode[k] <= stage_opcode[k - 1];
-          stage_length[k] <= stage_length[k - 1];
-          stage_flow[k] <= stage_flow[k - 1];
-          stage_tag[k] <= stage_tag[k - 1];
-          stage_error[k] <= stage_error[k - 1];
-          stage_bucket[k] <= stage_bucket[k - 1];
         end
-        stage_entry[5] <= alloc_index;
-        stage_reserve[5] <= p4_reserve;
-        stage_forward[5] <= p4_forward;
-        stage_tail[5] <= p4_tail;
-        stage_entry[LAST] <= stage_entry[5];
-        stage_reserve[LAST] <= stage_reserve[5];
-        stage_forward[LAST] <= stage_forward[5];
-        stage_tail[LAST] <= stage_tail[5];
         p5_written <= 1'b0;
         p6_captured <= 1'b0;
         p6_sent <= 1'b0;
@@ -497,7 +517,7 @@ module kvs_ingress (
   assign reserve_bucket = stage_bucket[4];
   assign reserve_length = stage_length[4];
   assign link_valid = p4_reserve && p4_link;
-  assign hold_set_valid = advance && p4_forward;
+  assign hold_set_valid = advance_other && p4_forward;
   assign hold_set_index = p4_tail;
 
   always_comb begin
@@ -542,8 +562,11 @@ module kvs_ingress (
 
   assign forward_read_valid = stage_valid[5] && stage_forward[5];
   assign forward_read_index = stage_tail[5];
-  assign hold_clear_valid = advance && stage_valid[5] && stage_forward[5];
-  assign hold_clear_index = stage_tail[5];
+  // A forwarded get releases its hold in its first cycle in P6, from flops, unless the get behind it reads the same
+  // slot. The set it read from is therefore freed one cycle later than the read requires.
+  assign hold_clear_valid = fresh && stage_valid[LAST] && stage_forward[LAST]
+                         && !(stage_valid[5] && stage_forward[5] && stage_tail[5] == stage_tail[LAST]);
+  assign hold_clear_index = stage_tail[LAST];
   assign counter_index = stage_data[5][3:0];
 
   // P6 answers

@@ -33,9 +33,7 @@ module kvs_link (
   // station
   input  logic         tail_live,
   input  logic         tail_live_static,
-  input  logic [5:0]   p4_tail,
-  input  logic         response_fire,
-  input  logic [5:0]   response_tag,
+  input  logic         tail_responding,
   input  logic [2:0]   tail_opcode,
   output logic [5:0]   length_index,
   input  logic [5:0]   length_of_index,
@@ -83,7 +81,7 @@ module kvs_link (
       p4_override <= 1'b0;
       p4_memory_match <= 1'b0;
     end else if (advance) begin
-      if (p4_reserve && p2_bucket == p4_bucket) begin
+      if (p4_wants_entry && p2_bucket == p4_bucket) begin
         p3_override_valid <= 1'b1;
         p3_override <= p2_same_as_p4;
       end else if (fresh && p5_reserve && p2_bucket == p5_bucket) begin
@@ -93,7 +91,7 @@ module kvs_link (
         p3_override_valid <= 1'b0;
         p3_override <= 1'b0;
       end
-      if (p4_reserve && p3_bucket == p4_bucket) begin
+      if (p4_wants_entry && p3_bucket == p4_bucket) begin
         p4_override_valid <= 1'b1;
         p4_override <= p3_same_as_p4;
       end else begin
@@ -111,7 +109,7 @@ module kvs_link (
   // A get does not forward from a set that has any response in this cycle. This keeps the full completion check of
   // the fast path out of the reservation.
   assign p4_forward = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live_static && p4_same_key
-                   && tail_opcode == OPCODE_SET && !(response_fire && response_tag == p4_tail);
+                   && tail_opcode == OPCODE_SET && !tail_responding;
   assign p4_wants_entry = p4_entry_op && !p4_forward;
   assign p4_link = p4_wants_entry && tail_live;
   assign p4_new_head = p4_wants_entry && !tail_live;

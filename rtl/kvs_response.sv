@@ -83,7 +83,6 @@ module kvs_response (
   logic [63:0]  capture_operand;
   logic [63:0]  capture_swap;
 
-  logic         take;
   logic         capture_free;
   logic         capture_leave;
   logic         load_from_skid;
@@ -112,8 +111,6 @@ module kvs_response (
   assign response_status = south_rsp_data[7:6];
   assign header_read_enable = response_fire;
   assign header_read_address = south_rsp_data[5:0];
-
-  assign take = response_fire && response_kind != KIND_NONE;
 
   // answer of the capture register
   assign header = capture_header_pending ? header_read_data[43:0] : capture_header;
@@ -186,14 +183,17 @@ module kvs_response (
                                    && (capture_kind == KIND_PLAIN || capture_kind == KIND_ERROR))
                                   || (compute_step && not_swapped) || done_step);
 
-  assign capture_leave = capture_valid && ((answer_valid && answer_taken) || (compute_step && !not_swapped));
+  // A dropped response passes through the skid entry and the capture register with kind none and leaves C in its
+  // first cycle, so that no load waits for the classification of the response.
+  assign capture_leave = capture_valid && ((answer_valid && answer_taken) || (compute_step && !not_swapped)
+                                           || capture_kind == KIND_NONE);
   assign forming = capture_valid && !capture_leave && answer_valid && capture_step != STEP_FORMED;
 
   // movement through the skid entry and the capture register
   assign capture_free = !capture_valid || capture_leave;
   assign load_from_skid = skid_valid && capture_free;
-  assign load_from_pins = take && !skid_valid && capture_free;
-  assign load_skid = take && !capture_free;
+  assign load_from_pins = response_fire && !skid_valid && capture_free;
+  assign load_skid = response_fire && !capture_free;
   assign skid_valid_d = (skid_valid && !capture_free) || load_skid;
 
   always_ff @(posedge clock) begin
@@ -225,7 +225,6 @@ module kvs_response (
       skid_kind <= KIND_NONE;
       skid_status <= '0;
       skid_tag <= '0;
-      skid_header <= '0;
       skid_header_pending <= 1'b0;
     end else begin
       skid_valid <= skid_valid_d;
@@ -235,9 +234,17 @@ module kvs_response (
         skid_tag <= response_tag;
         skid_header_pending <= 1'b1;
       end else if (skid_header_pending) begin
-        skid_header <= header_read_data[43:0];
         skid_header_pending <= 1'b0;
       end
+    end
+  end
+
+  // the skid entry is never loaded in the cycle after its load, so its header follows the pending flag alone
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      skid_header <= '0;
+    end else if (skid_header_pending) begin
+      skid_header <= header_read_data[43:0];
     end
   end
 
@@ -251,12 +258,12 @@ module kvs_response (
   always_ff @(posedge capture_clock) begin
     if (!reset_n) begin
       capture_value <= '0;
-    end else if (load_from_skid) begin
-      capture_value <= skid_value;
-    end else if (load_from_pins) begin
-      capture_value <= south_rsp_data[575:64];
-    end else begin
+    end else if (!capture_free) begin
       capture_value <= value;
+    end else if (skid_valid) begin
+      capture_value <= skid_value;
+    end else begin
+      capture_value <= south_rsp_data[575:64];
     end
   end
 
@@ -266,18 +273,13 @@ module kvs_response (
       capture_kind <= KIND_NONE;
       capture_status <= '0;
       capture_tag <= '0;
-      capture_header <= '0;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
-      capture_answer_status <= '0;
-      capture_operand <= '0;
-      capture_swap <= '0;
     end else if (load_from_skid) begin
       capture_valid <= 1'b1;
       capture_kind <= skid_kind;
       capture_status <= skid_status;
       capture_tag <= skid_tag;
-      capture_header <= skid_header_pending ? header_read_data[43:0] : skid_header;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
     end else if (load_from_pins) begin
@@ -291,16 +293,33 @@ module kvs_response (
       capture_valid <= 1'b0;
       capture_header_pending <= 1'b0;
     end else if (capture_valid) begin
-      capture_header <= header;
       capture_header_pending <= 1'b0;
       if (capture_step == STEP_FIRST && !answer_valid) begin
         capture_step <= STEP_SECOND;
       end else if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin
         capture_step <= STEP_THIRD;
+      end else if (answer_valid) begin
+        capture_step <= STEP_FORMED;
+      end
+    end
+  end
+
+  // A load from the pins needs a free capture register and a staying one is not free, so the wider fields below
+  // need not wait for the response fast path.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      capture_header <= '0;
+      capture_answer_status <= '0;
+      capture_operand <= '0;
+      capture_swap <= '0;
+    end else if (load_from_skid) begin
+      capture_header <= skid_header_pending ? header_read_data[43:0] : skid_header;
+    end else if (capture_valid && !capture_leave) begin
+      capture_header <= header;
+      if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin
         capture_operand <= lane_read_data[63:0];
         capture_swap <= lane_read_data[127:64];
       end else if (answer_valid) begin
-        capture_step <= STEP_FORMED;
         capture_answer_status <= status;
       end
     end

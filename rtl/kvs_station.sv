@@ -26,6 +26,7 @@ module kvs_station #(
   input  logic [8:0]         tail_bucket,
   output logic               tail_live,
   output logic               tail_live_static,
+  output logic               tail_responding,
   output logic [2:0]         tail_opcode,
   input  logic [5:0]         length_index,
   output logic [5:0]         length_of_index,
@@ -109,13 +110,8 @@ module kvs_station #(
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] live_vector;
   logic [ENTRIES-1:0] tag_onehot;
-  logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] retry_hit;
-  logic [ENTRIES-1:0] final_hit;
   logic [ENTRIES-1:0] atomic_hit;
-  logic [ENTRIES-1:0] atomic_done_hit;
-  logic [ENTRIES-1:0] plain_hit;
-  logic [ENTRIES-1:0] complete;
   logic [ENTRIES-1:0] release_now;
   logic [ENTRIES-1:0] done_now;
   logic [ENTRIES-1:0] wake;
@@ -126,13 +122,42 @@ module kvs_station #(
   logic [ENTRIES-1:0] is_atomic;
   logic [ENTRIES-1:0] retry_allowed;
   logic [ENTRIES-1:0] is_write;
-  logic [ENTRIES-1:0] status_error;
+  logic [ENTRIES-1:0] issued;
 
-  logic       response_is_error;
+  // outcome of a response to each entry, by status, from the status flops
+  logic [3:0]         error_if        [ENTRIES];
+  logic [3:0]         retry_if        [ENTRIES];
+  logic [3:0]         final_if        [ENTRIES];
+  logic [3:0]         atomic_if       [ENTRIES];
+  logic [3:0]         atomic_done_if  [ENTRIES];
+  logic [3:0]         plain_if        [ENTRIES];
+  logic [3:0]         complete_if     [ENTRIES];
+  logic [3:0]         release_if      [ENTRIES];
+  logic [3:0]         done_if         [ENTRIES];
+  logic [ENTRIES-1:0] tag_match;
+
+  // the same outcomes for the entry that the pin tag names, one bit a status
+  logic [3:0] error_by_status;
+  logic [3:0] final_by_status;
+  logic [3:0] plain_by_status;
+  logic [3:0] atomic_by_status;
+  logic [3:0] atomic_done_by_status;
+  logic [3:0] complete_by_status;
+  logic [3:0] release_by_status;
+  logic [3:0] cas_retry_by_status;
+  logic [2:0] kind_by_status [4];
+  logic       issued_by_tag;
+  logic       released_any;
+  logic       wake_valid;
+  logic [5:0] wake_tag;
+  logic [ENTRIES-1:0] woken;
+
   logic       any_free;
   logic [5:0] first_free_index;
   logic       complete_any;
   logic       tail_static_any;
+  logic [3:0] tail_complete_if;
+  logic       tail_compute_done;
   logic       tail_completing;
   logic [8:0] tail_bucket_of;
 
@@ -145,71 +170,116 @@ module kvs_station #(
       tail_onehot[e] = tail_index == 6'(e);
       length_onehot[e] = length_index == 6'(e);
       event_onehot[e] = event_index == 6'(e);
-      eligible[e] = state[e] == STATE_READY && loaded[e] && (opcode[e] != OPCODE_CAS || phase[e] || cas_free);
+      woken[e] = state[e] == STATE_WAIT && wake_valid && previous[e] == wake_tag;
+      eligible[e] = (state[e] == STATE_READY || woken[e]) && loaded[e]
+                 && (opcode[e] != OPCODE_CAS || phase[e] || cas_free);
     end
   end
 
-  // response fast path
-  assign response_is_error = response_status == 2'd3;
-
-  // a status that does not fit the request (stored to a read, hit or miss to a write) is taken as an error
+  // response fast path. Every outcome is prepared for each status from the flops, so the pins only select it.
+  // A status that does not fit the request (stored to a read, hit or miss to a write) is taken as an error.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       is_atomic[e] = opcode[e] >= 3'd2;
       retry_allowed[e] = retry_enable && retries[e] != 2'd3;
       is_write[e] = opcode[e] == OPCODE_SET || (is_atomic[e] && phase[e]);
-      status_error[e] = response_is_error || (is_write[e] ? response_status != 2'd2 : response_status == 2'd2);
+      issued[e] = state[e] == STATE_ISSUED;
+      for (int s = 0; s < 4; s++) begin
+        error_if[e][s] = issued[e] && (s == 3 || (is_write[e] ? s != 2 : s == 2));
+        retry_if[e][s] = error_if[e][s] && retry_allowed[e];
+        final_if[e][s] = error_if[e][s] && !retry_allowed[e];
+        atomic_if[e][s] = issued[e] && !error_if[e][s] && is_atomic[e] && !phase[e] && s == 0;
+        atomic_done_if[e][s] = issued[e] && !error_if[e][s] && is_atomic[e] && phase[e];
+        plain_if[e][s] = issued[e] && !error_if[e][s] && !(is_atomic[e] && (phase[e] || s == 0));
+        complete_if[e][s] = final_if[e][s] || atomic_done_if[e][s] || plain_if[e][s];
+        release_if[e][s] = (final_if[e][s] || plain_if[e][s]) && !holding[e];
+        done_if[e][s] = ((final_if[e][s] || plain_if[e][s]) && holding[e]) || atomic_done_if[e][s];
+      end
     end
   end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      hit[e] = tag_onehot[e] && state[e] == STATE_ISSUED;
-      retry_hit[e] = hit[e] && status_error[e] && retry_allowed[e];
-      final_hit[e] = hit[e] && status_error[e] && !retry_allowed[e];
-      atomic_hit[e] = hit[e] && !status_error[e] && is_atomic[e] && !phase[e] && response_status == 2'd0;
-      atomic_done_hit[e] = hit[e] && !status_error[e] && is_atomic[e] && phase[e];
-      plain_hit[e] = hit[e] && !status_error[e] && !(is_atomic[e] && (phase[e] || response_status == 2'd0));
-      complete[e] = final_hit[e] || atomic_done_hit[e] || plain_hit[e];
-      release_now[e] = (final_hit[e] || plain_hit[e]) && !holding[e];
-      done_now[e] = ((final_hit[e] || plain_hit[e]) && holding[e]) || atomic_done_hit[e];
+      retry_hit[e] = tag_onehot[e] && retry_if[e][response_status];
+      atomic_hit[e] = tag_onehot[e] && atomic_if[e][response_status];
+      release_now[e] = tag_onehot[e] && release_if[e][response_status];
+      done_now[e] = tag_onehot[e] && done_if[e][response_status];
+    end
+  end
+
+  // Each reduction over the entries is made for every status first and selected by the pin status last, so the
+  // status bits pass only the final multiplexer.
+  always_comb begin
+    error_by_status = '0;
+    final_by_status = '0;
+    plain_by_status = '0;
+    atomic_by_status = '0;
+    atomic_done_by_status = '0;
+    complete_by_status = '0;
+    release_by_status = '0;
+    cas_retry_by_status = '0;
+    issued_by_tag = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      tag_match[e] = response_tag == 6'(e);
+      issued_by_tag = issued_by_tag | (tag_match[e] && issued[e]);
+      error_by_status = error_by_status | (error_if[e] & {4{tag_match[e]}});
+      final_by_status = final_by_status | (final_if[e] & {4{tag_match[e]}});
+      plain_by_status = plain_by_status | (plain_if[e] & {4{tag_match[e]}});
+      atomic_by_status = atomic_by_status | (atomic_if[e] & {4{tag_match[e]}});
+      atomic_done_by_status = atomic_done_by_status | (atomic_done_if[e] & {4{tag_match[e]}});
+      complete_by_status = complete_by_status | (complete_if[e] & {4{tag_match[e]}});
+      release_by_status = release_by_status | (release_if[e] & {4{tag_match[e]}});
+      if (opcode[e] == OPCODE_CAS && !phase[e]) begin
+        cas_retry_by_status = cas_retry_by_status | (retry_if[e] & {4{tag_match[e]}});
+      end
     end
   end
 
   always_comb begin
-    response_kind = KIND_NONE;
-    if (|final_hit) begin
-      response_kind = KIND_ERROR;
-    end
-    if (|plain_hit) begin
-      response_kind = KIND_PLAIN;
-    end
-    if (|atomic_hit) begin
-      response_kind = KIND_ATOMIC;
-    end
-    if (|atomic_done_hit) begin
-      response_kind = KIND_DONE;
+    for (int s = 0; s < 4; s++) begin
+      kind_by_status[s] = KIND_NONE;
+      if (final_by_status[s]) begin
+        kind_by_status[s] = KIND_ERROR;
+      end
+      if (plain_by_status[s]) begin
+        kind_by_status[s] = KIND_PLAIN;
+      end
+      if (atomic_by_status[s]) begin
+        kind_by_status[s] = KIND_ATOMIC;
+      end
+      if (atomic_done_by_status[s]) begin
+        kind_by_status[s] = KIND_DONE;
+      end
     end
   end
 
-  assign response_dropped = response_fire && !(|hit);
-  assign response_error = |(hit & status_error);
-  assign response_final_error = |final_hit;
+  assign response_kind = response_fire ? kind_by_status[response_status] : KIND_NONE;
+  assign response_dropped = response_fire && !issued_by_tag;
+  assign response_error = response_fire && error_by_status[response_status];
+  assign response_final_error = response_fire && final_by_status[response_status];
 
   // a CAS whose table read is retried gives the CAS register back and claims it again when picked
-  always_comb begin
-    response_cas_retry = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      response_cas_retry = response_cas_retry | (retry_hit[e] && opcode[e] == OPCODE_CAS && !phase[e]);
+  assign response_cas_retry = response_fire && cas_retry_by_status[response_status];
+  assign complete_any = response_fire && complete_by_status[response_status];
+  assign released_any = response_fire && release_by_status[response_status];
+
+  // A completion from the pins is registered with its tag. In the next cycle each waiting entry compares its
+  // predecessor with that tag and is eligible at once, so the successor is still picked in the cycle after the
+  // completion while the pins reach no state flop through the reduction over the entries.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      wake_valid <= 1'b0;
+      wake_tag <= '0;
+    end else begin
+      wake_valid <= complete_any;
+      wake_tag <= response_tag;
     end
   end
-  assign complete_any = |complete;
 
-  // a waiting entry is woken when its predecessor completes, found by comparing the pin tag with its predecessor
+  // an atomic whose CAS compare fails completes from the capture register and wakes its successor directly
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      wake[e] = state[e] == STATE_WAIT
-             && ((complete_any && previous[e] == response_tag) || (compute_done_valid && previous[e] == event_index));
+      wake[e] = state[e] == STATE_WAIT && compute_done_valid && previous[e] == event_index;
     end
   end
 
@@ -227,26 +297,30 @@ module kvs_station #(
   end
 
   assign any_free = |free_vector;
-  assign alloc_available = any_free || (|release_now);
+  assign alloc_available = any_free || released_any;
   assign alloc_index = any_free ? first_free_index : response_tag;
   assign reserve_onehot = any_free ? first_free_onehot : release_now;
 
-  // tail check
+  // tail check, with the completion of the tail prepared from the flops and selected by the pin status
   always_comb begin
     tail_static_any = 1'b0;
-    tail_completing = 1'b0;
+    tail_complete_if = '0;
+    tail_compute_done = 1'b0;
     tail_bucket_of = '0;
     tail_opcode = '0;
     length_of_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       tail_static_any = tail_static_any | (tail_onehot[e] && live_vector[e] && !has_next[e]);
-      tail_completing = tail_completing | (tail_onehot[e] && (complete[e] || (compute_done_valid && event_onehot[e])));
+      tail_complete_if = tail_complete_if | (complete_if[e] & {4{tail_onehot[e]}});
+      tail_compute_done = tail_compute_done | (tail_onehot[e] && compute_done_valid && event_onehot[e]);
       tail_bucket_of = tail_bucket_of | (bucket[e] & {9{tail_onehot[e]}});
       tail_opcode = tail_opcode | (opcode[e] & {3{tail_onehot[e]}});
       length_of_index = length_of_index | (length[e] & {6{length_onehot[e]}});
     end
   end
 
+  assign tail_responding = response_fire && response_tag == tail_index;
+  assign tail_completing = (tail_responding && tail_complete_if[response_status]) || tail_compute_done;
   assign tail_live_static = tail_valid && tail_static_any && tail_bucket_of == tail_bucket;
   assign tail_live = tail_live_static && !tail_completing;
 
@@ -279,6 +353,9 @@ module kvs_station #(
       holding_d[e] = holding[e];
 
       // events of the stored state first, the late events of the response fast path last
+      if (woken[e]) begin
+        state_d[e] = STATE_READY;
+      end
       if (pick_valid && pick_onehot[e]) begin
         state_d[e] = STATE_PICKED;
       end
@@ -303,8 +380,8 @@ module kvs_station #(
         holding_d[e] = 1'b1;
       end
 
-      // a held set that is done goes free once its last forwarded read has ended
-      if (state[e] == STATE_DONE && !holding_d[e] && !is_atomic[e]) begin
+      // a held set that is done goes free in the cycle after its last forwarded read has ended
+      if (state[e] == STATE_DONE && !holding[e] && !is_atomic[e]) begin
         state_d[e] = STATE_FREE;
       end
 
@@ -321,7 +398,7 @@ module kvs_station #(
       if (atomic_hit[e]) begin
         state_d[e] = STATE_COMPUTE;
       end
-      if (release_now[e] || (done_now[e] && !holding_d[e] && !is_atomic[e])) begin
+      if (release_now[e]) begin
         state_d[e] = STATE_FREE;
       end else if (done_now[e]) begin
         state_d[e] = STATE_DONE;

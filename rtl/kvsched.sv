@@ -89,6 +89,7 @@ module kvsched (
   logic [ENTRIES-1:0] reserve_onehot;
   logic               tail_live;
   logic               tail_live_static;
+  logic               tail_responding;
   logic [2:0]         tail_opcode;
   logic [5:0]         length_index;
   logic [5:0]         length_of_index;
@@ -205,6 +206,7 @@ module kvsched (
     .rst_n               (rst_n),
     .port_reset_n        (port_reset_n),
     .core_reset_n        (core_reset_n),
+    .scan_en             (scan_en),
     .seed_write_valid    (seed_write_valid),
     .seed_write_data     (seed_write_data),
     .enables_write_valid (enables_write_valid),
@@ -322,6 +324,7 @@ module kvsched (
   kvs_bucket u_bucket (
     .clock               (clk_core),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .advance             (advance),
     .fresh               (fresh),
     .read_bucket         (hash_bucket),
@@ -329,7 +332,7 @@ module kvsched (
     .p3_bucket           (p3_bucket),
     .p4_bucket           (p4_bucket),
     .p5_bucket           (p5_bucket),
-    .p4_reserve          (p4_reserve),
+    .p4_wants_entry      (p4_wants_entry),
     .p4_entry            (alloc_index),
     .p5_reserve          (p5_reserve),
     .p5_entry            (p5_entry),
@@ -377,9 +380,7 @@ module kvsched (
     .key_read_data    (key_read_data),
     .tail_live        (tail_live),
     .tail_live_static (tail_live_static),
-    .p4_tail          (p4_tail),
-    .response_fire    (response_fire),
-    .response_tag     (response_tag),
+    .tail_responding  (tail_responding),
     .tail_opcode      (tail_opcode),
     .length_index     (length_index),
     .length_of_index  (length_of_index),
@@ -415,6 +416,7 @@ module kvsched (
     .tail_bucket          (p4_bucket),
     .tail_live            (tail_live),
     .tail_live_static     (tail_live_static),
+    .tail_responding      (tail_responding),
     .tail_opcode          (tail_opcode),
     .length_index         (length_index),
     .length_of_index      (length_of_index),
