@@ -86,6 +86,8 @@ The pipeline stops for a cycle in these cases, all of which hold P1 to P6 and th
 
 - P4 needs an entry and none is free or released in that cycle. Whether an entry is free comes from the status
   flops, and only a full station waits for the release of the response fast path.
+- P4 holds a get that would forward from a set whose response is transferred in that cycle. The get decides again
+  in the next cycle, so whether P4 wants an entry never waits for the pins.
 - P6 has an answer and the east register is full and not taken in that cycle.
 - The read stage of a station issue uses the key memory read port while P2 holds a beat one.
 - The read stage or the response path uses the value memory read port while P5 holds a forwarded get.
@@ -202,6 +204,8 @@ no live tail                      new chain head: an entry is reserved. The requ
 live tail, get on the same key,   forwarded get: no entry is reserved. P5 reads T's value slot, and the answer hit
 T is a set, forwarding enabled,   with that value leaves from P6. T is marked holding until the read ends.
 no response for T in this cycle
+the same, with a response for T   no decision: P4 holds for the cycle and decides again
+in this cycle
 live tail otherwise               the operation reserves an entry with T as its predecessor, T is marked has next,
                                   and the operation waits
 ================================  ====================================================================================
@@ -211,10 +215,10 @@ of the P4 decision corrects the bucket images of the operations in P1 to P3 that
 completes in the P4 cycle is not live, so its operation becomes a new chain head and can still go straight south. No
 operation is ever linked behind a completed entry.
 
-A head completes in the cycle of its response transfer. The completion and the pin tag are registered at the end of
-that cycle. In the next cycle each waiting entry compares its predecessor with the registered tag, and the successor
-that matches is eligible at once, without a next-pointer lookup, and is picked in that cycle when it is the oldest
-eligible entry. It becomes ready at the end of the cycle otherwise. A head whose CAS compare fails completes from the
+A head completes in the cycle of its response transfer. Each entry compares its predecessor with the pin tag, and
+the completion and every compare are registered at the end of that cycle. In the next cycle the waiting entry whose
+compare matched is eligible at once, without a next-pointer lookup, and is picked in that cycle when it is the oldest
+eligible entry. It becomes ready at the end of the cycle otherwise. The select loop therefore starts from flops only. A head whose CAS compare fails completes from the
 capture register and sets its successor ready directly. A forwarded get holds the set it reads from until the get's
 first cycle in P6, unless the get behind it reads the same set, so a set that completes while such a read is in P5 is
 done until then and free in the next cycle.
@@ -287,8 +291,8 @@ atomic write, not error                    successor woken, state done until the
 
 A captured response goes into the capture register C, or into the skid entry S when C is busy. south_rsp_ready comes
 from a flop and is high while S is empty. Every transfer loads C, or S when C is busy, dropped responses included,
-so that no load waits for the classification of the response. The kind of the response (none for a dropped one) is
-stored with it, and a response of kind none leaves C in its first cycle without an answer. The header word read at
+so that no load waits for the classification of the response. The kind that the response has for each of the four
+statuses (none for a dropped one) is stored with it and selected by its stored status, and a response of kind none leaves C in its first cycle without an answer. The header word read at
 the transfer edge is kept with the response. C
 forms the answer in its first cycle. For an atomic it reads the slot in its first cycle and answers in its second
 (write response) or computes as the Atomics table gives, and an atomic is freed there.
@@ -412,8 +416,8 @@ A forwarded get transferred at edge c is in P4 at cycle c + 5, reads the set's s
 takes the word in P6 into the east register at edge c + 7, and is transferred at edge c + 8 when east_ready is high.
 That is 8 cycles, one within the limit of 9.
 
-A head whose response is transferred in cycle t wakes its successor through the registered tag in t + 1, and the
-select picks it in t + 1,
+A head whose response is transferred in cycle t wakes its successor through the registered compare in t + 1, and
+the select picks it in t + 1,
 the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
 of t + 3, and south_req_valid is high in t + 4.
 

@@ -48,6 +48,7 @@ module kvs_ingress (
   input  logic         p4_reserve,
   input  logic         p4_wants_entry,
   input  logic         stall_no_entry,
+  input  logic         stall_forward,
   input  logic [5:0]   p4_tail,
   input  logic [5:0]   alloc_index,
 
@@ -336,7 +337,7 @@ module kvs_ingress (
   assign write_conflict = p5_beat_needs_write && result_write_valid;
   assign p6_blocked = pipe_valid && !pipe_taken;
   assign advance_other = !(p6_blocked || key_conflict || value_conflict || write_conflict);
-  assign advance = advance_other && !stall_no_entry;
+  assign advance = advance_other && !stall_no_entry && !stall_forward;
 
   // stage registers
   kvs_clock_gate u_p1_gate (

@@ -44,7 +44,8 @@ module kvs_link (
   output logic         p4_new_head,
   output logic         p4_reserve,
   output logic         p4_wants_entry,
-  output logic         stall_no_entry
+  output logic         stall_no_entry,
+  output logic         stall_forward
 );
 
   localparam logic [2:0] OPCODE_GET = 3'd0;
@@ -62,6 +63,7 @@ module kvs_link (
   logic p3_same_as_p4;
   logic p3_memory_current;
   logic p4_same_key;
+  logic p4_forward_static;
 
   assign key_read_address = read_valid ? read_index : p2_tail;
   assign length_index = p3_tail;
@@ -106,11 +108,13 @@ module kvs_link (
 
   // P4 outcome
   assign p4_same_key = p4_override_valid ? p4_override : p4_memory_match;
-  // A get does not forward from a set that has any response in this cycle. This keeps the full completion check of
-  // the fast path out of the reservation.
-  assign p4_forward = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live_static && p4_same_key
-                   && tail_opcode == OPCODE_SET && !tail_responding;
-  assign p4_wants_entry = p4_entry_op && !p4_forward;
+  // A get does not forward from a set that has a response in this cycle. It holds P4 for that cycle and decides
+  // again, so whether P4 wants an entry depends on flops alone.
+  assign p4_forward_static = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live_static && p4_same_key
+                          && tail_opcode == OPCODE_SET;
+  assign p4_forward = p4_forward_static && !tail_responding;
+  assign stall_forward = p4_forward_static && tail_responding;
+  assign p4_wants_entry = p4_entry_op && !p4_forward_static;
   assign p4_link = p4_wants_entry && tail_live;
   assign p4_new_head = p4_wants_entry && !tail_live;
   assign stall_no_entry = p4_wants_entry && !alloc_available;

@@ -12,7 +12,7 @@ module kvs_response (
   output logic         response_fire,
   output logic [5:0]   response_tag,
   output logic [1:0]   response_status,
-  input  logic [2:0]   response_kind,
+  input  logic [11:0]  response_kinds,
   output logic         header_read_enable,
   output logic [5:0]   header_read_address,
   input  logic [63:0]  header_read_data,
@@ -63,7 +63,7 @@ module kvs_response (
 
   // skid entry
   logic         skid_valid;
-  logic [2:0]   skid_kind;
+  logic [11:0]  skid_kinds;
   logic [1:0]   skid_status;
   logic [5:0]   skid_tag;
   logic [511:0] skid_value;
@@ -72,6 +72,7 @@ module kvs_response (
 
   // capture register
   logic         capture_valid;
+  logic [11:0]  capture_kinds;
   logic [2:0]   capture_kind;
   logic [1:0]   capture_status;
   logic [5:0]   capture_tag;
@@ -111,6 +112,7 @@ module kvs_response (
   assign response_status = south_rsp_data[7:6];
   assign header_read_enable = response_fire;
   assign header_read_address = south_rsp_data[5:0];
+  assign capture_kind = capture_kinds[capture_status * 3 +: 3];
 
   // answer of the capture register
   assign header = capture_header_pending ? header_read_data[43:0] : capture_header;
@@ -222,14 +224,14 @@ module kvs_response (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       skid_valid <= 1'b0;
-      skid_kind <= KIND_NONE;
+      skid_kinds <= '0;
       skid_status <= '0;
       skid_tag <= '0;
       skid_header_pending <= 1'b0;
     end else begin
       skid_valid <= skid_valid_d;
       if (load_skid) begin
-        skid_kind <= response_kind;
+        skid_kinds <= response_kinds;
         skid_status <= response_status;
         skid_tag <= response_tag;
         skid_header_pending <= 1'b1;
@@ -270,21 +272,21 @@ module kvs_response (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       capture_valid <= 1'b0;
-      capture_kind <= KIND_NONE;
+      capture_kinds <= '0;
       capture_status <= '0;
       capture_tag <= '0;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
     end else if (load_from_skid) begin
       capture_valid <= 1'b1;
-      capture_kind <= skid_kind;
+      capture_kinds <= skid_kinds;
       capture_status <= skid_status;
       capture_tag <= skid_tag;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
     end else if (load_from_pins) begin
       capture_valid <= 1'b1;
-      capture_kind <= response_kind;
+      capture_kinds <= response_kinds;
       capture_status <= response_status;
       capture_tag <= response_tag;
       capture_header_pending <= 1'b1;

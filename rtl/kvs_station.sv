@@ -11,7 +11,7 @@ module kvs_station #(
   input  logic               response_fire,
   input  logic [5:0]         response_tag,
   input  logic [1:0]         response_status,
-  output logic [2:0]         response_kind,
+  output logic [11:0]        response_kinds,
   output logic               response_dropped,
   output logic               response_error,
   output logic               response_final_error,
@@ -149,7 +149,7 @@ module kvs_station #(
   logic       issued_by_tag;
   logic       released_any;
   logic       wake_valid;
-  logic [5:0] wake_tag;
+  logic [ENTRIES-1:0] wake_match;
   logic [ENTRIES-1:0] woken;
 
   logic       any_free;
@@ -170,7 +170,7 @@ module kvs_station #(
       tail_onehot[e] = tail_index == 6'(e);
       length_onehot[e] = length_index == 6'(e);
       event_onehot[e] = event_index == 6'(e);
-      woken[e] = state[e] == STATE_WAIT && wake_valid && previous[e] == wake_tag;
+      woken[e] = state[e] == STATE_WAIT && wake_valid && wake_match[e];
       eligible[e] = (state[e] == STATE_READY || woken[e]) && loaded[e]
                  && (opcode[e] != OPCODE_CAS || phase[e] || cas_free);
     end
@@ -253,7 +253,8 @@ module kvs_station #(
     end
   end
 
-  assign response_kind = response_fire ? kind_by_status[response_status] : KIND_NONE;
+  // the kind for every status is stored with a captured response and selected there by its stored status
+  assign response_kinds = {kind_by_status[3], kind_by_status[2], kind_by_status[1], kind_by_status[0]};
   assign response_dropped = response_fire && !issued_by_tag;
   assign response_error = response_fire && error_by_status[response_status];
   assign response_final_error = response_fire && final_by_status[response_status];
@@ -263,16 +264,19 @@ module kvs_station #(
   assign complete_any = response_fire && complete_by_status[response_status];
   assign released_any = response_fire && release_by_status[response_status];
 
-  // A completion from the pins is registered with its tag. In the next cycle each waiting entry compares its
-  // predecessor with that tag and is eligible at once, so the successor is still picked in the cycle after the
-  // completion while the pins reach no state flop through the reduction over the entries.
+  // A completion from the pins is registered, and so is the compare of each predecessor with the pin tag. In the
+  // next cycle a waiting entry that matched is eligible at once, so the successor is still picked in the cycle after
+  // the completion, while the pins reach no state flop through the reduction over the entries and the select loop
+  // sees flops only. An entry reserved in the completion cycle has a new predecessor and takes no match.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       wake_valid <= 1'b0;
-      wake_tag <= '0;
+      wake_match <= '0;
     end else begin
       wake_valid <= complete_any;
-      wake_tag <= response_tag;
+      for (int e = 0; e < ENTRIES; e++) begin
+        wake_match[e] <= previous[e] == response_tag && !(reserve_valid && reserve_onehot[e]);
+      end
     end
   end
 

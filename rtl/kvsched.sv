@@ -82,6 +82,7 @@ module kvsched (
   logic         p4_reserve;
   logic         p4_wants_entry;
   logic         stall_no_entry;
+  logic         stall_forward;
 
   // station
   logic               alloc_available;
@@ -144,7 +145,7 @@ module kvsched (
   logic         response_fire;
   logic [5:0]   response_tag;
   logic [1:0]   response_status;
-  logic [2:0]   response_kind;
+  logic [11:0]  response_kinds;
   logic         response_dropped;
   logic         response_error;
   logic         response_final_error;
@@ -263,6 +264,7 @@ module kvsched (
     .p4_reserve          (p4_reserve),
     .p4_wants_entry      (p4_wants_entry),
     .stall_no_entry      (stall_no_entry),
+    .stall_forward       (stall_forward),
     .p4_tail             (p4_tail),
     .alloc_index         (alloc_index),
     .reserve_valid       (reserve_valid),
@@ -390,7 +392,8 @@ module kvsched (
     .p4_new_head      (p4_new_head),
     .p4_reserve       (p4_reserve),
     .p4_wants_entry   (p4_wants_entry),
-    .stall_no_entry   (stall_no_entry)
+    .stall_no_entry   (stall_no_entry),
+    .stall_forward    (stall_forward)
   );
 
   kvs_station #(
@@ -403,7 +406,7 @@ module kvsched (
     .response_fire        (response_fire),
     .response_tag         (response_tag),
     .response_status      (response_status),
-    .response_kind        (response_kind),
+    .response_kinds       (response_kinds),
     .response_dropped     (response_dropped),
     .response_error       (response_error),
     .response_final_error (response_final_error),
@@ -542,7 +545,7 @@ module kvsched (
     .response_fire       (response_fire),
     .response_tag        (response_tag),
     .response_status     (response_status),
-    .response_kind       (response_kind),
+    .response_kinds      (response_kinds),
     .header_read_enable  (header_read_enable),
     .header_read_address (header_read_address),
     .header_read_data    (header_read_data),
