@@ -143,7 +143,7 @@ Rules for the specification
 Rules and the design as built
 -----------------------------
 
-The design keeps rules 1 to 11 and 15 to 18. It departs from the models in two places, and neither departure is
+The design keeps rules 1 to 11 and 15 to 18. It departs from the models in the places below, and no departure is
 model-checked.
 
 - Rule 8: the design repeats a failed atomic write itself, with the whole new word that its value slot holds, instead
@@ -152,6 +152,9 @@ model-checked.
   table once it is woken, and only a get whose bucket tail is a live set on its key is answered from the station.
   The pipeline model's forward copies are therefore a mechanism that the RTL lacks, and its data checks of them say
   nothing about the RTL. A model of the design as built, with successors that read the table, is not written.
+- Two timing changes came after the models and are not in them: a get whose forwarding set answers in the get's P4
+  cycle holds P4 for that cycle and decides again, and a woken successor becomes eligible through registered
+  compares of its predecessor with the completing tag, still in time to be picked in the cycle after the completion.
 
 What the models leave out
 -------------------------
