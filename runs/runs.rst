@@ -57,3 +57,27 @@ sign-off figures come once the clock tree and routing run.
      - not run
      - 213.84 x 106.92
      - entry_count.rst
+   * - 4
+     - 707fcc4
+     - 56
+     - detailed placement
+     - 50,889 synthesized
+     - -82.3
+     - -18.0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - fast_path.rst
+   * - 5
+     - 21791bd
+     - 56
+     - detailed placement
+     - 50,873 synthesized
+     - -44.2
+     - -1.17
+     - not run
+     - not run
+     - not run
+     - 215.46 x 107.73
+     - fast_path.rst
