@@ -81,20 +81,20 @@ Key bytes at and above the key length are ignored and taken as zero. Two keys ar
 are equal and their first length bytes are equal. Keys that differ only in length, such as "ab" and "ab" followed by
 a zero byte, are different keys.
 
-==========  ============  =====  ======================================================================
-Opcode      Operation     Beats  Value beat contents
-==========  ============  =====  ======================================================================
-0           get           1
-1           set           2      value[511:0], the word to store
-2           incr          2      value[63:0], the delta
-3           decr          2      value[63:0], the delta
-4           CAS           2      value[63:0], the compare operand, value[127:64], the swap operand
-8           seed write    2      value[269:0], the new hash seed
-9           enables write 1      key[1:0], the new enables
-10          counter read  1      key[3:0], the counter index
-5 to 7,     reserved      1      answered with status bad request
+==========  =============  =====  ======================================================================
+Opcode      Operation      Beats  Value beat contents
+==========  =============  =====  ======================================================================
+0           get            1
+1           set            2      value[511:0], the word to store
+2           incr           2      value[63:0], the delta
+3           decr           2      value[63:0], the delta
+4           CAS            2      value[63:0], the compare operand, value[127:64], the swap operand
+8           seed write     2      value[269:0], the new hash seed
+9           enables write  1      key[1:0], the new enables
+10          counter read   1      key[3:0], the counter index
+5 to 7,     reserved       1      answered with status bad request
 11 to 15
-==========  ============  =====  ======================================================================
+==========  =============  =====  ======================================================================
 
 Operation
 ---------

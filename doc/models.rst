@@ -62,18 +62,18 @@ four threads. A failing run stops at its first error. With four threads the erro
 of a failing run vary from run to run, so the make target accepts any message of a broken arrival order for the first two
 pipeline counterexamples, and the table gives one run.
 
-============================================  ===============  ==========  ============  ======  =========
-Run                                           Rule             States      Rules fired   Time s  Result
-============================================  ===============  ==========  ============  ======  =========
-south_protocol                                fixed            2,096,466   9,086,895     29      pass
-south_protocol, duplicate to outstanding tag  weakness on      385         645           0       fails
-south_protocol, drain of 1 cycle              plan (too short) 239         347           0       fails
-south_protocol, drain of 2 cycles             W - 1            2,074,923   9,003,331     30      pass
-pipeline                                      fixed            1,350,053   4,778,319     17      pass
-pipeline, lane-only forward to an atomic      plan             96,528      187,869       1       fails
-pipeline, fast path blind to error            plan             43,366      59,303        0       fails
-pipeline, pipeline first on read ports        plan             12,264      14,611        0       fails
-============================================  ===============  ==========  ============  ======  =========
+============================================  ================  ==========  ============  ======  =========
+Run                                           Rule              States      Rules fired   Time s  Result
+============================================  ================  ==========  ============  ======  =========
+south_protocol                                fixed             2,096,466   9,086,895     29      pass
+south_protocol, duplicate to outstanding tag  weakness on       385         645           0       fails
+south_protocol, drain of 1 cycle              plan (too short)  239         347           0       fails
+south_protocol, drain of 2 cycles             W - 1             2,074,923   9,003,331     30      pass
+pipeline                                      fixed             1,350,053   4,778,319     17      pass
+pipeline, lane-only forward to an atomic      plan              96,528      187,869       1       fails
+pipeline, fast path blind to error            plan              43,366      59,303        0       fails
+pipeline, pipeline first on read ports        plan              12,264      14,611        0       fails
+============================================  ================  ==========  ============  ======  =========
 
 Counterexamples
 ---------------

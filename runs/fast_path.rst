@@ -6,18 +6,40 @@ stall. The specification's plan lets south_rsp_valid and south_rsp_data[7:0] rea
 within 540 ps. Five steps brought the placed worst slack within the 62 ps that the RTL freeze allows (5% of the
 period). Each was judged on the placed database at SS with the same constraints.
 
-====  =========================================================================================  ========  ====== =========
-Step  Change                                                                                     Cells     WNS ps TNS ns
-====  =========================================================================================  ========  ====== =========
-1     stage registers, bucket images and seed behind clock gates; P1 data chosen by beat type;    50,040    -116.1 -18.6
-      counter events registered; response outcomes prepared per entry from flops
-2     one reduction over the entries per status, with the status selected last                 50,610    -158.3 -39.0
-3     completion and tag registered for the wake; capture and skid load on every transfer        50,889    -82.3  -18.0
-      (run 4, 707fcc4)
-4     a get holds P4 for a cycle when its set answers in that cycle; response kind stored for      51,058    -63.8  -17.7
-      all four statuses
-5     predecessor-to-tag compare registered per entry (run 5, 21791bd)                             50,873    -44.2  -1.17
-====  =========================================================================================  ========  ====== =========
+.. list-table::
+   :header-rows: 1
+   :widths: 5 65 10 10 10
+
+   * - Step
+     - Change
+     - Cells
+     - WNS ps
+     - TNS ns
+   * - 1
+     - stage registers, bucket images and seed behind clock gates; P1 data chosen by beat type; counter events registered; response outcomes prepared per entry from flops
+     - 50,040
+     - -116.1
+     - -18.6
+   * - 2
+     - one reduction over the entries per status, with the status selected last
+     - 50,610
+     - -158.3
+     - -39.0
+   * - 3
+     - completion and tag registered for the wake; capture and skid load on every transfer (run 4, 707fcc4)
+     - 50,889
+     - -82.3
+     - -18.0
+   * - 4
+     - a get holds P4 for a cycle when its set answers in that cycle; response kind stored for all four statuses
+     - 51,058
+     - -63.8
+     - -17.7
+   * - 5
+     - predecessor-to-tag compare registered per entry (run 5, 21791bd)
+     - 50,873
+     - -44.2
+     - -1.17
 
 Step 2 was worse, because it exposed a path from the tag decode through a reduction over all entries into the wake
 and the state. Steps 3 to 5 removed that path rather than undoing step 2. Steps 1, 2 and 4 were not committed alone.
