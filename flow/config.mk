@@ -48,3 +48,43 @@ STAGE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARI
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl $(wildcard $(REPOSITORY)/pins/*.txt)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+# From the tree on, setup is repaired at SS and hold at FF, with TT timed beside them, and hold keeps a margin for
+# the routed wires. Placement above keeps its single SS corner and no hold margin, so these are switched on only by
+# the make rules of the tree, routing and finishing.
+ifeq ($(LAYOUT_CORNERS),all)
+export CORNERS = slow fast typical
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+endif
+
+# The tree builder trades skew for timing unless it is bounded. The macros' clock pins join the tree after it is
+# built, at a point that clocks them MACRO_CLOCK_ADVANCE ps ahead of the flops at FF.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export MACRO_CLOCK_ADVANCE = 60
+
+# Port budgets follow the tree, so the constraints are read again after it (under a name of their own, since the
+# flow unsets SDC_FILE by then) and timing is repaired in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_report.tcl
+
+# finishing
+# Plain fillers only: decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route_report.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/detail_route_report.tcl
