@@ -82,3 +82,41 @@ layout-picture: $(LAYOUT_RESULTS)/3_place.def
 runs/placement.png: $(LAYOUT_RESULTS)/3_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-picture
 	magick $(LAYOUT_HOME)/$(LAYOUT_VARIANT)_placement.png -resize 900x -colors 16 $@
+
+# Clock tree, routing and finishing, timed at the three corners of flow/config.mk. Each stage saves its database,
+# and a call starts again from the first stage whose script or input changed.
+LAYOUT_LATE_FLOW = $(LAYOUT_FLOW) LAYOUT_CORNERS=all
+
+.PHONY: cts route-global route finish gds clock-report clock-report-bad
+
+cts: place
+	$(LAYOUT_LATE_FLOW) cts
+
+# global route with its repair; detailed routing starts only by its own rule, once overflow and timing are read
+route-global: cts
+	$(LAYOUT_LATE_FLOW) grt
+
+route: route-global
+	$(LAYOUT_LATE_FLOW) route
+
+finish: route
+	$(LAYOUT_LATE_FLOW) finish
+
+gds: finish
+
+# Clock skew and insertion delay at the registers and macros of one stage's database: the tree (4_cts) on placement
+# estimates, the final layout (6_final) on its extracted parasitics.
+CLOCK_STAGE ?= 4_cts
+CLOCK_PARASITICS = $(if $(filter 6_final,$(CLOCK_STAGE)),$(LAYOUT_RESULTS)/6_final.spef,placement)
+
+clock-report:
+	$(LAYOUT_LATE_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock \
+	  CLOCK_ODB=$(LAYOUT_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(LAYOUT_SDC)) \
+	  CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_REPORT=$(LAYOUT_LOGS)/$(CLOCK_STAGE)_clock.rpt
+
+# the report on its bad input, which must fail
+clock-report-bad:
+	! $(LAYOUT_LATE_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_bad \
+	  CLOCK_NETLIST=$(abspath tests/cases/clock_report_bad.v) CLOCK_TOP=clock_report_bad \
+	  CLOCK_SDC=$(abspath tests/cases/clock_report_bad.sdc) CLOCK_PARASITICS=placement \
+	  CLOCK_REPORT=$(LAYOUT_LOGS)/clock_report_bad.rpt
