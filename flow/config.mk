@@ -80,8 +80,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_report.tcl
 
 # finishing
-# Plain fillers only: decaps placed after routing can break spacing to the wires.
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Plain fillers only: decaps placed after routing can break spacing to the wires. The platform adds its own list
+# after the design's settings, hence the override.
+override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
