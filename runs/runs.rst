@@ -4,7 +4,9 @@ kvsched runs
 Every run that decided something is listed here, failed ones too. Timing is setup at SS (0.63 V, 100 C) with scan
 flip-flops, clock gates, 5% OCV, 10% on the macros, 30 ps uncertainty and ideal clocks, read from the placed database
 with placement parasitics. Overflow is the global route estimate's total overflow in tracks. Hold, DRC and the
-sign-off figures come once the clock tree and routing run.
+sign-off figures come once the clock tree and routing run. From run 6 on, timing is read with the tree's clocks at the
+last stage reached, on placement estimates after the tree and on the extracted SPEF after routing, Hold is the worst
+hold slack at FF, and Overflow is that of the routing's own global route.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,51 @@ sign-off figures come once the clock tree and routing run.
      - not run
      - 215.46 x 107.73
      - fast_path.rst
+   * - 6
+     - 21791bd
+     - 56
+     - clock tree
+     - 50,873 synthesized
+     - -77.4
+     - -0.51
+     - 12.7 ps
+     - not run
+     - not run
+     - 215.46 x 107.73
+     - clock_tree.rst
+   * - 7
+     - 21791bd
+     - 56
+     - clock tree
+     - 50,873 synthesized
+     - -77.4
+     - -0.51
+     - 5.1 ps
+     - not run
+     - not run
+     - 215.46 x 107.73
+     - clock_tree.rst
+   * - 8
+     - 21791bd
+     - 56
+     - GDS
+     - 50,873 synthesized, 65,772 routed
+     - -56.4 (sign-off -50.0)
+     - -0.33 (sign-off -0.28)
+     - 2.3 ps (sign-off 2.4)
+     - 116
+     - 0
+     - 215.46 x 107.73
+     - clock_tree.rst
+   * - 9
+     - 21791bd
+     - 56
+     - GDS
+     - 50,873 synthesized, 65,772 routed
+     - -56.4
+     - -0.33
+     - 2.3 ps
+     - 116
+     - 0
+     - 215.46 x 107.73
+     - clock_tree.rst
