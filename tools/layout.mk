@@ -91,6 +91,7 @@ LAYOUT_LATE_FLOW = $(LAYOUT_FLOW) LAYOUT_CORNERS=all
 
 cts: place
 	$(LAYOUT_LATE_FLOW) cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_STAGE=4_cts
 
 # global route with its repair; detailed routing starts only by its own rule, once overflow and timing are read
 route-global: cts
@@ -101,6 +102,7 @@ route: route-global
 
 finish: route
 	$(LAYOUT_LATE_FLOW) finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_STAGE=6_final
 
 gds: finish
 
