@@ -229,7 +229,7 @@ and a trial of skew on purpose found nothing to gain.
 A trial that copied each gate in front of every leaf buffer of its branch (200 copies of the 12 gates) moved the
 gates to about 150 ps at SS. After repair at the tree it gave -55.6 ps, but TNS fell to -4,989 ps, because the
 registers spread to about 58 ps of skew at SS, and hold kept only 2.8 ps. A second trial split each gate before the
-tree into one copy for every 64 of its registers, grouped by place (180 gates in all), and let the tree builder
+tree into one copy for every 64 of its registers, grouped by place (11 gates into 180), and let the tree builder
 balance the copies. The gates then came 106 ps ahead of the last register instead of 156, but the enables fanned out
 to the copies, and after repair at the tree the worst slack was -63.0 ps with -6,912 ps of TNS. Neither trial was
 taken. The misses are left to the RTL, where the logic from the pins to the stage gate enables is about two gate
