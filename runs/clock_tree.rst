@@ -9,8 +9,9 @@ beside them. Figures that involve the register-file macros rest on their typical
 The flow builds the tree as the floorplan and clocking chapter of the specification plans it.
 
 - The macros' 28 clock pins are taken off clk_core before the tree is built (flow/cts.tcl), so the tree builder
-  balances the flip-flops and the clock gates alone, within 30 ps of skew, with its wire estimate taken from M5 and
-  M6.
+  balances the flip-flops and the clock gates alone, within 30 ps of skew. Clock wires are estimated with the
+  resistance and capacitance of M5 and M6 instead of the platform's lower-layer value. The estimator prices the
+  tree's trunks by the layers they will be routed on in any case, so the setting bears on the leaf nets.
 - After the tree (flow/post_cts.tcl) the macro pins hang on a branch of their own: a BUFx24 driver in the channel
   nearest the middle of the row feeds one BUFx16f in each of the eight channels, which clocks the pins facing that
   channel (each macro clock pin loads 25 fF). The script tries the branch on the clock port and on the tree nets
