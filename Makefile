@@ -8,6 +8,7 @@ all: synth place
 include tools/simulation.mk
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/signoff.mk
 
 model:
 	$(MAKE) -C model model
