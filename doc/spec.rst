@@ -272,9 +272,10 @@ retry and completion vectors, the P4 completion check and the allocation of a re
 header memory read address. This path has the 540 ps south window.
 
 For every entry and each of the four statuses, the outcome of a response (retry, final error, atomic compute,
-completion, release) is prepared from the status flops before the response arrives. The pins then select one entry by
-the decoded tag and one outcome by the status bits, so the release, the allocation of a released entry and the stall
-of a full station are a few gate levels behind the pins.
+completion, release) is prepared from the status flops before the response arrives. The pins then select in two
+levels. The low three tag bits pick one entry in each group of eight, and the high three tag bits, decoded together
+with the status bits, pick one group and one outcome. No pin drives a reduction over all the entries, so the
+release, the allocation of a released entry and the stall of a full station are a few gate levels behind the pins.
 
 =========================================  ==========================================================================
 Response                                   Action in the transfer cycle

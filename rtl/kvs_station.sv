@@ -85,6 +85,8 @@ module kvs_station #(
   localparam logic [2:0] KIND_ATOMIC = 3'd3;
   localparam logic [2:0] KIND_DONE   = 3'd4;
 
+  localparam int GROUPS = (ENTRIES + 7) / 8;
+
   logic [2:0] state     [ENTRIES];
   logic [2:0] opcode    [ENTRIES];
   logic       phase     [ENTRIES];
@@ -134,19 +136,32 @@ module kvs_station #(
   logic [3:0]         complete_if     [ENTRIES];
   logic [3:0]         release_if      [ENTRIES];
   logic [3:0]         done_if         [ENTRIES];
-  logic [ENTRIES-1:0] tag_match;
+  logic [3:0]         cas_retry_if    [ENTRIES];
 
   // the same outcomes for the entry that the pin tag names, one bit a status
-  logic [3:0] error_by_status;
+  logic [7:0] tag_low;
+  logic       tag_high        [GROUPS];
+  logic [3:0] tag_high_status [GROUPS];
+  logic       issued_group      [GROUPS];
+  logic [3:0] error_group       [GROUPS];
+  logic [3:0] final_group       [GROUPS];
+  logic [3:0] plain_group       [GROUPS];
+  logic [3:0] atomic_group      [GROUPS];
+  logic [3:0] atomic_done_group [GROUPS];
+  logic [3:0] complete_group    [GROUPS];
+  logic [3:0] release_group     [GROUPS];
+  logic [3:0] cas_retry_group   [GROUPS];
   logic [3:0] final_by_status;
   logic [3:0] plain_by_status;
   logic [3:0] atomic_by_status;
   logic [3:0] atomic_done_by_status;
-  logic [3:0] complete_by_status;
-  logic [3:0] release_by_status;
-  logic [3:0] cas_retry_by_status;
   logic [2:0] kind_by_status [4];
   logic       issued_by_tag;
+  logic       error_selected;
+  logic       final_selected;
+  logic       complete_selected;
+  logic       release_selected;
+  logic       cas_retry_selected;
   logic       released_any;
   logic       wake_valid;
   logic [ENTRIES-1:0] wake_match;
@@ -194,6 +209,7 @@ module kvs_station #(
         complete_if[e][s] = final_if[e][s] || atomic_done_if[e][s] || plain_if[e][s];
         release_if[e][s] = (final_if[e][s] || plain_if[e][s]) && !holding[e];
         done_if[e][s] = ((final_if[e][s] || plain_if[e][s]) && holding[e]) || atomic_done_if[e][s];
+        cas_retry_if[e][s] = retry_if[e][s] && opcode[e] == OPCODE_CAS && !phase[e];
       end
     end
   end
@@ -207,31 +223,72 @@ module kvs_station #(
     end
   end
 
-  // Each reduction over the entries is made for every status first and selected by the pin status last, so the
-  // status bits pass only the final multiplexer.
+  // The pin tag selects in two levels. Its low bits pick one entry of each group of eight, and its high bits,
+  // decoded together with the status, pick the group last. No pin then drives a reduction over all the entries,
+  // and the release that the stall of a full station waits for is a few gate levels behind the pins.
   always_comb begin
-    error_by_status = '0;
+    for (int i = 0; i < 8; i++) begin
+      tag_low[i] = response_tag[2:0] == 3'(i);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      tag_high[g] = response_tag[5:3] == 3'(g);
+      for (int s = 0; s < 4; s++) begin
+        tag_high_status[g][s] = tag_high[g] && response_status == 2'(s);
+      end
+    end
+  end
+
+  // outcomes of the entry in each group that the low tag bits name
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      issued_group[g] = 1'b0;
+      error_group[g] = '0;
+      final_group[g] = '0;
+      plain_group[g] = '0;
+      atomic_group[g] = '0;
+      atomic_done_group[g] = '0;
+      complete_group[g] = '0;
+      release_group[g] = '0;
+      cas_retry_group[g] = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (8 * g + i < ENTRIES) begin
+          issued_group[g] = issued_group[g] | (tag_low[i] && issued[8 * g + i]);
+          error_group[g] = error_group[g] | (error_if[8 * g + i] & {4{tag_low[i]}});
+          final_group[g] = final_group[g] | (final_if[8 * g + i] & {4{tag_low[i]}});
+          plain_group[g] = plain_group[g] | (plain_if[8 * g + i] & {4{tag_low[i]}});
+          atomic_group[g] = atomic_group[g] | (atomic_if[8 * g + i] & {4{tag_low[i]}});
+          atomic_done_group[g] = atomic_done_group[g] | (atomic_done_if[8 * g + i] & {4{tag_low[i]}});
+          complete_group[g] = complete_group[g] | (complete_if[8 * g + i] & {4{tag_low[i]}});
+          release_group[g] = release_group[g] | (release_if[8 * g + i] & {4{tag_low[i]}});
+          cas_retry_group[g] = cas_retry_group[g] | (cas_retry_if[8 * g + i] & {4{tag_low[i]}});
+        end
+      end
+    end
+  end
+
+  // the group by the high tag bits, and for a single outcome by the status at the same level
+  always_comb begin
+    issued_by_tag = 1'b0;
     final_by_status = '0;
     plain_by_status = '0;
     atomic_by_status = '0;
     atomic_done_by_status = '0;
-    complete_by_status = '0;
-    release_by_status = '0;
-    cas_retry_by_status = '0;
-    issued_by_tag = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      tag_match[e] = response_tag == 6'(e);
-      issued_by_tag = issued_by_tag | (tag_match[e] && issued[e]);
-      error_by_status = error_by_status | (error_if[e] & {4{tag_match[e]}});
-      final_by_status = final_by_status | (final_if[e] & {4{tag_match[e]}});
-      plain_by_status = plain_by_status | (plain_if[e] & {4{tag_match[e]}});
-      atomic_by_status = atomic_by_status | (atomic_if[e] & {4{tag_match[e]}});
-      atomic_done_by_status = atomic_done_by_status | (atomic_done_if[e] & {4{tag_match[e]}});
-      complete_by_status = complete_by_status | (complete_if[e] & {4{tag_match[e]}});
-      release_by_status = release_by_status | (release_if[e] & {4{tag_match[e]}});
-      if (opcode[e] == OPCODE_CAS && !phase[e]) begin
-        cas_retry_by_status = cas_retry_by_status | (retry_if[e] & {4{tag_match[e]}});
-      end
+    error_selected = 1'b0;
+    final_selected = 1'b0;
+    complete_selected = 1'b0;
+    release_selected = 1'b0;
+    cas_retry_selected = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      issued_by_tag = issued_by_tag | (tag_high[g] && issued_group[g]);
+      final_by_status = final_by_status | (final_group[g] & {4{tag_high[g]}});
+      plain_by_status = plain_by_status | (plain_group[g] & {4{tag_high[g]}});
+      atomic_by_status = atomic_by_status | (atomic_group[g] & {4{tag_high[g]}});
+      atomic_done_by_status = atomic_done_by_status | (atomic_done_group[g] & {4{tag_high[g]}});
+      error_selected = error_selected | (|(error_group[g] & tag_high_status[g]));
+      final_selected = final_selected | (|(final_group[g] & tag_high_status[g]));
+      complete_selected = complete_selected | (|(complete_group[g] & tag_high_status[g]));
+      release_selected = release_selected | (|(release_group[g] & tag_high_status[g]));
+      cas_retry_selected = cas_retry_selected | (|(cas_retry_group[g] & tag_high_status[g]));
     end
   end
 
@@ -256,13 +313,13 @@ module kvs_station #(
   // the kind for every status is stored with a captured response and selected there by its stored status
   assign response_kinds = {kind_by_status[3], kind_by_status[2], kind_by_status[1], kind_by_status[0]};
   assign response_dropped = response_fire && !issued_by_tag;
-  assign response_error = response_fire && error_by_status[response_status];
-  assign response_final_error = response_fire && final_by_status[response_status];
+  assign response_error = response_fire && error_selected;
+  assign response_final_error = response_fire && final_selected;
 
   // a CAS whose table read is retried gives the CAS register back and claims it again when picked
-  assign response_cas_retry = response_fire && cas_retry_by_status[response_status];
-  assign complete_any = response_fire && complete_by_status[response_status];
-  assign released_any = response_fire && release_by_status[response_status];
+  assign response_cas_retry = response_fire && cas_retry_selected;
+  assign complete_any = response_fire && complete_selected;
+  assign released_any = response_fire && release_selected;
 
   // A completion from the pins is registered, and so is the compare of each predecessor with the pin tag. In the
   // next cycle a waiting entry that matched is eligible at once, so the successor is still picked in the cycle after
