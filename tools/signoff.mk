@@ -7,7 +7,7 @@ OWNCHECK_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 OWNCHECK_THREADS := 3
 OWNCHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: scan-shift scan-shift-bad fourstate-netlist fourstate-netlist-bad vt-mix vt-mix-bad bench-goals \
+.PHONY: scan-shift scan-shift-bad fourstate-netlist fourstate-final fourstate-netlist-bad vt-mix vt-mix-bad bench-goals \
   bench-goals-bad floorplan-final clock-final own-checks own-checks-bad signoff
 
 # cell models from the Liberty files of synthesis
@@ -36,8 +36,9 @@ scan-shift: $(CELL_MODELS)
 	  (grep -A3 '%Error' $(SCAN_DIR)/build.log | head -20; echo "scan_shift: FAIL (build)"; exit 1)
 	$(SCAN_DIR)/model/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 > $(SCAN_DIR)/shift.log 2>&1; \
 	  grep '^SCAN' $(SCAN_DIR)/shift.log; \
+	  chains="$$(sed -n 's/^scan_shift: \([0-9].*\)/\1/p' $(SCAN_DIR)/chains.log)"; \
 	  if [ "$$(grep '^SCAN \(PASS\|FAIL\)' $(SCAN_DIR)/shift.log | tail -1)" = "SCAN PASS" ]; then \
-	    echo "scan_shift: PASS"; else echo "scan_shift: FAIL"; exit 1; fi
+	    echo "scan_shift: PASS ($$chains, each shifted end to end)"; else echo "scan_shift: FAIL ($$chains)"; exit 1; fi
 
 # a cut chain, which the tracer and the shift must both fail on
 scan-shift-bad:
@@ -70,6 +71,10 @@ fourstate-netlist: $(CELL_MODELS)
 	done; \
 	if [ $$status -eq 0 ]; then echo "fourstate: PASS"; else echo "fourstate: FAIL"; fi; exit $$status
 
+# the same runs on the final netlist, with scan_en held low by the bench
+fourstate-final:
+	$(OWNCHECK_MAKE) fourstate-netlist FOURSTATE_NETLIST=$(OWNCHECK_NETLIST) FOURSTATE_DIR=$(OWNCHECK_DIR)/fourstate_final
+
 # a register that never takes its reset, which must leave west_ready unknown
 fourstate-netlist-bad:
 	! $(OWNCHECK_MAKE) fourstate-netlist FOURSTATE_EDIT=tests/cases/fourstate_unreset.tcl \
@@ -83,8 +88,8 @@ vt-mix:
 vt-mix-bad:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v
 
-# bench figures of the netlist's runs against the specification's goals
-BENCH_GOALS_INPUTS ?= $(FOURSTATE_DIR)/test_workload.log $(FOURSTATE_DIR)/test_forward.log
+# bench figures of the final netlist's runs against the specification's goals
+BENCH_GOALS_INPUTS ?= $(OWNCHECK_DIR)/fourstate_final/test_workload.log $(OWNCHECK_DIR)/fourstate_final/test_forward.log
 
 bench-goals:
 	python3 scripts/bench_goals.py $(BENCH_GOALS_INPUTS)
@@ -92,13 +97,18 @@ bench-goals:
 bench-goals-bad:
 	! python3 scripts/bench_goals.py tests/cases/bench_goals_slow.log
 
-# utilization, macro row, keep-outs, pins, chains and layers on the final DEF
+# Utilization, macro row, keep-outs, pins, chains and layers on the final DEF. The check reads every routed wire,
+# so it is stopped after FLOORPLAN_SECONDS.
+FLOORPLAN_SECONDS ?= 1200
+
 floorplan-final:
 	@mkdir -p $(OWNCHECK_DIR)
 	test -f $(OWNCHECK_DEF) || (echo "check_floorplan: FAIL (no $(OWNCHECK_DEF))"; exit 1)
 	CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(OWNCHECK_DEF) CHECK_CONFIG=flow/config.mk CHECK_PINS=pins \
-	  /usr/local/bin/laypnr -threads $(OWNCHECK_THREADS) -exit -no_init scripts/check_floorplan.tcl > $(OWNCHECK_DIR)/check_floorplan.log 2>&1; \
-	  status=$$?; grep '^check_floorplan' $(OWNCHECK_DIR)/check_floorplan.log; exit $$status
+	  timeout $(FLOORPLAN_SECONDS) /usr/local/bin/laypnr -threads $(OWNCHECK_THREADS) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(OWNCHECK_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(OWNCHECK_DIR)/check_floorplan.log; \
+	  if [ $$status -eq 124 ]; then echo "check_floorplan: FAIL (no result after $(FLOORPLAN_SECONDS) s)"; fi; exit $$status
 
 # clock skew and insertion on the extracted final layout
 clock-final:
@@ -107,9 +117,9 @@ clock-final:
 	  sed -n '/^clock_report clk_core/,/^clock_report: /p' $(OWNCHECK_DIR)/clock_report.log | grep -v 'u_macro/'; \
 	  grep -q '^clock_report: PASS' $(OWNCHECK_DIR)/clock_report.log && exit $$status; exit 1
 
-# Every own check, in the order below, each to its own log. The four-state runs come before bench-goals, which
-# reads their figures.
-OWNCHECKS = scan-shift fourstate-netlist vt-mix bench-goals floorplan-final clock-final
+# Every own check, in the order below, each to its own log. The four-state runs of the final netlist come before
+# bench-goals, which reads their figures.
+OWNCHECKS = scan-shift fourstate-netlist fourstate-final vt-mix bench-goals floorplan-final clock-final
 OWNCHECKS_BAD = scan-shift-bad fourstate-netlist-bad vt-mix-bad bench-goals-bad check-floorplan-bad clock-report-bad
 
 own-checks:
