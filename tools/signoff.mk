@@ -97,9 +97,9 @@ bench-goals:
 bench-goals-bad:
 	! python3 scripts/bench_goals.py tests/cases/bench_goals_slow.log
 
-# Utilization, macro row, keep-outs, pins, chains and layers on the final DEF. The check reads every routed wire,
-# so it is stopped after FLOORPLAN_SECONDS.
-FLOORPLAN_SECONDS ?= 1200
+# Utilization, macro row, keep-outs, pins, chains and layers on the final DEF. The check takes seconds; a run that
+# does not end within FLOORPLAN_SECONDS fails, so that it cannot hold make signoff.
+FLOORPLAN_SECONDS ?= 300
 
 floorplan-final:
 	@mkdir -p $(OWNCHECK_DIR)
