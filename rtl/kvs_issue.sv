@@ -1,4 +1,6 @@
-module kvs_issue (
+module kvs_issue #(
+  parameter int CAS_SLOTS = 4
+) (
   input  logic         clock,
   input  logic         port_reset_n,
   input  logic         reset_n,
@@ -48,19 +50,26 @@ module kvs_issue (
   output logic [5:0]   value_write_address,
   output logic [511:0] value_write_data,
 
-  // compare operand of the one CAS between its table read and its answer
+  // old lane 0 of each CAS between its table read and its answer
   input  logic         cas_claim,
+  input  logic [5:0]   cas_claim_index,
   input  logic         cas_unclaim,
+  input  logic [5:0]   cas_unclaim_index,
   input  logic         cas_retry,
+  input  logic [5:0]   cas_retry_index,
   input  logic         cas_release,
   input  logic         cas_load_valid,
+  input  logic [5:0]   cas_owner_index,
   input  logic [63:0]  cas_load_value,
   output logic         cas_free,
   output logic [63:0]  cas_value
 );
 
   logic         south_free;
-  logic         cas_busy;
+  logic         cas_busy [CAS_SLOTS];
+  logic [5:0]   cas_owner [CAS_SLOTS];
+  logic [63:0]  cas_word [CAS_SLOTS];
+  logic [CAS_SLOTS-1:0] cas_first_free;
   logic         gated_clock;
   logic [831:0] request_d;
 
@@ -129,24 +138,47 @@ module kvs_issue (
   assign value_write_address = result_write_valid ? result_write_index : beat_write_index;
   assign value_write_data = result_write_valid ? result_write_data : beat_write_data;
 
-  // cas register
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      cas_busy <= 1'b0;
-      cas_value <= '0;
-    end else begin
-      if (cas_claim) begin
-        cas_busy <= 1'b1;
-      end
-      if (cas_unclaim || cas_retry || cas_release) begin
-        cas_busy <= 1'b0;
-      end
-      if (cas_load_valid) begin
-        cas_value <= cas_load_value;
+  // cas registers, each owned by the station entry of one CAS between its table read pick and its answer
+  always_comb begin
+    cas_first_free = '0;
+    for (int r = CAS_SLOTS - 1; r >= 0; r--) begin
+      if (!cas_busy[r]) begin
+        cas_first_free = '0;
+        cas_first_free[r] = 1'b1;
       end
     end
   end
 
-  assign cas_free = !cas_busy;
+  always_ff @(posedge clock) begin
+    for (int r = 0; r < CAS_SLOTS; r++) begin
+      if (!reset_n) begin
+        cas_busy[r] <= 1'b0;
+        cas_owner[r] <= '0;
+        cas_word[r] <= '0;
+      end else begin
+        if (cas_claim && cas_first_free[r]) begin
+          cas_busy[r] <= 1'b1;
+          cas_owner[r] <= cas_claim_index;
+        end
+        if (cas_busy[r] && ((cas_unclaim && cas_owner[r] == cas_unclaim_index)
+                            || (cas_retry && cas_owner[r] == cas_retry_index)
+                            || (cas_release && cas_owner[r] == cas_owner_index))) begin
+          cas_busy[r] <= 1'b0;
+        end
+        if (cas_load_valid && cas_busy[r] && cas_owner[r] == cas_owner_index) begin
+          cas_word[r] <= cas_load_value;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    cas_free = 1'b0;
+    cas_value = '0;
+    for (int r = 0; r < CAS_SLOTS; r++) begin
+      cas_free = cas_free | !cas_busy[r];
+      cas_value = cas_value | (cas_word[r] & {64{cas_busy[r] && cas_owner[r] == cas_owner_index}});
+    end
+  end
 
 endmodule

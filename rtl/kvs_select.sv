@@ -31,6 +31,7 @@ module kvs_select #(
   output logic               data_replay_valid,
 
   output logic               cas_claim,
+  output logic [5:0]         cas_claim_index,
   output logic               cas_unclaim
 );
 
@@ -89,6 +90,7 @@ module kvs_select #(
   end
 
   assign cas_claim = pick_valid && pick_opcode == OPCODE_CAS && !pick_phase;
+  assign cas_claim_index = pick_index;
 
   // read stage
   always_ff @(posedge clock) begin

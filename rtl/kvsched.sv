@@ -24,6 +24,7 @@ module kvsched (
 );
 
   localparam int ENTRIES = 56;
+  localparam int CAS_SLOTS = 4;
 
   logic         port_reset_n;
   logic         core_reset_n;
@@ -127,6 +128,7 @@ module kvsched (
   logic               issued_valid;
   logic               data_replay_valid;
   logic               cas_claim;
+  logic [5:0]         cas_claim_index;
   logic               cas_unclaim;
 
   // issue
@@ -480,10 +482,13 @@ module kvsched (
     .issued_valid      (issued_valid),
     .data_replay_valid (data_replay_valid),
     .cas_claim         (cas_claim),
+    .cas_claim_index   (cas_claim_index),
     .cas_unclaim       (cas_unclaim)
   );
 
-  kvs_issue u_issue (
+  kvs_issue #(
+    .CAS_SLOTS (CAS_SLOTS)
+  ) u_issue (
     .clock               (clk_core),
     .port_reset_n        (port_reset_n),
     .reset_n             (core_reset_n),
@@ -525,10 +530,14 @@ module kvsched (
     .value_write_address (value_write_address),
     .value_write_data    (value_write_data),
     .cas_claim           (cas_claim),
+    .cas_claim_index     (cas_claim_index),
     .cas_unclaim         (cas_unclaim),
+    .cas_unclaim_index   (data_index),
     .cas_retry           (response_cas_retry),
+    .cas_retry_index     (response_tag),
     .cas_release         (cas_release),
     .cas_load_valid      (cas_load_valid),
+    .cas_owner_index     (event_index),
     .cas_load_value      (cas_load_value),
     .cas_free            (cas_free),
     .cas_value           (cas_value)
