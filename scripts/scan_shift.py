@@ -123,13 +123,16 @@ def main():
         if end is not None and end != chain:
             misses.append(f"chain {chain} ends at scan_out[{end}]")
         chains.append((chain, length, inverted, end == chain))
+    # nearly equal lengths: within 1% of the longest, or two flops
+    lengths = [length for _, length, _, _ in chains]
+    if max(lengths) - min(lengths) > max(2, max(lengths) // 100):
+        misses.append(f"chain lengths run from {min(lengths)} to {max(lengths)} flops")
     if len(visited) != len(flops):
         misses.append(f"{len(flops) - len(visited)} of {len(flops)} scan flops are on no chain")
 
     print(f"{'chain':>5} {'flops':>6} {'inverts':>8} {'complete':>9}")
     for chain, length, inverted, complete in chains:
         print(f"{chain:>5} {length:>6} {'yes' if inverted else 'no':>8} {'yes' if complete else 'no':>9}")
-    lengths = [length for _, length, _, _ in chains]
     print(f"scan_shift: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {len(visited)} of {len(flops)} scan flops")
 
     if arguments.table:
