@@ -36,7 +36,7 @@ scan-shift: $(CELL_MODELS)
 	  (grep -A3 '%Error' $(SCAN_DIR)/build.log | head -20; echo "scan_shift: FAIL (build)"; exit 1)
 	$(SCAN_DIR)/model/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 > $(SCAN_DIR)/shift.log 2>&1; \
 	  grep '^SCAN' $(SCAN_DIR)/shift.log; \
-	  chains="$$(sed -n 's/^scan_shift: \([0-9].*\)/\1/p' $(SCAN_DIR)/chains.log)"; \
+	  chains="$$(sed -n 's/^scan_shift: \([0-9]* chains of .*\)/\1/p' $(SCAN_DIR)/chains.log)"; \
 	  if [ "$$(grep '^SCAN \(PASS\|FAIL\)' $(SCAN_DIR)/shift.log | tail -1)" = "SCAN PASS" ]; then \
 	    echo "scan_shift: PASS ($$chains, each shifted end to end)"; else echo "scan_shift: FAIL ($$chains)"; exit 1; fi
 
@@ -137,7 +137,7 @@ own-checks:
 own-checks-bad:
 	@mkdir -p $(OWNCHECK_HOME)/bad
 	@status=0; for check in $(OWNCHECKS_BAD); do \
-	  $(OWNCHECK_MAKE) $$check > $(OWNCHECK_HOME)/bad/$$check.log 2>&1 && verdict="failed as it must" || { verdict="DID NOT FAIL"; status=1; }; \
+	  $(OWNCHECK_MAKE) $$check LAYOUT_THREADS=$(OWNCHECK_THREADS) > $(OWNCHECK_HOME)/bad/$$check.log 2>&1 && verdict="failed as it must" || { verdict="DID NOT FAIL"; status=1; }; \
 	  printf '%-22s %s\n' $$check "$$verdict"; \
 	done; exit $$status
 
