@@ -97,8 +97,12 @@ package kvs_bench_pkg;
     return random_below(100) < percent;
   endfunction
 
+  // The order of calls inside one expression is the simulator's choice, so every draw is a statement of its own.
   function automatic logic [63:0] random64();
-    return {random32(), random32()};
+    logic [63:0] word;
+    word[63:32] = random32();
+    word[31:0] = random32();
+    return word;
   endfunction
 
   function automatic logic [511:0] random512();
@@ -171,7 +175,9 @@ package kvs_bench_pkg;
   function automatic key_t random_key(int length);
     key_t key;
     key.length = length[5:0];
-    key.bytes = {random64(), random64(), random64(), random64()};
+    for (int lane = 0; lane < 4; lane++) begin
+      key.bytes[64 * (3 - lane) +: 64] = random64();
+    end
     key.bytes = masked_bytes(key);
     return key;
   endfunction
@@ -245,6 +251,7 @@ package kvs_bench_pkg;
 
   function automatic logic [575:0] beat_one(int opcode, key_t key, logic [31:0] tag, logic [7:0] flow);
     logic [63:0] header;
+    logic [255:0] noise;
     logic [255:0] bytes;
     header = '0;
     header[63:32] = tag;
@@ -261,7 +268,10 @@ package kvs_bench_pkg;
         bytes[8 * i +: 8] = random32();
       end
     end
-    return {header, random64(), random64(), random64(), random64(), bytes};
+    for (int lane = 0; lane < 4; lane++) begin
+      noise[64 * (3 - lane) +: 64] = random64();
+    end
+    return {header, noise, bytes};
   endfunction
 
   function automatic logic [575:0] value_beat(logic [31:0] tag, logic [511:0] value);

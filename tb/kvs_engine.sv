@@ -193,7 +193,8 @@ package kvs_engine_pkg;
         error = chance(error_percent);
       end
 
-      response.data = {random512(), random64()};
+      response.data[575:64] = random512();
+      response.data[63:0] = random64();
       response.data[5:0] = tag;
       if (error) begin
         response.data[7:6] = ENGINE_ERROR;
@@ -291,7 +292,8 @@ package kvs_engine_pkg;
       if (owed[tag]) begin
         check_fail($sformatf("bench: unknown-tag response for station tag %0d, which is owed", tag));
       end
-      response.data = {random512(), random64()};
+      response.data[575:64] = random512();
+      response.data[63:0] = random64();
       response.data[5:0] = tag;
       response.data[7:6] = chance(50) ? ENGINE_HIT : ENGINE_STORED;
       response.due = now + 1;

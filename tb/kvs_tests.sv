@@ -113,11 +113,17 @@ package kvs_tests_pkg;
     endfunction
 
     function logic [511:0] cas_operands(logic [63:0] compare, logic [63:0] swap);
-      return {random64(), random64(), random64(), random64(), random64(), random64(), swap, compare};
+      logic [511:0] word;
+      word = random512();
+      word[127:0] = {swap, compare};
+      return word;
     endfunction
 
     function logic [511:0] delta_operand(logic [63:0] delta);
-      return {random64(), random64(), random64(), random64(), random64(), random64(), random64(), delta};
+      logic [511:0] word;
+      word = random512();
+      word[63:0] = delta;
+      return word;
     endfunction
 
     function key_t config_key(logic [7:0] byte_zero);
@@ -252,6 +258,8 @@ package kvs_tests_pkg;
     function logic [511:0] operand_for(int opcode, key_t key);
       string name;
       logic [63:0] current;
+      logic [63:0] compare;
+      logic [63:0] swap;
       name = key_name(key);
       current = random64();
       if (reference.words.exists(name)) begin
@@ -261,7 +269,11 @@ package kvs_tests_pkg;
         OPCODE_SET: return random512();
         OPCODE_INCR: return delta_operand(random_below(1000));
         OPCODE_DECR: return delta_operand(random_below(1000));
-        OPCODE_CAS: return cas_operands(chance(50) ? current : random64(), random64());
+        OPCODE_CAS: begin
+          compare = chance(50) ? current : random64();
+          swap = random64();
+          return cas_operands(compare, swap);
+        end
         default: return '0;
       endcase
     endfunction
@@ -275,6 +287,8 @@ package kvs_tests_pkg;
       key_t key;
       string name;
       logic [63:0] current;
+      logic [63:0] compare;
+      logic [63:0] swap;
       int pick;
       key = pool[random_below(pool.size())];
       name = key_name(key);
@@ -291,7 +305,11 @@ package kvs_tests_pkg;
         case (random_below(4))
           0: void'(send(OPCODE_INCR, key, delta_operand(chance(20) ? random64() : random_below(5000))));
           1: void'(send(OPCODE_DECR, key, delta_operand(chance(30) ? current + random_below(3) : random_below(5000))));
-          default: void'(send(OPCODE_CAS, key, cas_operands(chance(60) ? current : random64(), random64())));
+          default: begin
+            compare = chance(60) ? current : random64();
+            swap = random64();
+            void'(send(OPCODE_CAS, key, cas_operands(compare, swap)));
+          end
         endcase
       end
     endfunction
@@ -345,6 +363,7 @@ package kvs_tests_pkg;
     // random: uniformly drawn keys, the same mix and round trip
 
     task test_random();
+      key_t key;
       longint first_count;
       longint last_count;
       int unsigned start;
@@ -359,7 +378,8 @@ package kvs_tests_pkg;
         if (i % 2 == 0) begin
           void'(send(OPCODE_GET, pool[random_below(3000)]));
         end else begin
-          void'(send(OPCODE_SET, pool[random_below(3000)], random512()));
+          key = pool[random_below(3000)];
+          void'(send(OPCODE_SET, key, random512()));
         end
       end
 
@@ -644,7 +664,8 @@ package kvs_tests_pkg;
       wait_request(name);
       wait_cycles(4);
       release_against_next_beat(name, offset, 1);
-      void'(send(OPCODE_SET, fresh_key(), random512()));
+      key = fresh_key();
+      void'(send(OPCODE_SET, key, random512()));
       wait_idle();
     endtask
 
@@ -1043,6 +1064,7 @@ package kvs_tests_pkg;
 
     task test_errors();
       key_t key;
+      int opcode;
       string name;
       logic [511:0] word;
       logic [31:0] tag;
@@ -1170,7 +1192,9 @@ package kvs_tests_pkg;
         wait_cycles(6);
       end
       for (int i = 0; i < 10; i++) begin
-        void'(send(chance(50) ? OPCODE_GET : OPCODE_SET, pool[random_below(pool.size())], random512()));
+        opcode = chance(50) ? OPCODE_GET : OPCODE_SET;
+        key = pool[random_below(pool.size())];
+        void'(send(opcode, key, random512()));
       end
       wait_idle();
       read_counters();

@@ -258,7 +258,8 @@ module kvsched_tb;
       west_valid = 1'b1;
     end
     if (!west_valid) begin
-      west_data = {random64(), random512()};
+      west_data[575:512] = random64();
+      west_data[511:0] = random512();
     end
 
     east_ready = bench.east_ready_percent >= 100 ? 1'b1 : chance(bench.east_ready_percent);
@@ -279,7 +280,12 @@ module kvsched_tb;
     bench.west_presenting = west_valid;
     bench.response_presented = response_presented;
     south_rsp_valid = response_presented;
-    south_rsp_data = response_presented ? presented_response.data : {random64(), random512()};
+    if (response_presented) begin
+      south_rsp_data = presented_response.data;
+    end else begin
+      south_rsp_data[575:512] = random64();
+      south_rsp_data[511:0] = random512();
+    end
   end
 
 
