@@ -93,7 +93,7 @@ set nearest [lindex $channels 0]
 dict for {channel iterms} $groups {
   set x [lindex $channels $channel]
   set leaf [odb::dbInst_create $block $leaf_master "macro_clock_leaf_$channel"]
-  set net [odb::dbNet_create $block "macro_clock_leaf_$channel"]
+  set net [odb::dbNet_create $block "macro_clock_$channel"]
   $net setSigType CLOCK
   [$leaf findITerm Y] connect $net
   [$leaf findITerm A] connect $driver_net

@@ -368,7 +368,7 @@ foreach net [$block getNets] {
     miss "cannot read the wires of [$net getName]: $message"
     continue
   }
-  while {[set opcode [decoder next]] != 15} {
+  while {[set opcode [decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [[decoder getLayer] getName]
     if {$layer in {M8 M9 V8 V9}} {
       miss "signal net [$net getName] has a wire on $layer"

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kvsched.v"
-def = "build/layout/final/6_final.def"
-gds = "build/layout/final/6_final.gds"
+def = "build/layout/results/asap7/kvsched/base/6_final.def"
+gds = "build/layout/results/asap7/kvsched/base/6_final.gds"
 
 [[mode]]
 name = "func"
