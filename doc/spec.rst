@@ -74,18 +74,40 @@ P7     c + 8       east answer register, east_valid
 =====  ==========  ====================================================================================================
 
 Every stage register of P1 to P6 holds 512 data bits and the decoded control. A beat one uses the low 256 data bits
-for its key. A value beat uses all 512 bits. P6 uses its data bits for a counter value or for a forwarded value that
-the east register could not take.
+for its key. A value beat uses all 512 bits. P6 uses its data bits only for a forwarded value that the east register
+could not take. A counter read in P6 answers with its counter as it stands in each cycle.
 
-The stage registers are clocked through clock gates. The gate of P1 opens when a beat enters P1, and the gate of P2 to
-P6, which also clocks the bucket images of P3 to P5, opens when the pipeline advances. The advance therefore reaches a
-few gate enables instead of a hold multiplexer on every bit. P1 tells a beat one from a value beat by the beat type in
-P0, so its data input does not wait for the advance.
+The stage registers are clocked through clock gates. The gates of P1 open when a beat enters P1, and the gates of P2
+to P5 and of the bucket images of P3 to P5 open when the pipeline advances. The advance therefore reaches a few gate
+enables instead of a hold multiplexer on every bit. P1 tells a beat one from a value beat by the beat type in P0, so
+its data input does not wait for the advance.
+
+The clock tree clocks each gate ahead of its registers by the depth of the gate's own branch, so a gate enable has
+less time than a register input. The beat register, P1 and each of P2 to P5 therefore take two gates, one for each
+half, which keeps each branch small. Only these gates, the gate of the stage controls of P2 to P6 and the gate of
+the bucket images depend on the advance, and each of their enables is a term known from flops together with a
+second such term and the advance. The other gates open without the advance, on a condition that covers every cycle
+in which they must load.
+
+=============================  ====================================================================================
+Gate                           Opens
+=============================  ====================================================================================
+skid entry                     a beat is accepted that the beat register cannot take by a condition known from
+                               flops. A load whose beat goes on to the beat register is never read.
+P2 bucket image                in the first cycle of an operation in P2, since the next first cycle reads the table
+                               again
+P6                             a forwarded value is captured because the east register did not take it
+south request register         a station issue loads it, or P4 holds a get or set that wants an entry while the
+                               register is free. A load that is not sent leaves south_req_valid low.
+seed                           a seed write leaves P1, which needs P2 to P6 and the station empty, so that nothing
+                               can stop the advance
+=============================  ====================================================================================
 
 The pipeline stops for a cycle in these cases, all of which hold P1 to P6 and the feed into P1.
 
 - P4 needs an entry and none is free or released in that cycle. Whether an entry is free comes from the status
-  flops, and only a full station waits for the release of the response fast path.
+  flops, and only a full station waits for the release of the response fast path. The advance takes the release
+  and the tail compare of the pins last, each in one term beside a term known from flops.
 - P4 holds a get that would forward from a set whose response is transferred in that cycle. The get decides again
   in the next cycle, so whether P4 wants an entry never waits for the pins.
 - P6 has an answer and the east register is full and not taken in that cycle.
@@ -310,7 +332,8 @@ Configuration and counters
 
 A seed write or an enables write waits in P1 until P2 to P6 and the station are empty. It then writes its register at
 the edge on which it leaves P1 and is answered stored, so every later request is hashed and run with the new setting.
-A counter read takes its counter at P5 and is answered hit from P6. Counters count at these points: requests, gets,
+A counter read is answered hit from P6 with its counter as it stands in the cycle in which the east register takes
+the answer. Counters count at these points: requests, gets,
 sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, south requests when the south
 request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
 P1, configuration writes at the barrier. Each event is registered and counted one cycle later, which keeps the late

@@ -100,10 +100,11 @@ module kvs_bucket (
     end
   end
 
-  // P2 keeps its word while the pipeline holds, and the images move on the advance, each through a clock gate
+  // P2 keeps its word while the pipeline holds, and the images move on the advance, each through a clock gate.
+  // The P2 image loads in every first cycle, because after an advance the next cycle reads the table word again.
   kvs_clock_gate u_hold_gate (
     .clock       (clock),
-    .enable      ((fresh && !advance) || !reset_n),
+    .enable      (fresh || !reset_n),
     .test_enable (scan_en),
     .gated_clock (hold_clock)
   );

@@ -47,8 +47,10 @@ module kvs_ingress (
   input  logic         p4_new_head,
   input  logic         p4_reserve,
   input  logic         p4_wants_entry,
-  input  logic         stall_no_entry,
-  input  logic         stall_forward,
+  input  logic         p4_forward_static,
+  input  logic         p4_full,
+  input  logic         entry_released,
+  input  logic         tail_responding,
   input  logic [5:0]   p4_tail,
   input  logic [5:0]   alloc_index,
 
@@ -68,6 +70,7 @@ module kvs_ingress (
 
   // new chain head straight to the south request register
   output logic         direct_valid,
+  output logic         direct_candidate,
   output logic         direct_write,
   output logic [5:0]   direct_length,
   output logic [255:0] direct_key,
@@ -139,6 +142,8 @@ module kvs_ingress (
   logic [575:0] skid_data;
   logic         beat_valid;
   logic [575:0] beat_data;
+  logic [287:0] beat_lower;
+  logic [287:0] beat_upper;
 
   // stage registers P1 to P6
   logic         stage_valid    [1:LAST];
@@ -161,6 +166,8 @@ module kvs_ingress (
   logic [5:0]   stage_tail     [5:LAST];
   logic [511:0] stage_data     [1:LAST];
   logic [511:0] p1_data;
+  logic [255:0] p1_lower;
+  logic [255:0] p1_upper;
   logic [511:0] middle_data    [2:5];
   logic [511:0] p6_data;
 
@@ -184,6 +191,10 @@ module kvs_ingress (
   logic         p1_two_beat;
   logic         p1_value_ok;
   logic         p1_framing;
+  logic         p1_load_now;
+  logic         p1_load_on_advance;
+  logic         beat_free_now;
+  logic         beat_free_on_advance;
   logic         p1_config;
   logic         barrier_clear;
   logic         p1_ready;
@@ -197,18 +208,26 @@ module kvs_ingress (
 
   logic         p5_beat_needs_write;
   logic         p6_forward_capture;
-  logic         p6_counter;
+  logic [3:0]   p6_counter_index;
   logic         key_conflict;
   logic         value_conflict;
   logic         write_conflict;
   logic         p6_blocked;
   logic         advance_other;
+  logic         advance_free;
+  logic         advance_forward;
+  logic         advance_full;
   logic [3:0]   p6_status;
   logic [511:0] p6_value;
 
   logic         skid_clock;
+  logic         beat_enable;
   logic         beat_clock;
+  logic         beat_upper_clock;
+  logic         p1_enable;
   logic         p1_clock;
+  logic         p1_upper_clock;
+  logic         middle_enable;
   logic         middle_clock;
   logic         p6_clock;
 
@@ -234,9 +253,11 @@ module kvs_ingress (
     end
   end
 
+  // The skid data loads on every accepted beat that the beat register may not take, since a load whose beat goes
+  // on to the beat register is harmless, so the gate enable does not wait for the pipeline advance.
   kvs_clock_gate u_skid_gate (
     .clock       (clock),
-    .enable      (load_skid || !reset_n),
+    .enable      ((accept && !beat_free_now) || !reset_n),
     .test_enable (scan_en),
     .gated_clock (skid_clock)
   );
@@ -249,20 +270,41 @@ module kvs_ingress (
     end
   end
 
+  // The wide registers behind the advance take two gates each, because the tree clocks a gate ahead of its
+  // registers by the depth of its own branch, and a smaller branch leaves the enable more of the cycle.
+  assign beat_enable = ((beat_free_now || (beat_free_on_advance && advance)) && (skid_valid || accept)) || !reset_n;
+
   kvs_clock_gate u_beat_gate (
     .clock       (clock),
-    .enable      ((beat_free && (skid_valid || accept)) || !reset_n),
+    .enable      (beat_enable),
     .test_enable (scan_en),
     .gated_clock (beat_clock)
   );
 
+  kvs_clock_gate u_beat_upper_gate (
+    .clock       (clock),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clock (beat_upper_clock)
+  );
+
   always_ff @(posedge beat_clock) begin
     if (!reset_n) begin
-      beat_data <= '0;
+      beat_lower <= '0;
     end else begin
-      beat_data <= skid_valid ? skid_data : west_data;
+      beat_lower <= skid_valid ? skid_data[287:0] : west_data[287:0];
     end
   end
+
+  always_ff @(posedge beat_upper_clock) begin
+    if (!reset_n) begin
+      beat_upper <= '0;
+    end else begin
+      beat_upper <= skid_valid ? skid_data[575:288] : west_data[575:288];
+    end
+  end
+
+  assign beat_data = {beat_upper, beat_lower};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -311,9 +353,18 @@ module kvs_ingress (
   assign beat_to_p1 = beat_to_p1_value || beat_to_p1_one;
   assign beat_free = !beat_valid || beat_to_p1_one || beat_consumed || beat_stray;
 
-  assign seed_write_valid = p1_leave && p1_config && !p1_framing && p1_opcode == OPCODE_SEED;
+  // the loads of P1 and of the beat register apart from the advance, so the gates see the advance last
+  assign p1_load_now = beat_valid && beat_type == 2'd1 && !stage_valid[1];
+  assign p1_load_on_advance = p1_ready && ((p1_two_beat && p1_value_ok && p1_opcode != OPCODE_SEED)
+                                           || (beat_valid && beat_type == 2'd1));
+  assign beat_free_now = !beat_valid || p1_load_now || beat_stray;
+  assign beat_free_on_advance = p1_ready && beat_valid && (beat_type == 2'd1 || p1_two_beat);
+
+  // A configuration write leaves P1 only with P2 to P6 and the station empty, when nothing can stop the advance,
+  // so its writes do not wait for the advance.
+  assign seed_write_valid = p1_ready && p1_config && !p1_framing && p1_opcode == OPCODE_SEED;
   assign seed_write_data = beat_data[269:0];
-  assign enables_write_valid = p1_leave && p1_config && p1_opcode == OPCODE_ENABLES;
+  assign enables_write_valid = p1_ready && p1_config && p1_opcode == OPCODE_ENABLES;
   assign enables_write_data = stage_data[1][1:0];
 
   assign hash_key = stage_data[1][255:0];
@@ -337,20 +388,47 @@ module kvs_ingress (
   assign write_conflict = p5_beat_needs_write && result_write_valid;
   assign p6_blocked = pipe_valid && !pipe_taken;
   assign advance_other = !(p6_blocked || key_conflict || value_conflict || write_conflict);
-  assign advance = advance_other && !stall_no_entry && !stall_forward;
+
+  // The pins reach the advance through the last two terms alone: the tail compare of a get that would forward,
+  // and the release that a full station waits for.
+  assign advance_free = advance_other && !p4_full && !p4_forward_static;
+  assign advance_forward = advance_other && p4_forward_static;
+  assign advance_full = advance_other && p4_full;
+  assign advance = advance_free || (advance_forward && !tail_responding) || (advance_full && entry_released);
 
   // stage registers
+  assign p1_enable = p1_load_now || (p1_load_on_advance && advance) || !reset_n;
+
   kvs_clock_gate u_p1_gate (
     .clock       (clock),
-    .enable      (beat_to_p1 || !reset_n),
+    .enable      (p1_enable),
     .test_enable (scan_en),
     .gated_clock (p1_clock)
   );
 
+  kvs_clock_gate u_p1_upper_gate (
+    .clock       (clock),
+    .enable      (p1_enable),
+    .test_enable (scan_en),
+    .gated_clock (p1_upper_clock)
+  );
+
   // the beat type tells the two loads apart, so no late signal selects the data
+  always_ff @(posedge p1_upper_clock) begin
+    if (!reset_n) begin
+      p1_upper <= '0;
+    end else if (beat_type == 2'd1) begin
+      p1_upper <= '0;
+    end else begin
+      p1_upper <= beat_data[511:256];
+    end
+  end
+
+  assign p1_data = {p1_upper, p1_lower};
+
   always_ff @(posedge p1_clock) begin
     if (!reset_n) begin
-      p1_data <= '0;
+      p1_lower <= '0;
       p1_beat_one <= 1'b0;
       p1_opcode <= '0;
       p1_length <= '0;
@@ -359,9 +437,9 @@ module kvs_ingress (
       p1_error <= ERROR_NONE;
     end else begin
       if (beat_type == 2'd1) begin
-        p1_data <= {256'd0, beat_key};
+        p1_lower <= beat_key;
       end else begin
-        p1_data <= beat_data[511:0];
+        p1_lower <= beat_data[255:0];
       end
       p1_beat_one <= beat_type == 2'd1;
       p1_opcode <= beat_opcode;
@@ -372,19 +450,43 @@ module kvs_ingress (
     end
   end
 
+  assign middle_enable = advance || !reset_n;
+
   kvs_clock_gate u_middle_gate (
     .clock       (clock),
-    .enable      (advance || !reset_n),
+    .enable      (middle_enable),
     .test_enable (scan_en),
     .gated_clock (middle_clock)
   );
 
-  // P2 to P6 move on the gated clock, so the advance drives one gate enable instead of a hold on every bit
+  // data of P2 to P5, two gates a stage
+  for (genvar k = 2; k <= 5; k++) begin : g_stage
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic         half_clock;
+      logic [255:0] half_data;
+
+      kvs_clock_gate u_data_gate (
+        .clock       (clock),
+        .enable      (middle_enable),
+        .test_enable (scan_en),
+        .gated_clock (half_clock)
+      );
+
+      always_ff @(posedge half_clock) begin
+        if (!reset_n) begin
+          half_data <= '0;
+        end else begin
+          half_data <= stage_data[k - 1][h * 256 +: 256];
+        end
+      end
+
+      assign middle_data[k][h * 256 +: 256] = half_data;
+    end
+  end
+
+  // P2 to P6 move on the gated clocks, so the advance drives a few gate enables instead of a hold on every bit
   always_ff @(posedge middle_clock) begin
     if (!reset_n) begin
-      for (int k = 2; k <= 5; k++) begin
-        middle_data[k] <= '0;
-      end
       for (int k = 2; k <= LAST; k++) begin
         stage_beat_one[k] <= 1'b0;
         stage_opcode[k] <= '0;
@@ -400,10 +502,8 @@ module kvs_ingress (
         stage_forward[k] <= 1'b0;
         stage_tail[k] <= '0;
       end
+      p6_counter_index <= '0;
     end else begin
-      for (int k = 2; k <= 5; k++) begin
-        middle_data[k] <= stage_data[k - 1];
-      end
       stage_beat_one[2] <= p1_beat_one;
       stage_opcode[2] <= p1_opcode;
       stage_length[2] <= p1_length;
@@ -428,15 +528,15 @@ module kvs_ingress (
       stage_reserve[LAST] <= stage_reserve[5];
       stage_forward[LAST] <= stage_forward[5];
       stage_tail[LAST] <= stage_tail[5];
+      p6_counter_index <= stage_data[5][3:0];
     end
   end
 
-  assign p6_counter = stage_valid[5] && stage_beat_one[5] && stage_error[5] == ERROR_NONE
-                   && stage_opcode[5] == OPCODE_COUNTER;
-
+  // P6 keeps only a forwarded value that the east register could not take. A counter read answers from its counter
+  // directly, so the gate does not wait for the advance.
   kvs_clock_gate u_p6_gate (
     .clock       (clock),
-    .enable      ((advance && p6_counter) || p6_forward_capture || !reset_n),
+    .enable      (p6_forward_capture || !reset_n),
     .test_enable (scan_en),
     .gated_clock (p6_clock)
   );
@@ -444,10 +544,8 @@ module kvs_ingress (
   always_ff @(posedge p6_clock) begin
     if (!reset_n) begin
       p6_data <= '0;
-    end else if (p6_forward_capture) begin
-      p6_data <= value_read_data;
     end else begin
-      p6_data <= {480'd0, counter_value};
+      p6_data <= value_read_data;
     end
   end
 
@@ -534,6 +632,7 @@ module kvs_ingress (
   // Atomics go through the station, which issues an entry only once its slot is loaded, so an atomic's read
   // response always finds its operands. The station also holds the CAS register for a CAS.
   assign direct_valid = p4_new_head && advance && stage_opcode[4] <= OPCODE_SET;
+  assign direct_candidate = p4_wants_entry && stage_opcode[4] <= OPCODE_SET;
   assign direct_write = stage_opcode[4] == OPCODE_SET;
   assign direct_length = stage_length[4];
   assign direct_key = stage_data[4][255:0];
@@ -568,7 +667,7 @@ module kvs_ingress (
   assign hold_clear_valid = fresh && stage_valid[LAST] && stage_forward[LAST]
                          && !(stage_valid[5] && stage_forward[5] && stage_tail[5] == stage_tail[LAST]);
   assign hold_clear_index = stage_tail[LAST];
-  assign counter_index = stage_data[5][3:0];
+  assign counter_index = p6_counter_index;
 
   // P6 answers
   assign p6_forward_capture = fresh && pipe_valid && stage_forward[LAST] && !pipe_taken;
@@ -585,7 +684,7 @@ module kvs_ingress (
       p6_value = p6_captured ? stage_data[LAST] : value_read_data;
     end else if (stage_opcode[LAST] == OPCODE_COUNTER) begin
       p6_status = STATUS_HIT;
-      p6_value = stage_data[LAST];
+      p6_value = {480'd0, counter_value};
     end else begin
       p6_status = STATUS_STORED;
     end

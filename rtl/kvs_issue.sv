@@ -20,6 +20,7 @@ module kvs_issue #(
 
   // new chain head from P4
   input  logic         direct_valid,
+  input  logic         direct_candidate,
   input  logic [5:0]   direct_index,
   input  logic         direct_write,
   input  logic [5:0]   direct_length,
@@ -97,9 +98,11 @@ module kvs_issue #(
     end
   end
 
+  // The gate opens for every operation in P4 that may go south directly, whether or not it does. A load that is not
+  // sent leaves south_req_valid low, and the enable does not wait for the advance or the tail check.
   kvs_clock_gate u_request_gate (
     .clock       (clock),
-    .enable      (request_loaded || !reset_n),
+    .enable      (data_loaded || (direct_free && direct_candidate) || !reset_n),
     .test_enable (scan_en),
     .gated_clock (gated_clock)
   );

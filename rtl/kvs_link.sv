@@ -37,15 +37,15 @@ module kvs_link (
   input  logic [2:0]   tail_opcode,
   output logic [5:0]   length_index,
   input  logic [5:0]   length_of_index,
-  input  logic         alloc_available,
+  input  logic         alloc_free,
 
   output logic         p4_forward,
   output logic         p4_link,
   output logic         p4_new_head,
   output logic         p4_reserve,
   output logic         p4_wants_entry,
-  output logic         stall_no_entry,
-  output logic         stall_forward
+  output logic         p4_forward_static,
+  output logic         p4_full
 );
 
   localparam logic [2:0] OPCODE_GET = 3'd0;
@@ -63,7 +63,6 @@ module kvs_link (
   logic p3_same_as_p4;
   logic p3_memory_current;
   logic p4_same_key;
-  logic p4_forward_static;
 
   assign key_read_address = read_valid ? read_index : p2_tail;
   assign length_index = p3_tail;
@@ -113,11 +112,10 @@ module kvs_link (
   assign p4_forward_static = p4_entry_op && p4_opcode == OPCODE_GET && forward_enable && tail_live_static && p4_same_key
                           && tail_opcode == OPCODE_SET;
   assign p4_forward = p4_forward_static && !tail_responding;
-  assign stall_forward = p4_forward_static && tail_responding;
   assign p4_wants_entry = p4_entry_op && !p4_forward_static;
   assign p4_link = p4_wants_entry && tail_live;
   assign p4_new_head = p4_wants_entry && !tail_live;
-  assign stall_no_entry = p4_wants_entry && !alloc_available;
+  assign p4_full = p4_wants_entry && !alloc_free;
   assign p4_reserve = p4_wants_entry && advance;
 
 endmodule

@@ -18,7 +18,8 @@ module kvs_station #(
   output logic               response_cas_retry,
 
   // allocation and tail check for P4
-  output logic               alloc_available,
+  output logic               alloc_free,
+  output logic               alloc_released,
   output logic [5:0]         alloc_index,
   output logic [ENTRIES-1:0] reserve_onehot,
   input  logic [5:0]         tail_index,
@@ -358,7 +359,8 @@ module kvs_station #(
   end
 
   assign any_free = |free_vector;
-  assign alloc_available = any_free || released_any;
+  assign alloc_free = any_free;
+  assign alloc_released = released_any;
   assign alloc_index = any_free ? first_free_index : response_tag;
   assign reserve_onehot = any_free ? first_free_onehot : release_now;
 

@@ -82,11 +82,12 @@ module kvsched (
   logic         p4_new_head;
   logic         p4_reserve;
   logic         p4_wants_entry;
-  logic         stall_no_entry;
-  logic         stall_forward;
+  logic         p4_forward_static;
+  logic         p4_full;
 
   // station
-  logic               alloc_available;
+  logic               alloc_free;
+  logic               alloc_released;
   logic [5:0]         alloc_index;
   logic [ENTRIES-1:0] reserve_onehot;
   logic               tail_live;
@@ -133,6 +134,7 @@ module kvsched (
 
   // issue
   logic         direct_valid;
+  logic         direct_candidate;
   logic         direct_write;
   logic [5:0]   direct_length;
   logic [255:0] direct_key;
@@ -265,8 +267,10 @@ module kvsched (
     .p4_new_head         (p4_new_head),
     .p4_reserve          (p4_reserve),
     .p4_wants_entry      (p4_wants_entry),
-    .stall_no_entry      (stall_no_entry),
-    .stall_forward       (stall_forward),
+    .p4_forward_static   (p4_forward_static),
+    .p4_full             (p4_full),
+    .entry_released      (alloc_released),
+    .tail_responding     (tail_responding),
     .p4_tail             (p4_tail),
     .alloc_index         (alloc_index),
     .reserve_valid       (reserve_valid),
@@ -282,6 +286,7 @@ module kvsched (
     .hold_clear_valid    (hold_clear_valid),
     .hold_clear_index    (hold_clear_index),
     .direct_valid        (direct_valid),
+    .direct_candidate    (direct_candidate),
     .direct_write        (direct_write),
     .direct_length       (direct_length),
     .direct_key          (direct_key),
@@ -356,46 +361,46 @@ module kvsched (
   );
 
   kvs_link u_link (
-    .clock            (clk_core),
-    .reset_n          (core_reset_n),
-    .advance          (advance),
-    .fresh            (fresh),
-    .forward_enable   (forward_enable),
-    .p2_key           (p2_key),
-    .p2_length        (p2_length),
-    .p2_bucket        (p2_bucket),
-    .p2_tail          (p2_tail),
-    .p3_key           (p3_key),
-    .p3_length        (p3_length),
-    .p3_bucket        (p3_bucket),
-    .p3_tail          (p3_tail),
-    .p4_key           (p4_key),
-    .p4_length        (p4_length),
-    .p4_bucket        (p4_bucket),
-    .p4_entry_op      (p4_entry_op),
-    .p4_opcode        (p4_opcode),
-    .p5_key           (p5_key),
-    .p5_length        (p5_length),
-    .p5_bucket        (p5_bucket),
-    .p5_reserve       (p5_reserve),
-    .read_valid       (read_valid),
-    .read_index       (read_index),
-    .key_read_address (key_read_address),
-    .key_read_data    (key_read_data),
-    .tail_live        (tail_live),
-    .tail_live_static (tail_live_static),
-    .tail_responding  (tail_responding),
-    .tail_opcode      (tail_opcode),
-    .length_index     (length_index),
-    .length_of_index  (length_of_index),
-    .alloc_available  (alloc_available),
-    .p4_forward       (p4_forward),
-    .p4_link          (p4_link),
-    .p4_new_head      (p4_new_head),
-    .p4_reserve       (p4_reserve),
-    .p4_wants_entry   (p4_wants_entry),
-    .stall_no_entry   (stall_no_entry),
-    .stall_forward    (stall_forward)
+    .clock             (clk_core),
+    .reset_n           (core_reset_n),
+    .advance           (advance),
+    .fresh             (fresh),
+    .forward_enable    (forward_enable),
+    .p2_key            (p2_key),
+    .p2_length         (p2_length),
+    .p2_bucket         (p2_bucket),
+    .p2_tail           (p2_tail),
+    .p3_key            (p3_key),
+    .p3_length         (p3_length),
+    .p3_bucket         (p3_bucket),
+    .p3_tail           (p3_tail),
+    .p4_key            (p4_key),
+    .p4_length         (p4_length),
+    .p4_bucket         (p4_bucket),
+    .p4_entry_op       (p4_entry_op),
+    .p4_opcode         (p4_opcode),
+    .p5_key            (p5_key),
+    .p5_length         (p5_length),
+    .p5_bucket         (p5_bucket),
+    .p5_reserve        (p5_reserve),
+    .read_valid        (read_valid),
+    .read_index        (read_index),
+    .key_read_address  (key_read_address),
+    .key_read_data     (key_read_data),
+    .tail_live         (tail_live),
+    .tail_live_static  (tail_live_static),
+    .tail_responding   (tail_responding),
+    .tail_opcode       (tail_opcode),
+    .length_index      (length_index),
+    .length_of_index   (length_of_index),
+    .alloc_free        (alloc_free),
+    .p4_forward        (p4_forward),
+    .p4_link           (p4_link),
+    .p4_new_head       (p4_new_head),
+    .p4_reserve        (p4_reserve),
+    .p4_wants_entry    (p4_wants_entry),
+    .p4_forward_static (p4_forward_static),
+    .p4_full           (p4_full)
   );
 
   kvs_station #(
@@ -413,7 +418,8 @@ module kvsched (
     .response_error       (response_error),
     .response_final_error (response_final_error),
     .response_cas_retry   (response_cas_retry),
-    .alloc_available      (alloc_available),
+    .alloc_free           (alloc_free),
+    .alloc_released       (alloc_released),
     .alloc_index          (alloc_index),
     .reserve_onehot       (reserve_onehot),
     .tail_index           (p4_tail),
@@ -503,6 +509,7 @@ module kvsched (
     .key_word            (key_read_data),
     .data_loaded         (data_loaded),
     .direct_valid        (direct_valid),
+    .direct_candidate    (direct_candidate),
     .direct_index        (alloc_index),
     .direct_write        (direct_write),
     .direct_length       (direct_length),
