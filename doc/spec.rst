@@ -269,8 +269,8 @@ Step                              Work
 read                              the atomic issues a table read (direct or from the station)
 read response, miss               answered miss, completed
 read response, hit (cycle t)      state compute. In the capture register the response path reads lanes 0 and 1 of
-                                  the slot (the operands) in its first cycle, registers them in the second, and
-                                  computes, writes the slot and updates the entry in the third.
+                                  the slot (the operands) in its first cycle, computes on them in the second and
+                                  registers the result, and writes the slot and updates the entry in the third.
 compute, incr or decr             the slot becomes {V[511:64], new lane 0}, phase 1, ready
 compute, CAS equal                the slot becomes {V[511:64], swap}, the CAS register keeps the old lane 0, phase 1,
                                   ready

@@ -217,6 +217,7 @@ module kvs_ingress (
   logic         advance_free;
   logic         advance_forward;
   logic         advance_full;
+  logic         advance_or_reset;
   logic [3:0]   p6_status;
   logic [511:0] p6_value;
 
@@ -272,7 +273,8 @@ module kvs_ingress (
 
   // The wide registers behind the advance take two gates each, because the tree clocks a gate ahead of its
   // registers by the depth of its own branch, and a smaller branch leaves the enable more of the cycle.
-  assign beat_enable = ((beat_free_now || (beat_free_on_advance && advance)) && (skid_valid || accept)) || !reset_n;
+  assign beat_enable = (beat_free_now && (skid_valid || accept)) || !reset_n
+                    || (beat_free_on_advance && (skid_valid || accept) && advance);
 
   kvs_clock_gate u_beat_gate (
     .clock       (clock),
@@ -396,8 +398,12 @@ module kvs_ingress (
   assign advance_full = advance_other && p4_full;
   assign advance = advance_free || (advance_forward && !tail_responding) || (advance_full && entry_released);
 
+  // the same for the gate enables, with the reset in the term known from flops
+  assign advance_or_reset = advance_free || !reset_n || (advance_forward && !tail_responding)
+                         || (advance_full && entry_released);
+
   // stage registers
-  assign p1_enable = p1_load_now || (p1_load_on_advance && advance) || !reset_n;
+  assign p1_enable = p1_load_now || !reset_n || (p1_load_on_advance && advance);
 
   kvs_clock_gate u_p1_gate (
     .clock       (clock),
@@ -450,7 +456,7 @@ module kvs_ingress (
     end
   end
 
-  assign middle_enable = advance || !reset_n;
+  assign middle_enable = advance_or_reset;
 
   kvs_clock_gate u_middle_gate (
     .clock       (clock),

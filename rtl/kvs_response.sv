@@ -81,8 +81,8 @@ module kvs_response (
   logic         capture_header_pending;
   logic [1:0]   capture_step;
   logic [3:0]   capture_answer_status;
-  logic [63:0]  capture_operand;
-  logic [63:0]  capture_swap;
+  logic [63:0]  capture_result;
+  logic         capture_equal;
 
   logic         capture_free;
   logic         capture_leave;
@@ -121,13 +121,15 @@ module kvs_response (
   assign word = capture_value[63:0];
   assign compute_step = capture_valid && capture_step == STEP_THIRD && capture_kind == KIND_ATOMIC;
   assign done_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_DONE;
-  assign not_swapped = is_cas && !equal;
+  assign not_swapped = is_cas && !capture_equal;
 
+  // The atomic computes in the second step, on the operands as the slot read gives them, and its result is
+  // registered, so the write into the value memory in the third step starts from a register.
   kvs_atomic u_atomic (
     .opcode  (opcode),
     .word    (word),
-    .operand (capture_operand),
-    .swap    (capture_swap),
+    .operand (lane_read_data[63:0]),
+    .swap    (lane_read_data[127:64]),
     .result  (result),
     .equal   (equal)
   );
@@ -174,8 +176,8 @@ module kvs_response (
   assign lane_read_index = capture_tag;
   assign result_write_valid = compute_step && !not_swapped;
   assign result_write_index = capture_tag;
-  assign result_write_data = {capture_value[511:64], result};
-  assign cas_load_valid = compute_step && is_cas && equal;
+  assign result_write_data = {capture_value[511:64], capture_result};
+  assign cas_load_valid = compute_step && is_cas && capture_equal;
   assign cas_load_value = word;
   assign compute_ready_valid = compute_step && !not_swapped;
   assign compute_done_valid = compute_step && not_swapped;
@@ -312,15 +314,15 @@ module kvs_response (
     if (!reset_n) begin
       capture_header <= '0;
       capture_answer_status <= '0;
-      capture_operand <= '0;
-      capture_swap <= '0;
+      capture_result <= '0;
+      capture_equal <= 1'b0;
     end else if (load_from_skid) begin
       capture_header <= skid_header_pending ? header_read_data[43:0] : skid_header;
     end else if (capture_valid && !capture_leave) begin
       capture_header <= header;
       if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin
-        capture_operand <= lane_read_data[63:0];
-        capture_swap <= lane_read_data[127:64];
+        capture_result <= result;
+        capture_equal <= equal;
       end else if (answer_valid) begin
         capture_answer_status <= status;
       end

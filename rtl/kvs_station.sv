@@ -225,7 +225,7 @@ module kvs_station #(
   end
 
   // The pin tag selects in two levels. Its low bits pick one entry of each group of eight, and its high bits,
-  // decoded together with the status, pick the group last. No pin then drives a reduction over all the entries,
+  // decoded together with the status and the transfer, pick the group last. No pin then drives a reduction over all the entries,
   // and the release that the stall of a full station waits for is a few gate levels behind the pins.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -234,7 +234,7 @@ module kvs_station #(
     for (int g = 0; g < GROUPS; g++) begin
       tag_high[g] = response_tag[5:3] == 3'(g);
       for (int s = 0; s < 4; s++) begin
-        tag_high_status[g][s] = tag_high[g] && response_status == 2'(s);
+        tag_high_status[g][s] = response_fire && tag_high[g] && response_status == 2'(s);
       end
     end
   end
@@ -314,13 +314,13 @@ module kvs_station #(
   // the kind for every status is stored with a captured response and selected there by its stored status
   assign response_kinds = {kind_by_status[3], kind_by_status[2], kind_by_status[1], kind_by_status[0]};
   assign response_dropped = response_fire && !issued_by_tag;
-  assign response_error = response_fire && error_selected;
-  assign response_final_error = response_fire && final_selected;
+  assign response_error = error_selected;
+  assign response_final_error = final_selected;
 
   // a CAS whose table read is retried gives the CAS register back and claims it again when picked
-  assign response_cas_retry = response_fire && cas_retry_selected;
-  assign complete_any = response_fire && complete_selected;
-  assign released_any = response_fire && release_selected;
+  assign response_cas_retry = cas_retry_selected;
+  assign complete_any = complete_selected;
+  assign released_any = release_selected;
 
   // A completion from the pins is registered, and so is the compare of each predecessor with the pin tag. In the
   // next cycle a waiting entry that matched is eligible at once, so the successor is still picked in the cycle after
