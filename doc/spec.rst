@@ -28,7 +28,7 @@ bucket          kvs_bucket       bucket table read and write, the bucket word im
 link            kvs_link         tail key compare with its corrections, the P4 recheck, allocation and the outcome
 station         kvs_station      status flops of every entry, release, wake, retry and reservation
 select          kvs_select       age matrix, oldest-ready pick, the read stage and the data stage of a station issue
-issue           kvs_issue        south request register, its source arbitration, the CAS register
+issue           kvs_issue        south request register, its source arbitration, the CAS registers
 response        kvs_response     response fast path, skid and capture register, answer formation, atomic compute
 atomic          kvs_atomic       64-bit add, saturating subtract and compare for incr, decr and CAS
 egress          kvs_egress       east answer register and its arbitration
@@ -165,7 +165,7 @@ The select unit keeps an age matrix of ENTRIES x (ENTRIES - 1) / 2 bits (2,016 a
 says that entry i was reserved before entry j. A reservation of entry e makes every other entry older than e.
 
 In every cycle the select picks the oldest eligible entry. An entry is eligible when it is ready and loaded, unless it
-is a CAS in its read phase while the CAS register is held. The winner's state becomes picked at the end
+is a CAS in its read phase while every CAS register is held. The winner's state becomes picked at the end
 of the cycle. This pick and the state update form the one-cycle loop of the block. A waiting entry that is woken in
 this cycle (see P4 outcomes) is eligible as if it were ready.
 
@@ -272,18 +272,18 @@ read response, hit (cycle t)      state compute. In the capture register the res
                                   the slot (the operands) in its first cycle, computes on them in the second and
                                   registers the result, and writes the slot and updates the entry in the third.
 compute, incr or decr             the slot becomes {V[511:64], new lane 0}, phase 1, ready
-compute, CAS equal                the slot becomes {V[511:64], swap}, the CAS register keeps the old lane 0, phase 1,
+compute, CAS equal                the slot becomes {V[511:64], swap}, its CAS register keeps the old lane 0, phase 1,
                                   ready
 compute, CAS not equal            answered not swapped with V[63:0], completed
-write response, stored            answered stored, with lane 0 of the slot (incr, decr) or the CAS register (CAS)
+write response, stored            answered stored, with lane 0 of the slot (incr, decr) or its CAS register (CAS)
 ================================  ====================================================================================
 
-Decrement stops at zero and increment wraps at 2^64. The CAS register holds 64 bits for one CAS at a time, from its
-pick or direct issue for the table read until its answer, because the slot cannot hold the whole new word and the old
-lane 0 together. Other CAS operations wait in the station as ready until it is free. A CAS gives the register back
-when its table read is retried or its data stage replays, and claims it again when it is picked. No atomic issues
-straight from P4. The station picks only a loaded entry, so the read response of an atomic always finds its operands
-in the slot, even at a round trip of two cycles.
+Decrement stops at zero and increment wraps at 2^64. Each of four CAS registers holds 64 bits for one CAS, whose
+station tag owns it from its pick for the table read until its answer, because the slot cannot hold the whole new word
+and the old lane 0 together. Other CAS operations wait in the station as ready until a register is free. A CAS gives
+its register back when its table read is retried or its data stage replays, and claims one again when it is picked. No
+atomic issues straight from P4. The station picks only a loaded entry, so the read response of an atomic always finds
+its operands in the slot, even at a round trip of two cycles.
 
 Response path
 -------------
@@ -455,7 +455,7 @@ Known weaknesses
 - A duplicate response to a tag that has a new owner completes the new owner.
 - A parity error on a live tail byte makes its operation a new chain head, which breaks the order on that bucket.
   Parity errors are not counted.
-- Only one CAS is between its table read and its answer at a time.
+- At most four CAS operations are between their table read and their answer at a time.
 - Atomics take two round trips, and same-key successors go to the engine instead of taking a forwarded value, so a
   chain on one key runs at one operation per round trip.
 - The pipeline stops as a whole, so a full station or a held east port also holds forwarded gets and answers that do
