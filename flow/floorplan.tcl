@@ -23,10 +23,16 @@ set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
 set flops 0
+set macro_inputs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr macro_inputs
+      }
+    }
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
@@ -39,15 +45,14 @@ foreach inst [$block getInsts] {
 
 # allowances for what layout adds
 # Each is derived from a count of the netlist. The repair share follows the placer's advice of 4 to 5% over
-# the netlist's area. Hold buffers go in front of register data and scan inputs, not of the macros, whose clock
-# advance covers their hold: the first routed layout took 7,389 for 11,848 flip-flops, 0.62 a flip-flop.
+# the netlist's area, and two hold buffers an input cover the macros' 50 ps hold behind the clock advance.
 set port_buffer [master_area [$db findMaster BUFx4_ASAP7_75t_L]]
 set hold_buffer [master_area [$db findMaster [lindex $::env(HOLD_BUF_CELL) 0]]]
 set clock_buffer [master_area [$db findMaster BUFx12f_ASAP7_75t_L]]
 set tap [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
 set ports [llength [$block getBTerms]]
 set port_area [expr {$ports * $port_buffer}]
-set hold_area [expr {ceil(0.62 * $flops) * $hold_buffer}]
+set hold_area [expr {2 * $macro_inputs * $hold_buffer}]
 set clock_area [expr {ceil($flops / 20.0) * $clock_buffer}]
 set repair_area [expr {0.05 * ($cell_area + $scan_area)}]
 set layout_area [expr {$cell_area + $scan_area + $port_area + $hold_area + $clock_area + $repair_area}]
@@ -75,6 +80,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margi
 
 set total [expr {$layout_area + $tap_area + $macro_area}]
 puts "outline: netlist cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, $flops flops"
-puts "outline: scan [format %.1f $scan_area], ports [format %.1f $port_area] ($ports), hold [format %.1f $hold_area] ($flops flops), clock [format %.1f $clock_area], repair [format %.1f $repair_area], taps [format %.1f $tap_area] um2"
+puts "outline: scan [format %.1f $scan_area], ports [format %.1f $port_area] ($ports), hold [format %.1f $hold_area] ($macro_inputs macro inputs), clock [format %.1f $clock_area], repair [format %.1f $repair_area], taps [format %.1f $tap_area] um2"
 puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um ($rows rows), planned utilization [format %.1f [expr {100 * $total / $core_width / $core_height}]]%"
 puts "outline: die $::env(DIE_AREA)"
