@@ -131,3 +131,41 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - 0
      - 215.46 x 107.73
      - clock_tree.rst
+   * - 10
+     - 3f758f5
+     - 56
+     - clock tree
+     - 50,865 synthesized
+     - -20.6 at the tree (-66.8 placed)
+     - -0.08
+     - not recorded
+     - not run
+     - not run
+     - 215.46 x 107.73
+     - gate_enables.rst
+
+   * - 11
+     - 0df3cae
+     - 56
+     - clock tree
+     - 50,666 synthesized
+     - -14.5 at the tree (-42.3 placed)
+     - -0.09
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - gate_enables.rst
+
+   * - 12
+     - d6b4d7c
+     - 56
+     - clock tree
+     - 51,242 synthesized
+     - -0.2 at the tree (-87.0 placed)
+     - -0.0002
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - gate_enables.rst
