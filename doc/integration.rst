@@ -37,7 +37,8 @@ rst_n, scan_en, scan_*        500 ps             720 ps
 ============================  =================  ================================================================
 
 All outputs come from registers. All inputs but south_rsp_valid and south_rsp_data[7:0] reach registers through
-buffers alone. The clock's insertion delay and skew are given here once the tree is built.
+buffers alone. In the routed layout of run 13 the clock reaches the registers 221 ps after the pin at SS, 131 ps at
+FF and 163 ps at TT, with skew of about 15 ps at each corner.
 
 Reset
 -----
@@ -67,13 +68,14 @@ less the block's measured drop, which the runs record once the block is routed.
 Scan
 ----
 
-Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i], with 734
-or 735 flip-flops at the placement of run 3. Every scan flip-flop inverts, so the value at scan_out[i] is the bit
+Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i], with 750
+or 751 flip-flops in the routed layout of run 13. Every scan flip-flop inverts, so the value at scan_out[i] is the bit
 shifted in that many cycles earlier, inverted when the chain's length is odd. The chain lengths are final once the
 routed block is signed off, and its scan definition is then handed over with it.
 
 Hand-off views
 --------------
 
-The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of each mode, built by make
-from the routed database. The clock tree, routing and these views are not yet built at this point of the design.
+The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of each mode. The routed
+database, GDS, netlist and SPEF are built by make signoff. The LEF and the Liberty views of the block are not yet
+written.
