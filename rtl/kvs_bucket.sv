@@ -58,16 +58,19 @@ module kvs_bucket (
     tail_byte = {~^{1'b1, entry}, 1'b1, entry};
   endfunction
 
+  // Each byte is selected by a decode of its position. A part-select written at a variable position reads as a shift
+  // with undefined fill bits, which a two-state simulation of the netlist evaluated as dropping the new byte.
   function automatic logic [63:0] place(input logic [63:0] image, input logic [2:0] position, input logic [7:0] value);
-    place = image;
-    place[position * 8 +: 8] = value;
+    for (int n = 0; n < 8; n++) begin
+      place[n * 8 +: 8] = position == 3'(n) ? value : image[n * 8 +: 8];
+    end
   endfunction
 
   function automatic logic [63:0] correct(input logic [63:0] image, input logic [8:0] own_bucket, input logic enable,
                                           input logic [8:0] writer_bucket, input logic [7:0] value);
     correct = image;
     if (enable && own_bucket[8:3] == writer_bucket[8:3]) begin
-      correct[writer_bucket[2:0] * 8 +: 8] = value;
+      correct = place(image, writer_bucket[2:0], value);
     end
   endfunction
 
