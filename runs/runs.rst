@@ -169,3 +169,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - not run
      - not recorded
      - gate_enables.rst
+   * - 13
+     - ef26e08 (RTL d6b4d7c)
+     - 56
+     - GDS and sign-off
+     - 51,242 synthesized
+     - -3.1 at sign-off (-5.7 flow)
+     - -0.003 at sign-off
+     - met at every corner (3.6 ps at FF in the flow)
+     - 57 over the adjusted capacity, none over real tracks
+     - 0 router, DRC pass
+     - 216.00 x 108.00
+     - signoff_first.rst
