@@ -254,6 +254,12 @@ it is woken, whether its predecessor was on the same key or not. Under the engin
 exactly the word that the earlier operations on the key left, so the values the interface manual gives hold without
 copying a value between slots. With forwarding disabled the P4 outcome is never taken.
 
+The architecture also copies a completing head's value into its same-key successor's slot, so that a chain of gets on
+one key answers one a cycle and an atomic computes on a forwarded word. This design builds no such copies. A chain on
+one key therefore runs at one operation per round trip and sends every successor to the engine. The outcomes at the
+ports are the same, and the sustained workload, whose outstanding operations are in different buckets, is not
+affected. Successor forwarding is open against the wake and issue rule of the requirements.
+
 Atomics
 -------
 
