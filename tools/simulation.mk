@@ -3,13 +3,13 @@
 SIM_DIR ?= build/sim
 SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: sim sim-poppy
+.PHONY: sim sim-fourstate tools-check
 
 sim:
 	sh tb/run.sh $(SIM_RUNS)
 
 # each run must end in BENCH PASS
-sim-poppy:
+sim-fourstate:
 	mkdir -p $(SIM_DIR)/poppy
 	ls macros/*.sv rtl/*.sv > $(SIM_DIR)/poppy/files.f
 	cat tb/bench.f >> $(SIM_DIR)/poppy/files.f
@@ -20,4 +20,10 @@ sim-poppy:
 	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)$$' $$log | tail -1); \
 	  echo "$$run $${verdict:-BENCH ERROR} $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  if [ "$$verdict" != "BENCH PASS" ]; then status=1; fi; \
+	done; exit $$status
+
+# every tool that the build and its checks call
+tools-check:
+	@status=0; for tool in signoff verilator gatesyn laypnr poppy eqcheck openroad python3 tclsh; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; \
 	done; exit $$status

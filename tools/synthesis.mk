@@ -23,7 +23,7 @@ SYNTH_DONT_USE = DFFHQx4_* DFFHQN*_ASAP7_75t_SL DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cell_report.txt
 
@@ -48,7 +48,7 @@ NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
 EQCHECK_WORK = $(realpath build)/eqcheck/$(basename $(notdir $(NETLIST)))
 
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	test -n "$(realpath build)"
 	rm -rf $(EQCHECK_WORK)
 	mkdir -p $(EQCHECK_WORK)/in
