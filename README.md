@@ -71,13 +71,13 @@ Verilator, OpenROAD with OpenROAD-flow-scripts, KLayout and rumur.
 | Command | Does |
 |---|---|
 | `make sim` | the bench's ten runs in Verilator |
-| `make sim-poppy` | the same runs in the four-state simulator |
+| `make sim-fourstate` | the same runs in the four-state simulator |
 | `make model` | both Murphi models, each rule as planned and as fixed (outside CI) |
 | `make synth` | synthesis to build/synth/kvsched.v with a cell report |
 | `make layout-ci` | floorplan, scan, placement and the layout checks |
 | `make layout-timing` | placed timing at SS, grouped by register |
 | `make cts route finish` | clock tree, routing, fill and GDS |
-| `make eqcheck NETLIST=...` | equivalence of a netlist with the RTL |
+| `make equivalence NETLIST=...` | equivalence of a netlist with the RTL |
 | `make own-checks` | scan shift, four-state netlist runs, Vt mix, bench goals, floorplan and clock on the final layout |
 | `make signoff` | everything above from a clean checkout, then the sign-off run |
 | `bash .ci/run` | what CI runs on every landing |
