@@ -60,12 +60,27 @@ Sign-off
     PASS  ir           2 of 2 items passed
     FAIL  mutants      1 of 2 items passed
             fail all: 63.333 % (at least 85), 19 of 30 caught (1 others proved equivalent)
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for kvsched: run once with --record, and commit it
+    SIGNOFF FAIL kvsched (not signed off): 25 passed; failed: mutants, structure, slack, record
+
+The run took 61 minutes, most of it in the timing audits of mode func and mode shift at SS. Its figures include
+setup slack at SS, TT and FF of -3.1, 141.3 and 216.6 ps in func, hold slack of 20.2, 11.1 and 6.6 ps in both
+modes, 100% of lines and 99.6% of branches covered, 65,724 placed cells at 54.7% utilization, 617,665 um of signal
+wire (none on M8 or M9), and 120.2 mW of power, 90.5 mW of it in the macros.
 
 The 68 unread inputs are the reserved header bits that the interface manual tells the block to ignore (bits 31 to 20
 of a request beat's control word, bits 63 to 8 of a table response). They are now listed under [[allow]] with that
 reason. The IR drop is 1.56% on VDD and 1.64% on VSS, fed over the 60 pin shapes of each rail on M9, at the bench
-workload's activity with 2 mW a macro. The instances of power/instances.tsv add up to 92.2 mW, 62.5 mW of it in the
-macros, whose power rests on their typical view and the 2 mW estimate.
+workload's activity with 2 mW a macro. The macros' power rests on their typical view and the 2 mW estimate. The
+record has no row yet, because this was the first whole run.
 
 The setup miss is one clock-gate enable. The clock tree clocks the stage-control gate early, and the path from the
 response pins through the tag decode to its enable keeps one level too many. The mutant survivors sit in the

@@ -26,16 +26,16 @@ macros use their typical-only view and are estimates.
 | instances | about 50,000 | 51,242 synthesized, 65,000 or so routed with scan, tree and hold buffers | run 13 |
 | entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | runs/entry_count.rst |
 | setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | -3.1 ps on 1 of 25,103 endpoints | run 13, sign-off slack |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | met in both modes at every corner | run 13, sign-off slack |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | met in both modes at every corner, 6.6 ps worst at FF | run 13, sign-off slack |
 | select loop slack at freeze | 60 ps | 133 ps after the clock tree | runs/gate_enables.rst |
 | slew, capacitance, fanout | Liberty and SDC | met | run 13, sign-off electrical |
-| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS | run 13, sign-off ir |
+| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 120.2 mW of workload power | run 13, sign-off ir |
 | DRC, LVS, routing | clean | clean (router 0, DRC and LVS pass) | run 13 |
 | SLVT share | at most 28% | 2.7% synthesized, 5.3% routed | run 13, run 9 |
-| utilization | 54% | 51.6% placed, 54.7% routed | run 13, run 9 |
+| utilization | 54% | 51.6% placed, 54.7% routed | run 13 |
 | outline | 2:1, west to east | core 216.00 x 108.00 um, die 220.32 x 112.32 um | run 13 |
 | scan | 16 chains, shifting end to end | 16 chains of 750 to 751; a shift of every chain passed on run 9's routed netlist | run 13, run 9 |
-| coverage | 90% of lines and branches | met | run 13, sign-off coverage |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 13, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 63% (19 of 30), 75% (15 of 20) | run 13, sign-off mutants |
 | kit update by ECO | no banned cell, every target | not started | |
 
@@ -58,8 +58,7 @@ Open:
   The plan copies a completing head's value into its successor's slot. The outcomes at the ports are the same under
   the engine's properties, but a chain on one key runs at one operation per round trip. This departs from the
   plan's wake and issue rule and is written down in the specification
-- the sign-off run's record (runs/signoff.csv), the LEF and Liberty views of the block, and the timing checks
-  clocks, sdc, constrained and exceptions of run 13, which had not reported when this commit was made
+- the sign-off record (runs/signoff.csv, signoff/pending) and the LEF and Liberty views of the block
 - the RTL freeze, the fixed outline in flow/config.mk, and the kit update by ECO
 
 ## Use
