@@ -90,9 +90,19 @@ bench has no directed case that reaches them.
 Own checks
 ----------
 
-The scan shift simulation, the four-state runs of the synthesized and routed netlists, the Vt mix, the bench goals,
-the floorplan check on the final DEF and the clock report were run by make own-checks on the route variant's layout
-of run 9, which has the same flow and 16 chains of 740 to 741: every chain shifted 758 or 759 bits with no mismatch,
-no control output was unknown after reset, SLVT was 5.3% of 65,772 cells, bench_mops 533.33 and
-bench_fwd_get_cycles 8 from the routed netlist's runs. The floorplan check then stopped at its time limit on the
-final DEF, a fault of the check that is mended since; on a copy with the fix it passed in 6 s.
+make signoff then ran the project's own checks on the routed layout of run 13:
+
+::
+
+    scan-shift         PASS    299 s  scan_shift: PASS (16 chains of 750 to 751 flops, 12008 of 12008 scan flops,
+                                      each shifted end to end)
+    fourstate-netlist  PASS      7 s  fourstate: PASS
+    fourstate-final    PASS     10 s  fourstate: PASS
+    vt-mix             PASS      1 s  vt_mix: PASS (SLVT 6.1% of 65724 standard cells, at most 28%)
+    bench-goals        PASS      0 s  bench_goals: PASS (2 goals)
+    floorplan-final    PASS      5 s  check_floorplan: PASS
+    clock-final        PASS     18 s  clock_report: PASS
+    OWN CHECKS PASS
+    make signoff: FAIL
+
+make signoff fails because the sign-off verdict is not SIGNOFF PASS.

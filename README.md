@@ -31,10 +31,10 @@ macros use their typical-only view and are estimates.
 | slew, capacitance, fanout | Liberty and SDC | met | run 13, sign-off electrical |
 | static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 120.2 mW of workload power | run 13, sign-off ir |
 | DRC, LVS, routing | clean | clean (router 0, DRC and LVS pass) | run 13 |
-| SLVT share | at most 28% | 2.7% synthesized, 5.3% routed | run 13, run 9 |
+| SLVT share | at most 28% | 2.7% synthesized, 6.1% routed | run 13 |
 | utilization | 54% | 51.6% placed, 54.7% routed | run 13 |
 | outline | 2:1, west to east | core 216.00 x 108.00 um, die 220.32 x 112.32 um | run 13 |
-| scan | 16 chains, shifting end to end | 16 chains of 750 to 751; a shift of every chain passed on run 9's routed netlist | run 13, run 9 |
+| scan | 16 chains, shifting end to end | 16 chains of 750 to 751, each shifted end to end on the routed netlist | run 13, make own-checks |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 13, sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 63% (19 of 30), 75% (15 of 20) | run 13, sign-off mutants |
 | kit update by ECO | no banned cell, every target | not started | |
