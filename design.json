@@ -54,7 +54,8 @@
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=errors",
-      "+test=config"
+      "+test=config",
+      "+test=entries"
     ]
   },
   "spec": "doc/spec.rst",

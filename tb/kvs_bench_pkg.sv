@@ -5,6 +5,7 @@ package kvs_bench_pkg;
   localparam int ROUND_TRIP = ENTRIES * 3 / 2;
   localparam int DRAIN_WINDOW = 512;
   localparam int RETRY_LIMIT = 3;
+  localparam int CAS_REGISTERS = 4;
 
   localparam int OPCODE_GET = 0;
   localparam int OPCODE_SET = 1;

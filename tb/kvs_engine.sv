@@ -32,10 +32,13 @@ package kvs_engine_pkg;
     bit           drained;
   } response_record_t;
 
+  // the failing statuses to answer to the next attempts on a key, two bits
+  // each from the low end
   typedef struct {
-    string key;
-    bit    write;
-    int    remaining;
+    string       key;
+    bit          write;
+    int          remaining;
+    logic [15:0] statuses;
   } error_rule_t;
 
   // a held response is presented at the latest this many cycles after its
@@ -117,21 +120,46 @@ package kvs_engine_pkg;
     endfunction
 
     function void add_error_rule(key_t key, bit write, int attempts);
+      logic [15:0] statuses;
+      statuses = {8{2'(ENGINE_ERROR)}};
+      add_status_rule(key, write, attempts, statuses);
+    endfunction
+
+    // A status that does not fit the request (stored to a read, hit or miss
+    // to a write) fails the attempt as an error does.
+    function bit status_fails(bit write, int status);
+      return status == ENGINE_ERROR || (write ? status != ENGINE_STORED : status == ENGINE_STORED);
+    endfunction
+
+    function void add_status_rule(key_t key, bit write, int attempts, logic [15:0] statuses);
       error_rule_t rule;
+      if (attempts > 8) begin
+        check_fail($sformatf("bench: a status rule of %0d attempts, at most 8 are kept", attempts));
+      end
+      for (int i = 0; i < attempts && i < 8; i++) begin
+        if (!status_fails(write, statuses[2 * i +: 2])) begin
+          check_fail($sformatf("bench: status %0d in a rule for a failing %s", statuses[2 * i +: 2], write ? "write" : "read"));
+        end
+      end
       rule.key = key_name(key);
       rule.write = write;
       rule.remaining = attempts;
+      rule.statuses = statuses;
       rules.push_back(rule);
     endfunction
 
-    function bit rule_error(string name, bit write);
+    // the failing status for this attempt, or -1 when the attempt succeeds
+    function int rule_status(string name, bit write);
+      int status;
       foreach (rules[i]) begin
         if (rules[i].key == name && rules[i].write == write && rules[i].remaining > 0) begin
           rules[i].remaining--;
-          return 1;
+          status = rules[i].statuses[1:0];
+          rules[i].statuses = rules[i].statuses >> 2;
+          return status;
         end
       end
-      return 0;
+      return -1;
     endfunction
 
     // south port: a request taken at edge now
@@ -143,6 +171,7 @@ package kvs_engine_pkg;
       string name;
       logic [511:0] value;
       bit error;
+      int status;
       response_t response;
       request_record_t record;
       int round_trip;
@@ -188,16 +217,18 @@ package kvs_engine_pkg;
         reference.check_write_order(name, value, tag);
       end
 
-      error = rule_error(name, write);
+      status = rule_status(name, write);
+      error = status >= 0;
       if (!error && error_percent > 0 && retry_enabled && attempt_errors[tag] < RETRY_LIMIT) begin
         error = chance(error_percent);
+        status = ENGINE_ERROR;
       end
 
       response.data[575:64] = random512();
       response.data[63:0] = random64();
       response.data[5:0] = tag;
       if (error) begin
-        response.data[7:6] = ENGINE_ERROR;
+        response.data[7:6] = status[1:0];
       end else if (write) begin
         words[name] = value;
         response.data[7:6] = ENGINE_STORED;
@@ -381,6 +412,16 @@ package kvs_engine_pkg;
         end
       end
       return total;
+    endfunction
+
+    // station tag of the last table request for a key, or -1
+    function int station_tag_of(string name);
+      for (int i = requests.size() - 1; i >= 0; i--) begin
+        if (requests[i].key == name) begin
+          return requests[i].tag;
+        end
+      end
+      return -1;
     endfunction
 
     function int unsigned response_after(logic [5:0] tag, int unsigned after);

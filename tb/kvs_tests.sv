@@ -845,6 +845,7 @@ package kvs_tests_pkg;
 
       // finding 14: duplicate response to a released tag
       duplicate_case();
+
     endtask
 
     // issues: forwarding into atomics, an error on a set while a get on its
@@ -1320,6 +1321,277 @@ package kvs_tests_pkg;
       void'(send(OPCODE_GET, bad));
       wait_rest();
       read_counters();
+
+    endtask
+
+    // entries: every station entry answered with each kind of failing status
+    // up to the retry limit, atomics and CAS among them, a set that completes
+    // while a forwarded get reads its slot, and CAS operations that wait for
+    // a CAS register
+
+    // An idle station hands out its entries from entry 0 in arrival order in
+    // this design. The cases below depend on that only for which entries they
+    // reach, never for a check.
+
+    function logic [15:0] statuses(int first, int second = 0, int third = 0, int fourth = 0);
+      return {8'd0, 2'(fourth), 2'(third), 2'(second), 2'(first)};
+    endfunction
+
+    function logic [511:0] victim_operand(int opcode, logic [511:0] word);
+      case (opcode)
+        OPCODE_SET: return random512();
+        OPCODE_INCR: return delta_operand(random_below(1000));
+        OPCODE_DECR: return delta_operand(random_below(1000));
+        OPCODE_CAS: return cas_operands(word[63:0], random64());
+        default: return '0;
+      endcase
+    endfunction
+
+    // One victim and one successor on its key per pair, on buckets of their
+    // own, all sent before the first table response so that together they
+    // hold every entry. The victim's first attempts on its key are answered
+    // with the given statuses. shift sends a filler first, which moves the
+    // victims to the odd entries.
+    task outcome_round(int victim_opcode, int successor_opcode, int read_attempts, logic [15:0] read_statuses,
+                       int write_attempts, logic [15:0] write_statuses, bit failing, int shift);
+      key_t key;
+      logic [31:0] last_tag;
+      logic [511:0] word;
+      logic [511:0] operand;
+      int bucket;
+
+      bucket = random_below(512);
+      if (shift != 0) begin
+        key = fresh_key_in_bucket(bucket);
+        engine.hold_key[key_name(key)] = 1;
+        last_tag = send(OPCODE_GET, key);
+      end
+      for (int i = 0; i < (ENTRIES - shift + 1) / 2; i++) begin
+        bucket = (bucket + 9) % 512;
+        key = fresh_key_in_bucket(bucket);
+        word = random512();
+        engine.preload(key, word);
+        engine.hold_key[key_name(key)] = 1;
+        if (read_attempts > 0) begin
+          engine.add_status_rule(key, 0, read_attempts, read_statuses);
+        end
+        if (write_attempts > 0) begin
+          engine.add_status_rule(key, 1, write_attempts, write_statuses);
+        end
+        operand = victim_operand(victim_opcode, word);
+        if (failing) begin
+          last_tag = send_failing(victim_opcode, key, operand);
+        end else begin
+          last_tag = send(victim_opcode, key, operand);
+        end
+        if (2 * i + 1 + shift < ENTRIES) begin
+          operand = victim_operand(successor_opcode, word);
+          last_tag = send(successor_opcode, key, operand);
+        end
+      end
+      wait_accepted(last_tag);
+      wait_cycles(12);
+      engine.release_all(cycle + 1);
+      wait_idle(8000);
+    endtask
+
+    task outcome_rounds(int victim_opcode, int successor_opcode, int read_attempts, logic [15:0] read_statuses,
+                        int write_attempts, logic [15:0] write_statuses, bit failing);
+      outcome_round(victim_opcode, successor_opcode, read_attempts, read_statuses, write_attempts, write_statuses, failing, 0);
+      outcome_round(victim_opcode, successor_opcode, read_attempts, read_statuses, write_attempts, write_statuses, failing, 1);
+    endtask
+
+    // A set whose response comes while a forwarded get reads its slot stays
+    // done until the read ends and then frees its entry, so that the next
+    // operation on its bucket, on another key, becomes a new chain head.
+    // Held gets fill the entries below the sets.
+    int forwarded_from_completing;
+
+    task holding_step(key_t set_key, int offset);
+      key_t key;
+      logic [31:0] tag;
+      int unsigned since;
+      since = cycle;
+      tag = send(OPCODE_GET, set_key);
+      wait_accepted(tag);
+      engine.release_key(key_name(set_key), longint'(reference.beat_one_cycle[tag]) + offset);
+      wait_answer(tag);
+      if (engine.request_count(key_name(set_key), 0, since) == 0) begin
+        forwarded_from_completing++;
+      end
+      key = fresh_key_in_bucket(bucket_of(set_key, reference.seed));
+      engine.preload(key, random512());
+      tag = send(OPCODE_GET, key);
+      wait_answer(tag, 300);
+    endtask
+
+    task holding_chunk(int first_entry, int count, int offset);
+      key_t key;
+      key_t sets[$];
+      int bucket;
+      int unsigned start;
+
+      bucket = random_below(512);
+      for (int i = 0; i < first_entry + count; i++) begin
+        bucket = (bucket + 9) % 512;
+        key = fresh_key_in_bucket(bucket);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        if (i < first_entry) begin
+          void'(send(OPCODE_GET, key));
+        end else begin
+          sets.push_back(key);
+          void'(send(OPCODE_SET, key, random512()));
+        end
+      end
+      start = cycle;
+      while (engine.owed_count() < first_entry + count && cycle - start < 1000) begin
+        tick();
+      end
+      foreach (sets[i]) begin
+        holding_step(sets[i], offset);
+      end
+      engine.release_all(cycle + 1);
+      wait_idle();
+    endtask
+
+    // CAS operations that wait for a CAS register are picked oldest first.
+    // With the south port always ready no station issue replays here, so
+    // their table reads leave in arrival order. Held gets fill the station
+    // beside four CAS operations that hold the registers, and each waiting
+    // CAS takes the entry of the held get released for it, so that the
+    // waiters' age order runs up or down through the entry indices.
+    key_t waiters[$];
+    int unsigned waiters_since;
+
+    task release_parked(string name);
+      engine.release_key(name, cycle + 1);
+      wait_cycles(4);
+    endtask
+
+    task cas_order_round(bit descending);
+      key_t key;
+      string parked_at[int];
+      int order[$];
+      logic [31:0] first_tag;
+      logic [31:0] tag;
+      int bucket;
+      int index;
+      int previous;
+      int placed;
+      int unsigned start;
+
+      waiters.delete();
+      parked.delete();
+      bucket = random_below(512);
+      for (int i = 0; i < ENTRIES; i++) begin
+        bucket = (bucket + 9) % 512;
+        key = fresh_key_in_bucket(bucket);
+        engine.hold_key[key_name(key)] = 1;
+        if (i < ENTRIES - CAS_REGISTERS) begin
+          engine.preload(key, random512());
+          parked.push_back(key);
+          void'(send(OPCODE_GET, key));
+        end else begin
+          void'(send(OPCODE_CAS, key, cas_operands(random64(), random64())));
+        end
+      end
+      start = cycle;
+      while (engine.owed_count() < ENTRIES && cycle - start < 1000) begin
+        tick();
+      end
+      foreach (parked[i]) begin
+        parked_at[engine.station_tag_of(key_name(parked[i]))] = key_name(parked[i]);
+      end
+      foreach (parked_at[entry]) begin
+        if (descending) begin
+          order.push_front(entry);
+        end else begin
+          order.push_back(entry);
+        end
+      end
+
+      // the waiters stop in turn at the decide stage until an entry frees
+      waiters_since = cycle;
+      foreach (order[i]) begin
+        bucket = (bucket + 9) % 512;
+        waiters.push_back(fresh_key_in_bucket(bucket));
+        tag = send(OPCODE_CAS, waiters[i], cas_operands(random64(), random64()));
+        if (i == 0) begin
+          first_tag = tag;
+        end
+      end
+      wait_accepted(first_tag);
+      wait_cycles(8);
+      foreach (order[i]) begin
+        release_parked(parked_at[order[i]]);
+      end
+      parked.delete();
+      wait_accepted(tag);
+      wait_cycles(12);
+      engine.release_all(cycle + 1);
+      wait_idle();
+
+      placed = 0;
+      previous = 0;
+      foreach (waiters[i]) begin
+        index = engine.first_request(key_name(waiters[i]), 0, waiters_since);
+        if (index < 0) begin
+          check_fail($sformatf("waiting CAS %0d of %0d sent no table read", i, waiters.size()));
+          break;
+        end
+        if (engine.requests[index].tag == order[i]) begin
+          placed++;
+        end
+        if (i > 0 && int'(engine.requests[index].transferred) <= previous) begin
+          check_fail($sformatf("waiting CAS %0d of %0d (station tag %0d) read the table in cycle %0d, not after the older one (cycle %0d)",
+                               i, waiters.size(), engine.requests[index].tag, engine.requests[index].transferred, previous));
+        end
+        previous = engine.requests[index].transferred;
+      end
+      $display("BENCH entries: CAS order %s, %0d of %0d waiters in their planned entries", descending ? "down" : "up", placed, waiters.size());
+    endtask
+
+    task test_entries();
+      engine.round_trip_low = 8;
+      engine.round_trip_high = 16;
+
+      // reads: stored, then error, then the table's word; all four attempts
+      // failing, the last with stored
+      outcome_rounds(OPCODE_GET, OPCODE_SET, 2, statuses(ENGINE_STORED, ENGINE_ERROR), 0, 0, 0);
+      outcome_rounds(OPCODE_GET, OPCODE_GET, 4, statuses(ENGINE_ERROR, ENGINE_STORED, ENGINE_ERROR, ENGINE_STORED), 0, 0, 1);
+
+      // writes: miss, then error; all four failing, the last with hit
+      outcome_rounds(OPCODE_SET, OPCODE_INCR, 0, 0, 2, statuses(ENGINE_MISS, ENGINE_ERROR), 0);
+      outcome_rounds(OPCODE_SET, OPCODE_INCR, 0, 0, 4, statuses(ENGINE_HIT, ENGINE_MISS, ENGINE_ERROR, ENGINE_HIT), 1);
+
+      // atomics: a failed read and failed writes, and all four attempts of
+      // either failing
+      outcome_rounds(OPCODE_INCR, OPCODE_GET, 1, statuses(ENGINE_STORED), 3, statuses(ENGINE_HIT, ENGINE_ERROR, ENGINE_MISS), 0);
+      outcome_rounds(OPCODE_CAS, OPCODE_GET, 1, statuses(ENGINE_STORED), 2, statuses(ENGINE_ERROR, ENGINE_HIT), 0);
+      outcome_rounds(OPCODE_DECR, OPCODE_GET, 0, 0, 4, statuses(ENGINE_MISS, ENGINE_ERROR, ENGINE_HIT, ENGINE_ERROR), 1);
+      outcome_rounds(OPCODE_CAS, OPCODE_GET, 4, statuses(ENGINE_STORED, ENGINE_ERROR, ENGINE_STORED, ENGINE_ERROR), 0, 0, 1);
+      outcome_rounds(OPCODE_CAS, OPCODE_GET, 0, 0, 4, statuses(ENGINE_HIT, ENGINE_ERROR, ENGINE_MISS, ENGINE_ERROR), 1);
+
+      // retry off: the first failing status answers engine error
+      write_enables(2'b01);
+      outcome_rounds(OPCODE_GET, OPCODE_SET, 1, statuses(ENGINE_STORED), 0, 0, 1);
+      outcome_rounds(OPCODE_SET, OPCODE_INCR, 0, 0, 1, statuses(ENGINE_MISS), 1);
+      outcome_rounds(OPCODE_INCR, OPCODE_GET, 0, 0, 1, statuses(ENGINE_HIT), 1);
+      write_enables(2'b11);
+
+      // set completing under a forwarded get, with its response in the
+      // cycle after the get's decision and in the one after that
+      forwarded_from_completing = 0;
+      for (int offset = 6; offset <= 7; offset++) begin
+        for (int first_entry = 0; first_entry < ENTRIES; first_entry += 8) begin
+          holding_chunk(first_entry, 8, offset);
+        end
+      end
+      $display("BENCH entries: %0d gets forwarded from a set that completed while they read it", forwarded_from_completing);
+
+      cas_order_round(0);
+      cas_order_round(1);
     endtask
 
     task run(string name);
@@ -1338,6 +1610,7 @@ package kvs_tests_pkg;
         "backpressure": test_backpressure();
         "errors": test_errors();
         "config": test_config();
+        "entries": test_entries();
         default: check_fail($sformatf("bench: unknown test %s", test_name));
       endcase
       wait_idle(6000);
