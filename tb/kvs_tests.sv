@@ -812,6 +812,49 @@ package kvs_tests_pkg;
       read_counters();
     endtask
 
+    // Two operations on buckets of one bucket-table word, the second gap
+    // cycles behind the first. The bucket images of the stages between them
+    // must take the first operation's new tail in its own byte only. The
+    // second operation is a get on a key whose set waits behind a held head,
+    // so it must link behind that set and answer its value.
+    task bucket_word_point(int get_position, int other_position, int gap);
+      key_t head_key;
+      key_t key;
+      key_t other_key;
+      logic [31:0] tag;
+      int word_index;
+
+      word_index = random_below(64);
+      head_key = fresh_key_in_bucket(8 * word_index + get_position);
+      key = fresh_key_in_bucket(8 * word_index + get_position);
+      other_key = fresh_key_in_bucket(8 * word_index + other_position);
+      engine.preload(head_key, random512());
+      engine.preload(key, random512());
+      engine.preload(other_key, random512());
+      engine.hold_key[key_name(head_key)] = 1;
+      void'(send(OPCODE_GET, head_key));
+      tag = send(OPCODE_SET, key, random512());
+      wait_accepted(tag);
+      wait_cycles(8);
+      tag = send(OPCODE_GET, other_key);
+      wait_accepted(tag);
+      wait_cycles(gap);
+      tag = send(OPCODE_GET, key);
+      wait_accepted(tag);
+      wait_cycles(8);
+      engine.release_key(key_name(head_key), cycle + 1);
+      wait_idle();
+    endtask
+
+    task bucket_word_sweep();
+      for (int position = 0; position < 8; position++) begin
+        for (int gap = 0; gap < 4; gap++) begin
+          bucket_word_point(position, position, gap);
+          bucket_word_point(position, (position + 1 + random_below(7)) % 8, gap);
+        end
+      end
+    endtask
+
     task test_review();
       engine.round_trip_low = 30;
       engine.round_trip_high = 30;
@@ -846,6 +889,8 @@ package kvs_tests_pkg;
       // finding 14: duplicate response to a released tag
       duplicate_case();
 
+      // bucket images: new tails of two buckets in one table word
+      bucket_word_sweep();
     endtask
 
     // issues: forwarding into atomics, an error on a set while a get on its
