@@ -184,9 +184,9 @@ package kvs_bench_pkg;
   endfunction
 
   // the hash is linear in the key bits, so a key is moved into a bucket by
-  // flipping the key bits whose seed windows sum to the bucket difference
-  function automatic key_t key_in_bucket(int bucket, int length, logic [269:0] seed);
-    key_t key;
+  // flipping the key bits whose seed windows sum to the bucket difference;
+  // the bit at fixed_bit is never flipped
+  function automatic key_t steer_key(key_t key, int bucket, logic [269:0] seed, int fixed_bit = -1);
     logic [8:0] basis_vector [9];
     logic [255:0] basis_mask [9];
     bit basis_valid [9];
@@ -195,12 +195,14 @@ package kvs_bench_pkg;
     logic [8:0] difference;
     int pivot;
 
-    key = random_key(length);
     for (int i = 0; i < 9; i++) begin
       basis_valid[i] = 0;
     end
 
-    for (int bit_index = 0; bit_index < 8 * length && bit_index < 256; bit_index++) begin
+    for (int bit_index = 0; bit_index < 8 * key.length && bit_index < 256; bit_index++) begin
+      if (bit_index == fixed_bit) begin
+        continue;
+      end
       vector = seed[bit_index +: 9];
       mask = '0;
       mask[bit_index] = 1'b1;
@@ -233,9 +235,22 @@ package kvs_bench_pkg;
     end
     key.bytes ^= mask;
     if (bucket_of(key, seed) != bucket[8:0]) begin
-      check_fail($sformatf("bench: no key of length %0d reaches bucket %0d", length, bucket));
+      check_fail($sformatf("bench: no key of length %0d reaches bucket %0d", key.length, bucket));
     end
     return key;
+  endfunction
+
+  function automatic key_t key_in_bucket(int bucket, int length, logic [269:0] seed);
+    return steer_key(random_key(length), bucket, seed);
+  endfunction
+
+  // a key of the same bucket that differs from the given one in key bit
+  // bit_index and in a few bits that compensate for it in the hash
+  function automatic key_t bucket_neighbour(key_t key, int bit_index, logic [269:0] seed);
+    key_t neighbour;
+    neighbour = key;
+    neighbour.bytes[bit_index] = !key.bytes[bit_index];
+    return steer_key(neighbour, bucket_of(key, seed), seed, bit_index);
   endfunction
 
   function automatic key_t text_key(string text, int length);

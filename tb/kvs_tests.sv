@@ -1302,6 +1302,61 @@ package kvs_tests_pkg;
       serial_check(old_first, old_second, 0, "new seed, two buckets");
     endtask
 
+    // Keys of one bucket that differ in one key bit, and in the few other bits
+    // that keep the bucket: for every key bit, under a seed and under its
+    // complement, so that every seed bit takes part once. The second get of
+    // each pair must wait for the first.
+    task hash_neighbour_round(logic [269:0] seed, int first_bit, int count);
+      key_t first[$];
+      key_t second[$];
+      key_t key;
+      int bucket;
+      int index;
+      int unsigned since;
+      int unsigned first_response;
+
+      bucket = random_below(512);
+      for (int i = 0; i < count; i++) begin
+        bucket = (bucket + 9) % 512;
+        key = key_in_bucket(bucket, 32, seed);
+        first.push_back(key);
+        second.push_back(bucket_neighbour(key, first_bit + i, seed));
+        engine.preload(first[i], random512());
+        engine.preload(second[i], random512());
+        engine.round_trip_key[key_name(first[i])] = 100;
+        engine.round_trip_key[key_name(second[i])] = 10;
+      end
+      since = cycle;
+      foreach (first[i]) begin
+        void'(send(OPCODE_GET, first[i]));
+      end
+      foreach (second[i]) begin
+        void'(send(OPCODE_GET, second[i]));
+      end
+      wait_idle();
+      foreach (first[i]) begin
+        first_response = engine.last_response_cycle(key_name(first[i]));
+        index = engine.first_request(key_name(second[i]), 0, since);
+        if (index < 0) begin
+          check_fail($sformatf("key bit %0d: the second get of a bucket pair sent no table request", first_bit + i));
+        end else if (engine.requests[index].transferred < first_response) begin
+          check_fail($sformatf("key bit %0d: gets on two keys of one bucket that differ in that bit did not serialize", first_bit + i));
+        end
+      end
+    endtask
+
+    task hash_neighbour_case();
+      logic [269:0] seed;
+      seed = random_seed_word();
+      for (int flip = 0; flip < 2; flip++) begin
+        write_seed(seed);
+        for (int first_bit = 0; first_bit < 256; first_bit += ENTRIES / 2) begin
+          hash_neighbour_round(seed, first_bit, first_bit + ENTRIES / 2 > 256 ? 256 - first_bit : ENTRIES / 2);
+        end
+        seed = ~seed;
+      end
+    endtask
+
     task test_config();
       key_t keys[8];
       int reserved[8] = '{5, 6, 7, 11, 12, 13, 14, 15};
@@ -1367,6 +1422,8 @@ package kvs_tests_pkg;
       wait_rest();
       read_counters();
 
+      // keys one bit apart in one bucket
+      hash_neighbour_case();
     endtask
 
     // entries: every station entry answered with each kind of failing status
