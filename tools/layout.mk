@@ -14,6 +14,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  POST_CTS_TCL=$(abspath tools/post_cts.tcl) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_eco.tcl) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-inputs floorplan place layout-timing layout-ci layout-route-estimate layout-picture check-floorplan check-floorplan-bad

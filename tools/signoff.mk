@@ -142,7 +142,10 @@ own-checks-bad:
 	done; exit $$status
 
 # From a clean checkout to GDS on the default variant, then sign-off and every own check. A verdict other than
-# SIGNOFF PASS fails the target, but the own checks still run and print.
+# SIGNOFF PASS fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(OWNCHECK_MAKE) synth
 	$(OWNCHECK_MAKE) layout-ci
@@ -152,7 +155,7 @@ signoff:
 	$(OWNCHECK_MAKE) finish
 	$(OWNCHECK_MAKE) gds
 	@mkdir -p $(OWNCHECK_HOME)
-	@status=0; signoff run signoff/kvsched.toml > $(OWNCHECK_HOME)/signoff.log 2>&1; \
+	@status=0; signoff run signoff/kvsched.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff.log 2>&1; \
 	  verdict=$$(grep '^SIGNOFF ' $(OWNCHECK_HOME)/signoff.log | tail -1); \
 	  $(OWNCHECK_MAKE) own-checks || status=1; \
 	  echo "sign-off: $${verdict:-no verdict} (log $(OWNCHECK_HOME)/signoff.log)"; \
