@@ -23,7 +23,10 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 # floorplan
-# The outline is computed from the netlist's area in floorplan.tcl; the macro row, the pins and the scan swap follow.
+# The outline is fixed since the RTL freeze: core 216.00 x 108.00 um inside a margin of eight rows. floorplan.tcl
+# still prints the outline that the netlist's area would give; the macro row, the pins and the scan swap follow.
+export DIE_AREA = 0 0 220.320 112.320
+export CORE_AREA = 2.160 2.160 218.160 110.160
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -68,7 +71,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export MACRO_CLOCK_ADVANCE = 60
 
 # Port budgets follow the tree, so the constraints are read again after it (under a name of their own, since the
-# flow unsets SDC_FILE by then) and timing is repaired in the hook.
+# flow unsets SDC_FILE by then) and timing is repaired in the hook. The make include of the layout tool may wrap
+# this hook and the one after detailed routing with settings and repairs of that tool (tools/README.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
@@ -86,6 +90,6 @@ override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(wildcard $(REPOSITORY)/tools/post_cts.tcl)
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route_report.tcl
-$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/detail_route_report.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/detail_route_report.tcl $(wildcard $(REPOSITORY)/tools/route_eco.tcl)

@@ -1,5 +1,6 @@
-# The outline follows the netlist until the RTL is frozen. Utilization counts the standard cells as they
-# will be after layout (scan, port buffers, hold, clock tree, taps and repair) and the macros.
+# The outline has been fixed in flow/config.mk since the RTL freeze. The size that the netlist would give is still
+# worked out and printed beside it. Utilization counts the standard cells as they will be after layout (scan, port
+# buffers, hold, clock tree, taps and repair) and the macros.
 set utilization 0.54
 set aspect 2.0
 set block [ord::get_db_block]
@@ -75,11 +76,17 @@ set core_width [expr {$sites * $site_width}]
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set netlist_die [format "0 0 %.3f %.3f" $die_width $die_height]
+set netlist_core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+if {![info exists ::env(DIE_AREA)] || ![info exists ::env(CORE_AREA)]} {
+  set ::env(DIE_AREA) $netlist_die
+  set ::env(CORE_AREA) $netlist_core
+}
 
 set total [expr {$layout_area + $tap_area + $macro_area}]
 puts "outline: netlist cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, $flops flops"
 puts "outline: scan [format %.1f $scan_area], ports [format %.1f $port_area] ($ports), hold [format %.1f $hold_area] ($macro_inputs macro inputs), clock [format %.1f $clock_area], repair [format %.1f $repair_area], taps [format %.1f $tap_area] um2"
-puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um ($rows rows), planned utilization [format %.1f [expr {100 * $total / $core_width / $core_height}]]%"
-puts "outline: die $::env(DIE_AREA)"
+puts "outline: the netlist gives core [format %.3f $core_width] x [format %.3f $core_height] um ($rows rows), die $netlist_die"
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA), planned utilization [format %.1f [expr {100 * $total / $core_area}]]%"

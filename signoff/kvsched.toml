@@ -1,10 +1,13 @@
 include = "signoff/kvsched.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/kvsched.v"
-def = "build/layout/results/asap7/kvsched/base/6_final.def"
-gds = "build/layout/results/asap7/kvsched/base/6_final.gds"
+def = "build/layout/results/asap7/kvsched/$variant/6_final.def"
+gds = "build/layout/results/asap7/kvsched/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
