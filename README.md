@@ -45,7 +45,7 @@ Closed:
 
 - the specification, the interface manual, the floorplan chapter, the integration notes and the review table (doc/)
 - two protocol models in Murphi (make model), with every counterexample kept as a case in tests/cases/
-- the RTL at 56 entries and the self-checking testbench of ten runs, passing in Verilator and in the four-state
+- the RTL at 56 entries and the self-checking testbench of eleven runs, passing in Verilator and in the four-state
   simulator
 - constraints for the modes func and shift, synthesis, equivalence of the placed netlist with the RTL
 - floorplan, pins, power grid, scan, placement, clock tree, routing, fill and GDS, and the first sign-off run
@@ -69,7 +69,7 @@ Verilator, OpenROAD with OpenROAD-flow-scripts, KLayout and rumur.
 
 | Command | Does |
 |---|---|
-| `make sim` | the bench's ten runs in Verilator |
+| `make sim` | the bench's eleven runs in Verilator |
 | `make sim-fourstate` | the same runs in the four-state simulator |
 | `make model` | both Murphi models, each rule as planned and as fixed (outside CI) |
 | `make synth` | synthesis to build/synth/kvsched.v with a cell report |
