@@ -181,3 +181,27 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - 0 router, DRC pass
      - 216.00 x 108.00
      - signoff_first.rst
+   * - 14 to 19
+     - c1c0f63 (netlist of run 13)
+     - 56
+     - trials from the tree to GDS
+     - 51,242 synthesized
+     - -30.8 to +21.6 at global route
+     - see closure.rst
+     - 3.9 ps at sign-off (run 19)
+     - not recorded
+     - not run
+     - 216.00 x 108.00
+     - closure.rst
+   * - 20
+     - 8cd07da (RTL c1c0f63)
+     - 56
+     - GDS
+     - 51,242 synthesized
+     - +15.2 flow final (-5.0 at global route)
+     - 0.0 flow final
+     - 11.0 ps at FF in the flow
+     - 15 over the adjusted capacity after the routed repair, none over real tracks
+     - 0 router
+     - 216.00 x 108.00
+     - closure.rst
