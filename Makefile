@@ -9,6 +9,7 @@ include tools/simulation.mk
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/signoff.mk
+include tools/views.mk
 
 model:
 	$(MAKE) -C model model
