@@ -52,7 +52,7 @@ def read_lef(path, cell):
     section = None
     layer = None
     with open(path) as lef:
-        for number, line in enumerate(lef, 1):
+        for line in lef:
             words = line.replace(";", " ").split()
             if not words or words[0].startswith("#"):
                 continue
