@@ -84,6 +84,13 @@ runs/placement.png: $(LAYOUT_RESULTS)/3_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-picture
 	magick $(LAYOUT_HOME)/$(LAYOUT_VARIANT)_placement.png -resize 900x -colors 16 $@
 
+# the committed picture of the final layout, drawn the same way from its DEF
+runs/layout.png: $(LAYOUT_RESULTS)/6_final.def
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_HOME)/$(LAYOUT_VARIANT)_layout.png \
+	  PICTURE_HEIGHT=700.0 QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture_final.log 2>&1
+	magick $(LAYOUT_HOME)/$(LAYOUT_VARIANT)_layout.png -resize 900x -colors 16 $@
+
 # Clock tree, routing and finishing, timed at the three corners of flow/config.mk. Each stage saves its database,
 # and a call starts again from the first stage whose script or input changed.
 LAYOUT_LATE_FLOW = $(LAYOUT_FLOW) LAYOUT_CORNERS=all

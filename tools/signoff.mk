@@ -7,7 +7,8 @@ OWNCHECK_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 OWNCHECK_THREADS := 3
 OWNCHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: scan-shift scan-shift-bad fourstate-netlist fourstate-final fourstate-netlist-bad vt-mix vt-mix-bad bench-goals \
+.PHONY: scan-shift scan-shift-bad fourstate-netlist fourstate-final fourstate-netlist-bad vt-mix vt-mix-bad banned-cells \
+  banned-cells-bad bench-goals \
   bench-goals-bad floorplan-final clock-final own-checks own-checks-bad signoff
 
 # cell models from the Liberty files of synthesis
@@ -88,6 +89,13 @@ vt-mix:
 vt-mix-bad:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt.v
 
+# cells of the layout's don't-use list in the final netlist
+banned-cells:
+	python3 scripts/banned_cells.py $(OWNCHECK_NETLIST)
+
+banned-cells-bad:
+	! python3 scripts/banned_cells.py tests/cases/banned_cells_xp.v
+
 # bench figures of the final netlist's runs against the specification's goals
 BENCH_GOALS_INPUTS ?= $(OWNCHECK_DIR)/fourstate_final/test_workload.log $(OWNCHECK_DIR)/fourstate_final/test_forward.log
 
@@ -119,8 +127,8 @@ clock-final:
 
 # Every own check, in the order below, each to its own log. The four-state runs of the final netlist come before
 # bench-goals, which reads their figures.
-OWNCHECKS = scan-shift fourstate-netlist fourstate-final vt-mix bench-goals floorplan-final clock-final
-OWNCHECKS_BAD = scan-shift-bad fourstate-netlist-bad vt-mix-bad bench-goals-bad check-floorplan-bad clock-report-bad
+OWNCHECKS = scan-shift fourstate-netlist fourstate-final vt-mix banned-cells bench-goals floorplan-final clock-final
+OWNCHECKS_BAD = scan-shift-bad fourstate-netlist-bad vt-mix-bad banned-cells-bad bench-goals-bad check-floorplan-bad clock-report-bad views-check-bad
 
 own-checks:
 	@mkdir -p $(OWNCHECK_DIR)
@@ -141,7 +149,7 @@ own-checks-bad:
 	  printf '%-22s %s\n' $$check "$$verdict"; \
 	done; exit $$status
 
-# From a clean checkout to GDS on the default variant, then sign-off and every own check. A verdict other than
+# From a clean checkout to GDS and the hand-off views on the default variant, then sign-off and every own check. A verdict other than
 # SIGNOFF PASS fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -154,6 +162,7 @@ signoff:
 	$(OWNCHECK_MAKE) route
 	$(OWNCHECK_MAKE) finish
 	$(OWNCHECK_MAKE) gds
+	$(OWNCHECK_MAKE) views
 	@mkdir -p $(OWNCHECK_HOME)
 	@status=0; signoff run signoff/kvsched.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff.log 2>&1; \
 	  verdict=$$(grep '^SIGNOFF ' $(OWNCHECK_HOME)/signoff.log | tail -1); \
