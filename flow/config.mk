@@ -53,15 +53,16 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/pins.tcl $(wildcard $(REPO
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
-# From the tree on, setup is repaired at SS and hold at FF, with TT timed beside them, and hold keeps a margin for
-# the routed wires. Placement above keeps its single SS corner and no hold margin, so these are switched on only by
-# the make rules of the tree, routing and finishing.
+# From the tree on, setup is repaired at SS and hold at FF, with TT timed beside them, and hold keeps a margin of
+# 5 ps for the routed wires; the repair after routing restores it. A margin of 10 ps took 880 more hold buffers and
+# 0.3 points of utilization (runs/closure.rst). Placement above keeps its single SS corner and no hold margin, so
+# these are switched on only by the make rules of the tree, routing and finishing.
 ifeq ($(LAYOUT_CORNERS),all)
 export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 endif
 
 # The tree builder trades skew for timing unless it is bounded. The macros' clock pins join the tree after it is

@@ -1,3 +1,7 @@
+# The flow's floorplan step resizes cells before any later step bars the don't-use list, so the list is barred
+# here. Given after the constraints, the bar is also kept in the database for the steps after detailed routing.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The outline has been fixed in flow/config.mk since the RTL freeze. The size that the netlist would give is still
 # worked out and printed beside it. Utilization counts the standard cells as they will be after layout (scan, port
 # buffers, hold, clock tree, taps and repair) and the macros.

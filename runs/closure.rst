@@ -99,3 +99,50 @@ enable 2.0 ps short of that aim, resized six cells and added one buffer on its p
 own reading), then resized 1,529 cells and added 1,286 hold buffers for the hold aim (4.5 to 11.0 ps at FF). It
 rerouted 4,093 nets, and the router's next passes ended with no violation. The clock tree was not changed: the
 registers' skew at SS stays at 12.7 ps on placement estimates.
+
+Barred cells and utilization
+----------------------------
+
+Run 21 was make signoff with SIGNOFF_ARGS=--record on a clean clone of commit 1131261, whose layout equals that of
+run 20 (same floorplan, placement and final DEF). The sign-off verdict was SIGNOFF PASS with setup slack of 16.8 ps
+at SS and hold slack of 10.1 ps at FF, but two of the project's own checks then failed on the final DEF:
+
+::
+
+    check_floorplan: MISS: utilization 55.2% is outside 54.0% -3.0/+1.0 points
+    check_floorplan: MISS: chain 0 forks or stops after 0 flops (0 scan inputs follow)
+    check_floorplan: MISS: 11900 of 12008 scan flops are on no chain
+
+The chain trace follows only buffers and inverters, and the routed-database repair had made 2,813 of its hold
+buffers of the delay cells HB1xp67 and HB2xp67, which the platform's don't-use list bars (the scan shift
+simulation, which traces through any cell, still shifted all 16 chains end to end). A count of barred cells then
+found 10,544 more in the final netlist: INVxp33, NOR2xp67, INVxp67 and NAND2xp67, put in by the flow's floorplan
+step, which resizes cells before any step sets the don't-use list. Run 21's sign-off record is therefore not kept,
+and the list is now set in the floorplan script and again before the routed-database repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against run 20
+     - After the tree, SS
+     - Global route, SS
+     - Final in the flow
+     - Hold buffers, utilization
+   * - 22
+     - don't-use list set in the floorplan script and before the routed repair, hold margin 10 ps
+     - -2.9 ps
+     - -3.1 ps
+     - before the repair +16.2 ps setup SS, 1.9 ps hold FF; after it +16.2 ps and 9.6 ps
+     - 8,698, 55.3%
+   * - 23
+     - as 22 with a hold margin of 5 ps in the flow's repairs
+     - -2.9 ps
+     - -2.6 ps
+     - before the repair +14.6 ps setup SS, 2.0 ps hold FF; after it +15.8 ps and 7.5 ps
+     - 7,816, 54.9%
+
+The fractional-drive cells have the footprints of their x1 twins, so barring them cost no area, and the tree's
+timing improved (after the tree -2.9 ps against -14.3). They had also lent hold delay: without them the hold
+repair added about 1,300 more buffers. Run 23's settings are the default from here on. Its sign-off slack check
+(slack and clocks alone, -D variant=h5) is recorded in runs/signoff_closed.rst.
