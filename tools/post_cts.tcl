@@ -1,4 +1,8 @@
 # A near miss at SS is worth more area than the router's default price of speed gives, so repair after the tree
 # and at global route may spend up to 20% of area for 1% of period. The setting is kept in the database.
 set_opt_config -area_per_period 20
+
+# Repair after the tree rebuilt the tag decode so that a NOR2 read south_rsp_data[4] and [5] straight from the
+# pins, which leaves those ports without a buffer of their own. The ports keep their buffers from here on.
+set_opt_config -keep_port_buffers 1
 source [file join [file dirname [info script]] .. flow post_cts.tcl]
