@@ -149,9 +149,9 @@ own-checks-bad:
 	  printf '%-22s %s\n' $$check "$$verdict"; \
 	done; exit $$status
 
-# From a clean checkout to GDS and the hand-off views on the default variant, then sign-off and every own check. A verdict other than
-# SIGNOFF PASS fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record writes the run's
-# figures to runs/signoff.csv.
+# From a clean checkout to GDS and the hand-off views on the default variant, then sign-off and every own check.
+# A verdict other than SIGNOFF PASS fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -168,5 +168,5 @@ signoff:
 	  verdict=$$(grep '^SIGNOFF ' $(OWNCHECK_HOME)/signoff.log | tail -1); \
 	  $(OWNCHECK_MAKE) own-checks || status=1; \
 	  echo "sign-off: $${verdict:-no verdict} (log $(OWNCHECK_HOME)/signoff.log)"; \
-	  if [ "$$verdict" != "SIGNOFF PASS" ]; then status=1; fi; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; exit $$status
