@@ -37,8 +37,8 @@ rst_n, scan_en, scan_*        500 ps             720 ps
 ============================  =================  ================================================================
 
 All outputs come from registers. All inputs but south_rsp_valid and south_rsp_data[7:0] reach registers through
-buffers alone. In the routed layout of run 13 the clock reaches the registers 221 ps after the pin at SS, 131 ps at
-FF and 163 ps at TT, with skew of about 15 ps at each corner.
+buffers alone. In the signed-off layout of run 25 the clock reaches the registers 219.6 ps after the pin at SS,
+131.4 ps at FF and 162.9 ps at TT, with skew of 18.1, 13.1 and 14.2 ps.
 
 Reset
 -----
@@ -63,19 +63,33 @@ Power
 The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 and M9 inside the block carry power
 only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
 grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
-less the block's measured drop, which the runs record once the block is routed.
+less the block's measured drop. In the signed-off layout of run 25 that drop is 1.56% on VDD and 1.64% on VSS (10.9 and 11.5 mV) at 121.4 mW, with
+2 mW for each macro, fed over the block's 60 pin shapes of each rail.
 
 Scan
 ----
 
 Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i], with 750
-or 751 flip-flops in the routed layout of run 13. Every scan flip-flop inverts, so the value at scan_out[i] is the bit
-shifted in that many cycles earlier, inverted when the chain's length is odd. The chain lengths are final once the
-routed block is signed off, and its scan definition is then handed over with it.
+or 751 flip-flops in the signed-off layout of run 25. Every scan flip-flop inverts, so the value at scan_out[i] is the bit
+shifted in that many cycles earlier, inverted when the chain's length is odd. The chain lengths are final with
+the signed-off block. scripts/scan_shift.py writes each chain's length and inversion from the final netlist
+(build/owncheck/base/scan/chains.txt). The order of the flip-flops within a chain stands only in the netlist's
+scan connections: no scan definition file for a test tool is written yet.
 
 Hand-off views
 --------------
 
-The hand-off views are GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of each mode. The routed
-database, GDS, netlist and SPEF are built by make signoff. The LEF and the Liberty views of the block are not yet
-written.
+make views writes the hand-off views of the final layout into build/views: GDS, an abstract LEF, Liberty timing
+models at SS, TT and FF, the routed netlist, SPEF and the constraints of mode func. make signoff builds them after
+the GDS. The hand-off views manual gives each file, how it is made and the figures of the timing models. Four points
+concern the chip:
+
+- The 14 register-file macros are empty cells in the GDS, since the kit has no layout for them. A chip GDS merge
+  must allow empty cells of that name or supply their layout.
+- The LEF blocks M1 to M8 over the whole outline and has VDD and VSS on the block's M9 straps (1.6 um wide on a
+  10.8 um pitch). The chip's M9 grid must meet those straps.
+- The timing models already contain the block's 5% OCV and the 10% derate of the macros. A chip that derates the
+  kvsched instance again counts them twice.
+- The models describe mode func, in which scan_en is held low, so they carry no check on scan_en. Shift mode at the
+  chip uses constraints/shift.sdc with the netlist and SPEF; no shift-mode model is written. The 68 ignored input
+  bits (south_rsp_data[63:8], west_data[543:532]) reach no register and have no check.

@@ -35,7 +35,7 @@ Making the views
 flow/views.tcl runs in four sessions of the router side by side, one thread each. The first writes the LEF and the
 netlist. Each of the others loads the libraries of one corner, the database and that corner's SPEF, then the
 constraints, and writes that corner's timing model. A session loads one corner only. With all three corners loaded
-in one session, the FF model took the SS minimum period (1186.5 ps in place of 792.5 ps), and a fast model that
+in one session, the FF model of the run-20 layout took the SS minimum period (1186.5 ps in place of 792.5 ps), and a fast model that
 takes slow figures hides hold misses at the chip.
 
 The constraints of the timing models are constraints/func.sdc without its set_driving_cell line, in
@@ -57,20 +57,25 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. They come from the views of the layout whose worst setup slack
-was 36.1 ps at SS and whose worst hold slack was 8.6 ps at FF, in the same sessions. They rest on the register-file
-macro's typical-only model, so they are estimates.
+the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 25, the
+signed-off layout. The sessions that wrote them read a worst setup slack of 28.9 ps at SS and a worst hold slack of
+20.1 ps at SS, 12.2 ps at TT and 7.6 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
+which read 16.5 ps of setup at SS on the same layout. The figures rest on the register-file macro's typical-only
+model, so they are estimates.
 
 =========================================  ==========  ==========  ==========
 Figure                                     SS          TT          FF
 =========================================  ==========  ==========  ==========
-clock-to-output, latest (east_valid)       460.1 ps    331.3 ps    255.6 ps
-clock-to-output, earliest (scan_out)       297.8 ps    220.7 ps    175.0 ps
-setup, largest (east_ready)                331.6 ps    238.1 ps    189.2 ps
-hold, largest (west_data)                  155.3 ps    113.9 ps    91.4 ps
-clock tree path to the registers, latest   219.2 ps    166.9 ps    137.6 ps
-minimum period                             1186.5 ps   921.3 ps    792.5 ps
+clock-to-output, latest (east_valid)       486.5 ps    348.0 ps    268.0 ps
+clock-to-output, earliest                  301.0 ps    224.0 ps    177.0 ps
+setup, largest (east_ready)                323.8 ps    242.5 ps    200.8 ps
+hold, largest                              148.3 ps    112.0 ps    90.4 ps
+clock tree path to the registers, latest   220.6 ps    165.4 ps    135.1 ps
+minimum period                             1168.8 ps   910.4 ps    782.7 ps
 =========================================  ==========  ==========  ==========
+
+The earliest output is scan_out[4] at SS and TT and east_data[243] at FF. The largest hold is on west_data[170] at
+SS and on scan_in[0] at TT and FF.
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them, and shift
 timing at the chip needs a model written from constraints/shift.sdc. The 68 input bits that the interface manual

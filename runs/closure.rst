@@ -145,4 +145,30 @@ and the list is now set in the floorplan script and again before the routed-data
 The fractional-drive cells have the footprints of their x1 twins, so barring them cost no area, and the tree's
 timing improved (after the tree -2.9 ps against -14.3). They had also lent hold delay: without them the hold
 repair added about 1,300 more buffers. Run 23's settings are the default from here on. Its sign-off slack check
-(slack and clocks alone, -D variant=h5) is recorded in runs/signoff_closed.rst.
+(--only slack, -D variant=h5) read +17.0 ps of setup at SS and +4.2 ps of hold at FF in mode shift.
+
+Port buffers
+------------
+
+Run 24 was make signoff with SIGNOFF_ARGS=--record on a clean clone of commit cb7a577, whose layout equals that of
+run 23. Every sign-off check passed but one:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 398 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: south_rsp_data[4], south_rsp_data[5]
+    SIGNOFF FAIL kvsched (not signed off): 27 passed; failed: electrical
+
+The ports' loads, read from each stage's database, show where the buffers went:
+
+::
+
+    3_place: south_rsp_data[4] -> INVx5_ASAP7_75t_SL
+    4_cts:   south_rsp_data[4] -> INVx8_ASAP7_75t_SL,NOR2x1_ASAP7_75t_SL
+
+The repair after the tree rebuilt the tag decode and moved a NOR2 of it onto the two pin nets. Repair now keeps a
+buffer on every port from the tree on (tools/post_cts.tcl). With that setting the layout of run 23 was rebuilt from
+the tree: after the tree -7.1 ps, at global route -3.8 ps, before the routed repair +9.3 ps setup at SS and 4.3 ps
+hold at FF, after it +15.2 ps and 7.6 ps, utilization 55.0%, and each of the two ports drives one inverter. The
+sign-off checks electrical and slack then passed on it with +16.5 ps of setup and +3.4 ps of hold. Run 24's record
+is not kept.

@@ -205,3 +205,51 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - 0 router
      - 216.00 x 108.00
      - closure.rst
+   * - 21
+     - 1131261 (RTL c1c0f63)
+     - 56
+     - GDS and sign-off, clean clone
+     - 51,242 synthesized
+     - +16.8 at sign-off
+     - 0.0 at sign-off
+     - 10.1 ps at sign-off
+     - as run 20
+     - 0 router, DRC pass
+     - 216.00 x 108.00
+     - closure.rst (sign-off passed; own checks failed on barred cells and 55.2% utilization)
+   * - 22, 23
+     - cb7a577 (RTL c1c0f63)
+     - 56
+     - GDS
+     - 51,242 synthesized
+     - +16.2 and +15.8 flow final; +17.0 at sign-off for 23
+     - 0.0
+     - 9.6 and 7.5 ps at FF in the flow; 4.2 ps at sign-off for 23
+     - not recorded
+     - 0 router
+     - 216.00 x 108.00
+     - closure.rst
+   * - 24
+     - cb7a577 (RTL c1c0f63)
+     - 56
+     - GDS and sign-off, clean clone
+     - 51,242 synthesized
+     - +17.0 at sign-off
+     - 0.0 at sign-off
+     - 4.2 ps at sign-off
+     - as run 23
+     - 0 router, DRC pass
+     - 216.00 x 108.00
+     - closure.rst (sign-off failed on two port buffers)
+   * - 25
+     - d5aa6ca (RTL c1c0f63)
+     - 56
+     - GDS, views and sign-off, clean clone, SIGNOFF PASS
+     - 51,228 synthesized, 66,433 placed
+     - +16.5 at sign-off
+     - 0.0 at sign-off
+     - 3.4 ps at sign-off (shift), 7.1 ps in func
+     - as run 23, with the port buffers kept
+     - 0 router, DRC pass on 56 of 276 windows
+     - 216.00 x 108.00
+     - signoff_closed.rst

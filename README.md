@@ -9,57 +9,77 @@ register-file macros and about 51,000 cells.
 
 ![Layout](runs/layout.png)
 
-The design is routed to GDS and has been through sign-off once. It is not signed off: one endpoint misses setup by
-3.1 ps and the bench catches too few mutants. The RTL is not frozen.
+The design is signed off. Run 25, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit d5aa6ca, ended
+SIGNOFF PASS with every check of the sign-off command passed or not applicable, and every one of the project's own
+checks passed (runs/signoff_closed.rst). The target itself then printed FAIL, because it compared the whole verdict
+line with the words SIGNOFF PASS; commit 79afacd mends that comparison, and make signoff has not been run since. The
+RTL is frozen at commit c1c0f63. The kit update by ECO is not started.
 
 ## Targets and results
 
-Layout and sign-off figures come from run 13, the first `make signoff`, on commit ef26e08 (runs/signoff_first.rst).
-Bench figures come from the same run and from the bench at commit c1c0f63. Figures that rest on the register-file
-macros use their typical-only view and are estimates.
+Every figure below comes from run 25 on commit d5aa6ca, the layout of RTL c1c0f63, unless the row names another
+source. Figures that rest on the register-file macros use their typical-only view and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput at the 1:1 get/set mix | 533 M ops/s | 533.33 M ops/s at an 84-cycle round trip | bench test=workload, run 13 |
-| forwarded get, west to east | at most 9 cycles | 8 cycles | bench test=forward, run 13 |
+| throughput at the 1:1 get/set mix | 533 M ops/s | 533.33 M ops/s at an 84-cycle round trip | run 25, bench test=workload |
+| forwarded get, west to east | at most 9 cycles | 8 cycles | run 25, bench test=forward |
 | same-key successor selected the cycle after its head completes | table request at t + 4 | t + 4 | bench test=forward |
-| instances | about 50,000 | 51,242 synthesized, 65,000 or so routed with scan, tree and hold buffers | run 13 |
+| instances | about 50,000 | 51,228 synthesized, 66,433 placed with scan, tree and hold buffers | run 25 |
 | entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | runs/entry_count.rst |
-| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | -3.1 ps on 1 of 25,103 endpoints | run 13, sign-off slack |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | met in both modes at every corner, 6.6 ps worst at FF | run 13, sign-off slack |
-| select loop slack at freeze | 60 ps | 133 ps after the clock tree | runs/gate_enables.rst |
-| slew, capacitance, fanout | Liberty and SDC | met | run 13, sign-off electrical |
-| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 120.2 mW of workload power | run 13, sign-off ir |
-| DRC, LVS, routing | clean | clean (router 0, DRC and LVS pass) | run 13 |
-| SLVT share | at most 28% | 2.7% synthesized, 6.1% routed | run 13 |
-| utilization | 54% | 51.6% placed, 54.7% routed | run 13 |
-| outline | 2:1, west to east | core 216.00 x 108.00 um, die 220.32 x 112.32 um | run 13 |
-| scan | 16 chains, shifting end to end | 16 chains of 750 to 751, each shifted end to end on the routed netlist | run 13, make own-checks |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 13, sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 63% (19 of 30), 75% (15 of 20) | run 13, sign-off mutants |
+| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | +16.5 ps in func; shift met by 8.3 ns at 10 ns | run 25, sign-off slack |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +3.4 ps worst (shift, FF); func +7.1 ps at FF | run 25, sign-off slack |
+| slew, capacitance, fanout, port buffers | Liberty and SDC | met | run 25, sign-off electrical |
+| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 121.4 mW of workload power | run 25, sign-off ir |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows checked; LVS pass | run 25 |
+| antenna | no violation | not judged: the kit has no antenna rules | run 25 |
+| SLVT share | at most 28% | 11.2% of the placed cells | run 25, own check |
+| utilization | 54% | 51.6% placed, 55.0% final | run 25, own floorplan check |
+| outline | 2:1, west to east | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746.34 um2) | fixed at the RTL freeze |
+| clock | one tree, macros about 60 ps early at FF | skew 13.1 to 18.1 ps at the registers, macros 52.5 ps early at FF | run 25, own clock report |
+| scan | 16 chains, shifting end to end | 16 chains of 750 to 751, each shifted end to end on the final netlist | run 25, own check |
+| four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | run 25, own check |
+| barred cells | none of the don't-use list | none | run 25, own check |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 25, sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) | run 25, sign-off mutants |
 | kit update by ECO | no banned cell, every target | not started | |
+
+## RTL freeze
+
+The RTL is frozen at commit c1c0f63. The outline is fixed in flow/config.mk: die 220.32 x 112.32 um (24,746.34
+um2), core 216.00 x 108.00 um (23,328.00 um2), which gives 51.6% utilization placed and 55.0% in the final layout of
+run 25. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit
+message.
 
 ## Closed and open
 
 Closed:
 
-- the specification, the interface manual, the floorplan chapter, the integration notes and the review table (doc/)
+- the specification, the interface manual, the floorplan chapter, the integration notes, the hand-off views manual
+  and the review table (doc/)
 - two protocol models in Murphi (make model), with every counterexample kept as a case in tests/cases/
 - the RTL at 56 entries and the self-checking testbench of eleven runs, passing in Verilator and in the four-state
   simulator
 - constraints for the modes func and shift, synthesis, equivalence of the placed netlist with the RTL
-- floorplan, pins, power grid, scan, placement, clock tree, routing, fill and GDS, and the first sign-off run
+- floorplan, pins, power grid, scan, placement, clock tree, routing with a repair on the routed database, fill, GDS
+  and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
+- sign-off of the full design (run 25) and its record in runs/signoff.csv; coverage and mutants run in CI
 
 Open:
 
-- setup at SS misses by 3.1 ps on one clock-gate enable fed from the response pins (signoff/pending)
-- the bench catches 19 of 30 mutants, 26 needed; the survivors need directed cases (signoff/pending)
 - same-key successors take no forwarded value: every operation linked behind another reads the table once woken.
   The plan copies a completing head's value into its successor's slot. The outcomes at the ports are the same under
   the engine's properties, but a chain on one key runs at one operation per round trip. This departs from the
   plan's wake and issue rule and is written down in the specification
-- the sign-off record (runs/signoff.csv, signoff/pending) and the LEF and Liberty views of the block
-- the RTL freeze, the fixed outline in flow/config.mk, and the kit update by ECO
+- the kit update by ECO
+- the sign-off's DRC ran on 56 of the die's 276 windows, as its deck draws them; the others were not checked
+- thin margins: hold 3.4 ps at FF in shift, and a final utilization of 55.0% at the upper end of the floorplan
+  check's band of 51% to 55%
+- three control mutants survive (lost resets of an entry's phase and length bits, one term of the age matrix)
+- the bench's random figure differs between Verilator and the four-state simulator (479.77 against 484.11 M ops/s
+  at commit c1c0f63), with the cause not found
+- the hand-off views carry no shift-mode timing model and no scan definition file for a test tool
+- the commit messages of 707fcc4 and 6647e37 misstate a figure; runs/ gives the right ones
 
 ## Use
 
@@ -77,8 +97,9 @@ Verilator, OpenROAD with OpenROAD-flow-scripts, KLayout and rumur.
 | `make layout-timing` | placed timing at SS, grouped by register |
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make equivalence NETLIST=...` | equivalence of a netlist with the RTL |
-| `make own-checks` | scan shift, four-state netlist runs, Vt mix, bench goals, floorplan and clock on the final layout |
-| `make signoff` | everything above from a clean checkout, then the sign-off run |
+| `make views` | the hand-off views of the final layout in build/views, with their check |
+| `make own-checks` | scan shift, four-state netlist runs, Vt mix, barred cells, bench goals, floorplan and clock on the final layout |
+| `make signoff` | everything above from a clean checkout, then the sign-off run; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `bash .ci/run` | what CI runs on every landing |
 
 build/ holds every result and is never committed.
