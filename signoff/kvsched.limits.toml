@@ -79,3 +79,8 @@ min = 533
 [[goal]]
 figure = "bench_fwd_get_cycles"
 max = 9
+
+# outline fixed at the RTL freeze: die 220.32 x 112.32 um, core 216.00 x 108.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 24747
