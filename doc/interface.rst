@@ -243,7 +243,8 @@ Index  Counter               Counts
 1      gets                  gets accepted
 2      sets                  sets accepted
 3      atomics               incr, decr and CAS accepted
-4      forwarded gets        gets answered from a value in the station without an engine access
+4      forwarded gets        gets answered from the value of a set at the tail of their bucket's chain, without an
+                             engine access
 5      south requests        table requests sent, retries included
 6      south errors          table responses with status error
 7      engine errors         operations answered with engine error
@@ -251,7 +252,9 @@ Index  Counter               Counts
 9      dropped responses     table responses dropped (unknown tag, or during the drain window)
 10     bad requests          requests answered with bad request
 11     configuration writes  seed writes and enables writes done
-12-15  unused                read as 0
+12     forwarded successors  gets, incr, decr and CAS that took the word of the operation ahead of them on their key
+                             instead of reading the table
+13-15  unused                read as 0
 =====  ====================  =====================================================================================
 
 A counter read is answered with hit and the counter in value[31:0]. A request counts in counters 0 to 3 and 10 when
@@ -259,8 +262,8 @@ its beat one is accepted. Events counted in other counters happen while operatio
 under traffic gives a value between the counts at its own acceptance and at its answer. At rest every counter is
 exact.
 
-With forwarding disabled (enables bit 0 at 0), no get is answered from a value in the station. Every get then reads
-the table, in arrival order with the other operations on its key.
+With forwarding disabled (enables bit 0 at 0), no operation takes a value from the station. Every get, incr, decr
+and CAS then reads the table, in arrival order with the other operations on its key.
 
 A seed write or an enables write is a barrier. It waits until every earlier request has completed its last engine
 access, takes effect, and is answered with stored. Every later request is hashed and executed with the new settings.
@@ -327,11 +330,34 @@ operation still in the station on its bucket (the tail of the bucket's chain) is
 contention (east_ready high, no other answer waiting) its answer is transferred at most 9 cycles after its beat one,
 that is, in cycle c + 9 or earlier when its beat one was transferred in cycle c.
 
-A same-key successor is selected in the cycle after its head completes. A head completes in the cycle of its
-response transfer. Every operation linked behind another reads or writes the table once it is woken, so when the
-head's response is transferred in cycle t, the successor's table request is presented with south_req_valid high in
-cycle t + 4, when the south port is free and no older ready entry waits. The
-three cycles after the selection are the memory read of the key, header and value and the request register.
+An operation that arrives while an earlier operation on its bucket is still in the station waits behind it, and is
+its successor. A head completes in the cycle of its response transfer, and its successor is selected in the next
+cycle. A successor on the same key that is a get, incr, decr or CAS takes the word that its head's completion
+leaves (the value of a set, the word a get read, or miss, the result word of an incr, decr or CAS, or the word a CAS
+compared against) instead of reading the table, when forwarding is enabled. A get successor then answers without a
+table request. An incr, decr or CAS successor computes on the whole 512-bit word, lane 0 in bits 63 to 0 and the
+other 448 bits unchanged, and writes its result word to the table. A set successor and a successor on another key
+read or write the table. A head answered with engine error leaves no word, and its successor reads the table.
+
+With the head's response transferred in cycle t and east_ready high:
+
+=================================================  ==========================================================
+Successor                                          First cycle seen at the ports
+=================================================  ==========================================================
+get taking the word of a get or set head           east_valid high with its answer in cycle t + 3
+get taking the word of an incr, decr or CAS head   east_valid high with its answer in cycle t + 4
+incr, decr or CAS taking a word                    south_req_valid high with its write in cycle t + 8, or t + 9
+                                                   behind an incr, decr or CAS head
+set, successor on another key, or any successor    south_req_valid high with its request in cycle t + 4
+that reads the table
+=================================================  ==========================================================
+
+A chain of gets on one key answers one a cycle behind its head, each answer one cycle after the one before, while
+east_ready is high. The figures assume that the south port is free, that no older ready entry waits, and that no
+other answer or table response waits. A successor that was linked after its head's response was transferred, a CAS
+successor while fewer than two of the specification's four CAS registers are free, and the successor at a hand-over
+while a table response waits, read the table instead. Their outcomes are the same. While a chain hands a word along,
+south_rsp_ready stays low.
 
 Reset
 -----
@@ -341,8 +367,9 @@ edge of clk_core at which rst_n is sampled low.
 
 - After edge R + 2, west_ready, south_rsp_ready, east_valid and south_req_valid are low, so no port takes a transfer
   at edge R + 3 or later while the reset lasts.
-- At edge R + 3 every other register takes its reset value. Requests in flight are lost without an answer. The
-  configuration registers and counters take their reset values.
+- At edge R + 3 every other register takes its reset value. Requests in flight are lost without an answer, those
+  waiting in a chain and those whose word is being handed along it included. The configuration registers and
+  counters take their reset values.
 
 Let edge E be the first rising edge at which rst_n is sampled high after the reset.
 

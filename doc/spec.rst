@@ -110,7 +110,7 @@ The pipeline stops for a cycle in these cases, all of which hold P1 to P6 and th
   and the tail compare of the pins last, each in one term beside a term known from flops.
 - P4 holds a get that would forward from a set whose response is transferred in that cycle. The get decides again
   in the next cycle, so whether P4 wants an entry never waits for the pins.
-- P6 has an answer and the east register is full and not taken in that cycle.
+- P6 has an answer and the east register is full and not taken in that cycle, or C has the turn.
 - The read stage of a station issue uses the key memory read port while P2 holds a beat one.
 - The read stage or the response path uses the value memory read port while P5 holds a forwarded get.
 - The response path writes an atomic result into the value memory while P5 holds a value beat.
@@ -141,6 +141,8 @@ previous      6      entry of the predecessor in the chain, valid while waiting
 has next      1      a successor is linked behind this entry
 retries       2      error responses retried so far
 holding       1      a forwarded get between P4 and its first cycle in P6 reads this entry's value slot
+forward next  1      the successor linked behind this entry is on the same key and is a get, incr, decr or CAS,
+                     and forwarding was enabled when it was linked
 ============  =====  =================================================================================================
 
 ===========  =========================================================================================================
@@ -151,7 +153,8 @@ waiting      linked behind a predecessor that has not completed
 ready        wants the engine, may be picked when loaded
 picked       chosen by the select, its memory reads are under way
 issued       its table request was taken, a response is outstanding
-compute      an atomic whose table read hit, waiting for its compute in the response path
+compute      in the capture register: an atomic whose table read hit, waiting for its compute, or a successor
+             that took its head's word
 done         completed, held until a forwarded read of its slot ends or until an atomic's answer is formed
 ===========  =========================================================================================================
 
@@ -240,39 +243,106 @@ operation is ever linked behind a completed entry.
 A head completes in the cycle of its response transfer. Each entry compares its predecessor with the pin tag, and
 the completion and every compare are registered at the end of that cycle. In the next cycle the waiting entry whose
 compare matched is eligible at once, without a next-pointer lookup, and is picked in that cycle when it is the oldest
-eligible entry. It becomes ready at the end of the cycle otherwise. The select loop therefore starts from flops only. A head whose CAS compare fails completes from the
-capture register and sets its successor ready directly. A forwarded get holds the set it reads from until the get's
+eligible entry. It becomes ready at the end of the cycle otherwise. The select loop therefore starts from flops only.
+A head that completes in the capture register (a CAS whose compare fails, or a successor that C took) sets its
+successor ready directly or hands it its word, and a head with forward next hands its word on from there too. A forwarded get holds the set it reads from until the get's
 first cycle in P6, unless the get behind it reads the same set, so a set that completes while such a read is in P5 is
 done until then and free in the next cycle.
 
-Forwarding rules
-----------------
+Forwarding
+----------
 
-Only the P4 outcome forwards. A get whose bucket tail is a live set on the same key answers from that set's value slot
-without a table access and counts in forwarded gets. Every operation that is linked in a chain goes to the engine when
-it is woken, whether its predecessor was on the same key or not. Under the engine assumptions the table then holds
-exactly the word that the earlier operations on the key left, so the values the interface manual gives hold without
-copying a value between slots. With forwarding disabled the P4 outcome is never taken.
+A value reaches a get without a table access in two ways. The P4 forward answers a get from the slot of a live set
+at its bucket's tail. The successor forward hands the word of a completing head to its same-key successor. Both count,
+in forwarded gets and in forwarded successors, and both are off while forwarding is disabled.
 
-The architecture also copies a completing head's value into its same-key successor's slot, so that a chain of gets on
-one key answers one a cycle and an atomic computes on a forwarded word. This design builds no such copies. A chain on
-one key therefore runs at one operation per round trip and sends every successor to the engine. The outcomes at the
-ports are the same, and the sustained workload, whose outstanding operations are in different buckets, is not
-affected. Successor forwarding is open against the wake and issue rule of the requirements.
+The P4 forward is taken by a get whose bucket tail is a live set on the same key. It answers from that set's value
+slot without a table access, as P4 outcomes gives.
+
+The successor forward is decided at the link. When P4 links an operation behind a tail on the same key and the
+operation is a get, incr, decr or CAS, the tail's forward next is set. A set successor takes no word: it is woken
+and writes its own value. A successor on another key is woken and goes to the engine. A head with forward next hands
+on the word that its own completion leaves, as below.
+
+===================================  ===================  ===========================================================
+Head                                 Word handed on       Where the word is held until the hand-over
+===================================  ===================  ===========================================================
+get, hit                             returned word, hit   the capture register
+get, miss                            none, miss           the capture register's status
+set, stored                          set value, hit       the head's slot
+incr or decr, write stored           result word, hit     the head's slot, {V[511:64], result}
+CAS, write stored (swapped)          result word, hit     the head's slot, {V[511:64], swap}
+CAS, not swapped                     returned word, hit   the capture register
+successor get that took a word       the same word        the capture register
+successor atomic that took a miss    none, miss           the capture register's status
+any head answered engine error       nothing              the successor is woken and reads the table
+===================================  ===================  ===========================================================
+
+The word moves through the capture register C of the response path. A head with forward next is not released at
+its response transfer. The fast path makes it done, wakes no successor and stores a forward flag with the captured
+response. C answers the head as usual. For a set or an atomic write it reads the head's whole slot in every cycle in
+which it holds the response, so that the word is on the value read port's output in the cycle after the hand-over.
+
+The hand-over takes place in the cycle in which the head's answer leaves C (the cycle in which a CAS that does not
+swap leaves, for a CAS). In that cycle C clears the head's forward next, which frees a done get or set in the next
+cycle unless a P4 forward still holds it, and frees an atomic at once. The head's successor is the waiting entry
+whose predecessor is the head. C takes it when all of the following hold, and otherwise it is woken and goes to the
+engine as any woken successor does.
+
+- south_rsp_ready is low in that cycle, so the header read port is free.
+- No table response was presented and refused in the previous cycle.
+- The successor is loaded, so its header and operands are in the memories.
+- For a CAS, at least two of the four CAS registers are free. C claims one of them for the CAS, and the select can
+  still claim another in the same cycle.
+
+A taken successor's state becomes compute, and C loads it at the same edge with the head's status and word, a header
+read of its own entry issued in that cycle, and, after a set or an atomic write, the word still to come from the
+value read port. In its first cycle C keeps the word in its value register.
+
+=====================================  ==============================================================================
+Successor in C                         Work
+=====================================  ==============================================================================
+get                                    answered hit with the whole 512-bit word, or miss. It completes when its
+                                       answer leaves C and hands the same word on to its own successor.
+incr, decr or CAS, after a hit         the atomic steps of Atomics on the word. The result word
+                                       {W[511:64], result} goes into the successor's own slot, and it then writes
+                                       the table from the station in phase 1. A CAS whose compare fails is
+                                       answered not swapped with W[63:0], completes and hands W on.
+incr, decr or CAS, after a miss        answered miss, completes and hands the miss on
+=====================================  ==============================================================================
+
+A returned word is kept in the capture register only, never in the value buffer. A successor can take it only at the
+hand-over, and one that is not taken then reads the table, where the engine assumptions guarantee the same word. The
+value buffer therefore holds set values, atomic operands and atomic result words. This departs from the plan, whose
+value buffer also keeps returned words for forwarding. A successor that is linked after its head's response has been
+transferred is woken and reads the table, because the forward flag is stored at the transfer.
+
+south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took,
+and low in the cycle after any such response enters C. No response is then transferred, so the header read port
+and the hand-over belong to C. The skid entry is empty whenever C takes a successor, because the forward flag keeps
+south_rsp_ready low from the cycle after the flagged response is transferred.
+
+With east_ready high, a chain of gets on one key behind a get or set head whose response is transferred in cycle t
+answers one a cycle. The head's answer is in the east register at edge t + 1, the first successor is loaded into C at
+edge t + 1 and answered into the east register at edge t + 2, the second at edge t + 3, and so on. Behind an atomic
+write head the first successor is loaded one cycle later, at edge t + 2, because the head's answer needs lane 0 of
+its slot, which C reads in its first cycle. A chain ends at the first hand-over at which a table response waits, and
+the successor there reads the table.
 
 Atomics
 -------
 
-Incr, decr and CAS never take a forwarded value. Each reads its word from the table, computes on lane 0 and writes the
-whole word back, so the other 448 bits are exactly those the engine returned. A set, a mismatching CAS and a get on
-one key, issued back to back, therefore run as follows: the set is written, the CAS waits behind it and then reads the
-set's full value, answers not swapped and writes nothing, and the get waits behind the CAS and reads the unchanged
-word. Incr and decr behave alike but always write.
+An incr, decr or CAS computes on lane 0 of a whole 512-bit word and writes the whole word back, so the other 448 bits
+are exactly those of the word it computed on. The word is the one its head handed on (see Forwarding) or, without
+one, the word its table read returns. A set, a mismatching CAS and a get on one key, back to back, run as follows: the
+set is written, its answer hands its value to the CAS, the CAS answers not swapped with lane 0 and hands the same
+word to the get, and the get answers hit with the set's whole value. Neither the CAS nor the get accesses the table.
+Incr and decr behave alike but always write.
 
 ================================  ====================================================================================
 Step                              Work
 ================================  ====================================================================================
-read                              the atomic issues a table read (direct or from the station)
+read                              without a handed-on word, the atomic issues a table read (from the station)
 read response, miss               answered miss, completed
 read response, hit (cycle t)      state compute. In the capture register the response path reads lanes 0 and 1 of
                                   the slot (the operands) in its first cycle, computes on them in the second and
@@ -284,8 +354,9 @@ compute, CAS not equal            answered not swapped with V[63:0], completed
 write response, stored            answered stored, with lane 0 of the slot (incr, decr) or its CAS register (CAS)
 ================================  ====================================================================================
 
-Decrement stops at zero and increment wraps at 2^64. Each of four CAS registers holds 64 bits for one CAS, whose
-station tag owns it from its pick for the table read until its answer, because the slot cannot hold the whole new word
+A successor that took a word in C starts at the step read response, hit, with the word as V, or at read response,
+miss, after a miss. Decrement stops at zero and increment wraps at 2^64. Each of four CAS registers holds 64 bits for
+one CAS, whose station tag owns it from its pick for the table read, or from its hand-over, until its answer, because the slot cannot hold the whole new word
 and the old lane 0 together. Other CAS operations wait in the station as ready until a register is free. A CAS gives
 its register back when its table read is retried or its data stage replays, and claims one again when it is picked. No
 atomic issues straight from P4. The station picks only a loaded entry, so the read response of an atomic always finds
@@ -316,22 +387,33 @@ error, last attempt                        counted in south errors and engine er
 get or set, or atomic read miss            answered, released (or done while holding), successor woken
 atomic read hit                            state compute, no release, no wake
 atomic write, not error                    successor woken, state done until the answer is formed
+get, set or atomic write, not error,       answered, state done, no wake, forward flag stored with the response. C
+forward next set                           hands the word on (see Forwarding).
+atomic read hit, forward next set          as atomic read hit, with the forward flag stored
 =========================================  ==========================================================================
 
 A captured response goes into the capture register C, or into the skid entry S when C is busy. south_rsp_ready comes
-from a flop and is high while S is empty. Every transfer loads C, or S when C is busy, dropped responses included,
+from a flop and is high while S is empty and C holds no response with the forward flag and no successor that it took. Every transfer loads C, or S when C is busy, dropped responses included,
 so that no load waits for the classification of the response. The kind that the response has for each of the four
 statuses (none for a dropped one) is stored with it and selected by its stored status, and a response of kind none leaves C in its first cycle without an answer. The header word read at
 the transfer edge is kept with the response. C
 forms the answer in its first cycle. For an atomic it reads the slot in its first cycle and answers in its second
-(write response) or computes as the Atomics table gives, and an atomic is freed there.
+(write response) or computes as the Atomics table gives, and an atomic is freed there. A CAS that does not swap
+completes in the cycle its answer leaves C, and C then wakes its successor or takes it. C also holds the successors
+that it takes (see Forwarding), which complete there when their answers leave.
+
+The header read address is the pin tag while south_rsp_ready is high. While it is low, no response can be transferred,
+and the address is the entry of the successor that C would take, so that its header word arrives in the successor's
+first cycle in C. The select of this address is the south_rsp_ready flop, which keeps the pins' path to the header
+memory at one multiplexer.
 
 Egress
 ------
 
-The east answer register loads when it is empty or taken in that cycle. An answer from P6 has priority over one from
-C, so the pipeline keeps moving. east_ready reaches only the clock-gate enables and the few control flops of this
-choice.
+The east answer register loads when it is empty or taken in that cycle. When P6 and C both have an answer, they take
+turns: a turn flop gives the register to P6 and C alternately in such cycles, so neither a stream of forwarded gets
+in the pipeline nor a chain in C holds the other back. An answer alone always loads. east_ready reaches only the
+clock-gate enables and the few control flops of this choice.
 
 Configuration and counters
 --------------------------
@@ -340,7 +422,8 @@ A seed write or an enables write waits in P1 until P2 to P6 and the station are 
 the edge on which it leaves P1 and is answered stored, so every later request is hashed and run with the new setting.
 A counter read is answered hit from P6 with its counter as it stands in the cycle in which the east register takes
 the answer. Counters count at these points: requests, gets,
-sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, south requests when the south
+sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, forwarded successors at their
+hand-over, south requests when the south
 request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
 P1, configuration writes at the barrier. Each event is registered and counted one cycle later, which keeps the late
 events of the response fast path and of the pipeline advance off the counter bits. Gets, sets and atomics are counted by opcode, so a get with a bad key length
@@ -385,10 +468,13 @@ bucket read   P1                                                 none
 bucket write  scrub during the drain window, P5                  none, they never overlap
 key read      read stage, P2                                     P2 holds, the pipeline stops one cycle
 key write     P5                                                 none
-header read   response fast path                                 none
+header read   response fast path while south_rsp_ready is high,  none, south_rsp_ready decides the owner
+              C's successor while it is low
 header write  P5                                                 none
-value read    response path atomic operands, read stage, P5      the read stage replays, P5 holds
-value write   response path atomic result, P5 value beat          P5 holds
+value read    C (atomic operands, a head's slot before its       the read stage replays, P5 holds
+              hand-over), read stage, P5
+value write   C (atomic result), P5 value beat                   P5 holds
+east          P6 and C by turns                                  waits one cycle, P6 stops the pipeline
 ============  =================================================  ===================================================
 
 No user starves under the sustained workload, which issues every operation straight from P4 and uses neither the
@@ -399,6 +485,25 @@ for one cycle per station issue, and the station issues at most once for each ou
 is not held forever. In the case of a set woken behind a get on another key while gets on the set's key arrive every
 cycle and forward from it, the woken set is picked in the cycle after the completion, its read stage stops the
 pipeline for one cycle, and it issues.
+
+Forwarding adds C as a user of the header read port, the value read port, the value write port and the east port.
+The station's rule of the second review's third case, in which a station issue wins over the pipeline, extends to
+each of them, and C wins over the station's read stage as well.
+
+- Header read port. C takes it only while south_rsp_ready is low. A table response that is presented and refused
+  ends the chain at the next hand-over, which wakes the successor instead, and C leaves with that answer, so a
+  response waits at most for the answers of the head and of one successor in C, plus the three compute cycles of an
+  atomic.
+- Value read port. C reads a head's slot only while it holds that head's response, and an atomic's operands once.
+  The read stage loses at most those cycles, each of which ends when the east port takes C's answer. Its entry stays
+  the oldest eligible one and is picked again.
+- Value write port. C writes one atomic result per atomic, at most one cycle in three, and the value beat in P5 then
+  writes in the next cycle.
+- East port. P6 and C alternate, so each waits at most one cycle for the other.
+
+The sustained workload has no same-key successor among its outstanding operations, so forwarding leaves its
+bandwidth unchanged. A hot-key chain, in which C holds south_rsp_ready low, delays other responses by the length of
+the chain's stretch without a waiting response, which the rule above ends at the next hand-over.
 
 Every read that can follow a write to the same word within two cycles:
 
@@ -420,6 +525,10 @@ value beat by P5 at edge e        read stage of the same entry     the entry is 
                                                                    picked at e + 1 and read at e + 2
 atomic result at edge e           read stage of the atomic         it becomes ready at edge e, so it is read at
                                                                    e + 2 or later
+header and value beat of a        C's header and operand reads     C takes only a loaded successor, so its P5 writes
+successor by P5 at edge e         at its hand-over                 are done and C reads at edge e + 1 or later
+new owner's writes after a        C's read of the head's slot in   the head is freed at the hand-over edge h (atomic)
+hand-over at edge h               the hand-over cycle              or h + 1, so a new owner writes from h + 2
 new owner's writes                old owner's reads                the old owner's header is read at its response
                                                                    edge t, and the new owner writes from edge t + 1
 ================================  ===============================  =================================================
@@ -449,7 +558,15 @@ That is 8 cycles, one within the limit of 9.
 A head whose response is transferred in cycle t wakes its successor through the registered compare in t + 1, and
 the select picks it in t + 1,
 the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
-of t + 3, and south_req_valid is high in t + 4.
+of t + 3, and south_req_valid is high in t + 4. This holds for a set successor, a successor on another key, and a
+same-key successor of a head without a word or one that C does not take.
+
+A same-key successor that takes its head's word is selected by C in the cycle after the head completes, when the
+head is a get or a set and the east port takes the head's answer in that cycle. With the head's response transferred
+in cycle t, C loads the successor at edge t + 1. A get successor's answer is in the east register at edge t + 2, so
+east_valid is high in cycle t + 3. An incr, decr or CAS successor reads its operands in t + 2, computes in t + 3,
+writes its result word and becomes ready at edge t + 4, is picked in t + 5, and its table write has south_req_valid
+high in t + 8. Behind an atomic write head every figure is one cycle later.
 
 A get or set that becomes a new chain head, transferred at edge c, has south_req_valid high in cycle c + 6 when the
 south port is free. An atomic new head waits for its slot and issues from the station.
@@ -462,8 +579,15 @@ Known weaknesses
 - A parity error on a live tail byte makes its operation a new chain head, which breaks the order on that bucket.
   Parity errors are not counted.
 - At most four CAS operations are between their table read and their answer at a time.
-- Atomics take two round trips, and same-key successors go to the engine instead of taking a forwarded value, so a
-  chain on one key runs at one operation per round trip.
+- An atomic without a handed-on word takes two round trips.
+- A same-key successor reads the table instead of taking its head's word when it was linked after the head's response
+  was transferred, when it is not loaded at the hand-over, when a table response waits at the hand-over, or when it
+  is a CAS and fewer than two CAS registers are free. Its outcome is the same, and its chain runs at one operation per
+  round trip from there.
+- The successor of an atomic write head is taken two cycles after the head's response transfer, one cycle later than
+  the requirement's successor selection, because the head's answer needs lane 0 of its slot.
+- While C forwards along a chain it holds south_rsp_ready low, so other table responses wait, up to the next
+  hand-over at which a response waits.
 - The pipeline stops as a whole, so a full station or a held east port also holds forwarded gets and answers that do
   not need an entry.
 - The header memory read address comes from the pins in the response transfer cycle, inside the 540 ps south window.
