@@ -11,6 +11,7 @@ include tools/layout.mk
 include tools/signoff.mk
 include tools/views.mk
 include mk/reset_proof.mk
+include mk/kit_update.mk
 
 model:
 	$(MAKE) -C model model
