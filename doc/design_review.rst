@@ -2,7 +2,9 @@ kvsched design review
 =====================
 
 The plan was read against the requirements before design work began, once for ordinary operation, once for limits,
-errors and mode changes, and once for the budgets. A second reading of the plan added cases 15 to 17. Each row gives
+errors and mode changes, and once for the budgets. A second reading of the plan added cases 15 to 17. The successor
+forward, added after the first sign-off, was read against the requirements and the changed specification alone,
+with concrete cases worked cycle by cycle, and added cases 18 to 22. Each row gives
 the failing case, its severity, the change made to the design, and the test or run that covers it. Bench runs are
 named by their plusargs (test=review and so on), model runs by the model, and layout runs by their record in runs/.
 
@@ -119,3 +121,43 @@ named by their plusargs (test=review and so on), model runs by the model, and la
        pipeline stalls for that cycle.
      - test=issues, gets every cycle behind a woken set, with a bound on its issue; pipeline model, where the
        pipeline's priority deadlocks
+   * - 18
+     - A get in P4 links behind a successor that the capture register took, in the cycle that successor's answer
+       leaves C. C finds no successor, frees the entry, and the get is never woken. If a later operation takes the
+       freed entry behind the get, the bucket waits on itself.
+     - high
+     - The tail check treats a completion in C like one of the fast path: a tail that C completes in this cycle is
+       not live, so the get becomes a new chain head. The specification's tail rule names both.
+     - bench case of a get in P4 against a completion in C (forward runs); pipeline model with the successor
+       forward
+   * - 19
+     - A successor that C does not take at the hand-over is woken there and selected one cycle late, so its table
+       request comes in t + 5.
+     - medium
+     - Every condition that stops a hand-over is contention for a resource (a refused table response, the pipeline
+       holding an atomic's value beat, or the CAS registers). Without contention every successor of a get or set
+       head is taken in t + 1. A successor of a head that completes in C is woken in its head's completion cycle and
+       selected in the next. The specification lists the conditions.
+     - bench case of the successor's cycle at the ports without contention
+   * - 20
+     - Behind an incr, decr or CAS write head, the successor is taken two cycles after the head's response transfer,
+       because the head's answer needs lane 0 of its slot, which C reads in its first cycle.
+     - medium
+     - None. Moving the answer of incr and decr into a register would limit every atomic, not only CAS, to the four
+       registers between its read and its answer. The delay is listed as a known weakness and given at the ports
+       in the interface manual.
+     - bench case of a get behind an incr, answer at t + 4
+   * - 21
+     - A returned word is held only in the capture register, so a chain that meets a refused table response at a
+       hand-over sends the rest of its successors to the engine, one round trip each.
+     - medium
+     - None. Keeping the word in the value buffer would add a write of every forwarded hit and a station path that
+       answers east from a slot. The targets hold without it. The fall-back reads the same word from the table, and
+       it is listed as a known weakness, with the departure from the requirements' value buffer rule.
+     - bench case of a chain with table responses waiting
+   * - 22
+     - The sizes and counters in the specification were stale after the change (33-bit entries, 12 counters, no
+       stated entry count).
+     - low
+     - The specification states ENTRIES = 56, 34-bit entries and 13 counters.
+     - document

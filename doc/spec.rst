@@ -9,7 +9,8 @@ manual describes the design as built. What is seen at the ports is defined in th
 this specification follows in every point.
 
 The design is one flat level, kvsched, on the single clock clk_core at 800 MHz. ENTRIES is a local parameter of the
-top, planned at 64 and accepted from 48 to 64. Station tags are always 6 bits wide.
+top, planned at 64 and accepted from 48 to 64, and set to 56 from the first synthesis (see Sizes). Station tags are
+always 6 bits wide.
 
 Units
 -----
@@ -216,8 +217,10 @@ P4 outcomes
 -----------
 
 P4 reads the tail T of the operation's bucket from its bucket image and decides. T is live when its byte is valid
-with good parity, T is below ENTRIES, the entry is live, holds the same bucket and has no successor, and the response
-fast path does not complete it in this cycle.
+with good parity, T is below ENTRIES, the entry is live, holds the same bucket and has no successor, and neither the
+response fast path nor the capture register completes it in this cycle. A successor that C took is live and can be
+the tail, and it completes in C in the cycle its answer leaves, so that cycle's P4 makes its operation a new chain
+head instead of linking it behind the completing entry.
 
 ================================  ====================================================================================
 Case                              Outcome
@@ -291,9 +294,17 @@ engine as any woken successor does.
 
 - south_rsp_ready is low in that cycle, so the header read port is free.
 - No table response was presented and refused in the previous cycle.
-- The successor is loaded, so its header and operands are in the memories.
+- The successor is loaded, so its header and operands are in the memories. A get successor of a head whose response
+  carries the forward flag always is, because it was linked before that response and writes only its header and key
+  in P5. An incr, decr or CAS may not be, while the pipeline holds its value beat.
 - For a CAS, at least two of the four CAS registers are free. C claims one of them for the CAS, and the select can
   still claim another in the same cycle.
+
+A successor that is not taken is woken in the hand-over cycle and can be selected in the next. Each condition above
+fails only under contention for a resource (the response port, the pipeline or the CAS registers), so without
+contention every same-key successor of a get or set head is taken in the cycle after the head completes. A head that
+completes in C (a successor that C took, or a CAS whose compare fails) completes in its hand-over cycle, so a
+successor of it that is not taken is still selected in the cycle after its head completes.
 
 A taken successor's state becomes compute, and C loads it at the same edge with the head's status and word, a header
 read of its own entry issued in that cycle, and, after a set or an atomic write, the word still to come from the
@@ -604,11 +615,11 @@ Unit        Flops   Main contents
 ingress     4,628   skid 576, P0 576, P1 to P6 stage registers of about 580
 bucket      327     bucket images of P2 to P5, bypass register, scrub address
 link        6       compare results and override flags
-station     2,112   64 entries of 33 bits
+station     2,176   64 entries of 34 bits
 select      2,050   age matrix 2,016, read and data stage
 issue       898     south request register 833, CAS register and its flag
-response    1,273   skid and capture registers with headers, atomic operands
-egress      577     east answer register
-control     669     reset chain 3, seed 270, enables, 12 counters of 32 bits, drain counter
-total       12,540
+response    1,278   skid and capture registers with headers, atomic operands, forward flags
+egress      578     east answer register, turn flop
+control     701     reset chain 3, seed 270, enables, 13 counters of 32 bits, drain counter
+total       12,642
 ==========  ======  ==================================================================================================
