@@ -15,7 +15,7 @@ module kvs_csr #(
   output logic         forward_enable,
   output logic         retry_enable,
 
-  input  logic [11:0]  count_event,
+  input  logic [12:0]  count_event,
   input  logic [3:0]   counter_index,
   output logic [31:0]  counter_value,
 
@@ -28,8 +28,8 @@ module kvs_csr #(
   logic        reset_first;
   logic        reset_second;
   logic [9:0]  drain_count;
-  logic [31:0] counter [12];
-  logic [11:0] counted;
+  logic [31:0] counter [13];
+  logic [12:0] counted;
   logic [269:0] seed_reset_value;
   logic        seed_clock;
 
@@ -87,7 +87,7 @@ module kvs_csr #(
 
   // event counters
   always_ff @(posedge clock) begin
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       if (!core_reset_n) begin
         counter[i] <= '0;
       end else if (counted[i]) begin
@@ -98,7 +98,7 @@ module kvs_csr #(
 
   always_comb begin
     counter_value = '0;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       if (counter_index == 4'(i)) begin
         counter_value = counter[i];
       end

@@ -18,13 +18,23 @@ module kvs_egress (
 
   logic east_free;
   logic load;
+  logic cell_turn;
   logic gated_clock;
 
-  // east_ready reaches only the gate enable and these controls
+  // east_ready reaches only the gate enable and these controls. P6 and the capture register take turns when both
+  // have an answer, so that neither holds the other back.
   assign east_free = !east_valid || east_ready;
-  assign pipe_taken = east_free && pipe_valid;
-  assign cell_taken = east_free && !pipe_valid && cell_valid;
+  assign pipe_taken = east_free && pipe_valid && !(cell_valid && cell_turn);
+  assign cell_taken = east_free && cell_valid && !(pipe_valid && !cell_turn);
   assign load = pipe_taken || cell_taken;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      cell_turn <= 1'b0;
+    end else if (east_free && pipe_valid && cell_valid) begin
+      cell_turn <= !cell_turn;
+    end
+  end
 
   kvs_clock_gate u_data_gate (
     .clock       (clock),
@@ -37,7 +47,7 @@ module kvs_egress (
     if (!reset_n) begin
       east_data <= '0;
     end else begin
-      east_data <= pipe_valid ? pipe_data : cell_data;
+      east_data <= pipe_taken ? pipe_data : cell_data;
     end
   end
 

@@ -54,6 +54,8 @@ module kvs_issue #(
   // old lane 0 of each CAS between its table read and its answer
   input  logic         cas_claim,
   input  logic [5:0]   cas_claim_index,
+  input  logic         cas_forward_claim,
+  input  logic [5:0]   cas_forward_index,
   input  logic         cas_unclaim,
   input  logic [5:0]   cas_unclaim_index,
   input  logic         cas_retry,
@@ -63,6 +65,7 @@ module kvs_issue #(
   input  logic [5:0]   cas_owner_index,
   input  logic [63:0]  cas_load_value,
   output logic         cas_free,
+  output logic         cas_two_free,
   output logic [63:0]  cas_value
 );
 
@@ -71,6 +74,8 @@ module kvs_issue #(
   logic [5:0]   cas_owner [CAS_SLOTS];
   logic [63:0]  cas_word [CAS_SLOTS];
   logic [CAS_SLOTS-1:0] cas_first_free;
+  logic [CAS_SLOTS-1:0] cas_last_free;
+  logic [2:0]   cas_free_count;
   logic         gated_clock;
   logic [831:0] request_d;
 
@@ -141,16 +146,29 @@ module kvs_issue #(
   assign value_write_address = result_write_valid ? result_write_index : beat_write_index;
   assign value_write_data = result_write_valid ? result_write_data : beat_write_data;
 
-  // cas registers, each owned by the station entry of one CAS between its table read pick and its answer
+  // CAS registers, each owned by the station entry of one CAS from its table read pick or its hand-over until its
+  // answer. A hand-over claims the last free register and only while two are free, so that a pick in the same cycle
+  // still finds the first.
   always_comb begin
     cas_first_free = '0;
+    cas_last_free = '0;
+    cas_free_count = '0;
     for (int r = CAS_SLOTS - 1; r >= 0; r--) begin
       if (!cas_busy[r]) begin
         cas_first_free = '0;
         cas_first_free[r] = 1'b1;
       end
     end
+    for (int r = 0; r < CAS_SLOTS; r++) begin
+      if (!cas_busy[r]) begin
+        cas_last_free = '0;
+        cas_last_free[r] = 1'b1;
+        cas_free_count = cas_free_count + 3'd1;
+      end
+    end
   end
+
+  assign cas_two_free = cas_free_count >= 3'd2;
 
   always_ff @(posedge clock) begin
     for (int r = 0; r < CAS_SLOTS; r++) begin
@@ -162,6 +180,10 @@ module kvs_issue #(
         if (cas_claim && cas_first_free[r]) begin
           cas_busy[r] <= 1'b1;
           cas_owner[r] <= cas_claim_index;
+        end
+        if (cas_forward_claim && cas_last_free[r]) begin
+          cas_busy[r] <= 1'b1;
+          cas_owner[r] <= cas_forward_index;
         end
         if (cas_busy[r] && ((cas_unclaim && cas_owner[r] == cas_unclaim_index)
                             || (cas_retry && cas_owner[r] == cas_retry_index)

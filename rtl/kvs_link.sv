@@ -45,7 +45,8 @@ module kvs_link (
   output logic         p4_reserve,
   output logic         p4_wants_entry,
   output logic         p4_forward_static,
-  output logic         p4_full
+  output logic         p4_full,
+  output logic         p4_link_forward
 );
 
   localparam logic [2:0] OPCODE_GET = 3'd0;
@@ -117,5 +118,8 @@ module kvs_link (
   assign p4_new_head = p4_wants_entry && !tail_live;
   assign p4_full = p4_wants_entry && !alloc_free;
   assign p4_reserve = p4_wants_entry && advance;
+
+  // a same-key successor that is not a set takes its head's word
+  assign p4_link_forward = forward_enable && p4_same_key && p4_opcode != OPCODE_SET;
 
 endmodule

@@ -13,14 +13,15 @@ module kvs_response (
   output logic [5:0]   response_tag,
   output logic [1:0]   response_status,
   input  logic [11:0]  response_kinds,
+  input  logic         response_forward,
   output logic         header_read_enable,
   output logic [5:0]   header_read_address,
   input  logic [63:0]  header_read_data,
 
-  // atomic operands and results
+  // slot reads and atomic results
   output logic         lane_read_valid,
   output logic [5:0]   lane_read_index,
-  input  logic [127:0] lane_read_data,
+  input  logic [511:0] lane_read_data,
   output logic         result_write_valid,
   output logic [5:0]   result_write_index,
   output logic [511:0] result_write_data,
@@ -28,12 +29,21 @@ module kvs_response (
   output logic         cas_release,
   output logic         cas_load_valid,
   output logic [63:0]  cas_load_value,
+  input  logic         cas_two_free,
+  output logic         cas_forward_claim,
 
   // station events
   output logic         compute_ready_valid,
   output logic         compute_done_valid,
   output logic         free_valid,
+  output logic         pass_valid,
+  output logic         take_valid,
   output logic [5:0]   event_index,
+  input  logic         event_forward_next,
+  input  logic         successor_valid,
+  input  logic [5:0]   successor_index,
+  input  logic [2:0]   successor_opcode,
+  input  logic         successor_loaded,
 
   output logic         answer_valid,
   output logic [575:0] answer_data,
@@ -69,6 +79,7 @@ module kvs_response (
   logic [511:0] skid_value;
   logic [43:0]  skid_header;
   logic         skid_header_pending;
+  logic         skid_forward;
 
   // capture register
   logic         capture_valid;
@@ -83,6 +94,11 @@ module kvs_response (
   logic [3:0]   capture_answer_status;
   logic [63:0]  capture_result;
   logic         capture_equal;
+  logic         capture_forward;
+  logic         capture_taken;
+  logic         capture_value_pending;
+  logic         capture_forward_d;
+  logic         response_waiting;
 
   logic         capture_free;
   logic         capture_leave;
@@ -91,6 +107,12 @@ module kvs_response (
   logic         load_skid;
   logic         skid_valid_d;
   logic         forming;
+  logic         answer_leaves;
+  logic         complete_step;
+  logic         word_miss;
+  logic         word_in_slot;
+  logic         take;
+  logic [2:0]   take_kind;
 
   logic [43:0]  header;
   logic [2:0]   opcode;
@@ -103,6 +125,7 @@ module kvs_response (
   logic         not_swapped;
   logic [3:0]   status;
   logic [511:0] value;
+  logic [511:0] word_value;
 
   logic         skid_clock;
   logic         capture_clock;
@@ -110,14 +133,16 @@ module kvs_response (
   assign response_fire = south_rsp_valid && south_rsp_ready;
   assign response_tag = south_rsp_data[5:0];
   assign response_status = south_rsp_data[7:6];
-  assign header_read_enable = response_fire;
-  assign header_read_address = south_rsp_data[5:0];
+  // While south_rsp_ready is low no response can arrive, and the header port reads the successor that C would take.
+  assign header_read_enable = response_fire || !south_rsp_ready;
+  assign header_read_address = south_rsp_ready ? south_rsp_data[5:0] : successor_index;
   assign capture_kind = capture_kinds[capture_status * 3 +: 3];
 
   // answer of the capture register
   assign header = capture_header_pending ? header_read_data[43:0] : capture_header;
   assign opcode = header[42:40];
   assign is_cas = opcode == OPCODE_CAS;
+  assign word_value = capture_value_pending ? lane_read_data : capture_value;
   assign word = capture_value[63:0];
   assign compute_step = capture_valid && capture_step == STEP_THIRD && capture_kind == KIND_ATOMIC;
   assign done_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_DONE;
@@ -142,12 +167,12 @@ module kvs_response (
       if (capture_step == STEP_FORMED) begin
         answer_valid = 1'b1;
         status = capture_answer_status;
-        value = capture_value;
+        value = capture_kind == KIND_ATOMIC ? {448'd0, word} : capture_value;
       end else if (capture_step == STEP_FIRST && capture_kind == KIND_PLAIN) begin
         answer_valid = 1'b1;
         if (opcode == OPCODE_GET) begin
           status = capture_status == 2'd0 ? STATUS_HIT : STATUS_MISS;
-          value = capture_status == 2'd0 ? capture_value : 512'd0;
+          value = capture_status == 2'd0 ? word_value : 512'd0;
         end else if (opcode == OPCODE_SET) begin
           status = STATUS_STORED;
         end else begin
@@ -171,8 +196,12 @@ module kvs_response (
   assign answer_data = {header[31:0], 12'd0, header[39:32], 2'd0, status, header[43:40], 2'b11, value};
 
   // side effects of the capture register, once per response
-  assign lane_read_valid = capture_valid && capture_step == STEP_FIRST
-                        && (capture_kind == KIND_ATOMIC || capture_kind == KIND_DONE);
+  // A set or an atomic write that hands its word on reads its slot in every cycle it spends in C, so that the word
+  // is on the read port's output in the successor's first cycle.
+  assign word_in_slot = capture_kind == KIND_DONE || (capture_kind == KIND_PLAIN && opcode == OPCODE_SET);
+  assign lane_read_valid = capture_valid && ((capture_step == STEP_FIRST
+                                              && (capture_kind == KIND_ATOMIC || capture_kind == KIND_DONE))
+                                             || (capture_forward && !capture_taken && word_in_slot));
   assign lane_read_index = capture_tag;
   assign result_write_valid = compute_step && !not_swapped;
   assign result_write_index = capture_tag;
@@ -180,9 +209,25 @@ module kvs_response (
   assign cas_load_valid = compute_step && is_cas && capture_equal;
   assign cas_load_value = word;
   assign compute_ready_valid = compute_step && !not_swapped;
-  assign compute_done_valid = compute_step && not_swapped;
-  assign free_valid = done_step;
+  assign free_valid = done_step && !capture_forward;
   assign event_index = capture_tag;
+
+  // Completions in C happen when the answer leaves: a CAS that does not swap, and a successor that C took. A head
+  // held for its hand-over passes its word on in the same cycle.
+  assign answer_leaves = capture_valid && answer_valid && answer_taken;
+  assign complete_step = answer_leaves && (capture_kind == KIND_ATOMIC || (capture_taken && capture_kind == KIND_PLAIN));
+  assign compute_done_valid = complete_step;
+  assign pass_valid = answer_leaves && capture_forward && !capture_taken
+                   && (capture_kind == KIND_PLAIN || capture_kind == KIND_DONE);
+  assign word_miss = capture_kind == KIND_PLAIN && opcode != OPCODE_SET && capture_status != 2'd0;
+
+  // hand-over of the word to a same-key successor
+  assign take = (complete_step || pass_valid) && event_forward_next && successor_valid && successor_loaded
+             && !south_rsp_ready && !response_waiting && !skid_valid
+             && (successor_opcode != OPCODE_CAS || word_miss || cas_two_free);
+  assign take_valid = take;
+  assign take_kind = successor_opcode == OPCODE_GET || word_miss ? KIND_PLAIN : KIND_ATOMIC;
+  assign cas_forward_claim = take && successor_opcode == OPCODE_CAS && !word_miss;
   assign cas_release = is_cas && ((capture_valid && capture_step == STEP_FIRST
                                    && (capture_kind == KIND_PLAIN || capture_kind == KIND_ERROR))
                                   || (compute_step && not_swapped) || done_step);
@@ -200,11 +245,35 @@ module kvs_response (
   assign load_skid = response_fire && !capture_free;
   assign skid_valid_d = (skid_valid && !capture_free) || load_skid;
 
+  // C keeps the response port closed while it holds a head that hands its word on or a successor it took
+  always_comb begin
+    if (take) begin
+      capture_forward_d = 1'b1;
+    end else if (load_from_skid) begin
+      capture_forward_d = skid_forward;
+    end else if (load_from_pins) begin
+      capture_forward_d = response_forward;
+    end else if (capture_leave) begin
+      capture_forward_d = 1'b0;
+    end else begin
+      capture_forward_d = capture_forward;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!port_reset_n) begin
       south_rsp_ready <= 1'b0;
     end else begin
-      south_rsp_ready <= reset_n && !skid_valid_d;
+      south_rsp_ready <= reset_n && !skid_valid_d && !capture_forward_d;
+    end
+  end
+
+  // a response presented and refused ends a chain at its next hand-over
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      response_waiting <= 1'b0;
+    end else begin
+      response_waiting <= south_rsp_valid && !south_rsp_ready;
     end
   end
 
@@ -230,9 +299,11 @@ module kvs_response (
       skid_status <= '0;
       skid_tag <= '0;
       skid_header_pending <= 1'b0;
+      skid_forward <= 1'b0;
     end else begin
       skid_valid <= skid_valid_d;
       if (load_skid) begin
+        skid_forward <= response_forward;
         skid_kinds <= response_kinds;
         skid_status <= response_status;
         skid_tag <= response_tag;
@@ -254,7 +325,7 @@ module kvs_response (
 
   kvs_clock_gate u_capture_gate (
     .clock       (clock),
-    .enable      (load_from_skid || load_from_pins || forming || !reset_n),
+    .enable      (load_from_skid || load_from_pins || forming || (capture_valid && capture_value_pending) || !reset_n),
     .test_enable (scan_en),
     .gated_clock (capture_clock)
   );
@@ -262,8 +333,10 @@ module kvs_response (
   always_ff @(posedge capture_clock) begin
     if (!reset_n) begin
       capture_value <= '0;
+    end else if (capture_valid && capture_value_pending) begin
+      capture_value <= lane_read_data;
     end else if (!capture_free) begin
-      capture_value <= value;
+      capture_value <= capture_kind == KIND_ATOMIC ? capture_value : value;
     end else if (skid_valid) begin
       capture_value <= skid_value;
     end else begin
@@ -279,6 +352,19 @@ module kvs_response (
       capture_tag <= '0;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
+      capture_forward <= 1'b0;
+      capture_taken <= 1'b0;
+      capture_value_pending <= 1'b0;
+    end else if (take) begin
+      capture_valid <= 1'b1;
+      capture_kinds <= {4{take_kind}};
+      capture_status <= word_miss ? 2'd1 : 2'd0;
+      capture_tag <= successor_index;
+      capture_header_pending <= 1'b1;
+      capture_step <= STEP_FIRST;
+      capture_forward <= 1'b1;
+      capture_taken <= 1'b1;
+      capture_value_pending <= word_in_slot && !capture_taken;
     end else if (load_from_skid) begin
       capture_valid <= 1'b1;
       capture_kinds <= skid_kinds;
@@ -286,6 +372,9 @@ module kvs_response (
       capture_tag <= skid_tag;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
+      capture_forward <= skid_forward;
+      capture_taken <= 1'b0;
+      capture_value_pending <= 1'b0;
     end else if (load_from_pins) begin
       capture_valid <= 1'b1;
       capture_kinds <= response_kinds;
@@ -293,11 +382,18 @@ module kvs_response (
       capture_tag <= response_tag;
       capture_header_pending <= 1'b1;
       capture_step <= STEP_FIRST;
+      capture_forward <= response_forward;
+      capture_taken <= 1'b0;
+      capture_value_pending <= 1'b0;
     end else if (capture_leave) begin
       capture_valid <= 1'b0;
       capture_header_pending <= 1'b0;
+      capture_forward <= 1'b0;
+      capture_taken <= 1'b0;
+      capture_value_pending <= 1'b0;
     end else if (capture_valid) begin
       capture_header_pending <= 1'b0;
+      capture_value_pending <= 1'b0;
       if (capture_step == STEP_FIRST && !answer_valid) begin
         capture_step <= STEP_SECOND;
       end else if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin

@@ -16,6 +16,7 @@ module kvs_station #(
   output logic               response_error,
   output logic               response_final_error,
   output logic               response_cas_retry,
+  output logic               response_forward,
 
   // allocation and tail check for P4
   output logic               alloc_free,
@@ -39,6 +40,7 @@ module kvs_station #(
   input  logic [5:0]         reserve_length,
   input  logic [2:0]         reserve_state,
   input  logic               link_valid,
+  input  logic               link_forward,
   input  logic               loaded_valid,
   input  logic [5:0]         loaded_index,
   input  logic               hold_set_valid,
@@ -64,7 +66,14 @@ module kvs_station #(
   input  logic               compute_ready_valid,
   input  logic               compute_done_valid,
   input  logic               free_valid,
+  input  logic               pass_valid,
+  input  logic               take_valid,
   input  logic [5:0]         event_index,
+  output logic               event_forward_next,
+  output logic               successor_valid,
+  output logic [5:0]         successor_index,
+  output logic [2:0]         successor_opcode,
+  output logic               successor_loaded,
 
   output logic               empty
 );
@@ -98,6 +107,7 @@ module kvs_station #(
   logic       has_next  [ENTRIES];
   logic [1:0] retries   [ENTRIES];
   logic       holding   [ENTRIES];
+  logic       forward_next [ENTRIES];
 
   logic [2:0] state_d    [ENTRIES];
   logic [2:0] opcode_d   [ENTRIES];
@@ -109,6 +119,7 @@ module kvs_station #(
   logic       has_next_d [ENTRIES];
   logic [1:0] retries_d  [ENTRIES];
   logic       holding_d  [ENTRIES];
+  logic       forward_next_d [ENTRIES];
 
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] live_vector;
@@ -138,6 +149,8 @@ module kvs_station #(
   logic [3:0]         release_if      [ENTRIES];
   logic [3:0]         done_if         [ENTRIES];
   logic [3:0]         cas_retry_if    [ENTRIES];
+  logic [3:0]         wake_if         [ENTRIES];
+  logic [3:0]         forward_if      [ENTRIES];
 
   // the same outcomes for the entry that the pin tag names, one bit a status
   logic [7:0] tag_low;
@@ -149,9 +162,10 @@ module kvs_station #(
   logic [3:0] plain_group       [GROUPS];
   logic [3:0] atomic_group      [GROUPS];
   logic [3:0] atomic_done_group [GROUPS];
-  logic [3:0] complete_group    [GROUPS];
   logic [3:0] release_group     [GROUPS];
   logic [3:0] cas_retry_group   [GROUPS];
+  logic [3:0] wake_group        [GROUPS];
+  logic [3:0] forward_group     [GROUPS];
   logic [3:0] final_by_status;
   logic [3:0] plain_by_status;
   logic [3:0] atomic_by_status;
@@ -160,17 +174,19 @@ module kvs_station #(
   logic       issued_by_tag;
   logic       error_selected;
   logic       final_selected;
-  logic       complete_selected;
   logic       release_selected;
   logic       cas_retry_selected;
+  logic       wake_selected;
+  logic       forward_selected;
   logic       released_any;
   logic       wake_valid;
   logic [ENTRIES-1:0] wake_match;
   logic [ENTRIES-1:0] woken;
+  logic [ENTRIES-1:0] successor_onehot;
+  logic [ENTRIES-1:0] taken;
 
   logic       any_free;
   logic [5:0] first_free_index;
-  logic       complete_any;
   logic       tail_static_any;
   logic [3:0] tail_complete_if;
   logic       tail_compute_done;
@@ -208,8 +224,11 @@ module kvs_station #(
         atomic_done_if[e][s] = issued[e] && !error_if[e][s] && is_atomic[e] && phase[e];
         plain_if[e][s] = issued[e] && !error_if[e][s] && !(is_atomic[e] && (phase[e] || s == 0));
         complete_if[e][s] = final_if[e][s] || atomic_done_if[e][s] || plain_if[e][s];
-        release_if[e][s] = (final_if[e][s] || plain_if[e][s]) && !holding[e];
-        done_if[e][s] = ((final_if[e][s] || plain_if[e][s]) && holding[e]) || atomic_done_if[e][s];
+        release_if[e][s] = (final_if[e][s] || (plain_if[e][s] && !forward_next[e])) && !holding[e];
+        done_if[e][s] = ((final_if[e][s] || plain_if[e][s]) && holding[e]) || atomic_done_if[e][s]
+                     || (plain_if[e][s] && forward_next[e]);
+        wake_if[e][s] = final_if[e][s] || ((plain_if[e][s] || atomic_done_if[e][s]) && !forward_next[e]);
+        forward_if[e][s] = forward_next[e] && (plain_if[e][s] || atomic_done_if[e][s] || atomic_if[e][s]);
         cas_retry_if[e][s] = retry_if[e][s] && opcode[e] == OPCODE_CAS && !phase[e];
       end
     end
@@ -248,9 +267,10 @@ module kvs_station #(
       plain_group[g] = '0;
       atomic_group[g] = '0;
       atomic_done_group[g] = '0;
-      complete_group[g] = '0;
       release_group[g] = '0;
       cas_retry_group[g] = '0;
+      wake_group[g] = '0;
+      forward_group[g] = '0;
       for (int i = 0; i < 8; i++) begin
         if (8 * g + i < ENTRIES) begin
           issued_group[g] = issued_group[g] | (tag_low[i] && issued[8 * g + i]);
@@ -259,9 +279,10 @@ module kvs_station #(
           plain_group[g] = plain_group[g] | (plain_if[8 * g + i] & {4{tag_low[i]}});
           atomic_group[g] = atomic_group[g] | (atomic_if[8 * g + i] & {4{tag_low[i]}});
           atomic_done_group[g] = atomic_done_group[g] | (atomic_done_if[8 * g + i] & {4{tag_low[i]}});
-          complete_group[g] = complete_group[g] | (complete_if[8 * g + i] & {4{tag_low[i]}});
           release_group[g] = release_group[g] | (release_if[8 * g + i] & {4{tag_low[i]}});
           cas_retry_group[g] = cas_retry_group[g] | (cas_retry_if[8 * g + i] & {4{tag_low[i]}});
+          wake_group[g] = wake_group[g] | (wake_if[8 * g + i] & {4{tag_low[i]}});
+          forward_group[g] = forward_group[g] | (forward_if[8 * g + i] & {4{tag_low[i]}});
         end
       end
     end
@@ -276,9 +297,10 @@ module kvs_station #(
     atomic_done_by_status = '0;
     error_selected = 1'b0;
     final_selected = 1'b0;
-    complete_selected = 1'b0;
     release_selected = 1'b0;
     cas_retry_selected = 1'b0;
+    wake_selected = 1'b0;
+    forward_selected = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       issued_by_tag = issued_by_tag | (tag_high[g] && issued_group[g]);
       final_by_status = final_by_status | (final_group[g] & {4{tag_high[g]}});
@@ -287,9 +309,10 @@ module kvs_station #(
       atomic_done_by_status = atomic_done_by_status | (atomic_done_group[g] & {4{tag_high[g]}});
       error_selected = error_selected | (|(error_group[g] & tag_high_status[g]));
       final_selected = final_selected | (|(final_group[g] & tag_high_status[g]));
-      complete_selected = complete_selected | (|(complete_group[g] & tag_high_status[g]));
       release_selected = release_selected | (|(release_group[g] & tag_high_status[g]));
       cas_retry_selected = cas_retry_selected | (|(cas_retry_group[g] & tag_high_status[g]));
+      wake_selected = wake_selected | (|(wake_group[g] & tag_high_status[g]));
+      forward_selected = forward_selected | (|(forward_group[g] & tag_high_status[g]));
     end
   end
 
@@ -319,7 +342,9 @@ module kvs_station #(
 
   // a CAS whose table read is retried gives the CAS register back and claims it again when picked
   assign response_cas_retry = cas_retry_selected;
-  assign complete_any = complete_selected;
+
+  // a head with a same-key successor that takes its word stays done, and the capture register hands the word on
+  assign response_forward = forward_selected;
   assign released_any = release_selected;
 
   // A completion from the pins is registered, and so is the compare of each predecessor with the pin tag. In the
@@ -331,19 +356,42 @@ module kvs_station #(
       wake_valid <= 1'b0;
       wake_match <= '0;
     end else begin
-      wake_valid <= complete_any;
+      wake_valid <= wake_selected;
       for (int e = 0; e < ENTRIES; e++) begin
         wake_match[e] <= previous[e] == response_tag && !(reserve_valid && reserve_onehot[e]);
       end
     end
   end
 
-  // an atomic whose CAS compare fails completes from the capture register and wakes its successor directly
+  // A head that completes or hands its word on in the capture register wakes its successor directly, or the
+  // capture register takes the successor with the word.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      wake[e] = state[e] == STATE_WAIT && compute_done_valid && previous[e] == event_index;
+      successor_onehot[e] = state[e] == STATE_WAIT && previous[e] == event_index;
     end
   end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      wake[e] = successor_onehot[e] && (compute_done_valid || pass_valid) && !take_valid;
+      taken[e] = successor_onehot[e] && (compute_done_valid || pass_valid) && take_valid;
+    end
+  end
+
+  always_comb begin
+    successor_index = '0;
+    successor_opcode = '0;
+    successor_loaded = 1'b0;
+    event_forward_next = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      successor_index = successor_index | (6'(e) & {6{successor_onehot[e]}});
+      successor_opcode = successor_opcode | (opcode[e] & {3{successor_onehot[e]}});
+      successor_loaded = successor_loaded | (loaded[e] && successor_onehot[e]);
+      event_forward_next = event_forward_next | (forward_next[e] && event_onehot[e]);
+    end
+  end
+
+  assign successor_valid = |successor_onehot;
 
   // allocation, a released entry is taken from the pins when none is free
   always_comb begin
@@ -414,6 +462,7 @@ module kvs_station #(
       has_next_d[e] = has_next[e];
       retries_d[e] = retries[e];
       holding_d[e] = holding[e];
+      forward_next_d[e] = forward_next[e];
 
       // events of the stored state first, the late events of the response fast path last
       if (woken[e]) begin
@@ -436,6 +485,12 @@ module kvs_station #(
       if ((compute_done_valid || free_valid) && event_onehot[e]) begin
         state_d[e] = STATE_FREE;
       end
+      if (pass_valid && event_onehot[e]) begin
+        forward_next_d[e] = 1'b0;
+        if (is_atomic[e]) begin
+          state_d[e] = STATE_FREE;
+        end
+      end
       if (hold_clear_valid && hold_clear_index == 6'(e)) begin
         holding_d[e] = 1'b0;
       end
@@ -443,13 +498,14 @@ module kvs_station #(
         holding_d[e] = 1'b1;
       end
 
-      // a held set that is done goes free in the cycle after its last forwarded read has ended
-      if (state[e] == STATE_DONE && !holding[e] && !is_atomic[e]) begin
+      // a done get or set goes free in the cycle after its last forwarded read and its hand-over have ended
+      if (state[e] == STATE_DONE && !holding[e] && !is_atomic[e] && !forward_next[e]) begin
         state_d[e] = STATE_FREE;
       end
 
       if (link_valid && tail_onehot[e]) begin
         has_next_d[e] = 1'b1;
+        forward_next_d[e] = link_forward;
       end
       if (loaded_valid && loaded_index == 6'(e)) begin
         loaded_d[e] = 1'b1;
@@ -469,6 +525,9 @@ module kvs_station #(
       if (wake[e]) begin
         state_d[e] = STATE_READY;
       end
+      if (taken[e]) begin
+        state_d[e] = STATE_COMPUTE;
+      end
 
       if (reserve_valid && reserve_onehot[e]) begin
         state_d[e] = reserve_state;
@@ -481,6 +540,7 @@ module kvs_station #(
         has_next_d[e] = 1'b0;
         retries_d[e] = '0;
         holding_d[e] = 1'b0;
+        forward_next_d[e] = 1'b0;
       end
     end
   end
@@ -498,6 +558,7 @@ module kvs_station #(
         has_next[e] <= 1'b0;
         retries[e] <= '0;
         holding[e] <= 1'b0;
+        forward_next[e] <= 1'b0;
       end else begin
         state[e] <= state_d[e];
         opcode[e] <= opcode_d[e];
@@ -509,6 +570,7 @@ module kvs_station #(
         has_next[e] <= has_next_d[e];
         retries[e] <= retries_d[e];
         holding[e] <= holding_d[e];
+        forward_next[e] <= forward_next_d[e];
       end
     end
   end

@@ -84,6 +84,7 @@ module kvsched (
   logic         p4_wants_entry;
   logic         p4_forward_static;
   logic         p4_full;
+  logic         p4_link_forward;
 
   // station
   logic               alloc_free;
@@ -154,6 +155,7 @@ module kvsched (
   logic         response_error;
   logic         response_final_error;
   logic         response_cas_retry;
+  logic         response_forward;
   logic         lane_read_valid;
   logic [5:0]   lane_read_index;
   logic         result_write_valid;
@@ -165,7 +167,16 @@ module kvsched (
   logic         compute_ready_valid;
   logic         compute_done_valid;
   logic         free_valid;
+  logic         pass_valid;
+  logic         take_valid;
   logic [5:0]   event_index;
+  logic         event_forward_next;
+  logic         successor_valid;
+  logic [5:0]   successor_index;
+  logic [2:0]   successor_opcode;
+  logic         successor_loaded;
+  logic         cas_two_free;
+  logic         cas_forward_claim;
   logic         cell_valid;
   logic [575:0] cell_data;
   logic         cell_taken;
@@ -219,7 +230,7 @@ module kvsched (
     .seed                (seed),
     .forward_enable      (forward_enable),
     .retry_enable        (retry_enable),
-    .count_event         ({count_configuration, count_bad, response_dropped, count_framing, response_final_error,
+    .count_event         ({take_valid, count_configuration, count_bad, response_dropped, count_framing, response_final_error,
                            response_error, request_loaded, count_forwarded, count_atomic, count_set, count_get,
                            count_request}),
     .counter_index       (counter_index),
@@ -400,7 +411,8 @@ module kvsched (
     .p4_reserve        (p4_reserve),
     .p4_wants_entry    (p4_wants_entry),
     .p4_forward_static (p4_forward_static),
-    .p4_full           (p4_full)
+    .p4_full           (p4_full),
+    .p4_link_forward   (p4_link_forward)
   );
 
   kvs_station #(
@@ -418,6 +430,7 @@ module kvsched (
     .response_error       (response_error),
     .response_final_error (response_final_error),
     .response_cas_retry   (response_cas_retry),
+    .response_forward     (response_forward),
     .alloc_free           (alloc_free),
     .alloc_released       (alloc_released),
     .alloc_index          (alloc_index),
@@ -437,6 +450,7 @@ module kvsched (
     .reserve_length       (reserve_length),
     .reserve_state        (reserve_state),
     .link_valid           (link_valid),
+    .link_forward         (p4_link_forward),
     .loaded_valid         (loaded_valid),
     .loaded_index         (loaded_index),
     .hold_set_valid       (hold_set_valid),
@@ -458,7 +472,14 @@ module kvsched (
     .compute_ready_valid  (compute_ready_valid),
     .compute_done_valid   (compute_done_valid),
     .free_valid           (free_valid),
+    .pass_valid           (pass_valid),
+    .take_valid           (take_valid),
     .event_index          (event_index),
+    .event_forward_next   (event_forward_next),
+    .successor_valid      (successor_valid),
+    .successor_index      (successor_index),
+    .successor_opcode     (successor_opcode),
+    .successor_loaded     (successor_loaded),
     .empty                (station_empty)
   );
 
@@ -538,6 +559,8 @@ module kvsched (
     .value_write_data    (value_write_data),
     .cas_claim           (cas_claim),
     .cas_claim_index     (cas_claim_index),
+    .cas_forward_claim   (cas_forward_claim),
+    .cas_forward_index   (successor_index),
     .cas_unclaim         (cas_unclaim),
     .cas_unclaim_index   (data_index),
     .cas_retry           (response_cas_retry),
@@ -547,6 +570,7 @@ module kvsched (
     .cas_owner_index     (event_index),
     .cas_load_value      (cas_load_value),
     .cas_free            (cas_free),
+    .cas_two_free        (cas_two_free),
     .cas_value           (cas_value)
   );
 
@@ -562,12 +586,13 @@ module kvsched (
     .response_tag        (response_tag),
     .response_status     (response_status),
     .response_kinds      (response_kinds),
+    .response_forward    (response_forward),
     .header_read_enable  (header_read_enable),
     .header_read_address (header_read_address),
     .header_read_data    (header_read_data),
     .lane_read_valid     (lane_read_valid),
     .lane_read_index     (lane_read_index),
-    .lane_read_data      (value_read_data[127:0]),
+    .lane_read_data      (value_read_data),
     .result_write_valid  (result_write_valid),
     .result_write_index  (result_write_index),
     .result_write_data   (result_write_data),
@@ -575,10 +600,19 @@ module kvsched (
     .cas_release         (cas_release),
     .cas_load_valid      (cas_load_valid),
     .cas_load_value      (cas_load_value),
+    .cas_two_free        (cas_two_free),
+    .cas_forward_claim   (cas_forward_claim),
     .compute_ready_valid (compute_ready_valid),
     .compute_done_valid  (compute_done_valid),
     .free_valid          (free_valid),
+    .pass_valid          (pass_valid),
+    .take_valid          (take_valid),
     .event_index         (event_index),
+    .event_forward_next  (event_forward_next),
+    .successor_valid     (successor_valid),
+    .successor_index     (successor_index),
+    .successor_opcode    (successor_opcode),
+    .successor_loaded    (successor_loaded),
     .answer_valid        (cell_valid),
     .answer_data         (cell_data),
     .answer_taken        (cell_taken)
