@@ -84,6 +84,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_report.tcl
 
+# Mode shift joins func in the repair on the routed database (modes.tcl).
+export SHIFT_SDC_FILE = $(REPOSITORY)/constraints/shift.sdc
+
 # finishing
 # Plain fillers only: decaps placed after routing can break spacing to the wires. The platform adds its own list
 # after the design's settings, hence the override.
@@ -93,4 +96,5 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(wildcard $(REPOSITORY)/tools/post_cts.tcl)
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route_report.tcl
-$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/detail_route_report.tcl $(wildcard $(REPOSITORY)/tools/route_eco.tcl)
+$(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/detail_route_report.tcl $(FLOW_DIR)/modes.tcl $(SHIFT_SDC_FILE) \
+  $(wildcard $(REPOSITORY)/tools/route_eco.tcl)

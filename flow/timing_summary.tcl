@@ -1,6 +1,6 @@
-# Prints the worst setup and hold slack of each corner and the design's TNS, each line starting with the label.
+# Prints the worst setup and hold slack of each scene and the design's TNS, each line starting with the label.
 proc timing_summary {label} {
-  foreach scene $::env(CORNERS) {
+  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
     set worst {}
     foreach side {-max_delay -min_delay} {
       with_output_to_variable text {report_check_types -scenes $scene $side -digits 1}
