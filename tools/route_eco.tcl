@@ -1,12 +1,14 @@
 # Timing closure on the routed database, ahead of the route stage's own report. The router's repair works on
 # extracted parasitics: it resizes and buffers the cells of late paths, reroutes the nets it changed, extracts
-# again and takes back a round that loses. It aims at 15 ps of setup and 5 ps of hold beyond the constraints, so
-# that fill and the sign-off extraction do not take the last picoseconds. The don't-use list is set again first:
-# without it the repair made 2,813 hold buffers, new and resized, of the platform's barred delay cells HB1xp67 and
-# HB2xp67.
+# again and takes back a round that loses. It aims at 15 ps of setup and 5 ps of hold beyond the constraints of
+# both modes, so that fill and the sign-off extraction do not take the last picoseconds. The don't-use list is set
+# again first: without it the repair made 2,813 hold buffers, new and resized, of the platform's barred delay cells
+# HB1xp67 and HB2xp67.
 source [file join [file dirname [info script]] .. flow timing_summary.tcl]
+source [file join [file dirname [info script]] .. flow modes.tcl]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 set_dont_use $::env(DONT_USE_CELLS)
+read_modes $::env(RESULTS_DIR)/5_1_grt.sdc
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 timing_summary "before eco"
 repair_routed_timing -setup_margin 15 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
