@@ -107,13 +107,14 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the views that make signoff wrote in run 27, on the layout of
-run 25 rebuilt with the same DEF, netlist and SPEF. The shift sessions read a worst setup slack of 8309.1 ps at SS, 8601.1 ps at TT and
-8745.9 ps at FF. Their worst hold slack is on scan_en into the scan enable pins of the ingress stage registers:
-1.3 ps at SS, -3.6 ps at TT and -2.8 ps at FF. Sign-off, which drives scan_en through BUFx4_ASAP7_75t_L, read
-+3.4 ps at FF on the same layout. An undriven input switches faster, which costs those few picoseconds. The hold
-check on scan_en in these models carries that requirement to the chip, which must meet it with its own driver of
-scan_en. The figures rest on the macro's typical-only model, so they are estimates.
+The figures are read as for the func models, from the views of the margins layout (runs/margins.rst), in which the
+repair on the routed database times mode shift beside mode func. The shift sessions read a worst setup slack of
+8308.3 ps at SS, 8601.1 ps at TT and 8745.9 ps at FF, and a worst hold slack of 19.8 ps at SS, 14.5 ps at TT and
+7.6 ps at FF, on the same paths inside the block as in mode func. The repair times mode shift without driving cells
+on the ports, as these models see the pins, and pads scan_en's input path until it meets hold at a zero input delay
+with an ideal driver. In the sessions scan_en has 29.5 ps of hold slack at SS, 24.5 ps at TT and 21.3 ps at FF, so a
+chip that meets the specification's minimum input delay of 0 on scan_en meets the models' hold check with any
+driver. The figures rest on the macro's typical-only model, so they are estimates.
 
 =========================================  ==========  ==========  ==========
 Figure                                     SS          TT          FF
@@ -123,12 +124,13 @@ clock-to-output, earliest                  301.0 ps    224.0 ps    177.0 ps
 clock-to-output of scan_out, latest        350.0 ps    255.2 ps    201.5 ps
 setup, largest (scan_en)                   951.8 ps    712.0 ps    595.9 ps
 setup of any other input, largest          323.8 ps    242.5 ps    200.8 ps
-hold, largest (scan_en)                    167.4 ps    127.8 ps    102.1 ps
+hold, largest                              148.3 ps    106.9 ps    89.7 ps
+hold of scan_en                            138.5 ps    100.6 ps    79.0 ps
 minimum period                             1168.8 ps   910.4 ps    782.7 ps
 =========================================  ==========  ==========  ==========
 
 The earliest output is scan_out[4] at SS and TT and east_data[243] at FF, and the largest setup of the other inputs
-is on east_ready, as in mode func.
+is on east_ready, as in mode func. The largest hold is on west_data[170] at SS and on scan_in[9] at TT and FF.
 
 Scan definition file
 --------------------
@@ -161,7 +163,7 @@ Shift cycle                                Time        Reason
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against 951.8 ps of
                                                        setup at SS, and 7.5 ns after the edge before,
-                                                       against 167.4 ps of hold
+                                                       against 148.3 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
 clk_core rises                             2.5 ns      a pulse of 5 ns, returning to 0 at 7.5 ns
