@@ -10,6 +10,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include tools/signoff.mk
 include tools/views.mk
+include tools/eco.mk
 include mk/reset_proof.mk
 include mk/kit_update.mk
 
