@@ -8,6 +8,7 @@ module kvs_egress (
   input  logic [575:0] pipe_data,
   output logic         pipe_taken,
   input  logic         cell_valid,
+  input  logic         cell_pending,
   input  logic [575:0] cell_data,
   output logic         cell_taken,
 
@@ -19,13 +20,16 @@ module kvs_egress (
   logic east_free;
   logic load;
   logic cell_turn;
+  logic pipe_select;
   logic gated_clock;
 
   // east_ready reaches only the gate enable and these controls. P6 and the capture register take turns when both
-  // have an answer, so that neither holds the other back.
+  // have an answer, so that neither holds the other back. The choice waits on flops only: on its turn the capture
+  // register keeps P6 out while it holds a response, even in a cycle in which it has no answer yet.
   assign east_free = !east_valid || east_ready;
-  assign pipe_taken = east_free && pipe_valid && !(cell_valid && cell_turn);
-  assign cell_taken = east_free && cell_valid && !(pipe_valid && !cell_turn);
+  assign pipe_select = pipe_valid && !(cell_turn && cell_pending);
+  assign pipe_taken = east_free && pipe_select;
+  assign cell_taken = east_free && cell_valid && !pipe_select;
   assign load = pipe_taken || cell_taken;
 
   always_ff @(posedge clock) begin
@@ -47,7 +51,7 @@ module kvs_egress (
     if (!reset_n) begin
       east_data <= '0;
     end else begin
-      east_data <= pipe_taken ? pipe_data : cell_data;
+      east_data <= pipe_select ? pipe_data : cell_data;
     end
   end
 

@@ -142,8 +142,6 @@ module kvs_ingress (
   logic [575:0] skid_data;
   logic         beat_valid;
   logic [575:0] beat_data;
-  logic [287:0] beat_lower;
-  logic [287:0] beat_upper;
 
   // stage registers P1 to P6
   logic         stage_valid    [1:LAST];
@@ -166,8 +164,6 @@ module kvs_ingress (
   logic [5:0]   stage_tail     [5:LAST];
   logic [511:0] stage_data     [1:LAST];
   logic [511:0] p1_data;
-  logic [255:0] p1_lower;
-  logic [255:0] p1_upper;
   logic [511:0] middle_data    [2:5];
   logic [511:0] p6_data;
 
@@ -224,10 +220,8 @@ module kvs_ingress (
   logic         skid_clock;
   logic         beat_enable;
   logic         beat_clock;
-  logic         beat_upper_clock;
   logic         p1_enable;
   logic         p1_clock;
-  logic         p1_upper_clock;
   logic         middle_enable;
   logic         middle_clock;
   logic         p6_clock;
@@ -271,42 +265,32 @@ module kvs_ingress (
     end
   end
 
-  // The wide registers behind the advance take two gates each, because the tree clocks a gate ahead of its
-  // registers by the depth of its own branch, and a smaller branch leaves the enable more of the cycle.
+  // The wide registers behind the advance take a gate for every 64 or 72 bits, because the tree clocks a gate ahead
+  // of its registers by the depth of its own branch, and a small branch leaves the enable more of the cycle.
   assign beat_enable = (beat_free_now && (skid_valid || accept)) || !reset_n
                     || (beat_free_on_advance && (skid_valid || accept) && advance);
 
-  kvs_clock_gate u_beat_gate (
-    .clock       (clock),
-    .enable      (beat_enable),
-    .test_enable (scan_en),
-    .gated_clock (beat_clock)
-  );
+  for (genvar slice = 0; slice < 8; slice++) begin : g_beat_slice
+    logic        slice_clock;
+    logic [71:0] slice_data;
 
-  kvs_clock_gate u_beat_upper_gate (
-    .clock       (clock),
-    .enable      (beat_enable),
-    .test_enable (scan_en),
-    .gated_clock (beat_upper_clock)
-  );
+    kvs_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (beat_enable),
+      .test_enable (scan_en),
+      .gated_clock (slice_clock)
+    );
 
-  always_ff @(posedge beat_clock) begin
-    if (!reset_n) begin
-      beat_lower <= '0;
-    end else begin
-      beat_lower <= skid_valid ? skid_data[287:0] : west_data[287:0];
+    always_ff @(posedge slice_clock) begin
+      if (!reset_n) begin
+        slice_data <= '0;
+      end else begin
+        slice_data <= skid_valid ? skid_data[slice * 72 +: 72] : west_data[slice * 72 +: 72];
+      end
     end
-  end
 
-  always_ff @(posedge beat_upper_clock) begin
-    if (!reset_n) begin
-      beat_upper <= '0;
-    end else begin
-      beat_upper <= skid_valid ? skid_data[575:288] : west_data[575:288];
-    end
+    assign beat_data[slice * 72 +: 72] = slice_data;
   end
-
-  assign beat_data = {beat_upper, beat_lower};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -412,29 +396,40 @@ module kvs_ingress (
     .gated_clock (p1_clock)
   );
 
-  kvs_clock_gate u_p1_upper_gate (
-    .clock       (clock),
-    .enable      (p1_enable),
-    .test_enable (scan_en),
-    .gated_clock (p1_upper_clock)
-  );
-
   // the beat type tells the two loads apart, so no late signal selects the data
-  always_ff @(posedge p1_upper_clock) begin
-    if (!reset_n) begin
-      p1_upper <= '0;
-    end else if (beat_type == 2'd1) begin
-      p1_upper <= '0;
-    end else begin
-      p1_upper <= beat_data[511:256];
-    end
-  end
+  for (genvar slice = 0; slice < 8; slice++) begin : g_p1_slice
+    logic        slice_clock;
+    logic [63:0] slice_data;
+    logic [63:0] slice_key;
 
-  assign p1_data = {p1_upper, p1_lower};
+    if (slice < 4) begin : g_key
+      assign slice_key = beat_key[slice * 64 +: 64];
+    end else begin : g_above_key
+      assign slice_key = '0;
+    end
+
+    kvs_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (p1_enable),
+      .test_enable (scan_en),
+      .gated_clock (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock) begin
+      if (!reset_n) begin
+        slice_data <= '0;
+      end else if (beat_type == 2'd1) begin
+        slice_data <= slice_key;
+      end else begin
+        slice_data <= beat_data[slice * 64 +: 64];
+      end
+    end
+
+    assign p1_data[slice * 64 +: 64] = slice_data;
+  end
 
   always_ff @(posedge p1_clock) begin
     if (!reset_n) begin
-      p1_lower <= '0;
       p1_beat_one <= 1'b0;
       p1_opcode <= '0;
       p1_length <= '0;
@@ -442,11 +437,6 @@ module kvs_ingress (
       p1_tag <= '0;
       p1_error <= ERROR_NONE;
     end else begin
-      if (beat_type == 2'd1) begin
-        p1_lower <= beat_key;
-      end else begin
-        p1_lower <= beat_data[255:0];
-      end
       p1_beat_one <= beat_type == 2'd1;
       p1_opcode <= beat_opcode;
       p1_length <= beat_length;
@@ -465,28 +455,28 @@ module kvs_ingress (
     .gated_clock (middle_clock)
   );
 
-  // data of P2 to P5, two gates a stage
+  // data of P2 to P5, eight gates a stage
   for (genvar k = 2; k <= 5; k++) begin : g_stage
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic         half_clock;
-      logic [255:0] half_data;
+    for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+      logic        slice_clock;
+      logic [63:0] slice_data;
 
       kvs_clock_gate u_data_gate (
         .clock       (clock),
         .enable      (middle_enable),
         .test_enable (scan_en),
-        .gated_clock (half_clock)
+        .gated_clock (slice_clock)
       );
 
-      always_ff @(posedge half_clock) begin
+      always_ff @(posedge slice_clock) begin
         if (!reset_n) begin
-          half_data <= '0;
+          slice_data <= '0;
         end else begin
-          half_data <= stage_data[k - 1][h * 256 +: 256];
+          slice_data <= stage_data[k - 1][slice * 64 +: 64];
         end
       end
 
-      assign middle_data[k][h * 256 +: 256] = half_data;
+      assign middle_data[k][slice * 64 +: 64] = slice_data;
     end
   end
 

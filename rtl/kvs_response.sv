@@ -13,7 +13,7 @@ module kvs_response (
   output logic [5:0]   response_tag,
   output logic [1:0]   response_status,
   input  logic [11:0]  response_kinds,
-  input  logic         response_forward,
+  input  logic         forward_outstanding,
   output logic         header_read_enable,
   output logic [5:0]   header_read_address,
   input  logic [63:0]  header_read_data,
@@ -40,12 +40,15 @@ module kvs_response (
   output logic         take_valid,
   output logic [5:0]   event_index,
   input  logic         event_forward_next,
+  output logic [5:0]   skid_index,
+  input  logic         skid_forward_next,
   input  logic         successor_valid,
   input  logic [5:0]   successor_index,
   input  logic [2:0]   successor_opcode,
   input  logic         successor_loaded,
 
   output logic         answer_valid,
+  output logic         answer_pending,
   output logic [575:0] answer_data,
   input  logic         answer_taken
 );
@@ -98,6 +101,9 @@ module kvs_response (
   logic         capture_taken;
   logic         capture_value_pending;
   logic         capture_forward_d;
+  logic         capture_first;
+  logic         passing;
+  logic         skid_forward_now;
   logic         response_waiting;
 
   logic         capture_free;
@@ -142,6 +148,13 @@ module kvs_response (
   assign header = capture_header_pending ? header_read_data[43:0] : capture_header;
   assign opcode = header[42:40];
   assign is_cas = opcode == OPCODE_CAS;
+  // A response's forward flag is read from the station in the cycle after its transfer, when it is exact: the head
+  // is held while it has the flag, and an entry released by the transfer has no successor linked yet.
+  assign capture_first = capture_header_pending && !capture_taken;
+  assign passing = capture_taken || (capture_first ? event_forward_next : capture_forward);
+  assign skid_index = skid_tag;
+  assign skid_forward_now = skid_header_pending ? skid_forward_next : skid_forward;
+
   assign word_value = capture_value_pending ? lane_read_data : capture_value;
   assign word = capture_value[63:0];
   assign compute_step = capture_valid && capture_step == STEP_THIRD && capture_kind == KIND_ATOMIC;
@@ -193,15 +206,18 @@ module kvs_response (
     end
   end
 
+  assign answer_pending = capture_valid;
   assign answer_data = {header[31:0], 12'd0, header[39:32], 2'd0, status, header[43:40], 2'b11, value};
 
   // side effects of the capture register, once per response
   // A set or an atomic write that hands its word on reads its slot in every cycle it spends in C, so that the word
-  // is on the read port's output in the successor's first cycle.
+  // is on the read port's output in the successor's first cycle. A get that hands its word on reads its slot too,
+  // for nothing, so that the port's users and the pipeline advance do not wait for the opcode from the header memory.
   assign word_in_slot = capture_kind == KIND_DONE || (capture_kind == KIND_PLAIN && opcode == OPCODE_SET);
   assign lane_read_valid = capture_valid && ((capture_step == STEP_FIRST
                                               && (capture_kind == KIND_ATOMIC || capture_kind == KIND_DONE))
-                                             || (capture_forward && !capture_taken && word_in_slot));
+                                             || (passing && !capture_taken
+                                                 && (capture_kind == KIND_DONE || capture_kind == KIND_PLAIN)));
   assign lane_read_index = capture_tag;
   assign result_write_valid = compute_step && !not_swapped;
   assign result_write_index = capture_tag;
@@ -209,7 +225,7 @@ module kvs_response (
   assign cas_load_valid = compute_step && is_cas && capture_equal;
   assign cas_load_value = word;
   assign compute_ready_valid = compute_step && !not_swapped;
-  assign free_valid = done_step && !capture_forward;
+  assign free_valid = done_step && !passing;
   assign event_index = capture_tag;
 
   // Completions in C happen when the answer leaves: a CAS that does not swap, and a successor that C took. A head
@@ -217,7 +233,7 @@ module kvs_response (
   assign answer_leaves = capture_valid && answer_valid && answer_taken;
   assign complete_step = answer_leaves && (capture_kind == KIND_ATOMIC || (capture_taken && capture_kind == KIND_PLAIN));
   assign compute_done_valid = complete_step;
-  assign pass_valid = answer_leaves && capture_forward && !capture_taken
+  assign pass_valid = answer_leaves && passing && !capture_taken
                    && (capture_kind == KIND_PLAIN || capture_kind == KIND_DONE);
   assign word_miss = capture_kind == KIND_PLAIN && opcode != OPCODE_SET && capture_status != 2'd0;
 
@@ -250,13 +266,13 @@ module kvs_response (
     if (take) begin
       capture_forward_d = 1'b1;
     end else if (load_from_skid) begin
-      capture_forward_d = skid_forward;
+      capture_forward_d = skid_forward_now;
     end else if (load_from_pins) begin
-      capture_forward_d = response_forward;
+      capture_forward_d = forward_outstanding;
     end else if (capture_leave) begin
       capture_forward_d = 1'b0;
     end else begin
-      capture_forward_d = capture_forward;
+      capture_forward_d = passing;
     end
   end
 
@@ -302,8 +318,10 @@ module kvs_response (
       skid_forward <= 1'b0;
     end else begin
       skid_valid <= skid_valid_d;
+      if (skid_header_pending) begin
+        skid_forward <= skid_forward_next;
+      end
       if (load_skid) begin
-        skid_forward <= response_forward;
         skid_kinds <= response_kinds;
         skid_status <= response_status;
         skid_tag <= response_tag;
@@ -372,7 +390,7 @@ module kvs_response (
       capture_tag <= skid_tag;
       capture_header_pending <= 1'b0;
       capture_step <= STEP_FIRST;
-      capture_forward <= skid_forward;
+      capture_forward <= skid_forward_now;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
     end else if (load_from_pins) begin
@@ -382,7 +400,7 @@ module kvs_response (
       capture_tag <= response_tag;
       capture_header_pending <= 1'b1;
       capture_step <= STEP_FIRST;
-      capture_forward <= response_forward;
+      capture_forward <= forward_outstanding;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
     end else if (capture_leave) begin
@@ -394,6 +412,7 @@ module kvs_response (
     end else if (capture_valid) begin
       capture_header_pending <= 1'b0;
       capture_value_pending <= 1'b0;
+      capture_forward <= passing;
       if (capture_step == STEP_FIRST && !answer_valid) begin
         capture_step <= STEP_SECOND;
       end else if (capture_step == STEP_SECOND && capture_kind == KIND_ATOMIC) begin

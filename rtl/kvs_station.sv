@@ -16,7 +16,7 @@ module kvs_station #(
   output logic               response_error,
   output logic               response_final_error,
   output logic               response_cas_retry,
-  output logic               response_forward,
+  output logic               forward_outstanding,
 
   // allocation and tail check for P4
   output logic               alloc_free,
@@ -70,6 +70,8 @@ module kvs_station #(
   input  logic               take_valid,
   input  logic [5:0]         event_index,
   output logic               event_forward_next,
+  input  logic [5:0]         skid_index,
+  output logic               skid_forward_next,
   output logic               successor_valid,
   output logic [5:0]         successor_index,
   output logic [2:0]         successor_opcode,
@@ -108,6 +110,7 @@ module kvs_station #(
   logic [1:0] retries   [ENTRIES];
   logic       holding   [ENTRIES];
   logic       forward_next [ENTRIES];
+  logic       takes_forward [ENTRIES];
 
   logic [2:0] state_d    [ENTRIES];
   logic [2:0] opcode_d   [ENTRIES];
@@ -120,6 +123,7 @@ module kvs_station #(
   logic [1:0] retries_d  [ENTRIES];
   logic       holding_d  [ENTRIES];
   logic       forward_next_d [ENTRIES];
+  logic       takes_forward_d [ENTRIES];
 
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] live_vector;
@@ -149,8 +153,6 @@ module kvs_station #(
   logic [3:0]         release_if      [ENTRIES];
   logic [3:0]         done_if         [ENTRIES];
   logic [3:0]         cas_retry_if    [ENTRIES];
-  logic [3:0]         wake_if         [ENTRIES];
-  logic [3:0]         forward_if      [ENTRIES];
 
   // the same outcomes for the entry that the pin tag names, one bit a status
   logic [7:0] tag_low;
@@ -164,8 +166,7 @@ module kvs_station #(
   logic [3:0] atomic_done_group [GROUPS];
   logic [3:0] release_group     [GROUPS];
   logic [3:0] cas_retry_group   [GROUPS];
-  logic [3:0] wake_group        [GROUPS];
-  logic [3:0] forward_group     [GROUPS];
+  logic [3:0] complete_group    [GROUPS];
   logic [3:0] final_by_status;
   logic [3:0] plain_by_status;
   logic [3:0] atomic_by_status;
@@ -176,8 +177,8 @@ module kvs_station #(
   logic       final_selected;
   logic       release_selected;
   logic       cas_retry_selected;
-  logic       wake_selected;
-  logic       forward_selected;
+  logic       complete_selected;
+  logic       wake_final;
   logic       released_any;
   logic       wake_valid;
   logic [ENTRIES-1:0] wake_match;
@@ -202,7 +203,7 @@ module kvs_station #(
       tail_onehot[e] = tail_index == 6'(e);
       length_onehot[e] = length_index == 6'(e);
       event_onehot[e] = event_index == 6'(e);
-      woken[e] = state[e] == STATE_WAIT && wake_valid && wake_match[e];
+      woken[e] = state[e] == STATE_WAIT && !(takes_forward[e] && !wake_final) && wake_valid && wake_match[e];
       eligible[e] = (state[e] == STATE_READY || woken[e]) && loaded[e]
                  && (opcode[e] != OPCODE_CAS || phase[e] || cas_free);
     end
@@ -227,8 +228,6 @@ module kvs_station #(
         release_if[e][s] = (final_if[e][s] || (plain_if[e][s] && !forward_next[e])) && !holding[e];
         done_if[e][s] = ((final_if[e][s] || plain_if[e][s]) && holding[e]) || atomic_done_if[e][s]
                      || (plain_if[e][s] && forward_next[e]);
-        wake_if[e][s] = final_if[e][s] || ((plain_if[e][s] || atomic_done_if[e][s]) && !forward_next[e]);
-        forward_if[e][s] = forward_next[e] && (plain_if[e][s] || atomic_done_if[e][s] || atomic_if[e][s]);
         cas_retry_if[e][s] = retry_if[e][s] && opcode[e] == OPCODE_CAS && !phase[e];
       end
     end
@@ -269,8 +268,7 @@ module kvs_station #(
       atomic_done_group[g] = '0;
       release_group[g] = '0;
       cas_retry_group[g] = '0;
-      wake_group[g] = '0;
-      forward_group[g] = '0;
+      complete_group[g] = '0;
       for (int i = 0; i < 8; i++) begin
         if (8 * g + i < ENTRIES) begin
           issued_group[g] = issued_group[g] | (tag_low[i] && issued[8 * g + i]);
@@ -281,8 +279,7 @@ module kvs_station #(
           atomic_done_group[g] = atomic_done_group[g] | (atomic_done_if[8 * g + i] & {4{tag_low[i]}});
           release_group[g] = release_group[g] | (release_if[8 * g + i] & {4{tag_low[i]}});
           cas_retry_group[g] = cas_retry_group[g] | (cas_retry_if[8 * g + i] & {4{tag_low[i]}});
-          wake_group[g] = wake_group[g] | (wake_if[8 * g + i] & {4{tag_low[i]}});
-          forward_group[g] = forward_group[g] | (forward_if[8 * g + i] & {4{tag_low[i]}});
+          complete_group[g] = complete_group[g] | (complete_if[8 * g + i] & {4{tag_low[i]}});
         end
       end
     end
@@ -299,8 +296,7 @@ module kvs_station #(
     final_selected = 1'b0;
     release_selected = 1'b0;
     cas_retry_selected = 1'b0;
-    wake_selected = 1'b0;
-    forward_selected = 1'b0;
+    complete_selected = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       issued_by_tag = issued_by_tag | (tag_high[g] && issued_group[g]);
       final_by_status = final_by_status | (final_group[g] & {4{tag_high[g]}});
@@ -311,8 +307,7 @@ module kvs_station #(
       final_selected = final_selected | (|(final_group[g] & tag_high_status[g]));
       release_selected = release_selected | (|(release_group[g] & tag_high_status[g]));
       cas_retry_selected = cas_retry_selected | (|(cas_retry_group[g] & tag_high_status[g]));
-      wake_selected = wake_selected | (|(wake_group[g] & tag_high_status[g]));
-      forward_selected = forward_selected | (|(forward_group[g] & tag_high_status[g]));
+      complete_selected = complete_selected | (|(complete_group[g] & tag_high_status[g]));
     end
   end
 
@@ -343,20 +338,32 @@ module kvs_station #(
   // a CAS whose table read is retried gives the CAS register back and claims it again when picked
   assign response_cas_retry = cas_retry_selected;
 
-  // a head with a same-key successor that takes its word stays done, and the capture register hands the word on
-  assign response_forward = forward_selected;
+  // A head with a same-key successor that takes its word stays done, and the capture register hands the word on.
+  // The capture register reads the flag of a response from the flops in the cycle after its transfer. Until then it
+  // keeps the response port closed whenever some outstanding head has such a successor.
+  always_comb begin
+    forward_outstanding = 1'b0;
+    skid_forward_next = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      forward_outstanding = forward_outstanding | (issued[e] && forward_next[e]);
+      skid_forward_next = skid_forward_next | (forward_next[e] && skid_index == 6'(e));
+    end
+  end
   assign released_any = release_selected;
 
   // A completion from the pins is registered, and so is the compare of each predecessor with the pin tag. In the
   // next cycle a waiting entry that matched is eligible at once, so the successor is still picked in the cycle after
   // the completion, while the pins reach no state flop through the reduction over the entries and the select loop
-  // sees flops only. An entry reserved in the completion cycle has a new predecessor and takes no match.
+  // sees flops only. An entry reserved in the completion cycle has a new predecessor and takes no match. A
+  // successor that takes its head's word is left to the capture register unless the head ended in engine error.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       wake_valid <= 1'b0;
+      wake_final <= 1'b0;
       wake_match <= '0;
     end else begin
-      wake_valid <= wake_selected;
+      wake_valid <= complete_selected;
+      wake_final <= final_selected;
       for (int e = 0; e < ENTRIES; e++) begin
         wake_match[e] <= previous[e] == response_tag && !(reserve_valid && reserve_onehot[e]);
       end
@@ -463,6 +470,7 @@ module kvs_station #(
       retries_d[e] = retries[e];
       holding_d[e] = holding[e];
       forward_next_d[e] = forward_next[e];
+      takes_forward_d[e] = takes_forward[e];
 
       // events of the stored state first, the late events of the response fast path last
       if (woken[e]) begin
@@ -510,6 +518,12 @@ module kvs_station #(
       if (loaded_valid && loaded_index == 6'(e)) begin
         loaded_d[e] = 1'b1;
       end
+      if (wake[e]) begin
+        state_d[e] = STATE_READY;
+      end
+      if (taken[e]) begin
+        state_d[e] = STATE_COMPUTE;
+      end
       if (retry_hit[e]) begin
         state_d[e] = STATE_READY;
         retries_d[e] = retries[e] + 2'd1;
@@ -521,12 +535,6 @@ module kvs_station #(
         state_d[e] = STATE_FREE;
       end else if (done_now[e]) begin
         state_d[e] = STATE_DONE;
-      end
-      if (wake[e]) begin
-        state_d[e] = STATE_READY;
-      end
-      if (taken[e]) begin
-        state_d[e] = STATE_COMPUTE;
       end
 
       if (reserve_valid && reserve_onehot[e]) begin
@@ -541,6 +549,7 @@ module kvs_station #(
         retries_d[e] = '0;
         holding_d[e] = 1'b0;
         forward_next_d[e] = 1'b0;
+        takes_forward_d[e] = link_forward;
       end
     end
   end
@@ -559,6 +568,7 @@ module kvs_station #(
         retries[e] <= '0;
         holding[e] <= 1'b0;
         forward_next[e] <= 1'b0;
+        takes_forward[e] <= 1'b0;
       end else begin
         state[e] <= state_d[e];
         opcode[e] <= opcode_d[e];
@@ -571,6 +581,7 @@ module kvs_station #(
         retries[e] <= retries_d[e];
         holding[e] <= holding_d[e];
         forward_next[e] <= forward_next_d[e];
+        takes_forward[e] <= takes_forward_d[e];
       end
     end
   end

@@ -155,7 +155,9 @@ module kvsched (
   logic         response_error;
   logic         response_final_error;
   logic         response_cas_retry;
-  logic         response_forward;
+  logic         forward_outstanding;
+  logic [5:0]   skid_index;
+  logic         skid_forward_next;
   logic         lane_read_valid;
   logic [5:0]   lane_read_index;
   logic         result_write_valid;
@@ -178,6 +180,7 @@ module kvsched (
   logic         cas_two_free;
   logic         cas_forward_claim;
   logic         cell_valid;
+  logic         cell_pending;
   logic [575:0] cell_data;
   logic         cell_taken;
   logic         pipe_valid;
@@ -430,7 +433,7 @@ module kvsched (
     .response_error       (response_error),
     .response_final_error (response_final_error),
     .response_cas_retry   (response_cas_retry),
-    .response_forward     (response_forward),
+    .forward_outstanding  (forward_outstanding),
     .alloc_free           (alloc_free),
     .alloc_released       (alloc_released),
     .alloc_index          (alloc_index),
@@ -476,6 +479,8 @@ module kvsched (
     .take_valid           (take_valid),
     .event_index          (event_index),
     .event_forward_next   (event_forward_next),
+    .skid_index           (skid_index),
+    .skid_forward_next    (skid_forward_next),
     .successor_valid      (successor_valid),
     .successor_index      (successor_index),
     .successor_opcode     (successor_opcode),
@@ -586,7 +591,7 @@ module kvsched (
     .response_tag        (response_tag),
     .response_status     (response_status),
     .response_kinds      (response_kinds),
-    .response_forward    (response_forward),
+    .forward_outstanding (forward_outstanding),
     .header_read_enable  (header_read_enable),
     .header_read_address (header_read_address),
     .header_read_data    (header_read_data),
@@ -609,11 +614,14 @@ module kvsched (
     .take_valid          (take_valid),
     .event_index         (event_index),
     .event_forward_next  (event_forward_next),
+    .skid_index          (skid_index),
+    .skid_forward_next   (skid_forward_next),
     .successor_valid     (successor_valid),
     .successor_index     (successor_index),
     .successor_opcode    (successor_opcode),
     .successor_loaded    (successor_loaded),
     .answer_valid        (cell_valid),
+    .answer_pending      (cell_pending),
     .answer_data         (cell_data),
     .answer_taken        (cell_taken)
   );
@@ -627,6 +635,7 @@ module kvsched (
     .pipe_data    (pipe_data),
     .pipe_taken   (pipe_taken),
     .cell_valid   (cell_valid),
+    .cell_pending (cell_pending),
     .cell_data    (cell_data),
     .cell_taken   (cell_taken),
     .east_valid   (east_valid),
