@@ -159,5 +159,5 @@ named by their plusargs (test=review and so on), model runs by the model, and la
      - The sizes and counters in the specification were stale after the change (33-bit entries, 12 counters, no
        stated entry count).
      - low
-     - The specification states ENTRIES = 56, 34-bit entries and 13 counters.
+     - The specification states ENTRIES = 56, 35-bit entries and 13 counters.
      - document

@@ -84,8 +84,9 @@ enables instead of a hold multiplexer on every bit. P1 tells a beat one from a v
 its data input does not wait for the advance.
 
 The clock tree clocks each gate ahead of its registers by the depth of the gate's own branch, so a gate enable has
-less time than a register input. The beat register, P1 and each of P2 to P5 therefore take two gates, one for each
-half, which keeps each branch small. Only these gates, the gate of the stage controls of P2 to P6 and the gate of
+less time than a register input. The beat register therefore takes a gate for every 72 bits, and P1 and each of P2
+to P5 a gate for every 64 bits and one for P1's controls, which keeps each branch small. With a gate for each half,
+the enables missed by 44 ps after the tree (runs/forwarding_closure.rst). Only these gates, the gate of the stage controls of P2 to P6 and the gate of
 the bucket images depend on the advance, and each of their enables is a term known from flops together with a
 second such term and the advance. The other gates open without the advance, on a condition that covers every cycle
 in which they must load.
@@ -144,6 +145,7 @@ retries       2      error responses retried so far
 holding       1      a forwarded get between P4 and its first cycle in P6 reads this entry's value slot
 forward next  1      the successor linked behind this entry is on the same key and is a get, incr, decr or CAS,
                      and forwarding was enabled when it was linked
+takes forward 1      the same for this entry as a successor, set when it is reserved, read only while it waits
 ============  =====  =================================================================================================
 
 ===========  =========================================================================================================
@@ -282,9 +284,14 @@ any head answered engine error       nothing              the successor is woken
 ===================================  ===================  ===========================================================
 
 The word moves through the capture register C of the response path. A head with forward next is not released at
-its response transfer. The fast path makes it done, wakes no successor and stores a forward flag with the captured
-response. C answers the head as usual. For a set or an atomic write it reads the head's whole slot in every cycle in
-which it holds the response, so that the word is on the value read port's output in the cycle after the hand-over.
+its response transfer. The fast path makes it done, and the registered wake of that transfer passes over a waiting
+entry whose takes forward is set unless the head ended in engine error, so the pins select no new outcome. C reads
+the head's forward next from the status flops in the cycle after the transfer (the forward flag), which is exact
+then, because a held head keeps it and an entry released by the transfer has had no successor linked since. C
+answers the head as usual. It reads the head's whole slot in every cycle in which it holds a response with
+the forward flag, so that the word of a set or an atomic write is on the value read port's output in the cycle after
+the hand-over. The read is wasted for a get, whose word is in C already, and is made anyway so that the port's users
+and the pipeline advance do not wait for the opcode from the header memory.
 
 The hand-over takes place in the cycle in which the head's answer leaves C (the cycle in which a CAS that does not
 swap leaves, for a CAS). In that cycle C clears the head's forward next, which frees a done get or set in the next
@@ -328,8 +335,10 @@ value buffer therefore holds set values, atomic operands and atomic result words
 value buffer also keeps returned words for forwarding. A successor that is linked after its head's response has been
 transferred is woken and reads the table, because the forward flag is stored at the transfer.
 
-south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took,
-and low in the cycle after any such response enters C. No response is then transferred, so the header read port
+south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took.
+In the cycle after a response enters C from the pins, when the flag is not read yet, south_rsp_ready is low whenever
+some issued entry has forward next, so a transfer then costs one cycle of the response port while a chain head is
+outstanding. No response is then transferred, so the header read port
 and the hand-over belong to C. The skid entry is empty whenever C takes a successor, because the forward flag keeps
 south_rsp_ready low from the cycle after the flagged response is transferred.
 
@@ -423,7 +432,9 @@ Egress
 
 The east answer register loads when it is empty or taken in that cycle. When P6 and C both have an answer, they take
 turns: a turn flop gives the register to P6 and C alternately in such cycles, so neither a stream of forwarded gets
-in the pipeline nor a chain in C holds the other back. An answer alone always loads. east_ready reaches only the
+in the pipeline nor a chain in C holds the other back. The choice waits on flops only, so on C's turn P6 is kept out
+while C holds a response, also in a cycle in which its answer is not formed yet (at most the three steps of an
+atomic). An answer alone otherwise always loads. east_ready reaches only the
 clock-gate enables and the few control flops of this choice.
 
 Configuration and counters
@@ -615,11 +626,11 @@ Unit        Flops   Main contents
 ingress     4,628   skid 576, P0 576, P1 to P6 stage registers of about 580
 bucket      327     bucket images of P2 to P5, bypass register, scrub address
 link        6       compare results and override flags
-station     2,176   64 entries of 34 bits
+station     2,240   64 entries of 35 bits
 select      2,050   age matrix 2,016, read and data stage
 issue       898     south request register 833, CAS register and its flag
 response    1,278   skid and capture registers with headers, atomic operands, forward flags
 egress      578     east answer register, turn flop
 control     701     reset chain 3, seed 270, enables, 13 counters of 32 bits, drain counter
-total       12,642
+total       12,706
 ==========  ======  ==================================================================================================
