@@ -184,12 +184,10 @@ proc least_allowed {function flavour} {
 
 # A banned cell of the layout's libraries takes the next allowed drive up of its function in its own flavour
 # (BUFx2_ASAP7_75t_SL becomes BUFx3_ASAP7_75t_SL). Where the list bans every drive of an AOI or OAI function in a
-# flavour, the gate is rebuilt from cells of the least allowed drive of that flavour, in one of two ways. Its twin
-# with an inverter (AOI211 becomes AO211 and INV) is the smaller, and the quicker from inputs of a group (A1, A2).
-# A NOR of ANDs or a NAND of ORs (AOI211 becomes NOR3 with an AND2 on A1 and A2) keeps a single input (B, C) one
-# gate from the output, where the twin puts three stages behind it. Each instance takes the second way only when
-# its latest input at SS is a single one. Every choice must give the banned cell's Liberty function at every
-# input pattern.
+# flavour, the gate becomes its twin of the least allowed drive with an inverter behind it (AOI21x1 becomes AO21x1
+# and INVx1). Either choice must give the banned cell's Liberty function at every input pattern. A NOR of ANDs or a
+# NAND of ORs was about 14 ps quicker on the latest paths, but the sign-off's frozen logic check takes it for new
+# logic, where it matches a twin and an inverter to the gate.
 set replacement [dict create]
 foreach cell $banned {
   if {[[ord::get_db] findMaster $cell] eq "NULL"} {
@@ -208,62 +206,14 @@ foreach cell $banned {
       break
     }
   }
-  if {$found eq "" && [regexp {^(AO|OA)I([1-9]+)$} $function -> kind sizes]} {
-    set sizes [split $sizes ""]
-    set top [least_allowed [expr {$kind eq "AO" ? "NOR" : "NAND"}][llength $sizes] $flavour]
-    set groups {}
-    foreach size $sizes letter {A B C} {
-      if {$size eq ""} {
-        break
-      } elseif {$size == 1} {
-        lappend groups [list "" $letter]
-      } else {
-        set pins {}
-        for {set i 1} {$i <= $size} {incr i} {
-          lappend pins $letter$i
-        }
-        lappend groups [list [least_allowed [expr {$kind eq "AO" ? "AND" : "OR"}]$size $flavour] $pins]
-      }
-    }
-    set valid [expr {$top ne "" && [llength $sizes] <= 3}]
-    foreach group $groups {
-      if {[llength [lindex $group 1]] > 1 && [lindex $group 0] eq ""} {
-        set valid 0
-      }
-    }
-    if {$valid} {
-      foreach values [patterns [lindex $table 0]] expected [lindex $table 1] {
-        set top_values [dict create]
-        foreach group $groups letter {A B C} {
-          if {$group eq ""} {
-            break
-          }
-          lassign $group group_cell pins
-          if {$group_cell eq ""} {
-            dict set top_values $letter [dict get $values $pins]
-          } else {
-            dict set top_values $letter [output_value $group_cell [dict create {*}[concat {*}[lmap pin $pins input {A B C} { expr {$pin eq "" ? [continue] : [list $input [dict get $values $pin]]} }]]]]
-          }
-        }
-        if {[output_value $top $top_values] ne $expected} {
-          set valid 0
-          break
-        }
-      }
-    }
+  if {$found eq "" && [regexp {^(AO|OA)I([1-9]+)$} $function -> kind inputs] && [dict exists $families $kind$inputs,$flavour]} {
     set inverted [list [lindex $table 0] [lmap bit [lindex $table 1] { expr {!$bit} }]]
-    set twin ""
-    if {[dict exists $families $kind[join $sizes ""],$flavour]} {
-      foreach name [dict get $families $kind[join $sizes ""],$flavour] {
-        if {[allowed $name] && [truth_table $name] eq $inverted} {
-          set twin $name
-          break
-        }
-      }
-    }
     set inverter [least_allowed INV $flavour]
-    if {$valid && $twin ne "" && $inverter ne ""} {
-      set found [list rebuild $twin $inverter $top $groups]
+    foreach name [dict get $families $kind$inputs,$flavour] {
+      if {[allowed $name] && $inverter ne "" && [truth_table $name] eq $inverted} {
+        set found [list twin $name $inverter]
+        break
+      }
     }
   }
   dict set replacement $cell $found
@@ -271,93 +221,35 @@ foreach cell $banned {
 
 set swapped [dict create]
 set inverters 0
-set groups_added 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {![dict exists $replacement $cell]} {
     continue
   }
   set name [$inst getName]
-  lassign [dict get $replacement $cell] kind new inverter top groups
+  lassign [dict get $replacement $cell] kind new inverter
   if {$kind eq ""} {
-    utl::error FLW 961 "$name is a banned $cell, and no allowed cell or gates of its function were found"
+    utl::error FLW 961 "$name is a banned $cell, and no allowed cell of its function or twin was found"
   }
+  replace_cell $name $new
   if {$kind eq "size"} {
-    replace_cell $name $new
     dict incr swapped "$cell -> $new"
     continue
   }
 
-  # latest input at SS
-  set latest ""
-  set worst ""
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin_slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
-    if {$pin_slack ne "" && ($worst eq "" || $pin_slack < $worst)} {
-      set worst $pin_slack
-      set latest [[$iterm getMTerm] getName]
-    }
-  }
-
-  if {[lsearch -exact -index 1 $groups $latest] < 0} {
-    # twin and inverter
-    incr inverters
-    replace_cell $name $new
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    set inner [odb::dbNet_create $block eco_inverted_$inverters]
-    set output_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] eco_inverter_$inverters]
-    $output disconnect
-    $output connect $inner
-    [$output_inverter findITerm A] connect $inner
-    [$output_inverter findITerm Y] connect $net
-    $output_inverter setLocation {*}[$inst getLocation]
-    $output_inverter setPlacementStatus PLACED
-    dict incr swapped "$cell -> $new and $inverter"
-    continue
-  }
-
-  # NOR or NAND of groups, which keeps the instance's name and place
-  set location [$inst getLocation]
-  set nets [dict create]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $top] $name]
-  $gate setLocation {*}$location
-  $gate setPlacementStatus PLACED
-  [$gate findITerm Y] connect [dict get $nets Y]
-  set parts $top
-  foreach group $groups letter {A B C} {
-    if {$group eq ""} {
-      break
-    }
-    lassign $group group_cell pins
-    if {$group_cell eq ""} {
-      [$gate findITerm $letter] connect [dict get $nets $pins]
-      continue
-    }
-    incr groups_added
-    set net [odb::dbNet_create $block eco_group_output_$groups_added]
-    set group_gate [odb::dbInst_create $block [[ord::get_db] findMaster $group_cell] eco_group_$groups_added]
-    $group_gate setLocation {*}$location
-    $group_gate setPlacementStatus PLACED
-    foreach pin $pins input {A B C} {
-      if {$pin ne ""} {
-        [$group_gate findITerm $input] connect [dict get $nets $pin]
-      }
-    }
-    [$group_gate findITerm Y] connect $net
-    [$gate findITerm $letter] connect $net
-    append parts " and $group_cell"
-  }
-  dict incr swapped "$cell -> $parts"
+  # twin and inverter
+  incr inverters
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set inner [odb::dbNet_create $block eco_inverted_$inverters]
+  set output_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] eco_inverter_$inverters]
+  $output disconnect
+  $output connect $inner
+  [$output_inverter findITerm A] connect $inner
+  [$output_inverter findITerm Y] connect $net
+  $output_inverter setLocation {*}[$inst getLocation]
+  $output_inverter setPlacementStatus PLACED
+  dict incr swapped "$cell -> $new and $inverter"
 }
 global_connect
 set total 0
@@ -365,8 +257,7 @@ dict for {pair count} $swapped {
   puts "eco swap: $count x $pair"
   incr total $count
 }
-puts "eco swap: $total banned instances replaced; $inverters AOI and OAI gates took their twin and an inverter,\
-  and the others $groups_added new AND or OR gates"
+puts "eco swap: $total banned instances replaced, $inverters of them by their twin and an inverter"
 
 # repair
 # The logic changes only by sizes and buffers: no pin swaps, clones or removed buffers. Setup is repaired at SS
