@@ -41,6 +41,7 @@ package kvs_bench_pkg;
   localparam int COUNTER_DROPPED = 9;
   localparam int COUNTER_BAD_REQUESTS = 10;
   localparam int COUNTER_CONFIG_WRITES = 11;
+  localparam int COUNTER_SUCCESSORS = 12;
 
   localparam int NO_TAG = -1;
   localparam int PRINTED_FAILURES = 60;

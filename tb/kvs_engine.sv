@@ -5,6 +5,7 @@ package kvs_engine_pkg;
 
   typedef struct {
     logic [575:0] data;
+    longint       presented;
     longint       due;
     longint       deadline;
     bit           held;
@@ -24,6 +25,7 @@ package kvs_engine_pkg;
   } request_record_t;
 
   typedef struct {
+    int unsigned  presented;
     int unsigned  transferred;
     logic [5:0]   tag;
     string        key;
@@ -211,6 +213,9 @@ package kvs_engine_pkg;
         end
       end else begin
         attempt_errors[tag] = 0;
+        if (!write) begin
+          reference.first_reads++;
+        end
       end
 
       if (write) begin
@@ -284,6 +289,7 @@ package kvs_engine_pkg;
       response_t copy;
 
       tag = response.data[5:0];
+      record.presented = response.presented;
       record.transferred = now;
       record.tag = tag;
       record.key = response.key;
@@ -393,6 +399,16 @@ package kvs_engine_pkg;
         end
       end
       return -1;
+    endfunction
+
+    // transfer cycles of the responses to a key taken after a cycle
+    function void response_cycles(string name, int unsigned after, ref int unsigned cycles[$]);
+      cycles.delete();
+      foreach (responses[i]) begin
+        if (responses[i].key == name && !responses[i].extra && responses[i].transferred > after) begin
+          cycles.push_back(responses[i].transferred);
+        end
+      end
     endfunction
 
     function int unsigned last_error_cycle(string name);

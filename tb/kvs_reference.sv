@@ -11,6 +11,7 @@ package kvs_reference_pkg;
     logic [3:0]   alternative_status;
     logic [511:0] alternative_value;
     bit           counter_read;
+    int           counter_index;
     longint       counter_low;
     longint       counter_high;
     int unsigned  accept_cycle;
@@ -50,6 +51,15 @@ package kvs_reference_pkg;
     longint       count_high[16];
     bit           forwarded_known;
     longint       forwarded_exact;
+    bit           successors_known;
+    longint       successors_exact;
+
+    // Every get, incr, decr and CAS takes its word from a set at P4, from the
+    // operation ahead of it, or from its own first table read, so at rest
+    // forwarded gets and forwarded successors add up to these two figures'
+    // difference.
+    longint       word_operations;
+    longint       first_reads;
 
     logic [511:0] failing_set_value[string];
     version_t     history[string][$];
@@ -77,6 +87,10 @@ package kvs_reference_pkg;
       end
       forwarded_known = 0;
       forwarded_exact = 0;
+      successors_known = 0;
+      successors_exact = 0;
+      word_operations = 0;
+      first_reads = 0;
     endfunction
 
     function void count(int index);
@@ -113,6 +127,7 @@ package kvs_reference_pkg;
       answer.alternative_status = 0;
       answer.alternative_value = '0;
       answer.counter_read = 0;
+      answer.counter_index = 0;
       answer.counter_low = 0;
       answer.counter_high = 0;
       answer.key = "";
@@ -227,6 +242,7 @@ package kvs_reference_pkg;
         index = key.bytes[3:0];
         answer = plain_answer(beat, STATUS_HIT);
         answer.counter_read = 1;
+        answer.counter_index = index;
         if (index < 12) begin
           answer.counter_low = count_low[index];
           answer.counter_high = count_high[index];
@@ -239,6 +255,10 @@ package kvs_reference_pkg;
         if (index == COUNTER_FORWARDED) begin
           answer.counter_low = forwarded_known ? forwarded_exact : 0;
           answer.counter_high = forwarded_known ? forwarded_exact : count_high[COUNTER_GETS];
+        end
+        if (index == COUNTER_SUCCESSORS) begin
+          answer.counter_low = successors_known ? successors_exact : 0;
+          answer.counter_high = successors_known ? successors_exact : count_high[COUNTER_GETS] + count_high[COUNTER_ATOMICS];
         end
         add_answer(tag, answer);
         return;
@@ -272,6 +292,9 @@ package kvs_reference_pkg;
       version.writes = 0;
       version.written = '0;
       version.tag = tag;
+      if (opcode != OPCODE_SET) begin
+        word_operations++;
+      end
 
       case (opcode)
         OPCODE_GET: begin
@@ -425,7 +448,8 @@ package kvs_reference_pkg;
           check_fail($sformatf("counter read answered status %0d", status), tag);
         end
         if (value[511:32] != 0 || value[31:0] < answer.counter_low[31:0] || value[31:0] > answer.counter_high[31:0]) begin
-          check_fail($sformatf("counter read gave %0d, expected %0d to %0d", value[31:0], answer.counter_low, answer.counter_high), tag);
+          check_fail($sformatf("counter read of counter %0d gave %0d, expected %0d to %0d", answer.counter_index, value[31:0], answer.counter_low,
+                               answer.counter_high), tag);
         end
         return;
       end

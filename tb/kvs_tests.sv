@@ -26,6 +26,11 @@ package kvs_tests_pkg;
     int unsigned  first_west_after_reset;
     string        test_name;
 
+    // port records for the directed cases
+    bit           record_ready;
+    bit           ready_low[int unsigned];
+    int unsigned  response_wait_limit;
+
     function new();
       reference = new();
       shadow = new(1);
@@ -203,16 +208,44 @@ package kvs_tests_pkg;
       end
     endtask
 
+    logic [31:0] forwarded_read;
+    logic [31:0] successors_read;
+    longint      word_sources;
+
     task read_counters();
       logic [31:0] tag;
       wait_rest();
+      word_sources = reference.word_operations - reference.first_reads;
       tag = send(OPCODE_COUNTER, config_key(COUNTER_REQUESTS));
       wait_answer(tag);
       for (int index = 1; index < 16; index++) begin
         tag = send(OPCODE_COUNTER, config_key(index));
+        if (index == COUNTER_FORWARDED) begin
+          forwarded_read = tag;
+        end
+        if (index == COUNTER_SUCCESSORS) begin
+          successors_read = tag;
+        end
       end
       wait_rest();
+      check_word_sources();
     endtask
+
+    // at rest, each get and atomic took its word from exactly one source
+    function void check_word_sources();
+      longint forwarded;
+      longint successors;
+      if (!reference.answer_value.exists(forwarded_read) || !reference.answer_value.exists(successors_read)) begin
+        check_fail("bench: a counter read for the word sources has no answer");
+        return;
+      end
+      forwarded = reference.answer_value[forwarded_read][31:0];
+      successors = reference.answer_value[successors_read][31:0];
+      if (forwarded + successors != word_sources) begin
+        check_fail($sformatf("at rest, forwarded gets %0d and forwarded successors %0d add up to %0d, expected %0d (%0d gets and atomics, %0d of them read the table)",
+                             forwarded, successors, forwarded + successors, word_sources, reference.word_operations, reference.first_reads));
+      end
+    endfunction
 
     task write_enables(logic [1:0] enables);
       logic [31:0] tag;
@@ -394,8 +427,8 @@ package kvs_tests_pkg;
       $display("FIGURE random_mops %0.2f", real'(last_count - first_count) * 800.0 / 3500.0);
     endtask
 
-    // forward: latency of a forwarded get, issue of a successor four cycles
-    // after its head completes, and chains of gets behind a head
+    // forward: latency of a forwarded get, successors at the ports, and
+    // chains on one key that hand their word along
 
     // The optimizer of Verilator 5.046 can lose the value of a variable that
     // a loop with waits writes and the code after the loop reads, so every
@@ -448,29 +481,6 @@ package kvs_tests_pkg;
       wait_idle();
     endtask
 
-    // a successor that needs the engine is presented in cycle t + 4
-    task successor_case(int opcode);
-      key_t key;
-      string name;
-      int unsigned head_response;
-      int index;
-      key = fresh_key();
-      name = key_name(key);
-      engine.preload(key, random512());
-      engine.round_trip_key[name] = 40;
-      void'(send(OPCODE_GET, key));
-      void'(send(opcode, key, operand_for(opcode, key)));
-      wait_idle();
-      head_response = first_response_cycle(name);
-      index = engine.first_request_after(name, head_response);
-      if (index < 0) begin
-        check_fail($sformatf("%s behind a get sent no table request", operation_name(opcode)));
-      end else if (engine.requests[index].presented != head_response + 4) begin
-        check_fail($sformatf("%s behind a get: table request presented in cycle t + %0d, expected t + 4 (t = %0d)",
-                             operation_name(opcode), int'(engine.requests[index].presented) - int'(head_response), head_response));
-      end
-    endtask
-
     function int unsigned first_response_cycle(string name);
       foreach (engine.responses[j]) begin
         if (engine.responses[j].key == name && !engine.responses[j].extra) begin
@@ -479,6 +489,152 @@ package kvs_tests_pkg;
       end
       return 0;
     endfunction
+
+    // forwarded gets and forwarded successors that the directed cases of the
+    // forward run must show in the counters
+    int expected_forwarded;
+    int expected_successors;
+
+    // until the reference has taken every beat sent so far
+    task settle();
+      while (west_queue.size() > 0 || west_presenting) begin
+        tick();
+      end
+      tick();
+    endtask
+
+    function logic [511:0] distinct_lanes();
+      logic [511:0] word;
+      bit repeated;
+      do begin
+        word = random512();
+        repeated = 0;
+        for (int i = 0; i < 8; i++) begin
+          for (int j = 0; j < i; j++) begin
+            if (word[64 * i +: 64] == word[64 * j +: 64]) begin
+              repeated = 1;
+            end
+          end
+        end
+      end while (repeated);
+      return word;
+    endfunction
+
+    // operands that make an atomic write: a CAS compares equal to the lane
+    function logic [511:0] writing_operand(int opcode, logic [63:0] lane);
+      case (opcode)
+        OPCODE_SET: return distinct_lanes();
+        OPCODE_INCR: return delta_operand(random64());
+        OPCODE_DECR: return delta_operand(random_below(1000));
+        OPCODE_CAS: return cas_operands(lane, random64());
+        default: return '0;
+      endcase
+    endfunction
+
+    // the response that completes a head: its first response for a get or a
+    // set, the response to its write for an atomic
+    function int unsigned head_response(string name, int opcode, int unsigned since);
+      int index;
+      if (opcode == OPCODE_GET || opcode == OPCODE_SET) begin
+        foreach (engine.responses[i]) begin
+          if (engine.responses[i].key == name && !engine.responses[i].extra && engine.responses[i].transferred > since) begin
+            return engine.responses[i].transferred;
+          end
+        end
+        return 0;
+      end
+      index = engine.first_request(name, 1, since);
+      if (index < 0) begin
+        return 0;
+      end
+      return engine.response_after(engine.requests[index].tag, engine.requests[index].transferred);
+    endfunction
+
+    function void request_indices(string name, bit write, int unsigned since, ref int indices[$]);
+      indices.delete();
+      foreach (engine.requests[i]) begin
+        if (engine.requests[i].key == name && engine.requests[i].write == write && engine.requests[i].transferred >= since) begin
+          indices.push_back(i);
+        end
+      end
+    endfunction
+
+    // One head and one successor without contention. With the head's
+    // response transferred in cycle t, the successor shows at the ports in
+    // the cycle of the interface manual's table.
+    task successor_timing(int head_opcode, int successor_opcode, bit same_key);
+      key_t head_key;
+      key_t other_key;
+      key_t successor_key;
+      string head_name;
+      string successor_name;
+      string label;
+      logic [511:0] operand;
+      logic [31:0] successor_tag;
+      int unsigned since;
+      int unsigned t;
+      int unsigned expected;
+      bit atomic_head;
+      int index;
+
+      head_key = fresh_key();
+      other_key = fresh_key_in_bucket(bucket_of(head_key, reference.seed));
+      successor_key = same_key ? head_key : other_key;
+      head_name = key_name(head_key);
+      successor_name = key_name(successor_key);
+      engine.preload(head_key, random512());
+      engine.preload(other_key, random512());
+      engine.round_trip_key[head_name] = 40;
+      engine.round_trip_key[key_name(other_key)] = 40;
+      atomic_head = head_opcode inside {OPCODE_INCR, OPCODE_DECR, OPCODE_CAS};
+      label = $sformatf("%s behind %s on %s", operation_name(successor_opcode), operation_name(head_opcode),
+                        same_key ? string'("the same key") : string'("another key of its bucket"));
+
+      since = cycle;
+      operand = writing_operand(head_opcode, reference.words[head_name][63:0]);
+      void'(send(head_opcode, head_key, operand));
+      settle();
+      operand = writing_operand(successor_opcode, reference.words[successor_name][63:0]);
+      successor_tag = send(successor_opcode, successor_key, operand);
+      wait_idle();
+
+      t = head_response(head_name, head_opcode, since);
+      if (t == 0) begin
+        check_fail($sformatf("%s: the head has no response", label));
+        return;
+      end
+      if (same_key && successor_opcode == OPCODE_GET) begin
+        expected = t + (atomic_head ? 4 : 3);
+        expected_successors++;
+        if (engine.request_count(head_name, 0, t) != 0) begin
+          check_fail($sformatf("%s read the table instead of taking the head's word", label), successor_tag);
+        end
+        if (!reference.answer_cycle.exists(successor_tag)) begin
+          check_fail($sformatf("%s has no answer", label), successor_tag);
+        end else if (reference.answer_cycle[successor_tag] != expected) begin
+          check_fail($sformatf("%s answered in cycle t + %0d, expected t + %0d (t = %0d)", label,
+                               int'(reference.answer_cycle[successor_tag]) - int'(t), expected - t, t), successor_tag);
+        end
+        return;
+      end
+      if (same_key && successor_opcode != OPCODE_SET) begin
+        expected = t + (atomic_head ? 9 : 8);
+        expected_successors++;
+        if (engine.request_count(head_name, 0, t) != 0) begin
+          check_fail($sformatf("%s read the table instead of taking the head's word", label), successor_tag);
+        end
+      end else begin
+        expected = t + 4;
+      end
+      index = engine.first_request_after(successor_name, t);
+      if (index < 0) begin
+        check_fail($sformatf("%s sent no table request", label), successor_tag);
+      end else if (engine.requests[index].presented != expected) begin
+        check_fail($sformatf("%s: table %s presented in cycle t + %0d, expected t + %0d (t = %0d)", label,
+                             engine.requests[index].write ? "write" : "read", int'(engine.requests[index].presented) - int'(t), expected - t, t),
+                   successor_tag);
+      end
+    endtask
 
     // a chain of gets behind a head on one key
     task get_chain_case(int head_opcode);
@@ -493,21 +649,536 @@ package kvs_tests_pkg;
       wait_idle();
     endtask
 
+    // A hot key: gets behind one get head answer one a cycle from t + 3, and
+    // south_rsp_ready stays low while the word is handed along, up to the
+    // cycle in which the last successor leaves the capture register.
+    task hot_chain_case(int length);
+      key_t key;
+      string name;
+      logic [31:0] tags[$];
+      int unsigned since;
+      int unsigned t;
+      int unsigned first;
+      int unsigned last;
+      int answered;
+      real rate;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, distinct_lanes());
+      engine.round_trip_key[name] = 60;
+      since = cycle;
+      void'(send(OPCODE_GET, key));
+      for (int i = 0; i < length; i++) begin
+        tags.push_back(send(OPCODE_GET, key));
+      end
+      ready_low.delete();
+      record_ready = 1;
+      wait_idle();
+      record_ready = 0;
+
+      t = head_response(name, OPCODE_GET, since);
+      if (engine.request_count(name, 0, since) != 1 || engine.request_count(name, 1, since) != 0) begin
+        check_fail($sformatf("a chain of %0d gets behind one head sent %0d table reads and %0d writes, expected the head's read alone", length,
+                             engine.request_count(name, 0, since), engine.request_count(name, 1, since)));
+      end
+      answered = 0;
+      first = 0;
+      last = 0;
+      foreach (tags[i]) begin
+        if (reference.answer_cycle.exists(tags[i])) begin
+          answered++;
+          if (first == 0 || reference.answer_cycle[tags[i]] < first) begin
+            first = reference.answer_cycle[tags[i]];
+          end
+          if (reference.answer_cycle[tags[i]] > last) begin
+            last = reference.answer_cycle[tags[i]];
+          end
+          if (reference.answer_cycle[tags[i]] != t + 3 + i) begin
+            check_fail($sformatf("get %0d of a hot-key chain answered in cycle t + %0d, expected t + %0d (t = %0d)", i + 1,
+                                 int'(reference.answer_cycle[tags[i]]) - int'(t), 3 + i, t), tags[i]);
+          end
+        end
+      end
+      rate = answered > 0 ? real'(answered) / real'(last - first + 1) : 0.0;
+      $display("FIGURE chain_gets_per_cycle %0.2f", rate);
+      if (answered != length || rate < 1.0) begin
+        check_fail($sformatf("a hot-key chain of %0d gets answered %0.2f a cycle, the specification's rate is one a cycle", length, rate));
+      end
+      for (int unsigned c = t + 1; c <= t + length + 1; c++) begin
+        if (!ready_low.exists(c)) begin
+          check_fail($sformatf("south_rsp_ready high in cycle t + %0d while a chain of %0d gets hands its word along (t = %0d)", c - t, length, t));
+          break;
+        end
+      end
+      expected_successors += length;
+    endtask
+
+    // A response of another key presented while a chain hands its word
+    // along ends the chain at the next hand-over: that successor reads the
+    // table, and the response waits for at most the answers of the head and
+    // of one successor. Eight cycles leave room for the turn of the east
+    // register and the ready flop.
+    task interrupted_chain_case(int length, int delay);
+      key_t key;
+      key_t other_key;
+      string name;
+      string other_name;
+      int unsigned since;
+      int unsigned start;
+      int reads;
+
+      key = fresh_key();
+      other_key = fresh_key_in_bucket((bucket_of(key, reference.seed) + 256) % 512);
+      name = key_name(key);
+      other_name = key_name(other_key);
+      engine.preload(key, random512());
+      engine.preload(other_key, random512());
+      engine.hold_key[name] = 1;
+      engine.hold_key[other_name] = 1;
+      since = cycle;
+      void'(send(OPCODE_GET, key));
+      repeat (length) begin
+        void'(send(OPCODE_GET, key));
+      end
+      void'(send(OPCODE_GET, other_key));
+      settle();
+      wait_request(other_name);
+      wait_cycles(8);
+      start = cycle;
+      engine.release_key(name, start + 2);
+      engine.release_key(other_name, start + 2 + delay);
+      response_wait_limit = 8;
+      wait_idle();
+      response_wait_limit = 0;
+
+      reads = engine.request_count(name, 0, since);
+      if (reads != 2) begin
+        check_fail($sformatf("a chain of %0d gets met a waiting response %0d cycles after its head's: %0d table reads, expected 2 (the head and the successor at the next hand-over)",
+                             length, delay, reads));
+      end
+      foreach (engine.responses[i]) begin
+        if (engine.responses[i].key == other_name && engine.responses[i].transferred == engine.responses[i].presented) begin
+          check_fail("the response of another key was taken at once, so no chain held south_rsp_ready low");
+        end
+      end
+      expected_successors += length - 1;
+    endtask
+
+    // Responses to other keys, presented one after another while a head with
+    // a forward successor is outstanding, are taken one a cycle: only a
+    // response with the forward flag, and C holding one or a successor that
+    // it took, hold south_rsp_ready low.
+    task wait_owed(int count, int limit = 1000);
+      int unsigned start;
+      start = cycle;
+      while (engine.owed_count() < count) begin
+        tick();
+        if (cycle - start > limit) begin
+          check_fail($sformatf("bench: %0d table requests outstanding after %0d cycles, expected %0d", engine.owed_count(), limit, count));
+          return;
+        end
+      end
+    endtask
+
+    task response_rate_case(int count);
+      key_t head_key;
+      key_t key;
+      key_t others[$];
+      string head_name;
+      int bucket;
+      int waited;
+      int first_waiting;
+
+      head_key = fresh_key();
+      head_name = key_name(head_key);
+      engine.preload(head_key, random512());
+      engine.hold_key[head_name] = 1;
+      void'(send(OPCODE_GET, head_key));
+      void'(send(OPCODE_GET, head_key));
+      bucket = bucket_of(head_key, reference.seed);
+      for (int i = 0; i < count; i++) begin
+        key = fresh_key_in_bucket((bucket + 1 + 13 * i) % 512);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        others.push_back(key);
+        void'(send(OPCODE_GET, key));
+      end
+      settle();
+      wait_owed(count + 1);
+      foreach (others[i]) begin
+        engine.release_key(key_name(others[i]), cycle + 2);
+      end
+      wait_cycles(count + 20);
+      engine.release_key(head_name, cycle + 1);
+      wait_idle();
+
+      waited = 0;
+      first_waiting = 0;
+      foreach (engine.responses[i]) begin
+        foreach (others[j]) begin
+          if (engine.responses[i].key == key_name(others[j]) && engine.responses[i].transferred != engine.responses[i].presented) begin
+            if (waited == 0) begin
+              first_waiting = i;
+            end
+            waited++;
+          end
+        end
+      end
+      if (waited > 0) begin
+        check_fail($sformatf("%0d of %0d responses presented back to back waited for south_rsp_ready while a head with a forward successor was outstanding, the first presented in cycle %0d and taken in cycle %0d",
+                             waited, count, engine.responses[first_waiting].presented, engine.responses[first_waiting].transferred));
+      end
+      expected_successors++;
+    endtask
+
+    // set, mismatching CAS and get on one key: the set's whole word reaches
+    // the get through the CAS without a table access
+    task cas_word_case();
+      key_t key;
+      string name;
+      logic [511:0] value;
+      logic [31:0] cas_tag;
+      logic [31:0] get_tag;
+      int unsigned since;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.round_trip_key[name] = 40;
+      value = distinct_lanes();
+      since = cycle;
+      void'(send(OPCODE_SET, key, value));
+      cas_tag = send(OPCODE_CAS, key, cas_operands(~value[63:0], random64()));
+      get_tag = send(OPCODE_GET, key);
+      wait_idle();
+
+      if (engine.request_count(name, 0, since) != 0 || engine.request_count(name, 1, since) != 1) begin
+        check_fail($sformatf("set, mismatching CAS, get: %0d table reads and %0d writes, expected the set's write alone",
+                             engine.request_count(name, 0, since), engine.request_count(name, 1, since)), cas_tag);
+      end
+      if (!reference.answer_value.exists(cas_tag) || reference.answer_status[cas_tag] != STATUS_NOT_SWAPPED ||
+          reference.answer_value[cas_tag] != {448'd0, value[63:0]}) begin
+        check_fail("set, mismatching CAS, get: the CAS did not answer not swapped with the set's lane 0", cas_tag);
+      end
+      if (!reference.answer_value.exists(get_tag) || reference.answer_status[get_tag] != STATUS_HIT || reference.answer_value[get_tag] != value) begin
+        check_fail("set, mismatching CAS, get: the get did not answer hit with the set's whole word", get_tag);
+      end
+      expected_successors += 2;
+    endtask
+
+    // set, incr, incr, get on one key: each incr writes the whole word, lane
+    // 0 its result and lanes 1 to 7 the set's
+    task incr_word_case();
+      key_t key;
+      string name;
+      logic [511:0] words[3];
+      logic [63:0] deltas[2];
+      logic [31:0] tags[4];
+      int writes[$];
+      int reads[$];
+      int unsigned since;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.round_trip_key[name] = 40;
+      words[0] = distinct_lanes();
+      deltas[0] = random64();
+      deltas[1] = random64();
+      words[1] = words[0];
+      words[1][63:0] = words[0][63:0] + deltas[0];
+      words[2] = words[1];
+      words[2][63:0] = words[1][63:0] + deltas[1];
+      since = cycle;
+      tags[0] = send(OPCODE_SET, key, words[0]);
+      tags[1] = send(OPCODE_INCR, key, delta_operand(deltas[0]));
+      tags[2] = send(OPCODE_INCR, key, delta_operand(deltas[1]));
+      tags[3] = send(OPCODE_GET, key);
+      wait_idle();
+
+      request_indices(name, 0, since, reads);
+      request_indices(name, 1, since, writes);
+      if (reads.size() != 0) begin
+        check_fail($sformatf("set, incr, incr, get: %0d table reads, expected none", reads.size()), tags[1]);
+      end
+      if (writes.size() != 3) begin
+        check_fail($sformatf("set, incr, incr, get: %0d table writes, expected 3", writes.size()), tags[1]);
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          if (engine.requests[writes[i]].value != words[i]) begin
+            for (int lane = 0; lane < 8; lane++) begin
+              if (engine.requests[writes[i]].value[64 * lane +: 64] != words[i][64 * lane +: 64]) begin
+                check_fail($sformatf("set, incr, incr, get: write %0d has lane %0d %016h, expected %016h", i + 1, lane,
+                                     engine.requests[writes[i]].value[64 * lane +: 64], words[i][64 * lane +: 64]), tags[i]);
+                break;
+              end
+            end
+          end
+        end
+      end
+      for (int i = 1; i < 3; i++) begin
+        if (!reference.answer_value.exists(tags[i]) || reference.answer_status[tags[i]] != STATUS_STORED ||
+            reference.answer_value[tags[i]] != {448'd0, words[i][63:0]}) begin
+          check_fail($sformatf("set, incr, incr, get: incr %0d did not answer stored with its result", i), tags[i]);
+        end
+      end
+      if (!reference.answer_value.exists(tags[3]) || reference.answer_status[tags[3]] != STATUS_HIT || reference.answer_value[tags[3]] != words[2]) begin
+        check_fail("set, incr, incr, get: the get did not answer hit with the second incr's whole word", tags[3]);
+      end
+      expected_successors += 3;
+    endtask
+
+    // a get that misses hands the miss along: gets and atomics behind it
+    // answer miss without a table request
+    task miss_chain_case();
+      key_t key;
+      string name;
+      int opcodes[7] = '{OPCODE_GET, OPCODE_GET, OPCODE_INCR, OPCODE_GET, OPCODE_DECR, OPCODE_CAS, OPCODE_GET};
+      logic [31:0] tags[$];
+      int unsigned since;
+      int unsigned t;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.round_trip_key[name] = 40;
+      since = cycle;
+      tags.push_back(send(OPCODE_GET, key));
+      foreach (opcodes[i]) begin
+        tags.push_back(send(opcodes[i], key, writing_operand(opcodes[i], random64())));
+      end
+      wait_idle();
+
+      if (engine.request_count(name, 0, since) != 1 || engine.request_count(name, 1, since) != 0) begin
+        check_fail($sformatf("a get miss and %0d operations behind it: %0d table reads and %0d writes, expected the head's read alone",
+                             $size(opcodes), engine.request_count(name, 0, since), engine.request_count(name, 1, since)));
+      end
+      foreach (tags[i]) begin
+        if (!reference.answer_status.exists(tags[i]) || reference.answer_status[tags[i]] != STATUS_MISS) begin
+          check_fail($sformatf("operation %0d behind a get miss did not answer miss", i), tags[i]);
+        end
+      end
+      t = head_response(name, OPCODE_GET, since);
+      if (reference.answer_cycle.exists(tags[1]) && reference.answer_cycle[tags[1]] != t + 3) begin
+        check_fail($sformatf("get successor of a get miss answered in cycle t + %0d, expected t + 3 (t = %0d)",
+                             int'(reference.answer_cycle[tags[1]]) - int'(t), t), tags[1]);
+      end
+      expected_successors += $size(opcodes);
+    endtask
+
+    // A head answered with engine error leaves no word: its successor reads
+    // the table in cycle t + 4. The first successor fails on every attempt
+    // too, so the second one also reads; the two behind it take its word.
+    task failed_head_case();
+      key_t key;
+      string name;
+      logic [31:0] head_tag;
+      int reads[$];
+      int unsigned cycles[$];
+      int unsigned since;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.round_trip_key[name] = 30;
+      engine.add_error_rule(key, 0, 2 * (RETRY_LIMIT + 1));
+      since = cycle;
+      head_tag = send_failing(OPCODE_GET, key);
+      void'(send_failing(OPCODE_GET, key));
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_INCR, key, delta_operand(random64())));
+      void'(send(OPCODE_GET, key));
+      wait_idle();
+
+      request_indices(name, 0, since, reads);
+      engine.response_cycles(name, since, cycles);
+      if (reads.size() != 2 * (RETRY_LIMIT + 1) + 1 || cycles.size() < 2 * (RETRY_LIMIT + 1) + 1) begin
+        check_fail($sformatf("a failed head and a failed successor: %0d table reads and %0d responses, expected %0d reads",
+                             reads.size(), cycles.size(), 2 * (RETRY_LIMIT + 1) + 1), head_tag);
+        return;
+      end
+      for (int k = 1; k <= 2; k++) begin
+        if (engine.requests[reads[k * (RETRY_LIMIT + 1)]].presented != cycles[k * (RETRY_LIMIT + 1) - 1] + 4) begin
+          check_fail($sformatf("successor %0d behind a head answered engine error: table read presented in cycle t + %0d, expected t + 4", k,
+                               int'(engine.requests[reads[k * (RETRY_LIMIT + 1)]].presented) - int'(cycles[k * (RETRY_LIMIT + 1) - 1])), head_tag);
+        end
+      end
+      if (engine.request_count(name, 1, since) != 1) begin
+        check_fail($sformatf("a failed head and a failed successor: %0d table writes, expected the incr's alone", engine.request_count(name, 1, since)), head_tag);
+      end
+      expected_successors += 2;
+    endtask
+
+    // A chain of atomics and gets on one key hands its word along while sets
+    // on other keys write their value beats in P5, gets forwarded from them
+    // read in P5, and set successors on other keys are read by the station
+    // for their table writes. Responses of those keys that wait end the chain.
+    int hand_over_reads;
+    int hand_over_operations;
+
+    task hand_over_point(int offset);
+      key_t key;
+      key_t other;
+      key_t woken[$];
+      string name;
+      logic [511:0] value;
+      logic [63:0] deltas[2];
+      logic [63:0] lane;
+      int unsigned since;
+      int unsigned start;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.hold_key[name] = 1;
+      engine.round_trip_key[name] = 12;
+      value = distinct_lanes();
+      deltas[0] = random64();
+      deltas[1] = random_below(1000);
+      lane = value[63:0] + deltas[0];
+      since = cycle;
+      void'(send(OPCODE_SET, key, value));
+      void'(send(OPCODE_INCR, key, delta_operand(deltas[0])));
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_CAS, key, cas_operands(lane, random64())));
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_DECR, key, delta_operand(deltas[1])));
+      void'(send(OPCODE_GET, key));
+      for (int j = 0; j < 4; j++) begin
+        other = fresh_key();
+        engine.preload(other, random512());
+        engine.hold_key[key_name(other)] = 1;
+        engine.round_trip_key[key_name(other)] = 12;
+        woken.push_back(other);
+        void'(send(OPCODE_GET, other));
+        void'(send(OPCODE_SET, other, random512()));
+      end
+      settle();
+      wait_cycles(10);
+
+      start = cycle;
+      engine.release_key(name, start + 1 + offset);
+      foreach (woken[j]) begin
+        engine.release_key(key_name(woken[j]), start + 4 + offset + 6 * j);
+      end
+      for (int i = 0; i < 30; i++) begin
+        other = fresh_key();
+        void'(send(OPCODE_SET, other, random512()));
+        void'(send(OPCODE_GET, other));
+      end
+      wait_idle();
+      hand_over_reads += engine.request_count(name, 0, since);
+      hand_over_operations += 6;
+    endtask
+
+    // An operation in P4 in the cycle in which a successor that C took
+    // completes there: that successor is not live, so the operation becomes a
+    // new chain head. With its head's response in cycle t, the successor's
+    // answer leaves C in cycle t + 2. The offset places t against the beat one
+    // of the operation, which is in P4 four cycles after its beat register.
+    task capture_completion_point(int second_opcode, bit same_key, int offset);
+      key_t key;
+      key_t other;
+      key_t second_key;
+      string name;
+      logic [31:0] tag;
+      logic [511:0] operand;
+
+      key = fresh_key();
+      other = fresh_key_in_bucket(bucket_of(key, reference.seed));
+      second_key = same_key ? key : other;
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.preload(other, random512());
+      engine.hold_key[name] = 1;
+      void'(send(OPCODE_GET, key));
+      void'(send(OPCODE_GET, key));
+      wait_request(name);
+      settle();
+      wait_cycles(4);
+      operand = writing_operand(second_opcode, reference.words[key_name(second_key)][63:0]);
+      release_against_next_beat(name, offset, 0);
+      tag = send(second_opcode, second_key, operand);
+      wait_answer(tag);
+      wait_idle();
+      reached.push_back(int'(first_response_cycle(name)) + 2 - int'(reference.beat_one_cycle[tag]) - 5);
+    endtask
+
+    task capture_completion_sweep(int second_opcode, bit same_key);
+      reached.delete();
+      for (int offset = -2; offset <= 10; offset++) begin
+        capture_completion_point(second_opcode, same_key, offset);
+      end
+      $display("BENCH forward: %s %s behind a completion in the capture register, %0d to %0d cycles after its P4 cycle", operation_name(second_opcode),
+               same_key ? string'("on the same key") : string'("on another key of the bucket"), smallest(reached), largest(reached));
+    endtask
+
     task test_forward();
       forwarded_get_case(0);
       forwarded_get_case(1);
       forwarded_get_case(3);
       forwarded_get_case(12);
       $display("FIGURE fwd_get_cycles %0d", largest(latencies));
+      expected_forwarded = 4;
 
-      successor_case(OPCODE_SET);
-      successor_case(OPCODE_INCR);
-      successor_case(OPCODE_DECR);
-      successor_case(OPCODE_CAS);
+      // successor selection at the ports
+      successor_timing(OPCODE_GET, OPCODE_GET, 1);
+      successor_timing(OPCODE_GET, OPCODE_SET, 1);
+      successor_timing(OPCODE_GET, OPCODE_INCR, 1);
+      successor_timing(OPCODE_GET, OPCODE_DECR, 1);
+      successor_timing(OPCODE_GET, OPCODE_CAS, 1);
+      successor_timing(OPCODE_GET, OPCODE_GET, 0);
+      successor_timing(OPCODE_GET, OPCODE_INCR, 0);
+      successor_timing(OPCODE_SET, OPCODE_INCR, 1);
+      successor_timing(OPCODE_SET, OPCODE_CAS, 1);
+      successor_timing(OPCODE_SET, OPCODE_SET, 1);
+      successor_timing(OPCODE_SET, OPCODE_GET, 0);
+      successor_timing(OPCODE_INCR, OPCODE_GET, 1);
+      successor_timing(OPCODE_CAS, OPCODE_GET, 1);
+      successor_timing(OPCODE_DECR, OPCODE_INCR, 1);
+      successor_timing(OPCODE_INCR, OPCODE_CAS, 1);
+      successor_timing(OPCODE_INCR, OPCODE_SET, 1);
 
+      // chains on one key
       get_chain_case(OPCODE_GET);
       get_chain_case(OPCODE_INCR);
       get_chain_case(OPCODE_SET);
+      expected_successors += 12;
+      expected_forwarded += 6;
+      hot_chain_case(20);
+      interrupted_chain_case(20, 8);
+      response_rate_case(20);
+      cas_word_case();
+      incr_word_case();
+      miss_chain_case();
+      failed_head_case();
+
+      reference.forwarded_known = 1;
+      reference.forwarded_exact = expected_forwarded;
+      reference.successors_known = 1;
+      reference.successors_exact = expected_successors;
+      read_counters();
+      reference.forwarded_known = 0;
+      reference.successors_known = 0;
+
+      // completions in the capture register against P4
+      engine.round_trip_low = 30;
+      engine.round_trip_high = 30;
+      capture_completion_sweep(OPCODE_GET, 1);
+      capture_completion_sweep(OPCODE_GET, 0);
+      capture_completion_sweep(OPCODE_SET, 1);
+      capture_completion_sweep(OPCODE_INCR, 1);
+      engine.round_trip_low = ROUND_TRIP;
+      engine.round_trip_high = ROUND_TRIP;
+
+      // hand-overs against the value ports
+      hand_over_reads = 0;
+      hand_over_operations = 0;
+      for (int offset = 0; offset < 9; offset++) begin
+        hand_over_point(offset);
+      end
+      $display("BENCH forward: %0d of %0d chain operations took their head's word against value port traffic", hand_over_operations - hand_over_reads,
+               hand_over_operations);
+      read_counters();
     endtask
 
     // review: a directed case for each finding of the design review that the
@@ -1028,6 +1699,92 @@ package kvs_tests_pkg;
       reset_block(low_cycles);
     endtask
 
+    // reset while a chain of gets hands its word along, with table requests
+    // of other keys outstanding whose responses come in the drain window
+    int chain_answered;
+
+    task wait_response(string name, int limit = 1000);
+      int unsigned start;
+      start = cycle;
+      while (engine.last_response_cycle(name) == 0) begin
+        tick();
+        if (cycle - start > limit) begin
+          check_fail($sformatf("no table response for key %s within %0d cycles", name, limit));
+          return;
+        end
+      end
+    endtask
+
+    task chain_reset_case(int length);
+      key_t key;
+      string name;
+      logic [31:0] tags[$];
+      int unsigned t;
+      int unsigned since;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      east_ready_percent = 100;
+      engine.round_trip_low = 150;
+      engine.round_trip_high = 300;
+      start_shadow();
+      reset_traffic(40);
+      engine.hold_key[name] = 1;
+      void'(send(OPCODE_GET, key));
+      for (int i = 0; i < length; i++) begin
+        tags.push_back(send(OPCODE_GET, key));
+      end
+      wait_request(name);
+      settle();
+      wait_cycles(8);
+      engine.release_key(name, cycle + 1);
+      wait_response(name);
+      t = engine.last_response_cycle(name);
+      use_shadow = 0;
+
+      // The reset register samples rst_n low at edge R = t + 7, so the
+      // answers of the chain at edges t + 3 to R + 2 are the last ones.
+      wait_until(t + 6);
+      if (engine.owed_count() == 0) begin
+        check_fail("bench: no table request outstanding at the reset in a chain");
+      end
+      reset_in_traffic(4);
+      chain_answered = 0;
+      foreach (tags[i]) begin
+        if (reference.answer_cycle.exists(tags[i])) begin
+          chain_answered++;
+        end
+      end
+      if (chain_answered != 7) begin
+        check_fail($sformatf("%0d of a chain's %0d gets answered before a reset at edge t + 7, expected 7 (edges t + 3 to t + 9)",
+                             chain_answered, length));
+      end
+      wait_drain_end();
+      wait_cycles(3);
+      check_first_access();
+      wait_idle();
+
+      // the same chain after the reset, alone, then other traffic
+      engine.round_trip_low = 20;
+      engine.round_trip_high = 80;
+      since = cycle;
+      void'(send(OPCODE_GET, key));
+      repeat (length) begin
+        void'(send(OPCODE_GET, key));
+      end
+      wait_idle();
+      if (engine.request_count(name, 0, since) != 1) begin
+        check_fail($sformatf("after the reset, a chain of %0d gets behind one head sent %0d table reads, expected 1", length,
+                             engine.request_count(name, 0, since)));
+      end
+      read_counters();
+      start_shadow();
+      reset_traffic(200);
+      wait_idle();
+      use_shadow = 0;
+    endtask
+
     task test_reset();
       for (int i = 0; i < 200; i++) begin
         pool.push_back(fresh_key());
@@ -1084,6 +1841,9 @@ package kvs_tests_pkg;
       reset_traffic(200);
       wait_idle();
       use_shadow = 0;
+
+      // reset in the middle of a chain
+      chain_reset_case(20);
     endtask
 
     // backpressure: random valid and ready on every port, late responses,

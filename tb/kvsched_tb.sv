@@ -212,7 +212,15 @@ module kvsched_tb;
     request_previous = south_req_data;
 
     // south responses
+    if (bench.record_ready && south_rsp_ready !== 1'b1) begin
+      bench.ready_low[cycle] = 1;
+    end
     if (response_presented && south_rsp_ready === 1'b1) begin
+      if (bench.response_wait_limit > 0 && cycle - presented_response.presented > bench.response_wait_limit) begin
+        check_fail($sformatf("response to station tag %0d presented in cycle %0d was taken %0d cycles later, the bound is %0d",
+                             presented_response.data[5:0], presented_response.presented, cycle - presented_response.presented,
+                             bench.response_wait_limit));
+      end
       bench.engine.response_taken(presented_response, cycle, drain_window);
       response_taken = 1;
       last_progress = cycle;
@@ -274,6 +282,7 @@ module kvsched_tb;
       choice = bench.engine.choose(cycle + 1);
       if (choice >= 0) begin
         presented_response = bench.engine.waiting[choice];
+        presented_response.presented = cycle + 1;
         bench.engine.waiting.delete(choice);
         response_presented = 1;
       end

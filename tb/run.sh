@@ -3,12 +3,13 @@
 # RUN is a run name such as test=review or test=backpressure,seed=2; without
 # one every run of the bench is built and run in Verilator. --rtl takes the
 # design from another folder, such as an export of a commit, and --design
-# replaces the top by another, such as a bad input from tests/cases.
+# replaces the top by another, such as a bad input from tests/cases. BENCH_BUILD
+# names the build folder (build/tb by default).
 set -eu
 cd "$(dirname "$0")/.."
 
 runs_all="test=workload test=random test=forward test=review test=issues test=reset test=backpressure test=backpressure,seed=2 test=errors test=config test=entries test=age"
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 design=""
 rtl=rtl
 if [ "${1:-}" = "--rtl" ]; then
