@@ -70,6 +70,7 @@ endif
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export MACRO_CLOCK_ADVANCE = 60
+export GATE_SKEW_MARGIN = 25
 
 # Port budgets follow the tree, so the constraints are read again after it (under a name of their own, since the
 # flow unsets SDC_FILE by then) and timing is repaired in the hook. The make include of the layout tool may wrap

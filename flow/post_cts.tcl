@@ -206,6 +206,35 @@ report_tns
 # setup repair
 repair_timing_helper -setup
 
+# late clock gates
+# The gates behind the pipeline advance take the response pins' late paths on their enables, while the tree clocks
+# each gate ahead of its registers by the depth of its own branch. A gate whose enable still misses by less than
+# GATE_SKEW_MARGIN ps gets one buffer on its clock input for each 15 ps, up to three, which moves its registers as
+# well. Paths out of those registers keep over 40 ps (runs/forwarding_closure.rst), and hold repair follows.
+set gate_margin $::env(GATE_SKEW_MARGIN)
+set skew_master BUFx2_ASAP7_75t_L
+set skewed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]
+  if {$slack eq "" || $slack >= $gate_margin} {
+    continue
+  }
+  set count [expr {min(3, int(ceil(($gate_margin - $slack) / 15.0)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $skew_master -load_pins [get_pins "[$inst getName]/CLK"] -buffer_name gate_skew -net_name gate_skew
+  }
+  puts [format "late clock gate: %s enable slack %.1f ps, %d clock buffers" [$inst getName] $slack $count]
+  incr skewed
+}
+puts "late clock gate: $skewed gates"
+if {$skewed > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+}
+
 # hold repair
 # Hold buffers are counted by name: every buffer that hold repair adds is new to the database.
 set before [dict create]
