@@ -4,7 +4,7 @@ CC ?= cc
 THREADS ?= 4
 LIMIT ?= 300
 
-# a run is model:constant:value:message; a run with a message must fail with it
+# a run is model:constant:value:message; a run with a message must fail with it, and one without must pass
 .PHONY: model rumur-present one clean
 
 model: rumur-present
@@ -12,11 +12,13 @@ model: rumur-present
 	@rm -f $(BUILD)/summary.txt
 	@$(MAKE) --no-print-directory one RUN="south_protocol:::"
 	@$(MAKE) --no-print-directory one RUN="pipeline:::"
+	@$(MAKE) --no-print-directory one RUN="pipeline:TWO_CHAINS:true:"
 	@$(MAKE) --no-print-directory one RUN="south_protocol:DUPLICATE_TO_OUTSTANDING:true:does not own the request"
 	@$(MAKE) --no-print-directory one RUN="south_protocol:DRAIN:1:still outstanding after the drain window"
 	@$(MAKE) --no-print-directory one RUN="pipeline:WHOLE_WORD_TO_ATOMIC:false:arrival.order"
 	@$(MAKE) --no-print-directory one RUN="pipeline:STATUS_IN_FAST_PATH:false:arrival.order"
 	@$(MAKE) --no-print-directory one RUN="pipeline:STATION_READ_PRIORITY:false:deadlock: work left and no progress"
+	@$(MAKE) --no-print-directory one RUN="pipeline:HOLD_FOR_CAPTURE_ANSWER:false:waiting entry has a reserved predecessor"
 	@cat $(BUILD)/summary.txt
 
 rumur-present:

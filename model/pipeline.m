@@ -1,18 +1,31 @@
 const
-  ENTRIES: 2;
+  -- one chain holds both keys in bucket 0; two chains give each key its own bucket and a third entry, so that a
+  -- response can wait while the capture register hands a word along
+  TWO_CHAINS: false;
+
+  ENTRIES: TWO_CHAINS ? 3 : 2;
   KEYS: 2;
   BUCKETS: 2;
   RETRY_LIMIT: 1;
-  OPERATIONS: 5;
+  OPERATIONS: TWO_CHAINS ? 4 : 5;
   WAIT_BOUND: 2;
 
+  -- four as built; three beside three entries, so that a CAS successor can find fewer than two free
+  CAS_REGISTERS: TWO_CHAINS ? 3 : 4;
+
+  -- operations whose every table request fails, at most this many in a run
+  FAILING_LIMIT: 1;
+
   -- key 1 shares bucket 0 with key 0 when true
-  SHARED_BUCKET: true;
+  SHARED_BUCKET: !TWO_CHAINS;
 
   -- rule switches: false gives the rule as first planned
   WHOLE_WORD_TO_ATOMIC: true;
   STATUS_IN_FAST_PATH: true;
   STATION_READ_PRIORITY: true;
+
+  -- false gives the rule as the specification first stated it
+  HOLD_FOR_CAPTURE_ANSWER: true;
 
 type
   Entry: 0..ENTRIES-1;
@@ -21,18 +34,32 @@ type
   Retry: 0..RETRY_LIMIT;
   Wait: 0..WAIT_BOUND;
   Count: 0..OPERATIONS;
+  Failing: 0..FAILING_LIMIT;
+  Holders: 0..ENTRIES;
+  Phase: 0..1;
+  Step: 1..3;
 
-  -- word 0 is what an operand beat leaves in the upper lanes, word 1 the initial table word
+  -- word 0 is what an operand beat leaves in the upper lanes, word 1 the initial word of key 1, word 2 a set's word
   Word: 0..2;
   Lane: 0..1;
   Value: record
+    present: boolean;
     word: Word;
     lane: Lane;
   end;
 
   Opcode: enum { GET, SET, CAS };
-  EntryState: enum { FREE, NEW, WAITING, READY, COMPUTE, ANSWER, READING, WRITING };
+  EntryState: enum { FREE, NEW, WAITING, READY, READING, WRITING, COMPUTE, DONE };
   Decision: enum { HEAD, LINKED, FORWARDED };
+
+  -- what the capture register or the skid entry holds
+  --   plain: an answer whose entry is already released
+  --   silent: an error that is retried, which leaves without an answer
+  --   flagged: a completed head with forward next, which hands its word on when its answer leaves
+  --   atomic: an atomic with a word to compute on, from its table read or from its head
+  --   stored atomic: an atomic write without forward next, freed when its answer is formed
+  --   successor: a get, or an atomic given a miss, that took its head's word
+  Content: enum { PLAIN, SILENT, FLAGGED, ATOMIC, STORED_ATOMIC, SUCCESSOR };
 
   Operation: record
     opcode: Opcode;
@@ -40,15 +67,17 @@ type
     data: Value;
     compare: Lane;
     expect: Value;
+    failing: boolean;
   end;
 
   EntryRecord: record
     state: EntryState;
     operation: Operation;
     bucket: Bucket;
+    phase: Phase;
     has_next: boolean;
     next: Entry;
-    same: boolean;
+    forward_next: boolean;
     retries: Retry;
   end;
 
@@ -92,6 +121,22 @@ type
     data: Value;
   end;
 
+  Response: record
+    valid: boolean;
+    tag: Entry;
+    failed: boolean;
+  end;
+
+  Capture: record
+    valid: boolean;
+    content: Content;
+    entry: Entry;
+    word: Value;
+    flag: boolean;
+    taken: boolean;
+    step: Step;
+  end;
+
 var
   station: array [Entry] of EntryRecord;
   older: array [Entry] of array [Entry] of boolean;
@@ -102,11 +147,20 @@ var
   p3: Stage3;
   p4: Stage4;
   p5: Stage5;
+  p6_answer: boolean;
   requests: array [Entry] of Request;
+  presented: Response;
+  rsp_ready: boolean;
+  refused: boolean;
+  capture: Capture;
+  skid: Capture;
+  east_turn_p6: boolean;
   table: array [Key] of Value;
   reference: array [Key] of Value;
   waited: Wait;
   arrived: Count;
+  answered: Count;
+  failing: Failing;
 
 function bucket_of(k: Key): Bucket;
 begin
@@ -116,9 +170,18 @@ begin
   return k;
 end;
 
+function swaps(o: Operation; v: Value): boolean;
+begin
+  return v.present & v.lane = o.compare;
+end;
+
+-- the word that an operation leaves, run alone in arrival order; a failing operation changes nothing
 function after(o: Operation): Value;
 var v: Value;
 begin
+  if o.failing then
+    return o.expect;
+  end;
   switch o.opcode
   case GET:
     return o.expect;
@@ -126,11 +189,34 @@ begin
     return o.data;
   case CAS:
     v := o.expect;
-    if v.lane = o.compare then
+    if swaps(o, v) then
       v.lane := 1 - o.compare;
     end;
     return v;
   end;
+end;
+
+function holds_register(r: EntryRecord): boolean;
+begin
+  if r.state = FREE then
+    return false;
+  end;
+  return r.operation.opcode = CAS
+         & ((r.state = READING & r.phase = 0) | r.state = COMPUTE | r.state = DONE
+            | (r.phase = 1 & (r.state = READY | r.state = WRITING)));
+end;
+
+function empty_capture(): Capture;
+var c: Capture;
+begin
+  undefine c;
+  c.valid := false;
+  return c;
+end;
+
+function live(r: EntryRecord): boolean;
+begin
+  return r.state != FREE & r.state != DONE;
 end;
 
 procedure clear_entry(e: Entry);
@@ -138,13 +224,25 @@ begin
   station[e].state := FREE;
   undefine station[e].operation;
   undefine station[e].bucket;
+  undefine station[e].phase;
   undefine station[e].has_next;
   undefine station[e].next;
-  undefine station[e].same;
+  undefine station[e].forward_next;
   undefine station[e].retries;
   for i: Entry do
     older[e][i] := false;
     older[i][e] := false;
+  end;
+end;
+
+-- a completed entry stays done while a forwarded get still reads its slot
+procedure release(e: Entry);
+begin
+  if hold[e] then
+    station[e].state := DONE;
+    station[e].forward_next := false;
+  else
+    clear_entry(e);
   end;
 end;
 
@@ -156,60 +254,44 @@ begin
   undefine requests[e].data;
 end;
 
-procedure check_answer(o: Operation; v: Value);
+-- the successor is found from the status flops at the start of the cycle
+procedure wake(r: EntryRecord);
 begin
-  if o.opcode = GET then
-    assert v = o.expect "get answer differs from arrival-order value";
+  if r.has_next then
+    assert station[r.next].state = WAITING "woken successor not waiting";
+    cover "a successor on another key is woken"
+      TWO_CHAINS | station[r.next].operation.key != r.operation.key;
+    station[r.next].state := READY;
   end;
 end;
 
--- forward copy into the successor's own slot; p5 may not have written it yet
-procedure forward_copy(s: Entry; v: Value);
-var merged: Value;
+procedure send(e: Entry; write: boolean; data: Value);
+var k: Key;
 begin
-  if station[s].operation.opcode = CAS & !WHOLE_WORD_TO_ATOMIC then
-    if p5.valid & p5.entry = s & !p5.written then
-      merged.word := 0;
-    else
-      merged.word := slot[s].word;
-    end;
-    merged.lane := v.lane;
-    slot[s] := merged;
+  k := station[e].operation.key;
+  assert !exists i: Entry do i != e & requests[i].valid & requests[i].key = k endexists
+    "table request sent while an earlier request on its key is outstanding";
+  requests[e].valid := true;
+  requests[e].key := k;
+  requests[e].write := write;
+  if write then
+    requests[e].data := data;
+    station[e].state := WRITING;
   else
-    slot[s] := v;
-  end;
-  if p5.valid & p5.entry = s then
-    p5.written := true;
+    undefine requests[e].data;
+    station[e].state := READING;
   end;
 end;
 
--- returns true when the completion writes a successor's slot
-function wake(e: Entry; forward: Value): boolean;
-var s: Entry;
+function may_fail(e: Entry): boolean;
 begin
-  if !station[e].has_next then
-    return false;
-  end;
-  s := station[e].next;
-  assert station[s].state = WAITING | station[s].state = NEW "successor not waiting";
-  if station[s].same & station[s].operation.opcode = GET then
-    forward_copy(s, forward);
-    station[s].state := ANSWER;
-    return true;
-  elsif station[s].same & station[s].operation.opcode = CAS then
-    forward_copy(s, forward);
-    station[s].state := COMPUTE;
-    return true;
-  else
-    station[s].state := READY;
-    return false;
-  end;
+  return !STATUS_IN_FAST_PATH | station[e].retries < RETRY_LIMIT | station[e].operation.failing;
 end;
 
-function ready(e: Entry; state: EntryState): boolean;
+-- a failing atomic may still read, and then fails its write
+function may_succeed(e: Entry): boolean;
 begin
-  return (state = READY | state = COMPUTE | state = ANSWER)
-         & !(p5.valid & p5.decision != FORWARDED & p5.entry = e);
+  return !station[e].operation.failing | (station[e].operation.opcode = CAS & !requests[e].write);
 end;
 
 startstate
@@ -218,6 +300,7 @@ begin
     clear_entry(e);
     clear_request(e);
     hold[e] := false;
+    slot[e].present := false;
     slot[e].word := 0;
     slot[e].lane := 0;
   end;
@@ -225,151 +308,318 @@ begin
     bucket_table[b].valid := false;
     undefine bucket_table[b].tail;
   end;
+
+  -- key 0 starts absent and the others present, so that misses and hits are both handed on
+  table[0].present := false;
+  table[0].word := 0;
+  table[0].lane := 0;
   for k: Key do
-    table[k].word := 1;
-    table[k].lane := 0;
+    if k != 0 then
+      table[k].present := true;
+      table[k].word := 1;
+      table[k].lane := 0;
+    end;
     reference[k] := table[k];
   end;
+
+  undefine p2;
   p2.valid := false;
-  undefine p2.operation;
+  undefine p3;
   p3.valid := false;
-  undefine p3.operation;
-  undefine p3.read;
+  undefine p4;
   p4.valid := false;
-  undefine p4.operation;
-  undefine p4.has_tail;
-  undefine p4.tail;
-  undefine p4.same;
-  undefine p4.tail_is_set;
+  undefine p5;
   p5.valid := false;
-  undefine p5.operation;
-  undefine p5.decision;
-  undefine p5.entry;
-  undefine p5.written;
+  p6_answer := false;
+  undefine presented;
+  presented.valid := false;
+  rsp_ready := true;
+  refused := false;
+  capture := empty_capture();
+  skid := empty_capture();
+  east_turn_p6 := true;
   waited := 0;
   arrived := 0;
+  answered := 0;
+  failing := 0;
 end;
 
--- one clock cycle: an optional west arrival and an optional south response
-ruleset arrive: boolean; opcode: Opcode; key: Key;
-        respond: boolean; tag: Entry; fail: boolean do
+-- one clock cycle: an optional west arrival and an optional new south response from the engine
+ruleset arrive: boolean; opcode: Opcode; key: Key; fails: boolean;
+        respond: boolean; tag: Entry; failed: boolean do
 rule "cycle"
-  (arrive | (opcode = GET & key = 0))
+  (arrive | (opcode = GET & key = 0 & !fails))
   & (arrive -> arrived < OPERATIONS)
-  & (respond -> requests[tag].valid & (!fail | station[tag].retries < RETRY_LIMIT | !STATUS_IN_FAST_PATH))
-  & (!respond -> (tag = 0 & !fail))
+  & (fails -> failing < FAILING_LIMIT)
+  & (respond -> !presented.valid & requests[tag].valid
+                & (failed -> may_fail(tag)) & (!failed -> may_succeed(tag)))
+  & (!respond -> (tag = 0 & !failed))
 ==>
 var
   before: array [Entry] of EntryRecord;
+  hold_before: array [Entry] of boolean;
+  slot_before: array [Entry] of Value;
+  slot_written: array [Entry] of boolean;
   start2: Stage2;
   start3: Stage3;
   start4: Stage4;
   start5: Stage5;
+  c: Capture;
+  skid_before: Capture;
+  p6_before: boolean;
+  ready_before: boolean;
+  incoming: Capture;
+  handed: Capture;
   completing: array [Entry] of boolean;
-  write_port: boolean;
-  header_port: boolean;
+  capture_completing: array [Entry] of boolean;
+  loaded: array [Entry] of boolean;
+  held: Holders;
+  c_answer: boolean;
+  c_silent: boolean;
+  c_read: boolean;
+  c_write: boolean;
+  c_swap: boolean;
+  c_taken: boolean;
+  p6_taken: boolean;
+  c_leaves: boolean;
+  transfer: boolean;
+  transfer_tag: Entry;
   south_port: boolean;
   stall: boolean;
   candidate: boolean;
   chosen: Entry;
   granted: boolean;
+  needs_value: boolean;
   key_read: boolean;
-  value_read: boolean;
-  p5_moves: boolean;
+  p5_value_read: boolean;
+  p5_empties: boolean;
+  p6_loads: boolean;
   p4_moves: boolean;
   p3_moves: boolean;
   p2_moves: boolean;
   p4_writes: boolean;
   p4_entry: Entry;
-  live: boolean;
+  tail_live: boolean;
   found: boolean;
+  take: boolean;
+  hand_over: boolean;
+  head: Entry;
+  successor: Entry;
   e: Entry;
   v: Value;
+  w: Value;
   o: Operation;
-  returned: Value;
   next_p4: Stage4;
   next_p3: Stage3;
 begin
   before := station;
+  hold_before := hold;
+  slot_before := slot;
   start2 := p2;
   start3 := p3;
   start4 := p4;
   start5 := p5;
+  c := capture;
+  skid_before := skid;
+  p6_before := p6_answer;
+  ready_before := rsp_ready;
+  incoming := empty_capture();
+  handed := empty_capture();
+  south_port := false;
+  stall := false;
+  held := 0;
   for i: Entry do
     completing[i] := false;
+    slot_written[i] := false;
+    loaded[i] := !(p5.valid & p5.decision != FORWARDED & p5.entry = i & !p5.written);
+    if holds_register(before[i]) then
+      held := held + 1;
+    end;
   end;
-  write_port := false;
-  header_port := false;
-  south_port := false;
 
-  -- south response, with the fast path
+  -- capture register: its port use and its answer in this cycle, from its own flops
+  c_answer := false;
+  c_silent := false;
+  c_read := false;
+  c_write := false;
+  c_swap := false;
+  if c.valid then
+    switch c.content
+    case PLAIN:
+      c_answer := true;
+    case SILENT:
+      c_silent := true;
+    case FLAGGED:
+      o := before[c.entry].operation;
+      c_read := o.opcode != GET;
+      c_answer := o.opcode != CAS | c.step >= 2;
+    case STORED_ATOMIC:
+      c_read := c.step = 1;
+      c_answer := c.step >= 2;
+    case ATOMIC:
+      o := before[c.entry].operation;
+      c_read := c.step = 1;
+      if c.step = 3 then
+        c_swap := swaps(o, c.word);
+        c_write := c_swap;
+        c_silent := c_swap;
+        c_answer := !c_swap;
+      end;
+    case SUCCESSOR:
+      c_answer := true;
+    end;
+  end;
+
+  -- east answer register: P6 and C by turns when both have an answer
+  if p6_answer & c_answer then
+    cover "P6 and C offer answers in the same cycle" true;
+    p6_taken := east_turn_p6;
+    c_taken := !east_turn_p6;
+    east_turn_p6 := !east_turn_p6;
+  else
+    p6_taken := p6_answer;
+    c_taken := c_answer;
+  end;
+  c_leaves := c.valid & (c_taken | c_silent);
+
+  -- an answer formed in C completes its entry when the east register takes it
+  for i: Entry do
+    capture_completing[i] := c_answer & (c.content = ATOMIC | c.content = SUCCESSOR) & c.entry = i;
+  end;
+  if p6_answer & !p6_taken then
+    stall := true;
+  end;
+  if p6_taken then
+    assert answered < arrived "answer without an operation";
+    answered := answered + 1;
+  end;
+  if c_taken then
+    assert answered < arrived "answer without an operation";
+    answered := answered + 1;
+  end;
+
+  -- engine response, transferred while south_rsp_ready is high
   if respond then
-    e := tag;
-    returned := table[requests[tag].key];
-    if fail & STATUS_IN_FAST_PATH then
+    presented.valid := true;
+    presented.tag := tag;
+    presented.failed := failed;
+  end;
+  transfer := presented.valid & rsp_ready;
+  if transfer then
+    e := presented.tag;
+    transfer_tag := e;
+    o := station[e].operation;
+    incoming.valid := true;
+    incoming.step := 1;
+    if presented.failed & STATUS_IN_FAST_PATH & station[e].retries < RETRY_LIMIT then
       station[e].retries := station[e].retries + 1;
       station[e].state := READY;
-    elsif fail then
+      incoming.content := SILENT;
+    elsif presented.failed & STATUS_IN_FAST_PATH then
+      -- last attempt: answered engine error, and no word is handed on
+      assert o.failing "engine error for an operation that the engine completes";
+      cover "a head with forward next ends with engine error" station[e].forward_next;
+      completing[e] := true;
+      wake(before[e]);
+      release(e);
+      incoming.content := PLAIN;
+    elsif presented.failed then
       -- the fast path sees only valid and tag, so the entry is released and the retry is lost
-      header_port := true;
-      write_port := wake(e, slot[e]);
       completing[e] := true;
-      clear_entry(e);
+      wake(before[e]);
+      release(e);
+      incoming.content := PLAIN;
     elsif requests[e].write then
-      assert table[requests[e].key] = station[e].operation.expect "write reaches the table out of arrival order";
-      assert requests[e].data = after(station[e].operation) "value written south differs from arrival-order value";
-      table[requests[e].key] := requests[e].data;
-      header_port := true;
-      write_port := wake(e, requests[e].data);
+      assert table[o.key] = o.expect "write reaches the table out of arrival order";
+      assert requests[e].data = after(o) "value written south differs from arrival-order value";
+      table[o.key] := requests[e].data;
       completing[e] := true;
-      clear_entry(e);
-    elsif station[e].operation.opcode = GET then
-      check_answer(station[e].operation, returned);
-      header_port := true;
-      write_port := wake(e, returned);
-      completing[e] := true;
-      clear_entry(e);
+      if station[e].forward_next then
+        station[e].state := DONE;
+        incoming.content := FLAGGED;
+        incoming.entry := e;
+      elsif o.opcode = CAS then
+        wake(before[e]);
+        station[e].state := DONE;
+        incoming.content := STORED_ATOMIC;
+        incoming.entry := e;
+      else
+        wake(before[e]);
+        release(e);
+        incoming.content := PLAIN;
+      end;
     else
-      -- atomic head read: the returned word lands in its own slot
-      slot[e] := returned;
-      write_port := true;
-      station[e].state := COMPUTE;
+      v := table[o.key];
+      if o.opcode = GET then
+        assert v = o.expect "get answer differs from arrival-order value";
+        completing[e] := true;
+        if station[e].forward_next then
+          station[e].state := DONE;
+          incoming.content := FLAGGED;
+          incoming.entry := e;
+          incoming.word := v;
+        else
+          wake(before[e]);
+          release(e);
+          incoming.content := PLAIN;
+        end;
+      elsif !v.present then
+        -- an atomic read miss completes and wakes, forward next or not
+        assert !o.expect.present "atomic miss differs from arrival-order value";
+        completing[e] := true;
+        wake(before[e]);
+        release(e);
+        incoming.content := PLAIN;
+      else
+        station[e].state := COMPUTE;
+        incoming.content := ATOMIC;
+        incoming.entry := e;
+        incoming.word := v;
+        incoming.flag := station[e].forward_next;
+        incoming.taken := false;
+      end;
     end;
-    clear_request(tag);
+    clear_request(e);
+    presented.valid := false;
+    undefine presented.tag;
+    undefine presented.failed;
   end;
 
-  -- oldest station entry that was ready at the start of the cycle
+  -- oldest eligible station entry, from the flops at the start of the cycle
   candidate := false;
   for i: Entry do
-    if ready(i, before[i].state) then
-      if !exists j: Entry do j != i & ready(j, before[j].state) & older[j][i] endexists then
+    if before[i].state = READY & loaded[i]
+       & !(before[i].operation.opcode = CAS & before[i].phase = 0 & held = CAS_REGISTERS) then
+      if !exists j: Entry do
+           j != i & before[j].state = READY & loaded[j] & older[j][i]
+           & !(before[j].operation.opcode = CAS & before[j].phase = 0 & held = CAS_REGISTERS)
+         endexists then
         candidate := true;
         chosen := i;
       end;
     end;
   end;
 
-  -- pipeline read-port use this cycle
+  -- read-port use of the pipeline in this cycle
   key_read := p3.valid & p3.read.valid;
-  value_read := p5.valid & p5.decision = FORWARDED;
+  p5_value_read := p5.valid & p5.decision = FORWARDED;
 
   granted := false;
-  stall := false;
   if candidate then
     granted := true;
-    if station[chosen].state = ANSWER then
-      granted := !header_port & !(write_port & station[chosen].has_next);
-    elsif station[chosen].state = COMPUTE then
-      granted := !write_port;
+    needs_value := before[chosen].operation.opcode = SET | before[chosen].phase = 1;
+    if needs_value & c_read then
+      -- the capture register wins the value read port and the read stage replays
+      granted := false;
     end;
-    if granted & station[chosen].state != ANSWER & key_read then
+    if granted & key_read then
       if STATION_READ_PRIORITY then
         stall := true;
       else
         granted := false;
       end;
     end;
-    if granted & (station[chosen].state != READY | station[chosen].operation.opcode != GET) & value_read then
+    if granted & needs_value & p5_value_read then
       if STATION_READ_PRIORITY then
         stall := true;
       else
@@ -380,42 +630,8 @@ begin
 
   if granted then
     e := chosen;
-    switch station[e].state
-    case ANSWER:
-      check_answer(station[e].operation, slot[e]);
-      if wake(e, slot[e]) then
-        write_port := true;
-      end;
-      completing[e] := true;
-      clear_entry(e);
-    case COMPUTE:
-      o := station[e].operation;
-      assert slot[e].lane = o.expect.lane "atomic old value differs from arrival-order value";
-      v := slot[e];
-      if v.lane = o.compare then
-        v.lane := 1 - o.compare;
-      end;
-      slot[e] := v;
-      write_port := true;
-      requests[e].valid := true;
-      requests[e].write := true;
-      requests[e].key := o.key;
-      requests[e].data := v;
-      station[e].state := WRITING;
-      south_port := true;
-    case READY:
-      requests[e].valid := true;
-      requests[e].key := station[e].operation.key;
-      if station[e].operation.opcode = SET then
-        requests[e].write := true;
-        requests[e].data := slot[e];
-        station[e].state := WRITING;
-      else
-        requests[e].write := false;
-        station[e].state := READING;
-      end;
-      south_port := true;
-    end;
+    send(e, needs_value, slot[e]);
+    south_port := true;
   end;
 
   if candidate & !granted then
@@ -425,58 +641,75 @@ begin
     waited := 0;
   end;
 
-  -- p5: memory writes of the new owner, head issue, forwarded read
-  p5_moves := !p5.valid & !stall;
-  if p5.valid & !stall then
-    if (p5.operation.opcode = SET | p5.operation.opcode = CAS) & p5.decision != FORWARDED & !p5.written then
-      if !write_port then
-        write_port := true;
+  -- p5: memory writes of the new owner in its first cycle, head issue, forwarded read
+  if c_read & p5_value_read then
+    stall := true;
+  end;
+  p5_empties := !p5.valid;
+  p6_loads := false;
+  if p5.valid & p5.decision = FORWARDED then
+    if !stall then
+      e := p5.entry;
+      v := slot[e];
+      if station[e].state != FREE & station[e].operation.opcode = SET & station[e].operation.failing then
+        -- the listed weakness: the set's value although the set fails on every attempt
+        assert v = station[e].operation.data "forwarded get answer differs from the set's value";
+      else
+        assert v = p5.operation.expect "get answer differs from arrival-order value";
+      end;
+      hold[e] := false;
+      p6_loads := true;
+      p5_empties := true;
+    end;
+  elsif p5.valid then
+    if !p5.written then
+      if p5.operation.opcode = GET then
+        p5.written := true;
+      elsif !c_write then
         if p5.operation.opcode = SET then
           slot[p5.entry] := p5.operation.data;
         else
+          slot[p5.entry].present := false;
           slot[p5.entry].word := 0;
           slot[p5.entry].lane := 0;
         end;
+        slot_written[p5.entry] := true;
         p5.written := true;
       end;
     end;
-    if p5.decision = FORWARDED then
-      check_answer(p5.operation, slot[p5.entry]);
-      hold[p5.entry] := false;
-      p5_moves := true;
-    elsif p5.written | p5.operation.opcode = GET then
-      p5_moves := true;
+    if p5.written & !stall then
+      p5_empties := true;
       if p5.decision = HEAD then
         e := p5.entry;
-        if south_port then
+        if south_port | p5.operation.opcode = CAS then
           station[e].state := READY;
         else
-          requests[e].valid := true;
-          requests[e].key := p5.operation.key;
-          if p5.operation.opcode = SET then
-            requests[e].write := true;
-            requests[e].data := p5.operation.data;
-            station[e].state := WRITING;
-          else
-            requests[e].write := false;
-            station[e].state := READING;
-          end;
+          send(e, p5.operation.opcode = SET, p5.operation.data);
         end;
       end;
     end;
   end;
+  p6_answer := (p6_answer & !p6_taken) | p6_loads;
 
   -- p4: recheck of the tail, reserve, link, bucket table write
   p4_moves := !p4.valid & !stall;
   p4_writes := false;
-  if p4.valid & !stall & p5_moves then
-    live := p4.has_tail;
-    if live then
-      live := before[p4.tail].state != FREE & !completing[p4.tail]
-              & before[p4.tail].bucket = bucket_of(p4.operation.key)
-              & !before[p4.tail].has_next;
+  if p4.valid & !stall & p5_empties then
+    tail_live := p4.has_tail;
+    if tail_live then
+      tail_live := live(before[p4.tail]) & !completing[p4.tail]
+                   & before[p4.tail].bucket = bucket_of(p4.operation.key)
+                   & !before[p4.tail].has_next;
     end;
-    if live & p4.same & p4.tail_is_set & p4.operation.opcode = GET then
+    if tail_live & p4.same & p4.tail_is_set & p4.operation.opcode = GET
+       & transfer & transfer_tag = p4.tail then
+      -- no decision while the set's response is transferred
+      p4_moves := false;
+    elsif tail_live & capture_completing[p4.tail] & HOLD_FOR_CAPTURE_ANSWER then
+      -- no decision while the tail's answer is formed in C
+      cover "P4 holds while the answer of its tail is formed in C" true;
+      p4_moves := false;
+    elsif tail_live & p4.same & p4.tail_is_set & p4.operation.opcode = GET then
       hold[p4.tail] := true;
       p5.valid := true;
       p5.operation := p4.operation;
@@ -487,7 +720,7 @@ begin
     else
       found := false;
       for i: Entry do
-        if !found & station[i].state = FREE & !hold[i] then
+        if !found & station[i].state = FREE then
           found := true;
           p4_entry := i;
         end;
@@ -496,7 +729,9 @@ begin
         e := p4_entry;
         station[e].operation := p4.operation;
         station[e].bucket := bucket_of(p4.operation.key);
+        station[e].phase := 0;
         station[e].has_next := false;
+        station[e].forward_next := false;
         station[e].retries := 0;
         for i: Entry do
           older[i][e] := station[i].state != FREE & i != e;
@@ -506,14 +741,15 @@ begin
         p5.operation := p4.operation;
         p5.entry := e;
         p5.written := false;
-        if live then
+        if tail_live then
           station[p4.tail].has_next := true;
           station[p4.tail].next := e;
-          station[e].same := p4.same;
+          if p4.same & p4.operation.opcode != SET then
+            station[p4.tail].forward_next := true;
+          end;
           station[e].state := WAITING;
           p5.decision := LINKED;
         else
-          station[e].same := false;
           station[e].state := NEW;
           p5.decision := HEAD;
         end;
@@ -524,12 +760,9 @@ begin
       end;
     end;
   end;
-  if p5_moves & !(p4.valid & p4_moves) then
+  if p5_empties & !(p4.valid & p4_moves) then
+    undefine p5;
     p5.valid := false;
-    undefine p5.operation;
-    undefine p5.decision;
-    undefine p5.entry;
-    undefine p5.written;
   end;
 
   -- p3: tail check against status flops and the bypass of this cycle's p4 write
@@ -543,7 +776,7 @@ begin
       next_p4.same := p4.operation.key = p3.operation.key;
       next_p4.tail_is_set := p4.operation.opcode = SET;
     elsif p3.read.valid
-          & before[p3.read.tail].state != FREE
+          & live(before[p3.read.tail])
           & before[p3.read.tail].bucket = bucket_of(p3.operation.key)
           & !before[p3.read.tail].has_next then
       next_p4.has_tail := true;
@@ -558,12 +791,8 @@ begin
     end;
     p4 := next_p4;
   elsif p4_moves then
+    undefine p4;
     p4.valid := false;
-    undefine p4.operation;
-    undefine p4.has_tail;
-    undefine p4.tail;
-    undefine p4.same;
-    undefine p4.tail_is_set;
   end;
 
   -- p2: bucket table read, written through by this cycle's p4 write
@@ -574,9 +803,8 @@ begin
     next_p3.read := bucket_table[bucket_of(p2.operation.key)];
     p3 := next_p3;
   elsif p3_moves then
+    undefine p3;
     p3.valid := false;
-    undefine p3.operation;
-    undefine p3.read;
   end;
 
   -- west arrival into p2, with its arrival-order value
@@ -587,31 +815,213 @@ begin
     undefine p2.operation.data;
     undefine p2.operation.compare;
     if opcode = SET then
+      p2.operation.data.present := true;
       p2.operation.data.word := 2;
       p2.operation.data.lane := 1;
     elsif opcode = CAS then
       p2.operation.compare := 0;
     end;
+    p2.operation.failing := fails;
+    if fails then
+      failing := failing + 1;
+    end;
     p2.operation.expect := reference[key];
     arrived := arrived + 1;
     reference[key] := after(p2.operation);
   elsif p2_moves then
+    undefine p2;
     p2.valid := false;
-    undefine p2.operation;
   end;
 
-  -- work left with nothing outstanding south and nothing changed is a deadlock
-  if (p2.valid | p3.valid | p4.valid | p5.valid | exists i: Entry do station[i].state != FREE endexists)
-     & !exists i: Entry do requests[i].valid endexists
-     & station = before & p2 = start2 & p3 = start3 & p4 = start4 & p5 = start5 then
+  -- capture register: compute steps of an atomic
+  if c.valid & c.content = ATOMIC & c.step = 3 then
+    e := c.entry;
+    o := before[e].operation;
+    assert c.word = o.expect "atomic computes on a word that differs from arrival-order value";
+    if c_swap then
+      v := c.word;
+      v.lane := 1 - o.compare;
+      slot[e] := v;
+      slot_written[e] := true;
+      station[e].phase := 1;
+      station[e].retries := 0;
+      station[e].state := READY;
+    end;
+  end;
+  if c.valid & c.content = STORED_ATOMIC & c.step = 2 then
+    clear_entry(c.entry);
+  end;
+
+  -- capture register: completion and hand-over when the answer leaves
+  hand_over := false;
+  take := false;
+  if c_leaves & c_answer then
+    switch c.content
+    case FLAGGED:
+      head := c.entry;
+      hand_over := true;
+      if before[head].operation.opcode = GET then
+        w := c.word;
+      else
+        assert !slot_written[head] "head slot read in the cycle it is written";
+        w := slot_before[head];
+      end;
+    case ATOMIC:
+      head := c.entry;
+      w := c.word;
+      if c.taken then
+        hand_over := before[head].forward_next;
+      else
+        hand_over := c.flag;
+      end;
+      if !hand_over then
+        wake(before[head]);
+        clear_entry(head);
+      end;
+    case SUCCESSOR:
+      head := c.entry;
+      w := c.word;
+      hand_over := before[head].forward_next;
+      if !hand_over then
+        wake(before[head]);
+        clear_entry(head);
+      end;
+    else
+    end;
+  end;
+
+  if hand_over then
+    assert before[head].has_next "forward flag without a successor";
+    successor := before[head].next;
+    station[head].forward_next := false;
+    if before[head].operation.opcode = CAS then
+      clear_entry(head);
+    else
+      station[head].state := DONE;
+    end;
+    assert station[successor].state = WAITING "successor not waiting at the hand-over";
+    o := station[successor].operation;
+    take := !rsp_ready & !refused & loaded[successor]
+            & (o.opcode = CAS -> CAS_REGISTERS - held >= 2);
+
+    -- paths of the hand-over; those that need two chains hold trivially with one
+    cover "a get successor takes a word" take & o.opcode = GET & w.present;
+    cover "a get successor takes a miss" take & o.opcode = GET & !w.present;
+    cover "an atomic successor takes a word" take & o.opcode = CAS & w.present;
+    cover "an atomic successor takes a miss" take & o.opcode = CAS & !w.present;
+    cover "an atomic write head hands on its result word"
+      c.content = FLAGGED & before[head].operation.opcode = CAS;
+    cover "a CAS head that does not swap hands on its word" c.content = ATOMIC & !c.taken;
+    cover "a successor that C took hands its word on" c.content = SUCCESSOR | (c.content = ATOMIC & c.taken);
+    cover "a successor not loaded at the hand-over reads the table" !loaded[successor];
+    cover "a successor at a hand-over after a refused response reads the table" !TWO_CHAINS | (!take & refused);
+    cover "a CAS successor short of CAS registers reads the table"
+      !TWO_CHAINS | (!take & o.opcode = CAS & CAS_REGISTERS - held < 2 & !refused & loaded[successor]);
+    if take then
+      assert !skid.valid & !transfer "a response enters at a hand-over";
+      station[successor].state := COMPUTE;
+      handed.valid := true;
+      handed.entry := successor;
+      handed.step := 1;
+      if o.opcode = CAS & w.present then
+        v := w;
+        if !WHOLE_WORD_TO_ATOMIC then
+          v.word := slot[successor].word;
+        end;
+        handed.content := ATOMIC;
+        handed.word := v;
+        handed.flag := false;
+        handed.taken := true;
+      else
+        if o.opcode = GET then
+          assert w = o.expect "get answer differs from arrival-order value";
+        else
+          assert !o.expect.present "atomic miss differs from arrival-order value";
+        end;
+        handed.content := SUCCESSOR;
+        handed.word := w;
+      end;
+    else
+      station[successor].state := READY;
+    end;
+  end;
+
+  -- capture register and skid entry for the next cycle
+  if c_leaves then
+    if take then
+      capture := handed;
+    elsif skid.valid then
+      capture := skid;
+      capture.step := 1;
+      skid := empty_capture();
+      assert !incoming.valid "response transferred while the skid entry is full";
+    elsif incoming.valid then
+      capture := incoming;
+    else
+      capture := empty_capture();
+    end;
+  elsif c.valid then
+    if capture.step < 3 then
+      capture.step := capture.step + 1;
+    end;
+    if incoming.valid then
+      assert !skid.valid "response transferred while the skid entry is full";
+      skid := incoming;
+    end;
+  else
+    assert !skid.valid "skid entry full behind an empty capture register";
+    if incoming.valid then
+      capture := incoming;
+    end;
+  end;
+
+  -- done entries without forward next, a forwarded read or an atomic answer to form are freed one cycle later
+  for i: Entry do
+    if before[i].state = DONE & station[i].state = DONE & !before[i].forward_next & !hold_before[i]
+       & !(c.valid & c.content = STORED_ATOMIC & c.entry = i)
+       & !(skid_before.valid & skid_before.content = STORED_ATOMIC & skid_before.entry = i) then
+      clear_entry(i);
+    end;
+  end;
+
+  -- south_rsp_ready and the refused response, registered for the next cycle
+  refused := presented.valid;
+  rsp_ready := !skid.valid
+               & !(capture.valid
+                   & (capture.content = FLAGGED | capture.content = SUCCESSOR
+                      | (capture.content = ATOMIC & (capture.flag | capture.taken))));
+
+  cover "a response waits in the skid entry" !TWO_CHAINS | skid.valid;
+
+  held := 0;
+  for i: Entry do
+    if holds_register(station[i]) then
+      held := held + 1;
+    end;
+  end;
+  assert held <= CAS_REGISTERS "more CAS registers held than exist";
+
+  -- work left, no response that can be transferred, and nothing changed is a deadlock
+  if (p2.valid | p3.valid | p4.valid | p5.valid | p6_answer | capture.valid
+      | exists i: Entry do station[i].state != FREE endexists)
+     & (!ready_before | !exists i: Entry do requests[i].valid endexists)
+     & station = before & p2 = start2 & p3 = start3 & p4 = start4 & p5 = start5
+     & p6_answer = p6_before & capture = c & skid = skid_before then
     assert false "deadlock: work left and no progress";
   end;
 end;
 end;
 
-invariant "tail pointer names a live entry of its bucket"
-  forall b: Bucket do
-    bucket_table[b].valid & station[bucket_table[b].tail].state != FREE
-      & !station[bucket_table[b].tail].has_next
-      -> station[bucket_table[b].tail].bucket = b
+invariant "every live entry without a successor is the tail of its bucket"
+  forall e: Entry do
+    live(station[e]) & !station[e].has_next
+      -> bucket_table[station[e].bucket].valid & bucket_table[station[e].bucket].tail = e
+  endforall;
+
+invariant "waiting entry has a reserved predecessor"
+  forall s: Entry do
+    station[s].state = WAITING
+      -> exists h: Entry do
+           station[h].state != FREE & station[h].has_next & station[h].next = s
+         endexists
   endforall;
