@@ -357,8 +357,8 @@ east_ready is high. The figures assume that the south port is free, that no olde
 other answer or table response waits. A successor that was linked after its head's response was transferred, a CAS
 successor while fewer than two of the specification's four CAS registers are free, and the successor at a hand-over
 while a table response waits, read the table instead. Their outcomes are the same. While a chain hands a word along,
-south_rsp_ready stays low, and while the head of a chain waits for its response, south_rsp_ready is low in the cycle
-after each response transfer.
+south_rsp_ready stays low, and it is low in the cycle after any response to the head of a chain, error responses
+included.
 
 Reset
 -----

@@ -336,9 +336,9 @@ value buffer also keeps returned words for forwarding. A successor that is linke
 transferred is woken and reads the table, because the forward flag is stored at the transfer.
 
 south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took.
-In the cycle after a response enters C from the pins, when the flag is not read yet, south_rsp_ready is low whenever
-some issued entry has forward next, so a transfer then costs one cycle of the response port while a chain head is
-outstanding. No response is then transferred, so the header read port
+In the cycle after a response enters C from the pins, when the flag is not read yet, south_rsp_ready is low if the
+responding entry has forward next. The pin tag selects that one bit, whatever the status, for the south_rsp_ready
+flop alone, so a retried response of such an entry closes the port for one cycle too. No response is then transferred, so the header read port
 and the hand-over belong to C. The skid entry is empty whenever C takes a successor, because the forward flag keeps
 south_rsp_ready low from the cycle after the flagged response is transferred.
 

@@ -13,7 +13,7 @@ module kvs_response (
   output logic [5:0]   response_tag,
   output logic [1:0]   response_status,
   input  logic [11:0]  response_kinds,
-  input  logic         forward_outstanding,
+  input  logic         response_forward,
   output logic         header_read_enable,
   output logic [5:0]   header_read_address,
   input  logic [63:0]  header_read_data,
@@ -268,7 +268,7 @@ module kvs_response (
     end else if (load_from_skid) begin
       capture_forward_d = skid_forward_now;
     end else if (load_from_pins) begin
-      capture_forward_d = forward_outstanding;
+      capture_forward_d = response_forward;
     end else if (capture_leave) begin
       capture_forward_d = 1'b0;
     end else begin
@@ -400,7 +400,7 @@ module kvs_response (
       capture_tag <= response_tag;
       capture_header_pending <= 1'b1;
       capture_step <= STEP_FIRST;
-      capture_forward <= forward_outstanding;
+      capture_forward <= response_forward;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
     end else if (capture_leave) begin

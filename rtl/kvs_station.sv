@@ -16,7 +16,7 @@ module kvs_station #(
   output logic               response_error,
   output logic               response_final_error,
   output logic               response_cas_retry,
-  output logic               forward_outstanding,
+  output logic               response_forward,
 
   // allocation and tail check for P4
   output logic               alloc_free,
@@ -159,6 +159,7 @@ module kvs_station #(
   logic       tag_high        [GROUPS];
   logic [3:0] tag_high_status [GROUPS];
   logic       issued_group      [GROUPS];
+  logic       forward_group     [GROUPS];
   logic [3:0] error_group       [GROUPS];
   logic [3:0] final_group       [GROUPS];
   logic [3:0] plain_group       [GROUPS];
@@ -173,6 +174,7 @@ module kvs_station #(
   logic [3:0] atomic_done_by_status;
   logic [2:0] kind_by_status [4];
   logic       issued_by_tag;
+  logic       forward_by_tag;
   logic       error_selected;
   logic       final_selected;
   logic       release_selected;
@@ -261,6 +263,7 @@ module kvs_station #(
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       issued_group[g] = 1'b0;
+      forward_group[g] = 1'b0;
       error_group[g] = '0;
       final_group[g] = '0;
       plain_group[g] = '0;
@@ -272,6 +275,7 @@ module kvs_station #(
       for (int i = 0; i < 8; i++) begin
         if (8 * g + i < ENTRIES) begin
           issued_group[g] = issued_group[g] | (tag_low[i] && issued[8 * g + i]);
+          forward_group[g] = forward_group[g] | (tag_low[i] && forward_next[8 * g + i]);
           error_group[g] = error_group[g] | (error_if[8 * g + i] & {4{tag_low[i]}});
           final_group[g] = final_group[g] | (final_if[8 * g + i] & {4{tag_low[i]}});
           plain_group[g] = plain_group[g] | (plain_if[8 * g + i] & {4{tag_low[i]}});
@@ -288,6 +292,7 @@ module kvs_station #(
   // the group by the high tag bits, and for a single outcome by the status at the same level
   always_comb begin
     issued_by_tag = 1'b0;
+    forward_by_tag = 1'b0;
     final_by_status = '0;
     plain_by_status = '0;
     atomic_by_status = '0;
@@ -299,6 +304,7 @@ module kvs_station #(
     complete_selected = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       issued_by_tag = issued_by_tag | (tag_high[g] && issued_group[g]);
+      forward_by_tag = forward_by_tag | (tag_high[g] && forward_group[g]);
       final_by_status = final_by_status | (final_group[g] & {4{tag_high[g]}});
       plain_by_status = plain_by_status | (plain_group[g] & {4{tag_high[g]}});
       atomic_by_status = atomic_by_status | (atomic_group[g] & {4{tag_high[g]}});
@@ -339,13 +345,14 @@ module kvs_station #(
   assign response_cas_retry = cas_retry_selected;
 
   // A head with a same-key successor that takes its word stays done, and the capture register hands the word on.
-  // The capture register reads the flag of a response from the flops in the cycle after its transfer. Until then it
-  // keeps the response port closed whenever some outstanding head has such a successor.
+  // The capture register reads the flag of a response from the flops in the cycle after its transfer. In the
+  // transfer cycle the pin tag selects the entry's forward next alone, whatever the status, and that one bit only
+  // closes the response port for the next cycle.
+  assign response_forward = response_fire && forward_by_tag;
+
   always_comb begin
-    forward_outstanding = 1'b0;
     skid_forward_next = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      forward_outstanding = forward_outstanding | (issued[e] && forward_next[e]);
       skid_forward_next = skid_forward_next | (forward_next[e] && skid_index == 6'(e));
     end
   end

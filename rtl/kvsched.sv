@@ -155,7 +155,7 @@ module kvsched (
   logic         response_error;
   logic         response_final_error;
   logic         response_cas_retry;
-  logic         forward_outstanding;
+  logic         response_forward;
   logic [5:0]   skid_index;
   logic         skid_forward_next;
   logic         lane_read_valid;
@@ -433,7 +433,7 @@ module kvsched (
     .response_error       (response_error),
     .response_final_error (response_final_error),
     .response_cas_retry   (response_cas_retry),
-    .forward_outstanding  (forward_outstanding),
+    .response_forward     (response_forward),
     .alloc_free           (alloc_free),
     .alloc_released       (alloc_released),
     .alloc_index          (alloc_index),
@@ -591,7 +591,7 @@ module kvsched (
     .response_tag        (response_tag),
     .response_status     (response_status),
     .response_kinds      (response_kinds),
-    .forward_outstanding (forward_outstanding),
+    .response_forward    (response_forward),
     .header_read_enable  (header_read_enable),
     .header_read_address (header_read_address),
     .header_read_data    (header_read_data),
