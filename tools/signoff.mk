@@ -149,8 +149,9 @@ own-checks-bad:
 	  printf '%-22s %s\n' $$check "$$verdict"; \
 	done; exit $$status
 
-# From a clean checkout to GDS and the hand-off views on the default variant, then sign-off and every own check.
-# A verdict other than SIGNOFF PASS fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record
+# From a clean checkout to GDS and the hand-off views on the default variant, then sign-off and every own check,
+# then the kit update by ECO on that layout with its own sign-off and own checks (signoff-eco). A verdict other than
+# SIGNOFF PASS at either level fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -169,4 +170,6 @@ signoff:
 	  $(OWNCHECK_MAKE) own-checks || status=1; \
 	  echo "sign-off: $${verdict:-no verdict} (log $(OWNCHECK_HOME)/signoff.log)"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
-	  if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; exit $$status
+	  $(OWNCHECK_MAKE) kit-update signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	  if [ $$status -eq 0 ]; then echo "make signoff: PASS (kvsched and kvsched_eco)"; \
+	  else echo "make signoff: FAIL (kvsched and kvsched_eco)"; fi; exit $$status
