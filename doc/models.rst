@@ -73,10 +73,11 @@ The stages and the response path work as follows.
 - P2 reads the bucket table, written through by the P4 write of the same cycle.
 - P3 checks the tail against the status flops and takes the entry reserved by P4 in that cycle as its tail when the
   bucket matches.
-- P4 rechecks the tail in every cycle against the status flops and the fast path completions of that cycle, then
-  forwards, links or makes a new head, and reserves the lowest free entry, including one released in that cycle. A
+- P4 rechecks the tail in every cycle against the status flops and against the completions of that cycle, those of
+  the fast path and those in C, whose answer leaves C in that cycle. It then forwards, links or makes a new head, and
+  reserves the lowest free entry, including one that the fast path releases in that cycle but not one that C frees. A
   get or CAS linked behind a tail on its key sets the tail's forward next. P4 holds for a cycle in which its get would
-  forward from a set whose response is transferred, and for a cycle in which the answer of its tail is formed in C.
+  forward from a set whose response is transferred.
 - P5 writes the memories of the new owner in its first cycle, whether the pipeline stops or not. It issues a new get
   or set head south unless the station issues, leaves a new CAS head ready in the station, or reads the set's slot for
   a forwarded get.
@@ -84,7 +85,8 @@ The stages and the response path work as follows.
   forward next becomes done instead, and the forward flag is stored with its response.
 - C answers, computes an atomic over three cycles (operands, compute, result), and, when the answer of a flagged head
   or of a successor that it took leaves, hands the word on under the four conditions of the specification or wakes
-  the successor.
+  the successor. An entry that completes in C is freed at the end of the cycle in which its answer leaves, except a
+  get that hands its word on, which is done for one more cycle.
 - The select picks the oldest eligible entry, which issues in the same cycle. C has priority on the value read port,
   the station on the key and value read ports over the pipeline, and C on the value write port over P5.
 
@@ -120,7 +122,7 @@ a successor at a hand-over after a refused response reads the table   trivial   
 a CAS successor short of CAS registers reads the table                trivial    4,908
 a response waits in the skid entry                                    trivial    650,118
 a head with forward next ends with engine error                       100,899    68,369
-P4 holds while the answer of its tail is formed in C                  144,498    25,836
+P4 makes a new head while its tail completes in C                    144,498    25,836    
 P6 and C offer answers in the same cycle                              146,994    56,333
 a successor on another key is woken                                   1,691,582  trivial
 ====================================================================  =========  ==========
@@ -131,22 +133,23 @@ Results
 The command is ``make model`` in the repository root or ``make -C model model``. Times are wall-clock seconds with
 four threads. A failing run stops at its first error. With four threads the error found first and the state count
 of a failing run vary from run to run, so the make target accepts any message of a broken arrival order for the first
-two pipeline counterexamples, and the table gives one run. The whole target takes about 7 minutes, of which building
-the nine verifiers takes about two.
+two pipeline counterexamples, and the table gives one run. The whole target takes about 7 minutes on an idle machine,
+of which building the nine verifiers takes about two. The table was taken while other jobs loaded the machine, so its
+times are up to 1.7 times those of an idle run, and the whole target took 11 minutes.
 
 ==============================================  ================  ==========  ============  ======  =========
 Run                                             Rule              States      Rules fired   Time s  Result
 ==============================================  ================  ==========  ============  ======  =========
-south_protocol                                  fixed             2,096,466   9,086,895     30      pass
-south_protocol, duplicate to outstanding tag    weakness on       721         1,224         0       fails
-south_protocol, drain of 1 cycle                plan (too short)  339         563           0       fails
+south_protocol                                  fixed             2,096,466   9,086,895     33      pass
+south_protocol, duplicate to outstanding tag    weakness on       423         731           0       fails
+south_protocol, drain of 1 cycle                plan (too short)  189         290           1       fails
 south_protocol, drain of 2 cycles               W - 1             2,074,923   9,003,331     30      pass
-pipeline, one chain                             fixed             6,461,091   21,663,415    160     pass
-pipeline, two chains                            fixed             4,039,732   11,239,376    111     pass
-pipeline, lane-only hand-over to an atomic      plan              214,312     381,379       2       fails
-pipeline, fast path blind to error              plan              107,431     178,136       1       fails
-pipeline, pipeline first on read ports          plan              19,430      26,201        0       fails
-pipeline, link behind a completion in C         specification     179,066     300,963       2       fails
+pipeline, one chain                             fixed             6,483,495   21,699,427    156     pass
+pipeline, two chains                            fixed             4,044,125   11,245,386    184     pass
+pipeline, lane-only hand-over to an atomic      plan              141,046     244,558       5       fails
+pipeline, fast path blind to error              plan              404,485     1,172,553     27      fails
+pipeline, pipeline first on read ports          plan              30,289      55,216        2       fails
+pipeline, link behind a completion in C         plan              78,004      118,183       3       fails
 ==============================================  ================  ==========  ============  ======  =========
 
 Counterexamples
@@ -184,9 +187,10 @@ Link behind a completion in C
   leaves C. In that cycle a get on key 0 in P4 finds the CAS live in the status flops, because the recheck of the
   specification excludes only the completions of the fast path. The get is linked behind the CAS, which is released
   with no successor in its flops, and nothing ever wakes the get. The recheck misses every completion in C in the same
-  way, that of a successor that C took as here and that of a CAS head whose compare fails. The model holds P4 for a
-  cycle in which the answer of its tail is formed in C, which is known from C's flops, and the get then becomes a new
-  head and reads the table. Switch ``HOLD_FOR_CAPTURE_ANSWER``, test case ``model_capture_completion_link``.
+  way, that of a successor that C took as here and that of a CAS head whose compare fails. The specification
+  therefore takes an entry that completes in C as no live tail in the cycle its answer leaves. The get becomes a new
+  head in the other entry, issues south and reads the set's word from the table, and the CAS entry is freed at the
+  end of that cycle. Switch ``CAPTURE_COMPLETION_NOT_LIVE``, test case ``model_capture_completion_link``.
 
 Rules for the specification
 ---------------------------
@@ -207,9 +211,9 @@ Rules for the specification
    word in its slot. The pipeline model checks this with one retry.
 9. A completion releases its entry in the response handshake cycle, and P4 may reserve that entry in the same cycle.
    The new owner writes the memories only from P5.
-10. P4 rechecks its tail in every cycle it holds an operation, against the status flops and the fast path
-    completions of that cycle. It holds for a cycle in which the answer of its tail is formed in C, so that no
-    operation is linked behind an entry that completes in C.
+10. P4 rechecks its tail in every cycle it holds an operation, against the status flops and the completions of that
+    cycle in the fast path and in C. A tail whose answer leaves C in that cycle is not live, so the operation becomes
+    a new chain head and no operation is linked behind an entry that completes in C.
 11. The P4 bucket write is bypassed to the operation in P3 and written through to the read in P2 in the same cycle.
 12. A word is handed on only in the cycle in which the answer of a head leaves C, when that head's response was
     stored with the forward flag or the head is a successor that C took. A CAS head that got its successor after its
@@ -236,8 +240,8 @@ Rules for the specification
 Models and the specification
 ----------------------------
 
-The pipeline model follows the specification with successor forwarding, and rule 10 adds the hold that the
-specification lacks. The south model carries no atomics, so rule 8 is checked only in the pipeline model, with the
+The pipeline model follows the specification with successor forwarding, including rule 10 as the specification
+states it. The south model carries no atomics, so rule 8 is checked only in the pipeline model, with the
 engine's answers reduced to one error for each request outside a failing operation.
 
 What the models leave out

@@ -18,7 +18,7 @@ model: rumur-present
 	@$(MAKE) --no-print-directory one RUN="pipeline:WHOLE_WORD_TO_ATOMIC:false:arrival.order"
 	@$(MAKE) --no-print-directory one RUN="pipeline:STATUS_IN_FAST_PATH:false:arrival.order"
 	@$(MAKE) --no-print-directory one RUN="pipeline:STATION_READ_PRIORITY:false:deadlock: work left and no progress"
-	@$(MAKE) --no-print-directory one RUN="pipeline:HOLD_FOR_CAPTURE_ANSWER:false:waiting entry has a reserved predecessor"
+	@$(MAKE) --no-print-directory one RUN="pipeline:CAPTURE_COMPLETION_NOT_LIVE:false:waiting entry has a reserved predecessor"
 	@cat $(BUILD)/summary.txt
 
 rumur-present:

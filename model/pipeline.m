@@ -24,8 +24,8 @@ const
   STATUS_IN_FAST_PATH: true;
   STATION_READ_PRIORITY: true;
 
-  -- false gives the rule as the specification first stated it
-  HOLD_FOR_CAPTURE_ANSWER: true;
+  -- false gives the rule as first planned, in which only a completion of the fast path ends a live tail
+  CAPTURE_COMPLETION_NOT_LIVE: true;
 
 type
   Entry: 0..ENTRIES-1;
@@ -484,7 +484,7 @@ begin
 
   -- an answer formed in C completes its entry when the east register takes it
   for i: Entry do
-    capture_completing[i] := c_answer & (c.content = ATOMIC | c.content = SUCCESSOR) & c.entry = i;
+    capture_completing[i] := c_taken & (c.content = ATOMIC | c.content = SUCCESSOR) & c.entry = i;
   end;
   if p6_answer & !p6_taken then
     stall := true;
@@ -701,13 +701,13 @@ begin
                    & before[p4.tail].bucket = bucket_of(p4.operation.key)
                    & !before[p4.tail].has_next;
     end;
+    cover "P4 makes a new head while its tail completes in C" tail_live & capture_completing[p4.tail];
+    if tail_live & capture_completing[p4.tail] & CAPTURE_COMPLETION_NOT_LIVE then
+      tail_live := false;
+    end;
     if tail_live & p4.same & p4.tail_is_set & p4.operation.opcode = GET
        & transfer & transfer_tag = p4.tail then
       -- no decision while the set's response is transferred
-      p4_moves := false;
-    elsif tail_live & capture_completing[p4.tail] & HOLD_FOR_CAPTURE_ANSWER then
-      -- no decision while the tail's answer is formed in C
-      cover "P4 holds while the answer of its tail is formed in C" true;
       p4_moves := false;
     elsif tail_live & p4.same & p4.tail_is_set & p4.operation.opcode = GET then
       hold[p4.tail] := true;
