@@ -122,7 +122,7 @@ a successor at a hand-over after a refused response reads the table   trivial   
 a CAS successor short of CAS registers reads the table                trivial    4,908
 a response waits in the skid entry                                    trivial    650,118
 a head with forward next ends with engine error                       100,899    68,369
-P4 makes a new head while its tail completes in C                    144,498    25,836    
+P4 makes a new head while its tail completes in C                    144,498    25,836
 P6 and C offer answers in the same cycle                              146,994    56,333
 a successor on another key is woken                                   1,691,582  trivial
 ====================================================================  =========  ==========
@@ -184,8 +184,8 @@ Pipeline first on the read ports
 
 Link behind a completion in C
   A set on key 0 hands its word to a CAS on key 0 that C takes. The CAS does not swap and completes when its answer
-  leaves C. In that cycle a get on key 0 in P4 finds the CAS live in the status flops, because the recheck of the
-  specification excludes only the completions of the fast path. The get is linked behind the CAS, which is released
+  leaves C. In that cycle a get on key 0 in P4 finds the CAS live in the status flops, because the recheck as first
+  planned excludes only the completions of the fast path. The get is linked behind the CAS, which is released
   with no successor in its flops, and nothing ever wakes the get. The recheck misses every completion in C in the same
   way, that of a successor that C took as here and that of a CAS head whose compare fails. The specification
   therefore takes an entry that completes in C as no live tail in the cycle its answer leaves. The get becomes a new
