@@ -2507,6 +2507,77 @@ package kvs_tests_pkg;
       report_order("age");
     endtask
 
+    // A tail whose response neither completes nor releases it (an error or a
+    // status that does not fit, with retries left) stays live in that cycle.
+    // The response comes in the P4 cycle of an operation on its key, which
+    // must link behind it, so that its table request follows the tail's
+    // retry. Held gets on buckets of their own take the entries below.
+    key_t tail_parked[$];
+    int   tail_base;
+
+    task retry_tail_point(int head_opcode, int status, int slot);
+      key_t key;
+      string name;
+      logic [31:0] tag;
+      logic [511:0] operand;
+      int indices[$];
+      int unsigned cycles[$];
+      int unsigned since;
+
+      key = fresh_key_in_bucket((tail_base + 1 + 2 * slot) % 512);
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.hold_key[name] = 1;
+      engine.add_status_rule(key, head_opcode == OPCODE_SET, 1, statuses(status));
+      since = cycle;
+      operand = random512();
+      void'(send(head_opcode, key, operand));
+      wait_request(name);
+      wait_cycles(2);
+      operand = delta_operand(random_below(1000));
+      release_against_next_beat(name, 5, 0);
+      tag = send(head_opcode == OPCODE_GET ? OPCODE_SET : OPCODE_INCR, key, operand);
+      wait_answer(tag);
+
+      foreach (engine.requests[i]) begin
+        if (engine.requests[i].key == name && engine.requests[i].transferred >= since) begin
+          indices.push_back(i);
+        end
+      end
+      engine.response_cycles(name, since, cycles);
+      if (cycles.size() < 2 || indices.size() < 3) begin
+        check_fail($sformatf("%s answered status %0d on a tail: %0d table requests and %0d responses on its key, expected at least 3 and 2",
+                             operation_name(head_opcode), status, indices.size(), cycles.size()), tag);
+      end else if (engine.requests[indices[2]].presented <= cycles[1]) begin
+        check_fail($sformatf("%s answered status %0d in the decide cycle of a %s on its key: the %s's table request in cycle %0d came before the retry's response in cycle %0d (station tag %0d)",
+                             operation_name(head_opcode), status, operation_name(head_opcode == OPCODE_GET ? OPCODE_SET : OPCODE_INCR),
+                             operation_name(head_opcode == OPCODE_GET ? OPCODE_SET : OPCODE_INCR), engine.requests[indices[2]].presented, cycles[1],
+                             engine.requests[indices[0]].tag), tag);
+      end
+      wait_idle();
+    endtask
+
+    task retry_tail_entry(int entry);
+      key_t key;
+      tail_parked.delete();
+      tail_base = random_below(512);
+      for (int i = 0; i < entry; i++) begin
+        key = fresh_key_in_bucket((tail_base + 2 * i) % 512);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        tail_parked.push_back(key);
+        void'(send(OPCODE_GET, key));
+      end
+      settle();
+      wait_owed(entry);
+      retry_tail_point(OPCODE_GET, ENGINE_STORED, 0);
+      retry_tail_point(OPCODE_GET, ENGINE_ERROR, 1);
+      retry_tail_point(OPCODE_SET, ENGINE_HIT, 2);
+      retry_tail_point(OPCODE_SET, ENGINE_MISS, 3);
+      engine.release_all(cycle + 1);
+      wait_idle();
+    endtask
+
     task test_entries();
       engine.round_trip_low = 8;
       engine.round_trip_high = 16;
@@ -2534,6 +2605,11 @@ package kvs_tests_pkg;
       outcome_rounds(OPCODE_SET, OPCODE_INCR, 0, 0, 1, statuses(ENGINE_MISS), 1);
       outcome_rounds(OPCODE_INCR, OPCODE_GET, 0, 0, 1, statuses(ENGINE_HIT), 1);
       write_enables(2'b11);
+
+      // retried tails in the decide cycle of an operation behind them
+      for (int entry = 0; entry < ENTRIES - 1; entry++) begin
+        retry_tail_entry(entry);
+      end
 
       // set completing under a forwarded get, with its response in the
       // cycle after the get's decision and in the one after that
