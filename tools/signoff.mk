@@ -149,10 +149,10 @@ own-checks-bad:
 	  printf '%-22s %s\n' $$check "$$verdict"; \
 	done; exit $$status
 
-# From a clean checkout to GDS and the hand-off views on the default variant, then sign-off and every own check,
-# then the kit update by ECO on that layout with its own sign-off and own checks (signoff-eco). A verdict other than
-# SIGNOFF PASS at either level fails the target, but the own checks still run and print. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# From a clean checkout to GDS and the hand-off views on the default variant, then the kit update by ECO on that
+# layout with its views, then the sign-off of both levels side by side while the own checks of each run. A verdict
+# other than SIGNOFF PASS at either level fails the target, but every check still runs and prints.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and --release runs the release bars.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -164,12 +164,20 @@ signoff:
 	$(OWNCHECK_MAKE) finish
 	$(OWNCHECK_MAKE) gds
 	$(OWNCHECK_MAKE) views
+	$(OWNCHECK_MAKE) kit-update
+	$(OWNCHECK_MAKE) eco
+	$(OWNCHECK_MAKE) views LAYOUT_VARIANT=$(ECO_VARIANT) VIEWS_HOME=build/views_eco VIEWS_WORK=build/views_eco_work
 	@mkdir -p $(OWNCHECK_HOME)
-	@status=0; signoff run signoff/kvsched.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff.log 2>&1; \
-	  verdict=$$(grep '^SIGNOFF ' $(OWNCHECK_HOME)/signoff.log | tail -1); \
+	@status=0; \
+	  signoff run signoff/kvsched.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff.log 2>&1 & frozen=$$!; \
+	  signoff run signoff/kvsched_eco.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff_eco.log 2>&1 & eco=$$!; \
 	  $(OWNCHECK_MAKE) own-checks || status=1; \
-	  echo "sign-off: $${verdict:-no verdict} (log $(OWNCHECK_HOME)/signoff.log)"; \
-	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
-	  $(OWNCHECK_MAKE) kit-update signoff-eco SIGNOFF_ECO_ARGS="$(SIGNOFF_ARGS)" || status=1; \
+	  $(OWNCHECK_MAKE) own-checks-eco || status=1; \
+	  wait $$frozen; wait $$eco; \
+	  for level in signoff signoff_eco; do \
+	    verdict=$$(grep '^SIGNOFF ' $(OWNCHECK_HOME)/$$level.log | tail -1); \
+	    echo "$$level: $${verdict:-no verdict} (log $(OWNCHECK_HOME)/$$level.log)"; \
+	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1;; esac; \
+	  done; \
 	  if [ $$status -eq 0 ]; then echo "make signoff: PASS (kvsched and kvsched_eco)"; \
 	  else echo "make signoff: FAIL (kvsched and kvsched_eco)"; fi; exit $$status
