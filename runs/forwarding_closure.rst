@@ -13,6 +13,7 @@ Run    RTL and flow                 Cells        Placed      Tree        Routed 
 28     3aa9c12, flow of f34a80a     54,034       -129.8 ps   -44.1 ps    not run      53.1% placed
 29     56ced3a, flow of 991f827     55,421       not read    -17.2 ps    -11.7 ps     56.9%
 30     56ced3a, flow of 7d6d060     55,421       not read    +23.5 ps    +26.1 ps     58.5%
+31     f27f7d7, flow of 7d6d060     54,984       not read    not read    +28.1 ps     53.4% placed, 57.5%
 =====  ===========================  ===========  ==========  ==========  ===========  ========================
 
 Run 28
@@ -64,6 +65,16 @@ either mode. Hold after that repair was 7.2 ps at FF in func and 8.4 ps in shift
 The delay costs hold. Hold repair at the tree added 8,506 buffers against 5,795 in run 27, because the inputs of the
 delayed registers (the west pins, the skid entry and the scan chains through them) now arrive early against a later
 clock. Final utilization rose from 56.9% in run 29 to 58.5%, above the floorplan check's band of 51% to 55%.
+
+Run 31
+------
+
+Commit f27f7d7 gave the response port back its full rate while a chain head waits: the pin tag now selects the
+entry's forward next for the south_rsp_ready flop, one bit an entry, instead of closing the port after every
+response while any head with a forward successor is outstanding. The layout of that RTL on the same flow is the
+layout of the second RTL freeze. It met setup at SS by 28.1 ps after the repair on the routed database, with hold
+at 5.9 ps at FF in both modes, 51 gates clocked later and 7,945 hold buffers. The floorplan check passes on the
+placed DEF at 53.4% and misses on the final one at 57.5%.
 
 What was not run on these layouts: the sign-off command, DRC and LVS, the views and the own checks other than the
 floorplan check.

@@ -277,3 +277,51 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - 0 router, DRC pass on 56 of 276 windows
      - 216.00 x 108.00
      - signoff_rerun.rst
+   * - 28
+     - 3aa9c12
+     - 56
+     - clock tree, scratch build
+     - 54,034 synthesized
+     - -44.1 at the tree (-129.8 placed)
+     - -0.49 at the tree
+     - not run
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - forwarding_closure.rst
+   * - 29
+     - 56ced3a
+     - 56
+     - GDS, scratch build
+     - 55,421 synthesized
+     - -11.7 routed (-17.2 at the tree)
+     - -0.06 routed
+     - 7.6 ps (func and shift)
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - forwarding_closure.rst
+   * - 30
+     - 56ced3a, flow of 7d6d060
+     - 56
+     - GDS, scratch build
+     - 55,421 synthesized
+     - +26.1 routed (+23.5 at the tree)
+     - 0.0
+     - 7.2 ps in func, 8.4 ps in shift
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - forwarding_closure.rst
+   * - 31
+     - f27f7d7
+     - 56
+     - GDS, scratch build, the layout of the second freeze
+     - 54,984 synthesized
+     - +28.1 routed
+     - 0.0
+     - 5.9 ps in func and shift
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - forwarding_closure.rst
