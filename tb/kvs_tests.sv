@@ -969,6 +969,8 @@ package kvs_tests_pkg;
     // A head answered with engine error leaves no word: its successor reads
     // the table in cycle t + 4. The first successor fails on every attempt
     // too, so the second one also reads; the two behind it take its word.
+    // Every response on the key goes to the head of a chain, so
+    // south_rsp_ready is low in the cycle after each, errors included.
     task failed_head_case();
       key_t key;
       string name;
@@ -988,10 +990,19 @@ package kvs_tests_pkg;
       void'(send(OPCODE_GET, key));
       void'(send(OPCODE_INCR, key, delta_operand(random64())));
       void'(send(OPCODE_GET, key));
+      ready_low.delete();
+      record_ready = 1;
       wait_idle();
+      record_ready = 0;
 
       request_indices(name, 0, since, reads);
       engine.response_cycles(name, since, cycles);
+      foreach (cycles[i]) begin
+        if (!ready_low.exists(cycles[i] + 1)) begin
+          check_fail($sformatf("south_rsp_ready high in the cycle after response %0d of %0d to the head of a chain (cycle %0d)", i + 1, cycles.size(),
+                               cycles[i]), head_tag);
+        end
+      end
       if (reads.size() != 2 * (RETRY_LIMIT + 1) + 1 || cycles.size() < 2 * (RETRY_LIMIT + 1) + 1) begin
         check_fail($sformatf("a failed head and a failed successor: %0d table reads and %0d responses, expected %0d reads",
                              reads.size(), cycles.size(), 2 * (RETRY_LIMIT + 1) + 1), head_tag);
