@@ -1,9 +1,19 @@
 kvsched hand-off views
 ======================
 
-kvsched is handed to chip integration as one hardened block. Its views are written from the final routed database
-of the default layout variant (build/layout/results/asap7/kvsched/base/6_final.odb) and from the GDS, SPEF and
-constraints beside it. ``make views`` writes them into build/views, where a chip flow can read them as they are.
+kvsched is handed to chip integration as one hardened block in two layouts. The frozen layout is the default
+layout variant (base), built from the frozen RTL by the committed flow. The ECO layout is the layout variant eco,
+which takes the kit update by ECO on the frozen final layout under the derived kit (the kit update manual). Each
+set of views is written from a final routed database (build/layout/results/asap7/kvsched/VARIANT/6_final.odb) and
+from the GDS, SPEF and constraints beside it.
+
+``make views`` writes the views of the frozen layout into build/views. ``make signoff`` writes them too, and after
+the ECO it writes the views of the ECO layout into build/views_eco with the same recipe, the same file names and the
+same check. Their work files and logs go to build/views_work and build/views_eco_work.
+
+A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
+because the frozen one holds cells that the update bans. The ECO layout of run 32 is not signed off, and its views
+carry its timing misses (see below).
 
 Files
 -----
@@ -32,8 +42,10 @@ kvsched.stil                      scan definition for a test tool (IEEE 1450 STI
                                   procedure and its test setup
 ================================  ====================================================  ====================================================
 
-The kit has one set of extraction rules, so the layout has one extraction. The three SPEF files are equal copies of
-it, named by corner for tools that take one file a corner, and the make target fails if they differ.
+The kit has one set of extraction rules, so a layout has one extraction. The three SPEF files are equal copies of
+it, named by corner for tools that take one file a corner, and the make target fails if they differ. The ECO
+layout is extracted with the derived rules, which raise the capacitance of M2 to M5 by 10%, and its GDS and LEF are
+written under the derived technology LEF.
 
 Making the views
 ----------------
@@ -53,8 +65,8 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time. On this machine it takes about a minute
-and a half (86 to 101 s, with other jobs running). ``make views LAYOUT_RESULTS=DIR`` writes the views of the final
+layouts. It then runs the check below and prints the files and its own time. In run 32 it took 165 s for the frozen
+layout and 222 s for the ECO layout, with other jobs running. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final
 layout in DIR.
 
 Timing models
@@ -66,25 +78,35 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 25, the
-signed-off layout. The sessions that wrote them read a worst setup slack of 28.9 ps at SS and a worst hold slack of
-20.1 ps at SS, 12.2 ps at TT and 7.6 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
-which read 16.5 ps of setup at SS on the same layout. The figures rest on the register-file macro's typical-only
-model, so they are estimates.
+the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 32. The
+clock tree path is the larger of its rise and fall tables. The figures rest on the register-file macro's
+typical-only model, so they are estimates.
 
-=========================================  ==========  ==========  ==========
-Figure                                     SS          TT          FF
-=========================================  ==========  ==========  ==========
-clock-to-output, latest (east_valid)       486.5 ps    348.0 ps    268.0 ps
-clock-to-output, earliest                  301.0 ps    224.0 ps    177.0 ps
-setup, largest (east_ready)                323.8 ps    242.5 ps    200.8 ps
-hold, largest                              148.3 ps    112.0 ps    90.4 ps
-clock tree path to the registers, latest   220.6 ps    165.4 ps    135.1 ps
-minimum period                             1168.8 ps   910.4 ps    782.7 ps
-=========================================  ==========  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure (run 32)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    591.4 ps    417.2 ps    319.1 ps
+clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    436.9 ps    317.3 ps    248.0 ps
+setup, largest (east_ready)                368.0 ps    264.9 ps    212.6 ps    382.1 ps    281.8 ps    229.5 ps
+hold, largest                              157.4 ps    120.4 ps    97.9 ps     297.0 ps    218.6 ps    174.7 ps
+clock tree path to the registers, latest   288.1 ps    213.6 ps    171.2 ps    470.3 ps    337.5 ps    262.9 ps
+minimum period                             1177.8 ps   926.5 ps    805.6 ps    1253.4 ps   938.1 ps    812.5 ps
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The earliest output is scan_out[4] at SS and TT and east_data[243] at FF. The largest hold is on west_data[170] at
-SS and on scan_in[0] at TT and FF.
+In the frozen models the latest output is south_rsp_ready at every corner, and the earliest is scan_out[5] at SS,
+south_req_data[394] at TT and south_req_data[383] at FF. The largest hold is on scan_in[15]. In the ECO models the
+latest output is east_data[439] and the earliest east_data[458], and the largest hold is on scan_in[8].
+
+The sessions that wrote the frozen models read a worst setup slack of 29.5 ps at SS and a worst hold slack of
+24.0 ps at SS, 13.2 ps at TT and 5.9 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
+which read 22.7 ps of setup at SS on the same layout.
+
+The ECO models describe a layout that misses its timing. Their sessions read a worst setup slack of -110.2 ps at SS
+(u_station.forward_next[46]) and a worst hold slack of -35.7 ps at SS, -29.0 ps at TT and -27.0 ps at FF (the scan
+input of u_ingress.g_stage[5].g_slice[3].slice_data[28]). Sign-off timing on the same layout read -118.0 ps of
+setup at SS and hold of -31.0, -23.8 and -22.6 ps at SS, TT and FF. The SS minimum period of 1253.4 ps is above the
+1250 ps clock. The ECO's repair clocks the clock gates behind the advance later, so its registers see the clock up to
+234.5 ps apart at SS, against 70.7 ps in the frozen layout (the integration notes give the clock report).
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them. The shift
 models below carry it. The 68 input bits that the interface manual marks as ignored, south_rsp_data[63:8] and the
@@ -107,30 +129,40 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the views of the margins layout (runs/margins.rst), in which the
-repair on the routed database times mode shift beside mode func. The shift sessions read a worst setup slack of
-8308.3 ps at SS, 8601.1 ps at TT and 8745.9 ps at FF, and a worst hold slack of 19.8 ps at SS, 14.5 ps at TT and
-7.6 ps at FF, on the same paths inside the block as in mode func. The repair times mode shift without driving cells
-on the ports, as these models see the pins, and pads scan_en's input path until it meets hold at a zero input delay
-with an ideal driver. In the sessions scan_en has 29.5 ps of hold slack at SS, 24.5 ps at TT and 21.3 ps at FF, so a
-chip that meets the specification's minimum input delay of 0 on scan_en meets the models' hold check with any
-driver. The figures rest on the macro's typical-only model, so they are estimates.
+The figures are read as for the func models, from the views of run 32. The repair on the routed database times
+mode shift beside mode func, without driving cells on the ports as these models see the pins, and pads scan_en's
+input path until it meets hold at a zero input delay with an ideal driver.
 
-=========================================  ==========  ==========  ==========
-Figure                                     SS          TT          FF
-=========================================  ==========  ==========  ==========
-clock-to-output, latest (east_valid)       486.5 ps    348.0 ps    268.0 ps
-clock-to-output, earliest                  301.0 ps    224.0 ps    177.0 ps
-clock-to-output of scan_out, latest        350.0 ps    255.2 ps    201.5 ps
-setup, largest (scan_en)                   951.8 ps    712.0 ps    595.9 ps
-setup of any other input, largest          323.8 ps    242.5 ps    200.8 ps
-hold, largest                              148.3 ps    106.9 ps    89.7 ps
-hold of scan_en                            138.5 ps    100.6 ps    79.0 ps
-minimum period                             1168.8 ps   910.4 ps    782.7 ps
-=========================================  ==========  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure (run 32)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    591.4 ps    417.2 ps    319.1 ps
+clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    436.9 ps    317.3 ps    248.0 ps
+clock-to-output of scan_out, latest        403.2 ps    291.8 ps    228.0 ps    562.0 ps    407.5 ps    318.1 ps
+setup of scan_en                           852.9 ps    630.2 ps    521.4 ps    873.7 ps    647.5 ps    538.0 ps
+setup of any other input, largest          368.0 ps    264.9 ps    212.6 ps    382.1 ps    281.8 ps    229.5 ps
+hold of scan_en                            165.2 ps    125.8 ps    100.4 ps    286.7 ps    197.3 ps    142.8 ps
+hold of any other input, largest           157.4 ps    120.4 ps    97.9 ps     297.0 ps    218.6 ps    174.7 ps
+minimum period                             1177.8 ps   926.5 ps    805.6 ps    1253.4 ps   938.1 ps    812.5 ps
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The earliest output is scan_out[4] at SS and TT and east_data[243] at FF, and the largest setup of the other inputs
-is on east_ready, as in mode func. The largest hold is on west_data[170] at SS and on scan_in[9] at TT and FF.
+The outputs and inputs named for mode func above are the same in mode shift. In the frozen models the largest hold
+of all inputs is that of scan_en.
+
+The hold slack of scan_en in the sessions, with the input delay of 0 that the budgets count from the registers'
+mean clock arrival, is the boundary's own margin. The frozen layout's shift sessions read it as 16.6 ps at SS and
+7.9 ps at TT, where it is the worst hold of the session, and 7.0 ps at FF, where a report of the paths from scan_en
+in the same session setup gives it (the session's worst hold at FF is 5.9 ps, inside the block). Sign-off, with a
+BUFx4 driving scan_en, read 26.6, 19.1 and 13.2 ps. A chip that meets the specification's minimum input delay of 0 on
+scan_en therefore meets the frozen models' hold check with any driver, and owes nothing more on scan_en.
+
+The ECO layout does not hold this. Its later gate clocks move the registers behind them away from the mean arrival,
+and scan_en's hold in the ECO sessions is -25.3 ps at SS, -6.8 ps at TT and +6.8 ps at FF (at
+u_ingress.g_stage[4].g_slice[1].slice_data[8]). Until the ECO layout closes, a chip that takes it must hold scan_en
+for at least 25.3 ps past a zero input delay at SS, or meet the ECO models' hold check on scan_en directly. The
+shift sessions of the ECO read a worst setup slack of 8280.3 ps at SS, 8591.2 ps at TT and 8748.7 ps at FF, and the
+same worst hold as mode func (-35.7, -29.0 and -27.0 ps). Those of the frozen layout read 8392.1, 8671.5 and
+8811.0 ps of setup.
 
 Scan definition file
 --------------------
@@ -143,16 +175,16 @@ scripts/scan_definition.py writes it from the final netlist (6_final.v beside th
 It traces each chain from scan_in[i] through buffers and inverters to the next scan input, with the tracer of the
 scan shift check, and lists the scan flip-flops in shift order from scan_in to scan_out. A cell marked ``!`` holds the
 inverse of the cell before it, or of scan_in for the first cell. SDFHx1_ASAP7_75t_L has only an inverted output, so
-every cell after the first is marked, and ScanInversion is 1 for the chains of odd length.
+every cell after the first is marked, and ScanInversion is 1 for a chain of odd length.
 
 =========================================  ==========  ================  ==========
 Chains                                     Cells       ScanInversion     Ports
 =========================================  ==========  ================  ==========
-0, 2, 4, 6, 8, 10, 12, 14                  750         0                 scan_in[i] to scan_out[i]
-1, 3, 5, 7, 9, 11, 13, 15                  751         1                 scan_in[i] to scan_out[i]
+0 to 15                                    760         0                 scan_in[i] to scan_out[i]
 =========================================  ==========  ================  ==========
 
-The 16 chains hold all 12,008 scan flip-flops of the signed-off layout of runs 25 and 27. The script takes the shift
+In run 32 the 16 chains hold all 12,160 scan flip-flops, and the two layouts have the same chains, cell for cell.
+The script takes the shift
 period from the clock of constraints/shift.sdc and the strobe from the scan outputs' budget there. Pins held by
 case analysis in mode shift would be held in test_setup and load_unload too, but that mode holds none: rst_n is
 synchronous and no flip-flop has an asynchronous reset, and the clock gates open on scan_en.
@@ -161,9 +193,9 @@ synchronous and no flip-flop has an asynchronous reset, and the clock gates open
 Shift cycle                                Time        Reason
 =========================================  ==========  ===================================================
 period                                     10 ns       clk_core in mode shift
-inputs change                              0 ns        2.5 ns ahead of the edge, against 951.8 ps of
-                                                       setup at SS, and 7.5 ns after the edge before,
-                                                       against 148.3 ps of hold
+inputs change                              0 ns        2.5 ns ahead of the edge, against at most
+                                                       873.7 ps of setup at SS, and 7.5 ns after the
+                                                       edge before, against at most 297.0 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
 clk_core rises                             2.5 ns      a pulse of 5 ns, returning to 0 at 7.5 ns
@@ -198,7 +230,8 @@ to M8. Each Liberty file must name every port with its direction, mark clk_core 
 give every output an arc from clk_core. At every output the FF model's early and late clock-to-output must both be
 below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took
 another corner's figures can differ from them in the last digits. The check prints the figures of each corner and
-ends in check_views: PASS or check_views: FAIL.
+ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 32. It compares the views
+with each other and does not judge the layout's timing, so the ECO's views pass it with the misses given above.
 
 The shift models get the same checks, and each must also give scan_en a setup and a hold check. The scan
 definition file must name every port as a signal with its direction. Its chains are compared with the hand-off
