@@ -661,6 +661,7 @@ package kvs_tests_pkg;
       int unsigned first;
       int unsigned last;
       int answered;
+      int late;
       real rate;
 
       key = fresh_key();
@@ -685,6 +686,7 @@ package kvs_tests_pkg;
       answered = 0;
       first = 0;
       last = 0;
+      late = 0;
       foreach (tags[i]) begin
         if (reference.answer_cycle.exists(tags[i])) begin
           answered++;
@@ -695,8 +697,11 @@ package kvs_tests_pkg;
             last = reference.answer_cycle[tags[i]];
           end
           if (reference.answer_cycle[tags[i]] != t + 3 + i) begin
-            check_fail($sformatf("get %0d of a hot-key chain answered in cycle t + %0d, expected t + %0d (t = %0d)", i + 1,
-                                 int'(reference.answer_cycle[tags[i]]) - int'(t), 3 + i, t), tags[i]);
+            if (late == 0) begin
+              check_fail($sformatf("get %0d of a hot-key chain answered in cycle t + %0d, expected t + %0d (t = %0d)", i + 1,
+                                   int'(reference.answer_cycle[tags[i]]) - int'(t), 3 + i, t), tags[i]);
+            end
+            late++;
           end
         end
       end
@@ -1001,6 +1006,7 @@ package kvs_tests_pkg;
         if (!ready_low.exists(cycles[i] + 1)) begin
           check_fail($sformatf("south_rsp_ready high in the cycle after response %0d of %0d to the head of a chain (cycle %0d)", i + 1, cycles.size(),
                                cycles[i]), head_tag);
+          break;
         end
       end
       if (reads.size() != 2 * (RETRY_LIMIT + 1) + 1 || cycles.size() < 2 * (RETRY_LIMIT + 1) + 1) begin
