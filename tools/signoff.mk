@@ -150,8 +150,9 @@ own-checks-bad:
 	done; exit $$status
 
 # From a clean checkout to GDS and the hand-off views on the default variant, then the kit update by ECO on that
-# layout with its views, then the sign-off of both levels side by side while the own checks of each run. A verdict
-# other than SIGNOFF PASS at either level fails the target, but every check still runs and prints.
+# layout with its views, then the sign-off of each level in turn while the own checks of both run beside them. A
+# whole sign-off run needs about 10 GB, and two side by side ran this machine out of memory. A verdict other than
+# SIGNOFF PASS at either level fails the target, but every check still runs and prints.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and --release runs the release bars.
 SIGNOFF_ARGS ?=
 
@@ -169,11 +170,11 @@ signoff:
 	$(OWNCHECK_MAKE) views LAYOUT_VARIANT=$(ECO_VARIANT) VIEWS_HOME=build/views_eco VIEWS_WORK=build/views_eco_work
 	@mkdir -p $(OWNCHECK_HOME)
 	@status=0; \
-	  signoff run signoff/kvsched.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff.log 2>&1 & frozen=$$!; \
-	  signoff run signoff/kvsched_eco.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff_eco.log 2>&1 & eco=$$!; \
+	  (signoff run signoff/kvsched.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff.log 2>&1; \
+	   signoff run signoff/kvsched_eco.toml $(SIGNOFF_ARGS) > $(OWNCHECK_HOME)/signoff_eco.log 2>&1) & levels=$$!; \
 	  $(OWNCHECK_MAKE) own-checks || status=1; \
 	  $(OWNCHECK_MAKE) own-checks-eco || status=1; \
-	  wait $$frozen; wait $$eco; \
+	  wait $$levels; \
 	  for level in signoff signoff_eco; do \
 	    verdict=$$(grep '^SIGNOFF ' $(OWNCHECK_HOME)/$$level.log | tail -1); \
 	    echo "$$level: $${verdict:-no verdict} (log $(OWNCHECK_HOME)/$$level.log)"; \
