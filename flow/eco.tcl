@@ -334,93 +334,14 @@ proc changed_nets {frozen frozen_nets} {
   dict values $nets
 }
 
-# Registers clocked through the given clock gate, past the buffers and inverters of its branch.
-proc gated_registers {gate} {
-  set registers {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$inst eq $gate || [$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      } else {
-        lappend registers $inst
-      }
-    }
-  }
-  return $registers
-}
-
-# Lowest setup slack of the paths that leave the given registers.
-proc launch_slack {registers} {
-  set worst ""
-  foreach register $registers {
-    foreach iterm [$register getITerms] {
-      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set slack [get_property [get_pins [$register getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-# late clock gates
-# The rebuilt gates lengthen the response pins' paths into the enables of the clock gates behind the pipeline
-# advance, which the frozen flow already clocks late for the same reason. A gate whose enable still misses by less
-# than GATE_SKEW_MARGIN ps after sizing gets one more buffer on its clock input for each 15 ps short, as in the
-# frozen flow, up to three a round, but only as far as the paths out of its registers keep that margin too.
-proc skew_late_gates {label} {
-  set margin $::env(GATE_SKEW_MARGIN)
-  set step 15.0
-  set gates 0
-  set buffers 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set name [$inst getName]
-    set slack [get_property [get_pins $name/ENA] slack_max]
-    if {$slack eq "" || $slack >= $margin} {
-      continue
-    }
-    set launch [launch_slack [gated_registers $inst]]
-    set count [expr {min(3, int(ceil(($margin - $slack) / $step)))}]
-    if {$launch ne ""} {
-      set count [expr {min($count, int(floor(($launch - $margin) / $step)))}]
-    }
-    if {$count <= 0} {
-      puts [format "eco $label late clock gate: %s enable slack %.1f ps, launch slack %s ps, no buffer" $name $slack $launch]
-      continue
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] -buffer_name eco_gate_skew -net_name eco_gate_skew
-    }
-    puts [format "eco $label late clock gate: %s enable slack %.1f ps, launch slack %s ps, %d clock buffers" $name $slack $launch $count]
-    incr gates
-    incr buffers $count
-  }
-  puts "eco $label late clock gates: $gates gates, $buffers clock buffers"
-}
-
 # Setup is repaired twice. The frozen cells may be resized, but not moved, in the first repair, and are locked in
-# the second, so that only the ECO's own cells gain buffers or move along late paths. Late clock gates take their
-# buffers between the two, and hold is repaired last.
+# the second, so that only the ECO's own cells gain buffers or move along late paths. Hold is repaired last. The
+# ECO clocks no clock gate later than the frozen flow did: on the layout of run 31, whose gates the frozen flow
+# already delays, one more buffer a gate took setup at SS from -47.5 to -206.3 ps in this stage's timing and broke
+# hold at every corner (runs/eco_closure.rst).
 proc repair_round {label frozen} {
   global repair_options unlocked_options setup_margin hold_margin
   repair "$label setup repair of frozen cells" -setup -setup_margin $setup_margin {*}$repair_options {*}$unlocked_options
-  skew_late_gates $label
   set locked [lock_frozen $frozen]
   repair "$label setup repair of new cells" -setup -setup_margin $setup_margin {*}$repair_options
   repair "$label hold repair" -hold -hold_margin $hold_margin {*}$repair_options

@@ -38,8 +38,6 @@ rcx = "$kit/rcx.rules"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["eco_gate_skew*", "*gate.u_cell"]
-reason = "the ECO clocks a clock gate whose enable still misses after sizing later by buffers on its clock input (flow/eco.tcl, late clock gates), as the frozen flow does after the tree, so those buffers are new and those gates hang on them; every other cell, place and sink of the tree is kept"
 
 [[mode]]
 name = "func"
