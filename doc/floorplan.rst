@@ -43,6 +43,12 @@ of run 13 is 216.00 x 108.00 um (400 rows), and the die adds a margin of eight r
 covered their hold and the hold buffers went in front of register data and scan inputs instead, about 540 um2 of
 them, so the routed layout ends above the planned 53.9% (runs/clock_tree.rst).
 
+The successor forward came after the outline was fixed, and the outline was kept. Synthesis grew from 7,239 to 7,641
+um2 of standard cells (54,984 cells), and the gates behind the pipeline advance are clocked later, which costs about
+2,100 more hold buffers than the first freeze's layout. The second freeze's layout (run 31) is at 53.4% placed and
+57.5% final, so the floorplan check, whose band of 51% to 55% is read on the final DEF too, misses there
+(runs/forwarding_closure.rst).
+
 Macro row
 ---------
 
