@@ -1,5 +1,5 @@
-ECO of the kit update on the layout of run 30
-=============================================
+ECO of the kit update on the layouts of runs 30 and 32
+======================================================
 
 The ECO stage ran on the layout of run 30, the frozen flow's layout of the forwarding RTL with the late clock gates
 of the tree stage. Its final DEF and netlist were copied to build/eco2/frozen and named by ``ECO_FROZEN``. The kit
@@ -120,3 +120,43 @@ Open
 - Five frozen cells that kept their master moved in legalization, in both runs. The [frozen] table does not hold
   placement, and the stage's count of moved frozen cells is not yet a failing check.
 - ``make own-checks-eco`` was not run on this layout.
+
+On the layout of the second freeze
+----------------------------------
+
+The same stage ran on the layout of run 31, the RTL of the second freeze (f27f7d7), and then in run 32 from a clean
+checkout, which built the same frozen and ECO databases byte for byte. The frozen netlist holds 1,765 banned
+instances, 665 of them AOI21, AOI211, AOI22, OAI21 and OAI22 gates rebuilt as twin and inverter.
+
+The late clock gates step made this layout worse. The frozen flow now clocks those gates late already, and one more
+buffer a gate took setup in func at SS to -206.3 ps in the stage's timing, and sign-off read -118.0 ps with hold at
+-31.0, -23.8 and -22.6 ps at SS, TT and FF (3,920 hold buffers could not make up for the later registers). The step
+was taken out of flow/eco.tcl (commit 3f31630), and the stage without it gives the figures below.
+
+=====  ======  ============  ===============  =========  ==========  ==========
+Mode   Corner  Frozen rules  Derived, before  After      Hold,       Hold,
+               setup         setup            setup      before      after
+=====  ======  ============  ===============  =========  ==========  ==========
+func   SS      6.5           -0.6             -47.5      24.0        27.3
+func   TT      147.7         143.9            106.5      13.6        14.6
+func   FF      222.7         219.9            186.4      6.0         6.8
+shift  SS      8379.6        8369.5           8369.9     24.0        27.3
+shift  TT      8664.3        8657.5           8657.6     13.6        14.6
+shift  FF      8807.4        8801.9           8801.9     6.0         6.8
+=====  ======  ============  ===============  =========  ==========  ==========
+
+The stage changed 2,905 cells (1,765 swaps among them) and added 1,622 (903 buffers, 488 of them for hold, and the
+665 inverters of the rebuilt gates), and removed none. Eighteen unchanged cells moved in legalization. The 43
+endpoints below zero are the station's next pointers (forward_next, has_next) and the enables of the P1 and bucket
+clock gates, all reached from the response tag pins through the rebuilt gates::
+
+    u_station.forward_next[46]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1409.3 1456.8  -47.5 (VIOLATED)
+    u_ingress.u_p1_gate.u_cell/ENA (ICGx2_ASAP7_75t_L) 1351.2 1394.8  -43.5 (VIOLATED)
+    u_bucket.u_advance_gate.u_cell/ENA (ICGx2_ASAP7_75t_L) 1328.9 1370.3  -41.4 (VIOLATED)
+
+Three attempts, each at the cause, missed: sizing of the twins and inverters with the frozen cells in place (run 27,
+-21.8 ps at sign-off), the quicker NOR and NAND forms, which the [frozen] logic check refuses (run 27, -13.3 ps in
+the stage), and the later clock gates (run 30, -19.0 ps at sign-off, and worse on run 31). The ECO's setup miss at SS
+stays open in signoff/pending with the figure of run 32, and the hand-off of the ECO goes on from its database. The
+narrow reading of the banned list closed on run 27 at +9.2 ps, but the requirement is read in the way that bans more.
+
