@@ -325,3 +325,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - not run
      - 216.00 x 108.00
      - forwarding_closure.rst
+   * - 32
+     - 1171035 (RTL f27f7d7)
+     - 56
+     - GDS, views of both layouts, ECO, sign-off of both levels with --record, clean clone; SIGNOFF PASS for kvsched
+     - 54,970 synthesized, 72,459 final (ECO 74,081)
+     - +22.7 at sign-off (ECO: see signoff_second_freeze.rst)
+     - 0.0 at sign-off
+     - 5.7 ps at sign-off in func and shift
+     - as run 31
+     - 0 router, DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - signoff_second_freeze.rst

@@ -1,16 +1,33 @@
 name,figure,value
+kvsched,bench_chain_gets_per_cycle,1
 kvsched,bench_fwd_get_cycles,8
 kvsched,bench_mops,533.33
-kvsched,bench_random_mops,479.77
-kvsched,cell_area_um2,9447.53
+kvsched,bench_random_mops,481.83
+kvsched,cell_area_um2,10033.2
 kvsched,core_area_um2,23328
 kvsched,die_area_um2,24746.3
 kvsched,excepted_endpoints,0
 kvsched,exceptions,1
-kvsched,hold_slack_ns,0.003388
+kvsched,hold_slack_ns,0.005742
 kvsched,period_ns,1.25
-kvsched,power_mw,121.389
-kvsched,setup_slack_ns,0.016471
-kvsched,synth_cells,51228
-kvsched,timed_endpoints,65092
-kvsched,wire_length_um,619366
+kvsched,power_mw,122.391
+kvsched,setup_slack_ns,0.022651
+kvsched,synth_cells,54970
+kvsched,timed_endpoints,65963
+kvsched,wire_length_um,658897
+kvsched_eco,bench_chain_gets_per_cycle,1
+kvsched_eco,bench_fwd_get_cycles,8
+kvsched_eco,bench_mops,533.33
+kvsched_eco,bench_random_mops,481.83
+kvsched_eco,cell_area_um2,10194.7
+kvsched_eco,core_area_um2,23328
+kvsched_eco,die_area_um2,24746.3
+kvsched_eco,excepted_endpoints,0
+kvsched_eco,exceptions,1
+kvsched_eco,hold_slack_ns,0.006482
+kvsched_eco,period_ns,1.25
+kvsched_eco,power_mw,123.153
+kvsched_eco,setup_slack_ns,-0.030547
+kvsched_eco,synth_cells,54970
+kvsched_eco,timed_endpoints,65963
+kvsched_eco,wire_length_um,663530

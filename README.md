@@ -3,87 +3,98 @@
 kvsched is the key-value operation scheduler of one port of a 2x200G SmartNIC's key-value offload. It takes one
 request beat per cycle from the request parser on its west edge, hashes each key to one of 512 buckets, keeps the
 operations of a bucket in order in a 56-entry reservation station, answers a get from a set still in flight on the
-same key, sends table reads and writes to the DRAM-backed hash-table engine on its south edge, and returns every
-answer to the response builder on its east edge. It is one flat block in ASAP7 at 800 MHz with 14 fakeregfile_64x64
-register-file macros and about 51,000 cells.
+same key, hands the word of a completing operation to the next operation on its key, sends table reads and writes
+to the DRAM-backed hash-table engine on its south edge, and returns every answer to the response builder on its east
+edge. It is one flat block in ASAP7 at 800 MHz with 14 fakeregfile_64x64 register-file macros and about 55,000
+cells, delivered as two layouts: the frozen design on the installed kit, and its re-closure by ECO for a kit update.
 
 ![Layout](runs/layout.png)
 
-The design is signed off. Run 27, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 71c30fa, ended
-SIGNOFF PASS with every check of the sign-off command passed or not applicable, every one of the project's own
-checks passed, and the target printed PASS (runs/signoff_rerun.rst). It rebuilt the layout of run 25, with the same
-final DEF, netlist and SPEF, and its bench has the age run added. The RTL is frozen at commit c1c0f63. The kit update by ECO is not started.
+The frozen design is signed off; its re-closure by ECO is not. Run 32, `make signoff SIGNOFF_ARGS=--record` on a
+clean clone of commit 1171035 (RTL f27f7d7), ended SIGNOFF PASS for kvsched with every check of the sign-off command
+passed or not applicable, and every own check passed but the floorplan check, whose final utilization of 57.5% is
+above its band of 51% to 55% after the successor forward grew the logic inside the fixed outline. The ECO of the kit
+update ended SIGNOFF OPEN: setup in func at SS misses by 30.5 ps, behind the AOI and OAI gates that the kit
+update bans in every drive, and every own check of the ECO passed, with no banned instance left
+(runs/signoff_second_freeze.rst, runs/eco_closure.rst). Release 1.0, a run with the release bars on both levels,
+was not run: it needs the record that run 32 wrote, and the ECO's open item would keep it from passing.
 
 ## Targets and results
 
-Every figure below comes from run 27 on commit 71c30fa, the layout of RTL c1c0f63, unless the row names another
-source. Runs 25 and 27 built the same layout, database for database. Figures that rest on the register-file macros
-use their typical-only view and are estimates.
+Every figure comes from run 32 on commit 1171035 unless the row names another source. The frozen layout of run 32
+is the layout of run 31, database for database, and its ECO the one recorded in runs/eco_closure.rst. Figures that
+rest on the register-file macros use their typical-only view and are estimates. Slack is the sign-off command's, on
+extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertainty.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen design | ECO for the kit update |
 |---|---|---|---|
-| throughput at the 1:1 get/set mix | 533 M ops/s | 533.33 M ops/s at an 84-cycle round trip | run 27, bench test=workload |
-| forwarded get, west to east | at most 9 cycles | 8 cycles | run 27, bench test=forward |
-| same-key successor selected the cycle after its head completes | table request at t + 4 | t + 4 | bench test=forward |
-| instances | about 50,000 | 51,228 synthesized, 66,433 placed with scan, tree and hold buffers | run 27 |
-| entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | runs/entry_count.rst |
-| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | +16.5 ps in func; shift met by 8.3 ns at 10 ns | run 27, sign-off slack |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | +3.4 ps worst (shift, FF); func +7.1 ps at FF | run 27, sign-off slack |
-| slew, capacitance, fanout, port buffers | Liberty and SDC | met | run 27, sign-off electrical |
-| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 121.4 mW of workload power | run 27, sign-off ir |
-| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows drawn, and on 162 over five draws; LVS pass | run 27; drc alone with seeds 2 to 5 |
-| antenna | no violation | not judged: the kit has no antenna rules | run 27 |
-| SLVT share | at most 28% | 11.2% of the placed cells | run 27, own check |
-| utilization | 54% | 51.6% placed, 55.0% final | run 27, own floorplan check |
-| outline | 2:1, west to east | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746.34 um2) | fixed at the RTL freeze |
-| clock | one tree, macros about 60 ps early at FF | skew 13.1 to 18.1 ps at the registers, macros 52.5 ps early at FF | run 27, own clock report |
-| scan | 16 chains, shifting end to end | 16 chains of 750 to 751, each shifted end to end on the final netlist | run 27, own check |
-| four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | run 27, own check |
-| barred cells | none of the don't-use list | none | run 27, own check |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 27, sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | run 27, sign-off mutants |
-| kit update by ECO | no banned cell, every target | not started | |
+| throughput at the 1:1 get/set mix | 533 M ops/s | 533.33 M ops/s at an 84-cycle round trip (bench test=workload) | 533.33 on the ECO netlist (own bench goals) |
+| forwarded get, west to east | at most 9 cycles | 8 cycles (bench test=forward) | 8 on the ECO netlist |
+| same-key successor selected the cycle after its head completes | t + 1 | get successor answers at t + 3, set or other key requests at t + 4; t + 2 behind an incr, decr or CAS head (bench test=forward) | same RTL |
+| hot-key chain of gets | one a cycle | 1.00 answers a cycle (FIGURE chain_gets_per_cycle) | same RTL |
+| instances | about 50,000 | 54,970 cells synthesized, 72,459 in the final layout | 74,081 in the final layout |
+| entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | same |
+| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | func +22.7 ps (TT +153.1, FF +227.2); shift +8,376 ps at 10 ns | func -30.5 ps at SS, open (TT +111.5, FF +191.3); shift +8,367 ps |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | func 24.2, 12.9, 5.7 ps; shift 24.2, 12.9, 5.7 ps | func 26.7, 13.8, 6.5 ps; shift 26.7, 13.8, 6.5 ps |
+| select loop | 60 ps of setup slack | 118.2 ps at SS (own report on the final layout) | not measured |
+| slew, capacitance, fanout, port buffers | Liberty and SDC | met | met |
+| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 122.4 mW of workload power | 1.56% VDD, 1.64% VSS at 123.2 mW |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 167 over five draws; LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 167 over five draws; LVS pass |
+| antenna | no violation | not judged: the kit has no antenna rules | not judged |
+| banned cells of the kit update | none | 1,765 instances (the frozen design is built on the installed kit) | none (own check of the derived list) |
+| macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check, sign-off frozen) |
+| SLVT share | at most 28% | 13.9% of the final cells | 14.4% |
+| utilization | 54% | 53.4% placed, 57.5% final (own floorplan check misses, band 51% to 55%) | not checked |
+| clock | one tree, macros about 60 ps early at FF | registers within 70.7 ps at SS (41.4 ps at FF), the gates behind the advance clocked late on purpose; macros 61.3 ps early at FF | 70.5 ps, macros 61.8 ps early at FF |
+| scan | 16 chains, shifting end to end | 16 chains of 760, each shifted end to end on the final netlist | the same 16 chains, shifted end to end |
+| four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the final netlist |
+| coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | same RTL |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | same RTL |
 
 ## RTL freeze
 
-The RTL is frozen at commit c1c0f63. The outline is fixed in flow/config.mk: die 220.32 x 112.32 um (24,746.34
-um2), core 216.00 x 108.00 um (23,328.00 um2), which gives 51.6% utilization placed and 55.0% in the final layout of
-runs 25 and 27. From here on an RTL change needs a reason from a report, a review or a failing test, written in its
-commit message.
+The RTL is frozen again at commit f27f7d7, after the successor forward, which a review of the first sign-off found
+missing against the requirements' wake-and-issue, atomic-unit and value-buffer rules (doc/design_review.rst, cases
+18 to 22). The outline is the one fixed at the first freeze (commit c1c0f63) in flow/config.mk: die 220.32 x 112.32
+um (24,746.34 um2), core 216.00 x 108.00 um (23,328.00 um2). The frozen layout is at 53.4% utilization placed and
+57.5% final (runs 31 and 32).
 
 ## Closed and open
 
 Closed:
 
-- the specification, the interface manual, the floorplan chapter, the integration notes, the hand-off views manual
-  and the review table (doc/)
-- two protocol models in Murphi (make model), with every counterexample kept as a case in tests/cases/
-- the RTL at 56 entries and the self-checking testbench of twelve runs, passing in Verilator and in the four-state
-  simulator with the same port traffic in every cycle and the same figures
-- constraints for the modes func and shift, synthesis, equivalence of the placed netlist with the RTL
-- floorplan, pins, power grid, scan, placement, clock tree, routing with a repair on the routed database, fill, GDS
-  and the hand-off views (GDS, LEF, Liberty of modes func and shift at SS, TT and FF, netlist, SPEF, SDC, and the
-  scan chains in STIL)
-- sign-off of the full design (runs 25 and 27) and its record in runs/signoff.csv, written by run 27; coverage and
-  mutants run in CI
+- the specification, the interface manual, the floorplan chapter, the integration notes, the hand-off views manual,
+  the kit update chapter and the review table (doc/), with the same-key successor forward and its review
+- two protocol models in Murphi (make model), the pipeline model extended with the successor forward, with every
+  counterexample kept as a case in tests/cases/
+- the RTL at 56 entries with the successor forward, and the self-checking testbench of twelve runs, passing in
+  Verilator and in the four-state simulator with the same port traffic and figures
+- constraints for the modes func and shift, synthesis, equivalence, floorplan, pins, power grid, scan, placement,
+  clock tree, routing with a repair on the routed database in both modes, fill, GDS and the hand-off views of both
+  layouts (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist, SPEF, SDC, STIL)
+- sign-off of the frozen design (run 32) and its record in runs/signoff.csv; hold in shift now meets the same
+  5 ps aim as func, and scan_en's input path meets hold at the block's boundary at a zero input delay, so
+  integration owes nothing on it (runs/margins.rst)
+- the kit update derived by script from the installed kit (make kit-update, doc/kit_update.rst), and the ECO stage
+  on the frozen routed database with its own sign-off configuration and own checks (make eco, make signoff)
 
 Open:
 
-- same-key successors take no forwarded value: every operation linked behind another reads the table once woken.
-  The plan copies a completing head's value into its successor's slot. The outcomes at the ports are the same under
-  the engine's properties, but a chain on one key runs at one operation per round trip. This departs from the
-  plan's wake and issue rule and is written down in the specification
-- the kit update by ECO
-- the sign-off's DRC runs its deck on 56 of the die's 276 windows, drawn by its seed. Five draws (run 27 and four
-  seeds run alone) found no violation in 162 windows, and the other 114 were not checked
-- thin margins: hold 3.4 ps at FF in shift, and a final utilization of 55.0% at the upper end of the floorplan
-  check's band of 51% to 55%. The sessions that write the shift-mode timing models, without an input driver, read
-  hold on scan_en of -3.6 ps at TT and -2.8 ps at FF, so the chip's scan_en driver must meet the models' check with
-  its own delay
-- two control mutants survive, lost resets of an entry's phase and length bits. At the station's outputs both show
-  (proved counterexamples). Whether a port of kvsched shows them is not known, because the proofs beyond the
-  station (make reset-proof, outside CI) ended undecided after 16 minutes each, so make reset-proof fails
-  (runs/signoff_rerun.rst)
+- the ECO misses setup in func at SS by 30.5 ps (signoff/pending). The wide reading of the banned list, which
+  the requirement asks for, leaves no drive of AOI21, AOI211, AOI22, OAI21 and OAI22, and their 665 replacements
+  (twin and inverter) lie on the response pins' paths into the station's next pointers and the clock-gate enables.
+  Three attempts missed (runs/eco_closure.rst). The ECO's database is handed off as it is, not signed off
+- release 1.0 was not run (see above)
+- the frozen layout's final utilization, 57.5%, is above the floorplan check's band of 51% to 55%, so make signoff
+  ends FAIL on that own check (signoff/pending). The outline is kept as the requirements fix it at the RTL freeze
+- the successor of an incr, decr or CAS head is taken one cycle late (t + 2), because the head's answer needs lane
+  0 of its slot; a returned word is held only in the capture register, not in the value buffer, so a chain that
+  meets a refused table response reads the table from there (doc/spec.rst, Known weaknesses; doc/design_review.rst
+  cases 20 and 21)
+- DRC: the deck checks 56 of the 276 windows a draw. Five draws on each layout (run 32 and seeds 2 to 5 run alone) were clean
+  on 167 windows, and the other 109 of each layout were never checked (runs/signoff_second_freeze.rst)
+- two control mutants survive, lost resets of an entry's phase and length bits; make reset-proof (outside CI)
+  ended undecided, so it fails (runs/signoff_rerun.rst)
 - the commit messages of 707fcc4 and 6647e37 misstate a figure; runs/ gives the right ones
 
 ## Use
@@ -103,9 +114,11 @@ Verilator, OpenROAD with OpenROAD-flow-scripts, KLayout and rumur.
 | `make layout-timing` | placed timing at SS, grouped by register |
 | `make cts route finish` | clock tree, routing, fill and GDS |
 | `make equivalence NETLIST=...` | equivalence of a netlist with the RTL |
-| `make views` | the hand-off views of the final layout in build/views, with their check |
-| `make own-checks` | scan shift, four-state netlist runs, Vt mix, barred cells, bench goals, floorplan and clock on the final layout |
-| `make signoff` | everything above from a clean checkout, then the sign-off run; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make views` | the hand-off views of the frozen layout in build/views, with their check |
+| `make kit-update` | the kit update derived from the installed kit into build/kit, and `make kit-update-check` its check |
+| `make eco` | the ECO of the kit update on the frozen layout, as the layout variant eco |
+| `make own-checks`, `make own-checks-eco` | the project's own checks of each layout |
+| `make signoff` | everything above from a clean checkout for both layouts, with their views, sign-off and own checks; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `bash .ci/run` | what CI runs on every landing |
 
 build/ holds every result and is never committed.
