@@ -7,12 +7,9 @@ and their behaviour are defined in the kvsched interface manual.
 
 The block comes in two layouts with the same outline, pins, macros and scan chains. A chip built on the installed
 kit takes the frozen layout, which make builds from the frozen RTL. A chip built on the updated kit of the kit
-update manual must take the ECO layout, because the frozen layout holds cells that the update bans. The ECO layout
-of run 32 is not signed off. Its sign-off timing reads -118.0 ps of setup at SS in mode func (2,502 endpoints
-below zero, worst at u_station.forward_next[46] from south_rsp_data[1]) and hold of -31.0, -23.8 and -22.6 ps at SS,
-TT and FF in both modes, against -19.0 ps of setup that sign-off read on the earlier ECO layout of the ECO closure
-record. The ECO stage's own timing read -206.3 ps of setup at SS. The sign-off command had not given its verdict on
-the ECO layout when this note was written.
+update manual must take the ECO layout, because the frozen layout holds cells that the update bans. In run 32 the
+sign-off command passed the frozen layout. The ECO layout is not signed off, because setup in mode func at SS misses
+by 30.5 ps, and its sign-off ended open on that one item. The last section gives the sign-off figures of both layouts.
 
 Neighbours and pins
 -------------------
@@ -52,16 +49,17 @@ pin, the spread of that arrival (skew) and the advance of the macros' clock over
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 Clock (run 32)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-registers, mean arrival            239.0 ps    176.2 ps    141.0 ps    298.9 ps    219.2 ps    173.9 ps
-registers, skew                    70.7 ps     51.8 ps     41.4 ps     234.5 ps    168.2 ps    129.8 ps
-registers without a gate, skew     11.0 ps     9.7 ps      10.1 ps     11.3 ps     9.6 ps      9.9 ps
+registers, mean arrival            239.0 ps    176.2 ps    141.0 ps    240.2 ps    177.1 ps    141.6 ps
+registers, skew                    70.7 ps     51.8 ps     41.4 ps     70.5 ps     51.4 ps     41.1 ps
+registers without a gate, skew     11.0 ps     9.7 ps      10.1 ps     12.1 ps     10.1 ps     9.9 ps
 macros, mean arrival               133.4 ps    98.9 ps     79.7 ps     133.5 ps    98.9 ps     79.7 ps
-advance of the macros              105.5 ps    77.4 ps     61.3 ps     165.3 ps    120.2 ps    94.1 ps
+advance of the macros              105.5 ps    77.4 ps     61.3 ps     106.7 ps    78.1 ps     61.8 ps
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Most of the skew is planned. The clock gates whose enables are late are clocked later by up to three buffers, so
-the registers behind them take the clock after the rest. The ECO adds more of these buffers, which widens the
-spread. The ECO's figures come from the same clock report run on the ECO's final database and SPEF.
+the registers behind them take the clock after the rest. The ECO keeps the frozen clock tree, gates and buffers
+included, so its figures differ from the frozen layout's by 1.2 ps at most. They come from the same clock report run
+on the ECO's final database and SPEF.
 
 Reset
 -----
@@ -87,9 +85,8 @@ The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 a
 only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
 grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
 less the block's measured drop, which sign-off reports with the workload's power, at 2 mW for each macro, fed over
-the block's 60 pin shapes of each rail. No drop or power figure of run 32 can be given for either layout. The
-frozen layout's sign-off run ended without reporting its ir and power items, and the ECO's sign-off had not reached
-them when this note was written. The sign-off's grid check passed on both layouts.
+the block's 60 pin shapes of each rail. The last section gives the drop and power of each layout in run 32. The
+sign-off's grid check passed on both layouts.
 
 Scan
 ----
@@ -121,10 +118,41 @@ timing models. Five points concern the chip:
   it. The shift models (kvsched_shift_SS, kvsched_shift_TT, kvsched_shift_FF) time the same cell at the 10 ns shift
   clock, and a chip flow loads them in its shift scenarios. The 68 ignored input bits (south_rsp_data[63:8],
   west_data[543:532]) reach no register and have no check.
-- The frozen layout pads scan_en's input path so that the block's boundary meets hold at a zero input delay with an
-  ideal driver, so a chip that meets the specification's minimum input delay of 0 on scan_en owes nothing more on
-  it. The frozen shift models of run 32 carry a hold check on scan_en of 165.2, 125.8 and 100.4 ps at SS, TT and FF
-  from the clock edge at the pin, and their sessions read 16.6, 7.9 and 7.0 ps of hold slack on scan_en at that
-  input delay. The ECO layout misses this: its checks are 286.7, 197.3 and 142.8 ps, and its sessions read -25.3 ps
-  at SS, -6.8 ps at TT and +6.8 ps at FF (sign-off, with a BUFx4 driver, read -11.4, +2.3 and +13.5 ps). A chip
-  that takes the ECO layout of run 32 must meet the ECO models' check on scan_en with its own driver's delay.
+- Both layouts meet hold on scan_en at the boundary with a zero input delay and an ideal driver, so a chip that
+  meets the specification's minimum input delay of 0 on scan_en owes nothing more on it with either layout. The
+  frozen shift models of run 32 carry a hold check on scan_en of 165.2, 125.8 and 100.4 ps at SS, TT and FF from
+  the clock edge at the pin, and their sessions read 16.6, 7.9 and 7.0 ps of hold slack on scan_en at that input
+  delay. The ECO shift models carry checks of 149.1, 112.6 and 90.8 ps, and their sessions read 33.5, 21.6 and
+  17.0 ps. Sign-off, with a BUFx4 driving scan_en, read 26.6, 19.1 and 13.2 ps on the frozen layout and 46.4, 33.8
+  and 23.1 ps on the ECO layout.
+
+Sign-off results
+----------------
+
+Both layouts of run 32 were judged by the sign-off command at the same limits, with extracted parasitics and 5% OCV.
+The slack is the worst of each mode and corner.
+
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+Slack (run 32)      Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+setup, mode func    22.7 ps     153.1 ps    227.2 ps    -30.5 ps    111.5 ps    191.3 ps
+setup, mode shift   8375.7 ps   8655.1 ps   8801.3 ps   8366.7 ps   8648.3 ps   8796.6 ps
+hold, mode func     24.2 ps     12.9 ps     5.7 ps      26.7 ps     13.8 ps     6.5 ps
+hold, mode shift    24.2 ps     12.9 ps     5.7 ps      26.7 ps     13.8 ps     6.5 ps
+==================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The ECO's miss lies on the response fast path, from south_rsp_data[1] to u_station.forward_next[46]. Sign-off reports
+105 of 25,444 endpoints below zero at SS, missing by 1.19 ns in all. The kit update removes the small AOI and OAI
+gates of that path, and the ECO closure record gives the cause and the attempts to close it.
+
+=========================  ===================  ===================
+Figure (run 32)            Frozen               ECO
+=========================  ===================  ===================
+static IR drop, VDD        1.56% (10.9 mV)      1.56% (10.9 mV)
+static IR drop, VSS        1.64% (11.5 mV)      1.64% (11.5 mV)
+workload power             122.4 mW             123.2 mW
+verdict                    SIGNOFF PASS         SIGNOFF OPEN
+=========================  ===================  ===================
+
+The drop and power are estimates, because the power of the register-file macros rests on their typical-only model
+and an assumed figure. The drop is that of the block alone, fed at its M9 pins.

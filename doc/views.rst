@@ -12,8 +12,8 @@ the ECO it writes the views of the ECO layout into build/views_eco with the same
 same check. Their work files and logs go to build/views_work and build/views_eco_work.
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
-because the frozen one holds cells that the update bans. The ECO layout of run 32 is not signed off, and its views
-carry its timing misses (see below).
+because the frozen one holds cells that the update bans. The ECO layout of run 32 is not signed off. It misses setup
+at SS in mode func, and its views carry that miss (see below).
 
 Files
 -----
@@ -65,9 +65,8 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time. In run 32 it took 165 s for the frozen
-layout and 222 s for the ECO layout, with other jobs running. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final
-layout in DIR.
+layouts. It then runs the check below and prints the files and its own time. In run 32 it took 81 s for the frozen
+layout and 84 s for the ECO layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
 
 Timing models
 -------------
@@ -85,28 +84,29 @@ typical-only model, so they are estimates.
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 Figure (run 32)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    591.4 ps    417.2 ps    319.1 ps
-clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    436.9 ps    317.3 ps    248.0 ps
-setup, largest (east_ready)                368.0 ps    264.9 ps    212.6 ps    382.1 ps    281.8 ps    229.5 ps
-hold, largest                              157.4 ps    120.4 ps    97.9 ps     297.0 ps    218.6 ps    174.7 ps
-clock tree path to the registers, latest   288.1 ps    213.6 ps    171.2 ps    470.3 ps    337.5 ps    262.9 ps
-minimum period                             1177.8 ps   926.5 ps    805.6 ps    1253.4 ps   938.1 ps    812.5 ps
+clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    496.7 ps    358.8 ps    278.2 ps
+clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    311.4 ps    229.3 ps    181.9 ps
+setup, largest (east_ready)                368.0 ps    264.9 ps    212.6 ps    366.8 ps    265.4 ps    218.2 ps
+hold, largest                              157.4 ps    120.4 ps    97.9 ps     158.0 ps    120.7 ps    98.1 ps
+clock tree path to the registers, latest   288.1 ps    213.6 ps    171.2 ps    288.9 ps    213.9 ps    171.4 ps
+minimum period                             1177.8 ps   926.5 ps    805.6 ps    1259.9 ps   931.5 ps    810.7 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the frozen models the latest output is south_rsp_ready at every corner, and the earliest is scan_out[5] at SS,
-south_req_data[394] at TT and south_req_data[383] at FF. The largest hold is on scan_in[15]. In the ECO models the
-latest output is east_data[439] and the earliest east_data[458], and the largest hold is on scan_in[8].
+south_req_data[394] at TT and south_req_data[383] at FF. The largest hold is on scan_in[15]. The ECO models have the
+same latest output and largest hold, and their earliest output is south_req_data[394] at SS and TT and scan_out[5] at
+FF.
 
 The sessions that wrote the frozen models read a worst setup slack of 29.5 ps at SS and a worst hold slack of
 24.0 ps at SS, 13.2 ps at TT and 5.9 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
 which read 22.7 ps of setup at SS on the same layout.
 
-The ECO models describe a layout that misses its timing. Their sessions read a worst setup slack of -110.2 ps at SS
-(u_station.forward_next[46]) and a worst hold slack of -35.7 ps at SS, -29.0 ps at TT and -27.0 ps at FF (the scan
-input of u_ingress.g_stage[5].g_slice[3].slice_data[28]). Sign-off timing on the same layout read -118.0 ps of
-setup at SS and hold of -31.0, -23.8 and -22.6 ps at SS, TT and FF. The SS minimum period of 1253.4 ps is above the
-1250 ps clock. The ECO's repair clocks the clock gates behind the advance later, so its registers see the clock up to
-234.5 ps apart at SS, against 70.7 ps in the frozen layout (the integration notes give the clock report).
+The ECO models describe a layout that misses setup at SS. Their sessions read a worst setup slack of -20.3 ps at SS,
+on the path from south_rsp_data[1] to u_station.forward_next[46], and 123.6 ps at TT and 197.2 ps at FF. Their worst
+hold slack is 24.6 ps at SS, 14.2 ps at TT and 6.8 ps at FF. The SS minimum period of 1259.9 ps is above the 1250 ps
+clock. On the same layout the ECO stage's own timing read -47.5 ps of setup at SS, and sign-off read -30.5 ps with
+hold met at every corner. The ECO keeps the frozen clock tree, so its clock tree paths are within 1 ps of the frozen
+layout's. The integration notes give the sign-off figures and the clock report of both layouts.
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them. The shift
 models below carry it. The 68 input bits that the interface manual marks as ignored, south_rsp_data[63:8] and the
@@ -136,18 +136,18 @@ input path until it meets hold at a zero input delay with an ideal driver.
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 Figure (run 32)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    591.4 ps    417.2 ps    319.1 ps
-clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    436.9 ps    317.3 ps    248.0 ps
-clock-to-output of scan_out, latest        403.2 ps    291.8 ps    228.0 ps    562.0 ps    407.5 ps    318.1 ps
-setup of scan_en                           852.9 ps    630.2 ps    521.4 ps    873.7 ps    647.5 ps    538.0 ps
-setup of any other input, largest          368.0 ps    264.9 ps    212.6 ps    382.1 ps    281.8 ps    229.5 ps
-hold of scan_en                            165.2 ps    125.8 ps    100.4 ps    286.7 ps    197.3 ps    142.8 ps
-hold of any other input, largest           157.4 ps    120.4 ps    97.9 ps     297.0 ps    218.6 ps    174.7 ps
-minimum period                             1177.8 ps   926.5 ps    805.6 ps    1253.4 ps   938.1 ps    812.5 ps
+clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    496.7 ps    358.8 ps    278.2 ps
+clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    311.4 ps    229.3 ps    181.9 ps
+clock-to-output of scan_out, latest        403.2 ps    291.8 ps    228.0 ps    405.6 ps    293.4 ps    229.1 ps
+setup of scan_en                           852.9 ps    630.2 ps    521.4 ps    860.3 ps    635.3 ps    525.7 ps
+setup of any other input, largest          368.0 ps    264.9 ps    212.6 ps    366.8 ps    265.4 ps    218.2 ps
+hold of scan_en                            165.2 ps    125.8 ps    100.4 ps    149.1 ps    112.6 ps    90.8 ps
+hold of any other input, largest           157.4 ps    120.4 ps    97.9 ps     158.0 ps    120.7 ps    98.1 ps
+minimum period                             1177.8 ps   926.5 ps    805.6 ps    1259.9 ps   931.5 ps    810.7 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The outputs and inputs named for mode func above are the same in mode shift. In the frozen models the largest hold
-of all inputs is that of scan_en.
+of all inputs is that of scan_en, and in the ECO models that of scan_in[15].
 
 The hold slack of scan_en in the sessions, with the input delay of 0 that the budgets count from the registers'
 mean clock arrival, is the boundary's own margin. The frozen layout's shift sessions read it as 16.6 ps at SS and
@@ -156,13 +156,13 @@ in the same session setup gives it (the session's worst hold at FF is 5.9 ps, in
 BUFx4 driving scan_en, read 26.6, 19.1 and 13.2 ps. A chip that meets the specification's minimum input delay of 0 on
 scan_en therefore meets the frozen models' hold check with any driver, and owes nothing more on scan_en.
 
-The ECO layout does not hold this. Its later gate clocks move the registers behind them away from the mean arrival,
-and scan_en's hold in the ECO sessions is -25.3 ps at SS, -6.8 ps at TT and +6.8 ps at FF (at
-u_ingress.g_stage[4].g_slice[1].slice_data[8]). Until the ECO layout closes, a chip that takes it must hold scan_en
-for at least 25.3 ps past a zero input delay at SS, or meet the ECO models' hold check on scan_en directly. The
-shift sessions of the ECO read a worst setup slack of 8280.3 ps at SS, 8591.2 ps at TT and 8748.7 ps at FF, and the
-same worst hold as mode func (-35.7, -29.0 and -27.0 ps). Those of the frozen layout read 8392.1, 8671.5 and
-8811.0 ps of setup.
+The ECO layout holds this too. Its scan_en hold slack is 33.5 ps at SS, 21.6 ps at TT and 17.0 ps at FF, at
+u_ingress.stage_tag[6][22] as in the frozen layout. A report of the paths from scan_en in the same session setup gives
+it at every corner, because the ECO sessions' worst hold lies inside the block. Sign-off, with a BUFx4 driving
+scan_en, read 46.4, 33.8 and 23.1 ps. A chip that meets the specification's minimum input delay of 0 on scan_en
+therefore owes nothing more on it with either layout. The shift sessions of the ECO read a worst setup slack of
+8383.9 ps at SS, 8665.7 ps at TT and 8806.3 ps at FF, and the same worst hold as mode func (24.6, 14.2 and 6.8 ps).
+Those of the frozen layout read 8392.1, 8671.5 and 8811.0 ps of setup.
 
 Scan definition file
 --------------------
@@ -194,8 +194,8 @@ Shift cycle                                Time        Reason
 =========================================  ==========  ===================================================
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against at most
-                                                       873.7 ps of setup at SS, and 7.5 ns after the
-                                                       edge before, against at most 297.0 ps of hold
+                                                       860.3 ps of setup at SS, and 7.5 ns after the
+                                                       edge before, against at most 165.2 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
 clk_core rises                             2.5 ns      a pulse of 5 ns, returning to 0 at 7.5 ns
