@@ -102,9 +102,31 @@ seed 2                         clean, 95                    clean, 95
 seed 3                         clean, 130                   clean, 129
 seed 4                         clean, 155                   clean, 154
 seed 5                         clean, 167                   clean, 167
+seed 6                         clean, 179                   clean, 178
 =============================  ===========================  ===========================
 
-Every window drawn was clean on both layouts, besides the markers of the 13 or 14 stock rules (46,194 to 49,181 a
-draw). After five draws 167 of the 276 windows of each layout had been checked, and the other 109 of each were never
-checked. More draws were not run for lack of time.
+Every window drawn was clean on both layouts, besides the markers of the 13 or 14 stock rules (46,194 to 50,688 a
+draw). The deck's windows divide the die into 23 columns of 9.58 um and 12 rows of 9.36 um. ``scripts/drc_windows.py
+... --die 220.32 112.32`` places each window file in that grid and lists the windows that no draw checked. Of the 179
+distinct window files of the frozen layout, two fall in one cell, so the list below counts 178 windows checked and 98
+never checked (177 and 99 on the ECO layout), and may name one window that a draw did check. Most of the windows never
+checked lie in rows 9 to 11, under the macro row. More draws were not run for lack of time.
+
+=====  ================  ===========================================================================
+Row    y um              Columns never checked, frozen layout (ECO layout where it differs)
+=====  ================  ===========================================================================
+0        0.0 to   9.4    0, 6, 8, 9, 10, 13, 21 (ECO: 0, 6, 8, 9, 10, 13, 17, 21)
+1        9.4 to  18.7    0, 5, 22
+2       18.7 to  28.1    0, 21, 22
+3       28.1 to  37.4    21, 22
+4       37.4 to  46.8    0, 12, 13, 17, 22
+5       46.8 to  56.2    0, 4, 11, 16, 22
+6       56.2 to  65.5    1, 4, 13, 17 (ECO: 4, 13, 17)
+7       65.5 to  74.9    6, 17, 21
+8       74.9 to  84.2    0, 2, 3, 11, 14, 16, 17, 21 (ECO: 0, 2, 3, 5, 11, 14, 16, 17, 21)
+9       84.2 to  93.6    0, 2, 3, 5, 6, 8, 10, 11, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22
+10      93.6 to 103.0    0, 1, 2, 3, 5, 6, 8, 10, 11, 12, 14, 15, 16, 17, 18, 19, 20, 21, 22
+11     103.0 to 112.3    0, 1, 2, 3, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22
+=====  ================  ===========================================================================
+
 

@@ -39,7 +39,7 @@ extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertaint
 | select loop | 60 ps of setup slack | 118.2 ps at SS (own report on the final layout) | not measured |
 | slew, capacitance, fanout, port buffers | Liberty and SDC | met | met |
 | static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 122.4 mW of workload power | 1.56% VDD, 1.64% VSS at 123.2 mW |
-| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 167 over five draws; LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 167 over five draws; LVS pass |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 178 over six draws; LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 177 over six draws; LVS pass |
 | antenna | no violation | not judged: the kit has no antenna rules | not judged |
 | banned cells of the kit update | none | 1,765 instances (the frozen design is built on the installed kit) | none (own check of the derived list) |
 | macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check, sign-off frozen) |
@@ -91,8 +91,9 @@ Open:
   0 of its slot; a returned word is held only in the capture register, not in the value buffer, so a chain that
   meets a refused table response reads the table from there (doc/spec.rst, Known weaknesses; doc/design_review.rst
   cases 20 and 21)
-- DRC: the deck checks 56 of the 276 windows a draw. Five draws on each layout (run 32 and seeds 2 to 5 run alone) were clean
-  on 167 windows, and the other 109 of each layout were never checked (runs/signoff_second_freeze.rst)
+- DRC: the deck checks 56 of the 276 windows a draw. Six draws on each layout (run 32 and seeds 2 to 6 run alone) were clean
+  on 178 windows of the frozen layout and 177 of the ECO, and the other 98 and 99, most of them under the macro row,
+  were never checked; runs/signoff_second_freeze.rst lists them
 - two control mutants survive, lost resets of an entry's phase and length bits; make reset-proof (outside CI)
   ended undecided, so it fails (runs/signoff_rerun.rst)
 - the commit messages of 707fcc4 and 6647e37 misstate a figure; runs/ gives the right ones
