@@ -337,3 +337,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - 0 router, DRC pass on 56 of 276 windows, LVS pass
      - 216.00 x 108.00
      - signoff_second_freeze.rst
+   * - 33
+     - 3c21eca (RTL f27f7d7), build of run 32
+     - 56
+     - sign-off of kvsched with --release, clean clone of run 32
+     - as run 32
+     - +22.7 at sign-off
+     - 0.0 at sign-off
+     - 5.7 ps at sign-off in func and shift
+     - as run 31
+     - as run 32
+     - 216.00 x 108.00
+     - signoff_second_freeze.rst

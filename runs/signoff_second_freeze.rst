@@ -129,4 +129,10 @@ Row    y um              Columns never checked, frozen layout (ECO layout where 
 11     103.0 to 112.3    0, 1, 2, 3, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22
 =====  ================  ===========================================================================
 
+Release bars
+------------
 
+With the record of run 32 committed (commit 3c21eca), the sign-off was run with ``--release`` in the same clean clone
+and build, on both levels side by side. The machine ran out of memory and killed both runs (exit 137) after about
+seven minutes. Run 33 then ran ``signoff run signoff/kvsched.toml --release`` alone and ended SIGNOFF PASS (29 checks passed, record within 2% on all 18 figures, 36 minutes). The
+ECO level was not run again with ``--release``: its setup miss is open, and the release bars allow nothing open.

@@ -16,8 +16,11 @@ passed or not applicable, and every own check passed but the floorplan check, wh
 above its band of 51% to 55% after the successor forward grew the logic inside the fixed outline. The ECO of the kit
 update ended SIGNOFF OPEN: setup in func at SS misses by 30.5 ps, behind the AOI and OAI gates that the kit
 update bans in every drive, and every own check of the ECO passed, with no banned instance left
-(runs/signoff_second_freeze.rst, runs/eco_closure.rst). Release 1.0, a run with the release bars on both levels,
-was not run: it needs the record that run 32 wrote, and the ECO's open item would keep it from passing.
+(runs/signoff_second_freeze.rst, runs/eco_closure.rst). Release 1.0 is not reached. Run 33,
+`signoff run signoff/kvsched.toml --release` in the clean clone of run 32 after its record was committed (commit
+3c21eca), ended SIGNOFF PASS with the release bars for kvsched (29 checks passed, record within 2% on all 18 figures, 36 minutes). The release run of the ECO level
+cannot pass while its setup miss is open, and it was not repeated after a first try of both levels side by side ran
+out of memory (runs/signoff_second_freeze.rst).
 
 ## Targets and results
 
@@ -84,7 +87,9 @@ Open:
   the requirement asks for, leaves no drive of AOI21, AOI211, AOI22, OAI21 and OAI22, and their 665 replacements
   (twin and inverter) lie on the response pins' paths into the station's next pointers and the clock-gate enables.
   Three attempts missed (runs/eco_closure.rst). The ECO's database is handed off as it is, not signed off
-- release 1.0 was not run (see above)
+- release 1.0 (see above)
+- the installed technology LEF sets no wire capacitance, so the kit update's derived LEF equals it, and the +10% on
+  M2 to M5 reaches the tools through the extraction rules and the layer RC alone (doc/kit_update.rst)
 - the frozen layout's final utilization, 57.5%, is above the floorplan check's band of 51% to 55%, so make signoff
   ends FAIL on that own check (signoff/pending). The outline is kept as the requirements fix it at the RTL freeze
 - the successor of an incr, decr or CAS head is taken one cycle late (t + 2), because the head's answer needs lane
