@@ -63,6 +63,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 5
+
+# From the tree on, repair may also take the LVT hold buffers HB1xp67 to HB4xp67, which the platform's *xp* pattern
+# bars with the fractional drives. They give 10 to 29 ps at FF in 0.058 to 0.102 um2, two to three times the delay
+# of a BUFx2 for its area, and took the final utilization 0.9 points lower (runs/utilization.rst). Every other
+# fractional drive stays barred.
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+FRACTIONAL_CELLS := $(shell sed -n 's/^MACRO \(.*xp.*_ASAP7_75t_[A-Z]*\) *$$/\1/p' \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef)
+override export DONT_USE_CELLS := $(filter-out *xp*_ASAP7*,$(DONT_USE_CELLS)) $(filter-out $(HOLD_BUFFER_CELLS),$(FRACTIONAL_CELLS))
 endif
 
 # The tree builder trades skew for timing unless it is bounded. The macros' clock pins join the tree after it is
@@ -80,6 +90,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # routing
+# Global route's own repair is left out. Its setup repair changed no cell, and its hold repair on global-route
+# estimates padded 1,489 buffers where the repair on the routed database met the same margin with 231
+# (runs/utilization.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
@@ -95,7 +109,7 @@ override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(wildcard $(REPOSITORY)/tools/post_cts.tcl)
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/scan_order.tcl $(wildcard $(REPOSITORY)/tools/post_cts.tcl)
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/global_route_report.tcl
 $(STAGE_RESULTS)/5_2_route.odb: $(FLOW_DIR)/detail_route_report.tcl $(FLOW_DIR)/modes.tcl $(SHIFT_SDC_FILE) \
   $(wildcard $(REPOSITORY)/tools/route_eco.tcl)

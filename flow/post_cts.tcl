@@ -193,6 +193,9 @@ lassign $best measured net inst
 puts [format "macro clock: tapped at %s, advance %.1f ps at FF" [$net getName] $measured]
 detailed_placement
 
+# scan order by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # constraints again
 # With the tree built, the port budgets count from the registers' mean arrival at every corner.
 read_sdc $::env(TREE_SDC_FILE)
@@ -271,14 +274,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold: misses before repair: [dict get $misses macro] macro inputs, [dict get $misses data] register data pins, [dict get $misses scan] scan inputs"
-repair_timing_helper -hold
+# The make include of the layout tool may add options of that tool to both hold repairs (tools/README.rst).
+if {![info exists ::hold_repair_options]} {
+  set ::hold_repair_options {}
+}
+repair_timing_helper -hold {*}$::hold_repair_options
 
 # Shift mode times scan_en free at 10 ns. Its hold checks do not depend on the period, so the scan paths are
 # repaired here with the case analysis lifted, and it is set again afterwards.
 unset_case_analysis [get_ports scan_en]
 puts "shift hold, before repair:"
 report_worst_slack -min
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::hold_repair_options
 set_case_analysis 0 [get_ports scan_en]
 
 set added 0

@@ -7,14 +7,15 @@ import re
 import sys
 
 
-def dont_use_patterns(config):
-    patterns = []
+def config_words(config, name):
+    # Only the lists written out count: a line that make derives from them (with a $( expression) is left out.
+    words = []
     with open(config) as settings:
         for line in settings:
-            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?DONT_USE_CELLS\s*[:+]?=\s*(.*)$", line)
-            if match:
-                patterns += match.group(1).split()
-    return patterns
+            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?" + name + r"\s*[:+]?=\s*(.*)$", line)
+            if match and "$(" not in match.group(1):
+                words += match.group(1).split()
+    return words
 
 
 def main():
@@ -31,10 +32,16 @@ def main():
         if not os.path.isfile(path):
             print(f"banned_cells: FAIL (cannot read {path})")
             sys.exit(1)
-    patterns = dont_use_patterns(arguments.config)
+    patterns = config_words(arguments.config, "DONT_USE_CELLS")
     if not patterns:
         print(f"banned_cells: FAIL (no DONT_USE_CELLS in {arguments.config})")
         sys.exit(1)
+    # The layout frees the LVT hold buffers for repair from the clock tree on.
+    hold_buffers = config_words(arguments.config, "HOLD_BUFFER_CELLS")
+    if not hold_buffers:
+        print(f"banned_cells: FAIL (no HOLD_BUFFER_CELLS in {arguments.config})")
+        sys.exit(1)
+    arguments.allow += hold_buffers
 
     with open(arguments.netlist) as netlist:
         text = netlist.read()
