@@ -5,4 +5,8 @@ set_opt_config -area_per_period 20
 # Repair after the tree rebuilt the tag decode so that a NOR2 read south_rsp_data[4] and [5] straight from the
 # pins, which leaves those ports without a buffer of their own. The ports keep their buffers from here on.
 set_opt_config -keep_port_buffers 1
+# Hold repair here fixes only the ends below its margin. By default laypnr also pads ends that meet the margin
+# narrowly, which took 3,513 hold buffers in this stage where 2,886 met the same margin (runs/utilization.rst).
+set ::hold_repair_options {-hold_missed_only}
+
 source [file join [file dirname [info script]] .. flow post_cts.tcl]
