@@ -293,7 +293,7 @@ set buffers 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     incr added
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
       incr buffers
     }
   }
@@ -309,7 +309,8 @@ foreach inst $macros {
     }
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set driver [[$net getFirstOutput] getInst]
-      if {[dict exists $before [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      set master [[$driver getMaster] getName]
+      if {[dict exists $before [$driver getName]] || !([string match BUF* $master] || [string match HB* $master])} {
         break
       }
       dict set macro_buffers [$driver getName] 1

@@ -241,7 +241,8 @@ if {$listed != $bterms} {
 }
 
 # scan chains
-# Each chain runs from scan_in[i] through scan flops (SI to QN, across buffers) to scan_out[i].
+# Each chain runs from scan_in[i] through scan flops (SI to QN, across buffers, hold buffers and inverters) to
+# scan_out[i].
 proc sinks {net} {
   set found {}
   set queue [list $net]
@@ -261,7 +262,7 @@ proc sinks {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
