@@ -45,9 +45,12 @@ them, so the routed layout ends above the planned 53.9% (runs/clock_tree.rst).
 
 The successor forward came after the outline was fixed, and the outline was kept. Synthesis grew from 7,239 to 7,641
 um2 of standard cells (54,984 cells), and the gates behind the pipeline advance are clocked later, which costs about
-2,100 more hold buffers than the first freeze's layout. The second freeze's layout (run 31) is at 53.4% placed and
-57.5% final, so the floorplan check, whose band of 51% to 55% is read on the final DEF too, misses there
-(runs/forwarding_closure.rst).
+2,100 more hold buffers than the first freeze's layout. The second freeze's layout was at 53.4% placed and 57.5%
+final in run 31, above the floorplan check's band of 51% to 55%, which is read on the final DEF too
+(runs/forwarding_closure.rst). Three changes to the layout after placement then cut its hold buffers from 9,104 to
+1,639: the scan order by clock leaf below, the LVT hold buffers freed for repair from the tree on, and hold repairs
+that pad only the ends below their margin, with global route's own repair left out. The final utilization fell to
+54.7% on the same placement (runs/utilization.rst).
 
 Macro row
 ---------
@@ -115,8 +118,14 @@ Scan
 
 Every flip-flop is swapped for its SDFH twin after the floorplan, and the chains are stitched by location after the
 first global placement: 16 chains of nearly equal length, each from scan_in[i] to scan_out[i] on the north edge.
-Run 13 gives 12,008 flip-flops in chains of 750 to 751. The SDFH cells have only an inverted output, so each chain
-inverts once a flip-flop. scan_en reaches the flip-flops and the clock gates' test pins through a buffer tree.
+The core is cut into one strip a chain, west to east in the order of the chains' pins, and each chain runs south
+through the west half of its strip and north through the east half. Once the clock tree is built the chains are
+stitched again in the same strips and halves (flow/scan_order.tcl). A chain then takes the registers of one clock
+leaf net together, and the leaves of a half in the order of their clock arrival at FF, latest first, so that a link
+never runs from a register to one clocked later on another leaf. Links inside a leaf need no hold buffer, and the
+order took the hold buffers in front of scan inputs from 5,814 to 182 (runs/utilization.rst). The second freeze's
+layout has 12,160 flip-flops in chains of 760. The SDFH cells have only an inverted output, so each chain inverts
+once a flip-flop. scan_en reaches the flip-flops and the clock gates' test pins through a buffer tree.
 
 Clock
 -----

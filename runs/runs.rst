@@ -349,3 +349,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - as run 32
      - 216.00 x 108.00
      - signoff_second_freeze.rst
+   * - 34
+     - RTL f27f7d7, flow of 1ee2255 for order10, scratch build from the placement of run 31
+     - 56
+     - GDS, thirteen layout variants of the steps after placement; order10 kept
+     - 54,984 synthesized, 65,556 final
+     - +30.9 routed, +18.2 at sign-off (slack and electrical only)
+     - 0.0
+     - 5.1 ps routed, 4.3 ps at sign-off
+     - not read
+     - 0 router violations
+     - 216.00 x 108.00
+     - utilization.rst
