@@ -3,18 +3,18 @@ kvsched,bench_chain_gets_per_cycle,1
 kvsched,bench_fwd_get_cycles,8
 kvsched,bench_mops,533.33
 kvsched,bench_random_mops,481.83
-kvsched,cell_area_um2,10033.2
+kvsched,cell_area_um2,9388.56
 kvsched,core_area_um2,23328
 kvsched,die_area_um2,24746.3
 kvsched,excepted_endpoints,0
 kvsched,exceptions,1
-kvsched,hold_slack_ns,0.005742
+kvsched,hold_slack_ns,0.004292
 kvsched,period_ns,1.25
-kvsched,power_mw,122.391
-kvsched,setup_slack_ns,0.022651
+kvsched,power_mw,120.8
+kvsched,setup_slack_ns,0.018197
 kvsched,synth_cells,54970
 kvsched,timed_endpoints,65963
-kvsched,wire_length_um,658897
+kvsched,wire_length_um,669530
 kvsched_eco,bench_chain_gets_per_cycle,1
 kvsched_eco,bench_fwd_get_cycles,8
 kvsched_eco,bench_mops,533.33
