@@ -334,16 +334,124 @@ proc changed_nets {frozen frozen_nets} {
   dict values $nets
 }
 
+# Clock drivers of the late ends. The tree clocks the station's next pointers and the beat-register clock gates
+# early, their leaves up to 50 ps and the gates about 100 ps before the registers that the response pins' budget
+# counts from. Where setup still misses on extracted wires, the driver of a late end's clock pin takes the size,
+# among the allowed buffers and delay cells of its flavour, that gives that end the most slack, as long as the worst
+# end gets no worse, hold keeps clock_hold_floor in every mode and corner, and no pin that the driver feeds is slower
+# than clock_slew_limit at any corner (sign-off allows 60 ps at TT). The tree keeps its cells, places and sinks, and
+# only these sizes change. The resized drivers are written to eco_clock_sizes.txt.
+set clock_hold_floor 2.0
+set clock_slew_limit 60.0
+close [open $::env(REPORTS_DIR)/eco_clock_sizes.txt w]
+
+proc scene_worst {side scene} {
+  set path [lindex [find_timing_paths -path_delay $side -scenes $scene] 0]
+  expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+
+proc end_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack
+}
+
+proc hold_worst {} {
+  set worst 1e9
+  foreach scene {slow fast typical shift_slow shift_fast shift_typical} {
+    set worst [expr {min($worst, [scene_worst min $scene])}]
+  }
+  return $worst
+}
+
+proc sink_slew {net} {
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $slew
+}
+
+proc size_clock_drivers {label} {
+  set block [ord::get_db_block]
+  set done {}
+  set changes {}
+  while 1 {
+    set worst [scene_worst max slow]
+    if {$worst >= 0} {
+      break
+    }
+    set driver ""
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      set source [[$clock_pin getNet] getFirstOutput]
+      if {$source eq "NULL"} {
+        continue
+      }
+      set candidate [$source getInst]
+      if {[$candidate getName] ni $done && [regexp {^(BUFx|HB)[0-9a-z]*_ASAP7_75t_([A-Z]+)$} [[$candidate getMaster] getName] -> kind flavour]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set name [$driver getName]
+    lappend done $name
+    set net [[$driver findITerm Y] getNet]
+    set master [[$driver getMaster] getName]
+    set hold_before [hold_worst]
+    set floor [expr {min($::clock_hold_floor, $hold_before)}]
+    set best [list [end_slack $pin] $master]
+    foreach cell [lsort -unique [lmap lib_cell [get_lib_cells -quiet "*/BUFx*_ASAP7_75t_$flavour */HB*_ASAP7_75t_$flavour"] { get_name $lib_cell }]] {
+      if {$cell eq $master || ![allowed $cell] || [[ord::get_db] findMaster $cell] eq "NULL"} {
+        continue
+      }
+      replace_cell $name $cell
+      set slack [end_slack $pin]
+      if {$slack > [lindex $best 0] + 0.05 && [scene_worst max slow] >= $worst - 0.01 && [hold_worst] >= $floor
+          && [sink_slew $net] <= $::clock_slew_limit} {
+        set best [list $slack $cell]
+      }
+    }
+    replace_cell $name [lindex $best 1]
+    if {[lindex $best 1] ne $master} {
+      $driver setPlacementStatus PLACED
+      lappend changes "$name $master [lindex $best 1]"
+    }
+    puts "eco $label clock sizes: [get_full_name $pin] from [format %.1f $worst] ps, $name $master -> [lindex $best 1], worst now [format %.1f [scene_worst max slow]] ps"
+  }
+  set file [open $::env(REPORTS_DIR)/eco_clock_sizes.txt a]
+  foreach change $changes {
+    puts $file "$label $change"
+  }
+  close $file
+  puts "eco $label clock sizes: [llength $changes] drivers resized"
+}
+
 # Setup is repaired twice. The frozen cells may be resized, but not moved, in the first repair, and are locked in
-# the second, so that only the ECO's own cells gain buffers or move along late paths. Hold is repaired last. The
-# ECO clocks no clock gate later than the frozen flow did: on the layout of run 31, whose gates the frozen flow
-# already delays, one more buffer a gate took setup at SS from -47.5 to -206.3 ps in this stage's timing and broke
-# hold at every corner (runs/eco_closure.rst).
+# the second, so that only the ECO's own cells gain buffers or move along late paths. From the second round on,
+# the clock drivers of the ends that still miss take new sizes, each timed against setup, hold and slew. Hold is
+# repaired last. The ECO adds no buffer to a clock: on the layout of run 31, whose gates the frozen flow already
+# delays, one more buffer a gate took setup at SS from -47.5 to -206.3 ps in this stage's timing and broke hold at
+# every corner (runs/eco_closure.rst).
 proc repair_round {label frozen} {
   global repair_options unlocked_options setup_margin hold_margin
   repair "$label setup repair of frozen cells" -setup -setup_margin $setup_margin {*}$repair_options {*}$unlocked_options
   set locked [lock_frozen $frozen]
   repair "$label setup repair of new cells" -setup -setup_margin $setup_margin {*}$repair_options
+  if {$label ne "round 1"} {
+    size_clock_drivers $label
+  }
   repair "$label hold repair" -hold -hold_margin $hold_margin {*}$repair_options
   return $locked
 }

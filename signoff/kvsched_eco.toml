@@ -33,11 +33,20 @@ role = "fast"
 rcx = "$kit/rcx.rules"
 
 # The ECO keeps every frozen cell that keeps its master in place, but resized and rebuilt cells move in
-# legalization and fill is laid anew, so placement is not held here: flow/eco.tcl counts the frozen cells that
-# moved, which must be none.
+# legalization and fill is laid anew, so placement is not held here. flow/eco.tcl prints the count of unchanged
+# frozen cells that legalization moved; it is not zero (runs/eco_closure.rst) and no check fails on it.
+# The clock tree keeps its cells, places and sinks. Only the drivers below change size: flow/eco.tcl gives the
+# clock pins of the late ends on the response paths (station next pointers and beat-register clock gates) a later
+# edge by a smaller leaf buffer or a delay cell in place of a gate's buffer, and writes the list it took to
+# eco_clock_sizes.txt in the ECO's reports. A driver that the stage resizes and this list lacks fails the check.
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+except = ["clkbuf_leaf_135_clk_core", "clkbuf_leaf_145_clk_core", "clkbuf_leaf_147_clk_core",
+  "clkbuf_leaf_149_clk_core", "clkbuf_leaf_151_clk_core", "clkbuf_leaf_153_clk_core", "clkbuf_leaf_157_clk_core",
+  "clkbuf_leaf_180_clk_core", "clkbuf_leaf_182_clk_core", "clkbuf_leaf_187_clk_core", "gate_skew18545",
+  "gate_skew18548", "gate_skew18550", "gate_skew18555", "gate_skew18557"]
+reason = "resized by the ECO for a later clock edge at the late ends of the response paths; sizes only, on the same nets and places"
 
 [[mode]]
 name = "func"
