@@ -95,7 +95,7 @@ runs/layout.png: $(LAYOUT_RESULTS)/6_final.def
 # and a call starts again from the first stage whose script or input changed.
 LAYOUT_LATE_FLOW = $(LAYOUT_FLOW) LAYOUT_CORNERS=all
 
-.PHONY: cts route-global route finish gds clock-report clock-report-bad
+.PHONY: cts route-global route finish gds clock-report clock-report-bad select-loop
 
 cts: place
 	$(LAYOUT_LATE_FLOW) cts
@@ -123,6 +123,12 @@ clock-report:
 	$(LAYOUT_LATE_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock \
 	  CLOCK_ODB=$(LAYOUT_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(abspath $(LAYOUT_SDC)) \
 	  CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_REPORT=$(LAYOUT_LOGS)/$(CLOCK_STAGE)_clock.rpt
+
+# Setup slack of the select loop on the final layout and its SPEF (a report, scripts/select_loop.tcl).
+select-loop:
+	$(LAYOUT_LATE_FLOW) run RUN_SCRIPT=$(abspath scripts/select_loop.tcl) RUN_LOG_NAME_STEM=6_select_loop \
+	  LOOP_ODB=$(LAYOUT_RESULTS)/6_final.odb LOOP_SDC=$(abspath constraints/func.sdc) \
+	  LOOP_SPEF=$(LAYOUT_RESULTS)/6_final.spef
 
 # the report on its bad input, which must fail
 clock-report-bad:
