@@ -171,17 +171,20 @@ Timing closure
 The tree clocks each clock gate about 140 ps ahead of the registers behind it, since the gate's own delay and its
 branch must fit before them. A gate whose enable follows the pipeline advance or the release of a full station is
 fed from the south response pins, and its path has that much less than the 540 ps that the port budget leaves to a
-register. These fourteen enables are the design's worst setup paths. Delaying the gates' clocks instead costs the
-balance of the tree: one buffer on each raised the gated registers' skew at SS to 36 ps, and two to 65 ps
-(runs/closure.rst). The gates therefore stay balanced, and the paths are closed by sizing:
+register. These enables are the design's worst setup paths. Delaying every gate's clock costs the balance of the
+tree: one buffer on each raised the gated registers' skew at SS to 36 ps, and two to 65 ps (runs/closure.rst). The
+paths are closed by sizing, and only the gates whose enables still miss are clocked later:
 
-- repair after the tree and at global route may spend up to 20% of cell area on 1% of period, against the router's
-  default of 1.2%;
-- after detailed routing, the routed database is repaired on extracted parasitics toward 15 ps of setup and 10 ps of
-  hold beyond the constraints, the changed nets are rerouted, and the route stage saves the result. The database
-  before the repair is kept beside it (5_2_route_before_eco.odb).
+- repair after the tree may spend up to 20% of cell area on 1% of period, against the router's default of 1.2%;
+- after that repair, a gate whose enable is still below 25 ps of slack gets one BUFx2 on its clock input for each
+  15 ps short, up to three, and the paths out of its registers keep over 40 ps (runs/forwarding_closure.rst);
+- hold is repaired after the tree toward 5 ps beyond the constraints in both modes, padding only the ends below that
+  margin, and global route's own repair is left out (runs/utilization.rst);
+- after detailed routing, the routed database is repaired on extracted parasitics toward 15 ps of setup and 5 ps of
+  hold beyond the constraints of both modes, the changed nets are rerouted, and the route stage saves the result.
+  The database before the repair is kept beside it (5_2_route_before_eco.odb).
 
-The settings of both steps belong to the layout tool and are described in tools/README.rst.
+The settings of these steps that belong to the layout tool are described in tools/README.rst.
 
 Routing
 -------

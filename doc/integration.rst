@@ -7,9 +7,8 @@ and their behaviour are defined in the kvsched interface manual.
 
 The block comes in two layouts with the same outline, pins, macros and scan chains. A chip built on the installed
 kit takes the frozen layout, which make builds from the frozen RTL. A chip built on the updated kit of the kit
-update manual must take the ECO layout, because the frozen layout holds cells that the update bans. In run 32 the
-sign-off command passed the frozen layout. The ECO layout is not signed off, because setup in mode func at SS misses
-by 30.5 ps, and its sign-off ended open on that one item. The last section gives the sign-off figures of both layouts.
+update manual must take the ECO layout, because the frozen layout holds cells that the update bans. In run 39 the
+sign-off command passed both layouts, and the last section gives their figures.
 
 Neighbours and pins
 -------------------
@@ -43,23 +42,25 @@ rst_n, scan_en, scan_*        500 ps             720 ps
 ============================  =================  ================================================================
 
 All outputs come from registers. All inputs but south_rsp_valid and south_rsp_data[7:0] reach registers through
-buffers alone. The block's own clock report of run 32 gives the clock's arrival at the registers after the clk_core
+buffers alone. The block's own clock report of run 39 gives the clock's arrival at the registers after the clk_core
 pin, the spread of that arrival (skew) and the advance of the macros' clock over the registers' mean.
 
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-Clock (run 32)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Clock (run 39)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-registers, mean arrival            239.0 ps    176.2 ps    141.0 ps    240.2 ps    177.1 ps    141.6 ps
-registers, skew                    70.7 ps     51.8 ps     41.4 ps     70.5 ps     51.4 ps     41.1 ps
-registers without a gate, skew     11.0 ps     9.7 ps      10.1 ps     12.1 ps     10.1 ps     9.9 ps
-macros, mean arrival               133.4 ps    98.9 ps     79.7 ps     133.5 ps    98.9 ps     79.7 ps
-advance of the macros              105.5 ps    77.4 ps     61.3 ps     106.7 ps    78.1 ps     61.8 ps
+registers, mean arrival            220.8 ps    161.6 ps    128.1 ps    222.7 ps    162.9 ps    129.1 ps
+registers, skew                    81.9 ps     59.8 ps     48.8 ps     82.4 ps     59.8 ps     48.9 ps
+registers without a gate, skew     17.7 ps     11.2 ps     11.3 ps     20.3 ps     13.9 ps     12.0 ps
+macros, mean arrival               135.0 ps    99.9 ps     80.2 ps     135.1 ps    99.9 ps     80.3 ps
+advance of the macros              85.8 ps     61.7 ps     47.9 ps     87.6 ps     62.9 ps     48.8 ps
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Most of the skew is planned. The clock gates whose enables are late are clocked later by up to three buffers, so
-the registers behind them take the clock after the rest. The ECO keeps the frozen clock tree, gates and buffers
-included, so its figures differ from the frozen layout's by 1.2 ps at most. They come from the same clock report run
-on the ECO's final database and SPEF.
+the registers behind them take the clock after the rest. The ECO keeps the cells, places and sinks of the frozen
+clock tree and resizes 15 of its drivers, which clock ten leaves of the station's next pointers and five
+beat-register clock gates later, so its figures differ from the frozen layout's by 2.7 ps at most. They come from
+the same clock report run on the ECO's final database and SPEF. The frozen layout of run 39 is that of run 35, byte
+for byte.
 
 Reset
 -----
@@ -85,14 +86,15 @@ The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 a
 only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
 grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
 less the block's measured drop, which sign-off reports with the workload's power, at 2 mW for each macro, fed over
-the block's 60 pin shapes of each rail. The last section gives the drop and power of each layout in run 32. The
+the block's 60 pin shapes of each rail. The last section gives the drop and power of each layout in run 39. The
 sign-off's grid check passed on both layouts.
 
 Scan
 ----
 
 Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i] and holds
-760 flip-flops, 12,160 in all, in both layouts of run 32. Every scan flip-flop inverts, so the value at scan_out[i]
+760 flip-flops, 12,160 in all, in both layouts of run 39. The chains are ordered by clock leaf, the registers of one
+leaf together, and both layouts have the same chains. Every scan flip-flop inverts, so the value at scan_out[i]
 is the bit shifted in 760 cycles earlier, inverted when a chain's length is odd. Every chain here is even, so the
 data comes out uninverted. scripts/scan_shift.py writes each chain's length and inversion from the final netlist
 (build/owncheck/base/scan/chains.txt). make views writes the chains for a test tool as an IEEE 1450 STIL file
@@ -120,38 +122,38 @@ timing models. Five points concern the chip:
   west_data[543:532]) reach no register and have no check.
 - Both layouts meet hold on scan_en at the boundary with a zero input delay and an ideal driver, so a chip that
   meets the specification's minimum input delay of 0 on scan_en owes nothing more on it with either layout. The
-  frozen shift models of run 32 carry a hold check on scan_en of 165.2, 125.8 and 100.4 ps at SS, TT and FF from
-  the clock edge at the pin, and their sessions read 16.6, 7.9 and 7.0 ps of hold slack on scan_en at that input
-  delay. The ECO shift models carry checks of 149.1, 112.6 and 90.8 ps, and their sessions read 33.5, 21.6 and
-  17.0 ps. Sign-off, with a BUFx4 driving scan_en, read 26.6, 19.1 and 13.2 ps on the frozen layout and 46.4, 33.8
-  and 23.1 ps on the ECO layout.
+  frozen shift models of run 39 carry a hold check on scan_en of 153.4, 112.0 and 86.8 ps at SS, TT and FF from
+  the clock edge at the pin, and their sessions read 13.2, 9.5 and 9.1 ps of hold slack on scan_en at that input
+  delay. The ECO shift models carry checks of 135.9, 98.6 and 75.8 ps, and their sessions read 31.8, 24.1 and
+  21.1 ps. Sign-off, with a BUFx4 driving scan_en, read 17.6, 11.8 and 10.6 ps on the frozen layout and
+  36.1, 25.5 and 21.9 ps on the ECO layout.
 
 Sign-off results
 ----------------
 
-Both layouts of run 32 were judged by the sign-off command at the same limits, with extracted parasitics and 5% OCV.
-The slack is the worst of each mode and corner.
+Both layouts of run 39 were judged by the sign-off command at the same limits, with extracted parasitics and 5% OCV,
+the ECO under the derived technology LEF and extraction rules. The slack is the worst of each mode and corner.
 
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
-Slack (run 32)      Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Slack (run 39)      Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
-setup, mode func    22.7 ps     153.1 ps    227.2 ps    -30.5 ps    111.5 ps    191.3 ps
-setup, mode shift   8375.7 ps   8655.1 ps   8801.3 ps   8366.7 ps   8648.3 ps   8796.6 ps
-hold, mode func     24.2 ps     12.9 ps     5.7 ps      26.7 ps     13.8 ps     6.5 ps
-hold, mode shift    24.2 ps     12.9 ps     5.7 ps      26.7 ps     13.8 ps     6.5 ps
+setup, mode func    18.2 ps     155.6 ps    225.4 ps    1.7 ps      138.5 ps    210.8 ps
+setup, mode shift   8768.2 ps   8905.6 ps   8975.4 ps   8751.7 ps   8888.5 ps   8960.8 ps
+hold, mode func     16.1 ps     9.9 ps      4.3 ps      27.5 ps     14.8 ps     8.3 ps
+hold, mode shift    16.1 ps     9.9 ps      4.3 ps      27.5 ps     14.8 ps     8.3 ps
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The ECO's miss lies on the response fast path, from south_rsp_data[1] to u_station.forward_next[46]. Sign-off reports
-105 of 25,444 endpoints below zero at SS, missing by 1.19 ns in all. The kit update removes the small AOI and OAI
-gates of that path, and the ECO closure record gives the cause and the attempts to close it.
+The worst setup path of the ECO runs from the response pins into the station's next pointers, the path that the kit
+update slows most, since it removes the small AOI and OAI gates on it. The ECO's clock-driver sizes give those
+registers and five beat-register clock gates a later edge, and the runs record gives the cause and the steps.
 
 =========================  ===================  ===================
-Figure (run 32)            Frozen               ECO
+Figure (run 39)            Frozen               ECO
 =========================  ===================  ===================
 static IR drop, VDD        1.56% (10.9 mV)      1.56% (10.9 mV)
 static IR drop, VSS        1.64% (11.5 mV)      1.64% (11.5 mV)
-workload power             122.4 mW             123.2 mW
-verdict                    SIGNOFF PASS         SIGNOFF OPEN
+workload power             120.8 mW             121.6 mW
+verdict                    SIGNOFF PASS         SIGNOFF PASS
 =========================  ===================  ===================
 
 The drop and power are estimates, because the power of the register-file macros rests on their typical-only model

@@ -90,33 +90,36 @@ Banned cells in the frozen layout
 ---------------------------------
 
 ``make eco-banned`` counted the banned cells in the final netlist of the frozen layout of the second RTL freeze
-(run 32, the same netlist as run 31, 6_final.v of the layout variant base). It holds 1,765 instances of 12 cells of
-the wide reading, against 975 in the first freeze's layout of run 27. Of the narrow reading it holds only the 31
-SLVT BUFx2.
+(run 35, 6_final.v of the layout variant base), which is laid out again after placement with the scan chains ordered
+by clock leaf and the LVT hold buffers free for repair. It holds 1,261 instances of 12 cells of the wide reading,
+against 975 in the first freeze's layout of run 27 and 1,765 in the second freeze's layout before it was laid out
+again. Of the narrow reading it holds only the 109 SLVT BUFx2.
 
 ========================  =========  =========  ===============  =======================
-Cell                      Run 32     Run 27     Narrow reading   Don't-use list bars it
+Cell                      Run 35     Run 27     Narrow reading   Don't-use list bars it
 ========================  =========  =========  ===============  =======================
-INVx1_ASAP7_75t_SL        1,069      484                         no
-OAI22x1_ASAP7_75t_L       190        172                         no
-OAI21x1_ASAP7_75t_SL      151        87                          no
-AOI21x1_ASAP7_75t_SL      142        27                          no
-AOI21x1_ASAP7_75t_L       98         73                          no
-OAI21x1_ASAP7_75t_L       52         55                          no
-BUFx2_ASAP7_75t_SL        31         52         banned           no
-AOI22x1_ASAP7_75t_SL      9          2                           no
+INVx1_ASAP7_75t_SL        548        484                         no
+OAI22x1_ASAP7_75t_L       193        172                         no
+AOI21x1_ASAP7_75t_L       120        73                          no
+OAI21x1_ASAP7_75t_L       120        55                          no
+BUFx2_ASAP7_75t_SL        109        52         banned           no
+AOI21x1_ASAP7_75t_SL      80         27                          no
+OAI21x1_ASAP7_75t_SL      68         87                          no
 AOI211x1_ASAP7_75t_L      8          1                           no
-OAI22x1_ASAP7_75t_SL      6          12                          no
-AOI211x1_ASAP7_75t_SL     5          7                           no
-AOI22x1_ASAP7_75t_L       4          3                           no
-total                     1,765      975
+OAI22x1_ASAP7_75t_SL      7          12                          no
+AOI22x1_ASAP7_75t_SL      4          2                           no
+AOI22x1_ASAP7_75t_L       3          3                           no
+AOI211x1_ASAP7_75t_SL     1          7                           no
+total                     1,261      975
 ========================  =========  =========  ===============  =======================
 
-The design's don't-use list (DONT_USE_CELLS in flow/config.mk) bars every cell whose drive is written xp or x1p.
-It therefore bars 78 of the 101 banned cells already, all those with a drive below one, among them 33 of the 34 cells
-of the narrow reading. It bars none of the other 23: the x1 drives of AOI21, AOI211, AOI22, OAI21 and OAI22 in every
-flavor, and BUFx2, INVx1 and CKINVDCx5p33 in SLVT. Every banned instance of the frozen netlist is one of these 23, so
-the ECO has to replace all 1,765 of them, 665 of them AOI or OAI gates with no allowed drive left.
+The design's don't-use list (DONT_USE_CELLS in flow/config.mk) bars every cell whose drive is written xp or x1p, except
+the LVT hold buffers HB1xp67 to HB4xp67, which repair may take from the clock tree on. The kit update bans only their
+SLVT twins, and the list still bars those. It therefore bars 78 of the 101 banned cells already, all those with a drive
+below one, among them 33 of the 34 cells of the narrow reading. It bars none of the other 23: the x1 drives of AOI21,
+AOI211, AOI22, OAI21 and OAI22 in every flavor, and BUFx2, INVx1 and CKINVDCx5p33 in SLVT. Every banned instance of the
+frozen netlist is one of these 23, so the ECO has to replace all 1,261 of them, 604 of them AOI or OAI gates with no
+allowed drive left.
 
 Wire capacitance
 ----------------
@@ -187,5 +190,5 @@ in the list. tests/cases/eco_banned_aoi.v holds an AOI21x1, an OAI21x1 and an SL
 eco-banned-bad passes only if all three are counted.
 
 All of these were run on the installed kit. kit-update-check passed, both bad inputs failed as planned, and
-eco-banned failed on the final netlists of runs 27 and 32 with the counts above. The layouts and sign-off that use the
+eco-banned failed on the final netlists of runs 27 and 35 with the counts above. The layouts and sign-off that use the
 derived files are recorded in runs/eco_trial.rst and runs/eco_closure.rst.

@@ -12,8 +12,7 @@ the ECO it writes the views of the ECO layout into build/views_eco with the same
 same check. Their work files and logs go to build/views_work and build/views_eco_work.
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
-because the frozen one holds cells that the update bans. The ECO layout of run 32 is not signed off. It misses setup
-at SS in mode func, and its views carry that miss (see below).
+because the frozen one holds cells that the update bans. Both layouts of run 39 are signed off.
 
 Files
 -----
@@ -65,8 +64,8 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time. In run 32 it took 81 s for the frozen
-layout and 84 s for the ECO layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
+layouts. It then runs the check below and prints the files and its own time. In run 39 it took 38 s for each
+layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
 
 Timing models
 -------------
@@ -77,36 +76,38 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 32. The
-clock tree path is the larger of its rise and fall tables. The figures rest on the register-file macro's
-typical-only model, so they are estimates.
+the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 39,
+whose frozen layout is that of run 35 byte for byte. The clock tree path is the larger of its rise and fall tables.
+The figures rest on the register-file macro's typical-only model, so they are estimates.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 32)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 39)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    496.7 ps    358.8 ps    278.2 ps
-clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    311.4 ps    229.3 ps    181.9 ps
-setup, largest (east_ready)                368.0 ps    264.9 ps    212.6 ps    366.8 ps    265.4 ps    218.2 ps
-hold, largest                              157.4 ps    120.4 ps    97.9 ps     158.0 ps    120.7 ps    98.1 ps
-clock tree path to the registers, latest   288.1 ps    213.6 ps    171.2 ps    288.9 ps    213.9 ps    171.4 ps
-minimum period                             1177.8 ps   926.5 ps    805.6 ps    1259.9 ps   931.5 ps    810.7 ps
+clock-to-output, latest                    475.3 ps    336.6 ps    254.3 ps    527.6 ps    368.9 ps    277.8 ps
+clock-to-output, earliest                  296.0 ps    216.5 ps    168.9 ps    295.7 ps    216.0 ps    170.1 ps
+setup, largest (east_ready)                378.2 ps    266.9 ps    210.7 ps    390.9 ps    281.4 ps    229.2 ps
+hold, largest                              151.2 ps    111.3 ps    87.6 ps     134.2 ps    98.8 ps     82.0 ps
+clock tree path to the registers, latest   270.2 ps    200.4 ps    161.2 ps    277.3 ps    202.7 ps    161.7 ps
+minimum period                             1189.8 ps   908.6 ps    791.1 ps    1217.3 ps   921.4 ps    793.5 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-In the frozen models the latest output is south_rsp_ready at every corner, and the earliest is scan_out[5] at SS,
-south_req_data[394] at TT and south_req_data[383] at FF. The largest hold is on scan_in[15]. The ECO models have the
-same latest output and largest hold, and their earliest output is south_req_data[394] at SS and TT and scan_out[5] at
-FF.
+In the frozen models the latest output is west_ready at every corner, and the earliest is scan_out[0] at SS and TT
+and scan_out[6] at FF. The largest hold is on scan_in[2] at SS and TT and on scan_in[6] at FF. In the ECO models the
+latest output is south_rsp_ready and the earliest scan_out[0] at every corner, and the largest hold is on rst_n at SS,
+south_rsp_data[499] at TT and south_rsp_data[403] at FF.
 
-The sessions that wrote the frozen models read a worst setup slack of 29.5 ps at SS and a worst hold slack of
-24.0 ps at SS, 13.2 ps at TT and 5.9 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
-which read 22.7 ps of setup at SS on the same layout.
+The sessions that wrote the frozen models read a worst setup slack of 28.3 ps at SS and a worst hold slack of
+15.5 ps at SS, 9.8 ps at TT and 5.1 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
+which read 18.2 ps of setup at SS on the same layout.
 
-The ECO models describe a layout that misses setup at SS. Their sessions read a worst setup slack of -20.3 ps at SS,
-on the path from south_rsp_data[1] to u_station.forward_next[46], and 123.6 ps at TT and 197.2 ps at FF. Their worst
-hold slack is 24.6 ps at SS, 14.2 ps at TT and 6.8 ps at FF. The SS minimum period of 1259.9 ps is above the 1250 ps
-clock. On the same layout the ECO stage's own timing read -47.5 ps of setup at SS, and sign-off read -30.5 ps with
-hold met at every corner. The ECO keeps the frozen clock tree, so its clock tree paths are within 1 ps of the frozen
-layout's. The integration notes give the sign-off figures and the clock report of both layouts.
+The sessions that wrote the ECO models read a worst setup slack of 13.7 ps at SS, on the path from south_rsp_data[0]
+to u_station.forward_next[21], and 145.2 ps at TT and 216.1 ps at FF. Their worst hold slack is 27.6 ps at SS, 15.0
+ps at TT and 8.3 ps at FF, and the SS minimum period of 1217.3 ps is below the 1250 ps clock. On the same layout the
+ECO stage's own timing read -0.9 ps of setup at SS, and sign-off read +1.7 ps. As on the frozen layout, the
+sessions' inputs switch faster than sign-off's, which drive them through BUFx4_ASAP7_75t_L. The ECO keeps the cells,
+places and sinks of the frozen clock tree and resizes 15 of its drivers to clock the station's next pointers and five
+beat-register clock gates later, so its latest clock tree path is 7.1 ps longer at SS than the frozen layout's. The
+integration notes give the sign-off figures and the clock report of both layouts.
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them. The shift
 models below carry it. The 68 input bits that the interface manual marks as ignored, south_rsp_data[63:8] and the
@@ -120,7 +121,7 @@ Shift-mode timing models
 
 The shift models are written like the models of mode func, one session a corner, from constraints/shift.sdc without
 its set_driving_cell line. clk_core runs at 10 ns there and scan_en is free, so the models give scan_en a setup and a
-hold check against clk_core. Every other arc equals the func model of the same corner to within 0.2 ps, because the
+hold check against clk_core. Every other arc equals the func model of the same corner to within 0.8 ps, because the
 clock tree, the budgets and the derates are the same in both modes.
 
 Both sets hold one cell named kvsched, and their library names tell them apart: kvsched_SS, kvsched_TT and
@@ -129,40 +130,42 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the views of run 32. The repair on the routed database times
+The figures are read as for the func models, from the views of run 39. The repair on the routed database times
 mode shift beside mode func, without driving cells on the ports as these models see the pins, and pads scan_en's
 input path until it meets hold at a zero input delay with an ideal driver.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 32)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 39)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    524.5 ps    376.1 ps    290.1 ps    496.7 ps    358.8 ps    278.2 ps
-clock-to-output, earliest                  310.1 ps    228.4 ps    181.2 ps    311.4 ps    229.3 ps    181.9 ps
-clock-to-output of scan_out, latest        403.2 ps    291.8 ps    228.0 ps    405.6 ps    293.4 ps    229.1 ps
-setup of scan_en                           852.9 ps    630.2 ps    521.4 ps    860.3 ps    635.3 ps    525.7 ps
-setup of any other input, largest          368.0 ps    264.9 ps    212.6 ps    366.8 ps    265.4 ps    218.2 ps
-hold of scan_en                            165.2 ps    125.8 ps    100.4 ps    149.1 ps    112.6 ps    90.8 ps
-hold of any other input, largest           157.4 ps    120.4 ps    97.9 ps     158.0 ps    120.7 ps    98.1 ps
-minimum period                             1177.8 ps   926.5 ps    805.6 ps    1259.9 ps   931.5 ps    810.7 ps
+clock-to-output, latest                    475.3 ps    336.6 ps    254.3 ps    527.6 ps    368.9 ps    277.8 ps
+clock-to-output, earliest                  296.0 ps    216.5 ps    168.9 ps    295.7 ps    216.0 ps    170.1 ps
+clock-to-output of scan_out, latest        394.5 ps    280.6 ps    218.3 ps    412.5 ps    291.7 ps    222.9 ps
+setup of scan_en                           333.4 ps    249.2 ps    205.1 ps    358.5 ps    263.0 ps    217.5 ps
+setup of any other input, largest          378.2 ps    266.9 ps    210.7 ps    390.9 ps    281.4 ps    229.2 ps
+hold of scan_en                            153.4 ps    112.0 ps    86.8 ps     135.9 ps    98.6 ps     75.8 ps
+hold of any other input, largest           151.2 ps    111.3 ps    87.6 ps     134.2 ps    98.8 ps     82.0 ps
+minimum period                             1189.8 ps   908.6 ps    791.1 ps    1217.3 ps   921.4 ps    793.5 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The outputs and inputs named for mode func above are the same in mode shift. In the frozen models the largest hold
-of all inputs is that of scan_en, and in the ECO models that of scan_in[15].
+The outputs and inputs named for mode func above are the same in mode shift. The largest hold of all inputs is that
+of scan_en in the frozen models at SS and TT and in the ECO model at SS, and at the other corners that of the input
+named for mode func.
 
 The hold slack of scan_en in the sessions, with the input delay of 0 that the budgets count from the registers'
-mean clock arrival, is the boundary's own margin. The frozen layout's shift sessions read it as 16.6 ps at SS and
-7.9 ps at TT, where it is the worst hold of the session, and 7.0 ps at FF, where a report of the paths from scan_en
-in the same session setup gives it (the session's worst hold at FF is 5.9 ps, inside the block). Sign-off, with a
-BUFx4 driving scan_en, read 26.6, 19.1 and 13.2 ps. A chip that meets the specification's minimum input delay of 0 on
-scan_en therefore meets the frozen models' hold check with any driver, and owes nothing more on scan_en.
+mean clock arrival, is the boundary's own margin. The frozen layout's shift sessions read it as 13.2 ps at SS and
+9.5 ps at TT, where it is the worst hold of the session, and 9.1 ps at FF, where a report of the paths from scan_en
+in the same session setup gives it (the session's worst hold at FF is 5.1 ps, inside the block). All three end at
+u_bucket.image_p3[39]. Sign-off, with a BUFx4 driving scan_en, read 17.6, 11.8 and 10.6 ps. A chip that meets the
+specification's minimum input delay of 0 on scan_en therefore meets the frozen models' hold check with any driver,
+and owes nothing more on scan_en.
 
-The ECO layout holds this too. Its scan_en hold slack is 33.5 ps at SS, 21.6 ps at TT and 17.0 ps at FF, at
-u_ingress.stage_tag[6][22] as in the frozen layout. A report of the paths from scan_en in the same session setup gives
-it at every corner, because the ECO sessions' worst hold lies inside the block. Sign-off, with a BUFx4 driving
-scan_en, read 46.4, 33.8 and 23.1 ps. A chip that meets the specification's minimum input delay of 0 on scan_en
-therefore owes nothing more on it with either layout. The shift sessions of the ECO read a worst setup slack of
-8383.9 ps at SS, 8665.7 ps at TT and 8806.3 ps at FF, and the same worst hold as mode func (24.6, 14.2 and 6.8 ps).
-Those of the frozen layout read 8392.1, 8671.5 and 8811.0 ps of setup.
+The ECO layout holds this too. Its scan_en hold slack is 31.8 ps at SS, 24.1 ps at TT and 21.1 ps at FF, at
+u_ingress.stage_bucket[5][7]. A report of the paths from scan_en in the same session setup gives it at every corner,
+because the ECO sessions' worst hold lies inside the block. Sign-off, with a BUFx4 driving scan_en, read
+36.1, 25.5 and 21.9 ps. A chip that meets the specification's minimum input delay of 0 on scan_en therefore owes nothing
+more on it with either layout. The shift sessions of the ECO read a worst setup slack of 8763.7 ps at SS, 8895.2 ps
+at TT and 8966.1 ps at FF, and the same worst hold as mode func (27.6, 15.0 and 8.3 ps). Those of the frozen layout
+read 8778.3, 8910.8 and 8980.3 ps of setup.
 
 Scan definition file
 --------------------
@@ -183,19 +186,20 @@ Chains                                     Cells       ScanInversion     Ports
 0 to 15                                    760         0                 scan_in[i] to scan_out[i]
 =========================================  ==========  ================  ==========
 
-In run 32 the 16 chains hold all 12,160 scan flip-flops, and the two layouts have the same chains, cell for cell.
-The script takes the shift
-period from the clock of constraints/shift.sdc and the strobe from the scan outputs' budget there. Pins held by
-case analysis in mode shift would be held in test_setup and load_unload too, but that mode holds none: rst_n is
-synchronous and no flip-flop has an asynchronous reset, and the clock gates open on scan_en.
+In run 39 the 16 chains hold all 12,160 scan flip-flops, and the two layouts have the same chains, cell for cell.
+The chains are stitched again after the clock tree, one clock leaf at a time, so a chain takes the registers of a
+leaf together (the floorplan chapter gives the order). The script takes the shift period from the clock of
+constraints/shift.sdc and the strobe from the scan outputs' budget there. Pins held by case analysis in mode shift
+would be held in test_setup and load_unload too, but that mode holds none: rst_n is synchronous and no flip-flop has
+an asynchronous reset, and the clock gates open on scan_en.
 
 =========================================  ==========  ===================================================
 Shift cycle                                Time        Reason
 =========================================  ==========  ===================================================
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against at most
-                                                       860.3 ps of setup at SS, and 7.5 ns after the
-                                                       edge before, against at most 165.2 ps of hold
+                                                       390.7 ps of setup at SS, and 7.5 ns after the
+                                                       edge before, against at most 153.4 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
 clk_core rises                             2.5 ns      a pulse of 5 ns, returning to 0 at 7.5 ns
@@ -230,8 +234,9 @@ to M8. Each Liberty file must name every port with its direction, mark clk_core 
 give every output an arc from clk_core. At every output the FF model's early and late clock-to-output must both be
 below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took
 another corner's figures can differ from them in the last digits. The check prints the figures of each corner and
-ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 32. It compares the views
-with each other and does not judge the layout's timing, so the ECO's views pass it with the misses given above.
+ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 39. It compares the views
+with each other and does not judge the layout's timing, so the ECO's views pass it with the sign-off miss given
+above.
 
 The shift models get the same checks, and each must also give scan_en a setup and a hold check. The scan
 definition file must name every port as a signal with its direction. Its chains are compared with the hand-off

@@ -361,3 +361,77 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - 0 router violations
      - 216.00 x 108.00
      - utilization.rst
+   * - 35
+     - 1bd3076 (RTL f27f7d7), clean clone
+     - 56
+     - sign-off of both layouts with --record (make signoff)
+     - 54,970 synthesized, 65,556 final; ECO 67,797
+     - +18.2 at sign-off; ECO -2.4 (open)
+     - 0.0; ECO -0.008
+     - 4.3 ps at sign-off; ECO 8.3 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass, both layouts
+     - 216.00 x 108.00
+     - signoff_release.rst
+   * - 36
+     - 4357e1a (RTL f27f7d7), build of run 35
+     - 56
+     - sign-off of kvsched with --release
+     - as run 35
+     - +18.2 at sign-off
+     - 0.0
+     - 4.3 ps at sign-off
+     - as run 35
+     - as run 35
+     - 216.00 x 108.00
+     - signoff_release.rst
+   * - 37
+     - 6e9e790 (RTL f27f7d7), build of run 35
+     - 56
+     - sign-off of kvsched_eco with --release; not completed, the machine was replaced
+     - as run 35
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 216.00 x 108.00
+     - signoff_release.rst
+   * - 38
+     - 6e9e790 (RTL f27f7d7), clean clone on the replacement machine
+     - 56
+     - sign-off of both layouts (make signoff)
+     - as run 35, layouts byte for byte
+     - as run 35
+     - as run 35
+     - as run 35
+     - 0 router violations
+     - as run 35
+     - 216.00 x 108.00
+     - signoff_release.rst, eco_closure.rst
+   * - 39
+     - 42d342e (RTL f27f7d7), clean clone; ECO variants eco_skew, eco_price and eco_clock tried first on run 38's
+       frozen layout
+     - 56
+     - sign-off of both layouts with --record (make signoff); the ECO's sign-off ran again alone after the memory
+       limit killed it
+     - 54,970 synthesized, 65,556 final; ECO 68,262
+     - +18.2 at sign-off; ECO +1.7
+     - 0.0; ECO 0.0
+     - 4.3 ps at sign-off; ECO 8.3 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass, both layouts
+     - 216.00 x 108.00
+     - signoff_release.rst, eco_closure.rst
+   * - 40
+     - 42d342e (RTL f27f7d7), build of run 39
+     - 56
+     - sign-off of kvsched with --release
+     - as run 39
+     - +18.2 at sign-off
+     - 0.0
+     - 4.3 ps at sign-off
+     - as run 39
+     - as run 39
+     - 216.00 x 108.00
+     - signoff_release.rst
