@@ -435,3 +435,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - as run 39
      - 216.00 x 108.00
      - signoff_release.rst
+   * - 41
+     - bb5304e (RTL f27f7d7), build of run 39
+     - 56
+     - sign-off of kvsched_eco with --release
+     - as run 39
+     - +1.7 at sign-off
+     - 0.0
+     - 8.3 ps at sign-off
+     - as run 39
+     - as run 39
+     - 216.00 x 108.00
+     - signoff_release.rst
