@@ -105,6 +105,46 @@ The mutant draw of runs 38 to 40 caught 30 of 30 mutants and 19 of 20 in control
 phase bits was set aside by the command's rule without proof and redrawn, so it was neither caught nor counted, and
 the lost reset of an entry's length bits survived, as in every run since run 27.
 
+DRC draws
+---------
+
+The sign-off's deck runs on 56 of the die's 276 windows a draw. In the build of run 39, ``signoff run
+signoff/LEVEL.toml --only drc --seed N --out build/drc_seed/LEVEL_N`` drew six more on each layout (seeds 2 to 7),
+one at a time beside the CI run and run 42. Every draw passed, with 47,752 to 50,471 markers in the 13 or 14 stock
+rules that are not judged. ``$PYTHON_EXE scripts/drc_windows.py`` over the draw of run 39 and the six seeds, with
+``--die 220.32 112.32``, counts the windows checked at least once:
+
+=============  =======================  =======================
+Draws          Frozen layout            ECO layout
+=============  =======================  =======================
+run 39         56                       56
+seeds 2, 3     126                      127
+seeds 4, 5     164                      163
+seeds 6, 7     184                      185
+=============  =======================  =======================
+
+Two window files fell in one grid cell on each layout, so the script may list one window as never checked that a
+draw did check. 92 windows of the frozen layout and 91 of the ECO layout were never checked, most of them in rows 9
+to 11, under the macro row, where the draws seldom fall. Seed 8 was stopped to leave the machine to run 42.
+
+=====  ================  ===========================================================================
+Row    y um              Columns never checked, frozen layout (ECO layout where it differs)
+=====  ================  ===========================================================================
+0        0.0 to   9.4    0, 8, 9, 10, 13, 21
+1        9.4 to  18.7    0, 22
+2       18.7 to  28.1    21, 22
+3       28.1 to  37.4    21, 22
+4       37.4 to  46.8    0, 12, 13, 17, 22
+5       46.8 to  56.2    0, 4, 16, 22
+6       56.2 to  65.5    4, 13, 17
+7       65.5 to  74.9    17
+8       74.9 to  84.2    0, 1, 2, 3, 11, 14, 17, 21
+9       84.2 to  93.6    0, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 14, 16, 17, 18, 19, 20, 21, 22
+10      93.6 to 103.0    0, 1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 14, 15, 16, 17, 18, 19, 20, 21, 22
+                         (ECO: the same without 7)
+11     103.0 to 112.3    0, 1, 2, 3, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 22
+=====  ================  ===========================================================================
+
 The check lines of run 41, from its log (the figures line is cut at 118 characters)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed

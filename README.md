@@ -42,7 +42,7 @@ parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertainty.
 | select loop | 60 ps of setup slack | 99.9 ps at SS (make select-loop, the layout's own extraction) | 72.9 ps at SS (make select-loop) |
 | slew, capacitance, fanout, port buffers | Liberty and SDC | met | met |
 | static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 120.8 mW of workload power | 1.56% VDD, 1.64% VSS at 121.6 mW |
-| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw; LVS pass | 0 router violations; DRC clean on the 56 windows of its draw; LVS pass |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 184 over seven draws (92 never checked); LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 185 over seven draws; LVS pass |
 | antenna | no violation | not judged: the kit has no antenna rules | not judged |
 | banned cells of the kit update | none | 1,261 instances (the frozen design is built on the installed kit) | none (own check of the derived list) |
 | macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check, sign-off frozen); the clock tree keeps its cells, places and sinks, 15 drivers resized |
@@ -101,9 +101,9 @@ Open:
   0 of its slot; a returned word is held only in the capture register, not in the value buffer, so a chain that
   meets a refused table response reads the table from there (doc/spec.rst, Known weaknesses; doc/design_review.rst
   cases 20 and 21)
-- DRC: the deck checks 56 of the 276 windows a draw, and each layout of run 39 had its one draw, clean, so 220
-  windows of each were never checked on these layouts. The layouts of run 32, before the steps after placement
-  changed, were clean on 178 and 177 windows over six draws (runs/signoff_second_freeze.rst)
+- DRC: the deck checks 56 of the 276 windows a draw. Run 39's draw and six more (seeds 2 to 7) were clean on 184
+  windows of the frozen layout and 185 of the ECO layout; 92 and 91 windows, most of them under the macro row, were
+  never checked (runs/signoff_release.rst)
 - two control mutants, lost resets of an entry's phase and length bits: the length mutant survives, and in runs 38
   to 40 the sign-off command set the phase mutant aside by its rule and drew another, so it is neither caught nor
   counted (18 of 20 caught in run 35, 19 of 20 in run 39); make reset-proof (outside CI) ended undecided, so it
