@@ -447,3 +447,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - as run 39
      - 216.00 x 108.00
      - signoff_release.rst
+   * - 42
+     - 050c023 (RTL f27f7d7), clean clone
+     - 56
+     - sign-off of both layouts (make signoff), PASS for both; DRC draws of seeds 2 to 7 on run 39's build beside it
+     - as run 39, layouts byte for byte
+     - +18.2; ECO +1.7
+     - 0.0; ECO 0.0
+     - 4.3 ps; ECO 8.3 ps
+     - 0 router violations
+     - DRC pass on every draw, 184 and 185 of 276 windows checked over seven draws; LVS pass
+     - 216.00 x 108.00
+     - signoff_release.rst

@@ -1,7 +1,7 @@
 Sign-off for release 1.0
 ========================
 
-Runs 35 to 41 signed off the layouts of the second RTL freeze (RTL f27f7d7) after the steps after placement were
+Runs 35 to 42 signed off the layouts of the second RTL freeze (RTL f27f7d7) after the steps after placement were
 changed (runs/utilization.rst) and the ECO gained its clock-driver step (runs/eco_closure.rst). Each ran on a clean
 clone of the commit named, with an empty build folder linked under /var/cache, four layout threads and the lock
 copied beside the clone.
@@ -26,6 +26,9 @@ Run    Commit    Command                                          Verdict
                  sign-off
 41     bb5304e   ``signoff run signoff/kvsched_eco.toml           SIGNOFF PASS (30 passed, record within
                  --release`` in the build of run 39               2% on 18 of 18 figures)
+42     050c023   ``make signoff`` on a clean clone                kvsched SIGNOFF PASS (29 passed); ECO
+                                                                  SIGNOFF PASS (30 passed); make signoff:
+                                                                  PASS
 =====  ========  ===============================================  ========================================
 
 Run 38 rebuilt both layouts on a new machine with the same figures as run 35 in every sign-off figure of both
@@ -104,6 +107,18 @@ are therefore signed off with the release bars.
 The mutant draw of runs 38 to 40 caught 30 of 30 mutants and 19 of 20 in control logic. The lost reset of an entry's
 phase bits was set aside by the command's rule without proof and redrawn, so it was neither caught nor counted, and
 the lost reset of an entry's length bits survived, as in every run since run 27.
+
+Run 42
+------
+
+Run 42 was ``make signoff`` on a clean clone of commit 050c023, with nothing else on the machine but the last DRC
+draws. Both layouts equal those of run 39 byte for byte (6_final.def of base and eco), every own check of both passed,
+and the sign-off ran each level in turn and compared it with the record of runs/signoff.csv. The run took 71 minutes
+and ended::
+
+    signoff: SIGNOFF PASS kvsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (log build/owncheck/signoff.log)
+    signoff_eco: SIGNOFF PASS kvsched_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (log build/owncheck/signoff_eco.log)
+    make signoff: PASS (kvsched and kvsched_eco)
 
 DRC draws
 ---------

@@ -20,7 +20,8 @@ in func at SS, after the ECO gave the clock drivers of the late response-path en
 runs/eco_closure.rst). With the release bars, in the build of run 39, `signoff run signoff/kvsched.toml --release`
 (run 40) ended SIGNOFF PASS with 29 checks passed and the record within 2% on all 18 figures, and
 `signoff run signoff/kvsched_eco.toml --release` (run 41, commit bb5304e) ended SIGNOFF PASS with 30 passed and the
-record within 2% on all 18 figures.
+record within 2% on all 18 figures. Run 42, `make signoff` on a clean clone of commit 050c023, rebuilt both layouts
+byte for byte and ended `make signoff: PASS (kvsched and kvsched_eco)`.
 
 ## Targets and results
 
@@ -77,8 +78,9 @@ Closed:
   chains ordered by clock leaf, placement, clock tree, routing with a repair on the routed database in both modes,
   fill, GDS and the hand-off views of both layouts (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist,
   SPEF, SDC, STIL)
-- release 1.0, sign-off of both layouts: run 39 with every own check passed and its record in runs/signoff.csv, and
-  the release bars in runs 40 and 41 (runs/signoff_release.rst); hold in shift meets the same 5 ps aim as func, and
+- release 1.0, sign-off of both layouts: run 39 with every own check passed and its record in runs/signoff.csv, the
+  release bars in runs 40 and 41, and make signoff passing both levels in one run from a clean clone (run 42,
+  runs/signoff_release.rst); hold in shift meets the same 5 ps aim as func, and
   scan_en's input path meets hold at the block's boundary at a zero input delay, so integration owes nothing on it
   (runs/margins.rst)
 - the frozen layout's final utilization, 54.7%, inside the floorplan check's band of 51% to 55% in the fixed
