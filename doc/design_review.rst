@@ -4,7 +4,9 @@ kvsched design review
 The plan was read against the requirements before design work began, once for ordinary operation, once for limits,
 errors and mode changes, and once for the budgets. A second reading of the plan added cases 15 to 17. The successor
 forward, added after the first sign-off, was read against the requirements and the changed specification alone,
-with concrete cases worked cycle by cycle, and added cases 18 to 22. Each row gives
+with concrete cases worked cycle by cycle, and added cases 18 to 22. The hand-over of an atomic's result in the cycle
+after its write response and the returned words in the value buffer, added after the second sign-off, were read the
+same way and added cases 23 to 31, and closed cases 20 and 21. Each row gives
 the failing case, its severity, the change made to the design, and the test or run that covers it. Bench runs are
 named by their plusargs (test=review and so on), model runs by the model, and layout runs by their record in runs/.
 
@@ -143,21 +145,86 @@ named by their plusargs (test=review and so on), model runs by the model, and la
      - Behind an incr, decr or CAS write head, the successor is taken two cycles after the head's response transfer,
        because the head's answer needs lane 0 of its slot, which C reads in its first cycle.
      - medium
-     - None. Moving the answer of incr and decr into a register would limit every atomic, not only CAS, to the four
-       registers between its read and its answer. The delay is listed as a known weakness and given at the ports
-       in the interface manual.
-     - bench case of a get behind an incr, answer at t + 4
+     - The lane 0 macro reads at the pin tag in the transfer cycle of a response when no other user reads the value
+       memory (the early lane read), so an incr or decr write answers in its first cycle in C, and a CAS write from
+       its CAS register. The successor is taken in t + 1 behind every head type. A busy read port in the transfer
+       cycle delays it by one cycle, which is listed.
+     - bench cases of a get and an atomic successor behind every head type at t + 3 and t + 8 (test=forward)
    * - 21
      - A returned word is held only in the capture register, so a chain that meets a refused table response at a
        hand-over sends the rest of its successors to the engine, one round trip each.
      - medium
-     - None. Keeping the word in the value buffer would add a write of every forwarded hit and a station path that
-       answers east from a slot. The targets hold without it. The fall-back reads the same word from the table, and
-       it is listed as a known weakness, with the departure from the requirements' value buffer rule.
-     - bench case of a chain with table responses waiting
+     - A successor that C cannot take is parked, and its head stays done with its word in its slot. A get writes its
+       returned word there in the cycle after it parks its successor, and a CAS writes its word whether it swaps or
+       not. C resumes a parked successor from the head's slot without a table read. Only a successor of a head that
+       missed, or one behind an engine error, reads the table.
+     - bench case of a chain with table responses waiting (test=forward); pipeline model with parking
    * - 22
      - The sizes and counters in the specification were stale after the change (33-bit entries, 12 counters, no
        stated entry count).
      - low
      - The specification states ENTRIES = 56, 35-bit entries and 13 counters.
      - document
+   * - 23
+     - Table responses presented every cycle keep a parked successor out: the candidate closes the response port
+       only every other cycle, and in each such cycle C still holds the response taken the cycle before, so the
+       resume never finds C empty, and the block takes one response every two cycles.
+     - high
+     - Once a response has entered since the candidate was registered, or none is presented, the candidate keeps
+       the response port closed until C empties and resumes it. Responses and resumes then alternate.
+     - bench case of a chain that meets waiting responses (test=forward); pipeline model with responses at every
+       hand-over
+   * - 24
+     - A parked CAS needs two free CAS registers, but under a stream of CAS reads on other keys the select claims
+       every register that frees, so the parked CAS never finds two.
+     - high
+     - While a loaded CAS is parked, the select starts no CAS table read, so the registers drain as their owners
+       answer.
+     - bench case of a CAS successor with the CAS registers full (test=forward)
+   * - 25
+     - A get linked behind a successor in C one cycle before that successor's hand-over is loaded at the hand-over
+       edge. It is not loaded when C decides, so it is parked without contention and answers four cycles late.
+     - high
+     - C takes a successor that P5 loads at the hand-over edge. A get takes its header from P5 at that edge,
+       because the header memory's read of the same edge gives no defined word.
+     - bench case of a get stream one a cycle behind a chain in C (test=forward)
+   * - 26
+     - A successor linked behind a CAS while the CAS is in C computing is missed: C read the forward flag in its
+       first cycle and kept the response port open, so the hand-over at the compare fails.
+     - high
+     - C reads the forward next of an atomic in compute in every cycle, so the response port closes the cycle after
+       the link.
+     - bench case of a get linked behind a CAS in C (test=forward)
+   * - 27
+     - The specification's response table released an incr, decr or CAS whose read missed even with forward next
+       set, so its successor would be skipped by the wake and never run.
+     - high
+     - The table gives an atomic read miss with forward next the same row as a get: done, forward flag stored, and
+       C hands the miss on. The station already did so.
+     - bench case of an atomic successor behind an incr that misses (test=forward)
+   * - 28
+     - The specification let a CAS in its write phase give its CAS register back on a replay, while the register
+       holds its answer.
+     - low
+     - The text names the read phase only, as the station does.
+     - document
+   * - 29
+     - Sentences and sizes left from the earlier rules (a refused response wakes the successor, an atomic spends two
+       cycles in C, an atomic write is always freed at its answer, 35-bit entries).
+     - low
+     - Rewritten for parking and the three steps of an atomic. The sizes table keeps its first-synthesis figures and
+       says so.
+     - document
+   * - 30
+     - The forwarded successors counter could count a parked successor at the parking hand-over and again at its
+       resume.
+     - low
+     - The counter counts when C takes a successor, at a hand-over or a resume, and never at a park.
+     - counter reads at rest after parked chains (test=forward)
+   * - 31
+     - An atomic successor linked in the cycle before its head's response has its value beat written at the
+       hand-over edge, so it is not loaded when C decides and is parked without contention.
+     - medium
+     - As case 25: C takes a successor whose value beat P5 writes at the hand-over edge. Its operand read comes a
+       cycle later.
+     - bench case of an atomic linked just before its head's response (test=forward)

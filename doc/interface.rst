@@ -339,26 +339,28 @@ table request. An incr, decr or CAS successor computes on the whole 512-bit word
 other 448 bits unchanged, and writes its result word to the table. A set successor and a successor on another key
 read or write the table. A head answered with engine error leaves no word, and its successor reads the table.
 
-With the head's response transferred in cycle t and east_ready high:
+With east_ready high, t is the cycle in which the head's response is transferred. For a CAS head that does not swap,
+which completes after its compare, t is two cycles before the first cycle in which east_valid is high with the
+head's answer, as it is for every other head.
 
 =================================================  ==========================================================
-Successor                                          First cycle seen at the ports
+Successor, behind a get, set, incr, decr or CAS    First cycle seen at the ports
 =================================================  ==========================================================
-get taking the word of a get or set head           east_valid high with its answer in cycle t + 3
-get taking the word of an incr, decr or CAS head   east_valid high with its answer in cycle t + 4
-incr, decr or CAS taking a word                    south_req_valid high with its write in cycle t + 8, or t + 9
-                                                   behind an incr, decr or CAS head
-set, successor on another key, or any successor    south_req_valid high with its request in cycle t + 4
+get taking the head's word                         east_valid high with its answer in cycle t + 3
+incr, decr or CAS taking the head's word           south_req_valid high with its write in cycle t + 8
+set, successor on another key, or a successor      south_req_valid high with its request in cycle t + 4
 that reads the table
 =================================================  ==========================================================
 
 A chain of gets on one key answers one a cycle behind its head, each answer one cycle after the one before, while
 east_ready is high. The figures assume that the south port is free, that no older ready entry waits, and that no
-other answer or table response waits. A successor that was linked after its head's response was transferred, a CAS
-successor while fewer than two of the specification's four CAS registers are free, and the successor at a hand-over
-while a table response waits, read the table instead. Their outcomes are the same. While a chain hands a word along,
-south_rsp_ready stays low, and it is low in the cycle after any response to the head of a chain, error responses
-included.
+other answer, table response or value memory access waits. A successor that cannot take its head's word at once,
+because a table response waits, because it is a CAS while fewer than two of the specification's four CAS registers
+are free, or because its value beat is not yet written, takes the word later without a table request, and the
+chain goes on from it. Only the successor of a head that missed then reads the table, which answers miss again.
+Their outcomes are the same. While a chain hands a word along, south_rsp_ready stays low, and it is low in the cycle
+after any response to the head of a chain, error responses included, and for one cycle at a time while a successor
+waits to take a word later.
 
 Reset
 -----

@@ -115,13 +115,13 @@ The pipeline stops for a cycle in these cases, all of which hold P1 to P6 and th
 - P6 has an answer and the east register is full and not taken in that cycle, or C has the turn.
 - The read stage of a station issue uses the key memory read port while P2 holds a beat one.
 - The read stage or the response path uses the value memory read port while P5 holds a forwarded get.
-- The response path writes an atomic result into the value memory while P5 holds a value beat.
+- The response path writes an atomic word or a returned word into the value memory while P5 holds a value beat.
 
 The front also holds while P1 waits for the value beat of a two-beat request and while a configuration write waits at
 its barrier. A macro read is issued for the operation in the stage before its consumer in every cycle. The consumer
 uses the macro word only in its first cycle in the stage and keeps what it needs (the bucket image, a compare result,
 or the forwarded value in P6) in its own register while the pipeline is stopped. Memory writes of P5 happen at the end
-of the first cycle of the operation in P5. A value beat whose write loses the value write port to an atomic result
+of the first cycle of the operation in P5. A value beat whose write loses the value write port to the response path
 writes in the next cycle, and the pipeline holds until it has.
 
 Station
@@ -146,19 +146,22 @@ holding       1      a forwarded get between P4 and its first cycle in P6 reads 
 forward next  1      the successor linked behind this entry is on the same key and is a get, incr, decr or CAS,
                      and forwarding was enabled when it was linked
 takes forward 1      the same for this entry as a successor, set when it is reserved, read only while it waits
+parked        1      a waiting successor that C could not take at its head's hand-over, whose word is in the
+                     head's slot (see Parked successors)
 ============  =====  =================================================================================================
 
 ===========  =========================================================================================================
 State        Meaning
 ===========  =========================================================================================================
 free         not reserved
-waiting      linked behind a predecessor that has not completed
+waiting      linked behind a predecessor that has not completed, or parked
 ready        wants the engine, may be picked when loaded
 picked       chosen by the select, its memory reads are under way
 issued       its table request was taken, a response is outstanding
 compute      in the capture register: an atomic whose table read hit, waiting for its compute, or a successor
              that took its head's word
-done         completed, held until a forwarded read of its slot ends or until an atomic's answer is formed
+done         completed, held until a forwarded read of its slot ends, until an atomic's answer is formed, or until
+             its parked successor is resumed
 ===========  =========================================================================================================
 
 An entry is live while it is reserved and not done. The tail of a bucket is the live entry of that bucket with no
@@ -250,7 +253,7 @@ the completion and every compare are registered at the end of that cycle. In the
 compare matched is eligible at once, without a next-pointer lookup, and is picked in that cycle when it is the oldest
 eligible entry. It becomes ready at the end of the cycle otherwise. The select loop therefore starts from flops only.
 A head that completes in the capture register (a CAS whose compare fails, or a successor that C took) sets its
-successor ready directly or hands it its word, and a head with forward next hands its word on from there too. A forwarded get holds the set it reads from until the get's
+successor ready directly, hands it its word or parks it, and a head with forward next hands its word on from there too. A forwarded get holds the set it reads from until the get's
 first cycle in P6, unless the get behind it reads the same set, so a set that completes while such a read is in P5 is
 done until then and free in the next cycle.
 
@@ -272,13 +275,15 @@ on the word that its own completion leaves, as below.
 ===================================  ===================  ===========================================================
 Head                                 Word handed on       Where the word is held until the hand-over
 ===================================  ===================  ===========================================================
-get, hit                             returned word, hit   the capture register
+get, hit                             returned word, hit   the capture register, and the head's slot once the head
+                                                          parks its successor
 get, miss                            none, miss           the capture register's status
 set, stored                          set value, hit       the head's slot
 incr or decr, write stored           result word, hit     the head's slot, {V[511:64], result}
 CAS, write stored (swapped)          result word, hit     the head's slot, {V[511:64], swap}
-CAS, not swapped                     returned word, hit   the capture register
-successor get that took a word       the same word        the capture register
+CAS, not swapped                     returned word, hit   the capture register and the head's slot
+successor get that took a word       the same word        the capture register, and the successor's own slot once it
+                                                          parks its own successor
 successor atomic that took a miss    none, miss           the capture register's status
 any head answered engine error       nothing              the successor is woken and reads the table
 ===================================  ===================  ===========================================================
@@ -287,31 +292,45 @@ The word moves through the capture register C of the response path. A head with 
 its response transfer. The fast path makes it done, and the registered wake of that transfer passes over a waiting
 entry whose takes forward is set unless the head ended in engine error, so the pins select no new outcome. C reads
 the head's forward next from the status flops in the cycle after the transfer (the forward flag), which is exact
-then, because a held head keeps it and an entry released by the transfer has had no successor linked since. C
+then, because a held head keeps it and an entry released by the transfer has had no successor linked since. An atomic
+whose table read hit is live in C, so P4 can link a successor behind it there, and C reads its forward next in every
+cycle that it holds it. A successor linked by the cycle before its compare closes the response port in time for a
+CAS that does not swap to hand its word on when it completes. C
 answers the head as usual. It reads the head's whole slot in every cycle in which it holds a response with
 the forward flag, so that the word of a set or an atomic write is on the value read port's output in the cycle after
 the hand-over. The read is wasted for a get, whose word is in C already, and is made anyway so that the port's users
 and the pipeline advance do not wait for the opcode from the header memory.
 
+Every word that a successor can still take is in a slot by the cycle after a hand-over that parks the successor, so
+that C can give it to the successor later (see Parked successors). A set value and an atomic result word are there
+already. A CAS writes its slot in its third step whether it swaps or not: the result word when it swaps, the
+unchanged word it compared against when it does not. A get that parks its successor has its word only in C, and C
+writes it into that get's slot in the next cycle from its value register, which holds the word by then even when
+the get took it from the read port in its first cycle. Nothing loads C at the parking edge, since the response port
+is closed and the skid entry is empty while C holds a get with the forward flag, so the register and the tag are
+still the get's in that cycle. A miss needs no word and is not written. Hand-overs that take their successor write
+nothing.
+
 The hand-over takes place in the cycle in which the head's answer leaves C (the cycle in which a CAS that does not
 swap leaves, for a CAS). In that cycle C clears the head's forward next, which frees a done get or set in the next
 cycle unless a P4 forward still holds it, and frees an atomic at once. The head's successor is the waiting entry
-whose predecessor is the head. C takes it when all of the following hold, and otherwise it is woken and goes to the
-engine as any woken successor does.
+whose predecessor is the head. C takes it when all of the following hold.
 
 - south_rsp_ready is low in that cycle, so the header read port is free.
 - No table response was presented and refused in the previous cycle.
-- The successor is loaded, so its header and operands are in the memories. A get successor of a head whose response
-  carries the forward flag always is, because it was linked before that response and writes only its header and key
-  in P5. An incr, decr or CAS may not be, while the pipeline holds its value beat.
+- The successor is loaded, or P5 loads it at the end of this cycle. A get is loaded by the writes of its header and
+  key, and an incr, decr or CAS by the write of its value beat. A get whose header P5 writes in the hand-over cycle
+  takes its header from P5, because the header memory's read of that edge gives no defined word. An operand read of
+  an atomic comes a cycle later and needs no bypass. An incr, decr or CAS whose value beat the pipeline still holds is
+  not loaded.
 - For a CAS, at least two of the four CAS registers are free. C claims one of them for the CAS, and the select can
   still claim another in the same cycle.
 
-A successor that is not taken is woken in the hand-over cycle and can be selected in the next. Each condition above
-fails only under contention for a resource (the response port, the pipeline or the CAS registers), so without
-contention every same-key successor of a get or set head is taken in the cycle after the head completes. A head that
-completes in C (a successor that C took, or a CAS whose compare fails) completes in its hand-over cycle, so a
-successor of it that is not taken is still selected in the cycle after its head completes.
+A successor that is not taken is parked when the head leaves a word, and woken otherwise (a miss). A woken
+successor can be selected in the next cycle and goes to the engine as any woken successor does. Each condition above
+fails only under contention for a resource (the response port, the pipeline holding a value beat, or the CAS
+registers), so without contention every same-key successor is taken in the cycle after its head completes. A head that completes in C (a
+successor that C took, or a CAS whose compare fails) completes in its hand-over cycle.
 
 A taken successor's state becomes compute, and C loads it at the same edge with the head's status and word, a header
 read of its own entry issued in that cycle, and, after a set or an atomic write, the word still to come from the
@@ -329,25 +348,50 @@ incr, decr or CAS, after a hit         the atomic steps of Atomics on the word. 
 incr, decr or CAS, after a miss        answered miss, completes and hands the miss on
 =====================================  ==============================================================================
 
-A returned word is kept in the capture register only, never in the value buffer. A successor can take it only at the
-hand-over, and one that is not taken then reads the table, where the engine assumptions guarantee the same word. The
-value buffer therefore holds set values, atomic operands and atomic result words. This departs from the plan, whose
-value buffer also keeps returned words for forwarding. A successor that is linked after its head's response has been
-transferred is woken and reads the table, because the forward flag is stored at the transfer.
+Parked successors
+~~~~~~~~~~~~~~~~~
+
+A parked successor stays waiting with its parked flag set, and its head stays done with forward next set, so the
+head's slot keeps the word. A head that would have completed in C at that hand-over (a successor get, a CAS that does
+not swap) becomes done instead of free. C takes a parked successor later, as at a hand-over, with the word read from
+the head's slot.
+
+A parked successor is a resume candidate when it is loaded and, for a CAS, at least two CAS registers are free. The
+candidate of lowest index is registered in every cycle, together with its predecessor and opcode, and the register
+is cleared in the cycle after a resume. Responses and resumes take turns. While a candidate is registered and a
+table response has been transferred since, or none is presented, south_rsp_ready stays low until C resumes the
+candidate, or until no candidate is registered. C resumes the candidate in a cycle in which south_rsp_ready is low, C
+and the skid entry are empty, and, for a CAS, two CAS registers are still free. A response that waits is
+transferred before the next resume once the resumed chain stops, and the resume comes as soon as C empties after
+that response. While a loaded CAS is parked, the select starts no CAS table read, so the CAS registers drain as
+their owners answer and the parked CAS finds two free. In that cycle the header read port reads the successor's header, the value read port reads
+the head's slot, and C loads the successor as a taken successor. The successor's parked flag is cleared and its
+state becomes compute. The head's forward next is cleared, which frees an atomic head at once and a get or set head
+in the next cycle unless a P4 forward still holds it. A successor counts once in forwarded successors, when C takes
+it at a hand-over or at a resume, and not when it is parked.
+
+These successors read the table although they are on the head's key:
+
+- the successor of a head answered with engine error, since the table keeps the word before the head, which the head
+  did not see;
+- the successor of a head that missed, when C does not take it at the hand-over, since a miss is held as a status in
+  C and not in a slot, and the engine answers miss again under its assumptions;
+- every successor while forwarding is disabled.
 
 south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took.
 In the cycle after a response enters C from the pins, when the flag is not read yet, south_rsp_ready is low if the
 responding entry has forward next. The pin tag selects that one bit, whatever the status, for the south_rsp_ready
-flop alone, so a retried response of such an entry closes the port for one cycle too. No response is then transferred, so the header read port
-and the hand-over belong to C. The skid entry is empty whenever C takes a successor, because the forward flag keeps
-south_rsp_ready low from the cycle after the flagged response is transferred.
+flop alone, so a retried response of such an entry closes the port for one cycle too. No response is then
+transferred, so the header read port and the hand-over belong to C. The skid entry is empty whenever C takes a
+successor, because the forward flag keeps south_rsp_ready low from the cycle after the flagged response is
+transferred.
 
-With east_ready high, a chain of gets on one key behind a get or set head whose response is transferred in cycle t
-answers one a cycle. The head's answer is in the east register at edge t + 1, the first successor is loaded into C at
-edge t + 1 and answered into the east register at edge t + 2, the second at edge t + 3, and so on. Behind an atomic
-write head the first successor is loaded one cycle later, at edge t + 2, because the head's answer needs lane 0 of
-its slot, which C reads in its first cycle. A chain ends at the first hand-over at which a table response waits, and
-the successor there reads the table.
+With east_ready high, a chain of gets on one key behind a head whose response is transferred in cycle t answers one a
+cycle. The head's answer is in the east register at edge t + 1, the first successor is loaded into C at edge t + 1
+and answered into the east register at edge t + 2, the second at edge t + 3, and so on. An incr, decr or CAS head
+answers in its first cycle in C as a get or set head does (see Atomics), so its successor is loaded at edge t + 1
+too. A chain stops at a hand-over at which a table response waits. The successor there is parked, the response
+enters C, and the chain goes on from the parked successor without a table read.
 
 Atomics
 -------
@@ -370,15 +414,26 @@ read response, hit (cycle t)      state compute. In the capture register the res
 compute, incr or decr             the slot becomes {V[511:64], new lane 0}, phase 1, ready
 compute, CAS equal                the slot becomes {V[511:64], swap}, its CAS register keeps the old lane 0, phase 1,
                                   ready
-compute, CAS not equal            answered not swapped with V[63:0], completed
-write response, stored            answered stored, with lane 0 of the slot (incr, decr) or its CAS register (CAS)
+compute, CAS not equal            the slot becomes V unchanged, answered not swapped with V[63:0], completed
+write response, stored            answered stored in the first cycle in C, with lane 0 of the slot from the early
+                                  lane read (incr, decr) or with its CAS register (CAS)
 ================================  ====================================================================================
+
+The answer of an atomic write needs lane 0 of its slot, the result. The value memory's lane 0 macro therefore reads
+at the pin tag in the transfer cycle of every response in which no other user reads the value memory (the early
+lane read), and a flop records that it did. When the response enters C from the pins with that flop set, the lane
+0 of its slot is on the read port's output in C's first cycle, and an incr or decr write response answers there.
+When the port was busy in the transfer cycle, or the response waited in the skid entry, C reads the slot in its
+first cycle and the answer is formed in the second, one cycle later. A CAS write response always answers in its
+first cycle, from its CAS register. No write to the slot of an issued entry can fall on the transfer edge, because
+only the new owner of a free entry, an atomic in compute and C write the value memory.
 
 A successor that took a word in C starts at the step read response, hit, with the word as V, or at read response,
 miss, after a miss. Decrement stops at zero and increment wraps at 2^64. Each of four CAS registers holds 64 bits for
 one CAS, whose station tag owns it from its pick for the table read, or from its hand-over, until its answer, because the slot cannot hold the whole new word
 and the old lane 0 together. Other CAS operations wait in the station as ready until a register is free. A CAS gives
-its register back when its table read is retried or its data stage replays, and claims one again when it is picked. No
+its register back when its table read is retried or the data stage of its table read replays, and claims one again
+when it is picked. In its write phase the register holds its answer and is kept through retries and replays. No
 atomic issues straight from P4. The station picks only a loaded entry, so the read response of an atomic always finds
 its operands in the slot, even at a round trip of two cycles.
 
@@ -407,8 +462,8 @@ error, last attempt                        counted in south errors and engine er
 get or set, or atomic read miss            answered, released (or done while holding), successor woken
 atomic read hit                            state compute, no release, no wake
 atomic write, not error                    successor woken, state done until the answer is formed
-get, set or atomic write, not error,       answered, state done, no wake, forward flag stored with the response. C
-forward next set                           hands the word on (see Forwarding).
+get, set, atomic read miss or atomic       answered, state done, no wake, forward flag stored with the response. C
+write, not error, forward next set         hands the word or the miss on (see Forwarding).
 atomic read hit, forward next set          as atomic read hit, with the forward flag stored
 =========================================  ==========================================================================
 
@@ -417,14 +472,15 @@ from a flop and is high while S is empty and C holds no response with the forwar
 so that no load waits for the classification of the response. The kind that the response has for each of the four
 statuses (none for a dropped one) is stored with it and selected by its stored status, and a response of kind none leaves C in its first cycle without an answer. The header word read at
 the transfer edge is kept with the response. C
-forms the answer in its first cycle. For an atomic it reads the slot in its first cycle and answers in its second
-(write response) or computes as the Atomics table gives, and an atomic is freed there. A CAS that does not swap
+forms the answer in its first cycle. An atomic read hit reads the slot in its first cycle and computes as the
+Atomics table gives. An atomic write answers as the Atomics table gives and is freed there, unless it parks its
+successor. A CAS that does not swap
 completes in the cycle its answer leaves C, and C then wakes its successor or takes it. C also holds the successors
 that it takes (see Forwarding), which complete there when their answers leave.
 
 The header read address is the pin tag while south_rsp_ready is high. While it is low, no response can be transferred,
-and the address is the entry of the successor that C would take, so that its header word arrives in the successor's
-first cycle in C. The select of this address is the south_rsp_ready flop, which keeps the pins' path to the header
+and the address is the entry of the successor that C would take, or of the resume candidate while C is empty, so
+that its header word arrives in the successor's first cycle in C. The select of this address is the south_rsp_ready flop, which keeps the pins' path to the header
 memory at one multiplexer.
 
 Egress
@@ -444,8 +500,8 @@ A seed write or an enables write waits in P1 until P2 to P6 and the station are 
 the edge on which it leaves P1 and is answered stored, so every later request is hashed and run with the new setting.
 A counter read is answered hit from P6 with its counter as it stands in the cycle in which the east register takes
 the answer. Counters count at these points: requests, gets,
-sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, forwarded successors at their
-hand-over, south requests when the south
+sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, forwarded successors when C takes
+them, south requests when the south
 request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
 P1, configuration writes at the barrier. Each event is registered and counted one cycle later, which keeps the late
 events of the response fast path and of the pipeline advance off the counter bits. Gets, sets and atomics are counted by opcode, so a get with a bad key length
@@ -491,18 +547,23 @@ bucket write  scrub during the drain window, P5                  none, they neve
 key read      read stage, P2                                     P2 holds, the pipeline stops one cycle
 key write     P5                                                 none
 header read   response fast path while south_rsp_ready is high,  none, south_rsp_ready decides the owner
-              C's successor while it is low
+              C's successor or the resume candidate while it is
+              low
 header write  P5                                                 none
-value read    C (atomic operands, a head's slot before its       the read stage replays, P5 holds
-              hand-over), read stage, P5
-value write   C (atomic result), P5 value beat                   P5 holds
+value read    C (atomic operands, a head's slot before its       the read stage replays, P5 holds, the early lane
+              hand-over, a head's slot at a resume), read        read is not made
+              stage, P5, the early lane read (lane 0 macro
+              only)
+value write   C (atomic result word, unchanged word of a CAS     P5 holds
+              that does not swap, returned word of a get in the
+              cycle after it parks its successor), P5 value beat
 east          P6 and C by turns                                  waits one cycle, P6 stops the pipeline
 ============  =================================================  ===================================================
 
 No user starves under the sustained workload, which issues every operation straight from P4 and uses neither the
-station issue nor an atomic. In general the response path takes the value read port only in the first of the two
-cycles that an atomic response spends in C, so the read stage loses that port at most every other cycle, and the
-entry it replays stays the oldest eligible one and is picked again. The read stage takes the key and value read ports
+station issue nor an atomic. In general the response path takes the value read port in the first of the three cycles
+that an atomic read response spends in C, and in the cycles listed under Forwarding below, so the read stage loses
+that port for a bounded number of cycles, and the entry it replays stays the oldest eligible one and is picked again. The read stage takes the key and value read ports
 for one cycle per station issue, and the station issues at most once for each outstanding response, so the pipeline
 is not held forever. In the case of a set woken behind a get on another key while gets on the set's key arrive every
 cycle and forward from it, the woken set is picked in the cycle after the completion, its read stage stops the
@@ -513,14 +574,26 @@ The station's rule of the second review's third case, in which a station issue w
 each of them, and C wins over the station's read stage as well.
 
 - Header read port. C takes it only while south_rsp_ready is low. A table response that is presented and refused
-  ends the chain at the next hand-over, which wakes the successor instead, and C leaves with that answer, so a
-  response waits at most for the answers of the head and of one successor in C, plus the three compute cycles of an
-  atomic.
-- Value read port. C reads a head's slot only while it holds that head's response, and an atomic's operands once.
-  The read stage loses at most those cycles, each of which ends when the east port takes C's answer. Its entry stays
-  the oldest eligible one and is picked again.
-- Value write port. C writes one atomic result per atomic, at most one cycle in three, and the value beat in P5 then
-  writes in the next cycle.
+  ends the chain at the next hand-over, which parks the successor instead (or wakes it after a miss), and C leaves
+  with that answer, so a response waits at most for the answers of the head and of one successor in C, plus the
+  three compute cycles of an atomic.
+- Value read port. C reads a head's slot only while it holds that head's response or resumes its successor, and an
+  atomic's operands once. The read stage loses at most those cycles, each of which ends when the east port takes C's
+  answer. Its entry stays the oldest eligible one and is picked again. The early lane read takes the lane 0 macro
+  only in a cycle in which no other user reads, so it never delays one.
+- Value write port. C writes at most once for each operation that it holds: the word of an atomic in its third step,
+  at most one cycle in three, or the returned word of a get in the cycle after it parks its successor, which is
+  after a response waited or the CAS registers or the pipeline were busy. The value beat in P5 then writes in the
+  next cycle, and the pipeline holds until it has. Two C writes are at least two cycles apart, so P5 waits at most
+  one cycle. The sustained workload has no atomic and parks nothing, so C never writes there and the block keeps
+  533.3 M operations per second.
+- Resumes. A resume candidate closes the response port only after a response has entered since it was registered,
+  or while none is presented, and keeps it closed until the resume. C then empties within the answer of the
+  response in it (three cycles for an atomic, plus any east backpressure), and the resume follows. A resumed chain
+  stops again at the next hand-over at which a response waits, and that response enters before the next resume. A
+  response stream at one a cycle therefore alternates with resumes, and neither keeps the other out. A parked CAS
+  waits at most until the CAS registers that were claimed before it was parked are given back, because no new CAS
+  table read starts meanwhile.
 - East port. P6 and C alternate, so each waits at most one cycle for the other.
 
 The sustained workload has no same-key successor among its outstanding operations, so forwarding leaves its
@@ -551,6 +624,16 @@ header and value beat of a        C's header and operand reads     C takes only 
 successor by P5 at edge e         at its hand-over                 are done and C reads at edge e + 1 or later
 new owner's writes after a        C's read of the head's slot in   the head is freed at the hand-over edge h (atomic)
 hand-over at edge h               the hand-over cycle              or h + 1, so a new owner writes from h + 2
+returned word by C at edge p + 1  C's read of the get's slot at a   the parked flag is set at edge p, the candidate
+after a park at edge p            resume                           register loads at p + 1, so the resume reads at
+                                                                   edge p + 2 or later
+CAS word by C at edge e           C's read of the slot at a        the CAS completes and parks at edge e, so the
+                                  resume                           resume reads at edge e + 2 or later
+new owner's writes after a        C's read of the head's slot at   the head stays done until the resume edge r, so a
+resume at edge r                  the resume                       new owner writes from r + 2
+atomic result at edge e           early lane read at the transfer  the atomic is in compute at edge e and issues its
+                                  of the atomic's write response   write later, so its write response is transferred
+                                                                   at e + 4 or later
 new owner's writes                old owner's reads                the old owner's header is read at its response
                                                                    edge t, and the new owner writes from edge t + 1
 ================================  ===============================  =================================================
@@ -581,14 +664,17 @@ A head whose response is transferred in cycle t wakes its successor through the 
 the select picks it in t + 1,
 the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
 of t + 3, and south_req_valid is high in t + 4. This holds for a set successor, a successor on another key, and a
-same-key successor of a head without a word or one that C does not take.
+same-key successor of a head that missed and that C does not take.
 
-A same-key successor that takes its head's word is selected by C in the cycle after the head completes, when the
-head is a get or a set and the east port takes the head's answer in that cycle. With the head's response transferred
-in cycle t, C loads the successor at edge t + 1. A get successor's answer is in the east register at edge t + 2, so
+A same-key successor that takes its head's word is selected by C in the cycle after the head completes, whatever
+the head's type, when the east port takes the head's answer in that cycle. With the head's response transferred in
+cycle t, C loads the successor at edge t + 1. A get successor's answer is in the east register at edge t + 2, so
 east_valid is high in cycle t + 3. An incr, decr or CAS successor reads its operands in t + 2, computes in t + 3,
 writes its result word and becomes ready at edge t + 4, is picked in t + 5, and its table write has south_req_valid
-high in t + 8. Behind an atomic write head every figure is one cycle later.
+high in t + 8. For a head that completes in C (a CAS that does not swap), t is the cycle before the one in which its
+answer leaves C, so that in every case the head's own answer has east_valid high from cycle t + 2. An incr or decr
+head whose early lane read was not made, because the value read port was busy in its transfer cycle or its response
+waited in the skid entry, answers one cycle later, and every figure behind it is one cycle later too.
 
 A get or set that becomes a new chain head, transferred at edge c, has south_req_valid high in cycle c + 6 when the
 south port is free. An atomic new head waits for its slot and issues from the station.
@@ -602,23 +688,27 @@ Known weaknesses
   Parity errors are not counted.
 - At most four CAS operations are between their table read and their answer at a time.
 - An atomic without a handed-on word takes two round trips.
-- A same-key successor reads the table instead of taking its head's word when it was linked after the head's response
-  was transferred, when it is not loaded at the hand-over, when a table response waits at the hand-over, or when it
-  is a CAS and fewer than two CAS registers are free. Its outcome is the same, and its chain runs at one operation per
-  round trip from there.
-- The successor of an atomic write head is taken two cycles after the head's response transfer, one cycle later than
-  the requirement's successor selection, because the head's answer needs lane 0 of its slot.
+- A same-key successor that C cannot take at the hand-over of a head that missed reads the table. Its outcome is the
+  same, and the chain goes on from its answer.
+- A parked successor waits for C to be empty and, for a CAS, for two free CAS registers. It is taken later than the
+  cycle after its head completes, which the contention that parked it allows.
+- The successor of an incr or decr head is taken one cycle late when the value read port was busy in the transfer
+  cycle of the head's write response, or when that response waited in the skid entry.
 - While C forwards along a chain it holds south_rsp_ready low, so other table responses wait, up to the next
   hand-over at which a response waits.
 - The pipeline stops as a whole, so a full station or a held east port also holds forwarded gets and answers that do
   not need an entry.
-- The header memory read address comes from the pins in the response transfer cycle, inside the 540 ps south window.
+- The header memory read address and the lane 0 value macro's read address come from the pins in the response
+  transfer cycle, inside the 540 ps south window.
 
 Sizes
 -----
 
 Flop counts at 64 entries, from the register record of a first synthesis of the RTL. That synthesis gives about
 53,400 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
+The successor forward and the parking of successors came later and are not in the table. They add per entry the
+forward next, takes forward and parked flags, and the resume candidate register, the early lane read flag and the
+returned-word write flag. Synthesis of the RTL at 56 entries now gives 12,236 registers and 56,570 cells.
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents
