@@ -21,7 +21,8 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TECH_LEF=$(abspath $(ECO_KIT)/tech.lef) RCX_RULES=$(abspath $(ECO_KIT)/rcx.rules) \
   LAYER_PARASITICS_FILE=$(abspath $(ECO_KIT)/layer_rc.tcl)
 
-.PHONY: eco eco-frozen-geometry eco-frozen-geometry-bad own-checks-eco own-checks-eco-bad signoff-eco
+.PHONY: eco eco-frozen-geometry eco-frozen-geometry-bad eco-clock-sizes eco-clock-sizes-bad own-checks-eco \
+  own-checks-eco-bad signoff-eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -58,13 +59,24 @@ eco-frozen-geometry-bad:
 	python3 scripts/eco_frozen_geometry.py tests/cases/eco_frozen_geometry_frozen.def \
 	  tests/cases/eco_frozen_geometry_resized.def --lef $(LAYOUT_LEFS)
 
-OWNCHECKS_ECO = eco-banned eco-frozen-geometry scan-shift fourstate-final vt-mix banned-cells bench-goals clock-final
+# The clock drivers that the ECO stage resized must be exactly those that the ECO's sign-off configuration lets
+# change, so a new frozen layout with other drivers fails here until the list is renewed.
+eco-clock-sizes:
+	python3 scripts/eco_clock_sizes.py $(ECO_REPORTS)/eco_clock_sizes.txt signoff/kvsched_eco.toml
+
+# A resized driver missing from the list and a listed driver left unchanged must both fail, and equal lists pass.
+eco-clock-sizes-bad:
+	python3 scripts/eco_clock_sizes.py tests/cases/eco_clock_sizes_match.txt tests/cases/eco_clock_sizes.toml
+	! python3 scripts/eco_clock_sizes.py tests/cases/eco_clock_sizes_unlisted.txt tests/cases/eco_clock_sizes.toml
+	! python3 scripts/eco_clock_sizes.py tests/cases/eco_clock_sizes_stale.txt tests/cases/eco_clock_sizes.toml
+
+OWNCHECKS_ECO = eco-clock-sizes eco-banned eco-frozen-geometry scan-shift fourstate-final vt-mix banned-cells bench-goals clock-final
 
 own-checks-eco:
 	$(OWNCHECK_MAKE) own-checks LAYOUT_VARIANT=$(ECO_VARIANT) OWNCHECKS="$(OWNCHECKS_ECO)" NETLIST=$(ECO_RESULTS)/6_final.v
 
 own-checks-eco-bad:
-	$(OWNCHECK_MAKE) own-checks-bad OWNCHECKS_BAD="eco-banned-bad eco-frozen-geometry-bad"
+	$(OWNCHECK_MAKE) own-checks-bad OWNCHECKS_BAD="eco-banned-bad eco-frozen-geometry-bad eco-clock-sizes-bad"
 
 # The ECO from the frozen final layout, its sign-off and its own checks. A verdict other than SIGNOFF PASS fails
 # the target, but the own checks still run and print.
