@@ -4,10 +4,11 @@ Protocol models
 Two Murphi models describe the station before its RTL. The first holds the messages between the station and the
 hash-table engine. The second holds the pipeline from P2 to P5 cycle by cycle, with the bucket table, the station
 status flops, the value slots, the response fast path, and the capture register with its skid entry, through which a
-completing head hands its word to a successor on its key. Both are checked with rumur by ``make model``, which builds
-each verifier with ``cc -O2 -mcx16`` and runs it with four threads. A model switch selects either the rule as first
-planned or specified, or the rule that the model led to, so that each counterexample is run again on every build and
-must still fail with its own message.
+completing head hands its word to a successor on its key, or parks the successor and resumes it later. Both are
+checked with rumur by ``make model``, which builds each verifier with ``cc -O2 -mcx16`` and runs it with four
+threads. A model switch selects either the rule as first planned or specified, or the rule that the model led to, so
+that each counterexample is run again on every build and must still fail with its own message. A mutation switch
+breaks one new rule on purpose, so that each check of the pipeline model is also seen to fail.
 
 South protocol model
 --------------------
@@ -30,42 +31,64 @@ when the window ends. Every state can reach an empty station (a liveness propert
 Pipeline model
 --------------
 
-``model/pipeline.m`` runs in two configurations, selected by the constant ``TWO_CHAINS``.
+``model/pipeline.m`` runs in six configurations, selected by the constants ``TWO_CHAINS``, ``SHORT_REGISTERS``,
+``INCREMENT`` and ``RESPONSE_STREAM``. Every run allows at most one failing operation.
 
-==========  =======  ===================================  ==========  =============  =====================
-Run         Entries  Keys                                 Operations  CAS registers  Failing operations
-==========  =======  ===================================  ==========  =============  =====================
-one chain   2        two, both in bucket 0                5           4              at most 1
-two chains  3        two, each in its own bucket          4           3              at most 1
-==========  =======  ===================================  ==========  =============  =====================
+=================  =======  ==============================  ==========  ============  =============
+Run                Entries  Keys                            Operations  Atomic        CAS registers
+=================  =======  ==============================  ==========  ============  =============
+one chain          2        two, both in bucket 0           5           CAS           4
+two chains         3        two, each in its own bucket     4           CAS           3
+short registers    2        two, both in bucket 0           5           CAS           2
+incr               2        two, both in bucket 0           5           incr          none used
+incr, two chains   3        two, each in its own bucket     4           incr          none used
+three keys         4        three, each in its own bucket   5           none, gets    none used
+=================  =======  ==============================  ==========  ============  =============
 
-The one-chain run lets keys that collide in a bucket serialize, and lets a chain on one key hand its word along. The
-two-chain run needs a third entry, because only with two chains in flight can a table response wait while the capture
-register hands a word on. Three CAS registers beside three entries let a CAS successor find fewer than two free.
+The one-chain run lets keys that collide in a bucket serialize, and lets a chain on one key hand its word along. A
+successor is parked there only when it is not loaded at the hand-over. The two-chain run needs a third entry, because
+only with two chains in flight can a table response wait while the capture register hands a word on, so that the
+successor is parked and resumed later. Three CAS registers beside three entries let a CAS successor find fewer than
+two free. With two CAS registers, a CAS successor of a CAS head always finds fewer than two free, because the head's
+own register still counts in its hand-over cycle, so the short-register run parks every such successor and resumes
+it once the head has answered.
 
-The operations are get, set and CAS, with forwarding enabled. Key 0 starts absent and key 1 holds word 1 with lane 0.
-A value is present or absent, a 448-bit word (operand beat contents, initial word, or the set's word) and one 64-bit
-lane, so a copy of lane 0 alone is seen. A set writes word 2 with lane 1, and a CAS compares against 0 and swaps in 1,
-so it swaps on the initial word and not after a set. Stages P2 to P5 hold one operation each, P6 holds the answer of a
-forwarded get, and each cycle takes at most one arrival and one new engine response. The engine presents a response
-for any outstanding request in any later cycle and holds it until south_rsp_ready takes it. It answers error at most
-once for each request, except for a failing operation, whose every table request fails until the operation is
-answered engine error. A failing CAS may still read and then fails its write. The reference runs the operations of
-each key one at a time in arrival order and skips the effect of a failing one.
+The incr runs replace CAS by incr, whose write answer needs lane 0 of its slot, so they exercise the early lane read
+and the answer in the second cycle when that read was not made. Incr and CAS are never in one run, because a fourth
+opcode for each of five arrivals would raise the state count about fourfold, by estimate. The three-key run holds
+gets only, so that four entries and five operations stay small. Two other chains must answer by turns while a
+successor is parked for two responses to overtake it, which three entries never allow and which the same run with
+four operations did not reach under the rule as specified (256,007 states, no error).
+
+The operations are get, set and CAS (or incr), with forwarding enabled. Key 0 starts absent and the other keys hold
+word 1 with lane 0. A value is present or absent, a 448-bit word (operand beat contents, initial word, or the set's
+word) and one 64-bit lane, so a copy of lane 0 alone is seen. A set writes word 2 with lane 1, and a CAS compares
+against 0 and swaps in 1, so it swaps on the initial word and not after a set. An incr adds one to lane 0 and wraps
+at the model's lane of one bit. Stages P2 to P5 hold one operation each, P6 holds the answer of a forwarded get, and
+each cycle takes at most one arrival and one new engine response. The engine presents a response for any outstanding
+request in any later cycle and holds it until south_rsp_ready takes it. It answers error at most once for each
+request, except for a failing operation, whose every table request fails until the operation is answered engine
+error. A failing atomic may still read and then fails its write. The reference runs the operations of each key one
+at a time in arrival order and skips the effect of a failing one.
 
 ===================  ================================================================================================
 Part                 Held in the model
 ===================  ================================================================================================
 bucket table         valid and tail for each bucket
-status flops         state, operation, phase, bucket, next pointer, forward next, retries, holding
+status flops         state, operation, phase, bucket, next pointer, forward next, retries, holding, parked
 age matrix           one bit for each ordered pair of entries
 value slots          one value for each entry
-capture register C   a response or a successor that C took, its word, the forward flag and its cycle in C (1 to 3)
+capture register C   a response or a successor that C took, its word, the forward flag, its cycle in C (1 to 4), and
+                     for an incr write response whether its early lane read was used and the lane it gave
 skid entry S         one response
-south_rsp_ready      a flop, low while S is full or C holds a response with the forward flag or a successor it took
+south_rsp_ready      a flop, low while S is full, while C holds a response with the forward flag or a successor it
+                     took, and in the cycle after a registered resume candidate asks for it
 refused response     a flop, set when a presented response was not taken
 east turn            a flop that gives the east register to P6 and C in turn when both have an answer
-CAS registers        the count of CAS entries that hold one, from the pick for the read or the hand-over to the answer
+resume candidate     a register with the parked successor of lowest index that may be resumed
+resume turn          a flop, set when a response is transferred while a candidate is registered
+CAS registers        the count of CAS entries that hold one, from the pick for the read, the hand-over or the resume,
+                     to the cycle in which the answer leaves C
 ===================  ================================================================================================
 
 The stages and the response path work as follows.
@@ -76,56 +99,121 @@ The stages and the response path work as follows.
 - P4 rechecks the tail in every cycle against the status flops and against the completions of that cycle, those of
   the fast path and those in C, whose answer leaves C in that cycle. It then forwards, links or makes a new head, and
   reserves the lowest free entry, including one that the fast path releases in that cycle but not one that C frees. A
-  get or CAS linked behind a tail on its key sets the tail's forward next. P4 holds for a cycle in which its get would
-  forward from a set whose response is transferred.
-- P5 writes the memories of the new owner in its first cycle, whether the pipeline stops or not. It issues a new get
-  or set head south unless the station issues, leaves a new CAS head ready in the station, or reads the set's slot for
-  a forwarded get.
+  get or atomic linked behind a tail on its key sets the tail's forward next. A parked successor is live and can be
+  the tail. P4 holds for a cycle in which its get would forward from a set whose response is transferred.
+- P5 writes the memories of the new owner in its first cycle, whether the pipeline stops or not, unless C writes the
+  value memory in that cycle. A value beat that loses the write port writes in the next cycle, and the pipeline holds
+  until it has. P5 issues a new get or set head south unless the station issues, leaves a new atomic head ready in
+  the station, or reads the set's slot for a forwarded get.
 - The fast path releases a completing entry in the response handshake cycle and wakes its successor. A head with
-  forward next becomes done instead, and the forward flag is stored with its response.
-- C answers, computes an atomic over three cycles (operands, compute, result), and, when the answer of a flagged head
-  or of a successor that it took leaves, hands the word on under the four conditions of the specification or wakes
-  the successor. An entry that completes in C is freed at the end of the cycle in which its answer leaves, except a
-  get that hands its word on, which is done for one more cycle.
-- The select picks the oldest eligible entry, which issues in the same cycle. C has priority on the value read port,
-  the station on the key and value read ports over the pipeline, and C on the value write port over P5.
+  forward next becomes done instead, and the forward flag is stored with its response. In the transfer cycle the
+  lane 0 macro reads the slot at the pin tag when C, the read stage and P5 leave the value read port free (the early
+  lane read).
+- C answers. An atomic write answers in its first cycle, a CAS from its register and an incr with the lane of the
+  early lane read, or in its second cycle when that read was not made or the response waited in S. C computes an
+  atomic over three cycles (operands, compute, result) and writes its slot in the third, with the result word or,
+  for a CAS that does not swap, the word it compared against. It writes the returned word of a get with the forward
+  flag, or of a get successor that it took with a word, into that get's slot in its first cycle.
+- When the answer of a flagged head or of a successor that C took leaves, C hands the word on under the four
+  conditions of the specification. When one fails, the successor is parked if the head leaves a word and woken
+  otherwise, and the head of a parked successor stays done with forward next. An entry that completes in C is
+  freed at the end of the cycle in which its answer leaves, except a get or set that hands its word on, which is done
+  for one more cycle, and the head of a parked successor.
+- The resume candidate is the parked successor of lowest index that is loaded and, for a CAS, finds two CAS
+  registers free. It is registered from the flops at the start of every cycle and cleared in the cycle after a
+  resume. A registered candidate makes south_rsp_ready low in the next cycle unless a response is refused in this
+  one, or while the resume turn is set. C resumes it in a cycle in which south_rsp_ready is low, C and S are empty
+  and two CAS registers are still free for a CAS. C reads the head's slot, loads the successor as a taken successor,
+  and clears the parked flag and the head's forward next. An atomic head is freed at once, a get or set head in the
+  next cycle.
+- The select picks the oldest eligible entry, which issues in the same cycle. The value read port serves C (operands,
+  a head's slot, a resume), the station's read stage, P5 and the early lane read, in that order. The station has
+  priority over the pipeline on the key and value read ports, and C over P5 on the value write port.
 
 The model checks the following.
 
-- Every get answer (the whole word, or miss), every word that an atomic computes on, every atomic miss and every word
-  written south equals arrival-order execution. A get forwarded at P4 from a failing set answers the set's value,
-  which is the listed weakness.
+- Every get answer (the whole word, or miss), every word that an atomic computes on, every atomic miss, every incr
+  write answer and every word written south equals arrival-order execution. So does the word that a resumed
+  successor reads from its head's slot. A get forwarded at P4 from a failing set answers the set's value, which is
+  the listed weakness.
 - Writes reach the table in arrival order, and no table request is sent while another request on its key is
   outstanding.
-- Every live entry without a successor is the tail of its bucket, and every waiting entry has a reserved predecessor.
-- No more CAS registers are held than exist, the head's slot is not written in the cycle in which C reads it for the
-  hand-over, and no response is in the skid entry or transferred when C takes a successor.
-- The oldest eligible entry waits at most two cycles.
-- No cycle with work left and no response that can be transferred leaves the state unchanged (a deadlock).
+- Every live entry without a successor is the tail of its bucket, every waiting entry has a reserved predecessor, and
+  every parked successor has a done head with forward next.
+- No more CAS registers are held than exist, and the value write port has one writer at most in a cycle. The head's
+  slot is not written in the cycle in which C reads it for a hand-over or a resume, and the slot of an early lane
+  read is not written in its transfer cycle. No response is in the skid entry or transferred when C takes a
+  successor, and C resumes only a parked successor, only while C and S are empty.
+- The oldest eligible entry loses at most three cycles in a row, and no response is transferred while a registered
+  resume candidate waits after another one has overtaken it.
+- No cycle with work left and no response that can be transferred leaves the state unchanged (a deadlock). A new
+  registration of the resume candidate and a change of south_rsp_ready count as a change.
 
-Cover properties show that each run reaches the paths of the hand-over. A path that needs two chains is written so
-that it holds trivially in the one-chain run, and the path of a successor on another key holds trivially in the
-two-chain run. The table gives the hits of one run.
+Cover properties show that each run reaches the new paths. A path that a run cannot reach is written so that it holds
+trivially there, and the tables give "trivial" for it. The counts are those of the runs in Results.
 
-====================================================================  =========  ==========
-Path                                                                  One chain  Two chains
-====================================================================  =========  ==========
-a get successor takes a word                                          81,153     50,977
-a get successor takes a miss                                          28,856     29,780
-an atomic successor takes a word                                      129,963    97,616
-an atomic successor takes a miss                                      26,396     28,810
-an atomic write head hands on its result word                         42,328     52,958
-a CAS head that does not swap hands on its word                       30,990     12,100
-a successor that C took hands its word on                             15,682     9,867
-a successor not loaded at the hand-over reads the table               11,508     6,374
-a successor at a hand-over after a refused response reads the table   trivial    17,632
-a CAS successor short of CAS registers reads the table                trivial    4,908
-a response waits in the skid entry                                    trivial    650,118
-a head with forward next ends with engine error                       100,899    68,369
-P4 makes a new head while its tail completes in C                    144,498    25,836
-P6 and C offer answers in the same cycle                              146,994    56,333
-a successor on another key is woken                                   1,691,582  trivial
-====================================================================  =========  ==========
+=============================================================================  ==========  ==========  ==========
+Path, CAS runs                                                                 One chain   Two chains  Short
+=============================================================================  ==========  ==========  ==========
+a get successor takes a word                                                   82,749      52,316      82,749
+a get successor takes a miss                                                   29,326      29,880      29,326
+an atomic successor takes a word                                               130,569     98,344      94,346
+an atomic successor takes a miss                                               26,624      28,838      26,624
+an atomic write head hands on its result word                                  44,784      42,258      44,784
+the successor of an atomic write head is taken in the head's first cycle in C  44,784      37,614      24,472
+a CAS head that does not swap hands on its word                                30,596      11,732      30,596
+a successor that C took hands its word on                                      14,756      10,091      14,756
+a successor not loaded at the hand-over is parked                              10,350      4,640       10,350
+a successor at a hand-over after a refused response is parked                  trivial     4,130       trivial
+a CAS successor short of CAS registers is parked                               trivial     5,179       36,223
+the successor of a head that missed is woken at a failed hand-over             trivial     2,118       trivial
+a parked get successor is resumed                                              5,175       3,641       5,175
+a parked atomic successor is resumed                                           5,175       15,223      36,378
+a successor is resumed behind a get                                            trivial     1,309       trivial
+a successor is resumed behind a CAS that did not swap                          10,350      6,909       21,241
+a response overtakes a registered resume candidate                             trivial     4,661       trivial
+a write of C holds a value beat in P5                                          201,424     120,884     201,424
+a response waits in the skid entry                                             trivial     529,572     trivial
+a head with forward next ends with engine error                                101,807     65,933      101,807
+P4 makes a new head while its tail completes in C                              139,740     25,317      139,740
+P6 and C offer answers in the same cycle                                       154,158     61,211      154,158
+a successor on another key is woken                                            1,704,407   trivial     1,704,407
+=============================================================================  ==========  ==========  ==========
+
+The covers of the incr write hold trivially in the CAS runs.
+
+=============================================================================  ==========  ==========  ==========
+Path, incr and three-key runs                                                  Incr        Incr, two   Three keys
+=============================================================================  ==========  ==========  ==========
+a get successor takes a word                                                   86,142      57,930      443,632
+a get successor takes a miss                                                   30,688      30,944      trivial
+an atomic successor takes a word                                               133,242     110,023     trivial
+an atomic successor takes a miss                                               27,398      29,790      trivial
+an atomic write head hands on its result word                                  79,720      67,598      trivial
+the successor of an atomic write head is taken in the head's first cycle in C  79,720      53,616      trivial
+an incr write answers in its first cycle from the early lane read              741,288     460,722     trivial
+an incr write answers in its second cycle                                      9,700       134,422     trivial
+an incr write response waits in the skid entry                                 trivial     49,720      trivial
+a successor that C took hands its word on                                      trivial     5,003       115,110
+a successor not loaded at the hand-over is parked                              trivial     1,760       trivial
+a successor at a hand-over after a refused response is parked                  trivial     5,102       21,504
+the successor of a head that missed is woken at a failed hand-over             trivial     2,136       trivial
+a parked get successor is resumed                                              trivial     3,372       29,432
+a parked atomic successor is resumed                                           trivial     7,134       trivial
+a successor is resumed behind a get                                            trivial     1,442       29,432
+a response overtakes a registered resume candidate                             trivial     1,196       5,928
+a write of C holds a value beat in P5                                          214,784     123,624     trivial
+a response waits in the skid entry                                             trivial     595,044     trivial
+a head with forward next ends with engine error                                118,016     72,576      trivial
+P4 makes a new head while its tail completes in C                              58,074      10,692      trivial
+P6 and C offer answers in the same cycle                                       149,036     55,807      trivial
+a successor on another key is woken                                            1,785,657   trivial     trivial
+=============================================================================  ==========  ==========  ==========
+
+The covers of a CAS head that does not swap, a CAS successor short of registers and a successor resumed behind a CAS
+hold trivially in these runs. In the incr run with one chain no successor is parked. With one chain a successor is
+parked only when a write of C holds its value beat at the hand-over, which with CAS happens behind a CAS that does
+not swap and with incr needs a third entry. The incr run with two chains parks and resumes.
 
 Results
 -------
@@ -133,24 +221,38 @@ Results
 The command is ``make model`` in the repository root or ``make -C model model``. Times are wall-clock seconds with
 four threads. A failing run stops at its first error. With four threads the error found first and the state count
 of a failing run vary from run to run, so the make target accepts any message of a broken arrival order for the first
-two pipeline counterexamples, and the table gives one run. The whole target takes about 7 minutes on an idle machine,
-of which building the nine verifiers takes about two. The table was taken while other jobs loaded the machine, so its
-times are up to 1.7 times those of an idle run, and the whole target took 11 minutes.
+two pipeline counterexamples, and the table gives one run. The table comes from ``make -C model model`` on this
+commit's model files, while other jobs loaded the machine to a load average between 5 and 12 on its 15 cores, except
+the row of the drain of 2 cycles, which is ``make -C model one RUN="south_protocol:DRAIN=2:"`` right after it. The
+whole target took 18 minutes, of which building the 22 verifiers took about four. Every pipeline run passes within
+the five-minute limit, the longest (incr with one chain) in 156 s.
 
-==============================================  ================  ==========  ============  ======  =========
-Run                                             Rule              States      Rules fired   Time s  Result
-==============================================  ================  ==========  ============  ======  =========
-south_protocol                                  fixed             2,096,466   9,086,895     33      pass
-south_protocol, duplicate to outstanding tag    weakness on       423         731           0       fails
-south_protocol, drain of 1 cycle                plan (too short)  189         290           1       fails
-south_protocol, drain of 2 cycles               W - 1             2,074,923   9,003,331     30      pass
-pipeline, one chain                             fixed             6,483,495   21,699,427    156     pass
-pipeline, two chains                            fixed             4,044,125   11,245,386    184     pass
-pipeline, lane-only hand-over to an atomic      plan              141,046     244,558       5       fails
-pipeline, fast path blind to error              plan              404,485     1,172,553     27      fails
-pipeline, pipeline first on read ports          plan              30,289      55,216        2       fails
-pipeline, link behind a completion in C         plan              78,004      118,183       3       fails
-==============================================  ================  ==========  ============  ======  =========
+============================================  ================  =========  ===========  ======  ======
+Run                                           Rule              States     Rules fired  Time s  Result
+============================================  ================  =========  ===========  ======  ======
+south_protocol                                fixed             2,096,466  9,086,895    22      pass
+pipeline, one chain                           fixed             6,389,261  21,244,235   136     pass
+pipeline, two chains                          fixed             3,850,133  10,793,904   96      pass
+pipeline, short registers                     fixed             6,433,946  21,337,844   136     pass
+pipeline, incr                                fixed             7,748,318  24,594,570   156     pass
+pipeline, incr, two chains                    fixed             4,418,064  12,121,803   112     pass
+pipeline, three keys                          fixed             2,381,553  7,838,619    103     pass
+south_protocol, duplicate to outstanding tag  weakness on       617        960          0       fails
+south_protocol, drain of 1 cycle              plan (too short)  231        344          0       fails
+south_protocol, drain of 2 cycles             W - 1             2,074,923  9,003,331    22      pass
+pipeline, lane-only hand-over to an atomic    plan              197,125    407,703      2       fails
+pipeline, fast path blind to error            plan              113,340    197,897      1       fails
+pipeline, pipeline first on read ports        plan              6,286      6,859        0       fails
+pipeline, link behind a completion in C       plan              258,851    486,392      3       fails
+pipeline, three keys, resume without turn     specified         1,078,377  2,524,505    28      fails
+pipeline, incr, two chains, wait bound 2      specified         1,452,063  3,327,460    29      fails
+pipeline, three keys, no returned-word write  mutation          143,853    219,034      2       fails
+pipeline, no unchanged CAS write              mutation          236,497    487,464      3       fails
+pipeline, incr, no early read flag            mutation          1,564,998  4,141,522    24      fails
+pipeline, no stall for a returned word        mutation          202,008    424,671      2       fails
+pipeline, no resume low of south_rsp_ready    mutation          46,335     74,745       0       fails
+pipeline, three keys, parked head not kept    mutation          270,202    426,642      5       fails
+============================================  ================  =========  ===========  ======  ======
 
 Counterexamples
 ---------------
@@ -192,6 +294,63 @@ Link behind a completion in C
   head in the other entry, issues south and reads the set's word from the table, and the CAS entry is freed at the
   end of that cycle. Switch ``CAPTURE_COMPLETION_NOT_LIVE``, test case ``model_capture_completion_link``.
 
+Resume overtaken by responses
+  Three gets on key 2 form a chain, and a get on key 1 and a get on key 0 are in flight in their own buckets. C takes
+  the second get on key 2 when the first answers, and P4 links the third behind it in the same cycle, so the third is
+  still in P5 at the next hand-over and is parked. Its candidate is registered with C empty, and a response of key 1
+  is transferred. In the next cycle the candidate holds south_rsp_ready low, but C holds that response, so there is
+  no resume, and the response of key 0 is refused. Because a response was refused, south_rsp_ready is high in the
+  cycle after, and the response of key 0 overtakes the candidate too. The cycles repeat for every two responses, so a
+  parked successor is not resumed while the engine keeps answering, against the specification's Memory ports, which
+  says that a response that keeps arriving does not keep a parked successor out. The model therefore adds the resume
+  turn of rule 26. Switch ``RESUME_TURN`` (false gives the rule as specified), run with three keys, test case
+  ``model_resume_overtaken``.
+
+Read stage three cycles behind C
+  An incr on key 0 is a successor that C took and a second incr on key 0 waits behind it. The first incr's write
+  response is stored while C computes an incr on key 1, so it waits in the skid entry and its early lane read is
+  not used. The incr on key 1 is then ready for its write and is the oldest eligible entry. C reads the first incr's
+  slot for lane 0, reads it again as a flagged head and hands the word to the second incr, and then reads that incr's
+  operands, so the read stage replays in three cycles in a row. The specification's Memory ports says that the read
+  stage loses the value read port at most every other cycle. The wait is bounded, and every outcome is that of
+  arrival order, so the model sets its wait bound to three. Constant ``WAIT_BOUND`` (2 gives the bound as specified),
+  run with incr and two chains, test case ``model_value_read_three_cycles``.
+
+The trace of the resume counterexample also shows that a get linked behind a successor in the cycle in which C takes
+that successor is parked at the successor's hand-over, because its P5 writes end in that cycle. No resource is
+contended there, so the statement of the specification's Forwarding that without contention every same-key successor
+is taken in the cycle after its head completes does not hold for such a get. It is resumed four cycles later at the
+earliest, with the outcome of arrival order.
+
+Checks shown to fail
+--------------------
+
+The new checks of data, of the value write port, of parked successors and of deadlock each have a run that breaks
+the rule they guard and must fail with the message given. These runs are mutations of the model and not faults of
+the specification, so they have no test cases. The two bounded waits fail in the runs of the rules as specified,
+under Counterexamples.
+
+==========================  ==========  ========================================  ====================================
+Mutation                    Run         Rule broken                               Message
+==========================  ==========  ========================================  ====================================
+NO_RETURNED_WORD_WRITE      three keys  C writes no returned word of a get        resumed successor takes a word that
+                                                                                  differs from arrival order
+NO_UNCHANGED_CAS_WRITE      one chain   a CAS that does not swap leaves its slot  the same
+NO_EARLY_READ_FLAG          incr        an incr write answers in its first cycle  atomic answer differs from
+                                        from the port, whoever read it            arrival-order value
+NO_STALL_FOR_RETURNED_WORD  one chain   P5 holds only for an atomic result word   value write port has two writers in
+                                                                                  one cycle
+NO_RESUME_READY_LOW         one chain   a candidate leaves south_rsp_ready high   deadlock: work left and no progress
+NO_PARKED_HEAD_KEPT         three keys  the head's forward next is cleared at a   parked successor has no done head
+                                        park                                      with forward next
+==========================  ==========  ========================================  ====================================
+
+The assertions that C resumes only a parked successor while C and S are empty, that no parked successor is woken or
+met at a hand-over, and that the slot of an early lane read is not written in its transfer cycle have no such run.
+They follow from the model's own structure (the candidate is registered from parked flags, and only an atomic in
+compute, C and the new owner of a free entry write a slot), and no rule of the specification can be broken alone to
+reach them.
+
 Rules for the specification
 ---------------------------
 
@@ -225,39 +384,93 @@ Rules for the specification
 15. The forward flag of an atomic read hit whose CAS swaps is dropped when the CAS leaves C, and its write response
     stores the flag again from forward next.
 16. C counts free CAS registers from the flops at the start of the cycle, so a CAS head's own register still counts
-    as held in the cycle its answer leaves.
+    as held in the cycle its answer leaves. A CAS gives its register back in the cycle its answer leaves C, so the
+    done head of a parked successor holds none.
 17. A retried error passes C in one cycle without an answer. A CAS that does not swap forms its answer in its third
-    cycle in C, and an atomic write in its second.
-18. The value write port serves C's atomic result, then the P5 value beat. A P5 write that loses writes in the next
-    cycle, and the pipeline holds until it has.
-19. The value read port serves C, then the station's read stage, then P5. The station has priority over the pipeline
-    on the key and value read ports, and the pipeline stops for that cycle.
+    cycle in C. An atomic write forms its answer in its first cycle, a CAS from its register and an incr from the
+    early lane read, or in its second cycle for an incr whose early lane read was not made or whose response waited
+    in the skid entry.
+18. The value write port serves C (atomic result word, unchanged word of a CAS that does not swap, returned word of
+    a get), then the P5 value beat. A P5 write that loses writes in the next cycle, and the pipeline holds until it
+    has.
+19. The value read port serves C (operands, a head's slot, a resume), then the station's read stage, then P5, then
+    the early lane read. The station has priority over the pipeline on the key and value read ports, and the
+    pipeline stops for that cycle.
 20. The station issue has priority over a new head in P5 on the south request port. A head that loses waits in the
     station as ready.
-21. An entry is not selected, and not taken by C, while its P5 writes are pending.
+21. An entry is not selected, and not taken or resumed by C, while its P5 writes are pending.
 22. A set with a forwarded get in P5 completes normally, and its entry is done until that read is done.
+23. C writes the returned word of a get with the forward flag, or of a get successor that it took with a word, into
+    that get's slot in its first cycle in C, also when the successor is then taken at once. A CAS writes its slot in
+    its third step whether it swaps or not, once, however long its answer then waits for the east register. A miss
+    writes nothing.
+24. At a hand-over that fails, the successor is parked when the head leaves a word and woken after a miss. The head
+    of a parked successor stays done with forward next, also a successor get or a CAS that does not swap, which
+    would otherwise be freed in C.
+25. The resume candidate is the parked successor of lowest index that is loaded and, for a CAS, finds two free CAS
+    registers in the flops at the start of the cycle. It is registered in every cycle and cleared in the cycle after
+    a resume.
+26. A registered candidate makes south_rsp_ready low in the next cycle unless a response is presented and refused in
+    this cycle. A response transferred while a candidate is registered gives the candidates the turn: from the next
+    cycle south_rsp_ready stays low while a candidate is registered, until C resumes one.
+27. C resumes the candidate in a cycle in which south_rsp_ready is low, C and the skid entry are empty, and, for a
+    CAS, two CAS registers are still free. It needs no condition on a refused response, because such a cycle comes
+    only from the candidate. C reads the head's slot, loads the successor as a taken successor, and clears its parked
+    flag and the head's forward next. An atomic head is freed at once, a get or set head in the next cycle unless a
+    P4 forward holds it.
+28. The early lane read is made in the transfer cycle of every response in which C, the read stage and P5 leave the
+    value read port free. P5 counts as a user in every cycle in which it holds a forwarded get, stopped or not. Its
+    lane is used only by an incr write response that goes straight into C.
+29. The oldest eligible entry can lose the value read port to C in three cycles in a row, plus every cycle in which
+    the east register does not take C's answer.
 
 Models and the specification
 ----------------------------
 
-The pipeline model follows the specification with successor forwarding, including rule 10 as the specification
-states it. The south model carries no atomics, so rule 8 is checked only in the pipeline model, with the
-engine's answers reduced to one error for each request outside a failing operation.
+The pipeline model follows the specification with successor forwarding, parked successors, returned words in the
+value buffer and the early lane read, including rule 10 as the specification states it, with two exceptions. It adds
+the resume turn of rule 26, without which a parked successor is not resumed while responses keep arriving, and it
+bounds the wait of the oldest eligible entry at three cycles (rule 29), where the specification's Memory ports says
+that the read stage loses the value read port at most every other cycle. With the resume turn, south_rsp_ready
+stays low after a response has overtaken a candidate, also in the cycle after a refused response, until C has
+emptied and resumed it, so the statement of the specification's Memory ports that a waiting response enters at the
+latest two cycles later no longer holds. The statement of the kvsched interface manual that south_rsp_ready is low
+for one cycle at a time while a successor waits to take a word later holds under neither rule, because a registered
+candidate lowers it in every cycle in which no response is refused, for as long as C is busy.
+
+The south model carries no atomics, so rule 8 is checked only in the pipeline model, with the engine's answers
+reduced to one error for each request outside a failing operation.
 
 What the models leave out
 -------------------------
 
-The pipeline model covers runs of up to five operations from reset with one chain and four with two chains, because
-the two-chain run with five operations took 255 s without a failing operation, too close to the five-minute limit, and
-a run with three entries, three keys and four operations passed 16 million states without finishing in ten minutes. It
-carries no incr or decr (they take the CAS path with another compute, which always writes), no retry limit beyond one
-retry, at most one failing operation, no reset, no key memory (the key is read from the status flops, so the key
-bypass is not checked), no east port backpressure (east_ready is high, so only the turn of P6 delays C), no
-configuration barrier, forwarding always enabled, and no P0 or P1. A station issue picks, reads and issues in one
-cycle, a new head issues from P5 instead of P4, and the CAS registers are a count. With both keys in one bucket it
-does not check starvation by completions of other buckets on the header port, and with two chains it has no keys that
-collide in a bucket. Deadlock is checked as a cycle without progress, not as a liveness property, because rumur's
-liveness proof of the one-chain run was still running after 15 minutes. A livelock that changes the state without
-progress is seen only by the bounded wait of the select. The south model carries no forwarding from a set in flight,
-whose failure beyond the retry limit is already a listed weakness, no atomics, and keys in separate chains without
-buckets. Neither model carries the key length, the hash, or more than three entries.
+The pipeline model covers runs of up to five operations from reset with one chain, four with two chains and five
+with three keys, because the two-chain run with five operations took 255 s before parking and resume were added, too
+close to the five-minute limit, and a run with three entries, three keys and four operations of every opcode passed 16
+million states without finishing in ten minutes. The three-key run therefore holds gets only. The model carries
+no decr, and incr and CAS are never in the same run. Incr wraps at one bit, where the design adds to 64 bits. It
+carries no value of the CAS registers, so the old lane 0 of a CAS write answer is checked only through the word that
+the CAS computed on. It carries no header memory, so the header read port that C uses at a hand-over and a resume is
+not modeled, and the resume candidate's predecessor and opcode are taken from the status flops, which hold the same
+values as the register. It carries no retry limit beyond one retry, at most one failing operation, no reset, no key
+memory (the key is read from the status flops, so the key bypass is not checked), no east port backpressure
+(east_ready is high, so only the turn of P6 delays C), no configuration barrier, forwarding always enabled, no
+counters, and no P0 or P1. A retried error of an entry with forward next does not close the response port for a
+cycle. A station issue picks, reads and issues in one cycle, a new head issues from P5 instead of P4, and the CAS
+registers are a count. With keys in one bucket it does not check starvation by completions of other buckets on the
+header port, and with two chains it has no keys that collide in a bucket. Deadlock is checked as a cycle without
+progress, not as a liveness property, because rumur's liveness proof of the one-chain run was still running after
+15 minutes. A livelock that changes the state without progress is seen only by the bounded waits of the select and
+of the resume candidate, and the latter only as two responses that overtake one candidate, which is where the
+starvation of a parked successor begins. The south model carries no forwarding from a set in flight, whose failure
+beyond the retry limit is already a listed weakness, no atomics, and keys in separate chains without buckets. Neither
+model carries the key length, the hash, or more than four entries.
+
+The model keeps a parked flag on each parked successor and registers as the resume candidate only a parked
+successor that is loaded and, for a CAS, finds two free CAS registers. The RTL finds a parked successor from its
+head, a done entry with forward next, registers the parked head of lowest index, and lets an attempt that finds the
+successor not loaded or a CAS short of registers fail and come again after a response has had its turn, with CAS
+table reads held back after a failed CAS attempt. The model does not check the failed attempt, the hold-back of CAS
+reads, or the register that sets the tail's has next and forward next in the cycle after a link. Those are covered
+by the bench cases of a CAS successor with the CAS registers full and of chains that meet waiting responses
+(test=forward).

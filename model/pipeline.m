@@ -3,21 +3,33 @@ const
   -- response can wait while the capture register hands a word along
   TWO_CHAINS: false;
 
-  ENTRIES: TWO_CHAINS ? 3 : 2;
-  KEYS: 2;
-  BUCKETS: 2;
+  -- three keys in their own buckets, four entries and gets only, so that two other chains can answer by turns
+  -- while a successor is parked
+  RESPONSE_STREAM: false;
+
+  -- incr takes the place of CAS, so that an atomic answer needs lane 0 of its slot
+  INCREMENT: false;
+
+  -- two CAS registers, so that the CAS successor of a CAS head is always short of them at the hand-over
+  SHORT_REGISTERS: false;
+
+  ENTRIES: RESPONSE_STREAM ? 4 : (TWO_CHAINS ? 3 : 2);
+  KEYS: RESPONSE_STREAM ? 3 : 2;
+  BUCKETS: KEYS;
   RETRY_LIMIT: 1;
   OPERATIONS: TWO_CHAINS ? 4 : 5;
-  WAIT_BOUND: 2;
+  -- cycles that the oldest eligible entry may lose in a row: a flagged incr head without its early lane read takes
+  -- the value read port in both its cycles, and the atomic successor that it hands to takes it for its operands
+  WAIT_BOUND: 3;
 
   -- four as built; three beside three entries, so that a CAS successor can find fewer than two free
-  CAS_REGISTERS: TWO_CHAINS ? 3 : 4;
+  CAS_REGISTERS: SHORT_REGISTERS ? 2 : (TWO_CHAINS ? 3 : 4);
 
   -- operations whose every table request fails, at most this many in a run
   FAILING_LIMIT: 1;
 
   -- key 1 shares bucket 0 with key 0 when true
-  SHARED_BUCKET: !TWO_CHAINS;
+  SHARED_BUCKET: !TWO_CHAINS & !RESPONSE_STREAM;
 
   -- rule switches: false gives the rule as first planned
   WHOLE_WORD_TO_ATOMIC: true;
@@ -26,6 +38,18 @@ const
 
   -- false gives the rule as first planned, in which only a completion of the fast path ends a live tail
   CAPTURE_COMPLETION_NOT_LIVE: true;
+
+  -- false gives the rule as specified, in which a resume candidate lowers south_rsp_ready for one cycle at a time
+  -- whatever happened to the cycle before; true gives the candidate the turn after a response overtakes it
+  RESUME_TURN: true;
+
+  -- mutations, false in every passing run
+  NO_RETURNED_WORD_WRITE: false;
+  NO_UNCHANGED_CAS_WRITE: false;
+  NO_EARLY_READ_FLAG: false;
+  NO_STALL_FOR_RETURNED_WORD: false;
+  NO_RESUME_READY_LOW: false;
+  NO_PARKED_HEAD_KEPT: false;
 
 type
   Entry: 0..ENTRIES-1;
@@ -36,10 +60,13 @@ type
   Count: 0..OPERATIONS;
   Failing: 0..FAILING_LIMIT;
   Holders: 0..ENTRIES;
+  Writers: 0..2;
+  Overtakes: 0..1;
   Phase: 0..1;
-  Step: 1..3;
+  Step: 1..4;
 
-  -- word 0 is what an operand beat leaves in the upper lanes, word 1 the initial word of key 1, word 2 a set's word
+  -- word 0 is what an operand beat leaves in the upper lanes, word 1 the initial word of the present keys, word 2
+  -- a set's word
   Word: 0..2;
   Lane: 0..1;
   Value: record
@@ -48,7 +75,7 @@ type
     lane: Lane;
   end;
 
-  Opcode: enum { GET, SET, CAS };
+  Opcode: enum { GET, SET, CAS, INCR };
   EntryState: enum { FREE, NEW, WAITING, READY, READING, WRITING, COMPUTE, DONE };
   Decision: enum { HEAD, LINKED, FORWARDED };
 
@@ -79,6 +106,7 @@ type
     next: Entry;
     forward_next: boolean;
     retries: Retry;
+    parked: boolean;
   end;
 
   BucketRecord: record
@@ -127,6 +155,8 @@ type
     failed: boolean;
   end;
 
+  -- early and lane belong to an incr write response only: the early lane read was made at its transfer and the
+  -- response went straight into C, and lane 0 as the value read port gave it in that cycle
   Capture: record
     valid: boolean;
     content: Content;
@@ -135,6 +165,8 @@ type
     flag: boolean;
     taken: boolean;
     step: Step;
+    early: boolean;
+    lane: Lane;
   end;
 
 var
@@ -155,6 +187,10 @@ var
   capture: Capture;
   skid: Capture;
   east_turn_p6: boolean;
+  candidate_valid: boolean;
+  candidate_entry: Entry;
+  resume_turn: boolean;
+  overtaken: Overtakes;
   table: array [Key] of Value;
   reference: array [Key] of Value;
   waited: Wait;
@@ -170,14 +206,48 @@ begin
   return k;
 end;
 
+function atomic(p: Opcode): boolean;
+begin
+  return p = CAS | p = INCR;
+end;
+
+function allowed(p: Opcode): boolean;
+begin
+  if RESPONSE_STREAM then
+    return p = GET;
+  end;
+  if INCREMENT then
+    return p != CAS;
+  end;
+  return p != INCR;
+end;
+
 function swaps(o: Operation; v: Value): boolean;
 begin
   return v.present & v.lane = o.compare;
 end;
 
+-- an atomic after a read hit writes the table: an incr always, a CAS when it swaps
+function writes(o: Operation; v: Value): boolean;
+begin
+  return o.opcode = INCR | swaps(o, v);
+end;
+
+-- the word that an atomic leaves after a read hit; incr wraps at the model's lane width
+function computed(o: Operation; v: Value): Value;
+var r: Value;
+begin
+  r := v;
+  if o.opcode = INCR then
+    r.lane := 1 - v.lane;
+  elsif swaps(o, v) then
+    r.lane := 1 - o.compare;
+  end;
+  return r;
+end;
+
 -- the word that an operation leaves, run alone in arrival order; a failing operation changes nothing
 function after(o: Operation): Value;
-var v: Value;
 begin
   if o.failing then
     return o.expect;
@@ -187,23 +257,30 @@ begin
     return o.expect;
   case SET:
     return o.data;
-  case CAS:
-    v := o.expect;
-    if swaps(o, v) then
-      v.lane := 1 - o.compare;
+  else
+    if o.expect.present then
+      return computed(o, o.expect);
     end;
-    return v;
+    return o.expect;
   end;
 end;
 
-function holds_register(r: EntryRecord): boolean;
+-- a CAS holds its register from the pick for its read to its answer; a write answer is formed in C or the skid
+-- entry from the register, and a done CAS elsewhere has answered
+function holds_register(i: Entry; r: EntryRecord; c: Capture; s: Capture): boolean;
 begin
   if r.state = FREE then
     return false;
   end;
-  return r.operation.opcode = CAS
-         & ((r.state = READING & r.phase = 0) | r.state = COMPUTE | r.state = DONE
-            | (r.phase = 1 & (r.state = READY | r.state = WRITING)));
+  if r.operation.opcode != CAS then
+    return false;
+  end;
+  if r.state = DONE then
+    return (c.valid & (c.content = FLAGGED | c.content = STORED_ATOMIC) & c.entry = i)
+           | (s.valid & (s.content = FLAGGED | s.content = STORED_ATOMIC) & s.entry = i);
+  end;
+  return (r.state = READING & r.phase = 0) | r.state = COMPUTE
+         | (r.phase = 1 & (r.state = READY | r.state = WRITING));
 end;
 
 function empty_capture(): Capture;
@@ -229,6 +306,7 @@ begin
   undefine station[e].next;
   undefine station[e].forward_next;
   undefine station[e].retries;
+  station[e].parked := false;
   for i: Entry do
     older[e][i] := false;
     older[i][e] := false;
@@ -259,8 +337,9 @@ procedure wake(r: EntryRecord);
 begin
   if r.has_next then
     assert station[r.next].state = WAITING "woken successor not waiting";
+    assert !station[r.next].parked "parked successor woken";
     cover "a successor on another key is woken"
-      TWO_CHAINS | station[r.next].operation.key != r.operation.key;
+      !SHARED_BUCKET | station[r.next].operation.key != r.operation.key;
     station[r.next].state := READY;
   end;
 end;
@@ -291,7 +370,17 @@ end;
 -- a failing atomic may still read, and then fails its write
 function may_succeed(e: Entry): boolean;
 begin
-  return !station[e].operation.failing | (station[e].operation.opcode = CAS & !requests[e].write);
+  return !station[e].operation.failing | (atomic(station[e].operation.opcode) & !requests[e].write);
+end;
+
+-- the cycle in C in which an atomic write forms its answer: the first, from the CAS register or from the early
+-- lane read, or the second for an incr whose slot C reads itself
+function answer_step(c: Capture; o: Operation): Step;
+begin
+  if o.opcode = INCR & !c.early & !NO_EARLY_READ_FLAG then
+    return 2;
+  end;
+  return 1;
 end;
 
 startstate
@@ -338,6 +427,10 @@ begin
   capture := empty_capture();
   skid := empty_capture();
   east_turn_p6 := true;
+  candidate_valid := false;
+  undefine candidate_entry;
+  resume_turn := false;
+  overtaken := 0;
   waited := 0;
   arrived := 0;
   answered := 0;
@@ -349,7 +442,7 @@ ruleset arrive: boolean; opcode: Opcode; key: Key; fails: boolean;
         respond: boolean; tag: Entry; failed: boolean do
 rule "cycle"
   (arrive | (opcode = GET & key = 0 & !fails))
-  & (arrive -> arrived < OPERATIONS)
+  & (arrive -> (arrived < OPERATIONS & allowed(opcode)))
   & (fails -> failing < FAILING_LIMIT)
   & (respond -> !presented.valid & requests[tag].valid
                 & (failed -> may_fail(tag)) & (!failed -> may_succeed(tag)))
@@ -368,22 +461,27 @@ var
   skid_before: Capture;
   p6_before: boolean;
   ready_before: boolean;
+  registered: boolean;
   incoming: Capture;
   handed: Capture;
   completing: array [Entry] of boolean;
   capture_completing: array [Entry] of boolean;
   loaded: array [Entry] of boolean;
   held: Holders;
+  writers: Writers;
   c_answer: boolean;
   c_silent: boolean;
   c_read: boolean;
   c_write: boolean;
+  c_write_result: boolean;
   c_swap: boolean;
   c_taken: boolean;
   p6_taken: boolean;
   c_leaves: boolean;
+  c_forms: boolean;
   transfer: boolean;
   transfer_tag: Entry;
+  early: boolean;
   south_port: boolean;
   stall: boolean;
   candidate: boolean;
@@ -402,7 +500,19 @@ var
   tail_live: boolean;
   found: boolean;
   take: boolean;
+  park: boolean;
   hand_over: boolean;
+  resume: boolean;
+  resumed_get: boolean;
+  resumed_atomic: boolean;
+  resumed_behind_get: boolean;
+  resumed_behind_cas: boolean;
+  answer_first: boolean;
+  answer_second: boolean;
+  p5_held: boolean;
+  p6_meets_c: boolean;
+  resumed: Entry;
+  resumed_head: Entry;
   head: Entry;
   successor: Entry;
   e: Entry;
@@ -423,26 +533,48 @@ begin
   skid_before := skid;
   p6_before := p6_answer;
   ready_before := rsp_ready;
+  registered := candidate_valid;
   incoming := empty_capture();
   handed := empty_capture();
   south_port := false;
   stall := false;
   held := 0;
+  writers := 0;
+  resumed_get := false;
+  resumed_atomic := false;
+  resumed_behind_get := false;
+  resumed_behind_cas := false;
+  answer_first := false;
+  answer_second := false;
+  p5_held := false;
+  p6_meets_c := false;
   for i: Entry do
     completing[i] := false;
     slot_written[i] := false;
     loaded[i] := !(p5.valid & p5.decision != FORWARDED & p5.entry = i & !p5.written);
-    if holds_register(before[i]) then
+    if holds_register(i, before[i], c, skid_before) then
       held := held + 1;
+    end;
+  end;
+
+  -- resume of the registered candidate, decided from flops only
+  resume := false;
+  if registered & !ready_before & !c.valid & !skid_before.valid then
+    resumed := candidate_entry;
+    assert before[resumed].state = WAITING & before[resumed].parked "resume of an entry that is not parked";
+    if !(before[resumed].operation.opcode = CAS & CAS_REGISTERS - held < 2) then
+      resume := true;
     end;
   end;
 
   -- capture register: its port use and its answer in this cycle, from its own flops
   c_answer := false;
   c_silent := false;
-  c_read := false;
+  c_read := resume;
   c_write := false;
+  c_write_result := false;
   c_swap := false;
+  c_forms := false;
   if c.valid then
     switch c.content
     case PLAIN:
@@ -450,29 +582,46 @@ begin
     case SILENT:
       c_silent := true;
     case FLAGGED:
+      -- the head's slot is read in every cycle, for a get too, where the read is not used
       o := before[c.entry].operation;
-      c_read := o.opcode != GET;
-      c_answer := o.opcode != CAS | c.step >= 2;
+      c_read := true;
+      c_answer := c.step >= answer_step(c, o);
+      c_forms := c.step = answer_step(c, o);
+      if o.opcode = GET & c.step = 1 & c.word.present & !NO_RETURNED_WORD_WRITE then
+        c_write := true;
+      end;
     case STORED_ATOMIC:
-      c_read := c.step = 1;
-      c_answer := c.step >= 2;
+      o := before[c.entry].operation;
+      c_read := c.step < answer_step(c, o);
+      c_answer := c.step = answer_step(c, o);
+      c_forms := c_answer;
     case ATOMIC:
       o := before[c.entry].operation;
       c_read := c.step = 1;
-      if c.step = 3 then
-        c_swap := swaps(o, c.word);
-        c_write := c_swap;
+      if c.step >= 3 then
+        c_swap := writes(o, c.word);
         c_silent := c_swap;
         c_answer := !c_swap;
       end;
+      if c.step = 3 then
+        c_write_result := c_swap;
+        c_write := c_swap | !NO_UNCHANGED_CAS_WRITE;
+      end;
     case SUCCESSOR:
+      o := before[c.entry].operation;
       c_answer := true;
+      if o.opcode = GET & c.step = 1 & c.word.present & !NO_RETURNED_WORD_WRITE then
+        c_write := true;
+      end;
     end;
+  end;
+  if c_write then
+    writers := writers + 1;
   end;
 
   -- east answer register: P6 and C by turns when both have an answer
   if p6_answer & c_answer then
-    cover "P6 and C offer answers in the same cycle" true;
+    p6_meets_c := true;
     p6_taken := east_turn_p6;
     c_taken := !east_turn_p6;
     east_turn_p6 := !east_turn_p6;
@@ -498,6 +647,19 @@ begin
     answered := answered + 1;
   end;
 
+  -- an incr write answers with lane 0 of its slot, the result
+  if c_forms & before[c.entry].operation.opcode = INCR then
+    o := before[c.entry].operation;
+    v := after(o);
+    if answer_step(c, o) = 1 then
+      answer_first := c.early;
+      assert c.lane = v.lane "atomic answer differs from arrival-order value";
+    else
+      answer_second := true;
+      assert slot_before[c.entry].lane = v.lane "atomic answer differs from arrival-order value";
+    end;
+  end;
+
   -- engine response, transferred while south_rsp_ready is high
   if respond then
     presented.valid := true;
@@ -518,7 +680,7 @@ begin
     elsif presented.failed & STATUS_IN_FAST_PATH then
       -- last attempt: answered engine error, and no word is handed on
       assert o.failing "engine error for an operation that the engine completes";
-      cover "a head with forward next ends with engine error" station[e].forward_next;
+      cover "a head with forward next ends with engine error" RESPONSE_STREAM | station[e].forward_next;
       completing[e] := true;
       wake(before[e]);
       release(e);
@@ -538,7 +700,7 @@ begin
         station[e].state := DONE;
         incoming.content := FLAGGED;
         incoming.entry := e;
-      elsif o.opcode = CAS then
+      elsif atomic(o.opcode) then
         wake(before[e]);
         station[e].state := DONE;
         incoming.content := STORED_ATOMIC;
@@ -547,6 +709,10 @@ begin
         wake(before[e]);
         release(e);
         incoming.content := PLAIN;
+      end;
+      if o.opcode = INCR then
+        incoming.early := false;
+        incoming.lane := 0;
       end;
     else
       v := table[o.key];
@@ -605,6 +771,7 @@ begin
   p5_value_read := p5.valid & p5.decision = FORWARDED;
 
   granted := false;
+  needs_value := false;
   if candidate then
     granted := true;
     needs_value := before[chosen].operation.opcode = SET | before[chosen].phase = 1;
@@ -624,6 +791,23 @@ begin
         stall := true;
       else
         granted := false;
+      end;
+    end;
+  end;
+
+  -- the early lane read at the pin tag takes the value read port only when no other user reads
+  early := transfer & !c_read & !(granted & needs_value) & !p5_value_read;
+  if transfer & incoming.valid & incoming.content != SILENT & incoming.content != PLAIN then
+    if station[transfer_tag].operation.opcode = INCR & incoming.content != ATOMIC then
+      incoming.early := early;
+      if early then
+        incoming.lane := slot_before[transfer_tag].lane;
+      elsif c_read then
+        incoming.lane := slot_before[c.entry].lane;
+      elsif granted & needs_value then
+        incoming.lane := slot_before[chosen].lane;
+      else
+        incoming.lane := slot_before[start5.entry].lane;
       end;
     end;
   end;
@@ -665,7 +849,7 @@ begin
     if !p5.written then
       if p5.operation.opcode = GET then
         p5.written := true;
-      elsif !c_write then
+      elsif !c_write_result & !(c_write & !NO_STALL_FOR_RETURNED_WORD) then
         if p5.operation.opcode = SET then
           slot[p5.entry] := p5.operation.data;
         else
@@ -674,14 +858,17 @@ begin
           slot[p5.entry].lane := 0;
         end;
         slot_written[p5.entry] := true;
+        writers := writers + 1;
         p5.written := true;
+      else
+        p5_held := true;
       end;
     end;
     if p5.written & !stall then
       p5_empties := true;
       if p5.decision = HEAD then
         e := p5.entry;
-        if south_port | p5.operation.opcode = CAS then
+        if south_port | atomic(p5.operation.opcode) then
           station[e].state := READY;
         else
           send(e, p5.operation.opcode = SET, p5.operation.data);
@@ -690,6 +877,7 @@ begin
     end;
   end;
   p6_answer := (p6_answer & !p6_taken) | p6_loads;
+  assert writers <= 1 "value write port has two writers in one cycle";
 
   -- p4: recheck of the tail, reserve, link, bucket table write
   p4_moves := !p4.valid & !stall;
@@ -701,7 +889,8 @@ begin
                    & before[p4.tail].bucket = bucket_of(p4.operation.key)
                    & !before[p4.tail].has_next;
     end;
-    cover "P4 makes a new head while its tail completes in C" tail_live & capture_completing[p4.tail];
+    cover "P4 makes a new head while its tail completes in C"
+      RESPONSE_STREAM | (tail_live & capture_completing[p4.tail]);
     if tail_live & capture_completing[p4.tail] & CAPTURE_COMPLETION_NOT_LIVE then
       tail_live := false;
     end;
@@ -733,6 +922,7 @@ begin
         station[e].has_next := false;
         station[e].forward_next := false;
         station[e].retries := 0;
+        station[e].parked := false;
         for i: Entry do
           older[i][e] := station[i].state != FREE & i != e;
           older[e][i] := false;
@@ -833,28 +1023,35 @@ begin
     p2.valid := false;
   end;
 
-  -- capture register: compute steps of an atomic
+  -- capture register: returned word of a get into its slot in its first cycle in C
+  if c_write & (c.content = FLAGGED | c.content = SUCCESSOR) then
+    slot[c.entry] := c.word;
+    slot_written[c.entry] := true;
+  end;
+
+  -- capture register: compute steps of an atomic; the slot takes the result word, or the word unchanged
   if c.valid & c.content = ATOMIC & c.step = 3 then
     e := c.entry;
     o := before[e].operation;
     assert c.word = o.expect "atomic computes on a word that differs from arrival-order value";
-    if c_swap then
-      v := c.word;
-      v.lane := 1 - o.compare;
-      slot[e] := v;
+    if c_write then
+      slot[e] := computed(o, c.word);
       slot_written[e] := true;
+    end;
+    if c_swap then
       station[e].phase := 1;
       station[e].retries := 0;
       station[e].state := READY;
     end;
   end;
-  if c.valid & c.content = STORED_ATOMIC & c.step = 2 then
+  if c.valid & c.content = STORED_ATOMIC & c_forms then
     clear_entry(c.entry);
   end;
 
   -- capture register: completion and hand-over when the answer leaves
   hand_over := false;
   take := false;
+  park := false;
   if c_leaves & c_answer then
     switch c.content
     case FLAGGED:
@@ -893,37 +1090,46 @@ begin
   if hand_over then
     assert before[head].has_next "forward flag without a successor";
     successor := before[head].next;
-    station[head].forward_next := false;
-    if before[head].operation.opcode = CAS then
-      clear_entry(head);
-    else
-      station[head].state := DONE;
-    end;
     assert station[successor].state = WAITING "successor not waiting at the hand-over";
+    assert !station[successor].parked "parked successor at a hand-over";
     o := station[successor].operation;
-    take := !rsp_ready & !refused & loaded[successor]
+    take := !ready_before & !refused & loaded[successor]
             & (o.opcode = CAS -> CAS_REGISTERS - held >= 2);
+    park := !take & w.present;
 
     -- paths of the hand-over; those that need two chains hold trivially with one
     cover "a get successor takes a word" take & o.opcode = GET & w.present;
-    cover "a get successor takes a miss" take & o.opcode = GET & !w.present;
-    cover "an atomic successor takes a word" take & o.opcode = CAS & w.present;
-    cover "an atomic successor takes a miss" take & o.opcode = CAS & !w.present;
+    cover "a get successor takes a miss" RESPONSE_STREAM | (take & o.opcode = GET & !w.present);
+    cover "an atomic successor takes a word" RESPONSE_STREAM | (take & atomic(o.opcode) & w.present);
+    cover "an atomic successor takes a miss" RESPONSE_STREAM | (take & atomic(o.opcode) & !w.present);
     cover "an atomic write head hands on its result word"
-      c.content = FLAGGED & before[head].operation.opcode = CAS;
-    cover "a CAS head that does not swap hands on its word" c.content = ATOMIC & !c.taken;
-    cover "a successor that C took hands its word on" c.content = SUCCESSOR | (c.content = ATOMIC & c.taken);
-    cover "a successor not loaded at the hand-over reads the table" !loaded[successor];
-    cover "a successor at a hand-over after a refused response reads the table" !TWO_CHAINS | (!take & refused);
-    cover "a CAS successor short of CAS registers reads the table"
-      !TWO_CHAINS | (!take & o.opcode = CAS & CAS_REGISTERS - held < 2 & !refused & loaded[successor]);
+      RESPONSE_STREAM | (c.content = FLAGGED & atomic(before[head].operation.opcode));
+    cover "the successor of an atomic write head is taken in the head's first cycle in C"
+      RESPONSE_STREAM | (take & c.content = FLAGGED & atomic(before[head].operation.opcode) & c.step = 1);
+    cover "a CAS head that does not swap hands on its word" RESPONSE_STREAM | INCREMENT | (c.content = ATOMIC & !c.taken);
+    cover "a successor that C took hands its word on"
+      (INCREMENT & SHARED_BUCKET) | c.content = SUCCESSOR | (c.content = ATOMIC & c.taken);
+    cover "a successor not loaded at the hand-over is parked"
+      RESPONSE_STREAM | (INCREMENT & SHARED_BUCKET) | (park & !loaded[successor]);
+    cover "a successor at a hand-over after a refused response is parked" SHARED_BUCKET | (park & refused);
+    cover "a CAS successor short of CAS registers is parked"
+      RESPONSE_STREAM | INCREMENT | (!SHORT_REGISTERS & SHARED_BUCKET)
+      | (park & o.opcode = CAS & CAS_REGISTERS - held < 2 & !refused & loaded[successor]);
+      cover "the successor of a head that missed is woken at a failed hand-over"
+      SHARED_BUCKET | RESPONSE_STREAM | (!take & !w.present);
     if take then
       assert !skid.valid & !transfer "a response enters at a hand-over";
+      station[head].forward_next := false;
+      if atomic(before[head].operation.opcode) then
+        clear_entry(head);
+      else
+        station[head].state := DONE;
+      end;
       station[successor].state := COMPUTE;
       handed.valid := true;
       handed.entry := successor;
       handed.step := 1;
-      if o.opcode = CAS & w.present then
+      if atomic(o.opcode) & w.present then
         v := w;
         if !WHOLE_WORD_TO_ATOMIC then
           v.word := slot[successor].word;
@@ -941,13 +1147,72 @@ begin
         handed.content := SUCCESSOR;
         handed.word := w;
       end;
+    elsif park then
+      -- the successor waits with its word in the head's slot, and the head stays done with forward next
+      station[successor].parked := true;
+      if NO_PARKED_HEAD_KEPT then
+        station[head].forward_next := false;
+        if atomic(before[head].operation.opcode) then
+          clear_entry(head);
+        else
+          station[head].state := DONE;
+        end;
+      else
+        station[head].state := DONE;
+      end;
     else
+      station[head].forward_next := false;
+      if atomic(before[head].operation.opcode) then
+        clear_entry(head);
+      else
+        station[head].state := DONE;
+      end;
       station[successor].state := READY;
     end;
   end;
 
+  -- resume: C loads the candidate as a taken successor with the word read from its head's slot
+  if resume then
+    found := false;
+    for i: Entry do
+      if before[i].state = DONE & before[i].has_next & before[i].next = resumed & before[i].forward_next then
+        found := true;
+        resumed_head := i;
+      end;
+    end;
+    assert found "parked successor has no done head with forward next";
+    assert !slot_written[resumed_head] "head slot read in the cycle it is written";
+    w := slot[resumed_head];
+    o := before[resumed].operation;
+    assert w = o.expect "resumed successor takes a word that differs from arrival order";
+    resumed_get := o.opcode = GET;
+    resumed_atomic := atomic(o.opcode);
+    resumed_behind_get := before[resumed_head].operation.opcode = GET;
+    resumed_behind_cas := before[resumed_head].operation.opcode = CAS & before[resumed_head].phase = 0;
+    station[resumed].parked := false;
+    station[resumed].state := COMPUTE;
+    station[resumed_head].forward_next := false;
+    if atomic(before[resumed_head].operation.opcode) then
+      clear_entry(resumed_head);
+    end;
+    handed.valid := true;
+    handed.entry := resumed;
+    handed.step := 1;
+    handed.word := w;
+    if atomic(o.opcode) then
+      handed.content := ATOMIC;
+      handed.flag := false;
+      handed.taken := true;
+    else
+      handed.content := SUCCESSOR;
+    end;
+  end;
+
   -- capture register and skid entry for the next cycle
-  if c_leaves then
+  if resume then
+    assert !c.valid & !skid.valid & !incoming.valid "resume while C is busy";
+    capture := handed;
+  elsif c_leaves then
     if take then
       capture := handed;
     elsif skid.valid then
@@ -961,12 +1226,30 @@ begin
       capture := empty_capture();
     end;
   elsif c.valid then
-    if capture.step < 3 then
+    if c.content = STORED_ATOMIC & c_forms then
+      -- the entry is free once its answer is formed, and the answer waits for the east register
+      capture.content := PLAIN;
+      capture.step := 1;
+      undefine capture.entry;
+      undefine capture.early;
+      undefine capture.lane;
+    end;
+    if capture.content = ATOMIC then
+      if capture.step < 4 then
+        capture.step := capture.step + 1;
+      end;
+    elsif capture.content != PLAIN & capture.step < 2 then
       capture.step := capture.step + 1;
     end;
     if incoming.valid then
       assert !skid.valid "response transferred while the skid entry is full";
       skid := incoming;
+      if skid.content = FLAGGED | skid.content = STORED_ATOMIC then
+        if station[skid.entry].operation.opcode = INCR then
+          -- the port output of the transfer cycle is gone when the response reaches C
+          skid.early := false;
+        end;
+      end;
     end;
   else
     assert !skid.valid "skid entry full behind an empty capture register";
@@ -974,6 +1257,19 @@ begin
       capture := incoming;
     end;
   end;
+
+  -- paths of the new rules; those that a run cannot reach hold trivially there
+  cover "an incr write answers in its first cycle from the early lane read" !INCREMENT | answer_first;
+  cover "an incr write answers in its second cycle" !INCREMENT | answer_second;
+  cover "an incr write response waits in the skid entry"
+    !INCREMENT | SHARED_BUCKET | (skid.valid & (skid.content = FLAGGED | skid.content = STORED_ATOMIC));
+  cover "P6 and C offer answers in the same cycle" RESPONSE_STREAM | p6_meets_c;
+  cover "a write of C holds a value beat in P5" RESPONSE_STREAM | p5_held;
+  cover "a parked get successor is resumed" (INCREMENT & SHARED_BUCKET) | resumed_get;
+  cover "a parked atomic successor is resumed" RESPONSE_STREAM | (INCREMENT & SHARED_BUCKET) | resumed_atomic;
+  cover "a successor is resumed behind a get" SHARED_BUCKET | resumed_behind_get;
+  cover "a successor is resumed behind a CAS that did not swap" RESPONSE_STREAM | INCREMENT | resumed_behind_cas;
+  cover "a response overtakes a registered resume candidate" SHARED_BUCKET | (registered & transfer & !resume);
 
   -- done entries without forward next, a forwarded read or an atomic answer to form are freed one cycle later
   for i: Entry do
@@ -984,33 +1280,70 @@ begin
     end;
   end;
 
+  -- no write may fall on the edge of a read whose word is used
+  if early then
+    assert !slot_written[transfer_tag] "early lane read of a slot written in the same cycle";
+  end;
+
+  -- resume candidate and its turn, registered for the next cycle
+  if registered & transfer & !resume then
+    assert overtaken = 0 "resume candidate overtaken by two responses";
+    overtaken := overtaken + 1;
+  end;
+  if !registered | resume then
+    overtaken := 0;
+  end;
+  resume_turn := RESUME_TURN & registered & !resume & (resume_turn | transfer);
+  candidate_valid := false;
+  undefine candidate_entry;
+  if !resume then
+    for i: Entry do
+      if !candidate_valid & before[i].state = WAITING & before[i].parked & loaded[i]
+         & !(before[i].operation.opcode = CAS & CAS_REGISTERS - held < 2) then
+        candidate_valid := true;
+        candidate_entry := i;
+      end;
+    end;
+  end;
+
   -- south_rsp_ready and the refused response, registered for the next cycle
   refused := presented.valid;
   rsp_ready := !skid.valid
                & !(capture.valid
                    & (capture.content = FLAGGED | capture.content = SUCCESSOR
-                      | (capture.content = ATOMIC & (capture.flag | capture.taken))));
+                      | (capture.content = ATOMIC & (capture.flag | capture.taken))))
+               & !(registered & (resume_turn | !refused) & !NO_RESUME_READY_LOW);
 
-  cover "a response waits in the skid entry" !TWO_CHAINS | skid.valid;
+  cover "a response waits in the skid entry" SHARED_BUCKET | RESPONSE_STREAM | skid.valid;
 
   held := 0;
   for i: Entry do
-    if holds_register(station[i]) then
+    if holds_register(i, station[i], capture, skid) then
       held := held + 1;
     end;
   end;
   assert held <= CAS_REGISTERS "more CAS registers held than exist";
 
-  -- work left, no response that can be transferred, and nothing changed is a deadlock
+  -- work left, no response that can be transferred, and nothing changed is a deadlock; a candidate that is
+  -- registered or lowers south_rsp_ready is a change
   if (p2.valid | p3.valid | p4.valid | p5.valid | p6_answer | capture.valid
       | exists i: Entry do station[i].state != FREE endexists)
      & (!ready_before | !exists i: Entry do requests[i].valid endexists)
      & station = before & p2 = start2 & p3 = start3 & p4 = start4 & p5 = start5
-     & p6_answer = p6_before & capture = c & skid = skid_before then
+     & p6_answer = p6_before & capture = c & skid = skid_before
+     & rsp_ready = ready_before & candidate_valid = registered then
     assert false "deadlock: work left and no progress";
   end;
 end;
 end;
+
+invariant "parked successor has no done head with forward next"
+  forall s: Entry do
+    station[s].state = WAITING & station[s].parked
+      -> exists h: Entry do
+           station[h].state = DONE & station[h].has_next & station[h].next = s & station[h].forward_next
+         endexists
+  endforall;
 
 invariant "every live entry without a successor is the tail of its bucket"
   forall e: Entry do
