@@ -341,15 +341,16 @@ read or write the table. A head answered with engine error leaves no word, and i
 
 With east_ready high, t is the cycle in which the head's response is transferred. For a CAS head that does not swap,
 which completes after its compare, t is two cycles before the first cycle in which east_valid is high with the
-head's answer, as it is for every other head.
+head's answer, as it is for every other head. Such a head completes in cycle t + 1, so a successor that reads the
+table is selected in t + 2 and sends its request one cycle later than behind other heads.
 
 =================================================  ==========================================================
 Successor, behind a get, set, incr, decr or CAS    First cycle seen at the ports
 =================================================  ==========================================================
 get taking the head's word                         east_valid high with its answer in cycle t + 3
 incr, decr or CAS taking the head's word           south_req_valid high with its write in cycle t + 8
-set, successor on another key, or a successor      south_req_valid high with its request in cycle t + 4
-that reads the table
+set, successor on another key, or a successor      south_req_valid high with its request in cycle t + 4, or t + 5
+that reads the table                               behind a CAS that does not swap
 =================================================  ==========================================================
 
 A chain of gets on one key answers one a cycle behind its head, each answer one cycle after the one before, while
@@ -359,8 +360,9 @@ because a table response waits, because it is a CAS while fewer than two of the 
 are free, or because its value beat is not yet written, takes the word later without a table request, and the
 chain goes on from it. Only the successor of a head that missed then reads the table, which answers miss again.
 Their outcomes are the same. While a chain hands a word along, south_rsp_ready stays low, and it is low in the cycle
-after any response to the head of a chain, error responses included, and for one cycle at a time while a successor
-waits to take a word later.
+after any response to the head of a chain, error responses included. While a successor waits to take a word later,
+south_rsp_ready is high in the two cycles after each attempt to take it, and from then on low until the next attempt
+once a response has been transferred, or while none is presented, so that responses and such successors take turns.
 
 Reset
 -----

@@ -146,15 +146,13 @@ holding       1      a forwarded get between P4 and its first cycle in P6 reads 
 forward next  1      the successor linked behind this entry is on the same key and is a get, incr, decr or CAS,
                      and forwarding was enabled when it was linked
 takes forward 1      the same for this entry as a successor, set when it is reserved, read only while it waits
-parked        1      a waiting successor that C could not take at its head's hand-over, whose word is in the
-                     head's slot (see Parked successors)
 ============  =====  =================================================================================================
 
 ===========  =========================================================================================================
 State        Meaning
 ===========  =========================================================================================================
 free         not reserved
-waiting      linked behind a predecessor that has not completed, or parked
+waiting      linked behind a predecessor that has not completed, or parked behind a done head
 ready        wants the engine, may be picked when loaded
 picked       chosen by the select, its memory reads are under way
 issued       its table request was taken, a response is outstanding
@@ -243,7 +241,10 @@ live tail otherwise               the operation reserves an entry with T as its 
                                   and the operation waits
 ================================  ====================================================================================
 
-Every outcome that reserves entry e makes e the new tail of the bucket. P5 writes the bucket byte, and the same edge
+The link sets T's has next and forward next from a register at the edge after the decision, and every reader of
+the two flags in the cycle between (the tail check, the fast path's outcomes, the forward flag of C and of the skid
+entry) takes that register's entry into account. The link is decided late, from the pins, and this keeps it off the
+flags of every entry. Every outcome that reserves entry e makes e the new tail of the bucket. P5 writes the bucket byte, and the same edge
 of the P4 decision corrects the bucket images of the operations in P1 to P3 that share the word. A tail that
 completes in the P4 cycle is not live, so its operation becomes a new chain head and can still go straight south. No
 operation is ever linked behind a completed entry.
@@ -351,24 +352,26 @@ incr, decr or CAS, after a miss        answered miss, completes and hands the mi
 Parked successors
 ~~~~~~~~~~~~~~~~~
 
-A parked successor stays waiting with its parked flag set, and its head stays done with forward next set, so the
-head's slot keeps the word. A head that would have completed in C at that hand-over (a successor get, a CAS that does
-not swap) becomes done instead of free. C takes a parked successor later, as at a hand-over, with the word read from
-the head's slot.
+A parked successor stays waiting, and its head stays done with forward next set, so the head's slot keeps the word.
+A head that would have completed in C at that hand-over (a successor get, a CAS that does not swap) becomes done
+instead of free. A done head with forward next outside C and the skid entry is a parked head. The status flops need
+no flag of their own for it, because a head in C or in the skid entry leaves them with forward next cleared or
+parked, and a resume waits for both to be empty.
 
-A parked successor is a resume candidate when it is loaded and, for a CAS, at least two CAS registers are free. The
-candidate of lowest index is registered in every cycle, together with its predecessor and opcode, and the register
-is cleared in the cycle after a resume. Responses and resumes take turns. While a candidate is registered and a
-table response has been transferred since, or none is presented, south_rsp_ready stays low until C resumes the
-candidate, or until no candidate is registered. C resumes the candidate in a cycle in which south_rsp_ready is low, C
-and the skid entry are empty, and, for a CAS, two CAS registers are still free. A response that waits is
-transferred before the next resume once the resumed chain stops, and the resume comes as soon as C empties after
-that response. While a loaded CAS is parked, the select starts no CAS table read, so the CAS registers drain as
-their owners answer and the parked CAS finds two free. In that cycle the header read port reads the successor's header, the value read port reads
-the head's slot, and C loads the successor as a taken successor. The successor's parked flag is cleared and its
-state becomes compute. The head's forward next is cleared, which frees an atomic head at once and a get or set head
-in the next cycle unless a P4 forward still holds it. A successor counts once in forwarded successors, when C takes
-it at a hand-over or at a resume, and not when it is parked.
+The parked head of lowest index is registered in every cycle as the resume candidate, and the register is cleared in
+the cycle after a resume attempt. Responses and resumes take turns. While a candidate is registered and a table
+response has been transferred since, or none is presented, south_rsp_ready stays low until C makes an attempt, or
+until no candidate is registered. C attempts a resume in a cycle in which south_rsp_ready is low, C and the skid
+entry are empty, and C wrote no returned word in that cycle. The candidate is then the event entry of the station,
+as a head in C is at its hand-over, so the station's successor lookup gives its successor. The header read port
+reads the successor's header and the value read port reads the head's slot. C takes the successor when it is loaded
+(or P5 loads it in that cycle) and, for a CAS, two CAS registers are free, and loads it as at a hand-over. The head's
+forward next is then cleared, which frees an atomic head at once and a get or set head in the next cycle unless a
+P4 forward still holds it. An attempt that finds the successor not loaded, or a CAS short of registers, changes
+nothing, and the next attempt follows after a response has had its turn. After an attempt that fails for CAS
+registers, the select starts no CAS table read until C takes a CAS successor, so the registers drain as their
+owners answer. A successor counts once in forwarded successors, when C takes it at a hand-over or at a resume, and
+not when it is parked.
 
 These successors read the table although they are on the head's key:
 
@@ -479,7 +482,7 @@ completes in the cycle its answer leaves C, and C then wakes its successor or ta
 that it takes (see Forwarding), which complete there when their answers leave.
 
 The header read address is the pin tag while south_rsp_ready is high. While it is low, no response can be transferred,
-and the address is the entry of the successor that C would take, or of the resume candidate while C is empty, so
+and the address is the entry of the successor that C would take, which is the resume candidate's while C is empty, so
 that its header word arrives in the successor's first cycle in C. The select of this address is the south_rsp_ready flop, which keeps the pins' path to the header
 memory at one multiplexer.
 
@@ -588,8 +591,8 @@ each of them, and C wins over the station's read stage as well.
   one cycle. The sustained workload has no atomic and parks nothing, so C never writes there and the block keeps
   533.3 M operations per second.
 - Resumes. A resume candidate closes the response port only after a response has entered since it was registered,
-  or while none is presented, and keeps it closed until the resume. C then empties within the answer of the
-  response in it (three cycles for an atomic, plus any east backpressure), and the resume follows. A resumed chain
+  or while none is presented, and keeps it closed until the next attempt. C then empties within the answer of the
+  response in it (three cycles for an atomic, plus any east backpressure), and the attempt follows. A resumed chain
   stops again at the next hand-over at which a response waits, and that response enters before the next resume. A
   response stream at one a cycle therefore alternates with resumes, and neither keeps the other out. A parked CAS
   waits at most until the CAS registers that were claimed before it was parked are given back, because no new CAS
@@ -624,9 +627,8 @@ header and value beat of a        C's header and operand reads     C takes only 
 successor by P5 at edge e         at its hand-over                 are done and C reads at edge e + 1 or later
 new owner's writes after a        C's read of the head's slot in   the head is freed at the hand-over edge h (atomic)
 hand-over at edge h               the hand-over cycle              or h + 1, so a new owner writes from h + 2
-returned word by C at edge p + 1  C's read of the get's slot at a   the parked flag is set at edge p, the candidate
-after a park at edge p            resume                           register loads at p + 1, so the resume reads at
-                                                                   edge p + 2 or later
+returned word by C at edge p + 1  C's read of the get's slot at a   no attempt is made in the cycle of the write, so
+after a park at edge p            resume                           the resume reads at edge p + 2 or later
 CAS word by C at edge e           C's read of the slot at a        the CAS completes and parks at edge e, so the
                                   resume                           resume reads at edge e + 2 or later
 new owner's writes after a        C's read of the head's slot at   the head stays done until the resume edge r, so a
@@ -664,7 +666,9 @@ A head whose response is transferred in cycle t wakes its successor through the 
 the select picks it in t + 1,
 the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
 of t + 3, and south_req_valid is high in t + 4. This holds for a set successor, a successor on another key, and a
-same-key successor of a head that missed and that C does not take.
+same-key successor of a head that missed and that C does not take. A head that completes in C wakes its successor
+directly in its completion cycle, which is t + 1 for a CAS that does not swap (t as defined below), so such a
+successor is picked in t + 2 and south_req_valid is high in t + 5.
 
 A same-key successor that takes its head's word is selected by C in the cycle after the head completes, whatever
 the head's type, when the east port takes the head's answer in that cycle. With the head's response transferred in
@@ -707,8 +711,8 @@ Sizes
 Flop counts at 64 entries, from the register record of a first synthesis of the RTL. That synthesis gives about
 53,400 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
 The successor forward and the parking of successors came later and are not in the table. They add per entry the
-forward next, takes forward and parked flags, and the resume candidate register, the early lane read flag and the
-returned-word write flag. Synthesis of the RTL at 56 entries now gives 12,236 registers and 56,570 cells.
+forward next and takes forward flags, and the resume candidate register, the early lane read flag, the returned-word
+write flag and the flags of the resume turn and the CAS wait. Synthesis of the RTL at 56 entries now gives 12,236 registers and 56,570 cells.
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents
