@@ -44,7 +44,7 @@ package kvs_bench_pkg;
   localparam int COUNTER_SUCCESSORS = 12;
 
   localparam int NO_TAG = -1;
-  localparam int PRINTED_FAILURES = 60;
+  localparam int PRINTED_FAILURES = 100;
 
   typedef struct packed {
     logic [5:0]   length;

@@ -57,7 +57,9 @@ package kvs_reference_pkg;
     // Every get, incr, decr and CAS takes its word from a set at P4, from the
     // operation ahead of it, or from its own first table read, so at rest
     // forwarded gets and forwarded successors add up to these two figures'
-    // difference.
+    // difference. A successor that cannot take the word at its head's
+    // hand-over takes it later and counts as a forwarded successor, unless
+    // its head missed, and then it reads the table.
     longint       word_operations;
     longint       first_reads;
 
@@ -336,10 +338,11 @@ package kvs_reference_pkg;
             answer.status = STATUS_MISS;
           end else begin
             answer.value = {448'd0, word[63:0]};
-            version.writes = 1;
+            // a CAS that does not swap writes only its slot, never the table
             if (word[63:0] == value[63:0]) begin
               next_word[63:0] = value[127:64];
               answer.status = STATUS_STORED;
+              version.writes = 1;
             end else begin
               answer.status = STATUS_NOT_SWAPPED;
             end

@@ -494,6 +494,29 @@ package kvs_tests_pkg;
     // forward run must show in the counters
     int expected_forwarded;
     int expected_successors;
+    logic [31:0] chain_tags[$];
+
+    // Counter reads at rest with forwarded gets and forwarded successors
+    // exact, as the directed cases add them up. The figures read are the
+    // base of the next read, so that a miss is reported by the read after
+    // its case alone.
+    task exact_counters();
+      reference.forwarded_known = 1;
+      reference.forwarded_exact = expected_forwarded;
+      reference.successors_known = 1;
+      reference.successors_exact = expected_successors;
+      rebase_counters();
+      reference.forwarded_known = 0;
+      reference.successors_known = 0;
+    endtask
+
+    task rebase_counters();
+      read_counters();
+      if (reference.answer_value.exists(forwarded_read) && reference.answer_value.exists(successors_read)) begin
+        expected_forwarded = reference.answer_value[forwarded_read][31:0];
+        expected_successors = reference.answer_value[successors_read][31:0];
+      end
+    endtask
 
     // until the reference has taken every beat sent so far
     task settle();
@@ -559,22 +582,27 @@ package kvs_tests_pkg;
       end
     endfunction
 
-    // One head and one successor without contention. With the head's
-    // response transferred in cycle t, the successor shows at the ports in
-    // the cycle of the interface manual's table.
-    task successor_timing(int head_opcode, int successor_opcode, bit same_key);
+    // One head and one successor without contention, at the cycle of the
+    // interface manual's latency table. t is the cycle of the head's
+    // response transfer, and for a CAS head that does not swap two cycles
+    // before its answer's east_valid, which is t + 2 for every head. Such a
+    // head completes in t + 1, so a successor that reads or writes the table
+    // behind it sends its request in t + 5 instead of t + 4.
+    task successor_timing(int head_opcode, int successor_opcode, bit same_key, bit head_swaps = 1);
       key_t head_key;
       key_t other_key;
       key_t successor_key;
       string head_name;
       string successor_name;
+      string head_label;
       string label;
       logic [511:0] operand;
+      logic [31:0] head_tag;
       logic [31:0] successor_tag;
       int unsigned since;
       int unsigned t;
       int unsigned expected;
-      bit atomic_head;
+      bit completes_in_capture;
       int index;
 
       head_key = fresh_key();
@@ -586,25 +614,41 @@ package kvs_tests_pkg;
       engine.preload(other_key, random512());
       engine.round_trip_key[head_name] = 40;
       engine.round_trip_key[key_name(other_key)] = 40;
-      atomic_head = head_opcode inside {OPCODE_INCR, OPCODE_DECR, OPCODE_CAS};
-      label = $sformatf("%s behind %s on %s", operation_name(successor_opcode), operation_name(head_opcode),
+      completes_in_capture = head_opcode == OPCODE_CAS && !head_swaps;
+      head_label = completes_in_capture ? string'("cas that does not swap") : operation_name(head_opcode);
+      label = $sformatf("%s behind %s on %s", operation_name(successor_opcode), head_label,
                         same_key ? string'("the same key") : string'("another key of its bucket"));
 
       since = cycle;
       operand = writing_operand(head_opcode, reference.words[head_name][63:0]);
-      void'(send(head_opcode, head_key, operand));
+      if (completes_in_capture) begin
+        operand = cas_operands(~reference.words[head_name][63:0], random64());
+      end
+      head_tag = send(head_opcode, head_key, operand);
       settle();
       operand = writing_operand(successor_opcode, reference.words[successor_name][63:0]);
       successor_tag = send(successor_opcode, successor_key, operand);
       wait_idle();
 
-      t = head_response(head_name, head_opcode, since);
+      if (!reference.answer_cycle.exists(head_tag)) begin
+        check_fail($sformatf("%s: the head has no answer", label), head_tag);
+        return;
+      end
+      if (completes_in_capture) begin
+        t = reference.answer_cycle[head_tag] - 2;
+      end else begin
+        t = head_response(head_name, head_opcode, since);
+      end
       if (t == 0) begin
         check_fail($sformatf("%s: the head has no response", label));
         return;
       end
+      if (reference.answer_cycle[head_tag] != t + 2) begin
+        check_fail($sformatf("%s: the head answered in cycle t + %0d, expected t + 2 (t = %0d)", label,
+                             int'(reference.answer_cycle[head_tag]) - int'(t), t), head_tag);
+      end
       if (same_key && successor_opcode == OPCODE_GET) begin
-        expected = t + (atomic_head ? 4 : 3);
+        expected = t + 3;
         expected_successors++;
         if (engine.request_count(head_name, 0, t) != 0) begin
           check_fail($sformatf("%s read the table instead of taking the head's word", label), successor_tag);
@@ -618,11 +662,13 @@ package kvs_tests_pkg;
         return;
       end
       if (same_key && successor_opcode != OPCODE_SET) begin
-        expected = t + (atomic_head ? 9 : 8);
+        expected = t + 8;
         expected_successors++;
         if (engine.request_count(head_name, 0, t) != 0) begin
           check_fail($sformatf("%s read the table instead of taking the head's word", label), successor_tag);
         end
+      end else if (completes_in_capture) begin
+        expected = t + 5;
       end else begin
         expected = t + 4;
       end
@@ -631,9 +677,24 @@ package kvs_tests_pkg;
         check_fail($sformatf("%s sent no table request", label), successor_tag);
       end else if (engine.requests[index].presented != expected) begin
         check_fail($sformatf("%s: table %s presented in cycle t + %0d, expected t + %0d (t = %0d)", label,
-                             engine.requests[index].write ? "write" : "read", int'(engine.requests[index].presented) - int'(t), expected - t, t),
+                             engine.requests[index].write ? string'("write") : string'("read"), int'(engine.requests[index].presented) - int'(t), expected - t, t),
                    successor_tag);
       end
+    endtask
+
+    // Every successor of the latency table behind one kind of head. A get
+    // behind a set on its key is a forwarded get and never its successor.
+    task successor_row(int head_opcode, bit head_swaps);
+      if (head_opcode != OPCODE_SET) begin
+        successor_timing(head_opcode, OPCODE_GET, 1, head_swaps);
+      end
+      successor_timing(head_opcode, OPCODE_INCR, 1, head_swaps);
+      successor_timing(head_opcode, OPCODE_DECR, 1, head_swaps);
+      successor_timing(head_opcode, OPCODE_CAS, 1, head_swaps);
+      successor_timing(head_opcode, OPCODE_SET, 1, head_swaps);
+      successor_timing(head_opcode, OPCODE_GET, 0, head_swaps);
+      successor_timing(head_opcode, OPCODE_INCR, 0, head_swaps);
+      successor_timing(head_opcode, OPCODE_SET, 0, head_swaps);
     endtask
 
     // a chain of gets behind a head on one key
@@ -719,14 +780,22 @@ package kvs_tests_pkg;
       expected_successors += length;
     endtask
 
-    // A response of another key presented while a chain hands its word
-    // along ends the chain at the next hand-over: that successor reads the
-    // table, and the response waits for at most the answers of the head and
-    // of one successor. Eight cycles leave room for the turn of the east
-    // register and the ready flop.
-    task interrupted_chain_case(int length, int delay);
+    // Responses of other keys presented while a chain of gets hands its word
+    // along stop the chain at the next hand-over. The successor there waits
+    // and takes the word later without a table request, so only the head
+    // reads the table. A response waits at most for the answers of the head
+    // and of one successor in the capture register. Eight cycles leave room
+    // for the turn of the east register and the ready flop. The first
+    // response is presented delay cycles after the head's, and count - 1
+    // more follow spacing cycles apart. With errors, every other one of them
+    // is an error, retried, as in the model's case of a resume overtaken by
+    // responses.
+    task interrupted_chain_case(int length, int delay, int count = 1, int spacing = 0, bit errors = 0);
+      int unsigned last_chain;
+      int unsigned last_other;
       key_t key;
       key_t other_key;
+      key_t others[$];
       string name;
       string other_name;
       int unsigned since;
@@ -734,40 +803,76 @@ package kvs_tests_pkg;
       int reads;
 
       key = fresh_key();
-      other_key = fresh_key_in_bucket((bucket_of(key, reference.seed) + 256) % 512);
       name = key_name(key);
-      other_name = key_name(other_key);
-      engine.preload(key, random512());
-      engine.preload(other_key, random512());
+      engine.preload(key, distinct_lanes());
       engine.hold_key[name] = 1;
-      engine.hold_key[other_name] = 1;
+      for (int i = 0; i < count; i++) begin
+        other_key = fresh_key_in_bucket((bucket_of(key, reference.seed) + 256 + 17 * i) % 512);
+        engine.preload(other_key, random512());
+        engine.hold_key[key_name(other_key)] = 1;
+        if (errors && i % 2 == 0) begin
+          engine.add_error_rule(other_key, 0, 1);
+        end
+        others.push_back(other_key);
+      end
       since = cycle;
       void'(send(OPCODE_GET, key));
+      chain_tags.delete();
       repeat (length) begin
-        void'(send(OPCODE_GET, key));
+        chain_tags.push_back(send(OPCODE_GET, key));
       end
-      void'(send(OPCODE_GET, other_key));
+      foreach (others[i]) begin
+        void'(send(OPCODE_GET, others[i]));
+      end
       settle();
-      wait_request(other_name);
+      wait_owed(count + 1);
       wait_cycles(8);
       start = cycle;
       engine.release_key(name, start + 2);
-      engine.release_key(other_name, start + 2 + delay);
+      foreach (others[i]) begin
+        engine.release_key(key_name(others[i]), start + 2 + delay + spacing * i);
+      end
       response_wait_limit = 8;
       wait_idle();
       response_wait_limit = 0;
 
       reads = engine.request_count(name, 0, since);
-      if (reads != 2) begin
-        check_fail($sformatf("a chain of %0d gets met a waiting response %0d cycles after its head's: %0d table reads, expected 2 (the head and the successor at the next hand-over)",
-                             length, delay, reads));
+      if (reads != 1) begin
+        check_fail($sformatf("a chain of %0d gets met %0d waiting responses, the first %0d cycles after its head's: %0d table reads, expected the head's alone",
+                             length, count, delay, reads));
+        show_key_history(name);
       end
+      other_name = key_name(others[0]);
       foreach (engine.responses[i]) begin
-        if (engine.responses[i].key == other_name && engine.responses[i].transferred == engine.responses[i].presented) begin
-          check_fail("the response of another key was taken at once, so no chain held south_rsp_ready low");
+        if (engine.responses[i].key == other_name) begin
+          if (engine.responses[i].transferred == engine.responses[i].presented) begin
+            check_fail("the response of another key was taken at once, so no chain held south_rsp_ready low");
+          end
+          break;
         end
       end
-      expected_successors += length - 1;
+
+      // responses and resumes alternate, so a stream of twice as many
+      // responses as the chain has gets does not keep the chain out
+      if (count >= 2 * length) begin
+        last_chain = 0;
+        foreach (chain_tags[i]) begin
+          if (reference.answer_cycle.exists(chain_tags[i]) && reference.answer_cycle[chain_tags[i]] > last_chain) begin
+            last_chain = reference.answer_cycle[chain_tags[i]];
+          end
+        end
+        last_other = 0;
+        foreach (others[i]) begin
+          if (first_response_cycle(key_name(others[i])) > last_other) begin
+            last_other = first_response_cycle(key_name(others[i]));
+          end
+        end
+        if (last_chain >= last_other) begin
+          check_fail($sformatf("a chain of %0d gets answered its last get in cycle %0d, after a stream of %0d responses of other keys ended (cycle %0d)",
+                               length, last_chain, count, last_other));
+        end
+      end
+      expected_successors += length;
     endtask
 
     // Responses to other keys, presented one after another while a head with
@@ -934,9 +1039,10 @@ package kvs_tests_pkg;
       expected_successors += 3;
     endtask
 
-    // a get that misses hands the miss along: gets and atomics behind it
-    // answer miss without a table request
-    task miss_chain_case();
+    // A get or an atomic that misses hands the miss along, so the gets and
+    // atomics behind it answer miss without a table request. A get right behind the
+    // head answers in t + 3.
+    task miss_chain_case(int head_opcode = OPCODE_GET, int first_opcode = OPCODE_GET);
       key_t key;
       string name;
       int opcodes[7] = '{OPCODE_GET, OPCODE_GET, OPCODE_INCR, OPCODE_GET, OPCODE_DECR, OPCODE_CAS, OPCODE_GET};
@@ -948,27 +1054,29 @@ package kvs_tests_pkg;
       name = key_name(key);
       engine.round_trip_key[name] = 40;
       since = cycle;
-      tags.push_back(send(OPCODE_GET, key));
+      tags.push_back(send(head_opcode, key, writing_operand(head_opcode, random64())));
+      tags.push_back(send(first_opcode, key, writing_operand(first_opcode, random64())));
       foreach (opcodes[i]) begin
         tags.push_back(send(opcodes[i], key, writing_operand(opcodes[i], random64())));
       end
       wait_idle();
 
       if (engine.request_count(name, 0, since) != 1 || engine.request_count(name, 1, since) != 0) begin
-        check_fail($sformatf("a get miss and %0d operations behind it: %0d table reads and %0d writes, expected the head's read alone",
-                             $size(opcodes), engine.request_count(name, 0, since), engine.request_count(name, 1, since)));
+        check_fail($sformatf("a %s miss and %0d operations behind it: %0d table reads and %0d writes, expected the head's read alone",
+                             operation_name(head_opcode), tags.size() - 1, engine.request_count(name, 0, since), engine.request_count(name, 1, since)));
+        show_key_history(name);
       end
       foreach (tags[i]) begin
         if (!reference.answer_status.exists(tags[i]) || reference.answer_status[tags[i]] != STATUS_MISS) begin
-          check_fail($sformatf("operation %0d behind a get miss did not answer miss", i), tags[i]);
+          check_fail($sformatf("operation %0d behind a %s miss did not answer miss", i, operation_name(head_opcode)), tags[i]);
         end
       end
       t = head_response(name, OPCODE_GET, since);
-      if (reference.answer_cycle.exists(tags[1]) && reference.answer_cycle[tags[1]] != t + 3) begin
-        check_fail($sformatf("get successor of a get miss answered in cycle t + %0d, expected t + 3 (t = %0d)",
+      if (first_opcode == OPCODE_GET && reference.answer_cycle.exists(tags[1]) && reference.answer_cycle[tags[1]] != t + 3) begin
+        check_fail($sformatf("get successor of a %s miss answered in cycle t + %0d, expected t + 3 (t = %0d)", operation_name(head_opcode),
                              int'(reference.answer_cycle[tags[1]]) - int'(t), t), tags[1]);
       end
-      expected_successors += $size(opcodes);
+      expected_successors += tags.size() - 1;
     endtask
 
     // A head answered with engine error leaves no word: its successor reads
@@ -1029,7 +1137,10 @@ package kvs_tests_pkg;
     // A chain of atomics and gets on one key hands its word along while sets
     // on other keys write their value beats in P5, gets forwarded from them
     // read in P5, and set successors on other keys are read by the station
-    // for their table writes. Responses of those keys that wait end the chain.
+    // for their table writes. Responses of those keys that wait stop the
+    // chain, and the successor there takes the word later, so no operation of
+    // the chain reads the table. Each get behind a set on a fresh key is a
+    // forwarded get.
     int hand_over_reads;
     int hand_over_operations;
 
@@ -1083,8 +1194,15 @@ package kvs_tests_pkg;
         void'(send(OPCODE_GET, other));
       end
       wait_idle();
+      if (engine.request_count(name, 0, since) != 0) begin
+        check_fail($sformatf("a chain of six operations behind a set, released %0d cycles on, sent %0d table reads, expected none",
+                             offset, engine.request_count(name, 0, since)));
+        show_key_history(name);
+      end
       hand_over_reads += engine.request_count(name, 0, since);
       hand_over_operations += 6;
+      expected_successors += 6;
+      expected_forwarded += 30;
     endtask
 
     // An operation in P4 in the cycle in which a successor that C took
@@ -1129,6 +1247,331 @@ package kvs_tests_pkg;
                same_key ? string'("on the same key") : string'("on another key of the bucket"), smallest(reached), largest(reached));
     endtask
 
+    // A get linked behind a CAS that does not swap while the CAS is in the
+    // capture register after its read hit in cycle r. Its compare is in
+    // r + 2, and its answer leaves C in r + 3, so t = r + 2. A get linked in
+    // P4 by r + 1 is taken when the CAS completes and answers in t + 3, the
+    // gets behind it one a cycle after. One linked in r + 2 takes the word
+    // later. One in P4 in r + 3, when the CAS completes, is a new chain head
+    // and reads the table. The offset places r against the first get's beat
+    // one c, whose P4 cycle is c + 5.
+    task capture_link_point(int offset);
+      key_t key;
+      string name;
+      logic [511:0] word;
+      logic [31:0] cas_tag;
+      logic [31:0] tags[$];
+      int unsigned since;
+      int unsigned r;
+      int unsigned t;
+      int link;
+      int reads;
+
+      key = fresh_key();
+      name = key_name(key);
+      word = distinct_lanes();
+      engine.preload(key, word);
+      engine.hold_key[name] = 1;
+      engine.round_trip_key[name] = 20;
+      since = cycle;
+      cas_tag = send(OPCODE_CAS, key, cas_operands(~word[63:0], random64()));
+      wait_request(name);
+      settle();
+      wait_cycles(4);
+      release_against_next_beat(name, offset, 0);
+      for (int i = 0; i < 4; i++) begin
+        tags.push_back(send(OPCODE_GET, key));
+      end
+      wait_idle();
+
+      r = first_response_cycle(name);
+      link = int'(reference.beat_one_cycle[tags[0]]) + 5 - int'(r);
+      reads = engine.request_count(name, 0, since);
+      if (!reference.answer_cycle.exists(cas_tag) || reference.answer_cycle[cas_tag] != r + 4) begin
+        check_fail($sformatf("cas that does not swap, read response in cycle r = %0d: answered in cycle r + %0d, expected r + 4", r,
+                             int'(reference.answer_cycle[cas_tag]) - int'(r)), cas_tag);
+      end
+      t = reference.answer_cycle[cas_tag] - 2;
+      if (link <= 2) begin
+        if (reads != 1) begin
+          check_fail($sformatf("gets linked behind a cas in the capture register (P4 in cycle r + %0d): %0d table reads, expected the cas's alone",
+                               link, reads), tags[0]);
+          show_key_history(name);
+        end
+        expected_successors += 4;
+      end else begin
+        if (reads != 2) begin
+          check_fail($sformatf("gets behind a cas that completes in P4 cycle r + %0d of the first: %0d table reads, expected 2", link, reads), tags[0]);
+          show_key_history(name);
+        end
+        expected_successors += 3;
+      end
+      if (link <= 1) begin
+        foreach (tags[i]) begin
+          if (reference.answer_cycle.exists(tags[i]) && reference.answer_cycle[tags[i]] != t + 3 + i) begin
+            check_fail($sformatf("get %0d linked behind a cas in the capture register (P4 in cycle r + %0d) answered in cycle t + %0d, expected t + %0d (t = %0d)",
+                                 i + 1, link, int'(reference.answer_cycle[tags[i]]) - int'(t), 3 + i, t), tags[i]);
+            break;
+          end
+        end
+      end
+      reached.push_back(link);
+    endtask
+
+    task capture_link_sweep();
+      reached.delete();
+      for (int offset = 1; offset <= 9; offset++) begin
+        capture_link_point(offset);
+        exact_counters();
+      end
+      $display("BENCH forward: gets linked behind a cas in the capture register, P4 from r + %0d to r + %0d", smallest(reached), largest(reached));
+    endtask
+
+    // A get stream one a cycle behind a CAS successor that does not swap,
+    // which C takes from a set head whose response is transferred in cycle
+    // t. The CAS is in C from t + 2 to t + 4, and its answer leaves in t + 4.
+    // A get linked in P4 in t + 3 is loaded by P5 at the edge of that
+    // hand-over, and every get behind it is linked one cycle before the
+    // hand-over of the get ahead. Each one is taken there, so the gets answer
+    // one a cycle from t + 6, three cycles after the CAS's own t. One in P4
+    // in t + 4 finds the CAS completing and is a new chain head.
+    task capture_stream_point(int offset, int length);
+      key_t key;
+      string name;
+      logic [511:0] word;
+      logic [31:0] cas_tag;
+      logic [31:0] tags[$];
+      int unsigned since;
+      int unsigned t;
+      int link;
+      int reads;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, random512());
+      engine.hold_key[name] = 1;
+      engine.round_trip_key[name] = 20;
+      word = distinct_lanes();
+      since = cycle;
+      void'(send(OPCODE_SET, key, word));
+      cas_tag = send(OPCODE_CAS, key, cas_operands(~word[63:0], random64()));
+      wait_request(name);
+      settle();
+      wait_cycles(4);
+      release_against_next_beat(name, offset, 0);
+      for (int i = 0; i < length; i++) begin
+        tags.push_back(send(OPCODE_GET, key));
+      end
+      wait_idle();
+
+      t = first_response_cycle(name);
+      link = int'(reference.beat_one_cycle[tags[0]]) + 5 - int'(t);
+      reads = engine.request_count(name, 0, since);
+      if (!reference.answer_cycle.exists(cas_tag) || reference.answer_cycle[cas_tag] != t + 5) begin
+        check_fail($sformatf("cas that does not swap behind a set: answered in cycle t + %0d, expected t + 5 (t = %0d)",
+                             int'(reference.answer_cycle[cas_tag]) - int'(t), t), cas_tag);
+      end
+      if (link <= 3) begin
+        if (reads != 0) begin
+          check_fail($sformatf("a get stream linked behind a cas in the capture register (P4 in cycle t + %0d): %0d table reads, expected none",
+                               link, reads), tags[0]);
+          show_key_history(name);
+        end
+        foreach (tags[i]) begin
+          if (reference.answer_cycle.exists(tags[i]) && reference.answer_cycle[tags[i]] != t + 6 + i) begin
+            check_fail($sformatf("get %0d of a stream linked behind a cas in the capture register (P4 in cycle t + %0d) answered in cycle t + %0d, expected t + %0d (t = %0d)",
+                                 i + 1, link, int'(reference.answer_cycle[tags[i]]) - int'(t), 6 + i, t), tags[i]);
+            break;
+          end
+        end
+        expected_successors += length + 1;
+      end else begin
+        if (reads != 1) begin
+          check_fail($sformatf("a get stream behind a cas that completes in P4 cycle t + %0d of the first get: %0d table reads, expected 1", link, reads),
+                     tags[0]);
+          show_key_history(name);
+        end
+        expected_successors += length;
+      end
+      reached.push_back(link);
+    endtask
+
+    task capture_stream_sweep();
+      reached.delete();
+      for (int offset = 0; offset <= 6; offset++) begin
+        capture_stream_point(offset, 12);
+        exact_counters();
+      end
+      $display("BENCH forward: get streams behind a cas in the capture register, P4 of the first from t + %0d to t + %0d", smallest(reached),
+               largest(reached));
+    endtask
+
+    // An atomic successor linked just before its head's response in cycle
+    // t. Linked in P4 in t - 1, its value beat is written at the edge of the
+    // hand-over in t + 1, and it is taken there, so its write comes in t + 8
+    // as from any linked atomic. In P4 in t it is a new chain head.
+    task atomic_link_point(int successor_opcode, int offset);
+      key_t key;
+      string name;
+      logic [511:0] operand;
+      logic [31:0] tag;
+      int unsigned since;
+      int unsigned t;
+      int link;
+      int index;
+
+      key = fresh_key();
+      name = key_name(key);
+      engine.preload(key, distinct_lanes());
+      engine.hold_key[name] = 1;
+      engine.round_trip_key[name] = 20;
+      since = cycle;
+      void'(send(OPCODE_GET, key));
+      wait_request(name);
+      settle();
+      wait_cycles(4);
+      operand = writing_operand(successor_opcode, reference.words[name][63:0]);
+      release_against_next_beat(name, offset, 0);
+      tag = send(successor_opcode, key, operand);
+      wait_idle();
+
+      t = first_response_cycle(name);
+      link = int'(reference.beat_one_cycle[tag]) + 5 - int'(t);
+      if (link <= -1) begin
+        index = engine.first_request_after(name, t);
+        if (engine.request_count(name, 0, t) != 0) begin
+          check_fail($sformatf("%s linked behind a get in P4 cycle t + %0d read the table instead of taking the head's word", operation_name(successor_opcode),
+                               link), tag);
+        end
+        if (index < 0) begin
+          check_fail($sformatf("%s linked behind a get in P4 cycle t + %0d sent no table write", operation_name(successor_opcode), link), tag);
+        end else if (engine.requests[index].presented != t + 8) begin
+          check_fail($sformatf("%s linked behind a get in P4 cycle t + %0d: table write presented in cycle t + %0d, expected t + 8 (t = %0d)",
+                               operation_name(successor_opcode), link, int'(engine.requests[index].presented) - int'(t), t), tag);
+        end
+        expected_successors++;
+      end
+      reached.push_back(link);
+    endtask
+
+    task atomic_link_sweep(int successor_opcode);
+      reached.delete();
+      for (int offset = 4; offset <= 9; offset++) begin
+        atomic_link_point(successor_opcode, offset);
+        exact_counters();
+      end
+      $display("BENCH forward: %s linked behind a get, P4 from t + %0d to t + %0d", operation_name(successor_opcode), smallest(reached), largest(reached));
+    endtask
+
+    // Hand-overs at every station entry. Held gets on buckets of their own
+    // take the entries below, so that a get head takes entry k with its get
+    // successor in k + 1. An incr on another key, whose read response comes
+    // the cycle before the head's, holds the capture register, so the head's
+    // response waits in the skid entry and must still hand its word on. Then
+    // a get head in entry k takes an incr successor in entry k + 1 linked in
+    // P4 in t - 1, whose value beat P5 writes at the hand-over edge, and
+    // whose write must come in t + 8.
+    int unsigned entry_base;
+
+    function key_t entry_key(int slot, logic [511:0] word);
+      key_t key;
+      key = fresh_key_in_bucket((entry_base + 1 + 2 * slot) % 512);
+      engine.preload(key, word);
+      engine.hold_key[key_name(key)] = 1;
+      engine.round_trip_key[key_name(key)] = 8;
+      return key;
+    endfunction
+
+    task entry_hand_over_round(int entry);
+      key_t key;
+      key_t head_key;
+      key_t busy_key;
+      string name;
+      logic [511:0] operand;
+      logic [31:0] tags[$];
+      logic [31:0] tag;
+      int unsigned since;
+      int unsigned t;
+      int link;
+      int index;
+
+      entry_base = random_below(512);
+      for (int i = 0; i < entry; i++) begin
+        key = fresh_key_in_bucket((entry_base + 2 * i) % 512);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        void'(send(OPCODE_GET, key));
+      end
+      settle();
+      wait_owed(entry);
+
+      // head response in the skid entry
+      head_key = entry_key(0, distinct_lanes());
+      busy_key = entry_key(1, random512());
+      name = key_name(head_key);
+      since = cycle;
+      tags.push_back(send(OPCODE_GET, head_key));
+      tags.push_back(send(OPCODE_GET, head_key));
+      operand = delta_operand(random_below(1000));
+      tags.push_back(send(OPCODE_INCR, busy_key, operand));
+      settle();
+      wait_owed(entry + 2);
+      wait_cycles(4);
+      engine.release_key(key_name(busy_key), cycle + 2);
+      engine.release_key(name, cycle + 3);
+      foreach (tags[i]) begin
+        wait_answer(tags[i]);
+      end
+      if (engine.request_count(name, 0, since) != 1) begin
+        check_fail($sformatf("a get head in entry %0d whose response waited in the skid entry: %0d table reads on its key, expected its own alone",
+                             entry, engine.request_count(name, 0, since)), tags[1]);
+        show_key_history(name);
+      end
+      expected_successors++;
+
+      // atomic successor loaded at the hand-over edge
+      head_key = entry_key(2, distinct_lanes());
+      name = key_name(head_key);
+      since = cycle;
+      tags.delete();
+      tags.push_back(send(OPCODE_GET, head_key));
+      settle();
+      wait_owed(entry + 1);
+      wait_cycles(4);
+      operand = writing_operand(OPCODE_INCR, reference.words[name][63:0]);
+      release_against_next_beat(name, 6, 0);
+      tag = send(OPCODE_INCR, head_key, operand);
+      tags.push_back(tag);
+      foreach (tags[i]) begin
+        wait_answer(tags[i]);
+      end
+      t = first_response_cycle(name);
+      link = int'(reference.beat_one_cycle[tag]) + 5 - int'(t);
+      if (link <= -1) begin
+        index = engine.first_request_after(name, t);
+        if (engine.request_count(name, 0, t) != 0) begin
+          check_fail($sformatf("incr in entry %0d linked in P4 cycle t + %0d read the table instead of taking the head's word", entry + 1, link), tag);
+        end else if (index < 0 || engine.requests[index].presented != t + 8) begin
+          check_fail($sformatf("incr in entry %0d linked in P4 cycle t + %0d: table write presented in cycle t + %0d, expected t + 8 (t = %0d)", entry + 1,
+                               link, index < 0 ? -1 : int'(engine.requests[index].presented) - int'(t), t), tag);
+        end
+        expected_successors++;
+      end
+      reached.push_back(link);
+      engine.release_all(cycle + 1);
+      wait_idle();
+    endtask
+
+    task entry_hand_over_sweep();
+      reached.delete();
+      for (int entry = 0; entry < ENTRIES - 2; entry++) begin
+        entry_hand_over_round(entry);
+      end
+      $display("BENCH forward: hand-overs from a skid entry and to a successor loaded at the hand-over edge in entries 0 to %0d, P4 of the incr from t + %0d to t + %0d",
+               ENTRIES - 2, smallest(reached), largest(reached));
+      exact_counters();
+    endtask
+
     task test_forward();
       forwarded_get_case(0);
       forwarded_get_case(1);
@@ -1137,23 +1580,14 @@ package kvs_tests_pkg;
       $display("FIGURE fwd_get_cycles %0d", largest(latencies));
       expected_forwarded = 4;
 
-      // successor selection at the ports
-      successor_timing(OPCODE_GET, OPCODE_GET, 1);
-      successor_timing(OPCODE_GET, OPCODE_SET, 1);
-      successor_timing(OPCODE_GET, OPCODE_INCR, 1);
-      successor_timing(OPCODE_GET, OPCODE_DECR, 1);
-      successor_timing(OPCODE_GET, OPCODE_CAS, 1);
-      successor_timing(OPCODE_GET, OPCODE_GET, 0);
-      successor_timing(OPCODE_GET, OPCODE_INCR, 0);
-      successor_timing(OPCODE_SET, OPCODE_INCR, 1);
-      successor_timing(OPCODE_SET, OPCODE_CAS, 1);
-      successor_timing(OPCODE_SET, OPCODE_SET, 1);
-      successor_timing(OPCODE_SET, OPCODE_GET, 0);
-      successor_timing(OPCODE_INCR, OPCODE_GET, 1);
-      successor_timing(OPCODE_CAS, OPCODE_GET, 1);
-      successor_timing(OPCODE_DECR, OPCODE_INCR, 1);
-      successor_timing(OPCODE_INCR, OPCODE_CAS, 1);
-      successor_timing(OPCODE_INCR, OPCODE_SET, 1);
+      // successor selection at the ports, behind every kind of head
+      successor_row(OPCODE_GET, 1);
+      successor_row(OPCODE_SET, 1);
+      successor_row(OPCODE_INCR, 1);
+      successor_row(OPCODE_DECR, 1);
+      successor_row(OPCODE_CAS, 1);
+      successor_row(OPCODE_CAS, 0);
+      exact_counters();
 
       // chains on one key
       get_chain_case(OPCODE_GET);
@@ -1162,20 +1596,71 @@ package kvs_tests_pkg;
       expected_successors += 12;
       expected_forwarded += 6;
       hot_chain_case(20);
-      interrupted_chain_case(20, 8);
       response_rate_case(20);
       cas_word_case();
       incr_word_case();
       miss_chain_case();
       failed_head_case();
+      exact_counters();
+      miss_chain_case(OPCODE_INCR, OPCODE_INCR);
+      exact_counters();
+      miss_chain_case(OPCODE_CAS, OPCODE_CAS);
+      exact_counters();
 
-      reference.forwarded_known = 1;
-      reference.forwarded_exact = expected_forwarded;
-      reference.successors_known = 1;
-      reference.successors_exact = expected_successors;
-      read_counters();
-      reference.forwarded_known = 0;
-      reference.successors_known = 0;
+      // chains that meet waiting responses of other keys
+      interrupted_chain_case(20, 8);
+      exact_counters();
+      interrupted_chain_case(20, 1);
+      exact_counters();
+      interrupted_chain_case(20, 2);
+      exact_counters();
+      interrupted_chain_case(20, 3, 4, 5);
+      exact_counters();
+      interrupted_chain_case(8, 1, 16, 1);
+      exact_counters();
+
+      // the model's resume overtaken by responses, errors among them
+      interrupted_chain_case(8, 1, 16, 1, 1);
+      exact_counters();
+      interrupted_chain_case(3, 1, 12, 1, 1);
+      exact_counters();
+
+      // successors linked late, and a CAS that completes in the capture register
+      capture_link_sweep();
+      capture_stream_sweep();
+      atomic_link_sweep(OPCODE_INCR);
+      atomic_link_sweep(OPCODE_CAS);
+
+      // CAS successors against held CAS registers
+      cas_register_case(OPCODE_GET, 1, 4);
+      exact_counters();
+      cas_register_case(OPCODE_SET, 1, 4);
+      exact_counters();
+      cas_register_case(OPCODE_INCR, 1, 4);
+      exact_counters();
+      cas_register_case(OPCODE_DECR, 1, 3);
+      exact_counters();
+      cas_register_case(OPCODE_CAS, 0, 3);
+      exact_counters();
+      cas_register_case(OPCODE_CAS, 1, 3);
+      exact_counters();
+      cas_register_case(OPCODE_GET, 1, 3);
+      exact_counters();
+      cas_register_case(OPCODE_SET, 1, 2);
+      exact_counters();
+      cas_register_case(OPCODE_GET, 1, 2);
+      exact_counters();
+      cas_register_case(OPCODE_CAS, 0, 1);
+      exact_counters();
+      cas_register_case(OPCODE_CAS, 1, 1);
+      exact_counters();
+      cas_register_case(OPCODE_GET, 1, 4, 8);
+      exact_counters();
+      cas_register_case(OPCODE_SET, 1, 4, 8);
+      exact_counters();
+
+      // hand-overs at every entry
+      entry_hand_over_sweep();
 
       // completions in the capture register against P4
       engine.round_trip_low = 30;
@@ -1186,6 +1671,7 @@ package kvs_tests_pkg;
       capture_completion_sweep(OPCODE_INCR, 1);
       engine.round_trip_low = ROUND_TRIP;
       engine.round_trip_high = ROUND_TRIP;
+      rebase_counters();
 
       // hand-overs against the value ports
       hand_over_reads = 0;
@@ -1195,7 +1681,7 @@ package kvs_tests_pkg;
       end
       $display("BENCH forward: %0d of %0d chain operations took their head's word against value port traffic", hand_over_operations - hand_over_reads,
                hand_over_operations);
-      read_counters();
+      exact_counters();
     endtask
 
     // review: a directed case for each finding of the design review that the
@@ -1368,6 +1854,86 @@ package kvs_tests_pkg;
     task value_beat_sweep(int successor_opcode);
       for (int offset = -3; offset <= 3; offset++) begin
         value_beat_point(successor_opcode, offset);
+      end
+    endtask
+
+    // A set's value beat reaches P5 in the cycle in which the capture
+    // register writes a returned word into a slot. With the head of a chain
+    // of gets answered in cycle t, the set's value beat transferred in cycle
+    // t - offset is in P5 in t + 6 - offset. A response of another key
+    // presented in t + park, while the chain holds south_rsp_ready low,
+    // parks the successor at the hand-over in t + park + 1, and C writes the
+    // word of the get ahead of it into that get's slot in the next cycle.
+    // The parked get takes the word from there, so a lost returned word shows
+    // in its answer, and the get behind the set is forwarded from its slot,
+    // so a lost value beat shows in that answer. Without park the other
+    // response comes after the chain.
+    task value_write_point(int offset, int park);
+      key_t key;
+      key_t other_key;
+      key_t set_key;
+      string name;
+      logic [511:0] value;
+      logic [31:0] get_tag;
+      int unsigned since;
+      int bucket;
+
+      key = fresh_key();
+      name = key_name(key);
+      bucket = bucket_of(key, reference.seed);
+      engine.preload(key, distinct_lanes());
+      engine.hold_key[name] = 1;
+      other_key = fresh_key_in_bucket((bucket + 256) % 512);
+      engine.preload(other_key, random512());
+      engine.hold_key[key_name(other_key)] = 1;
+      set_key = fresh_key_in_bucket((bucket + 128) % 512);
+      engine.preload(set_key, random512());
+      engine.round_trip_key[key_name(set_key)] = 40;
+      since = cycle;
+      chain_tags.delete();
+      for (int i = 0; i < 5; i++) begin
+        chain_tags.push_back(send(OPCODE_GET, key));
+      end
+      void'(send(OPCODE_GET, other_key));
+      settle();
+      wait_owed(2);
+      wait_cycles(4);
+      if (park > 0) begin
+        engine.release_key(key_name(other_key), longint'(cycle) + 2 + offset + park);
+      end
+      release_against_next_beat(name, offset, 1);
+      value = distinct_lanes();
+      void'(send(OPCODE_SET, set_key, value));
+      get_tag = send(OPCODE_GET, set_key);
+      wait_answer(get_tag);
+      foreach (chain_tags[i]) begin
+        wait_answer(chain_tags[i]);
+      end
+      if (park == 0) begin
+        engine.release_key(key_name(other_key), cycle + 1);
+      end
+      wait_idle();
+
+      if (engine.request_count(name, 0, since) != 1) begin
+        check_fail($sformatf("a chain of 4 gets against a value beat due in P5 in cycle t + %0d, with a response waiting from t + %0d: %0d table reads, expected the head's alone",
+                             6 - offset, park, engine.request_count(name, 0, since)));
+        show_key_history(name);
+      end
+      if (!reference.answer_value.exists(get_tag) || reference.answer_value[get_tag] != value) begin
+        check_fail($sformatf("the get behind a set whose value beat was due in P5 in cycle t + %0d did not answer the set's value", 6 - offset),
+                   get_tag);
+      end
+      expected_successors += 4;
+      expected_forwarded++;
+    endtask
+
+    task value_write_sweep();
+      rebase_counters();
+      for (int offset = 0; offset <= 7; offset++) begin
+        for (int park = 0; park <= 3; park++) begin
+          value_write_point(offset, park);
+          exact_counters();
+        end
       end
     endtask
 
@@ -1573,6 +2139,9 @@ package kvs_tests_pkg;
       value_beat_sweep(OPCODE_GET);
       value_beat_sweep(OPCODE_INCR);
 
+      // value beat against the returned words that the capture register writes
+      value_write_sweep();
+
       // finding 8: missing and extra value beats
       framing_case();
 
@@ -1677,6 +2246,261 @@ package kvs_tests_pkg;
       end
     endtask
 
+    // A CAS successor at a hand-over while CAS operations on other keys hold
+    // CAS registers between their table read and their answer. With two
+    // registers free it takes the word at once and writes in t + 8. With
+    // fewer it takes the word later, when two are free again after the
+    // answers of the holders, and in either case without a table read.
+    // Until two registers are free it waits. south_rsp_ready is then high in
+    // the two cycles after each attempt, and from then on low until the next
+    // attempt once a response has been transferred, or while none is
+    // presented. An attempt is seen at the pins only as a low cycle before a
+    // run of high cycles, so a high cycle without a presented response is one
+    // of the first two of its run, and after a transfer the pin is low in the
+    // next cycle, or in the one after when the transfer opens its run. Each
+    // response presented meanwhile is taken within eight cycles, the answer
+    // of a CAS in the capture register and the attempt that follows. With
+    // extras, more CAS operations on other keys wait for a register, and no
+    // CAS table read starts while the CAS successor waits, so it finds two
+    // registers free once two holders have answered.
+    task cas_register_case(int head_opcode, bit head_swaps, int holders, int extras = 0);
+      key_t key;
+      key_t holder;
+      key_t holder_keys[$];
+      string name;
+      string label;
+      logic [511:0] word;
+      logic [511:0] operand;
+      logic [31:0] head_tag;
+      logic [31:0] cas_tag;
+      logic [31:0] holder_tags[$];
+      key_t extra_keys[$];
+      logic [63:0] compare;
+      logic [63:0] swap;
+      int index;
+      int unsigned since;
+      int unsigned t;
+      int unsigned freed;
+      int writes[$];
+      int bucket;
+      bit parked_case;
+      bit presented;
+      bit transfer;
+      int high_without_response;
+      int high_after_transfer;
+      int unsigned first_without_response;
+      int unsigned first_after_transfer;
+      int unsigned trace_start;
+      string ready_trace;
+      string valid_trace;
+      int turns;
+
+      key = fresh_key();
+      name = key_name(key);
+      bucket = bucket_of(key, reference.seed);
+      word = distinct_lanes();
+      engine.preload(key, word);
+      engine.hold_key[name] = 1;
+      engine.round_trip_key[name] = 20;
+      label = $sformatf("cas behind %s%s with %0d CAS registers held by other keys and %0d CAS waiting", operation_name(head_opcode),
+                        head_opcode == OPCODE_CAS && !head_swaps ? string'(" that does not swap") : string'(""), holders, extras);
+      // A CAS head gives its own register back at its answer, in the cycle of
+      // the hand-over, so the cases behind one hold one or three registers
+      // and never leave the count of free ones to that cycle.
+      parked_case = holders > CAS_REGISTERS - 2;
+
+      since = cycle;
+      operand = writing_operand(head_opcode, word[63:0]);
+      if (head_opcode == OPCODE_CAS && !head_swaps) begin
+        operand = cas_operands(~word[63:0], random64());
+      end
+      head_tag = send(head_opcode, key, operand);
+      settle();
+      cas_tag = send(OPCODE_CAS, key, cas_operands(reference.words[name][63:0], random64()));
+      for (int i = 0; i < holders; i++) begin
+        holder = fresh_key_in_bucket((bucket + 64 * (i + 1)) % 512);
+        engine.preload(holder, random512());
+        engine.hold_key[key_name(holder)] = 1;
+        engine.round_trip_key[key_name(holder)] = 20;
+        holder_keys.push_back(holder);
+        compare = random64();
+        swap = random64();
+        holder_tags.push_back(send(OPCODE_CAS, holder, cas_operands(compare, swap)));
+      end
+      settle();
+      wait_owed(holders + 1);
+      for (int i = 0; i < extras; i++) begin
+        holder = fresh_key_in_bucket((bucket + 64 * (holders + 1) + 5 * (i + 1)) % 512);
+        engine.preload(holder, random512());
+        engine.round_trip_key[key_name(holder)] = 20;
+        extra_keys.push_back(holder);
+        compare = random64();
+        swap = random64();
+        void'(send(OPCODE_CAS, holder, cas_operands(compare, swap)));
+      end
+      settle();
+      wait_cycles(4);
+
+      ready_low.delete();
+      record_ready = 1;
+      engine.release_key(name, cycle + 1);
+      wait_answer(head_tag);
+      wait_cycles(40);
+      foreach (holder_keys[i]) begin
+        engine.release_key(key_name(holder_keys[i]), cycle + 1 + 8 * i);
+      end
+      wait_idle();
+      record_ready = 0;
+
+      if (head_opcode == OPCODE_CAS && !head_swaps) begin
+        t = reference.answer_cycle[head_tag] - 2;
+      end else begin
+        t = head_response(name, head_opcode, since);
+      end
+      request_indices(name, 1, t, writes);
+      if (engine.request_count(name, 0, t) != 0) begin
+        check_fail($sformatf("%s read the table instead of taking the head's word", label), cas_tag);
+        show_key_history(name);
+      end
+      if (writes.size() != 1) begin
+        check_fail($sformatf("%s: %0d table writes after its head, expected 1", label, writes.size()), cas_tag);
+        show_key_history(name);
+      end else if (!parked_case && engine.requests[writes[0]].presented != t + 8) begin
+        check_fail($sformatf("%s: table write presented in cycle t + %0d, expected t + 8 (t = %0d)", label,
+                             int'(engine.requests[writes[0]].presented) - int'(t), t), cas_tag);
+      end else if (parked_case) begin
+        // two registers are free from the answer of holder holders - 2 on
+        freed = reference.answer_cycle[holder_tags[holders - 3]];
+        if (engine.requests[writes[0]].presented <= freed) begin
+          check_fail($sformatf("%s: table write presented in cycle %0d, before two CAS registers were free (cycle %0d)", label,
+                               engine.requests[writes[0]].presented, freed), cas_tag);
+        end
+        foreach (extra_keys[i]) begin
+          index = engine.first_request(key_name(extra_keys[i]), 0, since);
+          if (index >= 0 && engine.requests[index].presented < freed) begin
+            check_fail($sformatf("%s: a CAS on another key read the table in cycle %0d while the successor waited for two free registers (cycle %0d)",
+                                 label, engine.requests[index].presented, freed), cas_tag);
+            break;
+          end
+        end
+        // the two clauses of the interface manual's sentence, one check each
+        high_without_response = 0;
+        high_after_transfer = 0;
+        for (int unsigned c = t + 4; c < freed; c++) begin
+          presented = 0;
+          transfer = 0;
+          foreach (engine.responses[i]) begin
+            if (engine.responses[i].presented <= c && engine.responses[i].transferred >= c) begin
+              presented = 1;
+            end
+            if (engine.responses[i].transferred == c) begin
+              transfer = 1;
+            end
+          end
+          if (!presented && !ready_low.exists(c) && !ready_low.exists(c - 1) && !ready_low.exists(c - 2)) begin
+            if (high_without_response == 0) begin
+              first_without_response = c;
+            end
+            high_without_response++;
+          end
+          if (transfer && !ready_low.exists(c + 1) && (!ready_low.exists(c - 1) || !ready_low.exists(c + 2))) begin
+            if (high_after_transfer == 0) begin
+              first_after_transfer = c;
+            end
+            high_after_transfer++;
+          end
+        end
+        for (int check = 0; check < 2; check++) begin
+          if ((check == 0 && high_without_response > 0) || (check == 1 && high_after_transfer > 0)) begin
+            trace_start = (check == 0 ? first_without_response : first_after_transfer) - 4;
+            ready_trace = "";
+            valid_trace = "";
+            for (int unsigned c = trace_start; c < trace_start + 8; c++) begin
+              presented = 0;
+              foreach (engine.responses[i]) begin
+                if (engine.responses[i].presented <= c && engine.responses[i].transferred >= c) begin
+                  presented = 1;
+                end
+              end
+              ready_trace = {ready_trace, ready_low.exists(c) ? "0" : "1"};
+              valid_trace = {valid_trace, presented ? "1" : "0"};
+            end
+            if (check == 0) begin
+              check_fail($sformatf("%s: south_rsp_ready high without a presented response in %0d cycles that are not among the first two of a run of high cycles while the successor waits, the first in cycle %0d (t + %0d, t = %0d), with south_rsp_ready %s and south_rsp_valid %s from t + %0d",
+                                   label, high_without_response, first_without_response, first_without_response - t, t,
+                                   ready_trace, valid_trace, trace_start - t), cas_tag);
+            end else begin
+              check_fail($sformatf("%s: south_rsp_ready still high after %0d response transfers while the successor waits, the first transfer in cycle %0d (t + %0d, t = %0d), with south_rsp_ready %s and south_rsp_valid %s from t + %0d",
+                                   label, high_after_transfer, first_after_transfer, first_after_transfer - t, t,
+                                   ready_trace, valid_trace, trace_start - t), cas_tag);
+            end
+          end
+        end
+        turns = 0;
+        foreach (engine.responses[i]) begin
+          if (engine.responses[i].presented >= t + 4 && engine.responses[i].presented < freed) begin
+            turns++;
+            if (engine.responses[i].transferred - engine.responses[i].presented > 8) begin
+              check_fail($sformatf("%s: a response presented in cycle t + %0d while the successor waits was taken in t + %0d, the bound is 8 cycles (t = %0d)",
+                                   label, engine.responses[i].presented - t, engine.responses[i].transferred - t, t), cas_tag);
+            end
+          end
+        end
+        if (turns == 0) begin
+          check_fail($sformatf("bench: %s: no response was presented while the successor waits", label), cas_tag);
+        end
+      end
+      expected_successors++;
+    endtask
+
+    // The model's case of the value read port lost three cycles in a row. A
+    // set and two incr on one key, the first incr's write answered error
+    // once, and an incr on another key whose read response comes while the
+    // capture register holds the first incr's write response, so that the
+    // response waits in the skid entry and reads its slot in the capture
+    // register, and the station read of the other incr's write replays. The
+    // delay moves the other incr against the chain. Every answer and every
+    // table write must keep the order of arrival.
+    task value_read_point(int delay);
+      key_t key;
+      key_t other_key;
+      string name;
+      logic [511:0] value;
+      logic [31:0] tags[$];
+      int bucket;
+
+      bucket = random_below(512);
+      key = fresh_key_in_bucket(bucket);
+      other_key = fresh_key_in_bucket((bucket + 256) % 512);
+      name = key_name(key);
+      engine.preload(other_key, random512());
+      engine.round_trip_key[name] = 4;
+      engine.round_trip_key[key_name(other_key)] = 4;
+      value = distinct_lanes();
+      tags.push_back(send(OPCODE_SET, key, value));
+      tags.push_back(send(OPCODE_INCR, key, delta_operand(1)));
+      tags.push_back(send(OPCODE_INCR, key, delta_operand(1)));
+      wait_request(name);
+      engine.add_error_rule(key, 1, 1);
+      wait_cycles(delay);
+      tags.push_back(send(OPCODE_INCR, other_key, delta_operand(1)));
+      foreach (tags[i]) begin
+        wait_answer(tags[i]);
+      end
+      wait_idle();
+      if (engine.request_count(name, 1, 0) != 4 || engine.request_count(name, 0, 0) != 0) begin
+        check_fail($sformatf("set, incr, incr with one failed incr write, another incr %0d cycles on: %0d table writes and %0d reads, expected 4 writes",
+                             delay, engine.request_count(name, 1, 0), engine.request_count(name, 0, 0)), tags[1]);
+        show_key_history(name);
+      end
+    endtask
+
+    task value_read_sweep();
+      for (int delay = 0; delay <= 16; delay++) begin
+        value_read_point(delay);
+      end
+    endtask
+
     task test_issues();
       engine.round_trip_low = 40;
       engine.round_trip_high = 40;
@@ -1689,6 +2513,9 @@ package kvs_tests_pkg;
       end
 
       starvation_case();
+
+      // the value read port lost three cycles in a row
+      value_read_sweep();
     endtask
 
     // reset: mid-traffic with requests outstanding, late responses in the
