@@ -40,6 +40,11 @@ module kvs_issue #(
   output logic         value_read_enable,
   output logic [5:0]   value_read_address,
   input  logic [511:0] value_read_data,
+  input  logic         response_fire,
+  input  logic [5:0]   response_tag,
+  output logic         lane_zero_read_enable,
+  output logic [5:0]   lane_zero_read_address,
+  output logic         early_lane_read,
 
   input  logic         result_write_valid,
   input  logic [5:0]   result_write_index,
@@ -140,6 +145,13 @@ module kvs_issue #(
       value_read_address = forward_read_index;
     end
   end
+
+  // The lane 0 macro reads at the pin tag of a response in a cycle without another reader, so that an atomic write
+  // response can answer in its first cycle in the capture register. Only the tag reaches the address, through one
+  // multiplexer whose select is known from flops.
+  assign early_lane_read = !value_read_enable && response_fire;
+  assign lane_zero_read_enable = value_read_enable || response_fire;
+  assign lane_zero_read_address = value_read_enable ? value_read_address : response_tag;
 
   // value write port
   assign value_write_enable = result_write_valid || beat_write_valid;

@@ -18,7 +18,8 @@ module kvs_response (
   output logic [5:0]   header_read_address,
   input  logic [63:0]  header_read_data,
 
-  // slot reads and atomic results
+  // slot reads and writes
+  input  logic         early_lane_read,
   output logic         lane_read_valid,
   output logic [5:0]   lane_read_index,
   input  logic [511:0] lane_read_data,
@@ -31,6 +32,7 @@ module kvs_response (
   output logic [63:0]  cas_load_value,
   input  logic         cas_two_free,
   output logic         cas_forward_claim,
+  output logic         cas_wait,
 
   // station events
   output logic         compute_ready_valid,
@@ -38,6 +40,7 @@ module kvs_response (
   output logic         free_valid,
   output logic         pass_valid,
   output logic         take_valid,
+  output logic         park_valid,
   output logic [5:0]   event_index,
   input  logic         event_forward_next,
   output logic [5:0]   skid_index,
@@ -46,6 +49,13 @@ module kvs_response (
   input  logic [5:0]   successor_index,
   input  logic [2:0]   successor_opcode,
   input  logic         successor_loaded,
+  input  logic         header_write_enable,
+  input  logic [5:0]   header_write_address,
+  input  logic [43:0]  header_write_data,
+  input  logic         resume_ready,
+  input  logic [5:0]   resume_head,
+  output logic         resume_attempt,
+  output logic         resume_valid,
 
   output logic         answer_valid,
   output logic         answer_pending,
@@ -102,6 +112,7 @@ module kvs_response (
   logic         capture_value_pending;
   logic         capture_forward_d;
   logic         capture_first;
+  logic         capture_lane_early;
   logic         passing;
   logic         skid_forward_now;
   logic         response_waiting;
@@ -119,6 +130,13 @@ module kvs_response (
   logic         word_in_slot;
   logic         take;
   logic [2:0]   take_kind;
+  logic         resume;
+  logic         resume_try;
+  logic         resume_hold;
+  logic         resume_turn;
+  logic         header_bypass;
+  logic [2:0]   resume_kind;
+  logic         word_write;
 
   logic [43:0]  header;
   logic [2:0]   opcode;
@@ -151,14 +169,19 @@ module kvs_response (
   // A response's forward flag is read from the station in the cycle after its transfer, when it is exact: the head
   // is held while it has the flag, and an entry released by the transfer has no successor linked yet.
   assign capture_first = capture_header_pending && !capture_taken;
-  assign passing = capture_taken || (capture_first ? event_forward_next : capture_forward);
+  // An atomic in compute is live, so a successor can be linked behind it while it is in C, and its flag is read in
+  // every cycle.
+  assign passing = capture_taken || (capture_first || (capture_valid && capture_kind == KIND_ATOMIC) ? event_forward_next
+                                                                                                 : capture_forward);
   assign skid_index = skid_tag;
   assign skid_forward_now = skid_header_pending ? skid_forward_next : skid_forward;
 
   assign word_value = capture_value_pending ? lane_read_data : capture_value;
   assign word = capture_value[63:0];
   assign compute_step = capture_valid && capture_step == STEP_THIRD && capture_kind == KIND_ATOMIC;
-  assign done_step = capture_valid && capture_step == STEP_SECOND && capture_kind == KIND_DONE;
+  // An atomic write answers in its first cycle when the early lane read at its transfer gave lane 0 of its slot.
+  assign done_step = capture_valid && capture_kind == KIND_DONE
+                  && (capture_step == STEP_SECOND || (capture_step == STEP_FIRST && capture_lane_early));
   assign not_swapped = is_cas && !capture_equal;
 
   // The atomic computes in the second step, on the operands as the slot read gives them, and its result is
@@ -214,19 +237,35 @@ module kvs_response (
   // is on the read port's output in the successor's first cycle. A get that hands its word on reads its slot too,
   // for nothing, so that the port's users and the pipeline advance do not wait for the opcode from the header memory.
   assign word_in_slot = capture_kind == KIND_DONE || (capture_kind == KIND_PLAIN && opcode == OPCODE_SET);
-  assign lane_read_valid = capture_valid && ((capture_step == STEP_FIRST
-                                              && (capture_kind == KIND_ATOMIC || capture_kind == KIND_DONE))
-                                             || (passing && !capture_taken
-                                                 && (capture_kind == KIND_DONE || capture_kind == KIND_PLAIN)));
-  assign lane_read_index = capture_tag;
-  assign result_write_valid = compute_step && !not_swapped;
+  assign lane_read_valid = resume_try
+                        || (capture_valid && ((capture_step == STEP_FIRST
+                                               && (capture_kind == KIND_ATOMIC
+                                                   || (capture_kind == KIND_DONE && !capture_lane_early)))
+                                              || (passing && !capture_taken
+                                                  && (capture_kind == KIND_DONE || capture_kind == KIND_PLAIN))));
+  assign lane_read_index = event_index;
+
+  // The word that a parked successor will take is left in a slot. A CAS writes its word whether it swaps or not. A
+  // get that parks its successor writes its returned word in the next cycle, from the value register, which has
+  // taken a word still on the read port by then. Nothing loads C at the parking edge, since the response port is
+  // closed and the skid entry empty while C holds a get with the forward flag, so the register and the tag are still
+  // the get's. A plain kind with a hit status is always a get, so the enable waits on no opcode.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      word_write <= 1'b0;
+    end else begin
+      word_write <= park_valid && capture_kind == KIND_PLAIN && capture_status == 2'd0;
+    end
+  end
+
+  assign result_write_valid = compute_step || word_write;
   assign result_write_index = capture_tag;
-  assign result_write_data = {capture_value[511:64], capture_result};
+  assign result_write_data = {capture_value[511:64], compute_step && !not_swapped ? capture_result : capture_value[63:0]};
   assign cas_load_valid = compute_step && is_cas && capture_equal;
   assign cas_load_value = word;
   assign compute_ready_valid = compute_step && !not_swapped;
   assign free_valid = done_step && !passing;
-  assign event_index = capture_tag;
+  assign event_index = capture_valid ? capture_tag : resume_head;
 
   // Completions in C happen when the answer leaves: a CAS that does not swap, and a successor that C took. A head
   // held for its hand-over passes its word on in the same cycle.
@@ -237,13 +276,42 @@ module kvs_response (
                    && (capture_kind == KIND_PLAIN || capture_kind == KIND_DONE);
   assign word_miss = capture_kind == KIND_PLAIN && opcode != OPCODE_SET && capture_status != 2'd0;
 
-  // hand-over of the word to a same-key successor
+  // hand-over of the word to a same-key successor, or its parking while the word stays in the head's slot
   assign take = (complete_step || pass_valid) && event_forward_next && successor_valid && successor_loaded
              && !south_rsp_ready && !response_waiting && !skid_valid
              && (successor_opcode != OPCODE_CAS || word_miss || cas_two_free);
-  assign take_valid = take;
+  assign take_valid = take || resume;
   assign take_kind = successor_opcode == OPCODE_GET || word_miss ? KIND_PLAIN : KIND_ATOMIC;
-  assign cas_forward_claim = take && successor_opcode == OPCODE_CAS && !word_miss;
+  assign park_valid = (complete_step || pass_valid) && event_forward_next && successor_valid && !take && !word_miss;
+
+  // A parked successor is resumed while C and the skid entry are empty and the response port is closed, so the
+  // header read port is free. The candidate head is then the event entry, so the station's lookup gives its
+  // successor, and the value read port reads the head's slot in every attempt. No attempt falls in the cycle of a
+  // returned-word write, whose slot may be the candidate's.
+  assign resume_try = resume_ready && !capture_valid && !skid_valid && !south_rsp_ready && !word_write;
+  assign resume = resume_try && successor_valid && successor_loaded
+               && (successor_opcode != OPCODE_CAS || cas_two_free);
+  assign resume_attempt = resume_try;
+  assign resume_valid = resume;
+  assign resume_kind = successor_opcode == OPCODE_GET ? KIND_PLAIN : KIND_ATOMIC;
+  assign resume_hold = resume_ready && !resume_try && (resume_turn || response_fire || !south_rsp_valid);
+
+  // A CAS that waits for two CAS registers at a resume keeps the select from starting CAS table reads until a CAS
+  // successor is taken, so the registers drain as their owners answer.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      cas_wait <= 1'b0;
+    end else if ((take || resume) && successor_opcode == OPCODE_CAS) begin
+      cas_wait <= 1'b0;
+    end else if (resume_try && successor_opcode == OPCODE_CAS && !cas_two_free) begin
+      cas_wait <= 1'b1;
+    end
+  end
+
+  // A get successor whose header P5 writes at the hand-over edge takes it from P5, because the read of that edge
+  // gives no defined word.
+  assign header_bypass = header_write_enable && header_write_address == successor_index;
+  assign cas_forward_claim = ((take && !word_miss) || resume) && successor_opcode == OPCODE_CAS;
   assign cas_release = is_cas && ((capture_valid && capture_step == STEP_FIRST
                                    && (capture_kind == KIND_PLAIN || capture_kind == KIND_ERROR))
                                   || (compute_step && not_swapped) || done_step);
@@ -263,7 +331,7 @@ module kvs_response (
 
   // C keeps the response port closed while it holds a head that hands its word on or a successor it took
   always_comb begin
-    if (take) begin
+    if (take || resume) begin
       capture_forward_d = 1'b1;
     end else if (load_from_skid) begin
       capture_forward_d = skid_forward_now;
@@ -280,16 +348,19 @@ module kvs_response (
     if (!port_reset_n) begin
       south_rsp_ready <= 1'b0;
     end else begin
-      south_rsp_ready <= reset_n && !skid_valid_d && !capture_forward_d;
+      south_rsp_ready <= reset_n && !skid_valid_d && !capture_forward_d && !resume_hold;
     end
   end
 
-  // a response presented and refused ends a chain at its next hand-over
+  // A response presented and refused ends a chain at its next hand-over. Once a response has entered, or none
+  // waits, a registered resume candidate keeps the response port closed until C resumes it, so the two take turns.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       response_waiting <= 1'b0;
+      resume_turn <= 1'b0;
     end else begin
       response_waiting <= south_rsp_valid && !south_rsp_ready;
+      resume_turn <= resume_hold;
     end
   end
 
@@ -373,16 +444,29 @@ module kvs_response (
       capture_forward <= 1'b0;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
+      capture_lane_early <= 1'b0;
     end else if (take) begin
       capture_valid <= 1'b1;
       capture_kinds <= {4{take_kind}};
       capture_status <= word_miss ? 2'd1 : 2'd0;
       capture_tag <= successor_index;
-      capture_header_pending <= 1'b1;
+      capture_header_pending <= !header_bypass;
       capture_step <= STEP_FIRST;
       capture_forward <= 1'b1;
       capture_taken <= 1'b1;
       capture_value_pending <= word_in_slot && !capture_taken;
+      capture_lane_early <= 1'b0;
+    end else if (resume) begin
+      capture_valid <= 1'b1;
+      capture_kinds <= {4{resume_kind}};
+      capture_status <= 2'd0;
+      capture_tag <= successor_index;
+      capture_header_pending <= !header_bypass;
+      capture_step <= STEP_FIRST;
+      capture_forward <= 1'b1;
+      capture_taken <= 1'b1;
+      capture_value_pending <= 1'b1;
+      capture_lane_early <= 1'b0;
     end else if (load_from_skid) begin
       capture_valid <= 1'b1;
       capture_kinds <= skid_kinds;
@@ -393,6 +477,7 @@ module kvs_response (
       capture_forward <= skid_forward_now;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
+      capture_lane_early <= 1'b0;
     end else if (load_from_pins) begin
       capture_valid <= 1'b1;
       capture_kinds <= response_kinds;
@@ -403,12 +488,14 @@ module kvs_response (
       capture_forward <= response_forward;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
+      capture_lane_early <= early_lane_read;
     end else if (capture_leave) begin
       capture_valid <= 1'b0;
       capture_header_pending <= 1'b0;
       capture_forward <= 1'b0;
       capture_taken <= 1'b0;
       capture_value_pending <= 1'b0;
+      capture_lane_early <= 1'b0;
     end else if (capture_valid) begin
       capture_header_pending <= 1'b0;
       capture_value_pending <= 1'b0;
@@ -431,6 +518,8 @@ module kvs_response (
       capture_answer_status <= '0;
       capture_result <= '0;
       capture_equal <= 1'b0;
+    end else if (take || resume) begin
+      capture_header <= header_write_data;
     end else if (load_from_skid) begin
       capture_header <= skid_header_pending ? header_read_data[43:0] : skid_header;
     end else if (capture_valid && !capture_leave) begin

@@ -6,6 +6,7 @@ module kvs_station #(
 
   input  logic               retry_enable,
   input  logic               cas_free,
+  input  logic               cas_wait,
 
   // response fast path, straight from the pins
   input  logic               response_fire,
@@ -68,6 +69,7 @@ module kvs_station #(
   input  logic               free_valid,
   input  logic               pass_valid,
   input  logic               take_valid,
+  input  logic               park_valid,
   input  logic [5:0]         event_index,
   output logic               event_forward_next,
   input  logic [5:0]         skid_index,
@@ -76,6 +78,12 @@ module kvs_station #(
   output logic [5:0]         successor_index,
   output logic [2:0]         successor_opcode,
   output logic               successor_loaded,
+
+  // resume of a parked successor, found from its head
+  output logic               resume_ready,
+  output logic [5:0]         resume_head,
+  input  logic               resume_attempt,
+  input  logic               resume_valid,
 
   output logic               empty
 );
@@ -110,6 +118,8 @@ module kvs_station #(
   logic [1:0] retries   [ENTRIES];
   logic       holding   [ENTRIES];
   logic       forward_next [ENTRIES];
+  logic       forward_next_now [ENTRIES];
+  logic       has_next_now [ENTRIES];
   logic       takes_forward [ENTRIES];
 
   logic [2:0] state_d    [ENTRIES];
@@ -187,6 +197,14 @@ module kvs_station #(
   logic [ENTRIES-1:0] woken;
   logic [ENTRIES-1:0] successor_onehot;
   logic [ENTRIES-1:0] taken;
+  logic               resume_any;
+  logic               head_free;
+  logic               link_pending;
+  logic               link_pending_forward;
+  logic [5:0]         link_pending_tail;
+  logic               head_parked;
+  logic               head_released;
+  logic [5:0]         resume_first;
 
   logic       any_free;
   logic [5:0] first_free_index;
@@ -195,6 +213,27 @@ module kvs_station #(
   logic       tail_compute_done;
   logic       tail_completing;
   logic [8:0] tail_bucket_of;
+
+  // The link of P4 comes late from the pins, so it sets the tail's has next and forward next from a register in the
+  // next cycle. Every reader takes that register's entry into account in the cycle between.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      link_pending <= 1'b0;
+      link_pending_forward <= 1'b0;
+      link_pending_tail <= '0;
+    end else begin
+      link_pending <= link_valid;
+      link_pending_forward <= link_forward;
+      link_pending_tail <= tail_index;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      has_next_now[e] = has_next[e] || (link_pending && link_pending_tail == 6'(e));
+      forward_next_now[e] = forward_next[e] || (link_pending && link_pending_forward && link_pending_tail == 6'(e));
+    end
+  end
 
   // entry vectors
   always_comb begin
@@ -207,7 +246,7 @@ module kvs_station #(
       event_onehot[e] = event_index == 6'(e);
       woken[e] = state[e] == STATE_WAIT && !(takes_forward[e] && !wake_final) && wake_valid && wake_match[e];
       eligible[e] = (state[e] == STATE_READY || woken[e]) && loaded[e]
-                 && (opcode[e] != OPCODE_CAS || phase[e] || cas_free);
+                 && (opcode[e] != OPCODE_CAS || phase[e] || (cas_free && !cas_wait));
     end
   end
 
@@ -227,9 +266,9 @@ module kvs_station #(
         atomic_done_if[e][s] = issued[e] && !error_if[e][s] && is_atomic[e] && phase[e];
         plain_if[e][s] = issued[e] && !error_if[e][s] && !(is_atomic[e] && (phase[e] || s == 0));
         complete_if[e][s] = final_if[e][s] || atomic_done_if[e][s] || plain_if[e][s];
-        release_if[e][s] = (final_if[e][s] || (plain_if[e][s] && !forward_next[e])) && !holding[e];
+        release_if[e][s] = (final_if[e][s] || (plain_if[e][s] && !forward_next_now[e])) && !holding[e];
         done_if[e][s] = ((final_if[e][s] || plain_if[e][s]) && holding[e]) || atomic_done_if[e][s]
-                     || (plain_if[e][s] && forward_next[e]);
+                     || (plain_if[e][s] && forward_next_now[e]);
         cas_retry_if[e][s] = retry_if[e][s] && opcode[e] == OPCODE_CAS && !phase[e];
       end
     end
@@ -275,7 +314,7 @@ module kvs_station #(
       for (int i = 0; i < 8; i++) begin
         if (8 * g + i < ENTRIES) begin
           issued_group[g] = issued_group[g] | (tag_low[i] && issued[8 * g + i]);
-          forward_group[g] = forward_group[g] | (tag_low[i] && forward_next[8 * g + i]);
+          forward_group[g] = forward_group[g] | (tag_low[i] && forward_next_now[8 * g + i]);
           error_group[g] = error_group[g] | (error_if[8 * g + i] & {4{tag_low[i]}});
           final_group[g] = final_group[g] | (final_if[8 * g + i] & {4{tag_low[i]}});
           plain_group[g] = plain_group[g] | (plain_if[8 * g + i] & {4{tag_low[i]}});
@@ -353,7 +392,7 @@ module kvs_station #(
   always_comb begin
     skid_forward_next = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      skid_forward_next = skid_forward_next | (forward_next[e] && skid_index == 6'(e));
+      skid_forward_next = skid_forward_next | (forward_next_now[e] && skid_index == 6'(e));
     end
   end
   assign released_any = release_selected;
@@ -385,10 +424,36 @@ module kvs_station #(
     end
   end
 
+  // A successor that the capture register cannot take while its head's word is in a slot stays waiting, and its
+  // head stays done with forward next. A resume takes it through the same lookup, with the head as the event entry.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      wake[e] = successor_onehot[e] && (compute_done_valid || pass_valid) && !take_valid;
-      taken[e] = successor_onehot[e] && (compute_done_valid || pass_valid) && take_valid;
+      wake[e] = successor_onehot[e] && (compute_done_valid || pass_valid) && !take_valid && !park_valid;
+      taken[e] = successor_onehot[e] && (compute_done_valid || pass_valid || resume_valid) && take_valid;
+    end
+  end
+
+  // Resume candidate, the parked head of lowest index, registered and cleared in the cycle after an attempt. A done
+  // head with forward next outside C and the skid entry is parked. One inside them is passed over by the resume,
+  // which waits for both to be empty, and it leaves them with forward next cleared or parked.
+  always_comb begin
+    resume_any = 1'b0;
+    resume_first = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (state[e] == STATE_DONE && forward_next_now[e]) begin
+        resume_any = 1'b1;
+        resume_first = 6'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      resume_ready <= 1'b0;
+      resume_head <= '0;
+    end else begin
+      resume_ready <= resume_any && !resume_attempt;
+      resume_head <= resume_first;
     end
   end
 
@@ -400,8 +465,8 @@ module kvs_station #(
     for (int e = 0; e < ENTRIES; e++) begin
       successor_index = successor_index | (6'(e) & {6{successor_onehot[e]}});
       successor_opcode = successor_opcode | (opcode[e] & {3{successor_onehot[e]}});
-      successor_loaded = successor_loaded | (loaded[e] && successor_onehot[e]);
-      event_forward_next = event_forward_next | (forward_next[e] && event_onehot[e]);
+      successor_loaded = successor_loaded | ((loaded[e] || (loaded_valid && loaded_index == 6'(e))) && successor_onehot[e]);
+      event_forward_next = event_forward_next | (forward_next_now[e] && event_onehot[e]);
     end
   end
 
@@ -435,7 +500,7 @@ module kvs_station #(
     tail_opcode = '0;
     length_of_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      tail_static_any = tail_static_any | (tail_onehot[e] && live_vector[e] && !has_next[e]);
+      tail_static_any = tail_static_any | (tail_onehot[e] && live_vector[e] && !has_next_now[e]);
       tail_complete_if = tail_complete_if | (complete_if[e] & {4{tail_onehot[e]}});
       tail_compute_done = tail_compute_done | (tail_onehot[e] && compute_done_valid && event_onehot[e]);
       tail_bucket_of = tail_bucket_of | (bucket[e] & {9{tail_onehot[e]}});
@@ -463,6 +528,12 @@ module kvs_station #(
 
   assign empty = &free_vector;
 
+  // A head whose successor is parked keeps forward next and stays done until the resume. These events are decided
+  // once for the event entry, so that each entry's next state has no more late terms than before.
+  assign head_free = compute_done_valid && !park_valid;
+  assign head_parked = compute_done_valid && park_valid;
+  assign head_released = (pass_valid && !park_valid) || resume_valid;
+
   // next state of every entry
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -473,10 +544,10 @@ module kvs_station #(
       bucket_d[e] = bucket[e];
       length_d[e] = length[e];
       previous_d[e] = previous[e];
-      has_next_d[e] = has_next[e];
+      has_next_d[e] = has_next_now[e];
       retries_d[e] = retries[e];
       holding_d[e] = holding[e];
-      forward_next_d[e] = forward_next[e];
+      forward_next_d[e] = forward_next_now[e];
       takes_forward_d[e] = takes_forward[e];
 
       // events of the stored state first, the late events of the response fast path last
@@ -497,14 +568,17 @@ module kvs_station #(
         phase_d[e] = 1'b1;
         retries_d[e] = '0;
       end
-      if ((compute_done_valid || free_valid) && event_onehot[e]) begin
+      if ((head_free || free_valid) && event_onehot[e]) begin
         state_d[e] = STATE_FREE;
       end
-      if (pass_valid && event_onehot[e]) begin
+      if (head_released && event_onehot[e]) begin
         forward_next_d[e] = 1'b0;
         if (is_atomic[e]) begin
           state_d[e] = STATE_FREE;
         end
+      end
+      if (head_parked && event_onehot[e]) begin
+        state_d[e] = STATE_DONE;
       end
       if (hold_clear_valid && hold_clear_index == 6'(e)) begin
         holding_d[e] = 1'b0;
@@ -514,14 +588,10 @@ module kvs_station #(
       end
 
       // a done get or set goes free in the cycle after its last forwarded read and its hand-over have ended
-      if (state[e] == STATE_DONE && !holding[e] && !is_atomic[e] && !forward_next[e]) begin
+      if (state[e] == STATE_DONE && !holding[e] && !is_atomic[e] && !forward_next_now[e]) begin
         state_d[e] = STATE_FREE;
       end
 
-      if (link_valid && tail_onehot[e]) begin
-        has_next_d[e] = 1'b1;
-        forward_next_d[e] = link_forward;
-      end
       if (loaded_valid && loaded_index == 6'(e)) begin
         loaded_d[e] = 1'b1;
       end

@@ -171,6 +171,15 @@ module kvsched (
   logic         free_valid;
   logic         pass_valid;
   logic         take_valid;
+  logic         park_valid;
+  logic         resume_ready;
+  logic [5:0]   resume_head;
+  logic         resume_attempt;
+  logic         resume_valid;
+  logic         cas_wait;
+  logic         early_lane_read;
+  logic         lane_zero_read_enable;
+  logic [5:0]   lane_zero_read_address;
   logic [5:0]   event_index;
   logic         event_forward_next;
   logic         successor_valid;
@@ -425,6 +434,7 @@ module kvsched (
     .reset_n              (core_reset_n),
     .retry_enable         (retry_enable),
     .cas_free             (cas_free),
+    .cas_wait             (cas_wait),
     .response_fire        (response_fire),
     .response_tag         (response_tag),
     .response_status      (response_status),
@@ -477,6 +487,7 @@ module kvsched (
     .free_valid           (free_valid),
     .pass_valid           (pass_valid),
     .take_valid           (take_valid),
+    .park_valid           (park_valid),
     .event_index          (event_index),
     .event_forward_next   (event_forward_next),
     .skid_index           (skid_index),
@@ -485,6 +496,10 @@ module kvsched (
     .successor_index      (successor_index),
     .successor_opcode     (successor_opcode),
     .successor_loaded     (successor_loaded),
+    .resume_ready         (resume_ready),
+    .resume_head          (resume_head),
+    .resume_attempt       (resume_attempt),
+    .resume_valid         (resume_valid),
     .empty                (station_empty)
   );
 
@@ -553,6 +568,11 @@ module kvsched (
     .value_read_enable   (value_read_enable),
     .value_read_address  (value_read_address),
     .value_read_data     (value_read_data),
+    .response_fire       (response_fire),
+    .response_tag        (response_tag),
+    .lane_zero_read_enable  (lane_zero_read_enable),
+    .lane_zero_read_address (lane_zero_read_address),
+    .early_lane_read     (early_lane_read),
     .result_write_valid  (result_write_valid),
     .result_write_index  (result_write_index),
     .result_write_data   (result_write_data),
@@ -595,6 +615,7 @@ module kvsched (
     .header_read_enable  (header_read_enable),
     .header_read_address (header_read_address),
     .header_read_data    (header_read_data),
+    .early_lane_read     (early_lane_read),
     .lane_read_valid     (lane_read_valid),
     .lane_read_index     (lane_read_index),
     .lane_read_data      (value_read_data),
@@ -607,11 +628,13 @@ module kvsched (
     .cas_load_value      (cas_load_value),
     .cas_two_free        (cas_two_free),
     .cas_forward_claim   (cas_forward_claim),
+    .cas_wait            (cas_wait),
     .compute_ready_valid (compute_ready_valid),
     .compute_done_valid  (compute_done_valid),
     .free_valid          (free_valid),
     .pass_valid          (pass_valid),
     .take_valid          (take_valid),
+    .park_valid          (park_valid),
     .event_index         (event_index),
     .event_forward_next  (event_forward_next),
     .skid_index          (skid_index),
@@ -620,6 +643,13 @@ module kvsched (
     .successor_index     (successor_index),
     .successor_opcode    (successor_opcode),
     .successor_loaded    (successor_loaded),
+    .header_write_enable (header_write_enable),
+    .header_write_address(header_write_address),
+    .header_write_data   (header_write_data[43:0]),
+    .resume_ready        (resume_ready),
+    .resume_head         (resume_head),
+    .resume_attempt      (resume_attempt),
+    .resume_valid        (resume_valid),
     .answer_valid        (cell_valid),
     .answer_pending      (cell_pending),
     .answer_data         (cell_data),
@@ -716,8 +746,8 @@ module kvsched (
     .write_address (value_write_address),
     .write_data    (value_write_data[63:0]),
     .write_mask    ({64{1'b1}}),
-    .read_enable   (value_read_enable),
-    .read_address  (value_read_address),
+    .read_enable   (lane_zero_read_enable),
+    .read_address  (lane_zero_read_address),
     .read_data     (value_read_data[63:0])
   );
 
