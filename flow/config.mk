@@ -77,10 +77,14 @@ endif
 
 # The tree builder trades skew for timing unless it is bounded. The macros' clock pins join the tree after it is
 # built, at a point that clocks them MACRO_CLOCK_ADVANCE ps ahead of the flops at FF.
+# Left to fill its leaves as it likes, the builder clocked the 12,236 registers of the third freeze through 433
+# leaves and eight levels, 40 ps later than the 540 leaves and six levels of the second, which moved every port
+# budget later. Leaves of at most 32 registers keep it at seven (runs/release_1_1_closure.rst).
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -sink_clustering_size 32
 export MACRO_CLOCK_ADVANCE = 60
 export GATE_SKEW_MARGIN = 25
+export GATE_SKEW_BUFFERS = 3
 
 # Port budgets follow the tree, so the constraints are read again after it (under a name of their own, since the
 # flow unsets SDC_FILE by then) and timing is repaired in the hook. The make include of the layout tool may wrap

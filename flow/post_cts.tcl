@@ -212,9 +212,11 @@ repair_timing_helper -setup
 # late clock gates
 # The gates behind the pipeline advance take the response pins' late paths on their enables, while the tree clocks
 # each gate ahead of its registers by the depth of its own branch. A gate whose enable still misses by less than
-# GATE_SKEW_MARGIN ps gets one buffer on its clock input for each 15 ps, up to three, which moves its registers as
-# well. Paths out of those registers keep over 40 ps (runs/forwarding_closure.rst), and hold repair follows.
+# GATE_SKEW_MARGIN ps gets one buffer on its clock input for each 15 ps, up to GATE_SKEW_BUFFERS, which moves its
+# registers as well. Paths out of those registers keep over 40 ps (runs/forwarding_closure.rst), and hold repair
+# follows.
 set gate_margin $::env(GATE_SKEW_MARGIN)
+set gate_buffers $::env(GATE_SKEW_BUFFERS)
 set skew_master BUFx2_ASAP7_75t_L
 set skewed 0
 foreach inst [$block getInsts] {
@@ -225,7 +227,7 @@ foreach inst [$block getInsts] {
   if {$slack eq "" || $slack >= $gate_margin} {
     continue
   }
-  set count [expr {min(3, int(ceil(($gate_margin - $slack) / 15.0)))}]
+  set count [expr {min($gate_buffers, int(ceil(($gate_margin - $slack) / 15.0)))}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $skew_master -load_pins [get_pins "[$inst getName]/CLK"] -buffer_name gate_skew -net_name gate_skew
   }
@@ -233,8 +235,15 @@ foreach inst [$block getInsts] {
   incr skewed
 }
 puts "late clock gate: $skewed gates"
+
+# The gated registers are most of the registers, so the late gates move the mean arrival that the port budgets count
+# from. The constraints are read again, or the budgets would keep a reference register that the late gates moved.
 if {$skewed > 0} {
+  read_sdc $::env(TREE_SDC_FILE)
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  puts "late clock gate, budgets read again:"
+  report_worst_slack -max
   repair_timing_helper -setup
 }
 
