@@ -340,9 +340,21 @@ proc changed_nets {frozen frozen_nets} {
 # among the allowed buffers and delay cells of its flavour, that gives that end the most slack, as long as the worst
 # end gets no worse, hold keeps clock_hold_floor in every mode and corner, and no pin that the driver feeds is slower
 # than clock_slew_limit at any corner (sign-off allows 60 ps at TT). The tree keeps its cells, places and sinks, and
-# only these sizes change. The resized drivers are written to eco_clock_sizes.txt.
+# only these sizes change. The resized drivers are written to eco_clock_sizes.txt. The delay cells of three and
+# four stages are left out: one of them moved a gate's registers about 50 ps in a step, and the paths out of those
+# registers failed by 48 ps once routed while the estimate before routing held (runs/release_1_1_closure.rst).
 set clock_hold_floor 2.0
 set clock_slew_limit 60.0
+set clock_cells_left_out {HB3* HB4*}
+
+proc left_out {cell} {
+  foreach pattern $::clock_cells_left_out {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
 close [open $::env(REPORTS_DIR)/eco_clock_sizes.txt w]
 
 proc scene_worst {side scene} {
@@ -413,7 +425,8 @@ proc size_clock_drivers {label} {
     set floor [expr {min($::clock_hold_floor, $hold_before)}]
     set best [list [end_slack $pin] $master]
     foreach cell [lsort -unique [lmap lib_cell [get_lib_cells -quiet "*/BUFx*_ASAP7_75t_$flavour */HB*_ASAP7_75t_$flavour"] { get_name $lib_cell }]] {
-      if {$cell eq $master || ![allowed $cell] || [[ord::get_db] findMaster $cell] eq "NULL"} {
+      if {$cell eq $master || ![allowed $cell] || [[ord::get_db] findMaster $cell] eq "NULL"
+          || [left_out $cell]} {
         continue
       }
       replace_cell $name $cell
