@@ -42,10 +42,15 @@ rcx = "$kit/rcx.rules"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["clkbuf_leaf_135_clk_core", "clkbuf_leaf_145_clk_core", "clkbuf_leaf_147_clk_core",
-  "clkbuf_leaf_149_clk_core", "clkbuf_leaf_151_clk_core", "clkbuf_leaf_153_clk_core", "clkbuf_leaf_157_clk_core",
-  "clkbuf_leaf_180_clk_core", "clkbuf_leaf_182_clk_core", "clkbuf_leaf_187_clk_core", "gate_skew18545",
-  "gate_skew18548", "gate_skew18550", "gate_skew18555", "gate_skew18557"]
+except = ["clkbuf_leaf_120_clk_core", "clkbuf_leaf_124_clk_core", "clkbuf_leaf_125_clk_core",
+  "clkbuf_leaf_135_clk_core", "clkbuf_leaf_141_clk_core", "clkbuf_leaf_143_clk_core", "clkbuf_leaf_153_clk_core",
+  "clkbuf_leaf_155_clk_core", "clkbuf_leaf_156_clk_core", "clkbuf_leaf_19_clk_core", "clkbuf_leaf_29_clk_core",
+  "clkbuf_leaf_51_clk_core", "clkbuf_leaf_52_clk_core", "clkbuf_leaf_59_clk_core", "clkbuf_leaf_62_clk_core",
+  "clkbuf_leaf_63_clk_core", "clkbuf_leaf_82_clk_core", "gate_skew17140", "gate_skew17143", "gate_skew17146",
+  "gate_skew17148", "gate_skew17151", "gate_skew17154", "gate_skew17157", "gate_skew17160", "gate_skew17163",
+  "gate_skew17164", "gate_skew17165", "gate_skew17169", "gate_skew17171", "gate_skew17173", "gate_skew17180",
+  "gate_skew17181", "gate_skew17195", "gate_skew17196", "gate_skew17211", "gate_skew17212", "gate_skew17214",
+  "gate_skew17227", "gate_skew17228", "gate_skew17230", "gate_skew17245", "gate_skew17246"]
 reason = "resized by the ECO for a later clock edge at the late ends of the response paths; sizes only, on the same nets and places"
 
 [[mode]]
