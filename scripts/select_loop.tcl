@@ -31,3 +31,23 @@ foreach corner $corners {
   puts [format "select_loop: %s worst setup slack %.1f ps, %s to %s, over %d registers" $corner [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [llength $registers]]
 }
+
+# The pick itself: from the status flops and the age matrix, which decide eligibility and age, to the status flops
+# that the pick sets. Paths that other units add between station registers (the link register into the fast
+# path's outcomes, the resume candidate) can lie below this figure and bound the line above instead.
+set ages [get_cells -quiet -filter "is_sequential" {u_select.g_row*.older* u_station.state*}]
+set states [get_cells -quiet -filter "is_sequential" {u_station.state*}]
+if {[llength $ages] == 0 || [llength $states] == 0} {
+  puts "select_loop: FAIL (no age matrix or status register)"
+  exit 1
+}
+foreach corner $corners {
+  set path [lindex [find_timing_paths -path_delay max -corner $corner -from $ages -to $states] 0]
+  if {$path eq ""} {
+    puts "select_loop: FAIL (no path from the age matrix to the status flops at $corner)"
+    exit 1
+  }
+  puts [format "select_loop: %s pick setup slack %.1f ps, %s to %s" $corner [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
