@@ -459,3 +459,111 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - DRC pass on every draw, 184 and 185 of 276 windows checked over seven draws; LVS pass
      - 216.00 x 108.00
      - signoff_release.rst
+   * - 43
+     - working tree on 53c2760 (first RTL of release 1.1)
+     - 56
+     - whole flow to GDS
+     - 57,144 synthesized
+     - -42.2 (flow)
+     - -2.03
+     - not read
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 44
+     - 52eb181 (RTL of release 1.0), rebuilt for reference
+     - 56
+     - whole flow to GDS
+     - 54,984 synthesized
+     - +30.9 (flow), +15.4 fresh
+     - 0.0
+     - 5.1 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 45
+     - run 43's RTL, leaves of at most 20 and 32 registers
+     - 56
+     - whole flow to GDS, two layouts
+     - 57,144 synthesized
+     - -28.4 and +10.4 (flow)
+     - -0.65 and 0.0
+     - 5.1 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 46
+     - run 43's RTL, leaves of 32, four late-gate buffers
+     - 56
+     - whole flow to GDS
+     - 57,144 synthesized
+     - +20.7 (flow)
+     - 0.0
+     - 5.1 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 47
+     - working tree on 53c2760, parked heads from the status flops
+     - 56
+     - whole flow to GDS
+     - 55,808 synthesized
+     - -27.0 (flow), +2.3 fresh
+     - -2.61
+     - 5.2 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 48
+     - run 47's RTL without the early lane read, and with three late-gate buffers
+     - 56
+     - whole flow to GDS, two layouts
+     - 55,675 and 55,808 synthesized
+     - +23.3 and -29.6 (flow, stale budgets)
+     - 0.0 and not read
+     - 5.1 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 49
+     - run 47's RTL, budgets read again after the late gates; four buffers; no early lane read
+     - 56
+     - whole flow to GDS, three layouts
+     - 55,808 synthesized
+     - +15.7 (fresh +15.1), +7.2, +16.3 (flow)
+     - 0.0
+     - 5.2 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 50
+     - working tree, the station's late head events decided once, and its ECO
+     - 56
+     - whole flow to GDS, ECO
+     - 55,744 synthesized
+     - +15.8 (fresh +15.1); ECO -51.9
+     - 0.0; ECO -4.48
+     - 5.1 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 51
+     - 140ecd1 (third freeze), link register; ECO with three and four rounds
+     - 56
+     - whole flow to GDS, ECO
+     - 55,494 synthesized
+     - +16.4 (fresh +11.4); ECO -48.1 and -5.9
+     - 0.0; ECO -2.77 and -0.02
+     - 5.1 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
