@@ -52,6 +52,12 @@ final in run 31, above the floorplan check's band of 51% to 55%, which is read o
 that pad only the ends below their margin, with global route's own repair left out. The final utilization fell to
 54.7% on the same placement (runs/utilization.rst).
 
+The third freeze, with the parking of successors and the early lane read, kept the outline again. Its first
+synthesis was 293 um2 of standard cells above the second freeze's, 185 um2 of it in the station, and its first layout
+ended at 56.5%. Finding a parked successor from its head's status instead of flags and multiplexers of its own, and
+reading the port budgets again after the late gates so that the flow no longer repaired paths that met timing,
+brought the final layout of run 51 to 54.9% (runs/release_1_1_closure.rst).
+
 Macro row
 ---------
 
@@ -148,6 +154,12 @@ both clock pins of every macro.
 - After the tree the constraints are read again, so that the port budgets count from the tree's mean register
   arrival at each corner, and setup is repaired at SS and hold at FF, in function and again with the scan enable
   free for shift.
+- The tree's leaves drive at most 32 registers. Left to itself the builder clocked the third freeze's registers
+  through eight levels, 40 ps later than the six of the second freeze, and moved every port budget by as much. With
+  leaves of 32 it builds seven levels (runs/release_1_1_closure.rst).
+- The late clock gates delay most of the gated registers, which are 7,538 of the 12,236, and so the mean arrival.
+  The constraints are read once more after them, or the budgets would count from a reference register that the late
+  gates moved, 47 ps past the mean in run 47.
 
 scripts/clock_report.tcl measures the arrival at every register and macro clock pin. On the extracted layout of
 run 25, the signed-off one:

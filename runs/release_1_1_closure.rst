@@ -157,7 +157,80 @@ the paths out of those registers into the age matrix failed by 48.1 ps (219 ends
 With four rounds the fourth undid most of it (-5.9 ps, TNS -23.6 ps). flow/eco.tcl now leaves the delay cells of
 three and four stages out of the clock drivers' sizes.
 
+Run 52 ran the ECO three ways on run 51's layout, each in a variant of its own. Its own timing reads the budgets from
+the reference register that it chose when it loaded the constraints. The figure "fresh" reads them again on the
+final database and SPEF, as sign-off does.
+
+===============================================  ==============  ==========  ==================================
+ECO of run 51's layout                           Own timing, ps  Fresh, ps   Resized clock drivers
+===============================================  ==============  ==========  ==================================
+three rounds, delay cells of 3 and 4 left out     -10.2           -23.3       43 (eco_clock_sizes.txt)
+four rounds, the same                             -9.9            not read    46
+three rounds, budgets read again after every      -28.5 after     not read    79 in round 2
+resize and at every round                         round 2
+===============================================  ==============  ==========  ==================================
+
+The ends that still fail are the enables of the ingress clock gates, from the response tag pins, whose path passes
+three of the ECO's inverters behind swapped twins. A smaller leaf buffer delays its registers, and the resized leaves
+move the registers' mean arrival, and with it every port budget, later: the budgets read again show what the own
+timing hid, and the clock-driver step finds no size that helps the gates without moving the reference. Reading the
+budgets again did not help and was not kept. The ECO of release 1.1 stays open with the first variant, which make
+signoff builds (run 53).
+
+Sign-off, run 53
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit c458ba0 (RTL 140ecd1) in an empty build
+folder. The frozen layout equals run 51's byte for byte, and the ECO equals the first variant of run 52. Lines of
+build/owncheck/signoff.log and signoff_eco.log:
+
+::
+
+    PASS  slack        36 of 36 items passed, 276 s
+    PASS  mutants      2 of 2 items passed, 774 s
+            note: survivor 17 (all): rtl/kvs_station.sv:503: u_station.has_next_now[52] stuck at 0 in '!has_next_now[e]', in the logic of u_station.tail_static_any
+    SIGNOFF PASS kvsched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    FAIL  slack        35 of 36 items passed, 302 s
+            fail setup/func/SS: -0.020521 ns (at least 0), south_rsp_data[2] to u_ingress.g_beat_slice[7].u_gate.u_cell/ENA; 53 of 25482 endpoints miss, by 0.3382 ns in all
+    FAIL  clocks       9 of 10 items passed, 1852 s
+            fail port_skew/func/SS/clk_core: 0.072223 ns (at most 0.0625), u_ingress.g_beat_slice[7].slice_data[6]$_SDFF_PP0_/CLK at 0.3177, mean 0.2455; 267 of 7531 port registers over
+    SIGNOFF FAIL kvsched_eco (not signed off): 27 passed; failed: slack, clocks; not applicable: antenna, rebuilt, levels, faults, record
+    make signoff: FAIL (kvsched and kvsched_eco)
+
+Every own check of both levels passed, the floorplan check of the frozen layout, the ECO's banned instances and its
+clock-driver list among them.
+
+=================================  ===========================  ===========================
+Sign-off figure, run 53            kvsched                      kvsched_eco
+=================================  ===========================  ===========================
+setup, func, SS / TT / FF ps       +14.2 / +151.1 / +223.2      -20.5 / +124.4 / +197.8
+setup, shift, SS / TT / FF ps      +8,764.2 / +8,901.1 /        +8,729.5 / +8,874.4 /
+                                   +8,973.2                     +8,947.8
+hold, both modes, SS / TT / FF ps  14.1 / 10.8 / 4.2            30.3 / 16.1 / 7.8
+IR drop, VDD / VSS                 1.56% / 1.63%                1.56% / 1.63%
+workload power                     121.3 mW                     122.2 mW
+cells in the final layout          66,020                       69,321
+SLVT share                         8.5%                         8.3%
+=================================  ===========================  ===========================
+
+The mutant that survives in all, the link register's entry in the tail check stuck at 0, cannot show at a port: the
+bucket images of P1 to P3 are corrected on the edge of a link, so the operation in P4 in the next cycle names the
+new tail and never reads the old one's entry. It is listed, and the term is redundant.
+
+DRC draws
+---------
+
+In the main build, whose frozen layout equals run 53's, ``signoff run signoff/kvsched.toml --only drc --seed N --out
+build/drc_seedN`` drew five more window sets (seeds 2 to 6), one at a time beside run 53. Every draw passed.
+``$PYTHON_EXE scripts/drc_windows.py`` over run 53's draw and seeds 2 to 4, with ``--die 220.32 112.32``, counted 153
+of the 276 windows checked at least once and 123 never checked, most of them along the north edge (y from 103.0 to
+112.3 um) under and beside the macro row. Run 53's window files were then emptied by the release run in the same
+build folder, and seeds 2 to 6 alone count 166 windows checked and 110 never. The ECO layout was drawn only in
+run 53.
+
 What was not run
 ----------------
 
-Runs 43 to 49 were read from the flow's logs and the diagnostic timing named above. None of them went to sign-off.
+Runs 43 to 52 were read from the flow's logs and the diagnostic timing named above. None of them went to sign-off.
+The release bars were not run on the ECO, which fails sign-off.

@@ -567,3 +567,27 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - not run
      - 216.00 x 108.00
      - release_1_1_closure.rst
+   * - 52
+     - c458ba0's scripts on run 51's layout: ECO variants
+     - 56
+     - ECO, three variants
+     - as run 51
+     - ECO -10.2, -9.9, -28.5 (own timing)
+     - not read
+     - ECO 7.9 ps
+     - not read
+     - not run
+     - 216.00 x 108.00
+     - release_1_1_closure.rst
+   * - 53
+     - c458ba0 (RTL 140ecd1), clean clone
+     - 56
+     - sign-off of both layouts with --record (make signoff); kvsched PASS, kvsched_eco FAIL
+     - 55,480 synthesized, 66,020 final; ECO 69,321
+     - +14.2 at sign-off; ECO -20.5
+     - 0.0; ECO -0.338
+     - 4.2 ps; ECO 7.8 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass, both layouts; three more draws of the frozen layout clean
+     - 216.00 x 108.00
+     - release_1_1_closure.rst

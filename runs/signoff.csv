@@ -2,32 +2,32 @@ name,figure,value
 kvsched,bench_chain_gets_per_cycle,1
 kvsched,bench_fwd_get_cycles,8
 kvsched,bench_mops,533.33
-kvsched,bench_random_mops,481.83
-kvsched,cell_area_um2,9388.56
+kvsched,bench_random_mops,481.14
+kvsched,cell_area_um2,9421.11
 kvsched,core_area_um2,23328
 kvsched,die_area_um2,24746.3
 kvsched,excepted_endpoints,0
 kvsched,exceptions,1
-kvsched,hold_slack_ns,0.004292
+kvsched,hold_slack_ns,0.00418
 kvsched,period_ns,1.25
-kvsched,power_mw,120.8
-kvsched,setup_slack_ns,0.018197
-kvsched,synth_cells,54970
-kvsched,timed_endpoints,65963
-kvsched,wire_length_um,669530
+kvsched,power_mw,121.269
+kvsched,setup_slack_ns,0.014239
+kvsched,synth_cells,55480
+kvsched,timed_endpoints,66058
+kvsched,wire_length_um,700725
 kvsched_eco,bench_chain_gets_per_cycle,1
 kvsched_eco,bench_fwd_get_cycles,8
 kvsched_eco,bench_mops,533.33
-kvsched_eco,bench_random_mops,481.83
-kvsched_eco,cell_area_um2,9574.79
+kvsched_eco,bench_random_mops,481.14
+kvsched_eco,cell_area_um2,9618.31
 kvsched_eco,core_area_um2,23328
 kvsched_eco,die_area_um2,24746.3
 kvsched_eco,excepted_endpoints,0
 kvsched_eco,exceptions,1
-kvsched_eco,hold_slack_ns,0.008317
+kvsched_eco,hold_slack_ns,0.007775
 kvsched_eco,period_ns,1.25
-kvsched_eco,power_mw,121.59
-kvsched_eco,setup_slack_ns,0.001699
-kvsched_eco,synth_cells,54970
-kvsched_eco,timed_endpoints,65963
-kvsched_eco,wire_length_um,674031
+kvsched_eco,power_mw,122.184
+kvsched_eco,setup_slack_ns,-0.020521
+kvsched_eco,synth_cells,55480
+kvsched_eco,timed_endpoints,66058
+kvsched_eco,wire_length_um,703885
