@@ -93,7 +93,9 @@ Banned cells in the frozen layout
 (run 35, 6_final.v of the layout variant base), which is laid out again after placement with the scan chains ordered
 by clock leaf and the LVT hold buffers free for repair. It holds 1,261 instances of 12 cells of the wide reading,
 against 975 in the first freeze's layout of run 27 and 1,765 in the second freeze's layout before it was laid out
-again. Of the narrow reading it holds only the 109 SLVT BUFx2.
+again. Of the narrow reading it holds only the 109 SLVT BUFx2. The frozen layout of the third freeze (runs 51 and 53) holds 1,349 banned
+instances, which the ECO replaces, 517 of them by their twin and an inverter; the table below was not counted again
+for it.
 
 ========================  =========  =========  ===============  =======================
 Cell                      Run 35     Run 27     Narrow reading   Don't-use list bars it
