@@ -226,11 +226,26 @@ build/drc_seedN`` drew five more window sets (seeds 2 to 6), one at a time besid
 ``$PYTHON_EXE scripts/drc_windows.py`` over run 53's draw and seeds 2 to 4, with ``--die 220.32 112.32``, counted 153
 of the 276 windows checked at least once and 123 never checked, most of them along the north edge (y from 103.0 to
 112.3 um) under and beside the macro row. Run 53's window files were then emptied by the release run in the same
-build folder, and seeds 2 to 6 alone count 166 windows checked and 110 never. The ECO layout was drawn only in
+build folder, and seeds 2 to 6 alone count 166 windows checked and 110 never. With the draw of run 54, the release run, which
+drew the same default windows as run 53, and seeds 2 to 6, 180 windows were checked at least once and 96 never.
+
+Release bars, run 54
+--------------------
+
+In the build of run 53, ``signoff run signoff/kvsched.toml --release`` compared the figures with the record of run
+53:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kvsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run used the default out folder build/signoff and emptied run 53's reports there; the figures above were read
+before it. The ECO layout was drawn only in
 run 53.
 
 What was not run
 ----------------
 
 Runs 43 to 52 were read from the flow's logs and the diagnostic timing named above. None of them went to sign-off.
-The release bars were not run on the ECO, which fails sign-off.
+The release bars were run on kvsched (run 54) and not on the ECO, which fails sign-off.

@@ -591,3 +591,15 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - DRC pass on 56 of 276 windows, LVS pass, both layouts; three more draws of the frozen layout clean
      - 216.00 x 108.00
      - release_1_1_closure.rst
+   * - 54
+     - c458ba0 (RTL 140ecd1), build of run 53
+     - 56
+     - sign-off of kvsched with --release
+     - as run 53
+     - +14.2 at sign-off
+     - 0.0
+     - 4.2 ps
+     - as run 53
+     - as run 53; DRC draws of seeds 2 to 6 on the same layout clean
+     - 216.00 x 108.00
+     - release_1_1_closure.rst

@@ -10,106 +10,115 @@ cells, delivered as two layouts: the frozen design on the installed kit, and its
 
 ![Layout](runs/layout.png)
 
-Release 1.0 is both layouts, each signed off: the frozen design, and its re-closure by ECO for the kit update. Run
-39, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 42d342e (RTL f27f7d7), rebuilt both layouts
-from an empty build folder. It ended SIGNOFF PASS for kvsched with every own check passed, the floorplan check at
-54.7% final utilization among them, and every own check of the ECO passed, with no banned instance left. The ECO's
-sign-off in that run was killed by the machine's memory limit while a release run of kvsched ran beside it, and
-then ran alone in the same build with `--record` and ended SIGNOFF PASS for kvsched_eco (29 passed): setup +1.7 ps
-in func at SS, after the ECO gave the clock drivers of the late response-path ends new sizes (runs/signoff_release.rst,
-runs/eco_closure.rst). With the release bars, in the build of run 39, `signoff run signoff/kvsched.toml --release`
-(run 40) ended SIGNOFF PASS with 29 checks passed and the record within 2% on all 18 figures, and
-`signoff run signoff/kvsched_eco.toml --release` (run 41, commit bb5304e) ended SIGNOFF PASS with 30 passed and the
-record within 2% on all 18 figures. Run 42, `make signoff` on a clean clone of commit 050c023, rebuilt both layouts
-byte for byte and ended `make signoff: PASS (kvsched and kvsched_eco)`.
+Release 1.1 changes the RTL after the second sign-off for two requirements that release 1.0 did not meet: the
+successor of an incr, decr or CAS head is now taken in the cycle after the head's write response, as behind a get or
+set, and returned words are kept in the value buffer, so a successor that cannot take its head's word at the
+hand-over (a table response waiting, the CAS registers full) takes it later from the head's slot instead of reading
+the table. The specification, the interface manual, the review (doc/design_review.rst, cases 23 to 31), the pipeline
+model and the bench changed first; the RTL is frozen a third time at commit 140ecd1.
+
+The frozen design of release 1.1 is signed off; its ECO for the kit update is not. Run 53, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit c458ba0, rebuilt both layouts from an empty build folder and ended
+SIGNOFF PASS for kvsched (28 passed) with every own check passed, the floorplan check at 54.9% final utilization
+among them, and SIGNOFF FAIL for kvsched_eco (27 passed; failed: slack, clocks): setup -20.5 ps in func at SS at the
+enables of the ingress clock gates, and a port-register skew of 72.2 ps against 62.5 ps, after the ECO's clock
+drivers moved the late ends. Every own check of the ECO passed, with no banned instance left and the clock-driver
+list equal to the one the ECO writes. make signoff therefore ended FAIL. Three attempts at the ECO are recorded in
+runs/release_1_1_closure.rst, and the item stays open below. With the release bars, in the build of run 53,
+`signoff run signoff/kvsched.toml --release` (run 54) ended SIGNOFF PASS with 29 checks passed and the record within
+its bars on all 18 figures. The ECO level was not run with them, since it fails sign-off.
+
+Release 1.0 is commit 52eb181 and builds from its own checkout; runs/signoff_release.rst records its sign-off.
 
 ## Targets and results
 
-Every figure comes from run 39 on commit 42d342e unless the row names another source. Its frozen layout is that of
-run 35 (commit 1bd3076), byte for byte. Figures that rest on the register-file macros use their typical-only view and
-are estimates. Slack is the sign-off command's, on extracted
+Every figure comes from run 53, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit c458ba0 (RTL
+140ecd1), unless the row names another source. Its frozen layout equals run 51's byte for byte. Figures that rest on
+the register-file macros use their typical-only view and are estimates. Slack is the sign-off command's, on extracted
 parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertainty.
 
 | Target | Limit | Frozen design | ECO for the kit update |
 |---|---|---|---|
 | throughput at the 1:1 get/set mix | 533 M ops/s | 533.33 M ops/s at an 84-cycle round trip (bench test=workload) | 533.33 on the ECO netlist (own bench goals) |
 | forwarded get, west to east | at most 9 cycles | 8 cycles (bench test=forward) | 8 on the ECO netlist |
-| same-key successor selected the cycle after its head completes | t + 1 | get successor answers at t + 3, set or other key requests at t + 4; t + 2 behind an incr, decr or CAS head (bench test=forward) | same RTL |
+| same-key successor selected the cycle after its head completes | t + 1 | behind every head type (get, set, incr, decr, CAS swapped and not): a get successor's answer at t + 3, an incr, decr or CAS successor's write at t + 8 (bench test=forward) | same RTL |
 | hot-key chain of gets | one a cycle | 1.00 answers a cycle (FIGURE chain_gets_per_cycle) | same RTL |
-| instances | about 50,000 | 54,970 cells synthesized, 65,556 in the final layout | 68,262 in the final layout |
+| instances | about 50,000 | 55,494 cells synthesized, 66,020 in the final layout | 69,321 in the final layout |
 | entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | same |
-| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | func +18.2 ps (TT +155.6, FF +225.4); shift +8,768 ps at 10 ns | func +1.7 ps (TT +138.5, FF +210.8); shift +8,752 ps |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | func 16.1, 9.9, 4.3 ps; shift 16.1, 9.9, 4.3 ps | func 27.5, 14.8, 8.3 ps; shift 27.5, 14.8, 8.3 ps |
-| select loop | 60 ps of setup slack | 99.9 ps at SS (make select-loop, the layout's own extraction) | 72.9 ps at SS (make select-loop) |
-| slew, capacitance, fanout, port buffers | Liberty and SDC | met | met |
-| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.64% VSS at 120.8 mW of workload power | 1.56% VDD, 1.64% VSS at 121.6 mW |
-| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 184 over seven draws (92 never checked); LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 185 over seven draws; LVS pass |
+| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | func +14.2 ps (TT +151.1, FF +223.2); shift +8,764 ps at 10 ns | func -20.5 ps, 53 ends (TT +124.4, FF +197.8); shift +8,730 ps: not signed off |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | func 14.1, 10.8, 4.2 ps; shift 14.1, 10.8, 4.2 ps | func 30.3, 16.1, 7.8 ps; shift 30.3, 16.1, 7.8 ps |
+| select loop | 60 ps of setup slack | the pick 108.2 ps at SS; 20.3 ps over every station register, set by paths outside the loop (make select-loop on run 51's layout) | not measured |
+| slew, capacitance, fanout, port buffers | Liberty and SDC | met | met; port-register skew 72.2 ps at SS against 62.5 ps (sign-off clocks check fails) |
+| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.63% VSS at 121.3 mW of workload power | 1.56% VDD, 1.63% VSS at 122.2 mW |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 180 over the draw of run 54 and seeds 2 to 6 (96 never checked); LVS pass | DRC clean on the 56 windows of its draw; LVS pass |
 | antenna | no violation | not judged: the kit has no antenna rules | not judged |
-| banned cells of the kit update | none | 1,261 instances (the frozen design is built on the installed kit) | none (own check of the derived list) |
-| macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check, sign-off frozen); the clock tree keeps its cells, places and sinks, 15 drivers resized |
-| SLVT share | at most 28% | 7.5% of the final cells | 11.4% |
-| utilization | 54% | 53.4% placed, 54.7% final (own floorplan check, band 51% to 55%) | 55.5% final (not checked by the own floorplan check) |
-| clock | one tree, macros about 60 ps early at FF | registers within 81.9 ps at SS (48.8 ps at FF), the gates behind the advance clocked late on purpose; macros 47.9 ps early at FF (85.8 ps at SS) | 82.4 ps at SS, macros 48.8 ps early at FF |
-| scan | 16 chains, shifting end to end | 16 chains of 760, ordered by clock leaf, each shifted end to end on the final netlist | the same 16 chains, shifted end to end |
+| banned cells of the kit update | none | 1,349 instances, which the ECO swaps (the frozen design is built on the installed kit) | none (own check of the derived list) |
+| macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check); the clock tree keeps its cells, places and sinks, 43 drivers resized and listed |
+| SLVT share | at most 28% | 8.5% of the final cells | 8.3% |
+| utilization | 54% | 53.8% placed, 54.9% final (own floorplan check, band 51% to 55%) | 55.7% final (not checked by the own floorplan check) |
+| clock | one tree, macros about 60 ps early at FF | registers within 73.2 ps at SS (40.9 ps at FF), the gates behind the advance clocked late on purpose; macros 59.1 ps early at FF (106.1 ps at SS) | own clock check passed |
+| scan | 16 chains, shifting end to end | 16 chains of 761 to 762, ordered by clock leaf, each shifted end to end on the final netlist | the same 16 chains, shifted end to end |
 | four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the final netlist |
-| coverage | 90% of lines and branches | 100% of lines, 99.65% of branches | same RTL |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20; 18 of 20 in run 35, see Open) | same RTL |
+| coverage | 90% of lines and branches | 100% of lines (899), 99.68% of branches (307 of 308) | same RTL |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20 in control); survivors listed under Open | same RTL |
 
 ## RTL freeze
 
-The RTL is frozen again at commit f27f7d7, after the successor forward, which a review of the first sign-off found
-missing against the requirements' wake-and-issue, atomic-unit and value-buffer rules (doc/design_review.rst, cases
-18 to 22). The outline is the one fixed at the first freeze (commit c1c0f63) in flow/config.mk: die 220.32 x 112.32
-um (24,746.34 um2), core 216.00 x 108.00 um (23,328.00 um2). The frozen layout is at 53.4% utilization placed and
-54.7% final (run 35). The layout of run 32, on the same RTL and placement, ended at 57.5% final; the steps after
-placement were changed to reach the floorplan check's band (runs/utilization.rst).
+The RTL is frozen a third time at commit 140ecd1, after the atomic hand-over in the cycle after the write response
+and the returned words in the value buffer (doc/design_review.rst, cases 20, 21 and 23 to 31). The second freeze was
+commit f27f7d7, the first c1c0f63. The outline is the one fixed at the first freeze in flow/config.mk: die 220.32 x
+112.32 um (24,746.34 um2), core 216.00 x 108.00 um (23,328.00 um2). The frozen layout is at 53.8% utilization placed
+and 54.9% final (runs 51 and 53). The first layout of the third freeze ended at 56.5% and -42.2 ps; the station's
+parking was made smaller and the flow's budgets read again to reach the band (runs/release_1_1_closure.rst).
 
 ## Closed and open
 
 Closed:
 
 - the specification, the interface manual, the floorplan chapter, the integration notes, the hand-off views manual,
-  the kit update chapter and the review table (doc/), with the same-key successor forward and its review
-- two protocol models in Murphi (make model), the pipeline model extended with the successor forward, with every
-  counterexample kept as a case in tests/cases/
-- the RTL at 56 entries with the successor forward, and the self-checking testbench of twelve runs, passing in
-  Verilator and in the four-state simulator with the same port traffic and figures
+  the kit update chapter and the review table (doc/), with the atomic hand-over, the parked successors and their
+  review
+- two protocol models in Murphi (make model), the pipeline model extended with the early lane read, the returned
+  words, parking and resume, with every counterexample kept as a case in tests/cases/ and in the bench
+- the RTL at 56 entries, and the self-checking testbench of twelve runs, with the successor of every head type at
+  its exact cycle at the ports, chains that meet waiting table responses, a CAS successor with the CAS registers
+  full and a value beat against a returned word
 - constraints for the modes func and shift, synthesis, equivalence, floorplan, pins, power grid, scan with the
   chains ordered by clock leaf, placement, clock tree, routing with a repair on the routed database in both modes,
   fill, GDS and the hand-off views of both layouts (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist,
   SPEF, SDC, STIL)
-- release 1.0, sign-off of both layouts: run 39 with every own check passed and its record in runs/signoff.csv, the
-  release bars in runs 40 and 41, and make signoff passing both levels in one run from a clean clone (run 42,
-  runs/signoff_release.rst); hold in shift meets the same 5 ps aim as func, and
-  scan_en's input path meets hold at the block's boundary at a zero input delay, so integration owes nothing on it
-  (runs/margins.rst)
-- the frozen layout's final utilization, 54.7%, inside the floorplan check's band of 51% to 55% in the fixed
-  outline (runs/utilization.rst)
-- the kit update derived by script from the installed kit (make kit-update, doc/kit_update.rst), and the ECO stage
-  on the frozen routed database with its own sign-off configuration and own checks (make eco, make signoff), with no
-  banned instance left and setup met after the clock drivers of the late ends take new sizes (runs/eco_closure.rst)
-- the select loop's margin: 99.9 ps at SS on the frozen layout and 72.9 ps on the ECO layout against 60 ps (make
-  select-loop, a report on each layout's own extraction)
+- release 1.1, sign-off of the frozen layout: run 53 from a clean clone with every own check passed and its record in
+  runs/signoff.csv, and the release bars in run 54 (SIGNOFF PASS, 29 passed, record 18 of 18)
+- the ECO's clock-driver list: the [frozen] table of the ECO's sign-off configuration lists exactly the 43 drivers
+  that the ECO resizes, and make eco-clock-sizes fails with the names when the two differ (seen to fail on
+  tests/cases/eco_clock_sizes_*.txt)
 
 Open:
 
+- the ECO of release 1.1 is not signed off: setup -20.5 ps in func at SS (53 ends, the ingress clock-gate enables
+  from the response tag pins) and a port-register skew of 72.2 ps against 62.5 ps, in run 53. The kit update swaps
+  1,349 banned instances, three of them on the worst path, and the clock-driver step that closed release 1.0's ECO
+  moves the registers' mean arrival with every leaf it slows, and the port budgets with it. The three attempts (the
+  link register, leaving large delay cells out of the driver sizes, reading the budgets again in the ECO) are in
+  runs/release_1_1_closure.rst; the release bars were not run on this level
+- the figures of doc/views.rst and doc/integration.rst (views, clock report, scan_en margins) are those of release
+  1.0's run 39 and were not renewed for release 1.1; make signoff rebuilds and checks the views of both layouts
+- the select loop: the pick keeps 108.2 ps at SS, but make select-loop's lower bound over every station register is
+  20.3 ps, set by the link register's path into the resume candidate, which lies outside the loop
+- an incr or decr head whose write response meets a busy value read port, or waits in the skid entry, answers one
+  cycle later, and its successor with it; a successor of a head that missed and that C cannot take reads the table
+  (doc/spec.rst, Known weaknesses)
 - the installed technology LEF sets no wire capacitance, so the kit update's derived LEF equals it, and the +10% on
   M2 to M5 reaches the tools through the extraction rules and the layer RC alone (doc/kit_update.rst)
-- the ECO layout's final utilization is 55.5%, above the floorplan check's band of 51% to 55%, which the ECO's own
-  checks do not run; the ECO adds 2,706 cells (2,060 of them buffers) in the fixed outline
-- the ECO's sign-off configuration excepts the 15 clock drivers that the ECO resizes by name under its frozen
-  table; an ECO that resizes another driver fails the frozen check until the list is renewed
-- the successor of an incr, decr or CAS head is taken one cycle late (t + 2), because the head's answer needs lane
-  0 of its slot; a returned word is held only in the capture register, not in the value buffer, so a chain that
-  meets a refused table response reads the table from there (doc/spec.rst, Known weaknesses; doc/design_review.rst
-  cases 20 and 21)
-- DRC: the deck checks 56 of the 276 windows a draw. Run 39's draw and six more (seeds 2 to 7) were clean on 184
-  windows of the frozen layout and 185 of the ECO layout; 92 and 91 windows, most of them under the macro row, were
-  never checked (runs/signoff_release.rst)
-- two control mutants, lost resets of an entry's phase and length bits: the length mutant survives, and in runs 38
-  to 40 the sign-off command set the phase mutant aside by its rule and drew another, so it is neither caught nor
-  counted (18 of 20 caught in run 35, 19 of 20 in run 39); make reset-proof (outside CI) ended undecided, so it
-  fails (runs/signoff_rerun.rst)
+- the ECO layout's final utilization is 55.7%, above the floorplan check's band, which the ECO's own checks do not run
+- DRC: the deck checks 56 of the 276 windows a draw; the draws of runs 53 and 54 and five more (seeds 2 to 6) were all clean, and 180 windows
+  of the frozen layout were checked at least once; 96, most along the north edge under the macro row, were never
+  checked (runs/release_1_1_closure.rst); the ECO layout was drawn once
+- three mutants survive in run 53: two in control, lost resets of an entry's phase and length bits, which no port can
+  show (make reset-proof, outside CI, ended undecided, so it fails; runs/signoff_rerun.rst), and one of all, the link
+  register's entry stuck at 0 in the tail check (has_next_now of entry 52). The bucket images of P1 to P3 are
+  corrected on the edge of a link, so the operation that P4 checks in the next cycle names the new tail and never
+  reads that entry; no bench case was found that shows it, and the term is listed here as redundant
 - two sign-off runs side by side ran out of the machine's 47 GB in runs 32 and 39; the sign-off runs one at a time
 - the commit messages of 707fcc4 and 6647e37 misstate a figure; runs/ gives the right ones
 
