@@ -712,7 +712,8 @@ Flop counts at 64 entries, from the register record of a first synthesis of the 
 53,400 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
 The successor forward and the parking of successors came later and are not in the table. They add per entry the
 forward next and takes forward flags, and the resume candidate register, the early lane read flag, the returned-word
-write flag and the flags of the resume turn and the CAS wait. Synthesis of the RTL at 56 entries now gives 12,236 registers and 56,570 cells.
+write flag and the flags of the resume turn and the CAS wait. Synthesis of the RTL of the third freeze at 56 entries gives 12,179 registers and
+55,494 cells (run 53).
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents

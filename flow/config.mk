@@ -77,7 +77,7 @@ endif
 
 # The tree builder trades skew for timing unless it is bounded. The macros' clock pins join the tree after it is
 # built, at a point that clocks them MACRO_CLOCK_ADVANCE ps ahead of the flops at FF.
-# Left to fill its leaves as it likes, the builder clocked the 12,236 registers of the third freeze through 433
+# Left to fill its leaves as it likes, the builder clocked the 12,236 registers of run 43's netlist through 433
 # leaves and eight levels, 40 ps later than the 540 leaves and six levels of the second, which moved every port
 # budget later. Leaves of at most 32 registers keep it at seven (runs/release_1_1_closure.rst).
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
