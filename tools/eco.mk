@@ -9,10 +9,13 @@ ECO_RESULTS := $(LAYOUT_HOME)/results/asap7/kvsched/$(ECO_VARIANT)
 ECO_LOGS := $(LAYOUT_HOME)/logs/asap7/kvsched/$(ECO_VARIANT)
 ECO_REPORTS := $(LAYOUT_HOME)/reports/asap7/kvsched/$(ECO_VARIANT)
 ECO_THREADS := 4
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 6
 ECO_SETUP_MARGIN ?= 10
 ECO_REPAIR_TCL ?= tools/eco_repair.tcl
-ECO_HOLD_MARGIN ?= 0
+# laypnr's hold repair pads ends that meet hold narrowly unless the margin is below zero (RSZ-9495). Padding took
+# 1,319 buffers in the first round of run 53 and moved the routed setup of later rounds by up to 28 ps (run 55), so
+# the margin is just under zero and the repair adds buffers only where hold misses.
+ECO_HOLD_MARGIN ?= -0.01
 ECO_KIT_FILES = $(ECO_KIT)/tech.lef $(ECO_KIT)/rcx.rules $(ECO_KIT)/layer_rc.tcl $(ECO_KIT)/banned_cells.txt
 
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
