@@ -76,9 +76,19 @@ source $::env(ECO_FROZEN_LAYER_RC)
 extract $::env(ECO_FROZEN_RCX_RULES)
 mode_summary "frozen rules"
 
+# The port budgets count from the register nearest the mean clock arrival, which the derived wire capacitance and
+# this stage's clock changes move: the reference register that the constraints chose on the frozen layout reads
+# about 10 ps early on the ECO's layout (run 55). The constraints of mode func are read again after each such
+# change, as sign-off reads them on the final layout.
+proc read_budgets {} {
+  read_sdc -mode func $::env(ECO_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # derived rules, before repair
 source $::env(ECO_LAYER_RC)
 extract $::env(ECO_RCX_RULES)
+read_budgets
 mode_summary "before"
 write_paths before
 
@@ -334,16 +344,23 @@ proc changed_nets {frozen frozen_nets} {
   dict values $nets
 }
 
-# Clock drivers of the late ends. The tree clocks the station's next pointers and the beat-register clock gates
-# early, their leaves up to 50 ps and the gates about 100 ps before the registers that the response pins' budget
-# counts from. Where setup still misses on extracted wires, the driver of a late end's clock pin takes the size,
-# among the allowed buffers and delay cells of its flavour, that gives that end the most slack, as long as the worst
-# end gets no worse, hold keeps clock_hold_floor in every mode and corner, and no pin that the driver feeds is slower
-# than clock_slew_limit at any corner (sign-off allows 60 ps at TT). The tree keeps its cells, places and sinks, and
-# only these sizes change. The resized drivers are written to eco_clock_sizes.txt. The delay cells of three and
-# four stages are left out: one of them moved a gate's registers about 50 ps in a step, and the paths out of those
-# registers failed by 48 ps once routed while the estimate before routing held (runs/release_1_1_closure.rst).
+# Clock drivers of the late ends. The tree clocks the beat-register clock gates and the station's next pointers
+# early, the gates about 100 ps before the registers that the response pins' budget counts from. Where setup still
+# misses on extracted wires, the driver of a late end's clock pin takes the size, among the allowed buffers and delay
+# cells of its flavour, that gives that end the most slack, as long as the worst end gets no worse, hold keeps
+# clock_hold_floor in every mode and corner, no pin that the driver feeds is slower than clock_slew_limit at any
+# corner (sign-off allows 60 ps at TT), and no register behind the driver is clocked more than port_skew_bound after
+# the mean. Once that driver is sized, the driver before it takes its turn, as long as it feeds this branch alone, so
+# that a gate's three delay buffers (GATE_SKEW_BUFFERS) can each take a size. The tree keeps its cells, places and
+# sinks, and only these sizes change. The resized drivers are written to eco_clock_sizes.txt. The delay cells of
+# three and four stages are left out: one of them moved a gate's registers about 50 ps in a step, and the paths out of
+# those registers failed by 48 ps once routed while the estimate before routing held (runs/release_1_1_closure.rst).
+# A lower hold floor let the step delay more gates, which moved the registers' mean arrival, and with it every
+# input's budget, later: with floors of -5, -10 and -40 ps the ECO ended 3 to 8 ps worse than with 2 ps (run 55).
 set clock_hold_floor 2.0
+# Judged at TT alone, as sign-off judges it, the slew let a later leaf meet the last miss of run 55 (67.5 ps at SS),
+# but the sixth round of that variant left 90 router violations in a crowded spot, so the slew stays judged at every
+# corner.
 set clock_slew_limit 60.0
 set clock_cells_left_out {HB3* HB4*}
 
@@ -374,6 +391,32 @@ proc hold_worst {} {
   return $worst
 }
 
+# In the last two rounds, where only a few ends still miss, hold is judged only at the ends that the round's hold
+# repair could not pad without setup cost, those with less than clock_pad_setup of setup slack; the others may fall
+# to clock_hold_limit. Earlier in the ECO the same test let the step delay many gates, which moved the mean arrival
+# and every input's budget later (run 55).
+set clock_pad_setup 100.0
+set clock_hold_limit -15.0
+
+proc hold_worst_unpaddable {floor} {
+  set worst $floor
+  foreach scene {slow fast typical shift_slow shift_fast shift_typical} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $floor] {
+      if {[get_property [get_property $path endpoint] slack_max] < $::clock_pad_setup} {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc hold_ok {floor round} {
+  if {$round >= $::env(ECO_ROUNDS) - 1} {
+    return [expr {[hold_worst_unpaddable $floor] >= $floor && [hold_worst] >= $::clock_hold_limit}]
+  }
+  expr {[hold_worst] >= $floor}
+}
+
 proc sink_slew {net} {
   set slew 0
   foreach iterm [$net getITerms] {
@@ -389,6 +432,8 @@ proc sink_slew {net} {
 
 proc size_clock_drivers {label} {
   set block [ord::get_db_block]
+  set ::arrival_mean [register_mean]
+  puts "eco $label clock sizes: mean register clock arrival [format %.1f $::arrival_mean] ps at SS"
   set done {}
   set changes {}
   while 1 {
@@ -408,7 +453,18 @@ proc size_clock_drivers {label} {
       if {$source eq "NULL"} {
         continue
       }
+      # The driver of the clock pin first. Once that is sized, the driver before it, as long as that drives this
+      # branch alone: a gate's clock passes three delay buffers (GATE_SKEW_BUFFERS), whose last one reaches the
+      # longest delay cell allowed here in a step.
       set candidate [$source getInst]
+      while {[$candidate getName] in $done} {
+        set input [[$candidate findITerm A] getNet]
+        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+        if {$upstream eq "NULL" || [llength [lmap iterm [$input getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]] != 1} {
+          break
+        }
+        set candidate [$upstream getInst]
+      }
       if {[$candidate getName] ni $done && [regexp {^(BUFx|HB)[0-9a-z]*_ASAP7_75t_([A-Z]+)$} [[$candidate getMaster] getName] -> kind flavour]} {
         set driver $candidate
         break
@@ -423,6 +479,8 @@ proc size_clock_drivers {label} {
     set master [[$driver getMaster] getName]
     set hold_before [hold_worst]
     set floor [expr {min($::clock_hold_floor, $hold_before)}]
+    set sinks [clock_sinks $driver]
+    set bound [expr {$::arrival_mean + $::port_skew_bound}]
     set best [list [end_slack $pin] $master]
     foreach cell [lsort -unique [lmap lib_cell [get_lib_cells -quiet "*/BUFx*_ASAP7_75t_$flavour */HB*_ASAP7_75t_$flavour"] { get_name $lib_cell }]] {
       if {$cell eq $master || ![allowed $cell] || [[ord::get_db] findMaster $cell] eq "NULL"
@@ -431,8 +489,8 @@ proc size_clock_drivers {label} {
       }
       replace_cell $name $cell
       set slack [end_slack $pin]
-      if {$slack > [lindex $best 0] + 0.05 && [scene_worst max slow] >= $worst - 0.01 && [hold_worst] >= $floor
-          && [sink_slew $net] <= $::clock_slew_limit} {
+      if {$slack > [lindex $best 0] + 0.05 && [scene_worst max slow] >= $worst - 0.01 && [hold_ok $floor [lindex $label 1]]
+          && [sink_slew $net] <= $::clock_slew_limit && [latest_arrival $sinks] <= $bound} {
         set best [list $slack $cell]
       }
     }
@@ -451,10 +509,190 @@ proc size_clock_drivers {label} {
   puts "eco $label clock sizes: [llength $changes] drivers resized"
 }
 
+# Clock gates of the late enables. A gate's enable must settle a setup time before the gate's clock, and the
+# registers behind the gate are clocked about 110 ps after it, through the gate and two or three buffers of its own
+# tree. The frozen flow delays each gate's clock for its enable, which also delays its registers, and the
+# beat-register gates' registers already stood 52.5 ps after the mean arrival in the frozen layout (run 53), against
+# the 62.5 ps that sign-off allows a port register. A later gate clock then breaks that skew. So, before the clock
+# drivers are sized, each gate whose enable misses takes its SLVT twin of the same drive, whose enable setup at SS
+# is about 10 ps shorter and whose clock-to-output is about 4 ps shorter, and each buffer of the gate's own tree
+# takes the size and flavour, among the allowed buffers of the LVT and SLVT libraries with the same or a higher drive,
+# that clocks the latest register behind it earliest. The registers behind a gate then stand earlier, and the
+# driver of the gate's clock may delay it by as much again within port_skew_bound. The bound is 53 ps in this
+# stage's measure, against the 62.5 ps of sign-off: a gate's registers read up to 4 ps later on the routed layout
+# than before routing, and sign-off read the latest gate's registers 2.6 ps further from the mean than a timing of
+# the final layout with the slow corner alone (runs 53 and 55).
+set port_skew_bound 53.0
+
+# Midpoint of the early and late arrival of the rising clock at a pin in the slow scene, as the port budgets and
+# the port-register skew count it.
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {[regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Mean clock arrival of the registers at SS, macros and clock gates left out.
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set time [clock_arrival $pin]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+# Register clock pins behind a clock cell, through buffers, delay cells and clock gates.
+proc clock_sinks {inst} {
+  set sinks {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB|ICG)} [$master getName]]} {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins -quiet [$sink getName]/CLK]
+        if {$pin ne ""} {
+          lappend sinks $pin
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set time [clock_arrival $pin]
+    if {$time ne ""} {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return $latest
+}
+
+# Buffers of a gate's own tree, from the gate outwards.
+proc gate_tree {gate} {
+  set buffers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^BUFx} [[$sink getMaster] getName]]} {
+        lappend buffers $sink
+        lappend nets [[$sink findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc drive_of {cell} {
+  if {![regexp {x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7} $cell -> drive]} {
+    return 0
+  }
+  string map {p .} [regsub {^p} $drive 0p]
+}
+
+# Writes a clock-cell change to eco_clock_sizes.txt.
+proc record_clock_change {label name old new} {
+  set file [open $::env(REPORTS_DIR)/eco_clock_sizes.txt a]
+  puts $file "$label $name $old $new"
+  close $file
+}
+
+proc speed_gates {label} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]] && [string match */ENA [get_full_name $pin]] && $inst ni $gates} {
+      lappend gates $inst
+    }
+  }
+  set buffers [lsort -unique [lmap lib_cell [get_lib_cells -quiet "*/BUFx*_ASAP7_75t_L */BUFx*_ASAP7_75t_SL"] { get_name $lib_cell }]]
+  set count 0
+  foreach gate $gates {
+    set name [$gate getName]
+    set sinks [clock_sinks $gate]
+    set before [latest_arrival $sinks]
+    set master [[$gate getMaster] getName]
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+      replace_cell $name $twin
+      $gate setPlacementStatus PLACED
+      record_clock_change $label $name $master $twin
+      incr count
+    }
+    foreach buffer [gate_tree $gate] {
+      set buffer_name [$buffer getName]
+      set current [[$buffer getMaster] getName]
+      set net [[$buffer findITerm Y] getNet]
+      set below [clock_sinks $buffer]
+      set best [list [latest_arrival $below] $current]
+      foreach cell $buffers {
+        if {$cell eq $current || ![allowed $cell] || [drive_of $cell] < [drive_of $current] || [[ord::get_db] findMaster $cell] eq "NULL"} {
+          continue
+        }
+        replace_cell $buffer_name $cell
+        set latest [latest_arrival $below]
+        if {$latest < [lindex $best 0] - 0.5 && [sink_slew $net] <= $::clock_slew_limit} {
+          set best [list $latest $cell]
+        }
+      }
+      replace_cell $buffer_name [lindex $best 1]
+      if {[lindex $best 1] ne $current} {
+        $buffer setPlacementStatus PLACED
+        record_clock_change $label $buffer_name $current [lindex $best 1]
+        incr count
+      }
+    }
+    set after [latest_arrival $sinks]
+    puts "eco $label gates: $name [format %.1f $before] -> [format %.1f $after] ps at its latest register,\
+      enable slack [format %.1f [get_property [get_pins [$gate getName]/ENA] slack_max]] ps"
+  }
+  puts "eco $label gates: [llength $gates] gates, $count clock cells changed, setup WNS [format %.1f [scene_worst max slow]] ps,\
+    hold WNS [format %.1f [hold_worst]] ps"
+}
+
 # Setup is repaired twice. The frozen cells may be resized, but not moved, in the first repair, and are locked in
 # the second, so that only the ECO's own cells gain buffers or move along late paths. From the second round on,
-# the clock drivers of the ends that still miss take new sizes, each timed against setup, hold and slew. Hold is
-# repaired last. The ECO adds no buffer to a clock: on the layout of run 31, whose gates the frozen flow already
+# the clock gates whose enables still miss take their SLVT twins and faster trees, and then the clock drivers of the
+# ends that still miss take new sizes, each timed against setup, hold, slew and the port-register skew, with the
+# budgets read again after each step. Hold is repaired last, at the margin ECO_HOLD_MARGIN. The ECO adds no buffer to
+# a clock: on the layout of run 31, whose gates the frozen flow already
 # delays, one more buffer a gate took setup at SS from -47.5 to -206.3 ps in this stage's timing and broke hold at
 # every corner (runs/eco_closure.rst).
 proc repair_round {label frozen} {
@@ -463,7 +701,10 @@ proc repair_round {label frozen} {
   set locked [lock_frozen $frozen]
   repair "$label setup repair of new cells" -setup -setup_margin $setup_margin {*}$repair_options
   if {$label ne "round 1"} {
+    speed_gates $label
+    read_budgets
     size_clock_drivers $label
+    read_budgets
   }
   repair "$label hold repair" -hold -hold_margin $hold_margin {*}$repair_options
   return $locked
@@ -474,6 +715,18 @@ mode_summary "repaired, before routing"
 
 set routing_options [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+
+# Violations that the router's last call left, from its report.
+proc route_violations {} {
+  set file $::env(REPORTS_DIR)/eco_route_drc.rpt
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
+  close $channel
+  return $count
+}
 
 set round 1
 while 1 {
@@ -493,8 +746,21 @@ while 1 {
   }
   puts "eco round $round: [llength $nets] nets changed, $destroyed wires destroyed"
   global_route -end_incremental
+  file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
   detailed_route {*}$routing_options
+  # Where the ECO's cells crowd the tracks the router can stop with a few violations left (one cut spacing on V6 in
+  # the sixth round of run 55). A further call goes on from its wires; the stage fails if three calls leave any.
+  set calls 1
+  while {[route_violations] > 0} {
+    if {$calls >= 3} {
+      utl::error FLW 962 "eco round $round: [route_violations] router violations left after $calls calls"
+    }
+    puts "eco round $round: [route_violations] router violations left, routing again"
+    detailed_route {*}$routing_options
+    incr calls
+  }
   extract $::env(ECO_RCX_RULES)
+  read_budgets
   mode_summary "round $round routed"
 
   set setup_miss 0
