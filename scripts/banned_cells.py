@@ -23,8 +23,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--config", default="flow/config.mk")
     # SDFH flops are swapped in after the floorplan by flow/scan_swap.tcl, and ICGx2 is the cell of the clock-gate
-    # wrapper; the list bars both so that the flow adds none of its own.
-    parser.add_argument("--allow", action="append", default=["SDFH*", "ICGx2_ASAP7_75t_L"],
+    # wrapper, whose SLVT twin the ECO gives the gates whose enables miss (flow/eco.tcl); the list bars them so that
+    # the flow adds none of its own.
+    parser.add_argument("--allow", action="append", default=["SDFH*", "ICGx2_ASAP7_75t_L", "ICGx2_ASAP7_75t_SL"],
                         help="cells of the list that the design places on purpose")
     arguments = parser.parse_args()
 
