@@ -603,3 +603,40 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - as run 53; DRC draws of seeds 2 to 6 on the same layout clean
      - 216.00 x 108.00
      - release_1_1_closure.rst
+   * - 55
+     - 178b63b and the variants before it (RTL 140ecd1), on run 53's frozen layout
+     - 56
+     - the ECO in 18 variants (clock gates' SLVT twins and trees, port-skew bound, budgets read again, no hold padding,
+       delay-buffer chains, six rounds); sign-off slack on six of them; ten DRC draws of the frozen layout
+     - ECO 67,456 final (variant f)
+     - ECO -2.1 at sign-off (variants y and f), from -20.5 in run 53
+     - ECO -0.002
+     - ECO 1.2 ps
+     - 0 router violations (f); 90 left in z
+     - frozen layout: seeds 7 to 16 clean, 211 of 276 windows checked
+     - 216.00 x 108.00
+     - eco_release_1_1.rst
+   * - 56
+     - 178b63b (RTL 140ecd1), clean clone
+     - 56
+     - sign-off of both layouts with --record (make signoff); kvsched PASS, kvsched_eco OPEN (slack)
+     - 55,480 synthesized, 66,020 final; ECO 67,456
+     - +14.2 at sign-off; ECO -2.1
+     - 0.0; ECO -0.002
+     - 4.2 ps; ECO 1.2 ps
+     - 0 router violations, both layouts
+     - DRC pass on 56 of 276 windows, LVS pass, both layouts
+     - 216.00 x 108.00
+     - eco_release_1_1.rst
+   * - 57
+     - 7f1a020 (RTL 140ecd1), build of run 56
+     - 56
+     - the ECO's own checks again at 7f1a020; sign-off of kvsched with --release
+     - as run 56
+     - +14.2 at sign-off
+     - 0.0
+     - 4.2 ps
+     - as run 56
+     - as run 56
+     - 216.00 x 108.00
+     - eco_release_1_1.rst
