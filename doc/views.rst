@@ -12,7 +12,9 @@ the ECO it writes the views of the ECO layout into build/views_eco with the same
 same check. Their work files and logs go to build/views_work and build/views_eco_work.
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
-because the frozen one holds cells that the update bans. Both layouts of run 39 are signed off.
+because the frozen one holds cells that the update bans. In run 56 the frozen layout is signed off (SIGNOFF PASS).
+The ECO layout is not signed off (SIGNOFF OPEN), because it misses setup in mode func at SS by 2.1 ps at 1 of 25,482
+endpoints.
 
 Files
 -----
@@ -64,8 +66,8 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time. In run 39 it took 38 s for each
-layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
+layouts. It then runs the check below and prints the files and its own time. In run 56 it took 36 s for the frozen
+layout and 39 s for the ECO layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
 
 Timing models
 -------------
@@ -76,38 +78,42 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 39,
-whose frozen layout is that of run 35 byte for byte. The clock tree path is the larger of its rise and fall tables.
-The figures rest on the register-file macro's typical-only model, so they are estimates.
+the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 56,
+whose frozen layout is that of runs 51 and 53 byte for byte. The clock tree path is the larger of its rise and fall
+tables. The figures rest on the register-file macro's typical-only model, so they are estimates.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 39)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 56)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    475.3 ps    336.6 ps    254.3 ps    527.6 ps    368.9 ps    277.8 ps
-clock-to-output, earliest                  296.0 ps    216.5 ps    168.9 ps    295.7 ps    216.0 ps    170.1 ps
-setup, largest (east_ready)                378.2 ps    266.9 ps    210.7 ps    390.9 ps    281.4 ps    229.2 ps
-hold, largest                              151.2 ps    111.3 ps    87.6 ps     134.2 ps    98.8 ps     82.0 ps
-clock tree path to the registers, latest   270.2 ps    200.4 ps    161.2 ps    277.3 ps    202.7 ps    161.7 ps
-minimum period                             1189.8 ps   908.6 ps    791.1 ps    1217.3 ps   921.4 ps    793.5 ps
+clock-to-output, latest                    581.8 ps    409.5 ps    311.9 ps    560.8 ps    397.3 ps    304.6 ps
+clock-to-output, earliest                  311.6 ps    227.3 ps    178.3 ps    313.4 ps    228.7 ps    179.2 ps
+setup, largest (east_ready)                371.9 ps    264.6 ps    209.5 ps    374.4 ps    272.3 ps    217.5 ps
+hold, largest                              169.2 ps    121.1 ps    97.5 ps     169.9 ps    120.8 ps    99.8 ps
+clock tree path to the registers, latest   289.0 ps    211.5 ps    167.6 ps    302.0 ps    224.9 ps    184.5 ps
+minimum period                             1232.3 ps   912.0 ps    776.8 ps    1232.9 ps   912.2 ps    777.0 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-In the frozen models the latest output is west_ready at every corner, and the earliest is scan_out[0] at SS and TT
-and scan_out[6] at FF. The largest hold is on scan_in[2] at SS and TT and on scan_in[6] at FF. In the ECO models the
-latest output is south_rsp_ready and the earliest scan_out[0] at every corner, and the largest hold is on rst_n at SS,
-south_rsp_data[499] at TT and south_rsp_data[403] at FF.
+In the models of both layouts the latest output is south_rsp_ready at every corner, and the earliest is
+south_req_data[777] at SS and south_req_data[474] at TT and FF. The largest hold is on west_data[117] at SS,
+west_data[5] at TT and south_rsp_data[333] at FF in the frozen models, and on west_data[183] at SS and west_data[7]
+at TT and FF in the ECO models.
 
-The sessions that wrote the frozen models read a worst setup slack of 28.3 ps at SS and a worst hold slack of
-15.5 ps at SS, 9.8 ps at TT and 5.1 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
-which read 18.2 ps of setup at SS on the same layout.
+The sessions that wrote the frozen models read a worst setup slack of 18.2 ps at SS and a worst hold slack of
+14.7 ps at SS, 11.4 ps at TT and 5.1 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
+which read 14.2 ps of setup at SS on the same layout.
 
-The sessions that wrote the ECO models read a worst setup slack of 13.7 ps at SS, on the path from south_rsp_data[0]
-to u_station.forward_next[21], and 145.2 ps at TT and 216.1 ps at FF. Their worst hold slack is 27.6 ps at SS, 15.0
-ps at TT and 8.3 ps at FF, and the SS minimum period of 1217.3 ps is below the 1250 ps clock. On the same layout the
-ECO stage's own timing read -0.9 ps of setup at SS, and sign-off read +1.7 ps. As on the frozen layout, the
-sessions' inputs switch faster than sign-off's, which drive them through BUFx4_ASAP7_75t_L. The ECO keeps the cells,
-places and sinks of the frozen clock tree and resizes 15 of its drivers to clock the station's next pointers and five
-beat-register clock gates later, so its latest clock tree path is 7.1 ps longer at SS than the frozen layout's. The
-integration notes give the sign-off figures and the clock report of both layouts.
+The sessions that wrote the ECO models read a worst setup slack of 10.1 ps at SS, at u_ingress.stage_valid[3], and
+143.3 ps at TT and 212.3 ps at FF. Their worst hold slack is 18.5 ps at SS, 9.2 ps at TT and 2.2 ps at FF, and the
+SS minimum period of 1232.9 ps is below the 1250 ps clock. On the same layout the ECO stage's own timing read -2.9 ps
+of setup at SS, and sign-off read -2.1 ps at the same end, on the path from south_rsp_data[1], so the ECO layout is
+not signed off. As on the frozen layout, the sessions' inputs switch faster than sign-off's, which drive them through
+BUFx4_ASAP7_75t_L.
+
+The ECO keeps the cells, places and sinks of the frozen clock tree and changes the master of 292 of its cells. The
+51 clock gates whose enables miss take their SLVT twins (ICGx2_ASAP7_75t_SL) and faster buffers in their own trees.
+The clock drivers of the leaves and the delay buffers before them are resized to give late ends a later edge,
+within a bound on the skew of the port registers. The latest clock tree path is therefore 13.0 ps longer at SS than
+the frozen layout's. The integration notes give the sign-off figures and the clock report of both layouts.
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them. The shift
 models below carry it. The 68 input bits that the interface manual marks as ignored, south_rsp_data[63:8] and the
@@ -121,8 +127,8 @@ Shift-mode timing models
 
 The shift models are written like the models of mode func, one session a corner, from constraints/shift.sdc without
 its set_driving_cell line. clk_core runs at 10 ns there and scan_en is free, so the models give scan_en a setup and a
-hold check against clk_core. Every other arc equals the func model of the same corner to within 0.8 ps, because the
-clock tree, the budgets and the derates are the same in both modes.
+hold check against clk_core. Every other arc equals the func model of the same corner to within 1.7 ps at 20 ps and
+10 fF, because the clock tree, the budgets and the derates are the same in both modes.
 
 Both sets hold one cell named kvsched, and their library names tell them apart: kvsched_SS, kvsched_TT and
 kvsched_FF for mode func, kvsched_shift_SS, kvsched_shift_TT and kvsched_shift_FF for mode shift. A chip flow reads
@@ -130,42 +136,40 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the views of run 39. The repair on the routed database times
+The figures are read as for the func models, from the views of run 56. The repair on the routed database times
 mode shift beside mode func, without driving cells on the ports as these models see the pins, and pads scan_en's
 input path until it meets hold at a zero input delay with an ideal driver.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 39)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 56)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    475.3 ps    336.6 ps    254.3 ps    527.6 ps    368.9 ps    277.8 ps
-clock-to-output, earliest                  296.0 ps    216.5 ps    168.9 ps    295.7 ps    216.0 ps    170.1 ps
-clock-to-output of scan_out, latest        394.5 ps    280.6 ps    218.3 ps    412.5 ps    291.7 ps    222.9 ps
-setup of scan_en                           333.4 ps    249.2 ps    205.1 ps    358.5 ps    263.0 ps    217.5 ps
-setup of any other input, largest          378.2 ps    266.9 ps    210.7 ps    390.9 ps    281.4 ps    229.2 ps
-hold of scan_en                            153.4 ps    112.0 ps    86.8 ps     135.9 ps    98.6 ps     75.8 ps
-hold of any other input, largest           151.2 ps    111.3 ps    87.6 ps     134.2 ps    98.8 ps     82.0 ps
-minimum period                             1189.8 ps   908.6 ps    791.1 ps    1217.3 ps   921.4 ps    793.5 ps
+clock-to-output, latest                    581.8 ps    409.5 ps    311.9 ps    560.8 ps    397.3 ps    304.6 ps
+clock-to-output, earliest                  311.6 ps    227.3 ps    178.3 ps    313.4 ps    228.7 ps    179.2 ps
+clock-to-output of scan_out, latest        544.3 ps    379.9 ps    287.4 ps    556.5 ps    391.4 ps    299.6 ps
+setup of scan_en                           317.1 ps    231.1 ps    189.8 ps    316.5 ps    228.8 ps    188.8 ps
+setup of any other input, largest          371.9 ps    264.6 ps    209.5 ps    374.4 ps    272.3 ps    217.5 ps
+hold of scan_en                            145.9 ps    107.8 ps    81.7 ps     141.3 ps    108.8 ps    86.6 ps
+hold of any other input, largest           169.2 ps    121.1 ps    97.5 ps     169.7 ps    120.8 ps    99.8 ps
+minimum period                             1232.3 ps   912.0 ps    776.8 ps    1232.9 ps   912.2 ps    777.0 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The outputs and inputs named for mode func above are the same in mode shift. The largest hold of all inputs is that
-of scan_en in the frozen models at SS and TT and in the ECO model at SS, and at the other corners that of the input
-named for mode func.
+of the input named for mode func at every corner of both layouts, and the hold of scan_en is below it.
 
 The hold slack of scan_en in the sessions, with the input delay of 0 that the budgets count from the registers'
-mean clock arrival, is the boundary's own margin. The frozen layout's shift sessions read it as 13.2 ps at SS and
-9.5 ps at TT, where it is the worst hold of the session, and 9.1 ps at FF, where a report of the paths from scan_en
-in the same session setup gives it (the session's worst hold at FF is 5.1 ps, inside the block). All three end at
-u_bucket.image_p3[39]. Sign-off, with a BUFx4 driving scan_en, read 17.6, 11.8 and 10.6 ps. A chip that meets the
-specification's minimum input delay of 0 on scan_en therefore meets the frozen models' hold check with any driver,
-and owes nothing more on scan_en.
+mean clock arrival, is the boundary's own margin. In run 56 it was not read, because the session logs give only each
+session's worst hold, and at every corner that ends at a register's SI or D pin, not on a path from scan_en. The
+slack of scan_en is therefore at least the session's worst hold, which the frozen layout's shift sessions read as
+14.7 ps at SS, 11.4 ps at TT and 5.1 ps at FF. Sign-off, with a BUFx4 driving scan_en, read 45.6, 30.7 and 27.4 ps
+on scan_en, all at u_ingress.stage_length[2][3]. A chip that meets the specification's minimum input delay of 0 on
+scan_en therefore meets the frozen models' hold check with any driver, and owes nothing more on scan_en.
 
-The ECO layout holds this too. Its scan_en hold slack is 31.8 ps at SS, 24.1 ps at TT and 21.1 ps at FF, at
-u_ingress.stage_bucket[5][7]. A report of the paths from scan_en in the same session setup gives it at every corner,
-because the ECO sessions' worst hold lies inside the block. Sign-off, with a BUFx4 driving scan_en, read
-36.1, 25.5 and 21.9 ps. A chip that meets the specification's minimum input delay of 0 on scan_en therefore owes nothing
-more on it with either layout. The shift sessions of the ECO read a worst setup slack of 8763.7 ps at SS, 8895.2 ps
-at TT and 8966.1 ps at FF, and the same worst hold as mode func (27.6, 15.0 and 8.3 ps). Those of the frozen layout
-read 8778.3, 8910.8 and 8980.3 ps of setup.
+The ECO layout holds this too. Its shift sessions read a worst hold of 18.5 ps at SS, 9.2 ps at TT and 2.2 ps at FF,
+again at SI and D pins, and their hold slack of scan_en was not read either. Sign-off, with a BUFx4 driving scan_en,
+read 51.7, 32.6 and 24.7 ps on scan_en, at the same end. A chip that meets the specification's minimum input delay
+of 0 on scan_en therefore owes nothing more on it with either layout. The shift sessions read a worst setup slack
+of 8768.2, 8908.7 and 8978.3 ps on the frozen layout and 8760.1, 8893.3 and 8962.3 ps on the ECO layout at SS, TT
+and FF, and the same worst hold as mode func on both.
 
 Scan definition file
 --------------------
@@ -183,10 +187,11 @@ every cell after the first is marked, and ScanInversion is 1 for a chain of odd 
 =========================================  ==========  ================  ==========
 Chains                                     Cells       ScanInversion     Ports
 =========================================  ==========  ================  ==========
-0 to 15                                    760         0                 scan_in[i] to scan_out[i]
+5, 10, 15                                  762         0                 scan_in[i] to scan_out[i]
+0 to 4, 6 to 9, 11 to 14                   761         1                 scan_in[i] to scan_out[i]
 =========================================  ==========  ================  ==========
 
-In run 39 the 16 chains hold all 12,160 scan flip-flops, and the two layouts have the same chains, cell for cell.
+In run 56 the 16 chains hold all 12,179 scan flip-flops, and the two layouts have the same chains, cell for cell.
 The chains are stitched again after the clock tree, one clock leaf at a time, so a chain takes the registers of a
 leaf together (the floorplan chapter gives the order). The script takes the shift period from the clock of
 constraints/shift.sdc and the strobe from the scan outputs' budget there. Pins held by case analysis in mode shift
@@ -198,8 +203,8 @@ Shift cycle                                Time        Reason
 =========================================  ==========  ===================================================
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against at most
-                                                       390.7 ps of setup at SS, and 7.5 ns after the
-                                                       edge before, against at most 153.4 ps of hold
+                                                       374.4 ps of setup at SS, and 7.5 ns after the
+                                                       edge before, against at most 169.7 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
 clk_core rises                             2.5 ns      a pulse of 5 ns, returning to 0 at 7.5 ns
@@ -234,7 +239,7 @@ to M8. Each Liberty file must name every port with its direction, mark clk_core 
 give every output an arc from clk_core. At every output the FF model's early and late clock-to-output must both be
 below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took
 another corner's figures can differ from them in the last digits. The check prints the figures of each corner and
-ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 39. It compares the views
+ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 56. It compares the views
 with each other and does not judge the layout's timing, so the ECO's views pass it with the sign-off miss given
 above.
 
