@@ -234,3 +234,22 @@ driver that run 55 found could meet it with BUFx5, at 67.5 ps of slew at SS.
 
 runs/layout_eco.png is the ECO's final layout, drawn by flow/picture.tcl from the final DEF of run 56's ECO (equal
 byte for byte to variant f's) and reduced to 16 colours, as the rule of runs/layout.png draws the frozen one.
+
+Run 57
+------
+
+In the build of run 56, pulled to commit 7f1a020, ``make own-checks-eco`` passed every own check of the ECO, the
+barred-cell check among them (``banned_cells: PASS``, with ICGx2_ASAP7_75t_SL allowed), and
+``signoff run signoff/kvsched.toml --release --out build/signoff_release`` compared the frozen level with the record
+of run 56:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kvsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO level was not run with the release bars, since its open setup item fails them.
+
+Beside run 57, ``signoff run signoff/kvsched_eco.toml --only drc --seed N`` drew four more window sets (seeds 2 to 5)
+on the ECO layout of run 56. Every draw passed. With run 56's own draw they checked 165 of the 276 windows at least
+once and 111 never.
