@@ -24,8 +24,8 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TECH_LEF=$(abspath $(ECO_KIT)/tech.lef) RCX_RULES=$(abspath $(ECO_KIT)/rcx.rules) \
   LAYER_PARASITICS_FILE=$(abspath $(ECO_KIT)/layer_rc.tcl)
 
-.PHONY: eco eco-frozen-geometry eco-frozen-geometry-bad eco-clock-sizes eco-clock-sizes-bad own-checks-eco \
-  own-checks-eco-bad signoff-eco
+.PHONY: eco eco-frozen-geometry eco-frozen-geometry-bad eco-clock-sizes eco-clock-sizes-renew eco-clock-sizes-bad \
+  own-checks-eco own-checks-eco-bad signoff-eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -66,6 +66,10 @@ eco-frozen-geometry-bad:
 # change, so a new frozen layout with other drivers fails here until the list is renewed.
 eco-clock-sizes:
 	python3 scripts/eco_clock_sizes.py $(ECO_REPORTS)/eco_clock_sizes.txt signoff/kvsched_eco.toml
+
+# Writes the except list of the ECO's sign-off configuration from the ECO's list, after a change of the ECO.
+eco-clock-sizes-renew:
+	python3 scripts/eco_clock_sizes.py --write $(ECO_REPORTS)/eco_clock_sizes.txt signoff/kvsched_eco.toml
 
 # A resized driver missing from the list and a listed driver left unchanged must both fail, and equal lists pass.
 eco-clock-sizes-bad:

@@ -8,3 +8,18 @@ set_opt_config -keep_port_buffers 1
 set_opt_config -keep_logic 1
 lappend repair_options -skip_remap -skip_placing_again
 lappend unlocked_options -skip_cell_moves
+
+# Last misses, on the routed layout after the last round. laypnr's routed repair sizes the cells of late paths and
+# swaps their like pins on the extracted wires, routes and extracts again, and takes back a round that loses or
+# leaves router violations, so that the route moves no end by the few picoseconds that a round of flow/eco.tcl
+# moves them. -all_gains keeps rounds of small gains and shortens late nets that go round; -more_rounds gives the
+# rounds that close a narrow miss. keep_logic is lifted for this call alone, since it also holds pins in place;
+# -skip_remap still rebuilds no logic, and no gate is cloned and no buffer removed. The margin of 3 ps is about
+# what the budget reference moves when a round shifts the mean clock arrival (runs/eco_release_1_1.rst).
+proc eco_routed_repair {rules routing_options} {
+  set options {-skip_gate_cloning -skip_buffer_removal -skip_remap -skip_placing_again}
+  set_opt_config -keep_logic 0
+  repair_routed_timing -setup_margin 3 -hold_margin 0 -all_gains -more_rounds -repair_args $options \
+    -hold_args [list -hold_missed_only {*}$options] -extract_args [list -ext_model_file $rules] -route_args $routing_options
+  set_opt_config -keep_logic 1
+}
