@@ -270,9 +270,10 @@ dict for {pair count} $swapped {
 puts "eco swap: $total banned instances replaced, $inverters of them by their twin and an inverter"
 
 # repair
-# The logic changes only by sizes and buffers: no pin swaps, clones or removed buffers. Setup is repaired at SS
-# and hold at FF and TT, in both modes at once. The make include of the layout tool may add settings and options of
-# that tool here (tools/README.rst), among them those that keep the first setup repair from moving frozen cells.
+# The logic changes only by sizes and buffers, and by swaps of like pins in the routed repair at the end: no clones
+# or removed buffers. Setup is repaired at SS and hold at FF and TT, in both modes at once. The make include of the
+# layout tool may add settings and options of that tool here (tools/README.rst), among them those that keep the
+# first setup repair from moving frozen cells.
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 set unlocked_options {}
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -785,6 +786,40 @@ while 1 {
   }
   global_route -start_incremental
   set locked [repair_round "round $round" $frozen]
+}
+
+# Clock nets and the pins that they connect, to hold the clock tree through the routed repair.
+proc clock_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] }]]
+    }
+  }
+  return $connections
+}
+
+# Last misses, on the routed layout. Where the make include of the layout tool gives a routed repair
+# (eco_routed_repair in tools/README.rst), it takes the ends that the last round left short of its margin: a round
+# of this stage reroutes every net that it changed, and that moved the worst ends by a few picoseconds in each round
+# of run 55. The routed repair changes no clock cell or connection: the stage fails if it does, since the frozen
+# table's exceptions list only the clock drivers of eco_clock_sizes.txt.
+if {[info procs eco_routed_repair] ne ""} {
+  set clocks_before [clock_connections]
+  eco_routed_repair $::env(ECO_RCX_RULES) $routing_options
+  set clocks_after [clock_connections]
+  if {$clocks_after ne $clocks_before} {
+    set changed [lmap net [lsort -unique [concat [dict keys $clocks_before] [dict keys $clocks_after]]] {
+      expr {[dict exists $clocks_before $net] && [dict exists $clocks_after $net]
+        && [dict get $clocks_before $net] eq [dict get $clocks_after $net] ? [continue] : $net}
+    }]
+    utl::error FLW 963 "eco routed repair: the clock nets [join $changed {, }] changed"
+  }
+  extract $::env(ECO_RCX_RULES)
+  read_budgets
+  mode_summary "routed repair"
+} else {
+  puts "eco routed repair: none in this layout tool"
 }
 
 # what the ECO changed, against the frozen layout

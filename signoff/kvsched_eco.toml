@@ -39,6 +39,7 @@ rcx = "$kit/rcx.rules"
 # clock gates whose enables miss their SLVT twins and faster buffers in their own trees, and the clock pins of the
 # late ends a later edge by new sizes of their drivers and of the delay buffers before them. It writes the list it
 # took to eco_clock_sizes.txt in the ECO's reports, and make eco-clock-sizes fails where this list differs from it.
+# The list is generated from that file by make eco-clock-sizes-renew (scripts/eco_clock_sizes.py --write).
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
