@@ -7,9 +7,8 @@ and their behaviour are defined in the kvsched interface manual.
 
 The block comes in two layouts with the same outline, pins, macros and scan chains. A chip built on the installed
 kit takes the frozen layout, which make builds from the frozen RTL. A chip built on the updated kit of the kit
-update manual must take the ECO layout, because the frozen layout holds cells that the update bans. In run 56 the
-sign-off command passed the frozen layout and did not pass the ECO layout, which misses setup by 2.1 ps at one end.
-The last section gives the figures of both.
+update manual must take the ECO layout, because the frozen layout holds cells that the update bans. In run 59 the
+sign-off command passed both layouts. The last section gives the figures of both.
 
 Neighbours and pins
 -------------------
@@ -43,11 +42,11 @@ rst_n, scan_en, scan_*        500 ps             720 ps
 ============================  =================  ================================================================
 
 All outputs come from registers. All inputs but south_rsp_valid and south_rsp_data[7:0] reach registers through
-buffers alone. The block's own clock report of run 56 gives the clock's arrival at the registers after the clk_core
+buffers alone. The block's own clock report of run 59 gives the clock's arrival at the registers after the clk_core
 pin, the spread of that arrival (skew) and the advance of the macros' clock over the registers' mean.
 
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-Clock (run 56)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Clock (run 59)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 registers, mean arrival            242.2 ps    177.0 ps    140.2 ps    244.1 ps    179.0 ps    142.4 ps
 registers, skew                    73.2 ps     52.3 ps     40.9 ps     86.5 ps     68.5 ps     59.1 ps
@@ -64,8 +63,8 @@ buffers before them are resized to give late ends a later edge, within a bound o
 The ECO's mean arrival at the registers is at most 2.2 ps later than the frozen layout's and that of the macros
 moves by 0.1 ps, but its skew is up to 18.2 ps larger, and up to 20.1 ps larger among the registers without a
 gate. Sign-off reads a skew of 56.1 ps at SS at the ECO's port registers, against the limit of 62.5 ps. The ECO's
-figures come from the same clock report run on its final database and SPEF. The frozen layout of run 56 is that of
-runs 51 and 53, byte for byte.
+figures come from the same clock report run on its final database and SPEF. The frozen layout of run 59 is that of
+runs 51, 53 and 56, byte for byte.
 
 Reset
 -----
@@ -91,14 +90,14 @@ The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 a
 only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
 grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
 less the block's measured drop, which sign-off reports with the workload's power, at 2 mW for each macro, fed over
-the block's 60 pin shapes of each rail. The last section gives the drop and power of each layout in run 56. The
+the block's 60 pin shapes of each rail. The last section gives the drop and power of each layout in run 59. The
 sign-off's grid check passed on both layouts.
 
 Scan
 ----
 
 Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i]. Chains 5,
-10 and 15 hold 762 flip-flops and the other thirteen hold 761, 12,179 in all, in both layouts of run 56. The chains
+10 and 15 hold 762 flip-flops and the other thirteen hold 761, 12,179 in all, in both layouts of run 59. The chains
 are ordered by clock leaf, the registers of one leaf together, and both layouts have the same chains. Every scan
 flip-flop inverts, so the value at scan_out[i] is the bit shifted in as many cycles earlier as the chain holds
 flip-flops, inverted when a chain's length is odd. Chains 5, 10 and 15 therefore pass the data uninverted, and the
@@ -128,43 +127,42 @@ timing models. Five points concern the chip:
   west_data[543:532]) reach no register and have no check.
 - Both layouts meet hold on scan_en at the boundary with a zero input delay and an ideal driver, so a chip that
   meets the specification's minimum input delay of 0 on scan_en owes nothing more on it with either layout. The
-  frozen shift models of run 56 carry a hold check on scan_en of 145.9, 107.8 and 81.7 ps at SS, TT and FF from
-  the clock edge at the pin, and the ECO shift models carry checks of 141.3, 108.8 and 86.6 ps. The sessions' hold
+  frozen shift models of run 59 carry a hold check on scan_en of 145.9, 107.8 and 81.7 ps at SS, TT and FF from
+  the clock edge at the pin, and the ECO shift models carry checks of 141.2, 108.7 and 86.5 ps. The sessions' hold
   slack on scan_en at that input delay was not read. It is at least the sessions' worst hold, 14.7, 11.4 and
   5.1 ps on the frozen layout and 18.5, 9.2 and 2.2 ps on the ECO layout. Sign-off, with a BUFx4 driving scan_en,
-  read 45.6, 30.7 and 27.4 ps on the frozen layout and 51.7, 32.6 and 24.7 ps on the ECO layout.
+  read 45.6, 30.7 and 27.4 ps on the frozen layout and 51.8, 32.6 and 24.8 ps on the ECO layout.
 
 Sign-off results
 ----------------
 
-Both layouts of run 56 were judged by the sign-off command at the same limits, with extracted parasitics and 5% OCV,
+Both layouts of run 59 were judged by the sign-off command at the same limits, with extracted parasitics and 5% OCV,
 the ECO under the derived technology LEF and extraction rules. The slack is the worst of each mode and corner.
 
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
-Slack (run 56)      Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Slack (run 59)      Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
-setup, mode func    14.2 ps     151.1 ps    223.2 ps    -2.1 ps     135.4 ps    206.6 ps
-setup, mode shift   8764.2 ps   8901.1 ps   8973.2 ps   8747.9 ps   8885.4 ps   8956.6 ps
-hold, mode func     14.1 ps     10.8 ps     4.2 ps      16.6 ps     8.3 ps      1.2 ps
-hold, mode shift    14.1 ps     10.8 ps     4.2 ps      16.6 ps     8.3 ps      1.2 ps
+setup, mode func    14.2 ps     151.1 ps    223.2 ps    0.9 ps      136.3 ps    207.1 ps
+setup, mode shift   8764.2 ps   8901.1 ps   8973.2 ps   8750.9 ps   8886.3 ps   8957.1 ps
+hold, mode func     14.1 ps     10.8 ps     4.2 ps      16.6 ps     8.3 ps      1.3 ps
+hold, mode shift    14.1 ps     10.8 ps     4.2 ps      16.6 ps     8.3 ps      1.3 ps
 ==================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The frozen layout passes every check that applies and is signed off (SIGNOFF PASS). The ECO layout is not signed
-off (SIGNOFF OPEN), because setup in mode func at SS misses by 2.1 ps at 1 of 25,482 endpoints. That end is
-u_ingress.stage_valid[3], on the response fast path from south_rsp_data[1]. Every other check of the ECO layout that
-applies passes, among them the check that its frozen parts are unchanged, in which the 292 clock cells above are the
-only changes to the clock tree. The runs record gives the cause and the steps. In run 56 the block's own check of
-the don't-use list also failed on the ECO layout's 51 SLVT clock gates, because the check then admitted the clock
-gate ICGx2_ASAP7_75t_L alone. It now admits the SLVT twin too. No cell that the kit update bans remains in the ECO
-layout.
+Both layouts pass every check that applies and are signed off (SIGNOFF PASS). The worst setup slack of the ECO
+layout is 0.9 ps in mode func at SS, at u_ingress.stage_valid[3] on the response fast path from south_rsp_data[1],
+and its worst hold slack is 1.3 ps at FF. The ECO ends with a repair of the routed database, which resizes cells and
+swaps like pins on late paths and changes no clock cell. Among the checks of the ECO layout is the check that its
+frozen parts are unchanged, in which the 292 clock cells above are the only changes to the clock tree. The runs
+record gives the cause of the setup miss of run 56 and the steps that followed. The block's own checks passed on both
+layouts, and no cell that the kit update bans remains in the ECO layout.
 
 =========================  ===================  ===================
-Figure (run 56)            Frozen               ECO
+Figure (run 59)            Frozen               ECO
 =========================  ===================  ===================
 static IR drop, VDD        1.56% (10.9 mV)      1.56% (10.9 mV)
 static IR drop, VSS        1.63% (11.4 mV)      1.63% (11.4 mV)
 workload power             121.3 mW             122.7 mW
-verdict                    SIGNOFF PASS         SIGNOFF OPEN
+verdict                    SIGNOFF PASS         SIGNOFF PASS
 =========================  ===================  ===================
 
 The drop and power are estimates, because the power of the register-file macros rests on their typical-only model

@@ -193,4 +193,5 @@ eco-banned-bad passes only if all three are counted.
 
 All of these were run on the installed kit. kit-update-check passed, both bad inputs failed as planned, and
 eco-banned failed on the final netlists of runs 27 and 35 with the counts above. The layouts and sign-off that use the
-derived files are recorded in runs/eco_trial.rst and runs/eco_closure.rst.
+derived files are recorded in runs/eco_trial.rst, runs/eco_closure.rst and runs/eco_release_1_1.rst, whose run 59
+signed off the ECO of release 1.1.

@@ -12,9 +12,7 @@ the ECO it writes the views of the ECO layout into build/views_eco with the same
 same check. Their work files and logs go to build/views_work and build/views_eco_work.
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
-because the frozen one holds cells that the update bans. In run 56 the frozen layout is signed off (SIGNOFF PASS).
-The ECO layout is not signed off (SIGNOFF OPEN), because it misses setup in mode func at SS by 2.1 ps at 1 of 25,482
-endpoints.
+because the frozen one holds cells that the update bans. In run 59 both layouts are signed off (SIGNOFF PASS).
 
 Files
 -----
@@ -66,8 +64,8 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time. In run 56 it took 36 s for the frozen
-layout and 39 s for the ECO layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
+layouts. It then runs the check below and prints the files and its own time. In run 59 it took 35 s for the frozen
+layout and 29 s for the ECO layout. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
 
 Timing models
 -------------
@@ -78,19 +76,20 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 56,
-whose frozen layout is that of runs 51 and 53 byte for byte. The clock tree path is the larger of its rise and fall
-tables. The figures rest on the register-file macro's typical-only model, so they are estimates.
+the outputs, the load of the block's own sign-off. They come from the views that make signoff built in run 59. Its
+frozen layout is that of runs 51, 53 and 56 byte for byte, and its frozen timing models are the same files as those
+of run 56. The clock tree path is the larger of its rise and fall tables. The figures rest on the register-file
+macro's typical-only model, so they are estimates.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 56)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 59)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    581.8 ps    409.5 ps    311.9 ps    560.8 ps    397.3 ps    304.6 ps
+clock-to-output, latest                    581.8 ps    409.5 ps    311.9 ps    560.9 ps    397.3 ps    304.6 ps
 clock-to-output, earliest                  311.6 ps    227.3 ps    178.3 ps    313.4 ps    228.7 ps    179.2 ps
-setup, largest (east_ready)                371.9 ps    264.6 ps    209.5 ps    374.4 ps    272.3 ps    217.5 ps
+setup, largest (east_ready)                371.9 ps    264.6 ps    209.5 ps    374.7 ps    272.4 ps    217.6 ps
 hold, largest                              169.2 ps    121.1 ps    97.5 ps     169.9 ps    120.8 ps    99.8 ps
 clock tree path to the registers, latest   289.0 ps    211.5 ps    167.6 ps    302.0 ps    224.9 ps    184.5 ps
-minimum period                             1232.3 ps   912.0 ps    776.8 ps    1232.9 ps   912.2 ps    777.0 ps
+minimum period                             1232.3 ps   912.0 ps    776.8 ps    1233.2 ps   912.2 ps    776.9 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In the models of both layouts the latest output is south_rsp_ready at every corner, and the earliest is
@@ -102,18 +101,20 @@ The sessions that wrote the frozen models read a worst setup slack of 18.2 ps at
 14.7 ps at SS, 11.4 ps at TT and 5.1 ps at FF. Without set_driving_cell the inputs switch faster than in sign-off,
 which read 14.2 ps of setup at SS on the same layout.
 
-The sessions that wrote the ECO models read a worst setup slack of 10.1 ps at SS, at u_ingress.stage_valid[3], and
-143.3 ps at TT and 212.3 ps at FF. Their worst hold slack is 18.5 ps at SS, 9.2 ps at TT and 2.2 ps at FF, and the
-SS minimum period of 1232.9 ps is below the 1250 ps clock. On the same layout the ECO stage's own timing read -2.9 ps
-of setup at SS, and sign-off read -2.1 ps at the same end, on the path from south_rsp_data[1], so the ECO layout is
-not signed off. As on the frozen layout, the sessions' inputs switch faster than sign-off's, which drive them through
-BUFx4_ASAP7_75t_L.
+The sessions that wrote the ECO models read a worst setup slack of 13.0 ps at SS, at u_ingress.stage_valid[3], and
+144.1 ps at TT and 212.7 ps at FF. Their worst hold slack is 18.5 ps at SS, 9.2 ps at TT and 2.2 ps at FF, and the
+SS minimum period of 1233.2 ps is below the 1250 ps clock. On the same layout the ECO stage's own timing read 0.1 ps
+of setup at SS. Sign-off read 0.9 ps at the same end, on the path from south_rsp_data[1], and a worst hold slack of
+1.3 ps at FF, so the ECO layout is signed off (SIGNOFF PASS). As on the frozen layout, the sessions' inputs switch
+faster than sign-off's, which drive them through BUFx4_ASAP7_75t_L.
 
 The ECO keeps the cells, places and sinks of the frozen clock tree and changes the master of 292 of its cells. The
 51 clock gates whose enables miss take their SLVT twins (ICGx2_ASAP7_75t_SL) and faster buffers in their own trees.
 The clock drivers of the leaves and the delay buffers before them are resized to give late ends a later edge,
 within a bound on the skew of the port registers. The latest clock tree path is therefore 13.0 ps longer at SS than
-the frozen layout's. The integration notes give the sign-off figures and the clock report of both layouts.
+the frozen layout's. The ECO ends with a repair of the routed database, which resizes cells and swaps like pins on
+late paths and changes no clock cell. The integration notes give the sign-off figures and the clock report of both
+layouts.
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them. The shift
 models below carry it. The 68 input bits that the interface manual marks as ignored, south_rsp_data[63:8] and the
@@ -136,28 +137,28 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the views of run 56. The repair on the routed database times
+The figures are read as for the func models, from the views of run 59. The repair on the routed database times
 mode shift beside mode func, without driving cells on the ports as these models see the pins, and pads scan_en's
 input path until it meets hold at a zero input delay with an ideal driver.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 56)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 59)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    581.8 ps    409.5 ps    311.9 ps    560.8 ps    397.3 ps    304.6 ps
+clock-to-output, latest                    581.8 ps    409.5 ps    311.9 ps    560.9 ps    397.3 ps    304.6 ps
 clock-to-output, earliest                  311.6 ps    227.3 ps    178.3 ps    313.4 ps    228.7 ps    179.2 ps
-clock-to-output of scan_out, latest        544.3 ps    379.9 ps    287.4 ps    556.5 ps    391.4 ps    299.6 ps
-setup of scan_en                           317.1 ps    231.1 ps    189.8 ps    316.5 ps    228.8 ps    188.8 ps
-setup of any other input, largest          371.9 ps    264.6 ps    209.5 ps    374.4 ps    272.3 ps    217.5 ps
-hold of scan_en                            145.9 ps    107.8 ps    81.7 ps     141.3 ps    108.8 ps    86.6 ps
+clock-to-output of scan_out, latest        544.3 ps    379.9 ps    287.4 ps    556.6 ps    390.7 ps    298.7 ps
+setup of scan_en                           317.1 ps    231.1 ps    189.8 ps    316.5 ps    228.7 ps    188.8 ps
+setup of any other input, largest          371.9 ps    264.6 ps    209.5 ps    374.7 ps    272.4 ps    217.6 ps
+hold of scan_en                            145.9 ps    107.8 ps    81.7 ps     141.2 ps    108.7 ps    86.5 ps
 hold of any other input, largest           169.2 ps    121.1 ps    97.5 ps     169.7 ps    120.8 ps    99.8 ps
-minimum period                             1232.3 ps   912.0 ps    776.8 ps    1232.9 ps   912.2 ps    777.0 ps
+minimum period                             1232.3 ps   912.0 ps    776.8 ps    1233.2 ps   912.2 ps    776.9 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The outputs and inputs named for mode func above are the same in mode shift. The largest hold of all inputs is that
 of the input named for mode func at every corner of both layouts, and the hold of scan_en is below it.
 
 The hold slack of scan_en in the sessions, with the input delay of 0 that the budgets count from the registers'
-mean clock arrival, is the boundary's own margin. In run 56 it was not read, because the session logs give only each
+mean clock arrival, is the boundary's own margin. In run 59 it was not read, because the session logs give only each
 session's worst hold, and at every corner that ends at a register's SI or D pin, not on a path from scan_en. The
 slack of scan_en is therefore at least the session's worst hold, which the frozen layout's shift sessions read as
 14.7 ps at SS, 11.4 ps at TT and 5.1 ps at FF. Sign-off, with a BUFx4 driving scan_en, read 45.6, 30.7 and 27.4 ps
@@ -166,9 +167,9 @@ scan_en therefore meets the frozen models' hold check with any driver, and owes 
 
 The ECO layout holds this too. Its shift sessions read a worst hold of 18.5 ps at SS, 9.2 ps at TT and 2.2 ps at FF,
 again at SI and D pins, and their hold slack of scan_en was not read either. Sign-off, with a BUFx4 driving scan_en,
-read 51.7, 32.6 and 24.7 ps on scan_en, at the same end. A chip that meets the specification's minimum input delay
+read 51.8, 32.6 and 24.8 ps on scan_en, at the same end. A chip that meets the specification's minimum input delay
 of 0 on scan_en therefore owes nothing more on it with either layout. The shift sessions read a worst setup slack
-of 8768.2, 8908.7 and 8978.3 ps on the frozen layout and 8760.1, 8893.3 and 8962.3 ps on the ECO layout at SS, TT
+of 8768.2, 8908.7 and 8978.3 ps on the frozen layout and 8763.0, 8894.1 and 8962.7 ps on the ECO layout at SS, TT
 and FF, and the same worst hold as mode func on both.
 
 Scan definition file
@@ -191,7 +192,7 @@ Chains                                     Cells       ScanInversion     Ports
 0 to 4, 6 to 9, 11 to 14                   761         1                 scan_in[i] to scan_out[i]
 =========================================  ==========  ================  ==========
 
-In run 56 the 16 chains hold all 12,179 scan flip-flops, and the two layouts have the same chains, cell for cell.
+In run 59 the 16 chains hold all 12,179 scan flip-flops, and the two layouts have the same chains, cell for cell.
 The chains are stitched again after the clock tree, one clock leaf at a time, so a chain takes the registers of a
 leaf together (the floorplan chapter gives the order). The script takes the shift period from the clock of
 constraints/shift.sdc and the strobe from the scan outputs' budget there. Pins held by case analysis in mode shift
@@ -203,7 +204,7 @@ Shift cycle                                Time        Reason
 =========================================  ==========  ===================================================
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against at most
-                                                       374.4 ps of setup at SS, and 7.5 ns after the
+                                                       374.7 ps of setup at SS, and 7.5 ns after the
                                                        edge before, against at most 169.7 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
@@ -239,9 +240,8 @@ to M8. Each Liberty file must name every port with its direction, mark clk_core 
 give every output an arc from clk_core. At every output the FF model's early and late clock-to-output must both be
 below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took
 another corner's figures can differ from them in the last digits. The check prints the figures of each corner and
-ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 56. It compares the views
-with each other and does not judge the layout's timing, so the ECO's views pass it with the sign-off miss given
-above.
+ends in check_views: PASS or check_views: FAIL. The views of both layouts passed it in run 59. It compares the views
+with each other and does not judge the layout's timing, which is left to sign-off.
 
 The shift models get the same checks, and each must also give scan_en a setup and a hold check. The scan
 definition file must name every port as a signal with its direction. Its chains are compared with the hand-off

@@ -1,4 +1,4 @@
-ECO of release 1.1, runs 55 to 57
+ECO of release 1.1, runs 55 to 60
 =================================
 
 Run 53 left the ECO of the third freeze at -20.5 ps of setup in func at SS (53 ends) and a port-register skew of
@@ -253,3 +253,133 @@ The ECO level was not run with the release bars, since its open setup item fails
 Beside run 57, ``signoff run signoff/kvsched_eco.toml --only drc --seed N`` drew four more window sets (seeds 2 to 5)
 on the ECO layout of run 56. Every draw passed. With run 56's own draw they checked 165 of the 276 windows at least
 once and 111 never.
+
+Routed repair, run 58
+---------------------
+
+Run 56's own timing traced the last end to the repair itself, not to the route: the sixth round's setup repair stood
+at -2.2 ps before routing, stuck on u_ingress.stage_valid[3], and the reroute only moved it to -2.9 ps. Its path and
+that of the next end, the enable of u_ingress.g_beat_slice[7]'s gate (+0.06 ps at sign-off), share the segment from
+south_rsp_data[1] through an AO331 (40.6 ps on its C input, falling, at SS) and three twin-and-inverter pairs. A
+round of flow/eco.tcl reroutes every net that it changed, so a further round moves these ends again by a few
+picoseconds.
+
+Run 58 took the layout tool's repair on the routed database (tools/README.rst) onto the final database of run 56's
+ECO, one trial at a time from the same start, each with four threads. That repair resizes on the extracted wires,
+reroutes only the nets it changed, extracts again and takes back a round that loses or leaves router violations.
+Slack is the ECO stage's own timing (derived extraction, budgets read again), in which run 56 read -2.9 ps where
+sign-off read -2.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings of the routed repair
+     - Setup at SS, ps
+     - Rounds kept, undone
+   * - 1
+     - sizes alone, 3 ps margin
+     - -1.7, TNS -3.2
+     - 1, 0
+   * - 2
+     - 1 with a 5 ps margin and the closing rounds
+     - -2.9 (unchanged)
+     - 0, 1 (7 router violations, cells put back)
+   * - 3
+     - 1 with pin swaps allowed but the logic held
+     - -1.7 (no pin swapped)
+     - 1, 0
+   * - 4
+     - leaf of the last end slowed first (BUFx8 to BUFx4, slew judged at TT) and rerouted, then 1
+     - -1.1 before the leaf's reroute, -5.4 after it, -3.2 at the end
+     - 2, 0
+   * - 6, 7
+     - 1 with small gains kept, on trial 1's result (6) and with the closing rounds (7)
+     - -1.7
+     - 0, 1 and 1, 3
+   * - 8, 9
+     - swaps of like pins (8), and clones and removed buffers allowed too (9)
+     - -0.4 before routing (24 pins swapped), -1.7 routed
+     - 1, 0
+   * - 14
+     - 4 with swaps of like pins and the closing rounds
+     - -5.1, TNS -26.2
+     - 1, 1
+   * - 15
+     - swaps of like pins, small gains kept, closing rounds, 3 ps margin
+     - +0.8, TNS 0
+     - 5, 2 (194 s)
+
+In trial 4 the slower leaf met the last end, but the enables of the ingress gates, on other leaves, then read about
+2 ps worse: the 27 later registers moved the mean arrival and with it the register from which every input's budget
+counts. Trial 15 alone closed setup, with no clock cell, clock net or sink changed. Its database, taken through the
+flow's final report and GDS merge, read +1.4 ps of setup and +1.2 ps of hold at sign-off
+(``signoff run signoff/kvsched_eco.toml -D variant=rrt15 --only slack,frozen``), and the frozen check passed with the
+292 clock exceptions: swaps of like pins are among the changes that its logic item allows.
+
+flow/eco.tcl now calls that repair after its last round, ahead of fill, with trial 15's settings (commits e98bdff
+and 469d4a5), and fails the stage with a list of the clock nets where the call changes any clock net. Rounds 1 to 6
+are unchanged. The full ECO from the frozen layout, as variant eco_r1, repeated run 56 round for round (-37.5 to
+-2.9 ps), and the routed repair then took setup from -2.900 to -1.089 and +0.114 ps in two kept rounds, the third
+undone for too little gain. Sign-off on eco_r1 (``--only slack,frozen``) read:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 121 s
+            note: clock_tree: frozen.except allows 292 changes
+    FAIL  slack        36 of 37 items passed, 187 s
+            fail pending/*: nothing fails under the pending row kvsched_eco:slack: remove the row
+    figures: period_ns=1.25 setup_slack_ns=0.000945 hold_slack_ns=0.001256
+
+Every timing item passed; the one failure was the pending row of the old miss, which the same commit removes. The
+ECO's clock list is unchanged at 292 drivers (make eco-clock-sizes passed on eco_r1), and its except list is now
+written by ``make eco-clock-sizes-renew`` (scripts/eco_clock_sizes.py --write), which reproduces the committed list
+byte for byte from run 56's eco_clock_sizes.txt. Two more trials on eco_r1's database, which ask the repair to spend
+area on the worst paths once setup is met, at margins of 0 and 3 ps, undid their one round for too little gain.
+
+Sign-off, run 59
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit 469d4a5 (RTL 140ecd1) in an empty build
+folder. The frozen layout equals that of runs 51, 53 and 56 byte for byte, and the ECO's final DEF equals variant
+eco_r1's. The ECO repeated run 56 round for round, and its routed repair kept two rounds (-2.900, -1.089 and
++0.114 ps in the stage's own timing). Lines of build/owncheck/signoff.log, signoff_eco.log and the make log:
+
+::
+
+    SIGNOFF PASS kvsched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  slack        36 of 36 items passed, 180 s
+    PASS  frozen       7 of 7 items passed, 246 s
+    PASS  clocks       10 of 10 items passed, 977 s
+    SIGNOFF PASS kvsched_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco_clock_sizes: PASS (292 resized drivers, all listed in [frozen] except and no others)
+    banned_instances: PASS (no instance of the 101 banned cells)
+    OWN CHECKS PASS
+    make signoff: PASS (kvsched and kvsched_eco)
+
+Every own check of both layouts passed. The mutants check of both levels set mutant 91 (control, a lost reset of an
+entry's phase bit) aside by its rule, without proof, as one that changes only scan mode, and drew another, so two
+survivors remain (17 of all, 105 of control) and the control share is 95% (19 of 20), against 90% in run 56.
+
+=================================  ===========================  ===========================
+Sign-off figure, run 59            kvsched                      kvsched_eco
+=================================  ===========================  ===========================
+setup, func, SS / TT / FF ps       +14.2 / +151.1 / +223.2      +0.9 / +136.3 / +207.1
+setup, shift, SS / TT / FF ps      +8,764.2 / +8,901.1 /        +8,750.9 / +8,886.3 /
+                                   +8,973.2                     +8,957.1
+hold, both modes, SS / TT / FF ps  14.1 / 10.8 / 4.2            16.6 / 8.3 / 1.3
+port-register skew at SS           52.5 ps                      56.1 ps
+clock-pin slew at TT               30.5 ps                      38.4 ps
+IR drop, VDD / VSS                 1.56% / 1.63%                1.56% / 1.63%
+workload power                     121.3 mW                     122.7 mW
+cells in the final layout          66,020                       67,456
+utilization, final                 54.9%                        55.5%
+SLVT share                         8.5%                         9.6%
+router violations, DRC, LVS        0, clean (56 windows), pass  0, clean (56 windows), pass
+=================================  ===========================  ===========================
+
+The ECO's worst setup end is 0.9 ps from failing. The budget of every input counts from the register nearest the
+mean clock arrival, and a change of the clock tree that moves the mean moves that budget by a few picoseconds, so
+the ECO holds its clock as it stands after the sixth round and the routed repair changes no clock cell.
+
+runs/layout_eco.png is redrawn from the final DEF of run 59's ECO, as before.

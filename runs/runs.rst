@@ -640,3 +640,28 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - as run 56
      - 216.00 x 108.00
      - eco_release_1_1.rst
+   * - 58
+     - e98bdff and 469d4a5 (RTL 140ecd1), on run 56's ECO database and from run 56's frozen layout
+     - 56
+     - the ECO's last step on the routed database in twelve trials; the full ECO with it as variant eco_r1, sign-off
+       of slack and frozen on two of them; three DRC draws of eco_r1
+     - ECO 67,456 final
+     - ECO +0.9 at sign-off (eco_r1), +1.4 (trial 15), from -2.1 in run 56
+     - ECO 0.0
+     - ECO 1.3 ps
+     - 0 router violations
+     - ECO seeds 2 to 4 clean
+     - 216.00 x 108.00
+     - eco_release_1_1.rst
+   * - 59
+     - 469d4a5 (RTL 140ecd1), clean clone
+     - 56
+     - sign-off of both layouts with --record (make signoff); kvsched PASS, kvsched_eco PASS, every own check passed
+     - 55,480 synthesized, 66,020 final; ECO 67,456
+     - +14.2 at sign-off; ECO +0.9
+     - 0.0; ECO 0.0
+     - 4.2 ps; ECO 1.3 ps
+     - 0 router violations, both layouts
+     - DRC pass on 56 of 276 windows, LVS pass, both layouts
+     - 216.00 x 108.00
+     - eco_release_1_1.rst

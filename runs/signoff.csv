@@ -19,15 +19,15 @@ kvsched_eco,bench_chain_gets_per_cycle,1
 kvsched_eco,bench_fwd_get_cycles,8
 kvsched_eco,bench_mops,533.33
 kvsched_eco,bench_random_mops,481.14
-kvsched_eco,cell_area_um2,9561.78
+kvsched_eco,cell_area_um2,9561.27
 kvsched_eco,core_area_um2,23328
 kvsched_eco,die_area_um2,24746.3
 kvsched_eco,excepted_endpoints,0
 kvsched_eco,exceptions,1
-kvsched_eco,hold_slack_ns,0.001228
+kvsched_eco,hold_slack_ns,0.001256
 kvsched_eco,period_ns,1.25
-kvsched_eco,power_mw,122.693
-kvsched_eco,setup_slack_ns,-0.002145
+kvsched_eco,power_mw,122.692
+kvsched_eco,setup_slack_ns,0.000945
 kvsched_eco,synth_cells,55480
 kvsched_eco,timed_endpoints,66058
-kvsched_eco,wire_length_um,704370
+kvsched_eco,wire_length_um,704384
