@@ -383,3 +383,13 @@ mean clock arrival, and a change of the clock tree that moves the mean moves tha
 the ECO holds its clock as it stands after the sixth round and the routed repair changes no clock cell.
 
 runs/layout_eco.png is redrawn from the final DEF of run 59's ECO, as before.
+
+Release bars, run 60
+--------------------
+
+In the build of run 59, ``signoff run signoff/kvsched.toml --release --out build/signoff_release`` ran while DRC
+draws of the ECO layout and a CI run shared the machine, and the disk filled. Every check that had finished passed,
+but sdc, exceptions, clocks and constrained ended in error (the timer's audit session exited with no output), the
+record check failed for three figures those checks did not measure, and the run stopped writing its report
+(``OSError: [Errno 28] No space left on device``). The ECO level's release run did not start. Old layout variants
+were removed from the build folders, and both release runs were started again, one after the other.
