@@ -393,3 +393,21 @@ but sdc, exceptions, clocks and constrained ended in error (the timer's audit se
 record check failed for three figures those checks did not measure, and the run stopped writing its report
 (``OSError: [Errno 28] No space left on device``). The ECO level's release run did not start. Old layout variants
 were removed from the build folders, and both release runs were started again, one after the other.
+
+DRC draws of release 1.1
+------------------------
+
+``signoff run signoff/kvsched.toml --only drc --seed N`` drew six more window sets of the frozen layout (seeds 17 to
+22) beside run 58, and ``signoff run signoff/kvsched_eco.toml -D variant=eco_r1 --only drc --seed N`` drew seeds 2
+to 7 of the ECO layout, whose final DEF equals run 59's byte for byte. Every draw passed but seed 8 of the ECO,
+which ended in error when the disk filled and is not counted. ``$PYTHON_EXE scripts/drc_windows.py`` with ``--die
+220.32 112.32`` counts:
+
+=====================  =====  ===============  =============  =====================================
+Layout                 Draws  Windows checked  Never checked  Never checked in the three top rows
+=====================  =====  ===============  =============  =====================================
+frozen                 22     221 of 276       55             47
+ECO                    7      185 of 276       91             55
+=====================  =====  ===============  =============  =====================================
+
+The frozen draws are run 59's (equal to run 56's) and seeds 2 to 22; the ECO draws are run 59's and seeds 2 to 7.

@@ -48,7 +48,7 @@ view and are estimates. Slack is the sign-off command's, on extracted parasitics
 | select loop | 60 ps of setup slack | the pick 108.2 ps at SS; 20.3 ps over every station register, set by paths outside the loop (make select-loop on run 51's layout) | not measured |
 | slew, capacitance, fanout, port buffers | Liberty and SDC | met; port-register skew 52.5 ps at SS against 62.5 ps | met; port-register skew 56.1 ps at SS (72.2 ps in run 53) |
 | static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.63% VSS at 121.3 mW of workload power | 1.56% VDD, 1.63% VSS at 122.7 mW |
-| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 221 over 22 draws (seeds 2 to 22 beside it; 55 never checked); LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 152 over four draws (seeds 2 to 4 in run 58, on the same layout; 124 never checked); LVS pass |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw, and on 221 over 22 draws (seeds 2 to 22 beside it; 55 never checked); LVS pass | 0 router violations; DRC clean on the 56 windows of its draw, and on 185 over seven draws (seeds 2 to 7 in runs 58 and 60, on the same layout; 91 never checked); LVS pass |
 | antenna | no violation | not judged: the kit has no antenna rules | not judged |
 | banned cells of the kit update | none | 1,349 instances, which the ECO swaps (the frozen design is built on the installed kit) | none (own check of the derived list) |
 | macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check); the clock tree keeps its cells, places and sinks, 292 clock cells resized or given their SLVT twins, and listed |
@@ -101,7 +101,7 @@ Closed:
 - the hand-off views manual and the integration notes carry run 56's figures of both layouts (timing models, clock
   report, scan chains, sign-off slack, drop and power); the views sessions' own hold slack on scan_en was not read,
   and the manuals give the sessions' worst hold as its lower bound
-- DRC draws: 22 of the frozen layout and four of the final ECO layout, all clean, checked 221 and 152 of the 276
+- DRC draws: 22 of the frozen layout and seven of the final ECO layout, all clean, checked 221 and 185 of the 276
   windows at least once (runs/eco_release_1_1.rst)
 
 Open:
@@ -126,8 +126,9 @@ Open:
   own checks do not run
 - DRC: the deck checks 56 of the 276 windows a draw. The 22 draws of the frozen layout (run 59's and seeds 2 to 22)
   were all clean and checked 221 windows at least once; 55 were never checked, 47 of them in the three top rows under
-  and beside the macro row. The four draws of the final ECO layout (run 59's and seeds 2 to 4) were all clean and
-  checked 152 windows, 124 never (runs/eco_release_1_1.rst)
+  and beside the macro row. The seven draws of the final ECO layout (run 59's and seeds 2 to 7) were all clean and
+  checked 185 windows, 91 never, 55 of them in the three top rows; the draw of seed 8 ended in error when the disk
+  filled and is not counted (runs/eco_release_1_1.rst)
 - mutants: two survive in run 59 and three in runs 53 and 56. In control, lost resets of an entry's phase and length
   bits, which no port can show (make reset-proof, outside CI, ended undecided, so it fails; runs/signoff_rerun.rst);
   run 59's sign-off set the phase-bit mutant (91) aside by its rule, without proof, as one that changes only scan
