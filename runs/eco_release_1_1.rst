@@ -392,7 +392,14 @@ draws of the ECO layout and a CI run shared the machine, and the disk filled. Ev
 but sdc, exceptions, clocks and constrained ended in error (the timer's audit session exited with no output), the
 record check failed for three figures those checks did not measure, and the run stopped writing its report
 (``OSError: [Errno 28] No space left on device``). The ECO level's release run did not start. Old layout variants
-were removed from the build folders, and both release runs were started again, one after the other.
+were removed from the build folders, and both release runs were started again, one after the other. The frozen
+level passed:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kvsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 
 DRC draws of release 1.1
 ------------------------

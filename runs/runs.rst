@@ -665,3 +665,16 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - DRC pass on 56 of 276 windows, LVS pass, both layouts
      - 216.00 x 108.00
      - eco_release_1_1.rst
+
+   * - 60
+     - 711b3ed (RTL 140ecd1), build of run 59
+     - 56
+     - sign-off of both levels with --release; the first try stopped when the disk filled; kvsched PASS on the second
+     - as run 59
+     - +14.2 at sign-off
+     - 0.0
+     - 4.2 ps
+     - as run 59
+     - as run 59; ECO draws of seeds 5 to 7 clean, seed 8 in error (disk full)
+     - 216.00 x 108.00
+     - eco_release_1_1.rst

@@ -22,8 +22,9 @@ Both layouts of release 1.1 are signed off. Run 59, `make signoff SIGNOFF_ARGS=-
 (29 passed), with every own check of both layouts passed. The ECO's worst setup end is +0.9 ps in func at SS; run 56
 had missed it by 2.1 ps. The ECO now ends with a repair on the routed database that sizes cells and swaps like pins
 on the late paths, reroutes only what it changes and takes back a round that loses, with no clock cell changed
-(runs/eco_release_1_1.rst). The release bars (`signoff run --release` on both levels in the build of run 59) have
-not passed yet: their first try stopped when the machine's disk filled (run 60), and they are open below.
+(runs/eco_release_1_1.rst). With the release bars, in the build of run 59, `signoff run signoff/kvsched.toml
+--release` ended SIGNOFF PASS (29 passed, record 18 of 18) in run 60; the ECO level's release run is listed under
+Open.
 
 Release 1.0 is commit 52eb181 and builds from its own checkout; runs/signoff_release.rst records its sign-off.
 
@@ -106,9 +107,9 @@ Closed:
 
 Open:
 
-- the release bars of release 1.1 on both levels: in run 60, `signoff run signoff/kvsched.toml --release` in the
-  build of run 59 stopped with four checks in error and the record short of three figures when the machine's disk
-  filled, and the ECO level's run did not start (runs/eco_release_1_1.rst)
+- the release bars of the ECO level: `signoff run signoff/kvsched_eco.toml --release` in the build of run 59 had not
+  ended when this commit was made. Run 60's first try of both levels stopped when the machine's disk filled; the
+  frozen level then passed its release bars (runs/eco_release_1_1.rst)
 - the ECO's setup margin is 0.9 ps at its worst end in func at SS (run 59). Every input's budget counts from the
   register nearest the mean clock arrival, so a change to the ECO's clock that moves the mean moves those ends by a
   few picoseconds; the ECO therefore holds its clock after the sixth round
