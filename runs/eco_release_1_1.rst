@@ -248,6 +248,13 @@ of run 56:
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS kvsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+and then the ECO level, ``signoff run signoff/kvsched_eco.toml --release --out build/signoff_release_eco``:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kvsched_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The ECO level was not run with the release bars, since its open setup item fails them.
 
 Beside run 57, ``signoff run signoff/kvsched_eco.toml --only drc --seed N`` drew four more window sets (seeds 2 to 5)

@@ -669,11 +669,12 @@ hold slack at FF, and Overflow is that of the routing's own global route.
    * - 60
      - 711b3ed (RTL 140ecd1), build of run 59
      - 56
-     - sign-off of both levels with --release; the first try stopped when the disk filled; kvsched PASS on the second
+     - sign-off of both levels with --release; the first try stopped when the disk filled; kvsched and kvsched_eco
+       PASS on the second, record 18 of 18 each
      - as run 59
-     - +14.2 at sign-off
-     - 0.0
-     - 4.2 ps
+     - +14.2 at sign-off; ECO +0.9
+     - 0.0; ECO 0.0
+     - 4.2 ps; ECO 1.3 ps
      - as run 59
      - as run 59; ECO draws of seeds 5 to 7 clean, seed 8 in error (disk full)
      - 216.00 x 108.00

@@ -22,9 +22,8 @@ Both layouts of release 1.1 are signed off. Run 59, `make signoff SIGNOFF_ARGS=-
 (29 passed), with every own check of both layouts passed. The ECO's worst setup end is +0.9 ps in func at SS; run 56
 had missed it by 2.1 ps. The ECO now ends with a repair on the routed database that sizes cells and swaps like pins
 on the late paths, reroutes only what it changes and takes back a round that loses, with no clock cell changed
-(runs/eco_release_1_1.rst). With the release bars, in the build of run 59, `signoff run signoff/kvsched.toml
---release` ended SIGNOFF PASS (29 passed, record 18 of 18) in run 60; the ECO level's release run is listed under
-Open.
+(runs/eco_release_1_1.rst). With the release bars, in the build of run 59, `signoff run --release` ended SIGNOFF
+PASS for kvsched (29 passed) and kvsched_eco (30 passed), each with its record 18 of 18 (run 60).
 
 Release 1.0 is commit 52eb181 and builds from its own checkout; runs/signoff_release.rst records its sign-off.
 
@@ -87,8 +86,8 @@ Closed:
   fill, GDS and the hand-off views of both layouts (GDS, LEF, Liberty of func and shift at SS, TT and FF, netlist,
   SPEF, SDC, STIL)
 - release 1.1, sign-off of both layouts: run 59 from a clean clone of 469d4a5 with every own check passed and its
-  record in runs/signoff.csv; the frozen layout is that of runs 51, 53 and 56 byte for byte, and its release bars
-  passed on that layout in run 57
+  record in runs/signoff.csv, and the release bars of both levels in run 60 (SIGNOFF PASS, record 18 of 18 each);
+  the frozen layout is that of runs 51, 53 and 56 byte for byte
 - the ECO's setup: +0.9 ps in func at SS in run 59, from -2.1 ps at one end in run 56 and -20.5 ps at 53 ends in run
   53. A repair on the routed database after the ECO's six rounds sizes cells and swaps like pins on the late paths,
   reroutes only what it changes and takes back a losing round; it changes no clock cell, and the ECO fails where it
@@ -107,9 +106,6 @@ Closed:
 
 Open:
 
-- the release bars of the ECO level: `signoff run signoff/kvsched_eco.toml --release` in the build of run 59 had not
-  ended when this commit was made. Run 60's first try of both levels stopped when the machine's disk filled; the
-  frozen level then passed its release bars (runs/eco_release_1_1.rst)
 - the ECO's setup margin is 0.9 ps at its worst end in func at SS (run 59). Every input's budget counts from the
   register nearest the mean clock arrival, so a change to the ECO's clock that moves the mean moves those ends by a
   few picoseconds; the ECO therefore holds its clock after the sixth round
