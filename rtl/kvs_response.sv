@@ -54,6 +54,7 @@ module kvs_response (
   input  logic [43:0]  header_write_data,
   input  logic         resume_ready,
   input  logic [5:0]   resume_head,
+  input  logic         request_outstanding,
   output logic         resume_attempt,
   output logic         resume_valid,
 
@@ -78,6 +79,9 @@ module kvs_response (
   localparam logic [3:0] STATUS_STORED      = 4'd2;
   localparam logic [3:0] STATUS_NOT_SWAPPED = 4'd3;
   localparam logic [3:0] STATUS_ENGINE      = 4'd4;
+
+  // cycles with the response port closed, while another operation waits on it, after which the port opens
+  localparam int CLOSED_LIMIT = 32;
 
   localparam logic [1:0] STEP_FIRST  = 2'd0;
   localparam logic [1:0] STEP_SECOND = 2'd1;
@@ -134,6 +138,9 @@ module kvs_response (
   logic         resume_try;
   logic         resume_hold;
   logic         resume_turn;
+  logic [4:0]   closed_count;
+  logic         port_due;
+  logic         resume_owed;
   logic         header_bypass;
   logic [2:0]   resume_kind;
   logic         word_write;
@@ -278,7 +285,7 @@ module kvs_response (
 
   // hand-over of the word to a same-key successor, or its parking while the word stays in the head's slot
   assign take = (complete_step || pass_valid) && event_forward_next && successor_valid && successor_loaded
-             && !south_rsp_ready && !response_waiting && !skid_valid
+             && !south_rsp_ready && !response_waiting && !port_due && !resume_owed && !skid_valid
              && (successor_opcode != OPCODE_CAS || word_miss || cas_two_free);
   assign take_valid = take || resume;
   assign take_kind = successor_opcode == OPCODE_GET || word_miss ? KIND_PLAIN : KIND_ATOMIC;
@@ -287,14 +294,14 @@ module kvs_response (
   // A parked successor is resumed while C and the skid entry are empty and the response port is closed, so the
   // header read port is free. The candidate head is then the event entry, so the station's lookup gives its
   // successor, and the value read port reads the head's slot in every attempt. No attempt falls in the cycle of a
-  // returned-word write, whose slot may be the candidate's.
-  assign resume_try = resume_ready && !capture_valid && !skid_valid && !south_rsp_ready && !word_write;
+  // returned-word write, whose slot may be the candidate's, and none while the port is due to open.
+  assign resume_try = resume_ready && !capture_valid && !skid_valid && !south_rsp_ready && !word_write && !port_due;
   assign resume = resume_try && successor_valid && successor_loaded
                && (successor_opcode != OPCODE_CAS || cas_two_free);
   assign resume_attempt = resume_try;
   assign resume_valid = resume;
   assign resume_kind = successor_opcode == OPCODE_GET ? KIND_PLAIN : KIND_ATOMIC;
-  assign resume_hold = resume_ready && !resume_try && (resume_turn || response_fire || !south_rsp_valid);
+  assign resume_hold = resume_ready && !resume_try && !port_due && (resume_turn || response_fire || !south_rsp_valid);
 
   // A CAS that waits for two CAS registers at a resume keeps the select from starting CAS table reads until a CAS
   // successor is taken, so the registers drain as their owners answer.
@@ -361,6 +368,31 @@ module kvs_response (
     end else begin
       response_waiting <= south_rsp_valid && !south_rsp_ready;
       resume_turn <= resume_hold;
+    end
+  end
+
+  // The port opens after CLOSED_LIMIT closed cycles in which a table request is outstanding or a resume candidate
+  // waits, whatever the engine presents: the next hand-over parks its successor, no resume is tried, and the port
+  // opens once C and the skid entry are empty. A cycle with the port open starts the count again. A resume candidate
+  // that waited through the count is owed the next attempt, so hand-overs park until C has tried it.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      closed_count <= '0;
+      port_due <= 1'b0;
+      resume_owed <= 1'b0;
+    end else begin
+      if (south_rsp_ready) begin
+        closed_count <= '0;
+        port_due <= 1'b0;
+      end else if ((request_outstanding || resume_ready) && !port_due) begin
+        closed_count <= closed_count + 5'd1;
+        port_due <= closed_count == 5'(CLOSED_LIMIT - 1);
+      end
+      if (resume_attempt || !resume_ready) begin
+        resume_owed <= 1'b0;
+      end else if (port_due) begin
+        resume_owed <= 1'b1;
+      end
     end
   end
 

@@ -85,6 +85,9 @@ module kvs_station #(
   input  logic               resume_attempt,
   input  logic               resume_valid,
 
+  // a table request in the south request register or taken, its response due
+  output logic               request_outstanding,
+
   output logic               empty
 );
 
@@ -205,6 +208,10 @@ module kvs_station #(
   logic               head_parked;
   logic               head_released;
   logic [5:0]         resume_first;
+  logic               resume_after;
+  logic [5:0]         resume_next;
+  logic [ENTRIES-1:0] resume_above;
+  logic [ENTRIES-1:0] parked_vector;
 
   logic       any_free;
   logic [5:0] first_free_index;
@@ -433,16 +440,24 @@ module kvs_station #(
     end
   end
 
-  // Resume candidate, the parked head of lowest index, registered and cleared in the cycle after an attempt. A done
-  // head with forward next outside C and the skid entry is parked. One inside them is passed over by the resume,
-  // which waits for both to be empty, and it leaves them with forward next cleared or parked.
+  // Resume candidate, registered and cleared in the cycle after an attempt: the first parked head after the head
+  // last attempted, in index order from there round to it, so that every parked head is attempted within one round
+  // of attempts. A done head with forward next outside C and the skid entry is parked. One inside them is passed
+  // over by the resume, which waits for both to be empty, and it leaves them with forward next cleared or parked.
   always_comb begin
     resume_any = 1'b0;
+    resume_after = 1'b0;
     resume_first = '0;
+    resume_next = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (state[e] == STATE_DONE && forward_next_now[e]) begin
+      parked_vector[e] = state[e] == STATE_DONE && forward_next_now[e];
+      if (parked_vector[e]) begin
         resume_any = 1'b1;
         resume_first = 6'(e);
+      end
+      if (parked_vector[e] && resume_above[e]) begin
+        resume_after = 1'b1;
+        resume_next = 6'(e);
       end
     end
   end
@@ -451,11 +466,19 @@ module kvs_station #(
     if (!reset_n) begin
       resume_ready <= 1'b0;
       resume_head <= '0;
+      resume_above <= '0;
     end else begin
       resume_ready <= resume_any && !resume_attempt;
-      resume_head <= resume_first;
+      resume_head <= resume_after ? resume_next : resume_first;
+      if (resume_attempt) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          resume_above[e] <= 6'(e) > resume_head;
+        end
+      end
     end
   end
+
+  assign request_outstanding = |issued;
 
   always_comb begin
     successor_index = '0;

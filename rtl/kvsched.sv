@@ -175,6 +175,7 @@ module kvsched (
   logic         resume_ready;
   logic [5:0]   resume_head;
   logic         resume_attempt;
+  logic         request_outstanding;
   logic         resume_valid;
   logic         cas_wait;
   logic         early_lane_read;
@@ -499,6 +500,7 @@ module kvsched (
     .resume_ready         (resume_ready),
     .resume_head          (resume_head),
     .resume_attempt       (resume_attempt),
+    .request_outstanding  (request_outstanding),
     .resume_valid         (resume_valid),
     .empty                (station_empty)
   );
@@ -648,6 +650,7 @@ module kvsched (
     .header_write_data   (header_write_data[43:0]),
     .resume_ready        (resume_ready),
     .resume_head         (resume_head),
+    .request_outstanding (request_outstanding),
     .resume_attempt      (resume_attempt),
     .resume_valid        (resume_valid),
     .answer_valid        (cell_valid),
