@@ -41,9 +41,34 @@ south_*                       680 ps             540 ps, used by the response fa
 rst_n, scan_en, scan_*        500 ps             720 ps
 ============================  =================  ================================================================
 
-All outputs come from registers. All inputs but south_rsp_valid and south_rsp_data[7:0] reach registers through
-buffers alone. The block's own clock report of run 59 gives the clock's arrival at the registers after the clk_core
-pin, the spread of that arrival (skew) and the advance of the macros' clock over the registers' mean.
+All outputs come from registers. rst_n, scan_en and scan_in reach their registers and clock gates through buffers
+alone. The other inputs pass logic before registers or clock-gate enables, in the terms of the specification:
+
+========================  ===========================================================================================
+Input                     Logic between the pin and registers or clock-gate enables
+========================  ===========================================================================================
+west_valid                the acceptance of a beat, into the west_ready flop, the valid flops of the skid entry and
+                          the beat register, and the gate enables of both
+west_data                 none into the skid entry, a two-input multiplexer into the beat register
+east_ready                the load of the east answer register, into its gate enable, east_valid and the turn flop.
+                          Through the taking of the answers of P6 and of the capture register, also the pipeline
+                          advance (the stage gate enables that it opens, the reservation of an entry, the direct
+                          south request) and the leave of the capture register (its loads, those of the response
+                          skid entry, the hand-over to a successor).
+south_req_ready           the load of the south request register, into its gate enable, south_req_valid, the south
+                          requests counter event, and the station state (issued or ready) of the entry whose
+                          request loads or cannot load
+south_rsp_valid,          the response fast path (release, wake, retry, completion, allocation of a released entry,
+south_rsp_data[7:0]       the header and lane 0 read addresses)
+south_rsp_data[575:64]    none into the response skid entry, a multiplexer into the capture register
+========================  ===========================================================================================
+
+A clock-gate enable is timed against the gate's own clock, which the tree sets ahead of the registers, so it has less
+of the 660 ps or 540 ps than a register input. The Liberty timing models of the hand-off views give the setup of each
+input.
+
+The block's own clock report of run 59 gives the clock's arrival at the registers after the clk_core pin, the spread
+of that arrival (skew) and the advance of the macros' clock over the registers' mean.
 
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 Clock (run 59)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
@@ -78,10 +103,10 @@ edge.
 Hash-table engine
 -----------------
 
-The block relies on four properties of the engine, which the chip must hold: it serves this block's keys to no other
-requester, a write stores unless it answers error, it answers every request exactly once, and it presents each
-response within 512 cycles of its request, not counting cycles in which south_rsp_ready is low. A duplicate answer
-to a tag that has a new owner cannot be detected.
+The block relies on five properties of the engine, which the chip must hold: it serves this block's keys to no other
+requester, a write stores unless it answers error, it answers every request exactly once, it answers a request only
+after it has taken it, and it presents each response within 512 cycles of its request, not counting cycles in which
+south_rsp_ready is low. A duplicate answer to a tag that has a new owner cannot be detected.
 
 Power
 -----

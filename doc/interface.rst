@@ -45,9 +45,9 @@ Request beats
 -------------
 
 A request is one beat (get, configuration write of the enables, counter read) or two beats (set, incr, decr, CAS,
-seed write). Beat one carries the header and the key. The value beat follows it directly as the next beat accepted on
-the west port. Bits 575 to 512 of every beat hold a 64-bit control word whose beat type and opaque tag are at the same
-positions in both kinds of beat.
+seed write). Beat one carries the header and the key. The value beat follows it as the next beat accepted on the
+west port, after any gap. Bits 575 to 512 of every beat hold a 64-bit control word whose beat type and opaque tag are
+at the same positions in both kinds of beat.
 
 ================  ===============================================================================
 west_data bits    Beat one
@@ -187,12 +187,15 @@ integration must hold.
 - A write stores its value unless it answers error. A read returns the value of the last write that stored to that
   key, or miss. An error changes nothing.
 - The engine answers every request exactly once.
+- The engine answers a request only after it has taken it.
 - The engine presents the response to a request within W = 512 cycles of the request's transfer, not counting
   cycles in which south_rsp_ready is low.
 
-A response whose station tag does not belong to an outstanding request is accepted, dropped and counted in
-dropped responses. A second answer to a request whose entry has already been given to a new operation cannot be told
-from a real answer to that operation. This is a known weakness, and the third engine property above excludes it.
+A table request is outstanding from the first cycle in which south_req_valid presents it until its response is
+transferred. A response whose station tag does not belong to an outstanding request is accepted, dropped and counted
+in dropped responses. A dropped response counts in dropped responses alone, whatever its status. A second answer to a
+request whose entry has already been given to a new operation cannot be told from a real answer to that operation.
+This is a known weakness, and the third engine property above excludes it.
 
 Errors and retry
 ----------------
@@ -221,8 +224,10 @@ The beat type decides how a beat is taken, so a lost or extra value beat does no
   answer. A two-beat operation that was waiting for its value beat is answered with framing error.
 - Every case above is counted in framing errors.
 
-Each request with a reserved opcode, or a get, set, incr, decr or CAS with a key length of 0 or above 32, is answered
-with bad request and counted in bad requests. A reserved opcode is taken as a one-beat request.
+Each request with a reserved opcode, or a get, set, incr, decr or CAS with a key length of 0 or above 32 (a bad key
+length), is answered with bad request and counted in bad requests. A reserved opcode is taken as a one-beat request.
+A set, incr, decr or CAS with a bad key length whose value beat is missing or carries another tag is answered with
+framing error instead, and counts in bad requests and in framing errors.
 
 Configuration registers
 -----------------------
@@ -245,12 +250,13 @@ Index  Counter               Counts
 3      atomics               incr, decr and CAS accepted
 4      forwarded gets        gets answered from the value of a set at the tail of their bucket's chain, without an
                              engine access
-5      south requests        table requests sent, retries included
+5      south requests        table requests presented on the south port, retries included, counted whether or not
+                             they have been transferred
 6      south errors          table responses with status error
 7      engine errors         operations answered with engine error
 8      framing errors        framing cases, as listed under Framing
 9      dropped responses     table responses dropped (unknown tag, or during the drain window)
-10     bad requests          requests answered with bad request
+10     bad requests          requests with a reserved opcode or a bad key length
 11     configuration writes  seed writes and enables writes done
 12     forwarded successors  gets, incr, decr and CAS that took the word of the operation ahead of them on their key
                              instead of reading the table
@@ -308,18 +314,18 @@ enables
 write
 ============  ============  ==========================================================================================
 
-Requests on different keys that fall in one bucket serialize in arrival order. Their outcomes do not depend on each
-other, and the order of their answers and of their table requests is free. Requests on keys in different buckets are
-independent in every respect. Counter reads are not ordered against other requests, except that a counter read
-accepted at rest gives the exact count.
+Requests on different keys that fall in one bucket serialize in arrival order: the later one's table request is sent
+after every table response of the earlier one has been transferred. Their outcomes do not depend on each other, and
+the order of their answers is free. Requests on keys in different buckets are independent in every respect. Counter
+reads are not ordered against other requests, except that a counter read accepted at rest gives the exact count.
 
 Throughput and latency
 ----------------------
 
 kvsched accepts one beat per cycle, so one get per cycle, or one two-beat operation every two cycles. It holds
 west_ready low while the station has no free entry, while an answer waits for east_ready, for a cycle in which a
-station issue takes a memory read port that the pipeline needs, while a configuration write waits for earlier
-operations, and while a two-beat request waits for its value beat. With the 56 entries of the specification, the
+station issue takes a memory read port that the pipeline needs, and while a configuration write waits for earlier
+operations. With the 56 entries of the specification, the
 1:1 get/set mix runs at 2/3 operation per cycle (533.3 M operations per second at 800 MHz) while every table round
 trip is at most 84 cycles and outstanding operations are in different buckets. Each entry is held for exactly one
 round trip, so the limit is 1.5 round-trip cycles an entry (96 cycles at 64 entries, 72 at 48). A round trip is counted from the cycle of the request transfer to the cycle of

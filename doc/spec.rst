@@ -130,23 +130,23 @@ Station
 The station holds one entry per tag. An entry is reserved in P4 and stays reserved until its operation has
 completed. Its status lives in flops.
 
-============  =====  =================================================================================================
-Field         Bits   Meaning
-============  =====  =================================================================================================
-state         3      free, waiting, ready, picked, issued, compute, done
-opcode        3      get, set, incr, decr, CAS
-phase         1      0 for the table read of an atomic, 1 for its table write
-loaded        1      the memories hold the entry's key and value, so it may be picked
-bucket        9      bucket of the key
-length        6      key length in bytes
-previous      6      entry of the predecessor in the chain, valid while waiting
-has next      1      a successor is linked behind this entry
-retries       2      error responses retried so far
-holding       1      a forwarded get between P4 and its first cycle in P6 reads this entry's value slot
-forward next  1      the successor linked behind this entry is on the same key and is a get, incr, decr or CAS,
-                     and forwarding was enabled when it was linked
-takes forward 1      the same for this entry as a successor, set when it is reserved, read only while it waits
-============  =====  =================================================================================================
+=============  =====  ================================================================================================
+Field          Bits   Meaning
+=============  =====  ================================================================================================
+state          3      free, waiting, ready, picked, issued, compute, done
+opcode         3      get, set, incr, decr, CAS
+phase          1      0 for the table read of an atomic, 1 for its table write
+loaded         1      the memories hold the entry's key and value, so it may be picked
+bucket         9      bucket of the key
+length         6      key length in bytes
+previous       6      entry of the predecessor in the chain, valid while waiting
+has next       1      a successor is linked behind this entry
+retries        2      error responses retried so far
+holding        1      a forwarded get between P4 and its first cycle in P6 reads this entry's value slot
+forward next   1      the successor linked behind this entry is on the same key and is a get, incr, decr or CAS,
+                      and forwarding was enabled when it was linked
+takes forward  1      the same for this entry as a successor, set when it is reserved, read only while it waits
+=============  =====  ================================================================================================
 
 ===========  =========================================================================================================
 State        Meaning
@@ -155,7 +155,7 @@ free         not reserved
 waiting      linked behind a predecessor that has not completed, or parked behind a done head
 ready        wants the engine, may be picked when loaded
 picked       chosen by the select, its memory reads are under way
-issued       its table request was taken, a response is outstanding
+issued       its table request is in the south request register or was taken, a response is due
 compute      in the capture register: an atomic whose table read hit, waiting for its compute, or a successor
              that took its head's word
 done         completed, held until a forwarded read of its slot ends, until an atomic's answer is formed, or until
@@ -205,9 +205,10 @@ type 0 or 3                        the beat is dropped and the request is answer
 =================================  ==================================================================================
 
 A value beat or a beat of type 0 or 3 at P0 while P1 does not wait is dropped. Each such case counts once in framing
-errors. A reserved opcode, or a get, set, incr, decr or CAS with a key length of 0 or above 32, is answered with bad
-request and needs no entry. A two-beat request with a bad length still takes its value beat. P1 sets the key bytes at
-and above the length to zero, so every later compare and every south request sees the canonical key.
+errors. A reserved opcode, or a get, set, incr, decr or CAS with a key length of 0 or above 32, needs no entry and is
+answered as the interface manual gives under Framing. A two-beat request with a bad length still takes its value
+beat, and when P1's check of that beat fails, the framing error replaces the bad request. P1 sets the key bytes at and
+above the length to zero, so every later compare and every south request sees the canonical key.
 
 Hash
 ----
@@ -493,22 +494,20 @@ The east answer register loads when it is empty or taken in that cycle. When P6 
 turns: a turn flop gives the register to P6 and C alternately in such cycles, so neither a stream of forwarded gets
 in the pipeline nor a chain in C holds the other back. The choice waits on flops only, so on C's turn P6 is kept out
 while C holds a response, also in a cycle in which its answer is not formed yet (at most the three steps of an
-atomic). An answer alone otherwise always loads. east_ready reaches only the
-clock-gate enables and the few control flops of this choice.
+atomic). An answer alone otherwise always loads.
 
 Configuration and counters
 --------------------------
 
 A seed write or an enables write waits in P1 until P2 to P6 and the station are empty. It then writes its register at
 the edge on which it leaves P1 and is answered stored, so every later request is hashed and run with the new setting.
-A counter read is answered hit from P6 with its counter as it stands in the cycle in which the east register takes
-the answer. Counters count at these points: requests, gets,
-sets, atomics and bad requests when the beat one enters P1, forwarded gets at P4, forwarded successors when C takes
-them, south requests when the south
-request register loads, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
+A counter read is answered hit from P6 with its counter as it stands in the cycle in which the east register takes the
+answer. Counters count at these points: requests, gets, sets, atomics and bad requests when the beat one enters P1,
+forwarded gets at P4, forwarded successors when C takes them, south requests when the south request register loads a
+request that it presents, south errors, engine errors and dropped responses in the transfer cycle, framing errors at
 P1, configuration writes at the barrier. Each event is registered and counted one cycle later, which keeps the late
-events of the response fast path and of the pipeline advance off the counter bits. Gets, sets and atomics are counted by opcode, so a get with a bad key length
-counts in gets and in bad requests.
+events of the response fast path and of the pipeline advance off the counter bits. Gets, sets and atomics are counted
+by opcode, so a get with a bad key length counts in gets and in bad requests.
 
 Errors and retry
 ----------------
@@ -533,9 +532,8 @@ enable.
 After rst_n rises, every register runs from edge E + 3. south_rsp_ready is high after edge E + 3. The drain counter
 then counts W = 512 cycles, during which no entry is issued, so every response is dropped and counted, and
 south_req_valid stays low. west_ready rises after edge E + 3 + W. During the window the bucket table is written with
-zero words at all 64 addresses, so that the four-state simulation never reads an unknown tail. The engine assumptions
-of the interface manual apply: it serves only this block's keys, stores a write unless it answers error, answers every
-request exactly once, and within W cycles.
+zero words at all 64 addresses, so that the four-state simulation never reads an unknown tail. The engine properties
+of the interface manual apply, among them the bound of W cycles on every response.
 
 Memory ports
 ------------
