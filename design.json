@@ -56,7 +56,8 @@
       "+test=errors",
       "+test=config",
       "+test=entries",
-      "+test=age"
+      "+test=age",
+      "+test=liveness"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,35 @@ package kvs_bench_pkg;
   localparam int RETRY_LIMIT = 3;
   localparam int CAS_REGISTERS = 4;
 
+  // liveness bounds: the longest run of cycles with south_rsp_ready low while
+  // a table request is outstanding, east stalls not counted, and the longest
+  // wait of a successor from its head's answer
+  localparam int CLOSED_RUN_LIMIT = 40;
+  localparam int SUCCESSOR_WAIT_LIMIT = 1400;
+
+  // A chain of gets fed one a cycle beside an incr on another key, with an
+  // engine latency counted in open cycles. Each of the incr's two table
+  // accesses needs FED_LATENCY open cycles before its response is presented
+  // and one more to transfer it, and while its request is outstanding an open
+  // cycle comes at most CLOSED_RUN_LIMIT + 1 cycles after the one before.
+  // FED_PIPELINE covers the cycles from beat one to the table read, from the
+  // read response to the table write and from the write response to the
+  // answer, 20 without contention.
+  localparam int FED_LATENCY = 2;
+  localparam int FED_HEAD_ROUND_TRIP = 15;
+  localparam int FED_PIPELINE = 24;
+  localparam int FED_ATOMIC_LIMIT = 2 * (FED_LATENCY + 1) * (CLOSED_RUN_LIMIT + 1) + FED_PIPELINE;
+
+  // hot-key traffic: a get on the hot key for this share of the operations,
+  // about 85% of the beats, engine latencies of 0 to HOT_LATENCY_HIGH cycles
+  // between request and response, and the held responses released with the
+  // parked head's, HOT_HEAD_DELAY cycles after the others
+  localparam int HOT_OPERATION_PERCENT = 91;
+  localparam int HOT_OTHER_KEYS = 24;
+  localparam int HOT_LATENCY_HIGH = 36;
+  localparam int HOT_LAST_HELD = 8;
+  localparam int HOT_HEAD_DELAY = 300;
+
   localparam int OPCODE_GET = 0;
   localparam int OPCODE_SET = 1;
   localparam int OPCODE_INCR = 2;

@@ -12,6 +12,8 @@ package kvs_engine_pkg;
     bit           extra;
     string        key;
     bit           error;
+    int           open_cycles;
+    int           open_needed;
   } response_t;
 
   typedef struct {
@@ -74,6 +76,12 @@ package kvs_engine_pkg;
     int          duplicate_delay[string];
     longint      first_due_limit;
 
+    // The round trip counts only cycles with south_rsp_ready high: a response
+    // is presented once round trip - 2 open cycles have followed its
+    // request's transfer, as by an engine that stops its output pipeline
+    // while the port is closed.
+    bit          count_open_cycles;
+
     function new(kvs_reference reference_model);
       reference = reference_model;
       round_trip_low = ROUND_TRIP;
@@ -81,6 +89,7 @@ package kvs_engine_pkg;
       request_ready_percent = 100;
       error_percent = 0;
       retry_enabled = 1;
+      count_open_cycles = 0;
       for (int i = 0; i < 64; i++) begin
         owed[i] = 0;
         retry_expected[i] = 0;
@@ -255,6 +264,8 @@ package kvs_engine_pkg;
       response.extra = 0;
       response.key = name;
       response.error = error;
+      response.open_cycles = 0;
+      response.open_needed = round_trip - 2;
       waiting.push_back(response);
 
       owed[tag] = 1;
@@ -270,11 +281,29 @@ package kvs_engine_pkg;
       requests.push_back(record);
     endfunction
 
+    // an edge of clk_core with south_rsp_ready high, before the requests taken
+    // at that edge
+    function void open_cycle();
+      foreach (waiting[i]) begin
+        waiting[i].open_cycles++;
+      end
+    endfunction
+
+    function bit response_due(response_t response, int unsigned next_edge);
+      if (response.held) begin
+        return response.deadline <= longint'(next_edge);
+      end
+      if (count_open_cycles) begin
+        return response.open_cycles >= response.open_needed;
+      end
+      return response.due <= longint'(next_edge);
+    endfunction
+
     // the response to present at edge next_edge, or -1
     function int choose(int unsigned next_edge);
       int best = -1;
       foreach (waiting[i]) begin
-        if ((!waiting[i].held && waiting[i].due <= longint'(next_edge)) || (waiting[i].held && waiting[i].deadline <= longint'(next_edge))) begin
+        if (response_due(waiting[i], next_edge)) begin
           if (best < 0 || waiting[i].due < waiting[best].due) begin
             best = i;
           end

@@ -31,6 +31,14 @@ package kvs_tests_pkg;
     bit           ready_low[int unsigned];
     int unsigned  response_wait_limit;
 
+    // runs of cycles with the response port closed while a table request is
+    // outstanding
+    int unsigned  closed_run;
+    int unsigned  closed_longest;
+    int unsigned  closed_longest_end;
+    bit           record_refused;
+    bit           refused[int unsigned];
+
     function new();
       reference = new();
       shadow = new(1);
@@ -71,6 +79,23 @@ package kvs_tests_pkg;
         if (engine.owed[tag]) begin
           check_fail($sformatf("the engine still owes an answer to station tag %0d", tag));
         end
+      end
+    endfunction
+
+    // An east stall neither adds to a run nor ends it. A cycle in reset ends it.
+    function void port_cycle(bit running, bit open, bit outstanding, bit east_stall);
+      if (!running) begin
+        closed_run = 0;
+      end else if (east_stall) begin
+        return;
+      end else if (!open && outstanding) begin
+        closed_run++;
+        if (closed_run > closed_longest) begin
+          closed_longest = closed_run;
+          closed_longest_end = cycle;
+        end
+      end else begin
+        closed_run = 0;
       end
     endfunction
 
@@ -3475,6 +3500,346 @@ package kvs_tests_pkg;
       report_order("entries");
     endtask
 
+    // liveness: a chain of gets fed one a cycle beside an incr on another
+    // key, with an engine that counts its latency in open cycles only, and a
+    // parked successor of a head in the highest entries beside a hot key
+    // whose chain parks at waiting responses
+
+    logic [31:0] traced_tags[$];
+    string       traced_names[$];
+    int          traced_opcodes[$];
+    int unsigned successor_longest;
+
+    function logic [31:0] send_traced(int opcode, key_t key, logic [511:0] value = '0);
+      logic [31:0] tag;
+      tag = send(opcode, key, value);
+      traced_tags.push_back(tag);
+      traced_names.push_back(key_name(key));
+      traced_opcodes.push_back(opcode);
+      return tag;
+    endfunction
+
+    function void start_trace();
+      traced_tags.delete();
+      traced_names.delete();
+      traced_opcodes.delete();
+      closed_run = 0;
+      closed_longest = 0;
+      closed_longest_end = 0;
+    endfunction
+
+    function int unsigned answer_wait(logic [31:0] tag, logic [31:0] head_tag);
+      if (!reference.answer_cycle.exists(tag) || !reference.answer_cycle.exists(head_tag)) begin
+        return 0;
+      end
+      if (reference.answer_cycle[tag] <= reference.answer_cycle[head_tag]) begin
+        return 0;
+      end
+      return reference.answer_cycle[tag] - reference.answer_cycle[head_tag];
+    endfunction
+
+    function void check_closed_runs(string label);
+      $display("BENCH liveness: %s, the longest run of closed cycles with a table request outstanding is %0d cycles, up to cycle %0d", label,
+               closed_longest, closed_longest_end);
+      if (closed_longest > CLOSED_RUN_LIMIT) begin
+        check_fail($sformatf("%s: south_rsp_ready low for %0d cycles in a row up to cycle %0d while a table request was outstanding, the bound is %0d",
+                             label, closed_longest, closed_longest_end, CLOSED_RUN_LIMIT));
+      end
+    endfunction
+
+    // An operation whose predecessor on its key, the operation accepted just
+    // before it, has not answered by its beat one may wait behind it. Its wait
+    // is counted from the predecessor's answer when it answers later. This
+    // also counts the table round trip of a new chain head whose predecessor
+    // completed before its P4 and answered after its beat one, which is far
+    // below the bound.
+    function void check_successor_waits(string label);
+      logic [31:0] previous[string];
+      logic [31:0] tag;
+      logic [31:0] head_tag;
+      int unsigned delay;
+      int late;
+      successor_longest = 0;
+      late = 0;
+      foreach (traced_tags[i]) begin
+        tag = traced_tags[i];
+        if (previous.exists(traced_names[i])) begin
+          head_tag = previous[traced_names[i]];
+          if (reference.answer_cycle.exists(head_tag) && reference.beat_one_cycle.exists(tag) &&
+              reference.answer_cycle[head_tag] > reference.beat_one_cycle[tag]) begin
+            delay = answer_wait(tag, head_tag);
+            if (delay > successor_longest) begin
+              successor_longest = delay;
+            end
+            if (delay > SUCCESSOR_WAIT_LIMIT) begin
+              if (late == 0) begin
+                check_fail($sformatf("%s: %s accepted in cycle %0d answered in cycle %0d, %0d cycles after the answer of the operation ahead of it on its key, the bound is %0d",
+                                     label, operation_name(traced_opcodes[i]),
+                                     reference.beat_one_cycle[tag], reference.answer_cycle[tag], delay, SUCCESSOR_WAIT_LIMIT), tag);
+              end
+              late++;
+            end
+          end
+        end
+        previous[traced_names[i]] = tag;
+      end
+      if (late > 1) begin
+        check_fail($sformatf("%s: %0d successors answered more than %0d cycles after the operation ahead of them", label, late, SUCCESSOR_WAIT_LIMIT));
+      end
+      $display("BENCH liveness: %s, the longest wait of a successor from the answer ahead of it is %0d cycles", label, successor_longest);
+    endfunction
+
+    // A get head on key B whose read response is transferred 20 cycles after
+    // its beat one, 40 gets on B behind it one a cycle, an incr on key A of
+    // another bucket, then a get on B in every cycle. The engine counts its
+    // latency in open cycles only and presents nothing while the port stays
+    // closed, so the incr is answered only if the port opens while the chain
+    // goes on.
+    task fed_chain_case(int gets);
+      key_t chain_key;
+      key_t other_key;
+      string chain_name;
+      string other_name;
+      logic [31:0] head_tag;
+      logic [31:0] incr_tag;
+      int unsigned since;
+      int unsigned t;
+      int index;
+      int latency;
+      int reads;
+
+      chain_key = fresh_key();
+      chain_name = key_name(chain_key);
+      other_key = fresh_key_in_bucket((bucket_of(chain_key, reference.seed) + 256) % 512);
+      other_name = key_name(other_key);
+      engine.preload(chain_key, distinct_lanes());
+      engine.preload(other_key, random512());
+      engine.count_open_cycles = 1;
+      engine.round_trip_low = FED_LATENCY + 2;
+      engine.round_trip_high = FED_LATENCY + 2;
+      engine.round_trip_key[chain_name] = FED_HEAD_ROUND_TRIP;
+      start_trace();
+      since = cycle;
+
+      head_tag = send_traced(OPCODE_GET, chain_key);
+      repeat (40) begin
+        void'(send_traced(OPCODE_GET, chain_key));
+      end
+      incr_tag = send_traced(OPCODE_INCR, other_key, delta_operand(random_below(1000)));
+      repeat (gets) begin
+        void'(send_traced(OPCODE_GET, chain_key));
+      end
+      settle();
+      wait_idle();
+      engine.count_open_cycles = 0;
+      engine.round_trip_key.delete(chain_name);
+
+      t = head_response(chain_name, OPCODE_GET, since);
+      if (reference.beat_one_cycle.exists(head_tag)) begin
+        $display("BENCH liveness: fed chain, the head's read response transferred %0d cycles after its beat one", t - reference.beat_one_cycle[head_tag]);
+      end
+      reads = engine.request_count(chain_name, 0, since);
+      if (reads != 1 || engine.request_count(chain_name, 1, since) != 0) begin
+        check_fail($sformatf("fed chain: %0d gets on one key sent %0d table reads and %0d writes, expected the head's read alone", gets + 41, reads,
+                             engine.request_count(chain_name, 1, since)));
+      end
+      if (!reference.answer_cycle.exists(incr_tag)) begin
+        check_fail("fed chain: the incr on another key has no answer", incr_tag);
+      end else begin
+        latency = reference.answer_cycle[incr_tag] - reference.beat_one_cycle[incr_tag];
+        $display("FIGURE fed_chain_incr_cycles %0d", latency);
+        index = engine.first_request(other_name, 0, since);
+        if (index >= 0) begin
+          $display("BENCH liveness: fed chain, the incr's table read presented %0d cycles after its beat one, its response transferred %0d cycles after it",
+                   engine.requests[index].presented - reference.beat_one_cycle[incr_tag],
+                   engine.response_after(engine.requests[index].tag, engine.requests[index].transferred) - engine.requests[index].transferred);
+        end
+        index = engine.first_request(other_name, 1, since);
+        if (index >= 0) begin
+          $display("BENCH liveness: fed chain, the incr's table write presented %0d cycles after its beat one, its response transferred %0d cycles after it",
+                   engine.requests[index].presented - reference.beat_one_cycle[incr_tag],
+                   engine.response_after(engine.requests[index].tag, engine.requests[index].transferred) - engine.requests[index].transferred);
+        end
+        if (latency > FED_ATOMIC_LIMIT) begin
+          check_fail($sformatf("fed chain: the incr on another key was answered %0d cycles after its beat one, the bound is %0d", latency, FED_ATOMIC_LIMIT),
+                     incr_tag);
+        end
+      end
+      check_closed_runs("fed chain");
+      $display("FIGURE fed_chain_closed_cycles %0d", closed_longest);
+      check_successor_waits("fed chain");
+      $display("FIGURE fed_chain_successor_wait %0d", successor_longest);
+    endtask
+
+    // One operation of the hot-key traffic: a get on the hot key, or a get,
+    // set, incr or CAS on one of the other keys, whose CAS compares equal to
+    // the word as sent in about half the cases.
+    function void hot_key_operation(key_t hot, ref int beats);
+      key_t key;
+      string name;
+      logic [63:0] current;
+      if (chance(HOT_OPERATION_PERCENT)) begin
+        void'(send_traced(OPCODE_GET, hot));
+        beats++;
+        return;
+      end
+      key = pool[random_below(pool.size())];
+      name = key_name(key);
+      current = shadow.words[name][63:0];
+      case (random_below(4))
+        0: begin
+          void'(send_traced(OPCODE_GET, key));
+          beats++;
+        end
+        1: begin
+          void'(send_traced(OPCODE_SET, key, random512()));
+          beats += 2;
+        end
+        2: begin
+          void'(send_traced(OPCODE_INCR, key, delta_operand(random_below(5000))));
+          beats += 2;
+        end
+        default: begin
+          void'(send_traced(OPCODE_CAS, key, cas_operands(chance(50) ? current : random64(), random64())));
+          beats += 2;
+        end
+      endcase
+    endfunction
+
+    // Held gets on buckets of their own take entries 0 to ENTRIES - 3, a get
+    // head on key K entry ENTRIES - 2 and a CAS behind it that does not swap
+    // the last entry, ENTRIES - 1. A get on K behind the CAS waits for an
+    // entry, and the hot-key traffic follows it. The held gets answer, the
+    // traffic takes their entries and the hot key's chain starts, and the
+    // head's response comes later in a stream of the last held responses. The
+    // response presented after the head's waits, so the CAS or the get is
+    // parked behind a head in one of the two highest entries, while the hot
+    // key's chain parks behind heads of lower entries.
+    task hot_key_case(int beats);
+      key_t hot;
+      key_t parked_key;
+      key_t key;
+      key_t fillers[$];
+      string parked_name;
+      logic [31:0] head_tag;
+      logic [31:0] cas_tag;
+      logic [31:0] get_tag;
+      int base;
+      int sent;
+      int unsigned since;
+      int unsigned start;
+      int unsigned delay;
+      int tag;
+
+      engine.round_trip_low = 2;
+      engine.round_trip_high = HOT_LATENCY_HIGH + 2;
+      base = random_below(512);
+      hot = fresh_key_in_bucket(base);
+      engine.preload(hot, distinct_lanes());
+      pool.delete();
+      for (int i = 0; i < HOT_OTHER_KEYS; i++) begin
+        key = fresh_key_in_bucket((base + 5 * (i + 1)) % 512);
+        engine.preload(key, random512());
+        pool.push_back(key);
+      end
+      parked_key = fresh_key_in_bucket((base + 5 * (HOT_OTHER_KEYS + 1)) % 512);
+      parked_name = key_name(parked_key);
+      engine.preload(parked_key, distinct_lanes());
+      engine.hold_key[parked_name] = 1;
+      start_trace();
+      since = cycle;
+
+      for (int i = 0; i < ENTRIES - 2; i++) begin
+        key = fresh_key_in_bucket((base + 5 * (HOT_OTHER_KEYS + 2 + i)) % 512);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        fillers.push_back(key);
+        void'(send_traced(OPCODE_GET, key));
+      end
+      settle();
+      wait_owed(ENTRIES - 2);
+      head_tag = send_traced(OPCODE_GET, parked_key);
+      cas_tag = send_traced(OPCODE_CAS, parked_key, cas_operands(~reference.words[parked_name][63:0], random64()));
+      settle();
+      wait_owed(ENTRIES - 1);
+      foreach (fillers[i]) begin
+        tag = engine.station_tag_of(key_name(fillers[i]));
+        if (tag != i) begin
+          check_fail($sformatf("bench: held get %0d took station entry %0d, the case needs entry %0d", i, tag, i));
+        end
+      end
+      tag = engine.station_tag_of(parked_name);
+      if (tag != ENTRIES - 2) begin
+        check_fail($sformatf("bench: the head on key K took station entry %0d, the case needs entry %0d", tag, ENTRIES - 2));
+      end
+      get_tag = send_traced(OPCODE_GET, parked_key);
+      refused.delete();
+      record_refused = 1;
+
+      start_shadow();
+      sent = 0;
+      while (sent < beats) begin
+        hot_key_operation(hot, sent);
+      end
+      use_shadow = 0;
+
+      start = cycle;
+      for (int i = 0; i < ENTRIES - 2 - HOT_LAST_HELD; i++) begin
+        engine.release_key(key_name(fillers[i]), start + 1 + i);
+      end
+      wait_cycles(HOT_HEAD_DELAY);
+      start = cycle;
+      engine.release_key(parked_name, start + 1);
+      for (int i = ENTRIES - 2 - HOT_LAST_HELD; i < ENTRIES - 2; i++) begin
+        engine.release_key(key_name(fillers[i]), start + 2 + i - (ENTRIES - 2 - HOT_LAST_HELD));
+      end
+      settle();
+      wait_idle();
+
+      if (engine.request_count(parked_name, 0, since) != 1 || engine.request_count(parked_name, 1, since) != 0) begin
+        check_fail($sformatf("hot key: a get head, a CAS and a get on key K sent %0d table reads and %0d writes, expected the head's read alone",
+                             engine.request_count(parked_name, 0, since), engine.request_count(parked_name, 1, since)), cas_tag);
+        show_key_history(parked_name);
+      end
+      // The CAS leaves C in the cycle before its answer's transfer, and C
+      // takes the get there unless a response was refused in the cycle
+      // before. A CAS that C took at the head's hand-over answers at most
+      // four cycles after the head, three steps in C and one turn of the east
+      // port, so a later answer shows that it was parked.
+      record_refused = 0;
+      if (!reference.answer_cycle.exists(head_tag) || !reference.answer_cycle.exists(cas_tag) || !reference.answer_cycle.exists(get_tag)) begin
+        check_fail("hot key: an operation on key K has no answer", get_tag);
+      end else if (answer_wait(cas_tag, head_tag) > 4) begin
+        delay = answer_wait(cas_tag, head_tag);
+        $display("BENCH liveness: hot key, the CAS in entry %0d parked behind the head in entry %0d answered %0d cycles after the head", ENTRIES - 1,
+                 ENTRIES - 2, delay);
+        if (delay > SUCCESSOR_WAIT_LIMIT) begin
+          check_fail($sformatf("hot key: the CAS in entry %0d parked behind the head in entry %0d answered %0d cycles after the head, the bound is %0d",
+                               ENTRIES - 1, ENTRIES - 2, delay, SUCCESSOR_WAIT_LIMIT), cas_tag);
+        end
+      end else if (refused.exists(reference.answer_cycle[cas_tag] - 2)) begin
+        delay = answer_wait(get_tag, cas_tag);
+        $display("BENCH liveness: hot key, the get parked behind the CAS in entry %0d answered %0d cycles after the CAS, which answered not swapped %0d cycles after the head",
+                 ENTRIES - 1, delay, answer_wait(cas_tag, head_tag));
+        if (delay > SUCCESSOR_WAIT_LIMIT) begin
+          check_fail($sformatf("hot key: the get parked behind the CAS in entry %0d answered %0d cycles after the CAS, the bound is %0d", ENTRIES - 1, delay,
+                               SUCCESSOR_WAIT_LIMIT), get_tag);
+        end
+      end else begin
+        check_fail($sformatf("bench: no response was refused before the hand-over of the CAS in entry %0d, which answered %0d cycles after the head, so the case made no parked successor of a high entry",
+                             ENTRIES - 1, answer_wait(cas_tag, head_tag)), get_tag);
+      end
+      check_closed_runs("hot key");
+      $display("FIGURE hot_key_closed_cycles %0d", closed_longest);
+      check_successor_waits("hot key");
+      $display("FIGURE hot_key_successor_wait %0d", successor_longest);
+    endtask
+
+    task test_liveness();
+      fed_chain_case(3000);
+      hot_key_case(20000);
+    endtask
+
     task run(string name);
       test_name = name;
       tick();
@@ -3493,6 +3858,7 @@ package kvs_tests_pkg;
         "config": test_config();
         "entries": test_entries();
         "age": test_age();
+        "liveness": test_liveness();
         default: check_fail($sformatf("bench: unknown test %s", test_name));
       endcase
       wait_idle(6000);

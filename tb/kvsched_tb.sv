@@ -190,6 +190,13 @@ module kvsched_tb;
     east_waiting = east_valid === 1'b1 && !east_ready;
     east_previous = east_data;
 
+    // closed response port, and the engine's count of open cycles
+    bench.port_cycle(!reset_low && !reset_hold, south_rsp_ready === 1'b1, south_req_valid === 1'b1 || bench.engine.owed_count() > 0,
+                     east_valid === 1'b1 && east_ready !== 1'b1);
+    if (bench.engine.count_open_cycles && south_rsp_ready === 1'b1) begin
+      bench.engine.open_cycle();
+    end
+
     // south requests
     if (request_waiting && !reset_hold) begin
       if (south_req_valid !== 1'b1 || south_req_data !== request_previous) begin
@@ -214,6 +221,9 @@ module kvsched_tb;
     // south responses
     if (bench.record_ready && south_rsp_ready !== 1'b1) begin
       bench.ready_low[cycle] = 1;
+    end
+    if (bench.record_refused && response_presented && south_rsp_ready !== 1'b1) begin
+      bench.refused[cycle] = 1;
     end
     if (response_presented && south_rsp_ready === 1'b1) begin
       if (bench.response_wait_limit > 0 && cycle - presented_response.presented > bench.response_wait_limit) begin
