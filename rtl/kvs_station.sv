@@ -210,7 +210,7 @@ module kvs_station #(
   logic [5:0]         resume_first;
   logic               resume_after;
   logic [5:0]         resume_next;
-  logic [ENTRIES-1:0] resume_above;
+  logic [5:0]         resume_last;
   logic [ENTRIES-1:0] parked_vector;
 
   logic       any_free;
@@ -455,7 +455,7 @@ module kvs_station #(
         resume_any = 1'b1;
         resume_first = 6'(e);
       end
-      if (parked_vector[e] && resume_above[e]) begin
+      if (parked_vector[e] && 6'(e) > resume_last) begin
         resume_after = 1'b1;
         resume_next = 6'(e);
       end
@@ -466,14 +466,12 @@ module kvs_station #(
     if (!reset_n) begin
       resume_ready <= 1'b0;
       resume_head <= '0;
-      resume_above <= '0;
+      resume_last <= 6'(ENTRIES - 1);
     end else begin
       resume_ready <= resume_any && !resume_attempt;
       resume_head <= resume_after ? resume_next : resume_first;
       if (resume_attempt) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          resume_above[e] <= 6'(e) > resume_head;
-        end
+        resume_last <= resume_head;
       end
     end
   end
