@@ -366,9 +366,19 @@ because a table response waits, because it is a CAS while fewer than two of the 
 are free, or because its value beat is not yet written, takes the word later without a table request, and the
 chain goes on from it. Only the successor of a head that missed then reads the table, which answers miss again.
 Their outcomes are the same. While a chain hands a word along, south_rsp_ready stays low, and it is low in the cycle
-after any response to the head of a chain, error responses included. While a successor waits to take a word later,
-south_rsp_ready is high in the two cycles after each attempt to take it, and from then on low until the next attempt
-once a response has been transferred, or while none is presented, so that responses and such successors take turns.
+after any response to the head of a chain, error responses included. While a table request is outstanding,
+south_rsp_ready is low for at most 36 cycles in a row, not counting cycles in which east_valid is high and east_ready
+low: after 32 cycles with south_rsp_ready low while a table request is outstanding or a successor waits to take a
+word later, the block stops the chain at its next hand-over and raises south_rsp_ready for at least one cycle. An
+engine that presents nothing while south_rsp_ready is low therefore still gets an open cycle at least once in every
+37. A chain of gets answers one a cycle for as long as no other table request is outstanding and no successor waits
+to take a word later. While a successor waits to take a word later, south_rsp_ready is high in the two cycles after
+each attempt to take it, and from then on low until the next attempt once a response has been transferred, or while
+none is presented, so that responses and such successors take turns. The block attempts each waiting successor in
+turn, at least once in every 50 cycles while one waits, so a successor is attempted within 2,800 cycles of the cycle
+in which it could not take its head's word, not counting cycles in which east_valid is high and east_ready low. An
+attempt takes it unless its value beat has not yet been accepted or, for a CAS, fewer than two CAS registers are
+free; it then waits for its next turn.
 
 Reset
 -----

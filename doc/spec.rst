@@ -359,8 +359,11 @@ instead of free. A done head with forward next outside C and the skid entry is a
 no flag of their own for it, because a head in C or in the skid entry leaves them with forward next cleared or
 parked, and a resume waits for both to be empty.
 
-The parked head of lowest index is registered in every cycle as the resume candidate, and the register is cleared in
-the cycle after a resume attempt. Responses and resumes take turns. While a candidate is registered and a table
+The resume candidate is the first parked head after the head of the last attempt, in index order and round from the
+highest entry to entry 0, and the parked head of lowest index before the first attempt after reset. It is registered
+in every cycle, and the register is cleared in the cycle after a resume attempt, which makes the attempted head the
+start of the next search. A head that stays parked is therefore attempted within 56 attempts, one for each entry.
+Responses and resumes take turns. While a candidate is registered and a table
 response has been transferred since, or none is presented, south_rsp_ready stays low until C makes an attempt, or
 until no candidate is registered. C attempts a resume in a cycle in which south_rsp_ready is low, C and the skid
 entry are empty, and C wrote no returned word in that cycle. The candidate is then the event entry of the station,
@@ -383,6 +386,17 @@ These successors read the table although they are on the head's key:
 - every successor while forwarding is disabled.
 
 south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took.
+C counts the cycles in which south_rsp_ready is low while an entry is issued or a resume candidate is registered, and
+a cycle with south_rsp_ready high clears the count. After 32 counted cycles the port is due to open: a hand-over
+parks its successor instead of taking it (or wakes it after a miss), C makes no resume attempt and the candidate
+does not close the port, so south_rsp_ready rises once C and the skid entry are empty. That takes at most the
+three steps of an atomic successor in C and one cycle of the east port's turn, so while an entry is issued
+south_rsp_ready is low for at most 36 cycles in a row, not counting east backpressure. A candidate registered while
+the port is due is owed the next attempt: every hand-over parks its successor until C has made it. While a
+candidate is registered, C therefore attempts at least once in every 50 cycles: the 32 counted cycles, the four
+that empty C, the two open cycles, at most two responses that entered in them at four cycles each, a returned-word write and the two
+cycles in which the candidate register is cleared and loaded again. A parked head is attempted within 2,800 cycles
+of its parking, not counting east backpressure.
 In the cycle after a response enters C from the pins, when the flag is not read yet, south_rsp_ready is low if the
 responding entry has forward next. The pin tag selects that one bit, whatever the status, for the south_rsp_ready
 flop alone, so a retried response of such an entry closes the port for one cycle too. No response is then
@@ -547,9 +561,9 @@ bucket read   P1                                                 none
 bucket write  scrub during the drain window, P5                  none, they never overlap
 key read      read stage, P2                                     P2 holds, the pipeline stops one cycle
 key write     P5                                                 none
-header read   response fast path while south_rsp_ready is high,  none, south_rsp_ready decides the owner
-              C's successor or the resume candidate while it is
-              low
+header read   response fast path while south_rsp_ready is        none, south_rsp_ready decides the owner
+              high, C's successor or the resume candidate while
+              it is low
 header write  P5                                                 none
 value read    C (atomic operands, a head's slot before its       the read stage replays, P5 holds, the early lane
               hand-over, a head's slot at a resume), read        read is not made
@@ -557,7 +571,8 @@ value read    C (atomic operands, a head's slot before its       the read stage 
               only)
 value write   C (atomic result word, unchanged word of a CAS     P5 holds
               that does not swap, returned word of a get in the
-              cycle after it parks its successor), P5 value beat
+              cycle after it parks its successor), P5 value
+              beat
 east          P6 and C by turns                                  waits one cycle, P6 stops the pipeline
 ============  =================================================  ===================================================
 
@@ -577,7 +592,9 @@ each of them, and C wins over the station's read stage as well.
 - Header read port. C takes it only while south_rsp_ready is low. A table response that is presented and refused
   ends the chain at the next hand-over, which parks the successor instead (or wakes it after a miss), and C leaves
   with that answer, so a response waits at most for the answers of the head and of one successor in C, plus the
-  three compute cycles of an atomic.
+  three compute cycles of an atomic. An engine that presents nothing while south_rsp_ready is low gets the port
+  back by the count of closed cycles (see Parked successors): while an entry is issued, south_rsp_ready is low for
+  at most 36 cycles in a row, not counting east backpressure.
 - Value read port. C reads a head's slot only while it holds that head's response or resumes its successor, and an
   atomic's operands once. The read stage loses at most those cycles, each of which ends when the east port takes C's
   answer. Its entry stays the oldest eligible one and is picked again. The early lane read takes the lane 0 macro
@@ -592,14 +609,19 @@ each of them, and C wins over the station's read stage as well.
   or while none is presented, and keeps it closed until the next attempt. C then empties within the answer of the
   response in it (three cycles for an atomic, plus any east backpressure), and the attempt follows. A resumed chain
   stops again at the next hand-over at which a response waits, and that response enters before the next resume. A
-  response stream at one a cycle therefore alternates with resumes, and neither keeps the other out. A parked CAS
-  waits at most until the CAS registers that were claimed before it was parked are given back, because no new CAS
-  table read starts meanwhile.
+  chain that runs while a candidate is registered stops once the port is due to open, and the candidate is owed
+  the next attempt. A response stream at one a cycle therefore alternates with resumes, and neither keeps the other
+  out. The candidate moves round the entries from the head last attempted, so a head that stays parked is attempted
+  within 56 attempts, and within 2,800 cycles of its parking. A parked get, set, incr or decr is taken at that
+  attempt once its value beat is written. A parked CAS is taken once two CAS registers are free at its attempt; no
+  new CAS table read starts after an attempt that found them short, so the registers that were claimed before are
+  given back as their owners answer.
 - East port. P6 and C alternate, so each waits at most one cycle for the other.
 
 The sustained workload has no same-key successor among its outstanding operations, so forwarding leaves its
 bandwidth unchanged. A hot-key chain, in which C holds south_rsp_ready low, delays other responses by the length of
-the chain's stretch without a waiting response, which the rule above ends at the next hand-over.
+the chain's stretch without a waiting response, which ends at the next hand-over at which a response waits, or once
+the port is due to open.
 
 Every read that can follow a write to the same word within two cycles:
 
@@ -692,12 +714,16 @@ Known weaknesses
 - An atomic without a handed-on word takes two round trips.
 - A same-key successor that C cannot take at the hand-over of a head that missed reads the table. Its outcome is the
   same, and the chain goes on from its answer.
-- A parked successor waits for C to be empty and, for a CAS, for two free CAS registers. It is taken later than the
-  cycle after its head completes, which the contention that parked it allows.
+- A parked successor is taken later than the cycle after its head completes, which the contention that parked it
+  allows: its head is attempted within 56 attempts and 2,800 cycles of its parking, not counting east backpressure,
+  and a CAS is taken only at an attempt that finds two CAS registers free, so one that finds them short waits for
+  the next round of attempts.
 - The successor of an incr or decr head is taken one cycle late when the value read port was busy in the transfer
   cycle of the head's write response, or when that response waited in the skid entry.
 - While C forwards along a chain it holds south_rsp_ready low, so other table responses wait, up to the next
-  hand-over at which a response waits.
+  hand-over at which a response waits, and while an entry is issued for at most 36 cycles in a row, not counting
+  east backpressure. A chain that stops there for an outstanding request or a parked successor gives up at least
+  two cycles of its one answer a cycle, and at least one more at each resume.
 - The pipeline stops as a whole, so a full station or a held east port also holds forwarded gets and answers that do
   not need an entry.
 - The header memory read address and the lane 0 value macro's read address come from the pins in the response

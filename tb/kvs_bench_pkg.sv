@@ -7,10 +7,12 @@ package kvs_bench_pkg;
   localparam int RETRY_LIMIT = 3;
   localparam int CAS_REGISTERS = 4;
 
-  // liveness bounds: the longest run of cycles with south_rsp_ready low while
-  // a table request is outstanding, east stalls not counted, and the longest
-  // wait of a successor from its head's answer
-  localparam int CLOSED_RUN_LIMIT = 40;
+  // Liveness bounds. CLOSED_RUN_LIMIT is the interface manual's longest run
+  // of cycles with south_rsp_ready low while a table request is outstanding,
+  // east stalls not counted. SUCCESSOR_WAIT_LIMIT is this bench's bound on the
+  // wait of a successor from its head's answer in the liveness cases, half the
+  // interface manual's 2,800-cycle bound on a waiting successor's attempt.
+  localparam int CLOSED_RUN_LIMIT = 36;
   localparam int SUCCESSOR_WAIT_LIMIT = 1400;
 
   // A chain of gets fed one a cycle beside an incr on another key, with an
