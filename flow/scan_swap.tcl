@@ -35,3 +35,5 @@ if {$left > 0} {
   utl::error FLW 922 "$left flops have no scan twin"
 }
 puts "scan swap: $swapped flops"
+
+source [file join [file dirname [info script]] tie_share.tcl]
