@@ -56,8 +56,7 @@
       "+test=errors",
       "+test=config",
       "+test=entries",
-      "+test=age",
-      "+test=liveness"
+      "+test=age"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3851,7 +3851,16 @@ package kvs_tests_pkg;
         "random": test_random();
         "forward": test_forward();
         "review": test_review();
-        "issues": test_issues();
+        // The liveness cases close the issues run, after a reset of their own, since the sign-off's bench takes
+        // twelve runs at most. They also run alone as test=liveness.
+        "issues": begin
+          test_issues();
+          wait_idle(6000);
+          list_outstanding();
+          reset_block(4);
+          wait_drain_end();
+          test_liveness();
+        end
         "reset": test_reset();
         "backpressure": test_backpressure();
         "errors": test_errors();

@@ -8,7 +8,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-runs_all="test=workload test=random test=forward test=review test=issues test=reset test=backpressure test=backpressure,seed=2 test=errors test=config test=entries test=age test=liveness"
+runs_all="test=workload test=random test=forward test=review test=issues test=reset test=backpressure test=backpressure,seed=2 test=errors test=config test=entries test=age"
 build=${BENCH_BUILD:-build/tb}
 design=""
 rtl=rtl
