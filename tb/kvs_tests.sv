@@ -3840,6 +3840,228 @@ package kvs_tests_pkg;
       hot_key_case(20000);
     endtask
 
+    // resume order: heads parked at once and resumed round-robin from the
+    // head last attempted
+
+    int resume_last_attempt;
+
+    // the specification's resume candidate, the first parked head after the
+    // last attempted one, round from the highest entry to entry 0
+    function int resume_candidate(bit parked[int], int last);
+      int entry;
+      for (int step = 1; step <= ENTRIES; step++) begin
+        entry = (last + step) % ENTRIES;
+        if (parked.exists(entry)) begin
+          return entry;
+        end
+      end
+      return -1;
+    endfunction
+
+    // A held get answers, and the next get takes its entry, the only free one
+    // up to the highest entry in use. The other held gets answer only after
+    // that get is reserved, well within the sixteen cycles waited.
+    key_t        resume_fillers[int];
+    logic [31:0] resume_filler_tags[int];
+
+    task take_filler_entry(int entry, key_t key, output logic [31:0] tag);
+      engine.release_key(key_name(resume_fillers[entry]), cycle + 1);
+      wait_answer(resume_filler_tags[entry]);
+      wait_cycles(4);
+      tag = send(OPCODE_GET, key);
+      settle();
+      wait_cycles(16);
+      resume_fillers.delete(entry);
+      resume_filler_tags.delete(entry);
+    endtask
+
+    // Two chains of gets park together. Key A has a head, a get in entry
+    // middle, a get in entry low and one more get. Key B has a head, a get in
+    // entry high and one more get. Held gets on buckets of their own fill the
+    // other entries and answer in turn, so that each chain get takes the
+    // entry freed for it. The responses of B's head, A's head and three other
+    // keys are then presented one after another. Each head's hand-over takes
+    // its successor, whose own hand-over meets a waiting response and parks
+    // the next get, so the gets in entries middle and high are parked heads
+    // together. The first attempt takes entry middle, and the resumed get in
+    // entry low parks the last get on A in the same way. The heads in entries
+    // low and high are then parked after the attempt at entry middle, and the
+    // order of the three resumed gets at the east port shows where each
+    // search started.
+    task resume_order_round(int low, int middle, int high);
+      key_t middle_key;
+      key_t high_key;
+      key_t key;
+      key_t others[$];
+      string middle_name;
+      string high_name;
+      string label;
+      string expected_text;
+      string seen_text;
+      logic [31:0] middle_get;
+      logic [31:0] high_get;
+      logic [31:0] tag_taken;
+      logic [31:0] successor_of[int];
+      bit parked[int];
+      int head_entries[$];
+      int expected[$];
+      int seen[$];
+      int bucket;
+      int top;
+      int last;
+      int next;
+      int tag;
+      int unsigned since;
+      int unsigned start;
+
+      label = $sformatf("resume order, parked heads in entries %0d and %0d", middle, high);
+      engine.round_trip_low = 12;
+      engine.round_trip_high = 12;
+      bucket = random_below(512);
+      middle_key = fresh_key_in_bucket(bucket);
+      middle_name = key_name(middle_key);
+      high_key = fresh_key_in_bucket((bucket + 7) % 512);
+      high_name = key_name(high_key);
+      engine.preload(middle_key, distinct_lanes());
+      engine.preload(high_key, distinct_lanes());
+      engine.hold_key[middle_name] = 1;
+      engine.hold_key[high_name] = 1;
+      for (int i = 0; i < 3; i++) begin
+        key = fresh_key_in_bucket((bucket + 14 + 7 * i) % 512);
+        engine.preload(key, random512());
+        engine.hold_key[key_name(key)] = 1;
+        others.push_back(key);
+      end
+      since = cycle;
+
+      // heads in the two lowest entries outside the three, held gets elsewhere
+      for (int entry = 0; head_entries.size() < 2; entry++) begin
+        if (entry != low && entry != middle && entry != high) begin
+          head_entries.push_back(entry);
+        end
+      end
+      top = head_entries[1] > high ? head_entries[1] : high;
+      resume_fillers.delete();
+      resume_filler_tags.delete();
+      for (int entry = 0; entry <= top; entry++) begin
+        if (entry == head_entries[0]) begin
+          void'(send(OPCODE_GET, middle_key));
+        end else if (entry == head_entries[1]) begin
+          void'(send(OPCODE_GET, high_key));
+        end else begin
+          key = fresh_key_in_bucket((bucket + 7 * (entry + 5)) % 512);
+          engine.preload(key, random512());
+          engine.hold_key[key_name(key)] = 1;
+          resume_fillers[entry] = key;
+          resume_filler_tags[entry] = send(OPCODE_GET, key);
+        end
+      end
+      settle();
+      wait_owed(top + 1);
+      foreach (resume_fillers[entry]) begin
+        tag = engine.station_tag_of(key_name(resume_fillers[entry]));
+        if (tag != entry) begin
+          check_fail($sformatf("bench: %s, a held get took station entry %0d, the case needs entry %0d", label, tag, entry));
+        end
+      end
+      if (engine.station_tag_of(middle_name) != head_entries[0] || engine.station_tag_of(high_name) != head_entries[1]) begin
+        check_fail($sformatf("bench: %s, the heads took station entries %0d and %0d, the case needs %0d and %0d", label,
+                             engine.station_tag_of(middle_name), engine.station_tag_of(high_name), head_entries[0], head_entries[1]));
+      end
+
+      take_filler_entry(middle, middle_key, middle_get);
+      take_filler_entry(high, high_key, high_get);
+      take_filler_entry(low, middle_key, tag_taken);
+      successor_of[middle] = tag_taken;
+      foreach (resume_fillers[entry]) begin
+        engine.release_key(key_name(resume_fillers[entry]), cycle + 1);
+      end
+      foreach (resume_filler_tags[entry]) begin
+        wait_answer(resume_filler_tags[entry]);
+      end
+      successor_of[low] = send(OPCODE_GET, middle_key);
+      successor_of[high] = send(OPCODE_GET, high_key);
+      foreach (others[i]) begin
+        void'(send(OPCODE_GET, others[i]));
+      end
+      settle();
+      wait_owed(2 + others.size());
+      wait_cycles(8);
+
+      start = cycle;
+      engine.release_key(high_name, start + 2);
+      engine.release_key(middle_name, start + 3);
+      foreach (others[i]) begin
+        engine.release_key(key_name(others[i]), start + 4 + i);
+      end
+      wait_idle();
+
+      if (engine.request_count(middle_name, 0, since) != 1 || engine.request_count(middle_name, 1, since) != 0 ||
+          engine.request_count(high_name, 0, since) != 1 || engine.request_count(high_name, 1, since) != 0) begin
+        check_fail($sformatf("%s: chains of four and three gets sent %0d table reads and %0d writes, expected the heads' two reads alone", label,
+                             engine.request_count(middle_name, 0, since) + engine.request_count(high_name, 0, since),
+                             engine.request_count(middle_name, 1, since) + engine.request_count(high_name, 1, since)));
+        show_key_history(middle_name);
+        show_key_history(high_name);
+      end
+      foreach (successor_of[entry]) begin
+        if (!reference.answer_cycle.exists(successor_of[entry]) || !reference.answer_cycle.exists(middle_get) ||
+            !reference.answer_cycle.exists(high_get)) begin
+          check_fail($sformatf("%s: a get on key A or B has no answer", label), successor_of[entry]);
+          return;
+        end
+        if (reference.answer_cycle[successor_of[entry]] < reference.answer_cycle[middle_get] ||
+            reference.answer_cycle[successor_of[entry]] < reference.answer_cycle[high_get]) begin
+          check_fail($sformatf("bench: %s, the get behind entry %0d answered before the gets in entries %0d and %0d, so they were not parked together",
+                               label, entry, middle, high), successor_of[entry]);
+          return;
+        end
+      end
+
+      // heads in the order of their attempts
+      parked[middle] = 1;
+      parked[high] = 1;
+      next = resume_candidate(parked, resume_last_attempt);
+      if (next != middle) begin
+        check_fail($sformatf("bench: %s, the case needs the first attempt at entry %0d, the candidate after entry %0d is entry %0d", label, middle,
+                             resume_last_attempt, next));
+        return;
+      end
+      expected.push_back(next);
+      parked.delete(middle);
+      parked[low] = 1;
+      last = middle;
+      while (parked.num() > 0) begin
+        next = resume_candidate(parked, last);
+        expected.push_back(next);
+        parked.delete(next);
+        last = next;
+      end
+      resume_last_attempt = last;
+
+      // heads in the order in which their resumed gets answered
+      foreach (successor_of[entry]) begin
+        seen.push_back(entry);
+      end
+      seen.sort() with (reference.answer_cycle[successor_of[item]]);
+      expected_text = $sformatf("%0d, %0d, %0d", expected[0], expected[1], expected[2]);
+      seen_text = $sformatf("%0d, %0d, %0d", seen[0], seen[1], seen[2]);
+      $display("BENCH resume: %s, the gets parked behind the heads in entries %s answered in that order", label, seen_text);
+      if (seen_text != expected_text) begin
+        check_fail($sformatf("%s: the gets parked behind the heads in entries %s answered in that order, expected %s, since after the attempt at entry %0d the heads in entries %0d and %0d are parked and the candidate is the first parked head after the last attempted one",
+                             label, seen_text, expected_text, middle, low, high), successor_of[seen[1]]);
+      end
+    endtask
+
+    task test_resume();
+      // before the first attempt after reset the candidate is the parked
+      // head of lowest index, as after an attempt at the highest entry
+      resume_last_attempt = ENTRIES - 1;
+      resume_order_round(5, 6, 7);
+      resume_order_round(1, 2, 3);
+      resume_order_round(ENTRIES - 3, ENTRIES - 2, ENTRIES - 1);
+    endtask
+
     task run(string name);
       test_name = name;
       tick();
@@ -3851,8 +4073,8 @@ package kvs_tests_pkg;
         "random": test_random();
         "forward": test_forward();
         "review": test_review();
-        // The liveness cases close the issues run, after a reset of their own, since the sign-off's bench takes
-        // twelve runs at most. They also run alone as test=liveness.
+        // The liveness cases and the resume order case close the issues run, each after a reset of its own, since
+        // the sign-off's bench takes twelve runs at most. They also run alone as test=liveness and test=resume.
         "issues": begin
           test_issues();
           wait_idle(6000);
@@ -3860,6 +4082,11 @@ package kvs_tests_pkg;
           reset_block(4);
           wait_drain_end();
           test_liveness();
+          wait_idle(6000);
+          list_outstanding();
+          reset_block(4);
+          wait_drain_end();
+          test_resume();
         end
         "reset": test_reset();
         "backpressure": test_backpressure();
@@ -3868,6 +4095,7 @@ package kvs_tests_pkg;
         "entries": test_entries();
         "age": test_age();
         "liveness": test_liveness();
+        "resume": test_resume();
         default: check_fail($sformatf("bench: unknown test %s", test_name));
       endcase
       wait_idle(6000);
