@@ -734,10 +734,11 @@ Sizes
 
 Flop counts at 64 entries, from the register record of a first synthesis of the RTL. That synthesis gives about
 53,400 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
-The successor forward and the parking of successors came later and are not in the table. They add per entry the
-forward next and takes forward flags, and the resume candidate register, the early lane read flag, the returned-word
-write flag and the flags of the resume turn and the CAS wait. Synthesis of the RTL of the third freeze at 56 entries gives 12,179 registers and
-55,494 cells (run 53).
+The successor forward, the parking of successors and the response port's count came later and are not in the
+table. They add per entry the forward next and takes forward flags, and the resume candidate register, the head
+last attempted, the early lane read flag, the returned-word write flag, the flags of the resume turn and the CAS
+wait, and the closed-cycle count with its due and owed flags. Synthesis of the RTL of the fourth freeze at 56
+entries gives 12,192 registers and 55,587 cells (run 67).
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents

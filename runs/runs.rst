@@ -679,3 +679,87 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - as run 59; ECO draws of seeds 5 to 7 clean, seed 8 in error (disk full)
      - 216.00 x 108.00
      - eco_release_1_1.rst
+   * - 61
+     - 95430a1, main build
+     - 56
+     - final layout (make synth layout-ci cts route finish); floorplan check FAIL at 55.5%
+     - 55,685 synthesized
+     - +11.7 flow final
+     - 0.0
+     - 5.0 ps
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 62
+     - 59444ce (RTL 140ecd1), clean clone, for reference
+     - 56
+     - final layout, 12,801 um2 as run 51
+     - 55,480 synthesized
+     - +16.4 flow final
+     - 0.0
+     - 5.1 ps
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 63
+     - 8bf3a50, main build
+     - 56
+     - final layout; floorplan check FAIL at 55.1%
+     - 55,601 synthesized, 66,168 final
+     - +16.2 flow final
+     - 0.0
+     - 5.1 ps
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 64
+     - 335364b (RTL 8bf3a50), main build
+     - 56
+     - final layout with one tie cell a macro and value; floorplan check PASS at 54.9%
+     - 55,587 synthesized, 65,557 final
+     - +6.0 flow final, +10.2 at sign-off
+     - 0.0
+     - 5.2 ps; 3.5 ps at sign-off
+     - 0 router violations
+     - see run 67
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 65
+     - run 64's routed database before the route stage's repair
+     - 56
+     - the routed repair with rounds for any gain, a trial
+     - as run 64
+     - +8.7 (two rounds kept)
+     - 0.0
+     - 5.2 ps
+     - not routed again
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 66
+     - 335364b and a try of flow/eco.tcl, on run 64's layout
+     - 56
+     - ECO of the kit update, second round; stopped
+     - ECO not finished
+     - -30.6 after the first round
+     - not read
+     - not read
+     - 77, 56 and 51 router violations near (75, 50) um; 149 with the nets taken up
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 67
+     - e7c8d7a (RTL 8bf3a50), run 64's layout
+     - 56
+     - sign-off of the frozen layout with --record, SIGNOFF PASS; every own check passed
+     - 55,587 synthesized, 65,557 final
+     - +10.2 at sign-off
+     - 0.0
+     - 3.5 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - release_1_2.rst

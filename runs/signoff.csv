@@ -1,20 +1,25 @@
 name,figure,value
 kvsched,bench_chain_gets_per_cycle,1
+kvsched,bench_fed_chain_closed_cycles,32
+kvsched,bench_fed_chain_incr_cycles,90
+kvsched,bench_fed_chain_successor_wait,6
 kvsched,bench_fwd_get_cycles,8
+kvsched,bench_hot_key_closed_cycles,33
+kvsched,bench_hot_key_successor_wait,91
 kvsched,bench_mops,533.33
 kvsched,bench_random_mops,481.14
-kvsched,cell_area_um2,9421.11
+kvsched,cell_area_um2,9423.58
 kvsched,core_area_um2,23328
 kvsched,die_area_um2,24746.3
 kvsched,excepted_endpoints,0
 kvsched,exceptions,1
-kvsched,hold_slack_ns,0.00418
+kvsched,hold_slack_ns,0.003535
 kvsched,period_ns,1.25
-kvsched,power_mw,121.269
-kvsched,setup_slack_ns,0.014239
-kvsched,synth_cells,55480
-kvsched,timed_endpoints,66058
-kvsched,wire_length_um,700725
+kvsched,power_mw,120.98
+kvsched,setup_slack_ns,0.010197
+kvsched,synth_cells,55587
+kvsched,timed_endpoints,66123
+kvsched,wire_length_um,676303
 kvsched_eco,bench_chain_gets_per_cycle,1
 kvsched_eco,bench_fwd_get_cycles,8
 kvsched_eco,bench_mops,533.33
