@@ -731,7 +731,20 @@ proc route_violations {} {
 
 set round 1
 while 1 {
+  # New and resized cells land with a free site on each side, so that the pins of the cells that the ECO adds beside
+  # the frozen ones stay reachable where the frozen logic is dense.
+  set padded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
+    }
+  }
+  puts "eco round $round: [llength $padded] new and resized cells padded by one site"
   detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
