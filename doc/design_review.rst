@@ -3,12 +3,14 @@ kvsched design review
 
 The plan was read against the requirements before design work began, once for ordinary operation, once for limits,
 errors and mode changes, and once for the budgets. A second reading of the plan added cases 15 to 17. The successor
-forward, added after the first sign-off, was read against the requirements and the changed specification alone,
-with concrete cases worked cycle by cycle, and added cases 18 to 22. The hand-over of an atomic's result in the cycle
+forward, added after the first sign-off, was read against the requirements and the changed specification alone, with
+concrete cases worked cycle by cycle, and added cases 18 to 22. The hand-over of an atomic's result in the cycle
 after its write response and the returned words in the value buffer, added after the second sign-off, were read the
-same way and added cases 23 to 31, and closed cases 20 and 21. Each row gives
-the failing case, its severity, the change made to the design, and the test or run that covers it. Bench runs are
-named by their plusargs (test=review and so on), model runs by the model, and layout runs by their record in runs/.
+same way and added cases 23 to 31, and closed cases 20 and 21. The response path was read again for liveness, with
+an engine that presents nothing while south_rsp_ready is low and with a hot key, and added cases 32 and 33. Each row
+gives the failing case, its severity, the change made to the design, and the test or run that covers it. Bench runs
+are named by their plusargs (test=review and so on), model runs by the model, and layout runs by their record in
+runs/.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,27 @@ named by their plusargs (test=review and so on), model runs by the model, and la
      - As case 25: C takes a successor whose value beat P5 writes at the hand-over edge. Its operand read comes a
        cycle later.
      - bench case of an atomic linked just before its head's response (test=forward)
+   * - 32
+     - A chain of gets fed one a cycle holds south_rsp_ready low for as long as it is fed. C takes the successor at
+       every hand-over unless a response was presented and refused, and the interface manual lets the engine present
+       nothing while south_rsp_ready is low, because its latency counts only cycles with the port open. An incr on
+       another key, whose table read is outstanding, is then not answered until the gets stop.
+     - high
+     - C counts the cycles with south_rsp_ready low while a table request is outstanding or a resume candidate is
+       registered. After 32 the port is due to open: the next hand-over parks its successor, no resume is attempted,
+       and south_rsp_ready rises once C and the skid entry are empty. A candidate that waited through the count is
+       owed the next attempt. The port is closed for at most 36 cycles in a row while a table request is outstanding
+       (interface manual, Throughput and latency).
+     - pipeline model, hot-key run, with the bound of closed cycles, which the rule as planned fails
+       (model_port_closed_chain); the bench's liveness run (test=liveness)
+   * - 33
+     - The resume candidate is the parked head of lowest index. Beside a hot key whose chain parks at waiting
+       responses, the chain's new parked head becomes the candidate ahead of a parked successor behind a high-index
+       head (entry 55) at every park, so that successor and every later operation on its key wait for as long as the
+       hot key's traffic lasts.
+     - high
+     - The candidate is the first parked head after the head last attempted, in index order and round the entries,
+       so a parked head is attempted within one round of attempts, and within 2,800 cycles of its parking
+       (specification, Parked successors).
+     - pipeline model, hot-key run, in which no head is resumed twice while a parked successor waits, which the
+       lowest-index candidate fails (model_resume_lowest_index); the bench's liveness run (test=liveness)

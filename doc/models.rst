@@ -6,8 +6,8 @@ hash-table engine. The second holds the pipeline from P2 to P5 cycle by cycle, w
 status flops, the value slots, the response fast path, and the capture register with its skid entry, through which a
 completing head hands its word to a successor on its key, or parks the successor and resumes it later. Both are
 checked with rumur by ``make model``, which builds each verifier with ``cc -O2 -mcx16`` and runs it with four
-threads. A model switch selects either the rule as first planned or specified, or the rule that the model led to, so
-that each counterexample is run again on every build and must still fail with its own message. A mutation switch
+threads. A model switch selects either the rule as first planned or specified, or the rule as fixed, so that each
+counterexample is run again on every build and must still fail with its own message. A mutation switch
 breaks one new rule on purpose, so that each check of the pipeline model is also seen to fail.
 
 South protocol model
@@ -31,8 +31,9 @@ when the window ends. Every state can reach an empty station (a liveness propert
 Pipeline model
 --------------
 
-``model/pipeline.m`` runs in six configurations, selected by the constants ``TWO_CHAINS``, ``SHORT_REGISTERS``,
-``INCREMENT`` and ``RESPONSE_STREAM``. Every run allows at most one failing operation.
+``model/pipeline.m`` runs in seven configurations, selected by the constants ``TWO_CHAINS``, ``SHORT_REGISTERS``,
+``INCREMENT`` and ``RESPONSE_STREAM``, and ``HOT_KEY`` beside ``RESPONSE_STREAM``. Every run except the hot-key run
+allows at most one failing operation.
 
 =================  =======  ==============================  ==========  ============  =============
 Run                Entries  Keys                            Operations  Atomic        CAS registers
@@ -43,6 +44,7 @@ short registers    2        two, both in bucket 0           5           CAS     
 incr               2        two, both in bucket 0           5           incr          none used
 incr, two chains   3        two, each in its own bucket     4           incr          none used
 three keys         4        three, each in its own bucket   5           none, gets    none used
+hot key            5        two, each in its own bucket     9           none, gets    none used
 =================  =======  ==============================  ==========  ============  =============
 
 The one-chain run lets keys that collide in a bucket serialize, and lets a chain on one key hand its word along. A
@@ -59,6 +61,14 @@ opcode for each of five arrivals would raise the state count about fourfold, by 
 gets only, so that four entries and five operations stay small. Two other chains must answer by turns while a
 successor is parked for two responses to overtake it, which three entries never allow and which the same run with
 four operations did not reach under the rule as specified (256,007 states, no error).
+
+The hot-key run holds gets on keys 1 and 2, at most three of them on key 2, with an engine that presents a response
+only in a cycle in which south_rsp_ready is high and never answers error, as the interface manual allows. A chain on
+key 1 is then handed along while a request on key 2 is outstanding and the engine presents nothing, and it parks and
+is resumed behind its own entries while a successor on key 2 waits. Five entries let the chain hand its word along
+for longer than the port's bound, and nine operations are the fewest at which the candidate of lowest index passes a
+successor on key 2 twice behind one head. With at most three operations on key 2 the run stays under the five-minute
+limit.
 
 The operations are get, set and CAS (or incr), with forwarding enabled. Key 0 starts absent and the other keys hold
 word 1 with lane 0. A value is present or absent, a 448-bit word (operand beat contents, initial word, or the set's
@@ -82,11 +92,16 @@ capture register C   a response or a successor that C took, its word, the forwar
                      for an incr write response whether its early lane read was used and the lane it gave
 skid entry S         one response
 south_rsp_ready      a flop, low while S is full, while C holds a response with the forward flag or a successor it
-                     took, and in the cycle after a registered resume candidate asks for it
+                     took, and in the cycle after a registered resume candidate asks for it while the port is not
+                     due to open
 refused response     a flop, set when a presented response was not taken
 east turn            a flop that gives the east register to P6 and C in turn when both have an answer
-resume candidate     a register with the parked successor of lowest index that may be resumed
+resume candidate     a register with the parked successor that may be resumed behind the first parked head after
+                     the last resumed head, round the entries
+last resumed head    a register, entry ENTRIES - 1 after reset, so that the first search starts at entry 0
 resume turn          a flop, set when a response is transferred while a candidate is registered
+port count           the count of closed cycles (to CLOSED_LIMIT, 2), and flops for a port due to open and an owed
+                     resume
 CAS registers        the count of CAS entries that hold one, from the pick for the read, the hand-over or the resume,
                      to the cycle in which the answer leaves C
 ===================  ================================================================================================
@@ -115,17 +130,24 @@ The stages and the response path work as follows.
   for a CAS that does not swap, the word it compared against. It writes the returned word of a get with the forward
   flag, or of a get successor that it took with a word, into that get's slot in its first cycle.
 - When the answer of a flagged head or of a successor that C took leaves, C hands the word on under the four
-  conditions of the specification. When one fails, the successor is parked if the head leaves a word and woken
-  otherwise, and the head of a parked successor stays done with forward next. An entry that completes in C is
-  freed at the end of the cycle in which its answer leaves, except a get or set that hands its word on, which is done
-  for one more cycle, and the head of a parked successor.
-- The resume candidate is the parked successor of lowest index that is loaded and, for a CAS, finds two CAS
-  registers free. It is registered from the flops at the start of every cycle and cleared in the cycle after a
-  resume. A registered candidate makes south_rsp_ready low in the next cycle unless a response is refused in this
-  one, or while the resume turn is set. C resumes it in a cycle in which south_rsp_ready is low, C and S are empty
-  and two CAS registers are still free for a CAS. C reads the head's slot, loads the successor as a taken successor,
-  and clears the parked flag and the head's forward next. An atomic head is freed at once, a get or set head in the
-  next cycle.
+  conditions of the specification, while the port is not due to open and no resume is owed. When one fails, the
+  successor is parked if the head leaves a word and woken otherwise, and the head of a parked successor stays done
+  with forward next. An entry that completes in C is freed at the end of the cycle in which its answer leaves,
+  except a get or set that hands its word on, which is done for one more cycle, and the head of a parked successor.
+- The resume candidate is the successor of the first parked head after the last resumed head, in index order and
+  round from the highest entry to entry 0, whose successor is loaded and, for a CAS, finds two CAS registers free.
+  It is registered from the flops at the start of every cycle and cleared in the cycle after a resume. A registered
+  candidate makes south_rsp_ready low in the next cycle unless a response is refused in this one, or while the
+  resume turn is set, and never while the port is due to open. C resumes it in a cycle in which south_rsp_ready is
+  low, the port is not due to open, C and S are empty and two CAS registers are still free for a CAS. C reads the
+  head's slot, loads the successor as a taken successor, and clears the parked flag and the head's forward next. An
+  atomic head is freed at once, a get or set head in the next cycle. The resumed head becomes the last resumed head.
+- C counts the cycles in which south_rsp_ready is low while a table request is outstanding or a candidate is
+  registered, and a cycle with south_rsp_ready high clears the count. After CLOSED_LIMIT counted cycles the port is
+  due to open. A hand-over then parks its successor, or wakes it after a miss, C makes no resume, and the candidate
+  does not close the port, so south_rsp_ready rises once C and S are empty of responses with the forward flag and of
+  taken successors. A cycle with south_rsp_ready high ends the due port. A candidate that is registered while the
+  port is due is owed the next resume, and every hand-over parks its successor until C has made it.
 - The select picks the oldest eligible entry, which issues in the same cycle. The value read port serves C (operands,
   a head's slot, a resume), the station's read stage, P5 and the early lane read, in that order. The station has
   priority over the pipeline on the key and value read ports, and C over P5 on the value write port.
@@ -145,9 +167,17 @@ The model checks the following.
   read is not written in its transfer cycle. No response is in the skid entry or transferred when C takes a
   successor, and C resumes only a parked successor, only while C and S are empty.
 - The oldest eligible entry loses at most three cycles in a row, and no response is transferred while a registered
-  resume candidate waits after another one has overtaken it.
+  resume candidate waits after another one has overtaken it, except in the open cycles of a port due to open, which
+  end the resume turn.
+- While a table request is outstanding, south_rsp_ready is low for at most CLOSED_BOUND cycles in a row. That is the
+  limit and the cycles that C takes to empty once the port is due: one for a get successor in the three-key and
+  hot-key runs, and four in the others, the three steps of an atomic successor and one cycle of the east port's turn.
+- An owed resume is made before the port is due to open again.
+- While a parked successor may be the candidate, no head has its successor resumed twice, so each such successor is
+  resumed within one round of resumes, with at most one resume behind each other head before its own.
 - No cycle with work left and no response that can be transferred leaves the state unchanged (a deadlock). A new
-  registration of the resume candidate and a change of south_rsp_ready count as a change.
+  registration of the resume candidate, a change of south_rsp_ready and a change of the port count count as a
+  change.
 
 Cover properties show that each run reaches the new paths. A path that a run cannot reach is written so that it holds
 trivially there, and the tables give "trivial" for it. The counts are those of the runs in Results.
@@ -155,65 +185,74 @@ trivially there, and the tables give "trivial" for it. The counts are those of t
 =============================================================================  ==========  ==========  ==========
 Path, CAS runs                                                                 One chain   Two chains  Short
 =============================================================================  ==========  ==========  ==========
-a get successor takes a word                                                   82,749      52,316      82,749
-a get successor takes a miss                                                   29,326      29,880      29,326
-an atomic successor takes a word                                               130,569     98,344      94,346
-an atomic successor takes a miss                                               26,624      28,838      26,624
-an atomic write head hands on its result word                                  44,784      42,258      44,784
-the successor of an atomic write head is taken in the head's first cycle in C  44,784      37,614      24,472
-a CAS head that does not swap hands on its word                                30,596      11,732      30,596
-a successor that C took hands its word on                                      14,756      10,091      14,756
-a successor not loaded at the hand-over is parked                              10,350      4,640       10,350
-a successor at a hand-over after a refused response is parked                  trivial     4,130       trivial
-a CAS successor short of CAS registers is parked                               trivial     5,179       36,223
+a get successor takes a word                                                   82,941      50,628      83,357
+a get successor takes a miss                                                   29,326      29,880      29,570
+an atomic successor takes a word                                               130,761     97,275      95,092
+an atomic successor takes a miss                                               26,624      28,838      26,854
+an atomic write head hands on its result word                                  44,784      42,294      44,796
+the successor of an atomic write head is taken in the head's first cycle in C  44,784      37,650      24,478
+a CAS head that does not swap hands on its word                                30,596      13,708      31,222
+a successor that C took hands its word on                                      16,020      11,571      16,308
+a successor not loaded at the hand-over is parked                              11,230      5,726       11,902
+a successor at a hand-over after a refused response is parked                  trivial     4,950       trivial
+a CAS successor short of CAS registers is parked                               trivial     5,543       36,533
 the successor of a head that missed is woken at a failed hand-over             trivial     2,118       trivial
-a parked get successor is resumed                                              5,175       3,641       5,175
-a parked atomic successor is resumed                                           5,175       15,223      36,378
-a successor is resumed behind a get                                            trivial     1,309       trivial
-a successor is resumed behind a CAS that did not swap                          10,350      6,909       21,241
-a response overtakes a registered resume candidate                             trivial     4,661       trivial
-a write of C holds a value beat in P5                                          201,424     120,884     201,424
-a response waits in the skid entry                                             trivial     529,572     trivial
-a head with forward next ends with engine error                                101,807     65,933      101,807
-P4 makes a new head while its tail completes in C                              139,740     25,317      139,740
-P6 and C offer answers in the same cycle                                       154,158     61,211      154,158
-a successor on another key is woken                                            1,704,407   trivial     1,704,407
+a successor is parked while the port is due to open                            trivial     10,700      trivial
+a successor is parked while a resume is owed                                   trivial     trivial     trivial
+a parked get successor is resumed                                              5,203       6,468       5,557
+a parked atomic successor is resumed                                           5,203       17,119      38,371
+a successor is resumed behind a get                                            trivial     1,326       trivial
+a successor is resumed behind a CAS that did not swap                          10,406      11,627      23,610
+a response overtakes a registered resume candidate                             trivial     7,120       trivial
+a write of C holds a value beat in P5                                          203,184     123,504     205,848
+a response waits in the skid entry                                             trivial     530,034     trivial
+a head with forward next ends with engine error                                101,807     66,847      102,541
+P4 makes a new head while its tail completes in C                              142,788     27,459      146,760
+P6 and C offer answers in the same cycle                                       154,158     61,319      154,724
+a successor on another key is woken                                            1,706,308   trivial     1,718,571
 =============================================================================  ==========  ==========  ==========
 
 The covers of the incr write hold trivially in the CAS runs.
 
-=============================================================================  ==========  ==========  ==========
-Path, incr and three-key runs                                                  Incr        Incr, two   Three keys
-=============================================================================  ==========  ==========  ==========
-a get successor takes a word                                                   86,142      57,930      443,632
-a get successor takes a miss                                                   30,688      30,944      trivial
-an atomic successor takes a word                                               133,242     110,023     trivial
-an atomic successor takes a miss                                               27,398      29,790      trivial
-an atomic write head hands on its result word                                  79,720      67,598      trivial
-the successor of an atomic write head is taken in the head's first cycle in C  79,720      53,616      trivial
-an incr write answers in its first cycle from the early lane read              741,288     460,722     trivial
-an incr write answers in its second cycle                                      9,700       134,422     trivial
-an incr write response waits in the skid entry                                 trivial     49,720      trivial
-a successor that C took hands its word on                                      trivial     5,003       115,110
-a successor not loaded at the hand-over is parked                              trivial     1,760       trivial
-a successor at a hand-over after a refused response is parked                  trivial     5,102       21,504
-the successor of a head that missed is woken at a failed hand-over             trivial     2,136       trivial
-a parked get successor is resumed                                              trivial     3,372       29,432
-a parked atomic successor is resumed                                           trivial     7,134       trivial
-a successor is resumed behind a get                                            trivial     1,442       29,432
-a response overtakes a registered resume candidate                             trivial     1,196       5,928
-a write of C holds a value beat in P5                                          214,784     123,624     trivial
-a response waits in the skid entry                                             trivial     595,044     trivial
-a head with forward next ends with engine error                                118,016     72,576      trivial
-P4 makes a new head while its tail completes in C                              58,074      10,692      trivial
-P6 and C offer answers in the same cycle                                       149,036     55,807      trivial
-a successor on another key is woken                                            1,785,657   trivial     trivial
-=============================================================================  ==========  ==========  ==========
+=============================================================================  ==========  ==========  ==========  ==========
+Path, incr, three-key and hot-key runs                                         Incr        Incr, two   Three keys  Hot key
+=============================================================================  ==========  ==========  ==========  ==========
+a get successor takes a word                                                   86,142      58,249      447,386     776,131
+a get successor takes a miss                                                   30,688      30,944      trivial     trivial
+an atomic successor takes a word                                               133,242     110,382     trivial     trivial
+an atomic successor takes a miss                                               27,398      29,790      trivial     trivial
+an atomic write head hands on its result word                                  79,720      68,294      trivial     trivial
+the successor of an atomic write head is taken in the head's first cycle in C  79,720      54,040      trivial     trivial
+an incr write answers in its first cycle from the early lane read              741,288     471,270     trivial     trivial
+an incr write answers in its second cycle                                      9,700       141,587     trivial     trivial
+an incr write response waits in the skid entry                                 trivial     50,983      trivial     trivial
+a successor that C took hands its word on                                      trivial     5,065       124,804     512,104
+a successor not loaded at the hand-over is parked                              trivial     1,792       trivial     trivial
+a successor at a hand-over after a refused response is parked                  trivial     5,190       21,584      trivial
+the successor of a head that missed is woken at a failed hand-over             trivial     2,136       trivial     trivial
+a successor is parked while the port is due to open                            trivial     trivial     412         71,285
+a successor is parked while a resume is owed                                   trivial     trivial     trivial     936
+a parked get successor is resumed                                              trivial     3,436       29,670      442,642
+a parked atomic successor is resumed                                           trivial     7,202       trivial     trivial
+a successor is resumed behind a get                                            trivial     1,478       29,670      442,642
+a response overtakes a registered resume candidate                             trivial     1,196       5,948       101,186
+a write of C holds a value beat in P5                                          214,784     126,564     trivial     trivial
+a response waits in the skid entry                                             trivial     598,317     trivial     trivial
+a head with forward next ends with engine error                                118,016     73,762      trivial     trivial
+P4 makes a new head while its tail completes in C                              58,074      11,688      trivial     trivial
+P6 and C offer answers in the same cycle                                       149,036     55,863      trivial     trivial
+a successor on another key is woken                                            1,785,657   trivial     trivial     trivial
+=============================================================================  ==========  ==========  ==========  ==========
 
 The covers of a CAS head that does not swap, a CAS successor short of registers and a successor resumed behind a CAS
 hold trivially in these runs. In the incr run with one chain no successor is parked. With one chain a successor is
 parked only when a write of C holds its value beat at the hand-over, which with CAS happens behind a CAS that does
 not swap and with incr needs a third entry. The incr run with two chains parks and resumes.
+
+A successor is parked while the port is due in the runs with two CAS chains, three keys and the hot key. That cover
+holds trivially in the runs with keys in one bucket or with incr, and the one-chain run and the incr run with two
+chains were seen not to reach it. A resume is owed at a hand-over in the hot-key run, and the three-key run and the
+run with two CAS chains were seen not to reach it, so that cover holds trivially outside the hot-key run.
 
 Results
 -------
@@ -221,37 +260,41 @@ Results
 The command is ``make model`` in the repository root or ``make -C model model``. Times are wall-clock seconds with
 four threads. A failing run stops at its first error. With four threads the error found first and the state count
 of a failing run vary from run to run, so the make target accepts any message of a broken arrival order for the first
-two pipeline counterexamples, and the table gives one run. The table comes from ``make -C model model`` on this
-commit's model files, while other jobs loaded the machine to a load average between 5 and 12 on its 15 cores, except
-the row of the drain of 2 cycles, which is ``make -C model one RUN="south_protocol:DRAIN=2:"`` right after it. The
-whole target took 18 minutes, of which building the 22 verifiers took about four. Every pipeline run passes within
-the five-minute limit, the longest (incr with one chain) in 156 s.
+two pipeline counterexamples, and the table gives one run. The table comes from make model at commit e7c8d7a with
+the model files of this document, while layout and sign-off jobs loaded the machine to load averages between 4 and 28
+on its 15 cores, except the row of the drain of 2 cycles, which is ``make -C model one RUN="south_protocol:DRAIN=2:"``
+right after it. The whole target took 40 minutes, of which building the 25 verifiers took about nine. Every pipeline
+run passes within the five-minute limit, the longest (incr with one chain) in 276 s.
 
 ============================================  ================  =========  ===========  ======  ======
 Run                                           Rule              States     Rules fired  Time s  Result
 ============================================  ================  =========  ===========  ======  ======
-south_protocol                                fixed             2,096,466  9,086,895    22      pass
-pipeline, one chain                           fixed             6,389,261  21,244,235   136     pass
-pipeline, two chains                          fixed             3,850,133  10,793,904   96      pass
-pipeline, short registers                     fixed             6,433,946  21,337,844   136     pass
-pipeline, incr                                fixed             7,748,318  24,594,570   156     pass
-pipeline, incr, two chains                    fixed             4,418,064  12,121,803   112     pass
-pipeline, three keys                          fixed             2,381,553  7,838,619    103     pass
-south_protocol, duplicate to outstanding tag  weakness on       617        960          0       fails
-south_protocol, drain of 1 cycle              plan (too short)  231        344          0       fails
-south_protocol, drain of 2 cycles             W - 1             2,074,923  9,003,331    22      pass
-pipeline, lane-only hand-over to an atomic    plan              197,125    407,703      2       fails
-pipeline, fast path blind to error            plan              113,340    197,897      1       fails
-pipeline, pipeline first on read ports        plan              6,286      6,859        0       fails
-pipeline, link behind a completion in C       plan              258,851    486,392      3       fails
-pipeline, three keys, resume without turn     specified         1,078,377  2,524,505    28      fails
-pipeline, incr, two chains, wait bound 2      specified         1,452,063  3,327,460    29      fails
-pipeline, three keys, no returned-word write  mutation          143,853    219,034      2       fails
-pipeline, no unchanged CAS write              mutation          236,497    487,464      3       fails
-pipeline, incr, no early read flag            mutation          1,564,998  4,141,522    24      fails
-pipeline, no stall for a returned word        mutation          202,008    424,671      2       fails
-pipeline, no resume low of south_rsp_ready    mutation          46,335     74,745       0       fails
-pipeline, three keys, parked head not kept    mutation          270,202    426,642      5       fails
+south_protocol                                fixed             2,096,466  9,086,895    35      pass
+pipeline, one chain                           fixed             6,411,671  21,276,829   222     pass
+pipeline, two chains                          fixed             3,981,010  11,089,311   182     pass
+pipeline, short registers                     fixed             6,594,932  21,654,412   243     pass
+pipeline, incr                                fixed             7,748,318  24,594,570   276     pass
+pipeline, incr, two chains                    fixed             4,575,348  12,477,043   192     pass
+pipeline, three keys                          fixed             2,510,350  8,171,137    178     pass
+pipeline, hot key                             fixed             2,588,524  5,432,726    201     pass
+south_protocol, duplicate to outstanding tag  weakness on       857        1,428        0       fails
+south_protocol, drain of 1 cycle              plan (too short)  295        435          0       fails
+south_protocol, drain of 2 cycles             W - 1             2,074,923  9,003,331    31      pass
+pipeline, lane-only hand-over to an atomic    plan              144,266    243,701      2       fails
+pipeline, fast path blind to error            plan              143,819    230,599      2       fails
+pipeline, pipeline first on read ports        plan              113,633    158,523      2       fails
+pipeline, link behind a completion in C       plan              243,276    420,991      4       fails
+pipeline, three keys, resume without turn     specified         535,942    1,097,343    23      fails
+pipeline, incr, two chains, wait bound 2      specified         1,173,499  2,610,992    35      fails
+pipeline, hot key, no port opening            plan              154,395    262,041      8       fails
+pipeline, hot key, lowest-index candidate     plan              1,565,656  3,273,409    124     fails
+pipeline, hot key, port count to 1            limit 1           331,205    608,529      20      fails
+pipeline, three keys, no returned-word write  mutation          250,257    427,788      8       fails
+pipeline, no unchanged CAS write              mutation          1,328,749  4,026,444    37      fails
+pipeline, incr, no early read flag            mutation          259,810    451,157      4       fails
+pipeline, no stall for a returned word        mutation          1,200,976  3,544,943    33      fails
+pipeline, no resume low of south_rsp_ready    mutation          822,511    1,901,845    17      fails
+pipeline, three keys, parked head not kept    mutation          85,703     123,252      2       fails
 ============================================  ================  =========  ===========  ======  ======
 
 Counterexamples
@@ -306,6 +349,33 @@ Resume overtaken by responses
   turn of rule 26. Switch ``RESUME_TURN`` (false gives the rule as specified), run with three keys, test case
   ``model_resume_overtaken``.
 
+Chain of gets with the port closed
+  Four gets on key 1 and one on key 2 arrive, and the engine presents a response only while south_rsp_ready is
+  high. The first get on key 1 is a head and the other three are linked behind it. The get on key 2 is a head in
+  its own bucket and issues its table read. Once the head's read response is in C, C takes each successor at its
+  predecessor's hand-over, one answer a cycle, and south_rsp_ready stays low in each of those cycles. No response is
+  refused, because the engine presents none, so nothing ends the chain, and the port is closed for four cycles in a
+  row while the read on key 2 is outstanding, one more than the bound. Each further get fed one a cycle adds a
+  cycle, so the read on key 2 is not answered while the chain is fed. With the port count the port is due after two
+  counted cycles, the hand-over of the second successor parks the third, and south_rsp_ready rises in the next
+  cycle. Switch ``PORT_OPENING`` (false gives the rule as planned), run with the hot key, test case
+  ``model_port_closed_chain``.
+
+Lowest-index resume candidate
+  Three gets on key 2 and six on key 1 arrive, with the same engine. The third get on key 2, entry 4, is linked in
+  the cycle in which C takes the second, entry 3, so it is not loaded at entry 3's hand-over and is parked behind
+  it. On key 1 each successor is linked in the cycle in which C takes or resumes the one before, so each is parked
+  at its predecessor's hand-over, behind entries 2, 0, 1 and 2 in turn. Under the rule as planned the candidate is
+  the parked head of lowest index, and each of those heads is lower than entry 3. Entry 4 is the registered
+  candidate only in the cycle after each park, in which south_rsp_ready is high because the register was cleared
+  after the resume before, so C makes no attempt, and in the next cycle the new parked successor takes the register.
+  The attempt that entry 4 is owed after the port was due goes to a successor on key 1 in the same way. The second
+  resume behind entry 2 comes while entry 4 still waits, and each further get on key 1 at this rate adds a resume
+  ahead of it, so entry 4 and every later operation on key 2 wait for as long as key 1's traffic lasts. With the
+  round-robin candidate the search after the first resume behind entry 2 starts at entry 3, and entry 4 is resumed
+  three cycles later. Switch ``RESUME_ROUND_ROBIN`` (false gives the rule as planned), run with the hot key, test
+  case ``model_resume_lowest_index``.
+
 Read stage three cycles behind C
   An incr on key 0 is a successor that C took and a second incr on key 0 waits behind it. The first incr's write
   response is stored while C computes an incr on key 1, so it waits in the skid entry and its early lane read is
@@ -327,8 +397,10 @@ Checks shown to fail
 
 The new checks of data, of the value write port, of parked successors and of deadlock each have a run that breaks
 the rule they guard and must fail with the message given. These runs are mutations of the model and not faults of
-the specification, so they have no test cases. The two bounded waits fail in the runs of the rules as specified,
-under Counterexamples.
+the specification, so they have no test cases. The two bounded waits, the bound of closed cycles and the round of
+resumes fail in the runs of the rules as specified or planned, under Counterexamples. The check of an owed resume
+fails with a limit of one counted cycle, which is too short for the owed resume in the hot-key run. That run is a
+setting of the model and not a fault of the design, whose limit is 32, so it has no test case either.
 
 ==========================  ==========  ========================================  ====================================
 Mutation                    Run         Rule broken                               Message
@@ -407,36 +479,48 @@ Rules for the specification
 24. At a hand-over that fails, the successor is parked when the head leaves a word and woken after a miss. The head
     of a parked successor stays done with forward next, also a successor get or a CAS that does not swap, which
     would otherwise be freed in C.
-25. The resume candidate is the parked successor of lowest index that is loaded and, for a CAS, finds two free CAS
-    registers in the flops at the start of the cycle. It is registered in every cycle and cleared in the cycle after
-    a resume.
+25. The resume candidate is the successor of the first parked head after the head of the last resume, in index
+    order and round from the highest entry to entry 0, and of the parked head of lowest index before the first
+    resume. It is registered in every cycle and cleared in the cycle after a resume, so that every parked head is
+    attempted within one round of attempts. The model registers only a successor that is loaded and, for a CAS,
+    finds two free CAS registers in the flops at the start of the cycle.
 26. A registered candidate makes south_rsp_ready low in the next cycle unless a response is presented and refused in
     this cycle. A response transferred while a candidate is registered gives the candidates the turn: from the next
-    cycle south_rsp_ready stays low while a candidate is registered, until C resumes one.
-27. C resumes the candidate in a cycle in which south_rsp_ready is low, C and the skid entry are empty, and, for a
-    CAS, two CAS registers are still free. It needs no condition on a refused response, because such a cycle comes
-    only from the candidate. C reads the head's slot, loads the successor as a taken successor, and clears its parked
-    flag and the head's forward next. An atomic head is freed at once, a get or set head in the next cycle unless a
-    P4 forward holds it.
+    cycle south_rsp_ready stays low while a candidate is registered, until C resumes one. While the port is due to
+    open the candidate does not lower south_rsp_ready, and the turn ends.
+27. C resumes the candidate in a cycle in which south_rsp_ready is low, the port is not due to open, C and the skid
+    entry are empty, and, for a CAS, two CAS registers are still free. It needs no condition on a refused response,
+    because such a cycle comes only from the candidate. C reads the head's slot, loads the successor as a taken
+    successor, and clears its parked flag and the head's forward next. An atomic head is freed at once, a get or set
+    head in the next cycle unless a P4 forward holds it.
 28. The early lane read is made in the transfer cycle of every response in which C, the read stage and P5 leave the
     value read port free. P5 counts as a user in every cycle in which it holds a forwarded get, stopped or not. Its
     lane is used only by an incr write response that goes straight into C.
 29. The oldest eligible entry can lose the value read port to C in three cycles in a row, plus every cycle in which
     the east register does not take C's answer.
+30. C counts the cycles in which south_rsp_ready is low while a table request is outstanding or a resume candidate
+    is registered, and a cycle with south_rsp_ready high clears the count. After 32 counted cycles the port is due
+    to open, and a hand-over parks its successor (or wakes it after a miss) instead of taking it, so south_rsp_ready
+    rises once C and the skid entry are empty. Without the count, a chain of gets fed one a cycle keeps
+    south_rsp_ready low for as long as it is fed, and an engine that presents nothing while it is low never answers
+    another key's request.
+31. A candidate that is registered while the port is due is owed the next resume, and every hand-over parks its
+    successor until C has made it. The limit must be longer than C and the skid entry take to empty after the port
+    opens, so that the owed resume comes before the port is due again. The design's 32 cycles are long enough, and so
+    are the model's 2, while 1 is not.
 
 Models and the specification
 ----------------------------
 
 The pipeline model follows the specification with successor forwarding, parked successors, returned words in the
-value buffer and the early lane read, including rule 10 as the specification states it, with two exceptions. It adds
-the resume turn of rule 26, without which a parked successor is not resumed while responses keep arriving, and it
-bounds the wait of the oldest eligible entry at three cycles (rule 29), where the specification's Memory ports says
-that the read stage loses the value read port at most every other cycle. With the resume turn, south_rsp_ready
-stays low after a response has overtaken a candidate, also in the cycle after a refused response, until C has
-emptied and resumed it, so the statement of the specification's Memory ports that a waiting response enters at the
-latest two cycles later no longer holds. The statement of the kvsched interface manual that south_rsp_ready is low
-for one cycle at a time while a successor waits to take a word later holds under neither rule, because a registered
-candidate lowers it in every cycle in which no response is refused, for as long as C is busy.
+value buffer, the early lane read, the resume turn, the round-robin resume candidate and the count of closed cycles,
+including rule 10 as the specification states it, and bounds the wait of the oldest eligible entry at three cycles
+(rule 29). It counts to 2 where the design counts to 32 (rule 31), so that chains of a few operations reach the
+limit. The bound of closed cycles that it checks is the limit and four cycles, as the specification's bound of 36
+cycles is for a limit of 32, and the limit and one cycle with gets alone. Its candidate is only a successor that can
+be taken, so it makes no attempt that fails, and its last resumed head moves at a resume, where the station's moves
+at every attempt. It has no returned-word write in the cycle after a park, in which the design makes no attempt, so
+the model can resume a parked successor one cycle earlier than the design.
 
 The south model carries no atomics, so rule 8 is checked only in the pipeline model, with the engine's answers
 reduced to one error for each request outside a failing operation.
@@ -444,33 +528,36 @@ reduced to one error for each request outside a failing operation.
 What the models leave out
 -------------------------
 
-The pipeline model covers runs of up to five operations from reset with one chain, four with two chains and five
-with three keys, because the two-chain run with five operations took 255 s before parking and resume were added, too
-close to the five-minute limit, and a run with three entries, three keys and four operations of every opcode passed 16
-million states without finishing in ten minutes. The three-key run therefore holds gets only. The model carries
-no decr, and incr and CAS are never in the same run. Incr wraps at one bit, where the design adds to 64 bits. It
-carries no value of the CAS registers, so the old lane 0 of a CAS write answer is checked only through the word that
-the CAS computed on. It carries no header memory, so the header read port that C uses at a hand-over and a resume is
-not modeled, and the resume candidate's predecessor and opcode are taken from the status flops, which hold the same
-values as the register. It carries no retry limit beyond one retry, at most one failing operation, no reset, no key
-memory (the key is read from the status flops, so the key bypass is not checked), no east port backpressure
-(east_ready is high, so only the turn of P6 delays C), no configuration barrier, forwarding always enabled, no
-counters, and no P0 or P1. A retried error of an entry with forward next does not close the response port for a
-cycle. A station issue picks, reads and issues in one cycle, a new head issues from P5 instead of P4, and the CAS
-registers are a count. With keys in one bucket it does not check starvation by completions of other buckets on the
-header port, and with two chains it has no keys that collide in a bucket. Deadlock is checked as a cycle without
-progress, not as a liveness property, because rumur's liveness proof of the one-chain run was still running after
-15 minutes. A livelock that changes the state without progress is seen only by the bounded waits of the select and
-of the resume candidate, and the latter only as two responses that overtake one candidate, which is where the
-starvation of a parked successor begins. The south model carries no forwarding from a set in flight, whose failure
-beyond the retry limit is already a listed weakness, no atomics, and keys in separate chains without buckets. Neither
-model carries the key length, the hash, or more than four entries.
+The pipeline model covers runs of up to five operations from reset with one chain, four with two chains, five with
+three keys and nine with the hot key, because the two-chain run with five operations took 255 s before parking and
+resume were added, too close to the five-minute limit, and a run with three entries, three keys and four operations
+of every opcode passed 16 million states without finishing in ten minutes. The three-key run therefore holds gets
+only. The model carries no decr, and incr and CAS are never in the same run. Incr wraps at one bit, where the design
+adds to 64 bits. It carries no value of the CAS registers, so the old lane 0 of a CAS write answer is checked only
+through the word that the CAS computed on. It carries no header memory, so the header read port that C uses at a
+hand-over and a resume is not modeled, and the resume candidate's predecessor and opcode are taken from the status
+flops, which hold the same values as the register. It carries no retry limit beyond one retry, at most one failing
+operation, no reset, no key memory (the key is read from the status flops, so the key bypass is not checked), no
+east port backpressure (east_ready is high, so only the turn of P6 delays C), no configuration barrier, forwarding
+always enabled, no counters, and no P0 or P1. A retried error of an entry with forward next does not close the
+response port for a cycle. A station issue picks, reads and issues in one cycle, a new head issues from P5 instead
+of P4, and the CAS registers are a count. With keys in one bucket it does not check starvation by completions of
+other buckets on the header port, and with two chains it has no keys that collide in a bucket. Deadlock is checked
+as a cycle without progress, not as a liveness property, because rumur's liveness proof of the one-chain run was
+still running after 15 minutes. A livelock that changes the state without progress is seen only by the bounded waits
+of the select and of the resume candidate, which shows as two responses that overtake one candidate, by the bound of
+closed cycles while a table request is outstanding, and by the round of resumes, which shows as a second resume
+behind one head while a parked successor waits. A starvation that needs longer runs than these, such as a parked
+successor passed by more resumes than nine operations allow, is not seen by the model, and the bench's liveness run
+(test=liveness) covers both bounds at the design's size. The south model carries no forwarding from a set in flight,
+whose failure beyond the retry limit is already a listed weakness, no atomics, and keys in separate chains without
+buckets. Neither model carries the key length, the hash, or more than five entries.
 
-The model keeps a parked flag on each parked successor and registers as the resume candidate only a parked
-successor that is loaded and, for a CAS, finds two free CAS registers. The RTL finds a parked successor from its
-head, a done entry with forward next, registers the parked head of lowest index, and lets an attempt that finds the
-successor not loaded or a CAS short of registers fail and come again after a response has had its turn, with CAS
-table reads held back after a failed CAS attempt. The model does not check the failed attempt, the hold-back of CAS
-reads, or the register that sets the tail's has next and forward next in the cycle after a link. Those are covered
-by the bench cases of a CAS successor with the CAS registers full and of chains that meet waiting responses
-(test=forward).
+The model keeps a parked flag on each parked successor and registers as the resume candidate only a parked successor
+that is loaded and, for a CAS, finds two free CAS registers. The RTL finds a parked successor from its head, a done
+entry with forward next, registers the first parked head after the head of the last attempt, and lets an attempt
+that finds the successor not loaded or a CAS short of registers fail and come again after a response has had its
+turn, with CAS table reads held back after a failed CAS attempt. The model does not check the failed attempt, the
+hold-back of CAS reads, or the register that sets the tail's has next and forward next in the cycle after a link.
+Those are covered by the bench cases of a CAS successor with the CAS registers full and of chains that meet waiting
+responses (test=forward).

@@ -17,6 +17,7 @@ model: rumur-present
 	@$(MAKE) --no-print-directory one RUN="pipeline:INCREMENT=true:"
 	@$(MAKE) --no-print-directory one RUN="pipeline:TWO_CHAINS=true,INCREMENT=true:"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true:"
+	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true:"
 	@$(MAKE) --no-print-directory one RUN="south_protocol:DUPLICATE_TO_OUTSTANDING=true:does not own the request"
 	@$(MAKE) --no-print-directory one RUN="south_protocol:DRAIN=1:still outstanding after the drain window"
 	@$(MAKE) --no-print-directory one RUN="pipeline:WHOLE_WORD_TO_ATOMIC=false:arrival.order"
@@ -25,6 +26,9 @@ model: rumur-present
 	@$(MAKE) --no-print-directory one RUN="pipeline:CAPTURE_COMPLETION_NOT_LIVE=false:waiting entry has a reserved predecessor"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,RESUME_TURN=false:resume candidate overtaken by two responses"
 	@$(MAKE) --no-print-directory one RUN="pipeline:TWO_CHAINS=true,INCREMENT=true,WAIT_BOUND=2:ready station entry starved"
+	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true,PORT_OPENING=false:response port closed past its bound"
+	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true,RESUME_ROUND_ROBIN=false:parked successor passed over twice"
+	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true,CLOSED_LIMIT=1:still owed its resume"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,NO_RETURNED_WORD_WRITE=true:resumed successor takes a word that differs"
 	@$(MAKE) --no-print-directory one RUN="pipeline:NO_UNCHANGED_CAS_WRITE=true:resumed successor takes a word that differs"
 	@$(MAKE) --no-print-directory one RUN="pipeline:INCREMENT=true,NO_EARLY_READ_FLAG=true:atomic answer differs from arrival-order value"

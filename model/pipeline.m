@@ -7,17 +7,23 @@ const
   -- while a successor is parked
   RESPONSE_STREAM: false;
 
+  -- with RESPONSE_STREAM, five entries and nine gets on keys 1 and 2, at most three of them on key 2, and an engine
+  -- that presents a response only while south_rsp_ready is high and answers no error, so that a chain on key 1 can
+  -- keep the response port closed behind a request on key 2, and can park behind one entry twice while a successor
+  -- on key 2 waits
+  HOT_KEY: false;
+
   -- incr takes the place of CAS, so that an atomic answer needs lane 0 of its slot
   INCREMENT: false;
 
   -- two CAS registers, so that the CAS successor of a CAS head is always short of them at the hand-over
   SHORT_REGISTERS: false;
 
-  ENTRIES: RESPONSE_STREAM ? 4 : (TWO_CHAINS ? 3 : 2);
+  ENTRIES: HOT_KEY ? 5 : (RESPONSE_STREAM ? 4 : (TWO_CHAINS ? 3 : 2));
   KEYS: RESPONSE_STREAM ? 3 : 2;
   BUCKETS: KEYS;
   RETRY_LIMIT: 1;
-  OPERATIONS: TWO_CHAINS ? 4 : 5;
+  OPERATIONS: HOT_KEY ? 9 : (TWO_CHAINS ? 4 : 5);
   -- cycles that the oldest eligible entry may lose in a row: a flagged incr head without its early lane read takes
   -- the value read port in both its cycles, and the atomic successor that it hands to takes it for its operands
   WAIT_BOUND: 3;
@@ -26,7 +32,7 @@ const
   CAS_REGISTERS: SHORT_REGISTERS ? 2 : (TWO_CHAINS ? 3 : 4);
 
   -- operations whose every table request fails, at most this many in a run
-  FAILING_LIMIT: 1;
+  FAILING_LIMIT: HOT_KEY ? 0 : 1;
 
   -- key 1 shares bucket 0 with key 0 when true
   SHARED_BUCKET: !TWO_CHAINS & !RESPONSE_STREAM;
@@ -42,6 +48,23 @@ const
   -- false gives the rule as specified, in which a resume candidate lowers south_rsp_ready for one cycle at a time
   -- whatever happened to the cycle before; true gives the candidate the turn after a response overtakes it
   RESUME_TURN: true;
+
+  -- false gives the rule as planned, in which the resume candidate is the parked head of lowest index; true starts
+  -- the search after the head last resumed and goes round the entries
+  RESUME_ROUND_ROBIN: true;
+
+  -- false gives the rule as planned, in which only a waiting response ends a chain; true opens the response port
+  -- after CLOSED_LIMIT closed cycles in which a table request is outstanding or a resume candidate is registered
+  PORT_OPENING: true;
+
+  -- 32 in the design; here the smallest limit at which every run makes the owed resume before the port is due
+  -- again, as the design's limit does, so that short chains reach it
+  CLOSED_LIMIT: 2;
+
+  -- cycles in a row that the port may stay closed while a table request is outstanding: the limit, and the cycles
+  -- that C takes to empty once the port is due, one for a get successor, or the three steps of an atomic successor
+  -- and the east port's turn
+  CLOSED_BOUND: CLOSED_LIMIT + (RESPONSE_STREAM ? 1 : 4);
 
   -- mutations, false in every passing run
   NO_RETURNED_WORD_WRITE: false;
@@ -62,6 +85,9 @@ type
   Holders: 0..ENTRIES;
   Writers: 0..2;
   Overtakes: 0..1;
+  Others: 0..3;
+  Closed: 0..CLOSED_LIMIT-1;
+  ClosedRun: 0..CLOSED_BOUND;
   Phase: 0..1;
   Step: 1..4;
 
@@ -191,10 +217,17 @@ var
   candidate_entry: Entry;
   resume_turn: boolean;
   overtaken: Overtakes;
+  closed_count: Closed;
+  port_due: boolean;
+  resume_owed: boolean;
+  closed_run: ClosedRun;
+  last_resumed: Entry;
+  passed: array [Entry] of array [Entry] of boolean;
   table: array [Key] of Value;
   reference: array [Key] of Value;
   waited: Wait;
   arrived: Count;
+  others_arrived: Others;
   answered: Count;
   failing: Failing;
 
@@ -211,8 +244,11 @@ begin
   return p = CAS | p = INCR;
 end;
 
-function allowed(p: Opcode): boolean;
+function allowed(p: Opcode; k: Key): boolean;
 begin
+  if HOT_KEY & k = 0 then
+    return false;
+  end;
   if RESPONSE_STREAM then
     return p = GET;
   end;
@@ -313,6 +349,12 @@ begin
   end;
 end;
 
+-- a parked successor that may be the resume candidate, from the flops at the start of the cycle
+function eligible(r: EntryRecord; loaded: boolean; held: Holders): boolean;
+begin
+  return r.state = WAITING & r.parked & loaded & !(r.operation.opcode = CAS & CAS_REGISTERS - held < 2);
+end;
+
 -- a completed entry stays done while a forwarded get still reads its slot
 procedure release(e: Entry);
 begin
@@ -333,13 +375,14 @@ begin
 end;
 
 -- the successor is found from the status flops at the start of the cycle
-procedure wake(r: EntryRecord);
+procedure wake(r: EntryRecord; var other_key: boolean);
 begin
   if r.has_next then
     assert station[r.next].state = WAITING "woken successor not waiting";
     assert !station[r.next].parked "parked successor woken";
-    cover "a successor on another key is woken"
-      !SHARED_BUCKET | station[r.next].operation.key != r.operation.key;
+    if station[r.next].operation.key != r.operation.key then
+      other_key := true;
+    end;
     station[r.next].state := READY;
   end;
 end;
@@ -431,8 +474,19 @@ begin
   undefine candidate_entry;
   resume_turn := false;
   overtaken := 0;
+  closed_count := 0;
+  port_due := false;
+  resume_owed := false;
+  closed_run := 0;
+  last_resumed := ENTRIES - 1;
+  for s: Entry do
+    for h: Entry do
+      passed[s][h] := false;
+    end;
+  end;
   waited := 0;
   arrived := 0;
+  others_arrived := 0;
   answered := 0;
   failing := 0;
 end;
@@ -442,10 +496,11 @@ ruleset arrive: boolean; opcode: Opcode; key: Key; fails: boolean;
         respond: boolean; tag: Entry; failed: boolean do
 rule "cycle"
   (arrive | (opcode = GET & key = 0 & !fails))
-  & (arrive -> (arrived < OPERATIONS & allowed(opcode)))
+  & (arrive -> (arrived < OPERATIONS & allowed(opcode, key)))
+  & (arrive & HOT_KEY & key = 2 -> others_arrived < 3)
   & (fails -> failing < FAILING_LIMIT)
-  & (respond -> !presented.valid & requests[tag].valid
-                & (failed -> may_fail(tag)) & (!failed -> may_succeed(tag)))
+  & (respond -> !presented.valid & requests[tag].valid & (HOT_KEY -> rsp_ready)
+                & (failed -> may_fail(tag) & !HOT_KEY) & (!failed -> may_succeed(tag)))
   & (!respond -> (tag = 0 & !failed))
 ==>
 var
@@ -462,6 +517,11 @@ var
   p6_before: boolean;
   ready_before: boolean;
   registered: boolean;
+  due: boolean;
+  owed: boolean;
+  outstanding: boolean;
+  count_before: Closed;
+  eligible_before: array [Entry] of boolean;
   incoming: Capture;
   handed: Capture;
   completing: array [Entry] of boolean;
@@ -479,6 +539,8 @@ var
   p6_taken: boolean;
   c_leaves: boolean;
   c_forms: boolean;
+  woken_other: boolean;
+  error_forward: boolean;
   transfer: boolean;
   transfer_tag: Entry;
   early: boolean;
@@ -513,6 +575,7 @@ var
   p6_meets_c: boolean;
   resumed: Entry;
   resumed_head: Entry;
+  parked_head: Entry;
   head: Entry;
   successor: Entry;
   e: Entry;
@@ -534,6 +597,10 @@ begin
   p6_before := p6_answer;
   ready_before := rsp_ready;
   registered := candidate_valid;
+  due := port_due;
+  owed := resume_owed;
+  count_before := closed_count;
+  outstanding := exists i: Entry do requests[i].valid endexists;
   incoming := empty_capture();
   handed := empty_capture();
   south_port := false;
@@ -548,6 +615,8 @@ begin
   answer_second := false;
   p5_held := false;
   p6_meets_c := false;
+  woken_other := false;
+  error_forward := false;
   for i: Entry do
     completing[i] := false;
     slot_written[i] := false;
@@ -557,9 +626,19 @@ begin
     end;
   end;
 
-  -- resume of the registered candidate, decided from flops only
+  -- a parked successor keeps its record of passing resumes only while it may be the candidate
+  for i: Entry do
+    eligible_before[i] := eligible(before[i], loaded[i], held);
+    if !eligible_before[i] then
+      for j: Entry do
+        passed[i][j] := false;
+      end;
+    end;
+  end;
+
+  -- resume of the registered candidate, decided from flops only; none while the port is due to open
   resume := false;
-  if registered & !ready_before & !c.valid & !skid_before.valid then
+  if registered & !ready_before & !c.valid & !skid_before.valid & !due then
     resumed := candidate_entry;
     assert before[resumed].state = WAITING & before[resumed].parked "resume of an entry that is not parked";
     if !(before[resumed].operation.opcode = CAS & CAS_REGISTERS - held < 2) then
@@ -680,15 +759,15 @@ begin
     elsif presented.failed & STATUS_IN_FAST_PATH then
       -- last attempt: answered engine error, and no word is handed on
       assert o.failing "engine error for an operation that the engine completes";
-      cover "a head with forward next ends with engine error" RESPONSE_STREAM | station[e].forward_next;
+      error_forward := station[e].forward_next;
       completing[e] := true;
-      wake(before[e]);
+      wake(before[e], woken_other);
       release(e);
       incoming.content := PLAIN;
     elsif presented.failed then
       -- the fast path sees only valid and tag, so the entry is released and the retry is lost
       completing[e] := true;
-      wake(before[e]);
+      wake(before[e], woken_other);
       release(e);
       incoming.content := PLAIN;
     elsif requests[e].write then
@@ -701,12 +780,12 @@ begin
         incoming.content := FLAGGED;
         incoming.entry := e;
       elsif atomic(o.opcode) then
-        wake(before[e]);
+        wake(before[e], woken_other);
         station[e].state := DONE;
         incoming.content := STORED_ATOMIC;
         incoming.entry := e;
       else
-        wake(before[e]);
+        wake(before[e], woken_other);
         release(e);
         incoming.content := PLAIN;
       end;
@@ -725,7 +804,7 @@ begin
           incoming.entry := e;
           incoming.word := v;
         else
-          wake(before[e]);
+          wake(before[e], woken_other);
           release(e);
           incoming.content := PLAIN;
         end;
@@ -733,7 +812,7 @@ begin
         -- an atomic read miss completes and wakes, forward next or not
         assert !o.expect.present "atomic miss differs from arrival-order value";
         completing[e] := true;
-        wake(before[e]);
+        wake(before[e], woken_other);
         release(e);
         incoming.content := PLAIN;
       else
@@ -1017,6 +1096,9 @@ begin
     end;
     p2.operation.expect := reference[key];
     arrived := arrived + 1;
+    if HOT_KEY & key = 2 then
+      others_arrived := others_arrived + 1;
+    end;
     reference[key] := after(p2.operation);
   elsif p2_moves then
     undefine p2;
@@ -1072,7 +1154,7 @@ begin
         hand_over := c.flag;
       end;
       if !hand_over then
-        wake(before[head]);
+        wake(before[head], woken_other);
         clear_entry(head);
       end;
     case SUCCESSOR:
@@ -1080,7 +1162,7 @@ begin
       w := c.word;
       hand_over := before[head].forward_next;
       if !hand_over then
-        wake(before[head]);
+        wake(before[head], woken_other);
         clear_entry(head);
       end;
     else
@@ -1093,7 +1175,7 @@ begin
     assert station[successor].state = WAITING "successor not waiting at the hand-over";
     assert !station[successor].parked "parked successor at a hand-over";
     o := station[successor].operation;
-    take := !ready_before & !refused & loaded[successor]
+    take := !ready_before & !refused & !due & !owed & loaded[successor]
             & (o.opcode = CAS -> CAS_REGISTERS - held >= 2);
     park := !take & w.present;
 
@@ -1111,12 +1193,14 @@ begin
       (INCREMENT & SHARED_BUCKET) | c.content = SUCCESSOR | (c.content = ATOMIC & c.taken);
     cover "a successor not loaded at the hand-over is parked"
       RESPONSE_STREAM | (INCREMENT & SHARED_BUCKET) | (park & !loaded[successor]);
-    cover "a successor at a hand-over after a refused response is parked" SHARED_BUCKET | (park & refused);
+    cover "a successor at a hand-over after a refused response is parked" SHARED_BUCKET | HOT_KEY | (park & refused);
     cover "a CAS successor short of CAS registers is parked"
       RESPONSE_STREAM | INCREMENT | (!SHORT_REGISTERS & SHARED_BUCKET)
       | (park & o.opcode = CAS & CAS_REGISTERS - held < 2 & !refused & loaded[successor]);
-      cover "the successor of a head that missed is woken at a failed hand-over"
+    cover "the successor of a head that missed is woken at a failed hand-over"
       SHARED_BUCKET | RESPONSE_STREAM | (!take & !w.present);
+    cover "a successor is parked while the port is due to open" !PORT_OPENING | SHARED_BUCKET | INCREMENT | (park & due);
+    cover "a successor is parked while a resume is owed" !PORT_OPENING | !HOT_KEY | (park & owed & !due);
     if take then
       assert !skid.valid & !transfer "a response enters at a hand-over";
       station[head].forward_next := false;
@@ -1182,6 +1266,17 @@ begin
     end;
     assert found "parked successor has no done head with forward next";
     assert !slot_written[resumed_head] "head slot read in the cycle it is written";
+
+    -- every parked successor that may be the candidate is resumed before a second resume behind any one head
+    for i: Entry do
+      if i != resumed & eligible_before[i] then
+        assert !passed[i][resumed_head] "parked successor passed over twice behind one head";
+        passed[i][resumed_head] := true;
+      end;
+    end;
+    if RESUME_ROUND_ROBIN then
+      last_resumed := resumed_head;
+    end;
     w := slot[resumed_head];
     o := before[resumed].operation;
     assert w = o.expect "resumed successor takes a word that differs from arrival order";
@@ -1270,6 +1365,8 @@ begin
   cover "a successor is resumed behind a get" SHARED_BUCKET | resumed_behind_get;
   cover "a successor is resumed behind a CAS that did not swap" RESPONSE_STREAM | INCREMENT | resumed_behind_cas;
   cover "a response overtakes a registered resume candidate" SHARED_BUCKET | (registered & transfer & !resume);
+  cover "a head with forward next ends with engine error" RESPONSE_STREAM | error_forward;
+  cover "a successor on another key is woken" !SHARED_BUCKET | woken_other;
 
   -- done entries without forward next, a forwarded read or an atomic answer to form are freed one cycle later
   for i: Entry do
@@ -1285,25 +1382,64 @@ begin
     assert !slot_written[transfer_tag] "early lane read of a slot written in the same cycle";
   end;
 
-  -- resume candidate and its turn, registered for the next cycle
-  if registered & transfer & !resume then
+  -- resume candidate and its turn, registered for the next cycle; a port due to open ends the turn
+  if registered & transfer & !resume & !due then
     assert overtaken = 0 "resume candidate overtaken by two responses";
     overtaken := overtaken + 1;
   end;
-  if !registered | resume then
+  if !registered | resume | due then
     overtaken := 0;
   end;
-  resume_turn := RESUME_TURN & registered & !resume & (resume_turn | transfer);
+  resume_turn := RESUME_TURN & registered & !resume & !due & (resume_turn | transfer);
   candidate_valid := false;
   undefine candidate_entry;
   if !resume then
-    for i: Entry do
-      if !candidate_valid & before[i].state = WAITING & before[i].parked & loaded[i]
-         & !(before[i].operation.opcode = CAS & CAS_REGISTERS - held < 2) then
-        candidate_valid := true;
-        candidate_entry := i;
+    for offset := 0 to ENTRIES - 1 do
+      if RESUME_ROUND_ROBIN then
+        parked_head := (last_resumed + 1 + offset) % ENTRIES;
+      else
+        parked_head := offset;
+      end;
+      if !candidate_valid & before[parked_head].state = DONE & before[parked_head].forward_next
+         & before[parked_head].has_next then
+        if eligible_before[before[parked_head].next] then
+          candidate_valid := true;
+          candidate_entry := before[parked_head].next;
+        end;
       end;
     end;
+  end;
+
+  -- port opening: closed cycles with a table request outstanding or a candidate registered, counted from the last
+  -- open cycle; a candidate that waits through a due port is owed the next resume
+  if PORT_OPENING then
+    if ready_before then
+      closed_count := 0;
+      port_due := false;
+    elsif (outstanding | registered) & !due then
+      if count_before = CLOSED_LIMIT - 1 then
+        closed_count := 0;
+        port_due := true;
+      else
+        closed_count := count_before + 1;
+      end;
+    end;
+    if resume | !registered then
+      resume_owed := false;
+    elsif due then
+      resume_owed := true;
+    end;
+    if port_due & !due then
+      assert !resume_owed "resume candidate still owed its resume when the port is due again";
+    end;
+  end;
+
+  -- bound on the cycles in a row with the port closed while a table request is outstanding
+  if ready_before then
+    closed_run := 0;
+  elsif outstanding then
+    assert closed_run < CLOSED_BOUND "response port closed past its bound while a table request is outstanding";
+    closed_run := closed_run + 1;
   end;
 
   -- south_rsp_ready and the refused response, registered for the next cycle
@@ -1312,9 +1448,17 @@ begin
                & !(capture.valid
                    & (capture.content = FLAGGED | capture.content = SUCCESSOR
                       | (capture.content = ATOMIC & (capture.flag | capture.taken))))
-               & !(registered & (resume_turn | !refused) & !NO_RESUME_READY_LOW);
+               & !(registered & !due & (resume_turn | !refused) & !NO_RESUME_READY_LOW);
 
   cover "a response waits in the skid entry" SHARED_BUCKET | RESPONSE_STREAM | skid.valid;
+
+  for i: Entry do
+    if !(station[i].state = WAITING & station[i].parked) then
+      for j: Entry do
+        passed[i][j] := false;
+      end;
+    end;
+  end;
 
   held := 0;
   for i: Entry do
@@ -1331,7 +1475,8 @@ begin
      & (!ready_before | !exists i: Entry do requests[i].valid endexists)
      & station = before & p2 = start2 & p3 = start3 & p4 = start4 & p5 = start5
      & p6_answer = p6_before & capture = c & skid = skid_before
-     & rsp_ready = ready_before & candidate_valid = registered then
+     & rsp_ready = ready_before & candidate_valid = registered
+     & closed_count = count_before & port_due = due & resume_owed = owed then
     assert false "deadlock: work left and no progress";
   end;
 end;
