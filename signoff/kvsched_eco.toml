@@ -43,86 +43,45 @@ rcx = "$kit/rcx.rules"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["clkbuf_0__013077_", "clkbuf_0__013079_", "clkbuf_0__013080_", "clkbuf_0__013081_", "clkbuf_0__013083_",
-  "clkbuf_0__013084_", "clkbuf_0__013085_", "clkbuf_0__013092_", "clkbuf_0__013093_", "clkbuf_0__013094_",
-  "clkbuf_0__013097_", "clkbuf_0__013100_", "clkbuf_0__013101_", "clkbuf_0__013102_", "clkbuf_0__013103_",
-  "clkbuf_0__013105_", "clkbuf_0__013108_", "clkbuf_0__013109_", "clkbuf_0__013111_", "clkbuf_0__013112_",
-  "clkbuf_0__013117_", "clkbuf_0__013121_", "clkbuf_0__013124_", "clkbuf_0__013126_", "clkbuf_0__013127_",
-  "clkbuf_0__013128_", "clkbuf_0__013129_", "clkbuf_0__013131_", "clkbuf_2_0__f__013077_", "clkbuf_2_0__f__013124_",
-  "clkbuf_2_1__f__013077_", "clkbuf_2_1__f__013124_", "clkbuf_2_2__f__013077_", "clkbuf_2_2__f__013124_",
-  "clkbuf_2_3__f__013124_", "clkbuf_4_2__f_clk_core", "clkbuf_leaf_0__013077_", "clkbuf_leaf_0__013078_",
-  "clkbuf_leaf_0__013079_", "clkbuf_leaf_0__013080_", "clkbuf_leaf_0__013081_", "clkbuf_leaf_0__013082_",
-  "clkbuf_leaf_0__013083_", "clkbuf_leaf_0__013084_", "clkbuf_leaf_0__013085_", "clkbuf_leaf_0__013086_",
-  "clkbuf_leaf_0__013087_", "clkbuf_leaf_0__013088_", "clkbuf_leaf_0__013089_", "clkbuf_leaf_0__013090_",
-  "clkbuf_leaf_0__013092_", "clkbuf_leaf_0__013093_", "clkbuf_leaf_0__013094_", "clkbuf_leaf_0__013096_",
-  "clkbuf_leaf_0__013097_", "clkbuf_leaf_0__013098_", "clkbuf_leaf_0__013099_", "clkbuf_leaf_0__013100_",
-  "clkbuf_leaf_0__013101_", "clkbuf_leaf_0__013102_", "clkbuf_leaf_0__013103_", "clkbuf_leaf_0__013104_",
-  "clkbuf_leaf_0__013105_", "clkbuf_leaf_0__013106_", "clkbuf_leaf_0__013107_", "clkbuf_leaf_0__013108_",
-  "clkbuf_leaf_0__013109_", "clkbuf_leaf_0__013111_", "clkbuf_leaf_0__013112_", "clkbuf_leaf_0__013113_",
-  "clkbuf_leaf_0__013114_", "clkbuf_leaf_0__013116_", "clkbuf_leaf_0__013117_", "clkbuf_leaf_0__013118_",
-  "clkbuf_leaf_0__013119_", "clkbuf_leaf_0__013120_", "clkbuf_leaf_0__013121_", "clkbuf_leaf_0__013122_",
-  "clkbuf_leaf_0__013123_", "clkbuf_leaf_0__013124_", "clkbuf_leaf_0__013125_", "clkbuf_leaf_0__013126_",
-  "clkbuf_leaf_0__013127_", "clkbuf_leaf_0__013128_", "clkbuf_leaf_0__013129_", "clkbuf_leaf_0__013130_",
-  "clkbuf_leaf_0__013131_", "clkbuf_leaf_1__013077_", "clkbuf_leaf_1__013078_", "clkbuf_leaf_1__013079_",
-  "clkbuf_leaf_1__013080_", "clkbuf_leaf_1__013081_", "clkbuf_leaf_1__013082_", "clkbuf_leaf_1__013083_",
-  "clkbuf_leaf_1__013084_", "clkbuf_leaf_1__013085_", "clkbuf_leaf_1__013086_", "clkbuf_leaf_1__013087_",
-  "clkbuf_leaf_1__013088_", "clkbuf_leaf_1__013089_", "clkbuf_leaf_1__013090_", "clkbuf_leaf_1__013092_",
-  "clkbuf_leaf_1__013093_", "clkbuf_leaf_1__013094_", "clkbuf_leaf_1__013096_", "clkbuf_leaf_1__013097_",
-  "clkbuf_leaf_1__013098_", "clkbuf_leaf_1__013099_", "clkbuf_leaf_1__013100_", "clkbuf_leaf_1__013101_",
-  "clkbuf_leaf_1__013102_", "clkbuf_leaf_1__013103_", "clkbuf_leaf_1__013104_", "clkbuf_leaf_1__013105_",
-  "clkbuf_leaf_1__013106_", "clkbuf_leaf_1__013107_", "clkbuf_leaf_1__013108_", "clkbuf_leaf_1__013109_",
-  "clkbuf_leaf_1__013111_", "clkbuf_leaf_1__013112_", "clkbuf_leaf_1__013113_", "clkbuf_leaf_1__013114_",
-  "clkbuf_leaf_1__013116_", "clkbuf_leaf_1__013117_", "clkbuf_leaf_1__013118_", "clkbuf_leaf_1__013119_",
-  "clkbuf_leaf_1__013120_", "clkbuf_leaf_1__013121_", "clkbuf_leaf_1__013122_", "clkbuf_leaf_1__013123_",
-  "clkbuf_leaf_1__013124_", "clkbuf_leaf_1__013125_", "clkbuf_leaf_1__013126_", "clkbuf_leaf_1__013127_",
-  "clkbuf_leaf_1__013128_", "clkbuf_leaf_1__013129_", "clkbuf_leaf_1__013130_", "clkbuf_leaf_1__013131_",
-  "clkbuf_leaf_2__013077_", "clkbuf_leaf_2__013083_", "clkbuf_leaf_2__013084_", "clkbuf_leaf_2__013085_",
-  "clkbuf_leaf_2__013093_", "clkbuf_leaf_2__013103_", "clkbuf_leaf_2__013108_", "clkbuf_leaf_2__013109_",
-  "clkbuf_leaf_2__013124_", "clkbuf_leaf_2__013125_", "clkbuf_leaf_2__013126_", "clkbuf_leaf_2__013127_",
-  "clkbuf_leaf_2__013128_", "clkbuf_leaf_2__013129_", "clkbuf_leaf_2__013130_", "clkbuf_leaf_2__013131_",
-  "clkbuf_leaf_3__013077_", "clkbuf_leaf_3__013083_", "clkbuf_leaf_3__013084_", "clkbuf_leaf_3__013085_",
-  "clkbuf_leaf_3__013093_", "clkbuf_leaf_3__013103_", "clkbuf_leaf_3__013108_", "clkbuf_leaf_3__013109_",
-  "clkbuf_leaf_3__013124_", "clkbuf_leaf_3__013127_", "clkbuf_leaf_3__013128_", "clkbuf_leaf_3__013129_",
-  "clkbuf_leaf_3_clk_core", "clkbuf_leaf_4__013077_", "clkbuf_leaf_4__013108_", "clkbuf_leaf_4__013109_",
-  "clkbuf_leaf_4__013124_", "clkbuf_leaf_5__013077_", "clkbuf_leaf_5__013108_", "clkbuf_leaf_5__013124_",
-  "clkbuf_leaf_6__013077_", "clkbuf_leaf_6__013124_", "clkbuf_leaf_7__013077_", "clkbuf_leaf_8__013077_",
-  "clkbuf_leaf_8_clk_core", "clkbuf_leaf_9__013077_", "clkbuf_leaf_10__013077_", "clkbuf_leaf_11__013077_",
-  "clkbuf_leaf_12__013077_", "clkbuf_leaf_13__013077_", "clkbuf_leaf_14__013077_", "clkbuf_leaf_19_clk_core",
-  "clkbuf_leaf_29_clk_core", "clkbuf_leaf_51_clk_core", "clkbuf_leaf_52_clk_core", "clkbuf_leaf_124_clk_core",
-  "clkbuf_leaf_125_clk_core", "clkbuf_leaf_135_clk_core", "clkbuf_leaf_136_clk_core", "clkbuf_leaf_142_clk_core",
-  "clkbuf_leaf_143_clk_core", "clkbuf_leaf_151_clk_core", "clkbuf_leaf_153_clk_core", "clkbuf_leaf_155_clk_core",
-  "clkbuf_leaf_156_clk_core", "gate_skew17140", "gate_skew17143", "gate_skew17145", "gate_skew17146",
-  "gate_skew17147", "gate_skew17148", "gate_skew17151", "gate_skew17152", "gate_skew17153", "gate_skew17154",
-  "gate_skew17157", "gate_skew17160", "gate_skew17161", "gate_skew17162", "gate_skew17163", "gate_skew17164",
-  "gate_skew17165", "gate_skew17168", "gate_skew17169", "gate_skew17170", "gate_skew17171", "gate_skew17172",
-  "gate_skew17173", "gate_skew17179", "gate_skew17180", "gate_skew17181", "gate_skew17188", "gate_skew17195",
-  "gate_skew17196", "gate_skew17204", "gate_skew17211", "gate_skew17212", "gate_skew17214", "gate_skew17220",
-  "gate_skew17227", "gate_skew17228", "gate_skew17230", "gate_skew17233", "gate_skew17236", "gate_skew17244",
-  "gate_skew17245", "gate_skew17246", "u_bucket.u_advance_gate.u_cell", 'u_ingress.g_beat_slice\[0\].u_gate.u_cell',
+except = ["clkbuf_0__013090_", "clkbuf_0__013094_", "clkbuf_0__013098_", "clkbuf_0__013107_", "clkbuf_0__013121_",
+  "clkbuf_0__013122_", "clkbuf_0__013124_", "clkbuf_0__013125_", "clkbuf_0__013127_", "clkbuf_0__013137_",
+  "clkbuf_0__013138_", "clkbuf_0__013139_", "clkbuf_0__013140_", "clkbuf_0__013141_", "clkbuf_0__013142_",
+  "clkbuf_0__013143_", "clkbuf_0__013144_", "clkbuf_2_0__f__013090_", "clkbuf_2_0__f__013137_",
+  "clkbuf_2_1__f__013090_", "clkbuf_2_1__f__013137_", "clkbuf_2_2__f__013090_", "clkbuf_2_2__f__013137_",
+  "clkbuf_2_3__f__013090_", "clkbuf_2_3__f__013137_", "clkbuf_leaf_0__013090_", "clkbuf_leaf_0__013094_",
+  "clkbuf_leaf_0__013098_", "clkbuf_leaf_0__013107_", "clkbuf_leaf_0__013121_", "clkbuf_leaf_0__013122_",
+  "clkbuf_leaf_0__013124_", "clkbuf_leaf_0__013125_", "clkbuf_leaf_0__013127_", "clkbuf_leaf_0__013133_",
+  "clkbuf_leaf_0__013134_", "clkbuf_leaf_0__013135_", "clkbuf_leaf_0__013136_", "clkbuf_leaf_0__013137_",
+  "clkbuf_leaf_0__013138_", "clkbuf_leaf_0__013139_", "clkbuf_leaf_0__013140_", "clkbuf_leaf_0__013141_",
+  "clkbuf_leaf_0__013142_", "clkbuf_leaf_0__013143_", "clkbuf_leaf_0__013144_", "clkbuf_leaf_1__013090_",
+  "clkbuf_leaf_1__013094_", "clkbuf_leaf_1__013098_", "clkbuf_leaf_1__013107_", "clkbuf_leaf_1__013121_",
+  "clkbuf_leaf_1__013122_", "clkbuf_leaf_1__013124_", "clkbuf_leaf_1__013125_", "clkbuf_leaf_1__013127_",
+  "clkbuf_leaf_1__013133_", "clkbuf_leaf_1__013134_", "clkbuf_leaf_1__013135_", "clkbuf_leaf_1__013136_",
+  "clkbuf_leaf_1__013137_", "clkbuf_leaf_1__013138_", "clkbuf_leaf_1__013139_", "clkbuf_leaf_1__013140_",
+  "clkbuf_leaf_1__013141_", "clkbuf_leaf_1__013142_", "clkbuf_leaf_1__013143_", "clkbuf_leaf_1__013144_",
+  "clkbuf_leaf_2__013090_", "clkbuf_leaf_2__013094_", "clkbuf_leaf_2__013098_", "clkbuf_leaf_2__013107_",
+  "clkbuf_leaf_2__013121_", "clkbuf_leaf_2__013122_", "clkbuf_leaf_2__013137_", "clkbuf_leaf_2__013138_",
+  "clkbuf_leaf_2__013139_", "clkbuf_leaf_2__013140_", "clkbuf_leaf_2__013141_", "clkbuf_leaf_2__013142_",
+  "clkbuf_leaf_2__013143_", "clkbuf_leaf_2__013144_", "clkbuf_leaf_3__013090_", "clkbuf_leaf_3__013094_",
+  "clkbuf_leaf_3__013098_", "clkbuf_leaf_3__013107_", "clkbuf_leaf_3__013121_", "clkbuf_leaf_3__013122_",
+  "clkbuf_leaf_3__013137_", "clkbuf_leaf_3__013138_", "clkbuf_leaf_3__013139_", "clkbuf_leaf_4__013090_",
+  "clkbuf_leaf_4__013121_", "clkbuf_leaf_4__013122_", "clkbuf_leaf_4__013137_", "clkbuf_leaf_4__013138_",
+  "clkbuf_leaf_5__013090_", "clkbuf_leaf_5__013121_", "clkbuf_leaf_5__013122_", "clkbuf_leaf_5__013137_",
+  "clkbuf_leaf_5__013138_", "clkbuf_leaf_6__013090_", "clkbuf_leaf_6__013138_", "clkbuf_leaf_7__013090_",
+  "clkbuf_leaf_8__013090_", "clkbuf_leaf_9__013090_", "clkbuf_leaf_10__013090_", "clkbuf_leaf_11__013090_",
+  "clkbuf_leaf_101_clk_core", "clkbuf_leaf_123_clk_core", "clkbuf_leaf_140_clk_core", "gate_skew20425",
+  "gate_skew20428", "gate_skew20430", "gate_skew20431", "gate_skew20434", "gate_skew20437", "gate_skew20440",
+  "gate_skew20442", "gate_skew20443", "gate_skew20446", "gate_skew20449", "gate_skew20569", "gate_skew20572",
+  "u_bucket.u_advance_gate.u_cell", 'u_ingress.g_beat_slice\[0\].u_gate.u_cell',
   'u_ingress.g_beat_slice\[1\].u_gate.u_cell', 'u_ingress.g_beat_slice\[2\].u_gate.u_cell',
   'u_ingress.g_beat_slice\[3\].u_gate.u_cell', 'u_ingress.g_beat_slice\[4\].u_gate.u_cell',
   'u_ingress.g_beat_slice\[5\].u_gate.u_cell', 'u_ingress.g_beat_slice\[6\].u_gate.u_cell',
   'u_ingress.g_beat_slice\[7\].u_gate.u_cell', 'u_ingress.g_p1_slice\[0\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[1\].u_gate.u_cell', 'u_ingress.g_p1_slice\[2\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[3\].u_gate.u_cell', 'u_ingress.g_p1_slice\[4\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[5\].u_gate.u_cell', 'u_ingress.g_p1_slice\[6\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[7\].u_gate.u_cell', 'u_ingress.g_stage\[2\].g_slice\[0\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[2\].g_slice\[1\].u_data_gate.u_cell', 'u_ingress.g_stage\[2\].g_slice\[2\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[2\].g_slice\[3\].u_data_gate.u_cell', 'u_ingress.g_stage\[2\].g_slice\[4\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[2\].g_slice\[5\].u_data_gate.u_cell', 'u_ingress.g_stage\[2\].g_slice\[6\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[2\].g_slice\[7\].u_data_gate.u_cell', 'u_ingress.g_stage\[3\].g_slice\[0\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[3\].g_slice\[1\].u_data_gate.u_cell', 'u_ingress.g_stage\[3\].g_slice\[2\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[3\].g_slice\[3\].u_data_gate.u_cell', 'u_ingress.g_stage\[3\].g_slice\[4\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[3\].g_slice\[5\].u_data_gate.u_cell', 'u_ingress.g_stage\[3\].g_slice\[6\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[3\].g_slice\[7\].u_data_gate.u_cell', 'u_ingress.g_stage\[4\].g_slice\[0\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[4\].g_slice\[1\].u_data_gate.u_cell', 'u_ingress.g_stage\[4\].g_slice\[2\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[4\].g_slice\[3\].u_data_gate.u_cell', 'u_ingress.g_stage\[4\].g_slice\[4\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[4\].g_slice\[5\].u_data_gate.u_cell', 'u_ingress.g_stage\[4\].g_slice\[6\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[4\].g_slice\[7\].u_data_gate.u_cell', 'u_ingress.g_stage\[5\].g_slice\[0\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[5\].g_slice\[1\].u_data_gate.u_cell', 'u_ingress.g_stage\[5\].g_slice\[2\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[5\].g_slice\[3\].u_data_gate.u_cell', 'u_ingress.g_stage\[5\].g_slice\[4\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[5\].g_slice\[5\].u_data_gate.u_cell', 'u_ingress.g_stage\[5\].g_slice\[6\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[5\].g_slice\[7\].u_data_gate.u_cell', "u_ingress.u_middle_gate.u_cell",
+  'u_ingress.g_p1_slice\[2\].u_gate.u_cell', 'u_ingress.g_p1_slice\[3\].u_gate.u_cell',
+  'u_ingress.g_p1_slice\[4\].u_gate.u_cell', 'u_ingress.g_p1_slice\[5\].u_gate.u_cell',
+  'u_ingress.g_p1_slice\[6\].u_gate.u_cell', 'u_ingress.g_p1_slice\[7\].u_gate.u_cell',
+  'u_ingress.g_stage\[3\].g_slice\[3\].u_data_gate.u_cell', 'u_ingress.g_stage\[4\].g_slice\[3\].u_data_gate.u_cell',
+  'u_ingress.g_stage\[5\].g_slice\[3\].u_data_gate.u_cell', "u_ingress.u_middle_gate.u_cell",
   "u_ingress.u_p1_gate.u_cell"]
 reason = "new size or flavour from the ECO, for the enables of the late clock gates and the late ends of the response paths; same nets and places"
 
