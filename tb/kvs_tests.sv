@@ -4059,6 +4059,9 @@ package kvs_tests_pkg;
       resume_last_attempt = ENTRIES - 1;
       resume_order_round(5, 6, 7);
       resume_order_round(1, 2, 3);
+      // the head in entry 2 parked again after an attempt at entry 3, beside
+      // a parked head in entry 5 that comes first
+      resume_order_round(2, 3, 5);
       resume_order_round(ENTRIES - 3, ENTRIES - 2, ENTRIES - 1);
     endtask
 
