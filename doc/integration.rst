@@ -8,8 +8,9 @@ and their behaviour are defined in the kvsched interface manual.
 The block comes in two layouts with the same outline, pins and macros. A chip built on the installed kit takes the
 frozen layout, which make builds from the frozen RTL. A chip built on the updated kit of the kit update manual must
 take the ECO layout, because the frozen layout holds cells that the update bans. In run 67 the sign-off command passed
-the frozen layout. The ECO of release 1.2 is open and has no views yet, so the ECO figures in these notes are those
-of release 1.1's ECO layout (run 59, of RTL 140ecd1), which lacks release 1.2's changes to the response path. The
+the frozen layout, and in run 69 the ECO layout. The ECO figures in these notes have not been renewed from run 69:
+they are those of release 1.1's ECO layout (run 59, of RTL 140ecd1), which lacks release 1.2's changes to the
+response path, and are not true of release 1.2's ECO (runs/release_1_2.rst gives run 69's sign-off figures). The
 last section gives the sign-off figures of both.
 
 Neighbours and pins

@@ -13,8 +13,9 @@ same check. Their work files and logs go to build/views_work and build/views_eco
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
 because the frozen one holds cells that the update bans. The frozen layout is signed off in run 67 (SIGNOFF PASS).
-The ECO of release 1.2 is open and has no views yet, so every ECO figure in this manual is that of release 1.1's ECO
-layout, signed off in run 59 from RTL 140ecd1.
+The ECO layout of release 1.2 is signed off in run 69 (SIGNOFF PASS), and make views wrote its views in that run's
+build, but their figures have not been read into this manual yet: every ECO figure here is that of release 1.1's
+ECO layout, signed off in run 59 from RTL 140ecd1, and is not true of release 1.2's ECO.
 
 Files
 -----

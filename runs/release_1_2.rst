@@ -1,4 +1,4 @@
-Release 1.2, runs 61 to 67
+Release 1.2, runs 61 to 70
 ==========================
 
 Release 1.2 changes the RTL of release 1.1 (140ecd1) for the liveness of the response path. With an engine that
@@ -123,7 +123,7 @@ Figure, run 67                      kvsched
 setup, func, SS / TT / FF ps        +10.2 / +145.5 / +212.7
 setup, shift, SS / TT / FF ps       +8,352.1 / +8,665.2 / +8,809.1
 hold, both modes, SS / TT / FF ps   16.7 / 10.5 / 3.5
-port-register skew at SS            54.0 ps
+port-register skew, func at SS      50.5 ps (62.5 ps allowed)
 IR drop, VDD / VSS                  1.56% / 1.64%
 workload power                      120.98 mW
 synthesized cells                   55,587
@@ -141,3 +141,76 @@ The survivor 19 is new: the search start's bit 1 stuck at 0 changes which parked
 bench case showed. The issues run gained a case (079a166) that parks heads in entries 6 and 7, 2 and 3, and 54 and 55
 so that the head last attempted has bit 1 set, and checks the order of the resumed answers at the east port; it fails
 on that mutant (the order 6, 5, 7 against 6, 7, 5) and passes on the RTL.
+
+ECO with padded legalization, run 68
+------------------------------------
+
+The cells that the ECO adds or resizes land beside frozen cells that abut, so where the frozen logic is dense their
+pins crowd the tracks. flow/eco.tcl now gives every new and resized cell a free site on each side at each
+legalization (8bc7030). ``make eco`` on run 64's frozen layout, in a build folder of its own that took run 64's
+final files, the derived kit and the synthesized netlist, four threads:
+
+=======  =====================================================  ===============  ===========  ======================
+Round    Changes                                                Padded cells     func SS ps   Router
+=======  =====================================================  ===============  ===========  ======================
+before   1,339 banned instances replaced, 628 of them by twin   --               -4.8         --
+         and inverter
+1        repair of the frozen and the new cells                 2,027            -32.8        one call, clean
+2        20 gates on their SLVT twins, 124 clock cells, 16      152              -8.3         one call, clean
+         clock drivers
+3        repair                                                 162              -0.5         one call, clean
+4        2 gates, 6 clock cells                                 6                -0.6         one call, clean
+5        repair                                                 3                +0.9         one call, clean
+=======  =====================================================  ===============  ===========  ======================
+
+Round 5 met setup and hold in every mode and corner, so the ECO stopped there, and the routed repair kept one round:
++3.9 ps in func at SS, hold 0.6 ps at FF in func (0.0 ps in shift at FF) in the ECO's own timing. The frozen
+geometry check passed (14 macros, 2,605 pins and the outline as frozen). make eco-clock-sizes-renew wrote the 144
+resized clock drivers into the [frozen] table of signoff/kvsched_eco.toml, and make eco-clock-sizes passed on it.
+
+Sign-off of the ECO, run 69
+---------------------------
+
+In run 68's build folder: ``make views LAYOUT_VARIANT=eco`` (the ECO's hand-off views), ``signoff run
+signoff/kvsched_eco.toml --record`` and ``make own-checks-eco`` beside it, with the bench of 079a166. Lines of
+build/owncheck/signoff_eco.log:
+
+::
+
+    PASS  slack        36 of 36 items passed, 534 s
+    PASS  frozen       7 of 7 items passed, 654 s
+    PASS  mutants      2 of 2 items passed, 1387 s
+            note: survivor 19 (all): rtl/kvs_station.sv:458: u_station.resume_last[1] stuck at 0 in '6'(e) > resume_last', in the logic of u_station.resume_after (Yosys's $gt, pin B, bit 1 of 6)
+    SIGNOFF PASS kvsched_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==================================  ==========================================
+Figure, run 69                      kvsched_eco
+==================================  ==========================================
+setup, func, SS / TT / FF ps        +7.9 / +141.0 / +211.0
+setup, shift, SS / TT / FF ps       +8,340.4 / +8,661.3 / +8,810.3
+hold, both modes, SS / TT / FF ps   9.5 / 4.6 / 0.6
+port-register skew, func at SS      54.6 ps (62.5 ps allowed)
+IR drop, VDD / VSS                  1.56% / 1.64%
+workload power                      121.95 mW
+==================================  ==========================================
+
+Every own check of the ECO passed: the 144 resized clock drivers as listed, no instance of the 101 banned cells, the
+frozen geometry, the 16 chains of 762 flops shifted end to end, no unknown output after reset, SLVT 5.3% of 66,190
+standard cells, the bench goals and the clock report (registers within 80.5 ps at SS and 49.8 ps at FF, macros
+64.9 ps early at FF). The floorplan check, which the ECO's own checks do not run, reads 55.1% on the ECO's final DEF,
+above its band.
+
+Mutant 19 survived again. The sign-off mutates one compare of the unrolled search, that of entry 2, so the mutant
+shows only while entry 2 is parked after an attempt at entry 2 or 3, which the case of 079a166 never made. A further
+round with heads in entries 2 and 5 parked after an attempt at entry 3 (d53c1f6) fails on a copy of the RTL with
+that one compare mutated (the order 3, 2, 5 against 3, 5, 2) and passes on the RTL.
+
+Run 70, ``signoff run signoff/kvsched.toml --only mutants --out`` a folder of its own, in run 67's build at d53c1f6,
+drew the same mutants and caught 19 in the issues run: 29 of 30 in all, 18 of 20 in control.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 342 s
+            note: survivor 17 (all): rtl/kvs_station.sv:524: u_station.has_next_now[52] stuck at 0 in '!has_next_now[e]', in the logic of u_station.tail_static_any
+            note: survivor 91 (control): rtl/kvs_station.sv:660: u_csr.reset_second inverted in 'phase[e] <= 1'b0', in the logic of u_station.phase
+            note: survivor 106 (control): rtl/kvs_station.sv:663: u_csr.reset_second inverted in 'length[e] <= '0', in the logic of u_station.length

@@ -763,3 +763,39 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - DRC pass on 56 of 276 windows, LVS pass
      - 216.00 x 108.00
      - release_1_2.rst
+   * - 68
+     - 8bc7030 (the ECO's padded legalization), on run 64's layout, build folder of its own
+     - 56
+     - ECO of the kit update, five rounds and the routed repair
+     - 66,190 final standard cells
+     - +3.9 own
+     - 0.0
+     - 0.6 ps own
+     - 0 router violations, each round in one call
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 69
+     - 079a166 with 8bc7030's ECO, run 68's layout
+     - 56
+     - sign-off of the ECO with --record, SIGNOFF PASS; every own check of the ECO passed
+     - 66,190 final standard cells
+     - +7.9 at sign-off
+     - 0.0
+     - 0.6 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - release_1_2.rst
+   * - 70
+     - d53c1f6, run 67's build
+     - 56
+     - the sign-off's mutants alone; 29 of 30 and 18 of 20 caught, mutant 19 among them
+     - as run 67
+     - as run 67
+     - as run 67
+     - as run 67
+     - as run 67
+     - not run
+     - 216.00 x 108.00
+     - release_1_2.rst

@@ -21,18 +21,23 @@ kvsched,synth_cells,55587
 kvsched,timed_endpoints,66123
 kvsched,wire_length_um,676303
 kvsched_eco,bench_chain_gets_per_cycle,1
+kvsched_eco,bench_fed_chain_closed_cycles,32
+kvsched_eco,bench_fed_chain_incr_cycles,90
+kvsched_eco,bench_fed_chain_successor_wait,6
 kvsched_eco,bench_fwd_get_cycles,8
+kvsched_eco,bench_hot_key_closed_cycles,33
+kvsched_eco,bench_hot_key_successor_wait,91
 kvsched_eco,bench_mops,533.33
 kvsched_eco,bench_random_mops,481.14
-kvsched_eco,cell_area_um2,9561.27
+kvsched_eco,cell_area_um2,9470.61
 kvsched_eco,core_area_um2,23328
 kvsched_eco,die_area_um2,24746.3
 kvsched_eco,excepted_endpoints,0
 kvsched_eco,exceptions,1
-kvsched_eco,hold_slack_ns,0.001256
+kvsched_eco,hold_slack_ns,0.000562
 kvsched_eco,period_ns,1.25
-kvsched_eco,power_mw,122.692
-kvsched_eco,setup_slack_ns,0.000945
-kvsched_eco,synth_cells,55480
-kvsched_eco,timed_endpoints,66058
-kvsched_eco,wire_length_um,704384
+kvsched_eco,power_mw,121.949
+kvsched_eco,setup_slack_ns,0.00792
+kvsched_eco,synth_cells,55587
+kvsched_eco,timed_endpoints,66123
+kvsched_eco,wire_length_um,677763
