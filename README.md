@@ -34,8 +34,10 @@ checkout (runs/eco_release_1_1.rst). Release 1.0 is commit 52eb181 (runs/signoff
 
 ## Targets and results
 
-The frozen design's figures come from run 67 and the ECO's from run 69 (both SIGNOFF PASS) and the own checks of
-the same builds, unless the row names another source. Figures that rest on the register-file macros use their typical-only view and are estimates.
+The frozen design's figures come from run 67 (commit e7c8d7a, on the layout that 335364b builds) and the ECO's
+from run 69 (commit 079a166 with the ECO flow of 8bc7030), both SIGNOFF PASS, and from the own checks of the same
+builds, unless the row names another source. Figures that rest on the register-file macros use their typical-only
+view and are estimates.
 Slack is the sign-off command's, on extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of
 uncertainty.
 
