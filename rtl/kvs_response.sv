@@ -31,8 +31,8 @@ module kvs_response (
   output logic         cas_load_valid,
   output logic [63:0]  cas_load_value,
   input  logic         cas_two_free,
+  input  logic         cas_read_waiting,
   output logic         cas_forward_claim,
-  output logic         cas_wait,
 
   // station events
   output logic         compute_ready_valid,
@@ -284,41 +284,31 @@ module kvs_response (
   assign word_miss = capture_kind == KIND_PLAIN && opcode != OPCODE_SET && capture_status != 2'd0;
 
   // hand-over of the word to a same-key successor, or its parking while the word stays in the head's slot
+  // A CAS successor claims a CAS register here only while two are free and no CAS waits for its table read, and one
+  // that is not taken is woken to read the table, so that every CAS that waits for a register is picked by age.
   assign take = (complete_step || pass_valid) && event_forward_next && successor_valid && successor_loaded
              && !south_rsp_ready && !response_waiting && !port_due && !resume_owed && !skid_valid
-             && (successor_opcode != OPCODE_CAS || word_miss || cas_two_free);
+             && (successor_opcode != OPCODE_CAS || word_miss || (cas_two_free && !cas_read_waiting));
   assign take_valid = take || resume;
   assign take_kind = successor_opcode == OPCODE_GET || word_miss ? KIND_PLAIN : KIND_ATOMIC;
-  assign park_valid = (complete_step || pass_valid) && event_forward_next && successor_valid && !take && !word_miss;
+  assign park_valid = (complete_step || pass_valid) && event_forward_next && successor_valid && !take && !word_miss
+                   && successor_opcode != OPCODE_CAS;
 
   // A parked successor is resumed while C and the skid entry are empty and the response port is closed, so the
   // header read port is free. The candidate head is then the event entry, so the station's lookup gives its
   // successor, and the value read port reads the head's slot in every attempt. No attempt falls in the cycle of a
   // returned-word write, whose slot may be the candidate's, and none while the port is due to open.
   assign resume_try = resume_ready && !capture_valid && !skid_valid && !south_rsp_ready && !word_write && !port_due;
-  assign resume = resume_try && successor_valid && successor_loaded
-               && (successor_opcode != OPCODE_CAS || cas_two_free);
+  assign resume = resume_try && successor_valid && successor_loaded;
   assign resume_attempt = resume_try;
   assign resume_valid = resume;
   assign resume_kind = successor_opcode == OPCODE_GET ? KIND_PLAIN : KIND_ATOMIC;
   assign resume_hold = resume_ready && !resume_try && !port_due && (resume_turn || response_fire || !south_rsp_valid);
 
-  // A CAS that waits for two CAS registers at a resume keeps the select from starting CAS table reads until a CAS
-  // successor is taken, so the registers drain as their owners answer.
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      cas_wait <= 1'b0;
-    end else if ((take || resume) && successor_opcode == OPCODE_CAS) begin
-      cas_wait <= 1'b0;
-    end else if (resume_try && successor_opcode == OPCODE_CAS && !cas_two_free) begin
-      cas_wait <= 1'b1;
-    end
-  end
-
   // A get successor whose header P5 writes at the hand-over edge takes it from P5, because the read of that edge
   // gives no defined word.
   assign header_bypass = header_write_enable && header_write_address == successor_index;
-  assign cas_forward_claim = ((take && !word_miss) || resume) && successor_opcode == OPCODE_CAS;
+  assign cas_forward_claim = take && !word_miss && successor_opcode == OPCODE_CAS;
   assign cas_release = is_cas && ((capture_valid && capture_step == STEP_FIRST
                                    && (capture_kind == KIND_PLAIN || capture_kind == KIND_ERROR))
                                   || (compute_step && not_swapped) || done_step);

@@ -6,7 +6,7 @@ module kvs_station #(
 
   input  logic               retry_enable,
   input  logic               cas_free,
-  input  logic               cas_wait,
+  output logic               cas_read_waiting,
 
   // response fast path, straight from the pins
   input  logic               response_fire,
@@ -212,6 +212,7 @@ module kvs_station #(
   logic [5:0]         resume_next;
   logic [5:0]         resume_last;
   logic [ENTRIES-1:0] parked_vector;
+  logic [ENTRIES-1:0] cas_read_ready;
 
   logic       any_free;
   logic [5:0] first_free_index;
@@ -253,9 +254,12 @@ module kvs_station #(
       event_onehot[e] = event_index == 6'(e);
       woken[e] = state[e] == STATE_WAIT && !(takes_forward[e] && !wake_final) && wake_valid && wake_match[e];
       eligible[e] = (state[e] == STATE_READY || woken[e]) && loaded[e]
-                 && (opcode[e] != OPCODE_CAS || phase[e] || (cas_free && !cas_wait));
+                 && (opcode[e] != OPCODE_CAS || phase[e] || cas_free);
+      cas_read_ready[e] = state[e] == STATE_READY && loaded[e] && opcode[e] == OPCODE_CAS && !phase[e];
     end
   end
+
+  assign cas_read_waiting = |cas_read_ready;
 
   // response fast path. Every outcome is prepared for each status from the flops, so the pins only select it.
   // A status that does not fit the request (stored to a read, hit or miss to a write) is taken as an error.

@@ -177,7 +177,7 @@ module kvsched (
   logic         resume_attempt;
   logic         request_outstanding;
   logic         resume_valid;
-  logic         cas_wait;
+  logic         cas_read_waiting;
   logic         early_lane_read;
   logic         lane_zero_read_enable;
   logic [5:0]   lane_zero_read_address;
@@ -435,7 +435,7 @@ module kvsched (
     .reset_n              (core_reset_n),
     .retry_enable         (retry_enable),
     .cas_free             (cas_free),
-    .cas_wait             (cas_wait),
+    .cas_read_waiting     (cas_read_waiting),
     .response_fire        (response_fire),
     .response_tag         (response_tag),
     .response_status      (response_status),
@@ -629,8 +629,8 @@ module kvsched (
     .cas_load_valid      (cas_load_valid),
     .cas_load_value      (cas_load_value),
     .cas_two_free        (cas_two_free),
+    .cas_read_waiting    (cas_read_waiting),
     .cas_forward_claim   (cas_forward_claim),
-    .cas_wait            (cas_wait),
     .compute_ready_valid (compute_ready_valid),
     .compute_done_valid  (compute_done_valid),
     .free_valid          (free_valid),
