@@ -361,24 +361,34 @@ that reads the table                               behind a CAS that does not sw
 
 A chain of gets on one key answers one a cycle behind its head, each answer one cycle after the one before, while
 east_ready is high. The figures assume that the south port is free, that no older ready entry waits, and that no
-other answer, table response or value memory access waits. A successor that cannot take its head's word at once,
-because a table response waits, because it is a CAS while fewer than two of the specification's four CAS registers
-are free, or because its value beat is not yet written, takes the word later without a table request, and the
-chain goes on from it. Only the successor of a head that missed then reads the table, which answers miss again.
-Their outcomes are the same. While a chain hands a word along, south_rsp_ready stays low, and it is low in the cycle
-after any response to the head of a chain, error responses included. While a table request is outstanding,
-south_rsp_ready is low for at most 36 cycles in a row, not counting cycles in which east_valid is high and east_ready
-low: after 32 cycles with south_rsp_ready low while a table request is outstanding or a successor waits to take a
-word later, the block stops the chain at its next hand-over and raises south_rsp_ready for at least one cycle. An
-engine that presents nothing while south_rsp_ready is low therefore still gets an open cycle at least once in every
-37. A chain of gets answers one a cycle for as long as no other table request is outstanding and no successor waits
-to take a word later. While a successor waits to take a word later, south_rsp_ready is high in the two cycles after
-each attempt to take it, and from then on low until the next attempt once a response has been transferred, or while
-none is presented, so that responses and such successors take turns. The block attempts each waiting successor in
-turn, at least once in every 50 cycles while one waits, so a successor is attempted within 2,800 cycles of the cycle
-in which it could not take its head's word, not counting cycles in which east_valid is high and east_ready low. An
-attempt takes it unless its value beat has not yet been accepted or, for a CAS, fewer than two CAS registers are
-free; it then waits for its next turn.
+other answer, table response or value memory access waits. A get, incr or decr successor that cannot take its head's
+word at once, because a table response waits or because its value beat is not yet written, takes the word later
+without a table request, and the chain goes on from it. The successor of a head that missed reads the table instead,
+which answers miss again, so its outcome is the same. While a chain hands a word along, south_rsp_ready stays low,
+and it is low in the cycle after any response to the head of a chain, error responses included. While a table request
+is outstanding, south_rsp_ready is low for at most 36 cycles in a row, not counting cycles in which east_valid is
+high and east_ready low: after 32 cycles with south_rsp_ready low while a table request is outstanding or a successor
+waits to take a word later, the block stops the chain at its next hand-over and raises south_rsp_ready for at least
+one cycle. An engine that presents nothing while south_rsp_ready is low therefore still gets an open cycle at least
+once in every 37. A chain of gets answers one a cycle for as long as no other table request is outstanding and no
+successor waits to take a word later. While a successor waits to take a word later, south_rsp_ready is high in the
+two cycles after each attempt to take it, and from then on low until the next attempt once a response has been
+transferred, or while none is presented, so that responses and such successors take turns. The block attempts each
+waiting successor in turn, at least once in every 50 cycles while one waits, so a successor is attempted within 2,800
+cycles of the cycle in which it could not take its head's word, not counting cycles in which east_valid is high and
+east_ready low. An attempt takes it unless its value beat has not yet been accepted, and it then waits for its next
+turn.
+
+A CAS successor never waits to take a word later. It takes its head's word at the hand-over, in the cycles of the
+table above, when an incr in its place would take it, two of the specification's four CAS registers are free, and no
+other CAS is ready in the station for its table read. Otherwise it reads the table, and its outcome is the same.
+Every CAS that waits for a CAS register is picked for its table read before every CAS accepted after it, and no CAS
+successor is taken while it waits. A CAS that reads the table holds its register from its pick for the table read to
+its answer, a holding time that spans its two table round trips and its compute. A CAS that waits for a register is
+picked within 13 of the longest holding times after it becomes ready, plus one cycle for each pick of an older entry,
+while no older CAS has its table read retried. Besides it, the station holds at most 55 operations, and four of them
+hold the registers, so at most 51 older CAS wait without one, and the four registers serve those 51 and it, 52 picks,
+in ceil(52 / 4) = 13 holding times. The bound does not grow with the traffic accepted after the CAS.
 
 Reset
 -----

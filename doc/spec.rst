@@ -171,10 +171,14 @@ Wake and select
 The select unit keeps an age matrix of ENTRIES x (ENTRIES - 1) / 2 bits (2,016 at 64 entries). Bit (i, j) for i < j
 says that entry i was reserved before entry j. A reservation of entry e makes every other entry older than e.
 
-In every cycle the select picks the oldest eligible entry. An entry is eligible when it is ready and loaded, unless it
-is a CAS in its read phase while every CAS register is held. The winner's state becomes picked at the end
-of the cycle. This pick and the state update form the one-cycle loop of the block. A waiting entry that is woken in
-this cycle (see P4 outcomes) is eligible as if it were ready.
+In every cycle the select picks the oldest eligible entry. An entry is eligible when it is ready and loaded, and a
+CAS in its read phase only while a CAS register is free. The winner's state becomes picked at the end of the cycle.
+This pick and the state update form the one-cycle loop of the block. A waiting entry that is woken in this cycle (see
+P4 outcomes) is eligible as if it were ready.
+
+The eligibility of a CAS and the hand-over rule of Forwarding, under which C takes no CAS successor while a CAS in
+its read phase is ready and loaded, make the waits for CAS registers follow the age order. A CAS that waits for a
+register is picked before every CAS reserved after it, and no CAS successor claims a register while it waits.
 
 A pick in cycle s starts a station issue.
 
@@ -325,13 +329,14 @@ whose predecessor is the head. C takes it when all of the following hold.
   takes its header from P5, because the header memory's read of that edge gives no defined word. An operand read of
   an atomic comes a cycle later and needs no bypass. An incr, decr or CAS whose value beat the pipeline still holds is
   not loaded.
-- For a CAS, at least two of the four CAS registers are free. C claims one of them for the CAS, and the select can
-  still claim another in the same cycle.
+- For a CAS, at least two of the four CAS registers are free, and no CAS in its read phase is ready and loaded in
+  the station. C claims one register for the CAS, and the select can still claim another in the same cycle.
 
-A successor that is not taken is parked when the head leaves a word, and woken otherwise (a miss). A woken
-successor can be selected in the next cycle and goes to the engine as any woken successor does. Each condition above
-fails only under contention for a resource (the response port, the pipeline holding a value beat, or the CAS
-registers), so without contention every same-key successor is taken in the cycle after its head completes. A head that completes in C (a
+A get, incr or decr successor that is not taken is parked when the head leaves a word. A CAS successor that is not
+taken, and every successor after a miss, is woken. A woken successor can be selected in the next cycle and goes to
+the engine as any woken successor does, so a woken CAS reads the table. Each condition above fails only under
+contention for a resource (the response port, the pipeline holding a value beat, or the CAS registers), so without
+contention every same-key successor is taken in the cycle after its head completes. A head that completes in C (a
 successor that C took, or a CAS whose compare fails) completes in its hand-over cycle.
 
 A taken successor's state becomes compute, and C loads it at the same edge with the head's status and word, a header
@@ -353,29 +358,26 @@ incr, decr or CAS, after a miss        answered miss, completes and hands the mi
 Parked successors
 ~~~~~~~~~~~~~~~~~
 
-A parked successor stays waiting, and its head stays done with forward next set, so the head's slot keeps the word.
-A head that would have completed in C at that hand-over (a successor get, a CAS that does not swap) becomes done
-instead of free. A done head with forward next outside C and the skid entry is a parked head. The status flops need
-no flag of their own for it, because a head in C or in the skid entry leaves them with forward next cleared or
-parked, and a resume waits for both to be empty.
+Only a get, incr or decr successor is parked. A parked successor stays waiting, and its head stays done with forward
+next set, so the head's slot keeps the word. A head that would have completed in C at that hand-over (a successor
+get, a CAS that does not swap) becomes done instead of free. A done head with forward next outside C and the skid
+entry is a parked head. The status flops need no flag of their own for it, because a head in C or in the skid entry
+leaves them with forward next cleared or parked, and a resume waits for both to be empty.
 
 The resume candidate is the first parked head after the head of the last attempt, in index order and round from the
 highest entry to entry 0, and the parked head of lowest index before the first attempt after reset. It is registered
 in every cycle, and the register is cleared in the cycle after a resume attempt, which makes the attempted head the
 start of the next search. A head that stays parked is therefore attempted within 56 attempts, one for each entry.
-Responses and resumes take turns. While a candidate is registered and a table
-response has been transferred since, or none is presented, south_rsp_ready stays low until C makes an attempt, or
-until no candidate is registered. C attempts a resume in a cycle in which south_rsp_ready is low, C and the skid
-entry are empty, and C wrote no returned word in that cycle. The candidate is then the event entry of the station,
-as a head in C is at its hand-over, so the station's successor lookup gives its successor. The header read port
-reads the successor's header and the value read port reads the head's slot. C takes the successor when it is loaded
-(or P5 loads it in that cycle) and, for a CAS, two CAS registers are free, and loads it as at a hand-over. The head's
-forward next is then cleared, which frees an atomic head at once and a get or set head in the next cycle unless a
-P4 forward still holds it. An attempt that finds the successor not loaded, or a CAS short of registers, changes
-nothing, and the next attempt follows after a response has had its turn. After an attempt that fails for CAS
-registers, the select starts no CAS table read until C takes a CAS successor, so the registers drain as their
-owners answer. A successor counts once in forwarded successors, when C takes it at a hand-over or at a resume, and
-not when it is parked.
+Responses and resumes take turns. While a candidate is registered and a table response has been transferred since, or
+none is presented, south_rsp_ready stays low until C makes an attempt, or until no candidate is registered. C
+attempts a resume in a cycle in which south_rsp_ready is low, C and the skid entry are empty, and C wrote no returned
+word in that cycle. The candidate is then the event entry of the station, as a head in C is at its hand-over, so the
+station's successor lookup gives its successor. The header read port reads the successor's header and the value read
+port reads the head's slot. C takes the successor when it is loaded (or P5 loads it in that cycle), and loads it as
+at a hand-over. The head's forward next is then cleared, which frees an atomic head at once and a get or set head in
+the next cycle unless a P4 forward still holds it. An attempt that finds the successor not loaded changes nothing,
+and the next attempt follows after a response has had its turn. A successor counts once in forwarded successors, when
+C takes it at a hand-over or at a resume, and not when it is parked.
 
 These successors read the table although they are on the head's key:
 
@@ -383,33 +385,35 @@ These successors read the table although they are on the head's key:
   did not see;
 - the successor of a head that missed, when C does not take it at the hand-over, since a miss is held as a status in
   C and not in a slot, and the engine answers miss again under its assumptions;
+- a CAS successor that C does not take at the hand-over, since it is never parked, and its head's word is in the
+  table once the head has completed;
 - every successor while forwarding is disabled.
 
 south_rsp_ready is low in every cycle in which C holds a response with the forward flag or a successor that it took.
 C counts the cycles in which south_rsp_ready is low while an entry is issued or a resume candidate is registered, and
-a cycle with south_rsp_ready high clears the count. After 32 counted cycles the port is due to open: a hand-over
-parks its successor instead of taking it (or wakes it after a miss), C makes no resume attempt and the candidate
-does not close the port, so south_rsp_ready rises once C and the skid entry are empty. That takes at most the
-three steps of an atomic successor in C and one cycle of the east port's turn, so while an entry is issued
-south_rsp_ready is low for at most 36 cycles in a row, not counting east backpressure. A candidate registered while
-the port is due is owed the next attempt: every hand-over parks its successor until C has made it. While a
-candidate is registered, C therefore attempts at least once in every 50 cycles: the 32 counted cycles, the four
-that empty C, the two open cycles, at most two responses that entered in them at four cycles each, a returned-word write and the two
-cycles in which the candidate register is cleared and loaded again. A parked head is attempted within 2,800 cycles
-of its parking, not counting east backpressure.
-In the cycle after a response enters C from the pins, when the flag is not read yet, south_rsp_ready is low if the
-responding entry has forward next. The pin tag selects that one bit, whatever the status, for the south_rsp_ready
-flop alone, so a retried response of such an entry closes the port for one cycle too. No response is then
-transferred, so the header read port and the hand-over belong to C. The skid entry is empty whenever C takes a
-successor, because the forward flag keeps south_rsp_ready low from the cycle after the flagged response is
-transferred.
+a cycle with south_rsp_ready high clears the count. After 32 counted cycles the port is due to open: a hand-over does
+not take its successor, which is parked or woken as under Forwarding, C makes no resume attempt and the candidate
+does not close the port, so south_rsp_ready rises once C and the skid entry are empty. That takes at most the three
+steps of an atomic successor in C and one cycle of the east port's turn, so while an entry is issued south_rsp_ready
+is low for at most 36 cycles in a row, not counting east backpressure. A candidate registered while the port is due
+is owed the next attempt: no hand-over takes its successor until C has made it. While a candidate is registered, C
+therefore attempts at least once in every 50 cycles: the 32 counted cycles, the four that empty C, the two open
+cycles, at most two responses that entered in them at four cycles each, a returned-word write and the two cycles in
+which the candidate register is cleared and loaded again. A parked head is attempted within 2,800 cycles of its
+parking, not counting east backpressure. In the cycle after a response enters C from the pins, when the flag is not
+read yet, south_rsp_ready is low if the responding entry has forward next. The pin tag selects that one bit, whatever
+the status, for the south_rsp_ready flop alone, so a retried response of such an entry closes the port for one cycle
+too. No response is then transferred, so the header read port and the hand-over belong to C. The skid entry is empty
+whenever C takes a successor, because the forward flag keeps south_rsp_ready low from the cycle after the flagged
+response is transferred.
 
 With east_ready high, a chain of gets on one key behind a head whose response is transferred in cycle t answers one a
 cycle. The head's answer is in the east register at edge t + 1, the first successor is loaded into C at edge t + 1
 and answered into the east register at edge t + 2, the second at edge t + 3, and so on. An incr, decr or CAS head
 answers in its first cycle in C as a get or set head does (see Atomics), so its successor is loaded at edge t + 1
 too. A chain stops at a hand-over at which a table response waits. The successor there is parked, the response
-enters C, and the chain goes on from the parked successor without a table read.
+enters C, and the chain goes on from the parked successor at its resume without a table read. A CAS successor there
+is woken and reads the table, and the chain goes on from its answer.
 
 Atomics
 -------
@@ -448,12 +452,15 @@ only the new owner of a free entry, an atomic in compute and C write the value m
 
 A successor that took a word in C starts at the step read response, hit, with the word as V, or at read response,
 miss, after a miss. Decrement stops at zero and increment wraps at 2^64. Each of four CAS registers holds 64 bits for
-one CAS, whose station tag owns it from its pick for the table read, or from its hand-over, until its answer, because the slot cannot hold the whole new word
-and the old lane 0 together. Other CAS operations wait in the station as ready until a register is free. A CAS gives
-its register back when its table read is retried or the data stage of its table read replays, and claims one again
-when it is picked. In its write phase the register holds its answer and is kept through retries and replays. No
-atomic issues straight from P4. The station picks only a loaded entry, so the read response of an atomic always finds
-its operands in the slot, even at a round trip of two cycles.
+one CAS, because the slot cannot hold the whole new word and the old lane 0 together. The select claims the first
+free register for a CAS that it picks for its table read. C claims the last free register for a CAS successor that it
+takes with a hit at a hand-over, under the conditions of Forwarding, so a pick in the same cycle still finds the
+first. A CAS successor that takes a miss claims none. The CAS's station tag owns the register until its answer. Every
+other CAS waits in the station as ready in its read phase until a register is free, and these waits follow the age
+order (see Wake and select). A CAS gives its register back when its table read is retried or the data stage of its
+table read replays, and claims one again when it is picked. In its write phase the register holds its answer and is
+kept through retries and replays. No atomic issues straight from P4. The station picks only a loaded entry, so the
+read response of an atomic always finds its operands in the slot, even at a round trip of two cycles.
 
 Response path
 -------------
@@ -589,33 +596,31 @@ Forwarding adds C as a user of the header read port, the value read port, the va
 The station's rule of the second review's third case, in which a station issue wins over the pipeline, extends to
 each of them, and C wins over the station's read stage as well.
 
-- Header read port. C takes it only while south_rsp_ready is low. A table response that is presented and refused
-  ends the chain at the next hand-over, which parks the successor instead (or wakes it after a miss), and C leaves
-  with that answer, so a response waits at most for the answers of the head and of one successor in C, plus the
-  three compute cycles of an atomic. An engine that presents nothing while south_rsp_ready is low gets the port
-  back by the count of closed cycles (see Parked successors): while an entry is issued, south_rsp_ready is low for
-  at most 36 cycles in a row, not counting east backpressure.
+- Header read port. C takes it only while south_rsp_ready is low. A table response that is presented and refused ends
+  the chain at the next hand-over, which does not take the successor (see Forwarding), and C leaves with that answer,
+  so a response waits at most for the answers of the head and of one successor in C, plus the three compute cycles of
+  an atomic. An engine that presents nothing while south_rsp_ready is low gets the port back by the count of closed
+  cycles (see Parked successors): while an entry is issued, south_rsp_ready is low for at most 36 cycles in a row,
+  not counting east backpressure.
 - Value read port. C reads a head's slot only while it holds that head's response or resumes its successor, and an
   atomic's operands once. The read stage loses at most those cycles, each of which ends when the east port takes C's
   answer. Its entry stays the oldest eligible one and is picked again. The early lane read takes the lane 0 macro
   only in a cycle in which no other user reads, so it never delays one.
 - Value write port. C writes at most once for each operation that it holds: the word of an atomic in its third step,
-  at most one cycle in three, or the returned word of a get in the cycle after it parks its successor, which is
-  after a response waited or the CAS registers or the pipeline were busy. The value beat in P5 then writes in the
-  next cycle, and the pipeline holds until it has. Two C writes are at least two cycles apart, so P5 waits at most
-  one cycle. The sustained workload has no atomic and parks nothing, so C never writes there and the block keeps
+  at most one cycle in three, or the returned word of a get in the cycle after it parks its successor, which is after
+  a response waited, the port was due, a resume was owed or the pipeline was busy. The value beat in P5 then writes
+  in the next cycle, and the pipeline holds until it has. Two C writes are at least two cycles apart, so P5 waits at
+  most one cycle. The sustained workload has no atomic and parks nothing, so C never writes there and the block keeps
   533.3 M operations per second.
-- Resumes. A resume candidate closes the response port only after a response has entered since it was registered,
-  or while none is presented, and keeps it closed until the next attempt. C then empties within the answer of the
+- Resumes. A resume candidate closes the response port only after a response has entered since it was registered, or
+  while none is presented, and keeps it closed until the next attempt. C then empties within the answer of the
   response in it (three cycles for an atomic, plus any east backpressure), and the attempt follows. A resumed chain
   stops again at the next hand-over at which a response waits, and that response enters before the next resume. A
-  chain that runs while a candidate is registered stops once the port is due to open, and the candidate is owed
-  the next attempt. A response stream at one a cycle therefore alternates with resumes, and neither keeps the other
-  out. The candidate moves round the entries from the head last attempted, so a head that stays parked is attempted
-  within 56 attempts, and within 2,800 cycles of its parking. A parked get, set, incr or decr is taken at that
-  attempt once its value beat is written. A parked CAS is taken once two CAS registers are free at its attempt; no
-  new CAS table read starts after an attempt that found them short, so the registers that were claimed before are
-  given back as their owners answer.
+  chain that runs while a candidate is registered stops once the port is due to open, and the candidate is owed the
+  next attempt. A response stream at one a cycle therefore alternates with resumes, and neither keeps the other out.
+  The candidate moves round the entries from the head last attempted, so a head that stays parked is attempted within
+  56 attempts, and within 2,800 cycles of its parking. A parked get, incr or decr is taken at that attempt once it is
+  loaded.
 - East port. P6 and C alternate, so each waits at most one cycle for the other.
 
 The sustained workload has no same-key successor among its outstanding operations, so forwarding leaves its
@@ -682,13 +687,13 @@ A forwarded get transferred at edge c is in P4 at cycle c + 5, reads the set's s
 takes the word in P6 into the east register at edge c + 7, and is transferred at edge c + 8 when east_ready is high.
 That is 8 cycles, one within the limit of 9.
 
-A head whose response is transferred in cycle t wakes its successor through the registered compare in t + 1, and
-the select picks it in t + 1,
-the read stage reads key and value at the end of t + 2, the data stage loads the south request register at the end
-of t + 3, and south_req_valid is high in t + 4. This holds for a set successor, a successor on another key, and a
-same-key successor of a head that missed and that C does not take. A head that completes in C wakes its successor
-directly in its completion cycle, which is t + 1 for a CAS that does not swap (t as defined below), so such a
-successor is picked in t + 2 and south_req_valid is high in t + 5.
+A head whose response is transferred in cycle t wakes its successor through the registered compare in t + 1, and the
+select picks it in t + 1, the read stage reads key and value at the end of t + 2, the data stage loads the south
+request register at the end of t + 3, and south_req_valid is high in t + 4. This holds for a set successor and a
+successor on another key. A successor that C wakes, in the completion cycle of a head that completes in C or at a
+hand-over that does not take it (after a miss, or a CAS), is ready from the end of that cycle and is picked in the
+next cycle at the earliest. The completion of a CAS that does not swap is in t + 1 (t as defined below), so a
+successor that it wakes is picked in t + 2 and south_req_valid is high in t + 5.
 
 A same-key successor that takes its head's word is selected by C in the cycle after the head completes, whatever
 the head's type, when the east port takes the head's answer in that cycle. With the head's response transferred in
@@ -712,12 +717,11 @@ Known weaknesses
   Parity errors are not counted.
 - At most four CAS operations are between their table read and their answer at a time.
 - An atomic without a handed-on word takes two round trips.
-- A same-key successor that C cannot take at the hand-over of a head that missed reads the table. Its outcome is the
-  same, and the chain goes on from its answer.
+- A same-key successor that C cannot take at its head's hand-over reads the table when its head missed or when it
+  is a CAS. Its outcome is the same, and the chain goes on from its answer. A CAS successor that reads the table
+  takes a second round trip and holds a CAS register through both.
 - A parked successor is taken later than the cycle after its head completes, which the contention that parked it
-  allows: its head is attempted within 56 attempts and 2,800 cycles of its parking, not counting east backpressure,
-  and a CAS is taken only at an attempt that finds two CAS registers free, so one that finds them short waits for
-  the next round of attempts.
+  allows: its head is attempted within 56 attempts and 2,800 cycles of its parking, not counting east backpressure.
 - The successor of an incr or decr head is taken one cycle late when the value read port was busy in the transfer
   cycle of the head's write response, or when that response waited in the skid entry.
 - While C forwards along a chain it holds south_rsp_ready low, so other table responses wait, up to the next
@@ -736,8 +740,8 @@ Flop counts at 64 entries, from the register record of a first synthesis of the 
 53,400 instances at 64 entries, so the entry count is set from it to bring the block nearest 50,000.
 The successor forward, the parking of successors and the response port's count came later and are not in the
 table. They add per entry the forward next and takes forward flags, and the resume candidate register, the head
-last attempted, the early lane read flag, the returned-word write flag, the flags of the resume turn and the CAS
-wait, and the closed-cycle count with its due and owed flags. Synthesis of the RTL of the fourth freeze at 56
+last attempted, the early lane read flag, the returned-word write flag, the resume turn flag, and the closed-cycle
+count with its due and owed flags. Synthesis of the RTL of the fourth freeze at 56
 entries gives 12,192 registers and 55,587 cells (run 67).
 
 ==========  ======  ==================================================================================================
