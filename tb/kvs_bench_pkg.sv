@@ -7,6 +7,38 @@ package kvs_bench_pkg;
   localparam int RETRY_LIMIT = 3;
   localparam int CAS_REGISTERS = 4;
 
+  // A CAS that waits for a CAS register and is the oldest to do so sends its
+  // table read at most this many cycles after the answer that releases a
+  // register, which is the three cycles from its pick to south_req_valid.
+  localparam int CAS_PICK_CYCLES = 3;
+
+  // CAS order traffic: CAS operations alone on CAS_ORDER_KEYS keys, offered
+  // while fewer than 36 to 47 are unanswered, for CAS_ORDER_CYCLES cycles,
+  // with engine latencies of CAS_ORDER_LATENCY_LOW to CAS_ORDER_LATENCY_HIGH
+  // cycles in any order. A CAS holds its register from its pick to its
+  // answer: two round trips, the three cycles from a pick to south_req_valid
+  // twice, and its steps in the capture register. CAS_ORDER_ROUND_TRIP adds
+  // to the latency the wait of a due response behind others, which the case
+  // checks as it measures. A CAS that waits for a register waits at most
+  // CAS_WAIT_HOLDS holding times, the interface manual's bound, and is
+  // answered one holding time after its pick.
+  localparam int CAS_ORDER_KEYS = 24;
+  localparam int CAS_ORDER_CYCLES = 8000;
+  localparam int CAS_ORDER_LATENCY_LOW = 200;
+  localparam int CAS_ORDER_LATENCY_HIGH = 400;
+  localparam int CAS_ORDER_ROUND_TRIP = CAS_ORDER_LATENCY_HIGH + 40;
+  localparam int CAS_STEP_CYCLES = 20;
+  localparam int CAS_HOLD_CYCLES = 2 * CAS_ORDER_ROUND_TRIP + CAS_STEP_CYCLES;
+  localparam int CAS_WAIT_HOLDS = 13;
+  localparam int CAS_WAIT_LIMIT = CAS_WAIT_HOLDS * CAS_HOLD_CYCLES;
+
+  // A CAS successor that C takes at its head's hand-over writes in t + 8,
+  // or answers not swapped four cycles after its head, and one that the
+  // select delays behind older picks still sends its write within
+  // CAS_TAKE_WINDOW cycles of its head's answer.
+  localparam int CAS_TAKE_WINDOW = 24;
+  localparam int CAS_ORDER_SLACK = 4;
+
   // Liveness bounds. CLOSED_RUN_LIMIT is the interface manual's longest run
   // of cycles with south_rsp_ready low while a table request is outstanding,
   // east stalls not counted. SUCCESSOR_WAIT_LIMIT is this bench's bound on the

@@ -1163,9 +1163,11 @@ package kvs_tests_pkg;
     // on other keys write their value beats in P5, gets forwarded from them
     // read in P5, and set successors on other keys are read by the station
     // for their table writes. Responses of those keys that wait stop the
-    // chain, and the successor there takes the word later, so no operation of
-    // the chain reads the table. Each get behind a set on a fresh key is a
-    // forwarded get.
+    // chain. A get or decr successor there takes the word later, and the CAS,
+    // when C does not take it at its hand-over, is woken and reads the table,
+    // so the chain's one table read can only be the CAS's, followed by its
+    // write from the same station entry. Each get behind a set on a fresh key
+    // is a forwarded get.
     int hand_over_reads;
     int hand_over_operations;
 
@@ -1179,6 +1181,9 @@ package kvs_tests_pkg;
       logic [63:0] lane;
       int unsigned since;
       int unsigned start;
+      int reads;
+      int indices[$];
+      int next;
 
       key = fresh_key();
       name = key_name(key);
@@ -1219,14 +1224,24 @@ package kvs_tests_pkg;
         void'(send(OPCODE_GET, other));
       end
       wait_idle();
-      if (engine.request_count(name, 0, since) != 0) begin
-        check_fail($sformatf("a chain of six operations behind a set, released %0d cycles on, sent %0d table reads, expected none",
-                             offset, engine.request_count(name, 0, since)));
+      reads = engine.request_count(name, 0, since);
+      request_indices(name, 0, since, indices);
+      if (reads > 1) begin
+        check_fail($sformatf("a chain of six operations behind a set, released %0d cycles on, sent %0d table reads, expected at most the CAS's",
+                             offset, reads));
         show_key_history(name);
+      end else if (reads == 1) begin
+        next = engine.first_request_after(name, engine.requests[indices[0]].presented);
+        if (next < 0 || !engine.requests[next].write || engine.requests[next].tag != engine.requests[indices[0]].tag ||
+            engine.request_count(name, 1, since) != 4) begin
+          check_fail($sformatf("a chain of six operations behind a set, released %0d cycles on, sent a table read that is not the CAS's, which is followed by its write from the same station entry",
+                               offset));
+          show_key_history(name);
+        end
       end
-      hand_over_reads += engine.request_count(name, 0, since);
+      hand_over_reads += reads;
       hand_over_operations += 6;
-      expected_successors += 6;
+      expected_successors += 6 - reads;
       expected_forwarded += 30;
     endtask
 
@@ -2273,21 +2288,17 @@ package kvs_tests_pkg;
 
     // A CAS successor at a hand-over while CAS operations on other keys hold
     // CAS registers between their table read and their answer. With two
-    // registers free it takes the word at once and writes in t + 8. With
-    // fewer it takes the word later, when two are free again after the
-    // answers of the holders, and in either case without a table read.
-    // Until two registers are free it waits. south_rsp_ready is then high in
-    // the two cycles after each attempt, and from then on low until the next
-    // attempt once a response has been transferred, or while none is
-    // presented. An attempt is seen at the pins only as a low cycle before a
-    // run of high cycles, so a high cycle without a presented response is one
-    // of the first two of its run, and after a transfer the pin is low in the
-    // next cycle, or in the one after when the transfer opens its run. Each
-    // response presented meanwhile is taken within eight cycles, the answer
-    // of a CAS in the capture register and the attempt that follows. With
-    // extras, more CAS operations on other keys wait for a register, and no
-    // CAS table read starts while the CAS successor waits, so it finds two
-    // registers free once two holders have answered.
+    // registers free it takes the word at once and writes in t + 8, without
+    // a table read. With fewer it is woken and reads the table, which holds
+    // the head's word because the head completed. C wakes it at the
+    // hand-over in t + 1, so with a register free then it is selected in
+    // t + 2 and sends its read in t + 5, as behind a CAS that does not swap.
+    // With every register held it waits in the station, and the answer of
+    // the first holder frees the register that it takes, so its read follows
+    // that answer within CAS_PICK_CYCLES. Each response presented meanwhile
+    // is taken within eight cycles. With extras, more CAS operations on other
+    // keys, accepted after the successor, wait for a register too, and none
+    // of them reads the table before the successor does.
     task cas_register_case(int head_opcode, bit head_swaps, int holders, int extras = 0);
       key_t key;
       key_t holder;
@@ -2306,18 +2317,14 @@ package kvs_tests_pkg;
       int unsigned since;
       int unsigned t;
       int unsigned freed;
+      int unsigned read_cycle;
+      int unsigned expected_read;
+      int reads[$];
       int writes[$];
       int bucket;
-      bit parked_case;
-      bit presented;
-      bit transfer;
-      int high_without_response;
-      int high_after_transfer;
-      int unsigned first_without_response;
-      int unsigned first_after_transfer;
-      int unsigned trace_start;
-      string ready_trace;
-      string valid_trace;
+      int held;
+      bit woken_case;
+      bit waiting_case;
       int turns;
 
       key = fresh_key();
@@ -2331,8 +2338,12 @@ package kvs_tests_pkg;
                         head_opcode == OPCODE_CAS && !head_swaps ? string'(" that does not swap") : string'(""), holders, extras);
       // A CAS head gives its own register back at its answer, in the cycle of
       // the hand-over, so the cases behind one hold one or three registers
-      // and never leave the count of free ones to that cycle.
-      parked_case = holders > CAS_REGISTERS - 2;
+      // and never leave the count of free ones to that cycle. Behind three
+      // holders and a CAS head the successor is woken, and the head's
+      // register is free by its pick.
+      held = holders + (head_opcode == OPCODE_CAS ? 1 : 0);
+      woken_case = holders > CAS_REGISTERS - 2;
+      waiting_case = woken_case && head_opcode != OPCODE_CAS && holders == CAS_REGISTERS;
 
       since = cycle;
       operand = writing_operand(head_opcode, word[63:0]);
@@ -2366,8 +2377,6 @@ package kvs_tests_pkg;
       settle();
       wait_cycles(4);
 
-      ready_low.delete();
-      record_ready = 1;
       engine.release_key(name, cycle + 1);
       wait_answer(head_tag);
       wait_cycles(40);
@@ -2375,107 +2384,81 @@ package kvs_tests_pkg;
         engine.release_key(key_name(holder_keys[i]), cycle + 1 + 8 * i);
       end
       wait_idle();
-      record_ready = 0;
 
       if (head_opcode == OPCODE_CAS && !head_swaps) begin
         t = reference.answer_cycle[head_tag] - 2;
       end else begin
         t = head_response(name, head_opcode, since);
       end
+      request_indices(name, 0, t, reads);
       request_indices(name, 1, t, writes);
-      if (engine.request_count(name, 0, t) != 0) begin
-        check_fail($sformatf("%s read the table instead of taking the head's word", label), cas_tag);
-        show_key_history(name);
+      if (!woken_case) begin
+        if (reads.size() != 0) begin
+          check_fail($sformatf("%s read the table instead of taking the head's word", label), cas_tag);
+          show_key_history(name);
+        end
+        if (writes.size() != 1) begin
+          check_fail($sformatf("%s: %0d table writes after its head, expected 1", label, writes.size()), cas_tag);
+          show_key_history(name);
+        end else if (engine.requests[writes[0]].presented != t + 8) begin
+          check_fail($sformatf("%s: table write presented in cycle t + %0d, expected t + 8 (t = %0d)", label,
+                               int'(engine.requests[writes[0]].presented) - int'(t), t), cas_tag);
+        end
+        expected_successors++;
+        return;
       end
-      if (writes.size() != 1) begin
-        check_fail($sformatf("%s: %0d table writes after its head, expected 1", label, writes.size()), cas_tag);
+
+      // woken: one read of the head's word, then its write
+      if (reads.size() != 1 || writes.size() != 1) begin
+        check_fail($sformatf("%s: %0d table reads and %0d writes after its head, expected one of each, since with %0d of %0d CAS registers held C does not take it",
+                             label, reads.size(), writes.size(), held, CAS_REGISTERS), cas_tag);
         show_key_history(name);
-      end else if (!parked_case && engine.requests[writes[0]].presented != t + 8) begin
-        check_fail($sformatf("%s: table write presented in cycle t + %0d, expected t + 8 (t = %0d)", label,
-                             int'(engine.requests[writes[0]].presented) - int'(t), t), cas_tag);
-      end else if (parked_case) begin
-        // two registers are free from the answer of holder holders - 2 on
-        freed = reference.answer_cycle[holder_tags[holders - 3]];
-        if (engine.requests[writes[0]].presented <= freed) begin
-          check_fail($sformatf("%s: table write presented in cycle %0d, before two CAS registers were free (cycle %0d)", label,
-                               engine.requests[writes[0]].presented, freed), cas_tag);
+        return;
+      end
+      read_cycle = engine.requests[reads[0]].presented;
+      if (engine.requests[writes[0]].presented < read_cycle) begin
+        check_fail($sformatf("%s: table write presented in cycle %0d, before its table read in cycle %0d", label,
+                             engine.requests[writes[0]].presented, read_cycle), cas_tag);
+      end
+      if (!waiting_case) begin
+        expected_read = t + 5;
+        if (read_cycle != expected_read) begin
+          check_fail($sformatf("%s: table read presented in cycle t + %0d, expected t + %0d with a CAS register free (t = %0d)", label,
+                               int'(read_cycle) - int'(t), expected_read - t, t), cas_tag);
         end
-        foreach (extra_keys[i]) begin
-          index = engine.first_request(key_name(extra_keys[i]), 0, since);
-          if (index >= 0 && engine.requests[index].presented < freed) begin
-            check_fail($sformatf("%s: a CAS on another key read the table in cycle %0d while the successor waited for two free registers (cycle %0d)",
-                                 label, engine.requests[index].presented, freed), cas_tag);
-            break;
-          end
-        end
-        // the two clauses of the interface manual's sentence, one check each
-        high_without_response = 0;
-        high_after_transfer = 0;
-        for (int unsigned c = t + 4; c < freed; c++) begin
-          presented = 0;
-          transfer = 0;
-          foreach (engine.responses[i]) begin
-            if (engine.responses[i].presented <= c && engine.responses[i].transferred >= c) begin
-              presented = 1;
-            end
-            if (engine.responses[i].transferred == c) begin
-              transfer = 1;
-            end
-          end
-          if (!presented && !ready_low.exists(c) && !ready_low.exists(c - 1) && !ready_low.exists(c - 2)) begin
-            if (high_without_response == 0) begin
-              first_without_response = c;
-            end
-            high_without_response++;
-          end
-          if (transfer && !ready_low.exists(c + 1) && (!ready_low.exists(c - 1) || !ready_low.exists(c + 2))) begin
-            if (high_after_transfer == 0) begin
-              first_after_transfer = c;
-            end
-            high_after_transfer++;
-          end
-        end
-        for (int check = 0; check < 2; check++) begin
-          if ((check == 0 && high_without_response > 0) || (check == 1 && high_after_transfer > 0)) begin
-            trace_start = (check == 0 ? first_without_response : first_after_transfer) - 4;
-            ready_trace = "";
-            valid_trace = "";
-            for (int unsigned c = trace_start; c < trace_start + 8; c++) begin
-              presented = 0;
-              foreach (engine.responses[i]) begin
-                if (engine.responses[i].presented <= c && engine.responses[i].transferred >= c) begin
-                  presented = 1;
-                end
-              end
-              ready_trace = {ready_trace, ready_low.exists(c) ? "0" : "1"};
-              valid_trace = {valid_trace, presented ? "1" : "0"};
-            end
-            if (check == 0) begin
-              check_fail($sformatf("%s: south_rsp_ready high without a presented response in %0d cycles that are not among the first two of a run of high cycles while the successor waits, the first in cycle %0d (t + %0d, t = %0d), with south_rsp_ready %s and south_rsp_valid %s from t + %0d",
-                                   label, high_without_response, first_without_response, first_without_response - t, t,
-                                   ready_trace, valid_trace, trace_start - t), cas_tag);
-            end else begin
-              check_fail($sformatf("%s: south_rsp_ready still high after %0d response transfers while the successor waits, the first transfer in cycle %0d (t + %0d, t = %0d), with south_rsp_ready %s and south_rsp_valid %s from t + %0d",
-                                   label, high_after_transfer, first_after_transfer, first_after_transfer - t, t,
-                                   ready_trace, valid_trace, trace_start - t), cas_tag);
-            end
-          end
-        end
-        turns = 0;
-        foreach (engine.responses[i]) begin
-          if (engine.responses[i].presented >= t + 4 && engine.responses[i].presented < freed) begin
-            turns++;
-            if (engine.responses[i].transferred - engine.responses[i].presented > 8) begin
-              check_fail($sformatf("%s: a response presented in cycle t + %0d while the successor waits was taken in t + %0d, the bound is 8 cycles (t = %0d)",
-                                   label, engine.responses[i].presented - t, engine.responses[i].transferred - t, t), cas_tag);
-            end
-          end
-        end
-        if (turns == 0) begin
-          check_fail($sformatf("bench: %s: no response was presented while the successor waits", label), cas_tag);
+        return;
+      end
+
+      // every register held: the first holder's answer frees the one it takes
+      freed = reference.answer_cycle[holder_tags[0]];
+      if (read_cycle <= freed) begin
+        check_fail($sformatf("%s: table read presented in cycle %0d, before a CAS register was free (cycle %0d)", label, read_cycle, freed), cas_tag);
+      end else if (read_cycle > freed + CAS_PICK_CYCLES) begin
+        check_fail($sformatf("%s: table read presented in cycle %0d, %0d cycles after the answer that freed a CAS register (cycle %0d), the bound is %0d",
+                             label, read_cycle, read_cycle - freed, freed, CAS_PICK_CYCLES), cas_tag);
+      end
+      foreach (extra_keys[i]) begin
+        index = engine.first_request(key_name(extra_keys[i]), 0, since);
+        if (index >= 0 && engine.requests[index].presented < read_cycle) begin
+          check_fail($sformatf("%s: a CAS on another key accepted after the successor read the table in cycle %0d, before the successor (cycle %0d)",
+                               label, engine.requests[index].presented, read_cycle), cas_tag);
+          break;
         end
       end
-      expected_successors++;
+      turns = 0;
+      foreach (engine.responses[i]) begin
+        if (engine.responses[i].presented >= t + 4 && engine.responses[i].presented < read_cycle) begin
+          turns++;
+          if (engine.responses[i].transferred - engine.responses[i].presented > 8) begin
+            check_fail($sformatf("%s: a response presented in cycle t + %0d while the successor waits was taken in t + %0d, the bound is 8 cycles (t = %0d)",
+                                 label, engine.responses[i].presented - t, engine.responses[i].transferred - t, t), cas_tag);
+          end
+        end
+      end
+      if (turns == 0) begin
+        check_fail($sformatf("bench: %s: no response was presented while the successor waits", label), cas_tag);
+      end
+      $display("BENCH forward: %s, read presented at t + %0d, %0d cycles after the first holder's answer", label, read_cycle - t, read_cycle - freed);
     endtask
 
     // The model's case of the value read port lost three cycles in a row. A
@@ -2525,6 +2508,252 @@ package kvs_tests_pkg;
         value_read_point(delay);
       end
     endtask
+
+    // CAS order: CAS operations alone on a few keys, every one present, with
+    // compare and swap operands of 0 or 1, so that same-key CAS successors
+    // form on every key while the CAS registers are all held and new CAS
+    // operations keep arriving. A CAS successor that C does not take at its
+    // head's hand-over waits for a register from its head's answer. No CAS
+    // accepted after it may be picked or taken later than that and send its
+    // first table request (a read, or the write of a successor taken
+    // without one) before the waiting successor sends its own, and each
+    // waiting successor is answered within the interface manual's bound.
+    // A pick is taken as three cycles before its read reaches the port, and
+    // a take as seven before its write, and CAS_ORDER_SLACK allows for picks
+    // that wait behind older ones.
+
+    logic [31:0] cas_order_tags[$];
+    string       cas_order_names[$];
+
+    task cas_order_offer();
+      key_t key;
+      if (west_queue.size() == 0 && !west_presenting && reference.expected.num() < random_range(36, 47)) begin
+        key = pool[random_below(pool.size())];
+        cas_order_tags.push_back(send(OPCODE_CAS, key, cas_operands(64'(random_below(2)), 64'(random_below(2)))));
+        cas_order_names.push_back(key_name(key));
+      end
+      tick();
+    endtask
+
+    task cas_order_case();
+      key_t key;
+      logic [511:0] word;
+      int base;
+      int unsigned since;
+      int unsigned start;
+
+      engine.round_trip_low = CAS_ORDER_LATENCY_LOW;
+      engine.round_trip_high = CAS_ORDER_LATENCY_HIGH;
+      base = random_below(512);
+      pool.delete();
+      for (int i = 0; i < CAS_ORDER_KEYS; i++) begin
+        key = fresh_key_in_bucket((base + 11 * i) % 512);
+        word = random512();
+        word[63:0] = 64'(random_below(2));
+        engine.preload(key, word);
+        pool.push_back(key);
+      end
+      cas_order_tags.delete();
+      cas_order_names.delete();
+      since = cycle;
+      start = cycle;
+      while (cycle < start + CAS_ORDER_CYCLES) begin
+        cas_order_offer();
+      end
+      wait_idle(2 * CAS_WAIT_LIMIT);
+      cas_order_check(since);
+    endtask
+
+    function void cas_order_check(int unsigned since);
+      int          operations[string][$];
+      int          previous[string];
+      int          first_cycle[$];
+      bit          first_write[$];
+      int          requests_of[$];
+      int          waiting[$];
+      int unsigned wait_start[$];
+      int unsigned wait_end[$];
+      int unsigned head_answer;
+      int          pointer[string];
+      int          index;
+      int          reads;
+      int          writes;
+      int          violations;
+      int          shown;
+      int          taken_cycle;
+      int unsigned round_trip;
+      int unsigned round_trip_longest;
+      int unsigned hold;
+      int unsigned hold_longest;
+      int unsigned register_wait;
+      int unsigned answer_wait_cycles;
+      int unsigned register_longest;
+      int unsigned answer_longest;
+      int          late;
+      string       name;
+      logic [31:0] tag;
+      logic [31:0] head_tag;
+      bit          incomplete;
+
+      // the table requests of each CAS: those of its key sent before its
+      // answer and after the answer of the CAS before it on the key
+      incomplete = 0;
+      round_trip_longest = 0;
+      hold_longest = 0;
+      register_longest = 0;
+      answer_longest = 0;
+      foreach (cas_order_tags[i]) begin
+        first_cycle.push_back(-1);
+        first_write.push_back(0);
+        requests_of.push_back(0);
+        if (!reference.answer_cycle.exists(cas_order_tags[i])) begin
+          incomplete = 1;
+        end
+      end
+      if (incomplete) begin
+        check_fail("CAS order: a CAS of the case has no answer, so the order is not checked");
+        return;
+      end
+      foreach (cas_order_tags[i]) begin
+        operations[cas_order_names[i]].push_back(i);
+        pointer[cas_order_names[i]] = 0;
+      end
+      foreach (engine.requests[r]) begin
+        if (engine.requests[r].presented < since) begin
+          continue;
+        end
+        name = engine.requests[r].key;
+        if (!operations.exists(name)) begin
+          check_fail($sformatf("CAS order: a table request from station tag %0d for a key of no CAS of the case", engine.requests[r].tag));
+          continue;
+        end
+        while (pointer[name] < operations[name].size() &&
+               reference.answer_cycle[cas_order_tags[operations[name][pointer[name]]]] <= engine.requests[r].presented) begin
+          pointer[name]++;
+        end
+        if (pointer[name] >= operations[name].size()) begin
+          check_fail($sformatf("CAS order: a table request from station tag %0d in cycle %0d after the answer of every CAS on its key",
+                               engine.requests[r].tag, engine.requests[r].presented));
+          continue;
+        end
+        index = operations[name][pointer[name]];
+        if (requests_of[index] == 0) begin
+          first_cycle[index] = engine.requests[r].presented;
+          first_write[index] = engine.requests[r].write;
+        end
+        requests_of[index]++;
+        round_trip = engine.response_after(engine.requests[r].tag, engine.requests[r].transferred);
+        if (round_trip == 0) begin
+          check_fail($sformatf("CAS order: no response to the table request from station tag %0d in cycle %0d", engine.requests[r].tag,
+                               engine.requests[r].transferred));
+        end else if (round_trip - engine.requests[r].transferred + 1 > round_trip_longest) begin
+          round_trip_longest = round_trip - engine.requests[r].transferred + 1;
+        end
+      end
+
+      // each CAS: a read, a read and a write, a write alone or nothing, and
+      // a write exactly when it answers stored
+      foreach (cas_order_tags[i]) begin
+        tag = cas_order_tags[i];
+        writes = reference.answer_status[tag] == STATUS_STORED;
+        reads = requests_of[i] - writes;
+        if (reads < 0 || reads > 1 || (requests_of[i] == 1 && first_write[i] != writes)) begin
+          check_fail($sformatf("CAS order: the CAS accepted in cycle %0d answered status %0d after %0d table requests, which fit no CAS",
+                               reference.beat_one_cycle[tag], reference.answer_status[tag], requests_of[i]), tag);
+        end
+        if (requests_of[i] > 0 && !first_write[i]) begin
+          hold = reference.answer_cycle[tag] - (first_cycle[i] - 3);
+          if (hold > hold_longest) begin
+            hold_longest = hold;
+          end
+        end
+      end
+
+      // waiting successors: linked behind the CAS before them on their key
+      // and not taken at its hand-over
+      foreach (cas_order_tags[i]) begin
+        tag = cas_order_tags[i];
+        name = cas_order_names[i];
+        if (previous.exists(name)) begin
+          head_tag = cas_order_tags[previous[name]];
+          head_answer = reference.answer_cycle[head_tag];
+          if (head_answer > reference.beat_one_cycle[tag] + 8 &&
+              !(requests_of[i] > 0 && first_write[i] && first_cycle[i] <= head_answer + CAS_TAKE_WINDOW) &&
+              !(requests_of[i] == 0 && reference.answer_cycle[tag] <= head_answer + CAS_TAKE_WINDOW)) begin
+            waiting.push_back(i);
+            wait_start.push_back(head_answer);
+            wait_end.push_back(requests_of[i] > 0 ? first_cycle[i] : reference.answer_cycle[tag] - 4);
+          end
+        end
+        previous[name] = i;
+      end
+
+      // order
+      violations = 0;
+      shown = 0;
+      foreach (waiting[w]) begin
+        for (int x = waiting[w] + 1; x < cas_order_tags.size(); x++) begin
+          if (requests_of[x] == 0) begin
+            continue;
+          end
+          taken_cycle = first_cycle[x] - (first_write[x] ? 7 : 3);
+          if (taken_cycle > int'(wait_start[w]) + CAS_ORDER_SLACK && first_cycle[x] < int'(wait_end[w])) begin
+            violations++;
+            if (shown < 3) begin
+              check_fail($sformatf("CAS order: a CAS accepted in cycle %0d sent its table %s in cycle %0d, before the CAS successor accepted in cycle %0d, which waited for a CAS register from its head's answer in cycle %0d and sent its first table request in cycle %0d",
+                                   reference.beat_one_cycle[cas_order_tags[x]], first_write[x] ? string'("write") : string'("read"), first_cycle[x],
+                                   reference.beat_one_cycle[cas_order_tags[waiting[w]]], wait_start[w], wait_end[w]), cas_order_tags[waiting[w]]);
+              shown++;
+            end
+          end
+        end
+      end
+      if (violations > 0) begin
+        check_fail($sformatf("CAS order: %0d table requests of CAS operations were sent before that of a CAS successor accepted before them and waiting for a CAS register",
+                             violations));
+      end
+
+      // bound
+      late = 0;
+      foreach (waiting[w]) begin
+        tag = cas_order_tags[waiting[w]];
+        register_wait = wait_end[w] - wait_start[w];
+        answer_wait_cycles = reference.answer_cycle[tag] - wait_start[w];
+        if (register_wait > register_longest) begin
+          register_longest = register_wait;
+        end
+        if (answer_wait_cycles > answer_longest) begin
+          answer_longest = answer_wait_cycles;
+        end
+        if (register_wait > CAS_WAIT_LIMIT || answer_wait_cycles > CAS_WAIT_LIMIT + CAS_HOLD_CYCLES) begin
+          if (late == 0) begin
+            check_fail($sformatf("CAS order: the CAS successor accepted in cycle %0d sent its first table request %0d cycles and was answered %0d cycles after its head's answer, the bounds are %0d and %0d",
+                                 reference.beat_one_cycle[tag], register_wait, answer_wait_cycles, CAS_WAIT_LIMIT, CAS_WAIT_LIMIT + CAS_HOLD_CYCLES), tag);
+          end
+          late++;
+        end
+      end
+      if (late > 1) begin
+        check_fail($sformatf("CAS order: %0d CAS successors waited past the bound", late));
+      end
+
+      // the premises of the bound
+      if (round_trip_longest > CAS_ORDER_ROUND_TRIP) begin
+        check_fail($sformatf("CAS order: a table round trip of %0d cycles, the holding time assumes %0d at most", round_trip_longest, CAS_ORDER_ROUND_TRIP));
+      end
+      if (hold_longest > CAS_HOLD_CYCLES) begin
+        check_fail($sformatf("CAS order: a CAS held its register for %0d cycles from its pick to its answer, the holding time is %0d", hold_longest, CAS_HOLD_CYCLES));
+      end
+      if (waiting.size() < 20) begin
+        check_fail($sformatf("bench: the CAS order case made %0d CAS successors that wait for a register, it needs 20", waiting.size()));
+      end
+
+      $display("BENCH issues: CAS order, %0d CAS operations, %0d successors waited for a CAS register, the longest round trip %0d cycles, the longest holding time %0d cycles (holding time %0d, bound %0d times that)",
+               cas_order_tags.size(), waiting.size(), round_trip_longest, hold_longest, CAS_HOLD_CYCLES, CAS_WAIT_HOLDS);
+      $display("FIGURE cas_register_wait %0d", register_longest);
+      $display("FIGURE cas_successor_wait %0d", answer_longest);
+      $display("FIGURE cas_successor_bound %0d", CAS_WAIT_LIMIT + CAS_HOLD_CYCLES);
+    endfunction
 
     task test_issues();
       engine.round_trip_low = 40;
@@ -4076,8 +4305,9 @@ package kvs_tests_pkg;
         "random": test_random();
         "forward": test_forward();
         "review": test_review();
-        // The liveness cases and the resume order case close the issues run, each after a reset of its own, since
-        // the sign-off's bench takes twelve runs at most. They also run alone as test=liveness and test=resume.
+        // The liveness cases, the resume order case and the CAS order case close the issues run, each after a reset
+        // of its own, since the sign-off's bench takes twelve runs at most. The first two also run alone as
+        // test=liveness and test=resume.
         "issues": begin
           test_issues();
           wait_idle(6000);
@@ -4090,6 +4320,11 @@ package kvs_tests_pkg;
           reset_block(4);
           wait_drain_end();
           test_resume();
+          wait_idle(6000);
+          list_outstanding();
+          reset_block(4);
+          wait_drain_end();
+          cas_order_case();
         end
         "reset": test_reset();
         "backpressure": test_backpressure();
