@@ -19,9 +19,10 @@ package kvs_bench_pkg;
   // answer: two round trips, the three cycles from a pick to south_req_valid
   // twice, and its steps in the capture register. CAS_ORDER_ROUND_TRIP adds
   // to the latency the wait of a due response behind others, which the case
-  // checks as it measures. A CAS that waits for a register waits at most
-  // CAS_WAIT_HOLDS holding times, the interface manual's bound, and is
-  // answered one holding time after its pick.
+  // checks as it measures. A CAS that waits for a register is picked within
+  // CAS_WAIT_HOLDS holding times and a cycle for each pick of an older entry,
+  // the interface manual's bound, and is answered one holding time after its
+  // pick.
   localparam int CAS_ORDER_KEYS = 24;
   localparam int CAS_ORDER_CYCLES = 8000;
   localparam int CAS_ORDER_LATENCY_LOW = 200;
@@ -30,7 +31,7 @@ package kvs_bench_pkg;
   localparam int CAS_STEP_CYCLES = 20;
   localparam int CAS_HOLD_CYCLES = 2 * CAS_ORDER_ROUND_TRIP + CAS_STEP_CYCLES;
   localparam int CAS_WAIT_HOLDS = 13;
-  localparam int CAS_WAIT_LIMIT = CAS_WAIT_HOLDS * CAS_HOLD_CYCLES;
+  localparam int CAS_WAIT_LIMIT = CAS_WAIT_HOLDS * CAS_HOLD_CYCLES + ENTRIES;
 
   // A CAS successor that C takes at its head's hand-over writes in t + 8,
   // or answers not swapped four cycles after its head, and one that the
