@@ -355,8 +355,10 @@ Successor, behind a get, set, incr, decr or CAS    First cycle seen at the ports
 =================================================  ==========================================================
 get taking the head's word                         east_valid high with its answer in cycle t + 3
 incr, decr or CAS taking the head's word           south_req_valid high with its write in cycle t + 8
-set, successor on another key, or a successor      south_req_valid high with its request in cycle t + 4, or t + 5
-that reads the table                               behind a CAS that does not swap
+set, successor on another key, or the successor    south_req_valid high with its request in cycle t + 4, or t + 5
+of a head answered with engine error               behind a CAS that does not swap
+same-key successor that is not taken and reads     south_req_valid high with its table read in cycle t + 5 at
+the table (after a miss, or a CAS)                 the earliest
 =================================================  ==========================================================
 
 A chain of gets on one key answers one a cycle behind its head, each answer one cycle after the one before, while
