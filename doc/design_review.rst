@@ -7,7 +7,9 @@ forward, added after the first sign-off, was read against the requirements and t
 concrete cases worked cycle by cycle, and added cases 18 to 22. The hand-over of an atomic's result in the cycle
 after its write response and the returned words in the value buffer, added after the second sign-off, were read the
 same way and added cases 23 to 31, and closed cases 20 and 21. The response path was read again for liveness, with
-an engine that presents nothing while south_rsp_ready is low and with a hot key, and added cases 32 and 33. Each row
+an engine that presents nothing while south_rsp_ready is low and with a hot key, and added cases 32 and 33. The
+order in which CAS operations claim the CAS registers was read again with CAS operations alone on many keys, and
+added case 34. Each row
 gives the failing case, its severity, the change made to the design, and the test or run that covers it. Bench runs
 are named by their plusargs (test=review and so on), model runs by the model, and layout runs by their record in
 runs/.
@@ -254,3 +256,19 @@ runs/.
        (specification, Parked successors).
      - pipeline model, hot-key run, in which no head is resumed twice while a parked successor waits, which the
        lowest-index candidate fails (model_resume_lowest_index); the bench's liveness run (test=liveness)
+   * - 34
+     - CAS operations alone on many keys, with a same-key CAS successor on every key. At most hand-overs fewer than
+       two CAS registers are free, so the successors park, and an attempt that finds the registers short keeps the
+       select from starting CAS table reads until a CAS successor is taken. The registers that drain go to the
+       parked CAS successor whose attempt comes first, and the select then gives the rest to new CAS table reads.
+       A parked CAS successor can be passed over by later CAS table reads and successors at every turn, so its wait
+       grows with the CAS traffic accepted after it.
+     - high
+     - A CAS successor is never parked. C takes it at its head's hand-over only while two CAS registers are free and
+       no CAS in its read phase is ready and loaded. Otherwise it is woken and reads the table. A resume has no CAS
+       register condition, and the hold-back of CAS table reads is removed. Every CAS that waits for a register then
+       waits in the station and is picked before every CAS accepted after it, within 13 holding times of a CAS
+       register (interface manual, Throughput and latency). RTL at commit adf4f55.
+     - pipeline model, runs with CAS, with the check that no CAS accepted after a waiting CAS claims a register
+       first, which the rule of the previous freeze fails (model_cas_order); the issues run of the bench, CAS order
+       case (test=issues)

@@ -6,9 +6,9 @@ hash-table engine. The second holds the pipeline from P2 to P5 cycle by cycle, w
 status flops, the value slots, the response fast path, and the capture register with its skid entry, through which a
 completing head hands its word to a successor on its key, or parks the successor and resumes it later. Both are
 checked with rumur by ``make model``, which builds each verifier with ``cc -O2 -mcx16`` and runs it with four
-threads. A model switch selects either the rule as first planned or specified, or the rule as fixed, so that each
-counterexample is run again on every build and must still fail with its own message. A mutation switch
-breaks one new rule on purpose, so that each check of the pipeline model is also seen to fail.
+threads. A model switch selects either the rule as first planned, as specified or as frozen before, or the rule as
+fixed, so that each counterexample is run again on every build and must still fail with its own message. A mutation
+switch breaks one new rule on purpose, so that each check of the pipeline model is also seen to fail.
 
 South protocol model
 --------------------
@@ -32,8 +32,9 @@ Pipeline model
 --------------
 
 ``model/pipeline.m`` runs in seven configurations, selected by the constants ``TWO_CHAINS``, ``SHORT_REGISTERS``,
-``INCREMENT`` and ``RESPONSE_STREAM``, and ``HOT_KEY`` beside ``RESPONSE_STREAM``. Every run except the hot-key run
-allows at most one failing operation.
+``INCREMENT`` and ``RESPONSE_STREAM``, and ``HOT_KEY`` beside ``RESPONSE_STREAM``. An eighth, two chains with short
+registers, holds the counterexample of the CAS order. Every run except the hot-key run allows at most one failing
+operation.
 
 =================  =======  ==============================  ==========  ============  =============
 Run                Entries  Keys                            Operations  Atomic        CAS registers
@@ -41,6 +42,7 @@ Run                Entries  Keys                            Operations  Atomic  
 one chain          2        two, both in bucket 0           5           CAS           4
 two chains         3        two, each in its own bucket     4           CAS           3
 short registers    2        two, both in bucket 0           5           CAS           2
+two chains, short  3        two, each in its own bucket     4           CAS           2
 incr               2        two, both in bucket 0           5           incr          none used
 incr, two chains   3        two, each in its own bucket     4           incr          none used
 three keys         4        three, each in its own bucket   5           none, gets    none used
@@ -52,8 +54,9 @@ successor is parked there only when it is not loaded at the hand-over. The two-c
 only with two chains in flight can a table response wait while the capture register hands a word on, so that the
 successor is parked and resumed later. Three CAS registers beside three entries let a CAS successor find fewer than
 two free. With two CAS registers, a CAS successor of a CAS head always finds fewer than two free, because the head's
-own register still counts in its hand-over cycle, so the short-register run parks every such successor and resumes
-it once the head has answered.
+own register still counts in its hand-over cycle, so the short-register run wakes every such successor, and it reads
+the table like a chain head. The run of the CAS rule of the previous freeze joins two chains to two CAS registers, so
+that a CAS on one key can claim a register while a CAS successor on the other key waits for two.
 
 The incr runs replace CAS by incr, whose write answer needs lane 0 of its slot, so they exercise the early lane read
 and the answer in the second cycle when that read was not made. Incr and CAS are never in one run, because a fourth
@@ -102,8 +105,10 @@ last resumed head    a register, entry ENTRIES - 1 after reset, so that the firs
 resume turn          a flop, set when a response is transferred while a candidate is registered
 port count           the count of closed cycles (to CLOSED_LIMIT, 2), and flops for a port due to open and an owed
                      resume
-CAS registers        the count of CAS entries that hold one, from the pick for the read, the hand-over or the resume,
-                     to the cycle in which the answer leaves C
+CAS registers        the count of CAS entries that hold one, from the pick for the read or the hand-over (or the
+                     resume under the rule of the previous freeze) to the cycle in which the answer leaves C
+CAS wait flag        a flop of the rule of the previous freeze only, set by an attempt that finds a parked CAS short
+                     of CAS registers and cleared when C takes a CAS successor
 ===================  ================================================================================================
 
 The stages and the response path work as follows.
@@ -130,16 +135,18 @@ The stages and the response path work as follows.
   for a CAS that does not swap, the word it compared against. It writes the returned word of a get with the forward
   flag, or of a get successor that it took with a word, into that get's slot in its first cycle.
 - When the answer of a flagged head or of a successor that C took leaves, C hands the word on under the four
-  conditions of the specification, while the port is not due to open and no resume is owed. When one fails, the
-  successor is parked if the head leaves a word and woken otherwise, and the head of a parked successor stays done
+  conditions of the specification, while the port is not due to open and no resume is owed. A CAS successor also
+  needs two free CAS registers, and, when the head leaves a word, no CAS in its read phase ready and loaded in the
+  station. When a condition fails, a get or incr successor is parked if the head leaves a word, and every other
+  successor is woken, so that a CAS reads the table in its read phase. The head of a parked successor stays done
   with forward next. An entry that completes in C is freed at the end of the cycle in which its answer leaves,
   except a get or set that hands its word on, which is done for one more cycle, and the head of a parked successor.
 - The resume candidate is the successor of the first parked head after the last resumed head, in index order and
-  round from the highest entry to entry 0, whose successor is loaded and, for a CAS, finds two CAS registers free.
+  round from the highest entry to entry 0, whose successor is loaded.
   It is registered from the flops at the start of every cycle and cleared in the cycle after a resume. A registered
   candidate makes south_rsp_ready low in the next cycle unless a response is refused in this one, or while the
   resume turn is set, and never while the port is due to open. C resumes it in a cycle in which south_rsp_ready is
-  low, the port is not due to open, C and S are empty and two CAS registers are still free for a CAS. C reads the
+  low, the port is not due to open, and C and S are empty. C reads the
   head's slot, loads the successor as a taken successor, and clears the parked flag and the head's forward next. An
   atomic head is freed at once, a get or set head in the next cycle. The resumed head becomes the last resumed head.
 - C counts the cycles in which south_rsp_ready is low while a table request is outstanding or a candidate is
@@ -148,7 +155,8 @@ The stages and the response path work as follows.
   does not close the port, so south_rsp_ready rises once C and S are empty of responses with the forward flag and of
   taken successors. A cycle with south_rsp_ready high ends the due port. A candidate that is registered while the
   port is due is owed the next resume, and every hand-over parks its successor until C has made it.
-- The select picks the oldest eligible entry, which issues in the same cycle. The value read port serves C (operands,
+- The select picks the oldest eligible entry, which issues in the same cycle. A CAS in its read phase is eligible
+  while a CAS register is free. The value read port serves C (operands,
   a head's slot, a resume), the station's read stage, P5 and the early lane read, in that order. The station has
   priority over the pipeline on the key and value read ports, and C over P5 on the value write port.
 
@@ -166,6 +174,10 @@ The model checks the following.
   slot is not written in the cycle in which C reads it for a hand-over or a resume, and the slot of an early lane
   read is not written in its transfer cycle. No response is in the skid entry or transferred when C takes a
   successor, and C resumes only a parked successor, only while C and S are empty.
+- No CAS claims a CAS register, at its pick for the table read, at a hand-over or at a resume, while a CAS accepted
+  before it waits for one and does not claim one in the same cycle. A CAS waits for a register while it is ready in
+  its read phase and loaded, or while it is parked as a successor. Both are read from the flops at the start of the
+  cycle.
 - The oldest eligible entry loses at most three cycles in a row, and no response is transferred while a registered
   resume candidate waits after another one has overtaken it, except in the open cycles of a port due to open, which
   end the resume turn.
@@ -182,37 +194,40 @@ The model checks the following.
 Cover properties show that each run reaches the new paths. A path that a run cannot reach is written so that it holds
 trivially there, and the tables give "trivial" for it. The counts are those of the runs in Results.
 
-=============================================================================  ==========  ==========  ==========
-Path, CAS runs                                                                 One chain   Two chains  Short
-=============================================================================  ==========  ==========  ==========
-a get successor takes a word                                                   82,941      50,628      83,357
-a get successor takes a miss                                                   29,326      29,880      29,570
-an atomic successor takes a word                                               130,761     97,275      95,092
-an atomic successor takes a miss                                               26,624      28,838      26,854
-an atomic write head hands on its result word                                  44,784      42,294      44,796
-the successor of an atomic write head is taken in the head's first cycle in C  44,784      37,650      24,478
-a CAS head that does not swap hands on its word                                30,596      13,708      31,222
-a successor that C took hands its word on                                      16,020      11,571      16,308
-a successor not loaded at the hand-over is parked                              11,230      5,726       11,902
-a successor at a hand-over after a refused response is parked                  trivial     4,950       trivial
-a CAS successor short of CAS registers is parked                               trivial     5,543       36,533
-the successor of a head that missed is woken at a failed hand-over             trivial     2,118       trivial
-a successor is parked while the port is due to open                            trivial     10,700      trivial
-a successor is parked while a resume is owed                                   trivial     trivial     trivial
-a parked get successor is resumed                                              5,203       6,468       5,557
-a parked atomic successor is resumed                                           5,203       17,119      38,371
-a successor is resumed behind a get                                            trivial     1,326       trivial
-a successor is resumed behind a CAS that did not swap                          10,406      11,627      23,610
-a response overtakes a registered resume candidate                             trivial     7,120       trivial
-a write of C holds a value beat in P5                                          203,184     123,504     205,848
-a response waits in the skid entry                                             trivial     530,034     trivial
-a head with forward next ends with engine error                                101,807     66,847      102,541
-P4 makes a new head while its tail completes in C                              142,788     27,459      146,760
-P6 and C offer answers in the same cycle                                       154,158     61,319      154,724
-a successor on another key is woken                                            1,706,308   trivial     1,718,571
-=============================================================================  ==========  ==========  ==========
+=============================================================================  ==========  ==========  ==========  ==========
+Path, CAS runs                                                                 One chain   Two chains  Short       Two, short
+=============================================================================  ==========  ==========  ==========  ==========
+a get successor takes a word                                                   82,501      50,740      80,546      50,429
+a get successor takes a miss                                                   29,326      29,880      29,326      29,880
+an atomic successor takes a word                                               130,321     96,091      94,346      57,196
+an atomic successor takes a miss                                               26,624      28,838      26,624      19,236
+an atomic write head hands on its result word                                  44,784      42,472      44,784      42,472
+the successor of an atomic write head is taken in the head's first cycle in C  44,784      37,460      24,472      21,566
+a CAS head that does not swap hands on its word                                30,596      14,500      30,596      15,282
+a successor that C took hands its word on                                      14,260      10,643      7,472       7,753
+a successor not loaded at the hand-over is parked                              5,175       2,286       3,736       1,514
+a successor at a hand-over after a refused response is parked                  trivial     2,395       trivial     2,192
+a CAS successor short of CAS registers is woken and reads the table            trivial     4,678       34,020      43,550
+a CAS successor is woken while a CAS in its read phase waits                   trivial     1,178       trivial     880
+the successor of a head that missed is woken at a failed hand-over             trivial     2,118       trivial     11,720
+a successor is parked while the port is due to open                            trivial     5,278       trivial     4,824
+a successor is parked while a resume is owed                                   trivial     trivial     trivial     trivial
+a parked get successor is resumed                                              5,175       6,458       3,736       6,485
+a parked atomic successor is resumed                                           trivial     trivial     trivial     trivial
+a successor is resumed behind a get                                            trivial     578         trivial     574
+a successor is resumed behind a CAS that did not swap                          5,175       5,808       3,736       5,839
+a response overtakes a registered resume candidate                             trivial     1,926       trivial     2,006
+a write of C holds a value beat in P5                                          201,424     124,704     195,668     123,970
+a response waits in the skid entry                                             trivial     551,124     trivial     574,122
+a head with forward next ends with engine error                                101,807     67,211      101,807     67,548
+P4 makes a new head while its tail completes in C                              140,616     27,699      135,114     25,164
+P6 and C offer answers in the same cycle                                       154,158     61,319      154,158     61,189
+a successor on another key is woken                                            1,703,653   trivial     1,693,319   trivial
+=============================================================================  ==========  ==========  ==========  ==========
 
-The covers of the incr write hold trivially in the CAS runs.
+The covers of the incr write hold trivially in the CAS runs, and so does the resume of a parked atomic successor,
+because a CAS successor is never parked. The CAS runs park get successors only. The run of two chains with short
+registers passes with the mended rule in its own run (Results).
 
 =============================================================================  ==========  ==========  ==========  ==========
 Path, incr, three-key and hot-key runs                                         Incr        Incr, two   Three keys  Hot key
@@ -244,10 +259,10 @@ P6 and C offer answers in the same cycle                                       1
 a successor on another key is woken                                            1,785,657   trivial     trivial     trivial
 =============================================================================  ==========  ==========  ==========  ==========
 
-The covers of a CAS head that does not swap, a CAS successor short of registers and a successor resumed behind a CAS
-hold trivially in these runs. In the incr run with one chain no successor is parked. With one chain a successor is
-parked only when a write of C holds its value beat at the hand-over, which with CAS happens behind a CAS that does
-not swap and with incr needs a third entry. The incr run with two chains parks and resumes.
+The covers of a CAS head that does not swap, a CAS successor woken short of registers or behind a waiting CAS read,
+and a successor resumed behind a CAS hold trivially in these runs. In the incr run with one chain no successor is
+parked, because with one chain a successor is parked only when it is not loaded at the hand-over, and with incr that
+needs a third entry. The incr run with two chains parks and resumes.
 
 A successor is parked while the port is due in the runs with two CAS chains, three keys and the hot key. That cover
 holds trivially in the runs with keys in one bucket or with incr, and the one-chain run and the incr run with two
@@ -260,41 +275,46 @@ Results
 The command is ``make model`` in the repository root or ``make -C model model``. Times are wall-clock seconds with
 four threads. A failing run stops at its first error. With four threads the error found first and the state count
 of a failing run vary from run to run, so the make target accepts any message of a broken arrival order for the first
-two pipeline counterexamples, and the table gives one run. The table comes from make model at commit e7c8d7a with
-the model files of this document, while layout and sign-off jobs loaded the machine to load averages between 4 and 28
-on its 15 cores, except the row of the drain of 2 cycles, which is ``make -C model one RUN="south_protocol:DRAIN=2:"``
-right after it. The whole target took 40 minutes, of which building the 25 verifiers took about nine. Every pipeline
-run passes within the five-minute limit, the longest (incr with one chain) in 276 s.
+two pipeline counterexamples, and the table gives one run. The table comes from make model on commit 04d986c with
+the model files of this document, while layout and testbench jobs loaded the machine to load averages between 5 and
+12 on its 15 cores. The rows of the drain of 2 cycles and of two chains with short registers are
+``make -C model one RUN="south_protocol:DRAIN=2:"`` and ``make -C model one
+RUN="pipeline:TWO_CHAINS=true,SHORT_REGISTERS=true:" LIMIT=600`` right after it. The second is kept out of make
+model, because on the loaded machine it runs close to the five-minute limit (295 s in one run). The whole target took
+43 minutes. Every run of make model passes or fails as it must within the five-minute limit, the longest (incr with
+one chain) in 286 s.
 
 ============================================  ================  =========  ===========  ======  ======
 Run                                           Rule              States     Rules fired  Time s  Result
 ============================================  ================  =========  ===========  ======  ======
-south_protocol                                fixed             2,096,466  9,086,895    35      pass
-pipeline, one chain                           fixed             6,411,671  21,276,829   222     pass
-pipeline, two chains                          fixed             3,981,010  11,089,311   182     pass
-pipeline, short registers                     fixed             6,594,932  21,654,412   243     pass
-pipeline, incr                                fixed             7,748,318  24,594,570   276     pass
-pipeline, incr, two chains                    fixed             4,575,348  12,477,043   192     pass
-pipeline, three keys                          fixed             2,510,350  8,171,137    178     pass
-pipeline, hot key                             fixed             2,588,524  5,432,726    201     pass
-south_protocol, duplicate to outstanding tag  weakness on       857        1,428        0       fails
-south_protocol, drain of 1 cycle              plan (too short)  295        435          0       fails
+south_protocol                                fixed             2,096,466  9,086,895    36      pass
+pipeline, one chain                           fixed             6,381,146  21,230,470   255     pass
+pipeline, two chains                          fixed             3,970,007  11,097,409   187     pass
+pipeline, short registers                     fixed             6,344,173  21,160,607   237     pass
+pipeline, two chains, short registers         fixed             3,973,422  11,130,249   190     pass
+pipeline, incr                                fixed             7,748,318  24,594,570   286     pass
+pipeline, incr, two chains                    fixed             4,575,348  12,477,043   218     pass
+pipeline, three keys                          fixed             2,510,350  8,171,137    205     pass
+pipeline, hot key                             fixed             2,588,524  5,432,726    244     pass
+south_protocol, duplicate to outstanding tag  weakness on       509        822          0       fails
+south_protocol, drain of 1 cycle              plan (too short)  317        457          0       fails
 south_protocol, drain of 2 cycles             W - 1             2,074,923  9,003,331    31      pass
-pipeline, lane-only hand-over to an atomic    plan              144,266    243,701      2       fails
-pipeline, fast path blind to error            plan              143,819    230,599      2       fails
-pipeline, pipeline first on read ports        plan              113,633    158,523      2       fails
-pipeline, link behind a completion in C       plan              243,276    420,991      4       fails
-pipeline, three keys, resume without turn     specified         535,942    1,097,343    23      fails
-pipeline, incr, two chains, wait bound 2      specified         1,173,499  2,610,992    35      fails
-pipeline, hot key, no port opening            plan              154,395    262,041      8       fails
-pipeline, hot key, lowest-index candidate     plan              1,565,656  3,273,409    124     fails
-pipeline, hot key, port count to 1            limit 1           331,205    608,529      20      fails
-pipeline, three keys, no returned-word write  mutation          250,257    427,788      8       fails
-pipeline, no unchanged CAS write              mutation          1,328,749  4,026,444    37      fails
-pipeline, incr, no early read flag            mutation          259,810    451,157      4       fails
-pipeline, no stall for a returned word        mutation          1,200,976  3,544,943    33      fails
-pipeline, no resume low of south_rsp_ready    mutation          822,511    1,901,845    17      fails
-pipeline, three keys, parked head not kept    mutation          85,703     123,252      2       fails
+pipeline, lane-only hand-over to an atomic    plan              204,717    422,562      4       fails
+pipeline, fast path blind to error            plan              122,534    187,919      2       fails
+pipeline, pipeline first on read ports        plan              152,663    260,427      2       fails
+pipeline, link behind a completion in C       plan              234,516    430,901      4       fails
+pipeline, three keys, resume without turn     specified         902,097    2,080,656    42      fails
+pipeline, incr, two chains, wait bound 2      specified         621,715    1,237,902    21      fails
+pipeline, hot key, no port opening            plan              155,327    264,610      9       fails
+pipeline, hot key, lowest-index candidate     plan              772,739    1,472,566    71      fails
+pipeline, two chains, short, CAS order        previous freeze   50,351     152,734      3       fails
+pipeline, hot key, port count to 1            limit 1           578,503    1,078,968    41      fails
+pipeline, three keys, no returned-word write  mutation          915,844    2,066,654    44      fails
+pipeline, no unchanged CAS write              mutation          235,389    483,706      4       fails
+pipeline, incr, no early read flag            mutation          417,787    956,718      9       fails
+pipeline, no stall for a returned word        mutation          253,002    475,166      5       fails
+pipeline, no resume low of south_rsp_ready    mutation          266,028    501,738      5       fails
+pipeline, three keys, parked head not kept    mutation          227,553    351,209      7       fails
 ============================================  ================  =========  ===========  ======  ======
 
 Counterexamples
@@ -376,6 +396,17 @@ Lowest-index resume candidate
   three cycles later. Switch ``RESUME_ROUND_ROBIN`` (false gives the rule as planned), run with the hot key, test
   case ``model_resume_lowest_index``.
 
+Order of CAS register claims
+  A get on key 1 heads a chain with a CAS on key 1 behind it, and a CAS on key 0 is accepted after that CAS. The CAS
+  on key 0 is picked for its table read and holds one of the two CAS registers when the get answers, so the CAS on
+  key 1 finds one free and is parked. The read of the CAS on key 0 then errs, gives its register back and is retried,
+  and the select picks it again at once, so it claims a register while the CAS on key 1, accepted before it, waits
+  for two. With more CAS traffic each later CAS table read, and each CAS successor that comes while two are free,
+  claims the drained registers first, and the hold-back of CAS table reads after a short attempt does not keep them
+  for the parked CAS. Under the mended rule the CAS on key 1 is woken at the hand-over, ready in its read phase, and
+  the select picks it before the CAS on key 0. Switch ``CAS_ORDER`` (false gives the rule of the previous freeze),
+  run with two chains and two CAS registers, test case ``model_cas_order``.
+
 Read stage three cycles behind C
   An incr on key 0 is a successor that C took and a second incr on key 0 waits behind it. The first incr's write
   response is stored while C computes an incr on key 1, so it waits in the skid entry and its early lane read is
@@ -397,8 +428,9 @@ Checks shown to fail
 
 The new checks of data, of the value write port, of parked successors and of deadlock each have a run that breaks
 the rule they guard and must fail with the message given. These runs are mutations of the model and not faults of
-the specification, so they have no test cases. The two bounded waits, the bound of closed cycles and the round of
-resumes fail in the runs of the rules as specified or planned, under Counterexamples. The check of an owed resume
+the specification, so they have no test cases. The two bounded waits, the bound of closed cycles, the round of
+resumes and the order of CAS register claims fail in the runs of the rules as specified, planned or frozen before,
+under Counterexamples. The check of an owed resume
 fails with a limit of one counted cycle, which is too short for the owed resume in the hot-key run. That run is a
 setting of the model and not a fault of the design, whose limit is 32, so it has no test case either.
 
@@ -476,23 +508,23 @@ Rules for the specification
     that get's slot in its first cycle in C, also when the successor is then taken at once. A CAS writes its slot in
     its third step whether it swaps or not, once, however long its answer then waits for the east register. A miss
     writes nothing.
-24. At a hand-over that fails, the successor is parked when the head leaves a word and woken after a miss. The head
-    of a parked successor stays done with forward next, also a successor get or a CAS that does not swap, which
-    would otherwise be freed in C.
+24. At a hand-over that fails, a get, incr or decr successor is parked when the head leaves a word and woken after a
+    miss. A CAS successor is never parked. The head of a parked successor stays done with forward next, also a
+    successor get or a CAS that does not swap, which would otherwise be freed in C.
 25. The resume candidate is the successor of the first parked head after the head of the last resume, in index
     order and round from the highest entry to entry 0, and of the parked head of lowest index before the first
     resume. It is registered in every cycle and cleared in the cycle after a resume, so that every parked head is
-    attempted within one round of attempts. The model registers only a successor that is loaded and, for a CAS,
-    finds two free CAS registers in the flops at the start of the cycle.
+    attempted within one round of attempts. The model registers only a successor that is loaded in the flops at the
+    start of the cycle.
 26. A registered candidate makes south_rsp_ready low in the next cycle unless a response is presented and refused in
     this cycle. A response transferred while a candidate is registered gives the candidates the turn: from the next
     cycle south_rsp_ready stays low while a candidate is registered, until C resumes one. While the port is due to
     open the candidate does not lower south_rsp_ready, and the turn ends.
-27. C resumes the candidate in a cycle in which south_rsp_ready is low, the port is not due to open, C and the skid
-    entry are empty, and, for a CAS, two CAS registers are still free. It needs no condition on a refused response,
-    because such a cycle comes only from the candidate. C reads the head's slot, loads the successor as a taken
-    successor, and clears its parked flag and the head's forward next. An atomic head is freed at once, a get or set
-    head in the next cycle unless a P4 forward holds it.
+27. C resumes the candidate in a cycle in which south_rsp_ready is low, the port is not due to open, and C and the
+    skid entry are empty. It needs no condition on a refused response, because such a cycle comes only from the
+    candidate. C reads the head's slot, loads the successor as a taken successor, and clears its parked flag and the
+    head's forward next. An atomic head is freed at once, a get or set head in the next cycle unless a P4 forward
+    holds it.
 28. The early lane read is made in the transfer cycle of every response in which C, the read stage and P5 leave the
     value read port free. P5 counts as a user in every cycle in which it holds a forwarded get, stopped or not. Its
     lane is used only by an incr write response that goes straight into C.
@@ -508,15 +540,22 @@ Rules for the specification
     successor until C has made it. The limit must be longer than C and the skid entry take to empty after the port
     opens, so that the owed resume comes before the port is due again. The design's 32 cycles are long enough, and so
     are the model's 2, while 1 is not.
+32. C takes a CAS successor that gets its head's word only while two CAS registers are free and no CAS in its read
+    phase is ready and loaded, both from the flops at the start of the cycle. Otherwise the successor is woken, reads
+    the table in its read phase, and its head is released as at a failed hand-over after a miss. The table holds the
+    head's word, because the head has completed. A CAS that waits for a register therefore waits in the station,
+    ready in its read phase, and the select picks it before every CAS accepted after it. Under the rule of the
+    previous freeze a short CAS successor parks, and the registers that drain go to the CAS table read or CAS
+    successor that comes first, whether it was accepted before or after the parked one.
 
 Models and the specification
 ----------------------------
 
 The pipeline model follows the specification with successor forwarding, parked successors, returned words in the
-value buffer, the early lane read, the resume turn, the round-robin resume candidate and the count of closed cycles,
-including rule 10 as the specification states it, and bounds the wait of the oldest eligible entry at three cycles
-(rule 29). It counts to 2 where the design counts to 32 (rule 31), so that chains of a few operations reach the
-limit. The bound of closed cycles that it checks is the limit and four cycles, as the specification's bound of 36
+value buffer, the early lane read, the resume turn, the round-robin resume candidate, the count of closed cycles and
+the age order of the CAS operations that wait for a CAS register, including rule 10 as the specification states
+it, and bounds the wait of the oldest eligible entry at three cycles (rule 29). It counts to 2 where the design
+counts to 32 (rule 31), so that chains of a few operations reach the limit. The bound of closed cycles that it checks is the limit and four cycles, as the specification's bound of 36
 cycles is for a limit of 32, and the limit and one cycle with gets alone. Its candidate is only a successor that can
 be taken, so it makes no attempt that fails, and its last resumed head moves at a resume, where the station's moves
 at every attempt. It has no returned-word write in the cycle after a park, in which the design makes no attempt, so
@@ -554,10 +593,17 @@ whose failure beyond the retry limit is already a listed weakness, no atomics, a
 buckets. Neither model carries the key length, the hash, or more than five entries.
 
 The model keeps a parked flag on each parked successor and registers as the resume candidate only a parked successor
-that is loaded and, for a CAS, finds two free CAS registers. The RTL finds a parked successor from its head, a done
-entry with forward next, registers the first parked head after the head of the last attempt, and lets an attempt
-that finds the successor not loaded or a CAS short of registers fail and come again after a response has had its
-turn, with CAS table reads held back after a failed CAS attempt. The model does not check the failed attempt, the
-hold-back of CAS reads, or the register that sets the tail's has next and forward next in the cycle after a link.
-Those are covered by the bench cases of a CAS successor with the CAS registers full and of chains that meet waiting
-responses (test=forward).
+that is loaded. The RTL finds a parked successor from its head, a done entry with forward next, registers the first
+parked head after the head of the last attempt, and lets an attempt that finds the successor not loaded fail and come
+again after a response has had its turn. The model does not check the failed attempt, or the register that sets the
+tail's has next and forward next in the cycle after a link. Those are covered by the bench cases of a CAS successor
+with the CAS registers full and of chains that meet waiting responses (test=forward).
+
+A CAS successor after a miss is taken in the model only while two CAS registers are free, and it counts as holding
+one until its answer leaves C. The RTL takes it without a register, so the model wakes some that the RTL takes, with
+the same outcome. The check of the CAS order sees a CAS passed over once, beside two CAS registers. The bound on the
+wait for a register at the design's size, behind many older CAS, is covered by the issues run of the bench, CAS
+order case (test=issues). Under the rule of the previous freeze the model lets the failed attempt of a parked CAS
+short of registers, which sets the CAS wait flag, fall in any cycle in which C and S are empty and the port is not
+due. The RTL made it only at that CAS's turn in the round of attempts, so the model holds back CAS table reads in
+more cycles than that RTL did.

@@ -28,6 +28,7 @@ model: rumur-present
 	@$(MAKE) --no-print-directory one RUN="pipeline:TWO_CHAINS=true,INCREMENT=true,WAIT_BOUND=2:ready station entry starved"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true,PORT_OPENING=false:response port closed past its bound"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true,RESUME_ROUND_ROBIN=false:parked successor passed over twice"
+	@$(MAKE) --no-print-directory one RUN="pipeline:TWO_CHAINS=true,SHORT_REGISTERS=true,CAS_ORDER=false:later CAS claims a CAS register before a waiting CAS"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,HOT_KEY=true,CLOSED_LIMIT=1:still owed its resume"
 	@$(MAKE) --no-print-directory one RUN="pipeline:RESPONSE_STREAM=true,NO_RETURNED_WORD_WRITE=true:resumed successor takes a word that differs"
 	@$(MAKE) --no-print-directory one RUN="pipeline:NO_UNCHANGED_CAS_WRITE=true:resumed successor takes a word that differs"

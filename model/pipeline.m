@@ -57,6 +57,12 @@ const
   -- after CLOSED_LIMIT closed cycles in which a table request is outstanding or a resume candidate is registered
   PORT_OPENING: true;
 
+  -- false gives the rule of the previous freeze, in which a CAS successor short of CAS registers is parked, a resume
+  -- takes it once two are free, and an attempt that finds them short keeps the select from starting CAS table reads
+  -- until a CAS successor is taken; true wakes a CAS successor that C does not take, so that it reads the table,
+  -- and C takes none while a CAS in its read phase is ready and loaded
+  CAS_ORDER: true;
+
   -- 32 in the design; here the smallest limit at which every run makes the owed resume before the port is due
   -- again, as the design's limit does, so that short chains reach it
   CLOSED_LIMIT: 2;
@@ -222,6 +228,7 @@ var
   resume_owed: boolean;
   closed_run: ClosedRun;
   last_resumed: Entry;
+  cas_wait: boolean;
   passed: array [Entry] of array [Entry] of boolean;
   table: array [Key] of Value;
   reference: array [Key] of Value;
@@ -352,7 +359,15 @@ end;
 -- a parked successor that may be the resume candidate, from the flops at the start of the cycle
 function eligible(r: EntryRecord; loaded: boolean; held: Holders): boolean;
 begin
-  return r.state = WAITING & r.parked & loaded & !(r.operation.opcode = CAS & CAS_REGISTERS - held < 2);
+  return r.state = WAITING & r.parked & loaded
+         & !(!CAS_ORDER & r.operation.opcode = CAS & CAS_REGISTERS - held < 2);
+end;
+
+-- a CAS that waits for a CAS register: ready in its read phase and loaded, or parked as a successor
+function waits_register(r: EntryRecord; loaded: boolean): boolean;
+begin
+  return r.operation.opcode = CAS
+         & ((r.state = READY & r.phase = 0 & loaded) | (r.state = WAITING & r.parked));
 end;
 
 -- a completed entry stays done while a forwarded get still reads its slot
@@ -479,6 +494,7 @@ begin
   resume_owed := false;
   closed_run := 0;
   last_resumed := ENTRIES - 1;
+  cas_wait := false;
   for s: Entry do
     for h: Entry do
       passed[s][h] := false;
@@ -492,8 +508,10 @@ begin
 end;
 
 -- one clock cycle: an optional west arrival and an optional new south response from the engine
+-- attempt 1 stands for a failed resume attempt of a parked CAS short of CAS registers under the rule of the
+-- previous freeze, which may fall in any cycle in which C and the skid entry are empty and the port is not due
 ruleset arrive: boolean; opcode: Opcode; key: Key; fails: boolean;
-        respond: boolean; tag: Entry; failed: boolean do
+        respond: boolean; tag: Entry; failed: boolean; attempt: 0..(CAS_ORDER ? 0 : 1) do
 rule "cycle"
   (arrive | (opcode = GET & key = 0 & !fails))
   & (arrive -> (arrived < OPERATIONS & allowed(opcode, key)))
@@ -522,6 +540,14 @@ var
   outstanding: boolean;
   count_before: Closed;
   eligible_before: array [Entry] of boolean;
+  waiting_before: array [Entry] of boolean;
+  claims: array [Entry] of boolean;
+  older_before: array [Entry] of array [Entry] of boolean;
+  read_waiting: boolean;
+  wait_before: boolean;
+  short_woken: boolean;
+  cas_taken: boolean;
+  waiting_woken: boolean;
   incoming: Capture;
   handed: Capture;
   completing: array [Entry] of boolean;
@@ -617,12 +643,27 @@ begin
   p6_meets_c := false;
   woken_other := false;
   error_forward := false;
+  short_woken := false;
+  cas_taken := false;
+  waiting_woken := false;
+  wait_before := cas_wait;
+  older_before := older;
   for i: Entry do
     completing[i] := false;
+    claims[i] := false;
     slot_written[i] := false;
     loaded[i] := !(p5.valid & p5.decision != FORWARDED & p5.entry = i & !p5.written);
     if holds_register(i, before[i], c, skid_before) then
       held := held + 1;
+    end;
+  end;
+
+  -- CAS operations that wait for a CAS register, from the flops at the start of the cycle
+  read_waiting := false;
+  for i: Entry do
+    waiting_before[i] := before[i].state != FREE & waits_register(before[i], loaded[i]);
+    if waiting_before[i] & before[i].state = READY then
+      read_waiting := true;
     end;
   end;
 
@@ -641,7 +682,7 @@ begin
   if registered & !ready_before & !c.valid & !skid_before.valid & !due then
     resumed := candidate_entry;
     assert before[resumed].state = WAITING & before[resumed].parked "resume of an entry that is not parked";
-    if !(before[resumed].operation.opcode = CAS & CAS_REGISTERS - held < 2) then
+    if CAS_ORDER | !(before[resumed].operation.opcode = CAS & CAS_REGISTERS - held < 2) then
       resume := true;
     end;
   end;
@@ -834,10 +875,10 @@ begin
   candidate := false;
   for i: Entry do
     if before[i].state = READY & loaded[i]
-       & !(before[i].operation.opcode = CAS & before[i].phase = 0 & held = CAS_REGISTERS) then
+       & !(before[i].operation.opcode = CAS & before[i].phase = 0 & (held = CAS_REGISTERS | wait_before)) then
       if !exists j: Entry do
            j != i & before[j].state = READY & loaded[j] & older[j][i]
-           & !(before[j].operation.opcode = CAS & before[j].phase = 0 & held = CAS_REGISTERS)
+           & !(before[j].operation.opcode = CAS & before[j].phase = 0 & (held = CAS_REGISTERS | wait_before))
          endexists then
         candidate := true;
         chosen := i;
@@ -893,6 +934,9 @@ begin
 
   if granted then
     e := chosen;
+    if before[e].operation.opcode = CAS & before[e].phase = 0 then
+      claims[e] := true;
+    end;
     send(e, needs_value, slot[e]);
     south_port := true;
   end;
@@ -1176,8 +1220,16 @@ begin
     assert !station[successor].parked "parked successor at a hand-over";
     o := station[successor].operation;
     take := !ready_before & !refused & !due & !owed & loaded[successor]
-            & (o.opcode = CAS -> CAS_REGISTERS - held >= 2);
-    park := !take & w.present;
+            & (o.opcode = CAS -> CAS_REGISTERS - held >= 2 & !(CAS_ORDER & w.present & read_waiting));
+    park := !take & w.present & !(CAS_ORDER & o.opcode = CAS);
+    if take & o.opcode = CAS then
+      cas_taken := true;
+      claims[successor] := w.present;
+    end;
+    short_woken := !take & !park & w.present & o.opcode = CAS & CAS_REGISTERS - held < 2
+                   & !ready_before & !refused & !due & !owed & loaded[successor];
+    waiting_woken := !take & !park & w.present & o.opcode = CAS & CAS_REGISTERS - held >= 2 & read_waiting
+                     & !ready_before & !refused & !due & !owed & loaded[successor];
 
     -- paths of the hand-over; those that need two chains hold trivially with one
     cover "a get successor takes a word" take & o.opcode = GET & w.present;
@@ -1194,9 +1246,10 @@ begin
     cover "a successor not loaded at the hand-over is parked"
       RESPONSE_STREAM | (INCREMENT & SHARED_BUCKET) | (park & !loaded[successor]);
     cover "a successor at a hand-over after a refused response is parked" SHARED_BUCKET | HOT_KEY | (park & refused);
-    cover "a CAS successor short of CAS registers is parked"
-      RESPONSE_STREAM | INCREMENT | (!SHORT_REGISTERS & SHARED_BUCKET)
-      | (park & o.opcode = CAS & CAS_REGISTERS - held < 2 & !refused & loaded[successor]);
+    cover "a CAS successor short of CAS registers is woken and reads the table"
+      !CAS_ORDER | RESPONSE_STREAM | INCREMENT | (!SHORT_REGISTERS & SHARED_BUCKET) | short_woken;
+    cover "a CAS successor is woken while a CAS in its read phase waits"
+      !CAS_ORDER | RESPONSE_STREAM | INCREMENT | SHARED_BUCKET | waiting_woken;
     cover "the successor of a head that missed is woken at a failed hand-over"
       SHARED_BUCKET | RESPONSE_STREAM | (!take & !w.present);
     cover "a successor is parked while the port is due to open" !PORT_OPENING | SHARED_BUCKET | INCREMENT | (park & due);
@@ -1284,6 +1337,10 @@ begin
     resumed_atomic := atomic(o.opcode);
     resumed_behind_get := before[resumed_head].operation.opcode = GET;
     resumed_behind_cas := before[resumed_head].operation.opcode = CAS & before[resumed_head].phase = 0;
+    if o.opcode = CAS then
+      cas_taken := true;
+      claims[resumed] := true;
+    end;
     station[resumed].parked := false;
     station[resumed].state := COMPUTE;
     station[resumed_head].forward_next := false;
@@ -1300,6 +1357,27 @@ begin
       handed.taken := true;
     else
       handed.content := SUCCESSOR;
+    end;
+  end;
+
+  -- the hold-back of CAS table reads under the rule of the previous freeze
+  if !CAS_ORDER then
+    if cas_taken then
+      cas_wait := false;
+    elsif attempt = 1 & !resume & !c.valid & !skid_before.valid & !due
+          & exists i: Entry do
+            before[i].state = WAITING & before[i].parked & loaded[i] & before[i].operation.opcode = CAS
+            & CAS_REGISTERS - held < 2
+          endexists then
+      cas_wait := true;
+    end;
+  end;
+
+  -- no CAS accepted after a CAS that waits for a CAS register claims one before it
+  for x: Entry do
+    if claims[x] then
+      assert !exists i: Entry do waiting_before[i] & older_before[i][x] & !claims[i] endexists
+        "later CAS claims a CAS register before a waiting CAS";
     end;
   end;
 
@@ -1361,7 +1439,8 @@ begin
   cover "P6 and C offer answers in the same cycle" RESPONSE_STREAM | p6_meets_c;
   cover "a write of C holds a value beat in P5" RESPONSE_STREAM | p5_held;
   cover "a parked get successor is resumed" (INCREMENT & SHARED_BUCKET) | resumed_get;
-  cover "a parked atomic successor is resumed" RESPONSE_STREAM | (INCREMENT & SHARED_BUCKET) | resumed_atomic;
+  cover "a parked atomic successor is resumed"
+    RESPONSE_STREAM | (INCREMENT & SHARED_BUCKET) | (CAS_ORDER & !INCREMENT) | resumed_atomic;
   cover "a successor is resumed behind a get" SHARED_BUCKET | resumed_behind_get;
   cover "a successor is resumed behind a CAS that did not swap" RESPONSE_STREAM | INCREMENT | resumed_behind_cas;
   cover "a response overtakes a registered resume candidate" SHARED_BUCKET | (registered & transfer & !resume);
