@@ -214,13 +214,19 @@ repair_timing_helper -setup
 # each gate ahead of its registers by the depth of its own branch. A gate whose enable still misses by less than
 # GATE_SKEW_MARGIN ps gets one buffer on its clock input for each 15 ps, up to GATE_SKEW_BUFFERS, which moves its
 # registers as well. Paths out of those registers keep over 40 ps (runs/forwarding_closure.rst), and hold repair
-# follows.
+# follows. Only the gates of the ingress stages and the bucket images are behind the advance. The gates of the response
+# path's skid and capture registers and of the south request register take 512 and more data bits that come from
+# pins and macros with little hold to spare, so a late clock there cost about 900 hold buffers (run 71), and they are
+# left to setup repair.
 set gate_margin $::env(GATE_SKEW_MARGIN)
 set gate_buffers $::env(GATE_SKEW_BUFFERS)
 set skew_master BUFx2_ASAP7_75t_L
 set skewed 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match u_ingress.* [$inst getName]] && ![string match u_bucket.* [$inst getName]]} {
     continue
   }
   set slack [get_property [get_pins "[$inst getName]/ENA"] slack_max]

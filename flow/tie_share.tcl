@@ -1,6 +1,7 @@
 # The floorplan gives every constant input its own tie cell, so the write masks and read enables of the 14 macros took
 # one tie cell a pin (837 cells). The constant inputs of one macro that take the same value share one tie cell here;
-# they are static nets, which no timing or slew check reads.
+# they are static nets, which no timing or slew check reads. The sharing holds through placement only: the resize
+# step and the setup repairs give each input its own tie cell again, so the final layout keeps 923 tie cells.
 set block [ord::get_db_block]
 set removed 0
 set macros {}
