@@ -333,7 +333,7 @@ whose predecessor is the head. C takes it when all of the following hold.
   the station. C claims one register for the CAS, and the select can still claim another in the same cycle.
 
 A get, incr or decr successor that is not taken is parked when the head leaves a word. A CAS successor that is not
-taken, and every successor after a miss, is woken. A woken successor can be selected in the next cycle and goes to
+taken, and any successor that is not taken after a miss, is woken. A woken successor can be selected in the next cycle and goes to
 the engine as any woken successor does, so a woken CAS reads the table. Each condition above fails only under
 contention for a resource (the response port, the pipeline holding a value beat, or the CAS registers), so without
 contention every same-key successor is taken in the cycle after its head completes. A head that completes in C (a
@@ -741,8 +741,8 @@ Flop counts at 64 entries, from the register record of a first synthesis of the 
 The successor forward, the parking of successors and the response port's count came later and are not in the
 table. They add per entry the forward next and takes forward flags, and the resume candidate register, the head
 last attempted, the early lane read flag, the returned-word write flag, the resume turn flag, and the closed-cycle
-count with its due and owed flags. Synthesis of the RTL of the fourth freeze at 56
-entries gives 12,192 registers and 55,587 cells (run 67).
+count with its due and owed flags. Synthesis of the RTL of the fifth freeze at 56
+entries gives 12,191 registers and 55,591 cells (run 71).
 
 ==========  ======  ==================================================================================================
 Unit        Flops   Main contents
