@@ -60,9 +60,9 @@ brought the final layout of run 51 to 54.9% (runs/release_1_1_closure.rst).
 
 The fifth freeze, with the CAS register order, kept the outline too. Its first layout ended at 55.3%, with 1,906
 hold buffers after the tree, about 900 of them in front of the response path's capture and skid registers, whose
-gates the late-gate step had clocked later. With the late gates kept to the ingress and the bucket images, and the
-repair after the tree at high effort and giving back spare slack, the final layout of run 84 ended at 54.9%
-(runs/release_1_3.rst).
+gates the late-gate step had clocked later. With the late gates kept to the ingress and the bucket images, the
+repair after the tree at high effort and giving back spare slack, and a late-gate margin of 40 ps, the final layout
+of run 89 ended at 54.9% (runs/release_1_3.rst).
 
 Macro row
 ---------
@@ -195,9 +195,10 @@ paths are closed by sizing, and only the gates whose enables still miss are cloc
 
 - repair after the tree may spend up to 20% of cell area on 1% of period, against the router's default of 1.2%, and
   gives slack beyond its target back for area;
-- after that repair, a gate of the ingress stages or the bucket images whose enable is still below 25 ps of slack
+- after that repair, a gate of the ingress stages or the bucket images whose enable is still below 40 ps of slack
   gets one BUFx2 on its clock input for each 15 ps short, up to three, and the paths out of its registers keep over
-  40 ps (runs/forwarding_closure.rst). The gates of the response path's skid and capture registers and of the south
+  40 ps (runs/forwarding_closure.rst). The margin covers the kit update too, whose ECO delays a gate's clock only
+  by new sizes of these buffers. The gates of the response path's skid and capture registers and of the south
   request register are left to sizing, because their wide registers take data from the pins and macros with little
   hold to spare (runs/release_1_3.rst);
 - hold is repaired after the tree toward 5 ps beyond the constraints in both modes, padding only the ends below that

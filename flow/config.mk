@@ -83,7 +83,9 @@ endif
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -sink_clustering_size 32
 export MACRO_CLOCK_ADVANCE = 60
-export GATE_SKEW_MARGIN = 25
+# A late gate's margin covers the kit update as well: the ECO delays a gate's clock only by sizing the buffers that
+# this step put there, and a gate that took none at 25 ps kept the ECO of run 87 at -9.6 ps (runs/release_1_3.rst).
+export GATE_SKEW_MARGIN = 40
 export GATE_SKEW_BUFFERS = 3
 
 # Port budgets follow the tree, so the constraints are read again after it (under a name of their own, since the

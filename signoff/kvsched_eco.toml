@@ -43,46 +43,7 @@ rcx = "$kit/rcx.rules"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["clkbuf_0__013090_", "clkbuf_0__013094_", "clkbuf_0__013098_", "clkbuf_0__013107_", "clkbuf_0__013121_",
-  "clkbuf_0__013122_", "clkbuf_0__013124_", "clkbuf_0__013125_", "clkbuf_0__013127_", "clkbuf_0__013137_",
-  "clkbuf_0__013138_", "clkbuf_0__013139_", "clkbuf_0__013140_", "clkbuf_0__013141_", "clkbuf_0__013142_",
-  "clkbuf_0__013143_", "clkbuf_0__013144_", "clkbuf_2_0__f__013090_", "clkbuf_2_0__f__013137_",
-  "clkbuf_2_1__f__013090_", "clkbuf_2_1__f__013137_", "clkbuf_2_2__f__013090_", "clkbuf_2_2__f__013137_",
-  "clkbuf_2_3__f__013090_", "clkbuf_2_3__f__013137_", "clkbuf_leaf_0__013090_", "clkbuf_leaf_0__013094_",
-  "clkbuf_leaf_0__013098_", "clkbuf_leaf_0__013107_", "clkbuf_leaf_0__013121_", "clkbuf_leaf_0__013122_",
-  "clkbuf_leaf_0__013124_", "clkbuf_leaf_0__013125_", "clkbuf_leaf_0__013127_", "clkbuf_leaf_0__013133_",
-  "clkbuf_leaf_0__013134_", "clkbuf_leaf_0__013135_", "clkbuf_leaf_0__013136_", "clkbuf_leaf_0__013137_",
-  "clkbuf_leaf_0__013138_", "clkbuf_leaf_0__013139_", "clkbuf_leaf_0__013140_", "clkbuf_leaf_0__013141_",
-  "clkbuf_leaf_0__013142_", "clkbuf_leaf_0__013143_", "clkbuf_leaf_0__013144_", "clkbuf_leaf_1__013090_",
-  "clkbuf_leaf_1__013094_", "clkbuf_leaf_1__013098_", "clkbuf_leaf_1__013107_", "clkbuf_leaf_1__013121_",
-  "clkbuf_leaf_1__013122_", "clkbuf_leaf_1__013124_", "clkbuf_leaf_1__013125_", "clkbuf_leaf_1__013127_",
-  "clkbuf_leaf_1__013133_", "clkbuf_leaf_1__013134_", "clkbuf_leaf_1__013135_", "clkbuf_leaf_1__013136_",
-  "clkbuf_leaf_1__013137_", "clkbuf_leaf_1__013138_", "clkbuf_leaf_1__013139_", "clkbuf_leaf_1__013140_",
-  "clkbuf_leaf_1__013141_", "clkbuf_leaf_1__013142_", "clkbuf_leaf_1__013143_", "clkbuf_leaf_1__013144_",
-  "clkbuf_leaf_2__013090_", "clkbuf_leaf_2__013094_", "clkbuf_leaf_2__013098_", "clkbuf_leaf_2__013107_",
-  "clkbuf_leaf_2__013121_", "clkbuf_leaf_2__013122_", "clkbuf_leaf_2__013137_", "clkbuf_leaf_2__013138_",
-  "clkbuf_leaf_2__013139_", "clkbuf_leaf_2__013140_", "clkbuf_leaf_2__013141_", "clkbuf_leaf_2__013142_",
-  "clkbuf_leaf_2__013143_", "clkbuf_leaf_2__013144_", "clkbuf_leaf_3__013090_", "clkbuf_leaf_3__013094_",
-  "clkbuf_leaf_3__013098_", "clkbuf_leaf_3__013107_", "clkbuf_leaf_3__013121_", "clkbuf_leaf_3__013122_",
-  "clkbuf_leaf_3__013137_", "clkbuf_leaf_3__013138_", "clkbuf_leaf_3__013139_", "clkbuf_leaf_4__013090_",
-  "clkbuf_leaf_4__013121_", "clkbuf_leaf_4__013122_", "clkbuf_leaf_4__013137_", "clkbuf_leaf_4__013138_",
-  "clkbuf_leaf_5__013090_", "clkbuf_leaf_5__013121_", "clkbuf_leaf_5__013122_", "clkbuf_leaf_5__013137_",
-  "clkbuf_leaf_5__013138_", "clkbuf_leaf_6__013090_", "clkbuf_leaf_6__013138_", "clkbuf_leaf_7__013090_",
-  "clkbuf_leaf_8__013090_", "clkbuf_leaf_9__013090_", "clkbuf_leaf_10__013090_", "clkbuf_leaf_11__013090_",
-  "clkbuf_leaf_101_clk_core", "clkbuf_leaf_123_clk_core", "clkbuf_leaf_140_clk_core", "gate_skew20425",
-  "gate_skew20428", "gate_skew20430", "gate_skew20431", "gate_skew20434", "gate_skew20437", "gate_skew20440",
-  "gate_skew20442", "gate_skew20443", "gate_skew20446", "gate_skew20449", "gate_skew20569", "gate_skew20572",
-  "u_bucket.u_advance_gate.u_cell", 'u_ingress.g_beat_slice\[0\].u_gate.u_cell',
-  'u_ingress.g_beat_slice\[1\].u_gate.u_cell', 'u_ingress.g_beat_slice\[2\].u_gate.u_cell',
-  'u_ingress.g_beat_slice\[3\].u_gate.u_cell', 'u_ingress.g_beat_slice\[4\].u_gate.u_cell',
-  'u_ingress.g_beat_slice\[5\].u_gate.u_cell', 'u_ingress.g_beat_slice\[6\].u_gate.u_cell',
-  'u_ingress.g_beat_slice\[7\].u_gate.u_cell', 'u_ingress.g_p1_slice\[0\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[2\].u_gate.u_cell', 'u_ingress.g_p1_slice\[3\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[4\].u_gate.u_cell', 'u_ingress.g_p1_slice\[5\].u_gate.u_cell',
-  'u_ingress.g_p1_slice\[6\].u_gate.u_cell', 'u_ingress.g_p1_slice\[7\].u_gate.u_cell',
-  'u_ingress.g_stage\[3\].g_slice\[3\].u_data_gate.u_cell', 'u_ingress.g_stage\[4\].g_slice\[3\].u_data_gate.u_cell',
-  'u_ingress.g_stage\[5\].g_slice\[3\].u_data_gate.u_cell', "u_ingress.u_middle_gate.u_cell",
-  "u_ingress.u_p1_gate.u_cell"]
+except = []
 reason = "new size or flavour from the ECO, for the enables of the late clock gates and the late ends of the response paths; same nets and places"
 
 [[mode]]
