@@ -720,6 +720,9 @@ Known weaknesses
 - A same-key successor that C cannot take at its head's hand-over reads the table when its head missed or when it
   is a CAS. Its outcome is the same, and the chain goes on from its answer. A CAS successor that reads the table
   takes a second round trip and holds a CAS register through both.
+- The hand-over's test for a waiting CAS reads the status flops, so it counts only CAS entries that are ready. In the
+  cycle in which a CAS is woken, C can still take a CAS successor accepted after it, and in the cycle in which the
+  waiting CAS is picked, C wakes a CAS successor that two free registers would have let it take.
 - A parked successor is taken later than the cycle after its head completes, which the contention that parked it
   allows: its head is attempted within 56 attempts and 2,800 cycles of its parking, not counting east backpressure.
 - The successor of an incr or decr head is taken one cycle late when the value read port was busy in the transfer
