@@ -15,12 +15,13 @@ lappend unlocked_options -skip_cell_moves
 # leaves router violations, so that the route moves no end by the few picoseconds that a round of flow/eco.tcl
 # moves them. -all_gains keeps rounds of small gains and shortens late nets that go round; -more_rounds gives the
 # rounds that close a narrow miss. keep_logic is lifted for this call alone, since it also holds pins in place;
-# -skip_remap still rebuilds no logic, and no gate is cloned and no buffer removed. The margin of 3 ps is about
-# what the budget reference moves when a round shifts the mean clock arrival (runs/eco_release_1_1.rst).
+# -skip_remap still rebuilds no logic, and no gate is cloned and no buffer removed. The margin of 12 ps covers what
+# sign-off reads below the ECO's own timing: 7.8 ps at the enable of u_ingress.u_p1_gate in run 90, where the ECO
+# stopped at +7.5 ps and sign-off read -0.3 ps.
 proc eco_routed_repair {rules routing_options} {
   set options {-skip_gate_cloning -skip_buffer_removal -skip_remap -skip_placing_again}
   set_opt_config -keep_logic 0
-  repair_routed_timing -setup_margin 3 -hold_margin 0 -all_gains -more_rounds -repair_args $options \
+  repair_routed_timing -setup_margin 12 -hold_margin 0 -all_gains -more_rounds -repair_args $options \
     -hold_args [list -hold_missed_only {*}$options] -extract_args [list -ext_model_file $rules] -route_args $routing_options
   set_opt_config -keep_logic 1
 }
