@@ -799,3 +799,99 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - not run
      - 216.00 x 108.00
      - release_1_2.rst
+   * - 71
+     - adf4f55 (the fifth freeze), the committed flow of release 1.2
+     - 56
+     - final layout; floorplan check FAIL at 55.3%
+     - 55,591 synthesized, 66,858 final
+     - +15.9 own
+     - 0.0
+     - 5.1 ps own
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 72 to 78
+     - run 71 with one change each to the repair after the tree, the late gates or the tie cells, and run 71 again
+     - 56
+     - final layout; 12,911 to 12,949 um2, none inside the floorplan band
+     - 55,591 synthesized
+     - -174.6 to +16.2 own
+     - as run 71
+     - 4.9 to 5.1 ps own
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 79 to 85
+     - late gates of the ingress and the bucket images alone (3bc19f5), with changes to the repair after the tree
+     - 56
+     - final layout; run 84, at high effort and giving back spare slack (2c46c4e), 12,814 um2, 54.9%
+     - 55,591 synthesized
+     - +14.3 to +25.2 own
+     - 0.0
+     - 4.8 to 5.0 ps own
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 86
+     - 2c46c4e and 3bc19f5, main build
+     - 56
+     - final layout, as run 84
+     - 55,591 synthesized
+     - +25.2 own
+     - 0.0
+     - 5.0 ps own
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 87 and 88
+     - ECO of the kit update on run 84's layout; run 88 with the ECO's repair at high effort
+     - 56
+     - ECO, six rounds and the routed repair, not closed; run 88 stopped after five rounds
+     - not counted
+     - -9.6 own
+     - -0.01 own
+     - 1.9 ps own
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 89
+     - eeaf98b (late-gate margin 40 ps), build of its own; frozen layout and ECO
+     - 56
+     - frozen layout 12,809 um2, 54.9%; ECO closed in two rounds
+     - 55,591 synthesized, 65,113 frozen, 66,027 ECO
+     - +26.5 frozen, +7.5 ECO own
+     - 0.0
+     - 4.9 and 5.4 ps own
+     - 0 router violations
+     - not run
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 90
+     - eeaf98b, clean clone, make signoff --record
+     - 56
+     - both layouts and their views; kvsched SIGNOFF PASS, kvsched_eco SIGNOFF FAIL (setup -0.3 ps); every own check passed
+     - 55,591 synthesized, 65,113 frozen, 66,027 ECO
+     - +35.7 frozen, -0.3 ECO at sign-off
+     - 0.0
+     - 4.0 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 91
+     - aba5d42 (routed repair margin 12 ps), run 90's build, make signoff-eco --record
+     - 56
+     - ECO and its views; kvsched_eco SIGNOFF PASS; every own check of the ECO passed
+     - 66,027 ECO
+     - +4.2 at sign-off
+     - 0.0
+     - 4.6 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - release_1_3.rst
