@@ -7,11 +7,9 @@ and their behaviour are defined in the kvsched interface manual.
 
 The block comes in two layouts with the same outline, pins and macros. A chip built on the installed kit takes the
 frozen layout, which make builds from the frozen RTL. A chip built on the updated kit of the kit update manual must
-take the ECO layout, because the frozen layout holds cells that the update bans. In run 67 the sign-off command passed
-the frozen layout, and in run 69 the ECO layout. The ECO figures in these notes have not been renewed from run 69:
-they are those of release 1.1's ECO layout (run 59, of RTL 140ecd1), which lacks release 1.2's changes to the
-response path, and are not true of release 1.2's ECO (runs/release_1_2.rst gives run 69's sign-off figures). The
-last section gives the sign-off figures of both.
+take the ECO layout, because the frozen layout holds cells that the update bans. In run 90 the sign-off command
+passed the frozen layout, and in run 91 the ECO layout built from it. Every figure in these notes comes from those
+two runs, and the last section gives the sign-off figures of both.
 
 Neighbours and pins
 -------------------
@@ -71,32 +69,30 @@ of the 660 ps or 540 ps than a register input. The Liberty timing models of the 
 input.
 
 The block's own clock report gives the clock's arrival at the registers after the clk_core pin, the spread of that
-arrival (skew) and the advance of the macros' clock over the registers' mean. The frozen columns are those of the
-layout that run 67 signed off, and the ECO columns those of release 1.1's ECO layout in run 59, from the same report
-run on its final database and SPEF.
+arrival (skew) and the advance of the macros' clock over the registers' mean. The frozen columns are those of
+run 90 and the ECO columns those of run 91, each from the report run on the layout's final database and SPEF.
 
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-Clock (run 67, ECO run 59)         Frozen SS   Frozen TT   Frozen FF   ECO 1.1 SS  ECO 1.1 TT  ECO 1.1 FF
+Clock (run 90, ECO run 91)         Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-registers, mean arrival            243.2 ps    179.2 ps    143.2 ps    244.1 ps    179.0 ps    142.4 ps
-registers, skew                    79.9 ps     55.2 ps     43.6 ps     86.5 ps     68.5 ps     59.1 ps
-registers without a gate, skew     20.8 ps     14.2 ps     11.9 ps     34.5 ps     23.3 ps     17.9 ps
-macros, mean arrival               132.7 ps    98.4 ps     79.4 ps     136.2 ps    100.9 ps    81.2 ps
-advance of the macros              110.5 ps    80.9 ps     63.8 ps     107.9 ps    78.1 ps     61.2 ps
+registers, mean arrival            238.5 ps    174.4 ps    137.9 ps    239.9 ps    175.4 ps    138.6 ps
+registers, skew                    81.7 ps     58.6 ps     48.1 ps     82.7 ps     58.3 ps     48.2 ps
+registers without a gate, skew     15.1 ps     12.9 ps     14.1 ps     15.5 ps     13.3 ps     14.5 ps
+macros, mean arrival               138.2 ps    102.0 ps    81.6 ps     138.2 ps    102.0 ps    81.6 ps
+advance of the macros              100.3 ps    72.4 ps     56.3 ps     101.7 ps    73.3 ps     57.0 ps
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-Most of the skew is planned. The clock gates whose enables are late are clocked later by up to three buffers, so
-the registers behind them take the clock after the rest. On the frozen layout sign-off reads a skew of 50.5 ps at
-SS among the 7,528 port registers of mode func, against the limit of 62.5 ps, and 54.0 ps among the 12,192 port
-registers of mode shift, against its limit of 500 ps.
+Most of the skew is planned. The clock gates of the ingress stages and the bucket images whose enables are late
+are clocked later by up to three buffers, so the registers behind them take the clock after the rest. On the frozen
+layout sign-off reads a skew of 57.5 ps at SS among the 7,529 port registers of mode func, against the limit of
+62.5 ps, and 57.5 ps among the 12,191 port registers of mode shift, against its limit of 500 ps.
 
-Release 1.1's ECO layout keeps the cells, places and sinks of the clock tree of its frozen layout and changes the
-master of 292 of its cells. The 51 clock gates whose enables miss take their SLVT twins (ICGx2_ASAP7_75t_SL) and
-faster buffers in their own trees, and the clock drivers of the leaves and the delay buffers before them are resized
-to give late ends a later edge, within a bound on the skew of the port registers. Against release 1.1's frozen
-layout, the ECO's mean arrival at the registers is at most 2.2 ps later and that of the macros moves by 0.1 ps, but
-its skew is up to 18.2 ps larger, and up to 20.1 ps larger among the registers without a gate. Sign-off reads a
-skew of 56.1 ps at SS at that ECO's port registers, against the limit of 62.5 ps.
+The ECO layout keeps the clock tree of the frozen layout as it is, with the masters, places and sinks of its 682
+buffers and 59 clock gates, because the ECO met setup and hold without a new size or flavour of any clock cell.
+Under the derived extraction rules its mean arrival at the registers is at most 1.4 ps later than on the frozen
+layout, that of the macros is unchanged, and its skew is at most 1.0 ps larger, and at most 0.4 ps larger among the
+registers without a gate. Sign-off reads a skew of 57.6 ps at SS at the ECO's port registers in mode func, against
+the limit of 62.5 ps.
 
 Reset
 -----
@@ -122,19 +118,18 @@ The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 a
 only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
 grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
 less the block's measured drop, which sign-off reports with the workload's power, at 2 mW for each macro, fed over
-the block's 60 pin shapes of each rail. The last section gives the drop and power of the frozen layout in run 67 and
-of release 1.1's ECO layout in run 59. The sign-off's grid check passed on both.
+the block's 60 pin shapes of each rail. The last section gives the drop and power of the frozen layout in run 90
+and of the ECO layout in run 91. The sign-off's grid check passed on both.
 
 Scan
 ----
 
 Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i]. In the
-frozen layout of run 67 every chain holds 762 flip-flops, 12,192 in all. The chains are ordered by clock leaf, the
-registers of one leaf together. Every scan flip-flop inverts, so the value at scan_out[i] is the bit shifted in as
-many cycles earlier as the chain holds flip-flops, inverted when a chain's length is odd. Every chain of the frozen
-layout therefore passes the data uninverted. Release 1.1's ECO layout has the chains of its own frozen layout: chains
-5, 10 and 15 hold 762 flip-flops and pass the data uninverted, and the other thirteen hold 761 and invert it, 12,179
-in all. scripts/scan_shift.py writes each chain's length and inversion from the final netlist
+frozen layout of run 90 chain 0 holds 761 flip-flops and each of the other fifteen 762, 12,191 in all. The chains are
+ordered by clock leaf, the registers of one leaf together. Every scan flip-flop inverts, so the value at scan_out[i]
+is the bit shifted in as many cycles earlier as the chain holds flip-flops, inverted when a chain's length is odd.
+Chain 0 therefore inverts the data, and the other fifteen pass it uninverted. The ECO layout of run 91 has the same
+chains, cell for cell. scripts/scan_shift.py writes each chain's length and inversion from the final netlist
 (build/owncheck/base/scan/chains.txt). make views writes the chains for a test tool as an IEEE 1450 STIL file
 (kvsched.stil in build/views, and in build/views_eco for the ECO layout), with every flip-flop in shift order, the
 inversions, and the shift cycle with its test setup.
@@ -160,47 +155,45 @@ timing models. Five points concern the chip:
   west_data[543:532]) reach no register and have no check.
 - Both layouts meet hold on scan_en at the boundary with a zero input delay and an ideal driver, so a chip that
   meets the specification's minimum input delay of 0 on scan_en owes nothing more on it with either layout. The
-  frozen shift models of run 67 carry a hold check on scan_en of 170.8, 124.4 and 96.5 ps at SS, TT and FF from
-  the clock edge at the pin, and release 1.1's ECO shift models carry checks of 141.2, 108.7 and 86.5 ps. At that
-  input delay the frozen layout's shift sessions read a hold slack on scan_en of 17.05 ps at SS and 10.9 ps at TT.
-  At FF it was not read and is at least the session's worst hold, 5.2 ps. On release 1.1's ECO layout it was not
-  read at any corner and is at least the sessions' worst hold, 18.5, 9.2 and 2.2 ps. Sign-off, with a BUFx4
-  driving scan_en, read 29.4, 20.0 and 17.4 ps on the frozen layout and 51.8, 32.6 and 24.8 ps on release 1.1's
-  ECO layout.
+  frozen shift models of run 90 carry a hold check on scan_en of 149.6, 111.7 and 90.7 ps at SS, TT and FF from
+  the clock edge at the pin, and the ECO shift models of run 91 carry checks of 150.0, 111.9 and 90.8 ps. At that
+  input delay the shift sessions did not read the hold slack on scan_en, which is at least their worst hold, 20.0,
+  11.8 and 5.2 ps on the frozen layout and 20.4, 11.8 and 5.4 ps on the ECO layout. Sign-off, with a BUFx4
+  driving scan_en, read 59.2, 36.4 and 25.1 ps on the frozen layout and 61.4, 37.7 and 25.7 ps on the ECO layout.
 
 Sign-off results
 ----------------
 
-The frozen layout of run 67 and release 1.1's ECO layout of run 59 were judged by the sign-off command at the same
-limits, with extracted parasitics and 5% OCV, the ECO under the derived technology LEF and extraction rules. The
-slack is the worst of each mode and corner.
+The frozen layout of run 90 and the ECO layout of run 91 were judged by the sign-off command at the same limits, with
+extracted parasitics and 5% OCV, the ECO under the derived technology LEF and extraction rules. The slack is the
+worst of each mode and corner.
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-Slack (run 67, ECO run 59)  Frozen SS   Frozen TT   Frozen FF   ECO 1.1 SS  ECO 1.1 TT  ECO 1.1 FF
+Slack (run 90, ECO run 91)  Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-setup, mode func            10.2 ps     145.5 ps    212.7 ps    0.9 ps      136.3 ps    207.1 ps
-setup, mode shift           8352.1 ps   8665.2 ps   8809.1 ps   8750.9 ps   8886.3 ps   8957.1 ps
-hold, mode func             16.7 ps     10.5 ps     3.5 ps      16.6 ps     8.3 ps      1.3 ps
-hold, mode shift            16.7 ps     10.5 ps     3.5 ps      16.6 ps     8.3 ps      1.3 ps
+setup, mode func            35.7 ps     169.9 ps    236.0 ps    4.2 ps      144.8 ps    213.8 ps
+setup, mode shift           8460.9 ps   8723.8 ps   8854.8 ps   8448.4 ps   8716.3 ps   8849.6 ps
+hold, mode func             18.9 ps     11.2 ps     4.0 ps      20.4 ps     11.5 ps     4.6 ps
+hold, mode shift            18.9 ps     11.2 ps     4.0 ps      20.4 ps     11.5 ps     4.6 ps
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The frozen layout passes every check that applies and is signed off (SIGNOFF PASS, 28 passed). Its worst setup slack
-is 10.2 ps in mode func at SS, at the gate enable of u_ingress.g_beat_slice[7] on the response fast path from
-south_rsp_data[1], and its worst hold slack is 3.5 ps at FF. The block's own checks passed on it.
+is 35.7 ps in mode func at SS, at u_csr.counted[6] on the path from south_rsp_data[1], and its worst hold slack is
+4.0 ps at FF. The block's own checks passed on it.
 
-Release 1.1's ECO layout is signed off too (SIGNOFF PASS in run 59). Its worst setup slack is 0.9 ps in mode func at
-SS, at u_ingress.stage_valid[3] on the response fast path from south_rsp_data[1], and its worst hold slack is 1.3 ps
-at FF. That ECO ends with a repair of the routed database, which resizes cells and swaps like pins on late paths and
-changes no clock cell. Among its checks is the check that its frozen parts are unchanged, in which the 292 clock
-cells above are the only changes to the clock tree. The runs record gives the cause of the setup miss of run 56 and
-the steps that followed. The block's own checks passed on it, and no cell that the kit update bans remains in it.
+The ECO layout is signed off too (SIGNOFF PASS, 29 passed). Its worst setup slack is 4.2 ps in mode func at SS, at
+the gate enable of u_ingress.u_p1_gate on the response fast path from south_rsp_data[2], and its worst hold slack is
+4.6 ps at FF. The ECO ends with a repair of the routed database, which resizes cells and swaps like pins on late
+paths and changes no clock cell. Among its checks is the check that its frozen parts are unchanged, which finds no
+change to the ports, pins, pin order, outline, logic or clock tree. The block's own checks passed on it, and no cell
+that the kit update bans remains in it.
 
 ===========================  ===================  ===================
-Figure (run 67, ECO run 59)  Frozen               ECO, release 1.1
+Figure (run 90, ECO run 91)  Frozen               ECO
 ===========================  ===================  ===================
 static IR drop, VDD          1.56% (10.9 mV)      1.56% (10.9 mV)
-static IR drop, VSS          1.64% (11.5 mV)      1.63% (11.4 mV)
-workload power               121.0 mW             122.7 mW
+static IR drop, VSS          1.63% (11.4 mV)      1.63% (11.4 mV)
+workload power               120.9 mW             121.5 mW
 verdict                      SIGNOFF PASS         SIGNOFF PASS
 ===========================  ===================  ===================
 

@@ -12,10 +12,9 @@ the ECO it writes the views of the ECO layout into build/views_eco with the same
 same check. Their work files and logs go to build/views_work and build/views_eco_work.
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
-because the frozen one holds cells that the update bans. The frozen layout is signed off in run 67 (SIGNOFF PASS).
-The ECO layout of release 1.2 is signed off in run 69 (SIGNOFF PASS), and make views wrote its views in that run's
-build, but their figures have not been read into this manual yet: every ECO figure here is that of release 1.1's
-ECO layout, signed off in run 59 from RTL 140ecd1, and is not true of release 1.2's ECO.
+because the frozen one holds cells that the update bans. The frozen layout is signed off in run 90 and the ECO
+layout, built from it, in run 91 (SIGNOFF PASS at both levels). Every figure in this manual comes from the views that
+make signoff wrote of the frozen layout in run 90 and of the ECO layout in run 91.
 
 Files
 -----
@@ -67,8 +66,9 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time. That time is kept in no file, so it is
-not given for the views of run 67. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout in DIR.
+layouts. It then runs the check below and prints the files and its own time, which was 58 s for the frozen layout in
+run 90 and 111 s for the ECO layout in run 91. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout
+in DIR.
 
 Timing models
 -------------
@@ -79,47 +79,45 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. The frozen columns come from the views that make views wrote of
-the final layout that run 67 signed off, and the ECO columns from the views of release 1.1's ECO layout, which make
-signoff built in run 59. The clock tree path is the larger of its rise and fall tables. The figures rest on the
-register-file macro's typical-only model, so they are estimates.
+the outputs, the load of the block's own sign-off. The frozen columns come from build/views of run 90 and the ECO
+columns from build/views_eco of run 91. The clock tree path is the larger of its rise and fall tables. The figures
+rest on the register-file macro's typical-only model, so they are estimates.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 67, ECO run 59)                Frozen SS   Frozen TT   Frozen FF   ECO 1.1 SS  ECO 1.1 TT  ECO 1.1 FF
+Figure (run 90, ECO run 91)                Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    524.4 ps    375.4 ps    293.3 ps    560.9 ps    397.3 ps    304.6 ps
-clock-to-output, earliest                  306.3 ps    226.4 ps    179.8 ps    313.4 ps    228.7 ps    179.2 ps
-setup, largest (east_ready)                385.4 ps    271.5 ps    213.1 ps    374.7 ps    272.4 ps    217.6 ps
-hold, largest                              168.3 ps    123.9 ps    99.8 ps     169.9 ps    120.8 ps    99.8 ps
-clock tree path to the registers, latest   291.4 ps    216.2 ps    174.0 ps    302.0 ps    224.9 ps    184.5 ps
-minimum period                             1234.4 ps   926.4 ps    783.0 ps    1233.2 ps   912.2 ps    776.9 ps
+clock-to-output, latest                    483.6 ps    344.7 ps    263.6 ps    497.3 ps    353.5 ps    269.7 ps
+clock-to-output, earliest                  300.2 ps    220.0 ps    173.1 ps    300.9 ps    220.5 ps    174.0 ps
+setup, largest (east_ready)                357.7 ps    251.4 ps    195.5 ps    376.0 ps    264.1 ps    213.4 ps
+hold, largest                              157.6 ps    116.7 ps    95.1 ps     156.9 ps    117.3 ps    95.1 ps
+clock tree path to the registers, latest   286.8 ps    211.6 ps    169.8 ps    287.9 ps    212.4 ps    170.8 ps
+minimum period                             1220.8 ps   904.9 ps    767.0 ps    1237.6 ps   928.7 ps    797.1 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-In the frozen models of run 67 the latest output is south_rsp_ready and the earliest is scan_out[15] at every
-corner, and the largest hold is on west_data[516] at SS, scan_in[1] at TT and west_data[571] at FF. In release 1.1's
-ECO models the latest output is south_rsp_ready at every corner, the earliest is south_req_data[777] at SS and
-south_req_data[474] at TT and FF, and the largest hold is on west_data[183] at SS and west_data[7] at TT and FF.
+In both layouts the latest output is east_data[44] at every corner. The earliest is south_req_data[62] at every
+corner of the ECO models and at SS and TT of the frozen models, whose earliest at FF is scan_out[6]. The largest hold
+is on west_data[38] at SS, scan_in[11] at TT and south_rsp_data[486] at FF in the frozen models, and on scan_in[11]
+at SS and TT and west_data[553] at FF in the ECO models.
 
-The sessions that wrote the frozen models read a worst setup slack of 15.6 ps at SS, at the gate enable of
-u_issue.u_request_gate, and 151.9 ps at TT and 217.6 ps at FF. Their worst hold slack is 18.3 ps at SS, 11.5 ps at TT
-and 5.2 ps at FF, and the SS minimum period of 1234.4 ps is below the 1250 ps clock. Without set_driving_cell the
-inputs switch faster than in sign-off, which drives them through BUFx4_ASAP7_75t_L. Sign-off read 10.2 ps of setup at
-SS on the same layout, at the gate enable of u_ingress.g_beat_slice[7] on the path from south_rsp_data[1].
+The sessions that wrote the frozen models read a worst setup slack of 29.6 ps at SS, at u_station.state[50][1], and
+174.2 ps at TT and 239.1 ps at FF. Their worst hold slack is 20.0 ps at SS, 11.8 ps at TT and 5.2 ps at FF, and the
+SS minimum period of 1220.8 ps is below the 1250 ps clock. Without set_driving_cell the inputs switch faster than in
+sign-off, which drives them through BUFx4_ASAP7_75t_L. Sign-off read 35.7 ps of setup at SS on the same layout, at
+u_csr.counted[6] on the path from south_rsp_data[1].
 
-The sessions that wrote release 1.1's ECO models read a worst setup slack of 13.0 ps at SS, at
-u_ingress.stage_valid[3], and 144.1 ps at TT and 212.7 ps at FF. Their worst hold slack is 18.5 ps at SS, 9.2 ps at
-TT and 2.2 ps at FF, and the SS minimum period of 1233.2 ps is below the 1250 ps clock. On the same layout the ECO
-stage's own timing read 0.1 ps of setup at SS. Sign-off read 0.9 ps at the same end, on the path from
-south_rsp_data[1], and a worst hold slack of 1.3 ps at FF, so that ECO layout is signed off (SIGNOFF PASS in run 59).
-As on the frozen layout, the sessions' inputs switch faster than sign-off's.
+The sessions that wrote the ECO models read a worst setup slack of 12.7 ps at SS, at u_station.state[49][1], and
+153.4 ps at TT and 219.3 ps at FF. Their worst hold slack is 20.4 ps at SS, 11.8 ps at TT and 5.4 ps at FF, and the
+SS minimum period of 1237.6 ps is below the 1250 ps clock. On the same layout the ECO stage's own timing read 12.6 ps
+of setup at SS. Sign-off read 4.2 ps at the gate enable of u_ingress.u_p1_gate, on the path from south_rsp_data[2],
+and a worst hold slack of 4.6 ps at FF, so the ECO layout is signed off (SIGNOFF PASS in run 91). As on the frozen
+layout, the sessions' inputs switch faster than sign-off's.
 
-Release 1.1's ECO layout keeps the cells, places and sinks of the clock tree of its frozen layout and changes the
-master of 292 of its cells. The 51 clock gates whose enables miss take their SLVT twins (ICGx2_ASAP7_75t_SL) and
-faster buffers in their own trees. The clock drivers of the leaves and the delay buffers before them are resized to
-give late ends a later edge, within a bound on the skew of the port registers. Its latest clock tree path is
-therefore 13.0 ps longer at SS than that of release 1.1's frozen layout (289.0 ps). The ECO ends with a repair of the
-routed database, which resizes cells and swaps like pins on late paths and changes no clock cell. The integration
-notes give the sign-off figures and the clock report of both layouts.
+The ECO layout keeps the clock tree of the frozen layout as it is, with the masters, places and sinks of its 682
+buffers and 59 clock gates, because the ECO met setup and hold without a new size or flavour of any clock cell. Its
+latest clock tree path is 1.1 ps longer at SS than that of the frozen layout, since the derived extraction rules
+raise the capacitance of its wires on M2 to M5. The ECO ends with a repair of the routed database, which resizes
+cells and swaps like pins on late paths and changes no clock cell. The integration notes give the sign-off figures
+and the clock report of both layouts.
 
 The models describe mode func. scan_en is held at 0 there by case analysis, so it has no check in them. The shift
 models below carry it. The 68 input bits that the interface manual marks as ignored, south_rsp_data[63:8] and the
@@ -133,8 +131,8 @@ Shift-mode timing models
 
 The shift models are written like the models of mode func, one session a corner, from constraints/shift.sdc without
 its set_driving_cell line. clk_core runs at 10 ns there and scan_en is free, so the models give scan_en a setup and a
-hold check against clk_core. Every other arc equals the func model of the same corner to within 0.5 ps at 20 ps and
-10 fF in the frozen models of run 67 (1.7 ps in release 1.1's ECO models), because the clock tree, the budgets and
+hold check against clk_core. Every other arc equals the func model of the same corner to within 2.2 ps at 20 ps and
+10 fF in the frozen models of run 90 (0.3 ps in the ECO models of run 91), because the clock tree, the budgets and
 the derates are the same in both modes.
 
 Both sets hold one cell named kvsched, and their library names tell them apart: kvsched_SS, kvsched_TT and
@@ -143,46 +141,37 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the frozen views of run 67 and from release 1.1's ECO views of
-run 59. The repair on the routed database times mode shift beside mode func, without driving cells on the ports as
-these models see the pins, and pads scan_en's input path until it meets hold at a zero input delay with an ideal
-driver.
+The figures are read as for the func models, from the frozen views of run 90 and the ECO views of run 91. The repair
+on the routed database times mode shift beside mode func, without driving cells on the ports as these models see the
+pins, and pads scan_en's input path until it meets hold at a zero input delay with an ideal driver.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 67, ECO run 59)                Frozen SS   Frozen TT   Frozen FF   ECO 1.1 SS  ECO 1.1 TT  ECO 1.1 FF
+Figure (run 90, ECO run 91)                Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-clock-to-output, latest                    524.4 ps    375.4 ps    293.3 ps    560.9 ps    397.3 ps    304.6 ps
-clock-to-output, earliest                  306.3 ps    226.4 ps    179.8 ps    313.4 ps    228.7 ps    179.2 ps
-clock-to-output of scan_out, latest        486.5 ps    344.9 ps    265.2 ps    556.6 ps    390.7 ps    298.7 ps
-setup of scan_en                           876.6 ps    627.8 ps    517.4 ps    316.5 ps    228.7 ps    188.8 ps
-setup of any other input, largest          385.4 ps    271.5 ps    213.1 ps    374.7 ps    272.4 ps    217.6 ps
-hold of scan_en                            170.8 ps    124.4 ps    96.5 ps     141.2 ps    108.7 ps    86.5 ps
-hold of any other input, largest           168.3 ps    123.9 ps    99.8 ps     169.7 ps    120.8 ps    99.8 ps
-minimum period                             1234.4 ps   926.4 ps    783.0 ps    1233.2 ps   912.2 ps    776.9 ps
+clock-to-output, latest                    483.6 ps    344.7 ps    263.6 ps    497.3 ps    353.5 ps    269.7 ps
+clock-to-output, earliest                  300.2 ps    220.0 ps    173.1 ps    300.9 ps    220.5 ps    174.0 ps
+clock-to-output of scan_out, latest        437.9 ps    310.8 ps    239.8 ps    447.5 ps    317.3 ps    244.4 ps
+setup of scan_en                           750.0 ps    563.5 ps    470.2 ps    760.3 ps    569.4 ps    474.9 ps
+setup of any other input, largest          357.7 ps    251.4 ps    195.5 ps    376.0 ps    264.1 ps    213.4 ps
+hold of scan_en                            149.6 ps    111.7 ps    90.7 ps     150.0 ps    111.9 ps    90.8 ps
+hold of any other input, largest           157.6 ps    116.7 ps    95.1 ps     156.9 ps    117.3 ps    95.1 ps
+minimum period                             1220.8 ps   904.9 ps    767.0 ps    1237.6 ps   928.7 ps    797.1 ps
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The outputs and inputs named for mode func above are the same in mode shift. In the frozen models of run 67 scan_en
-has the largest setup of all inputs at every corner and the largest hold at SS and TT, and at FF its hold is below
-that of west_data[571]. In release 1.1's ECO models the largest hold of all inputs is that of the input named for
-mode func at every corner, and the hold of scan_en is below it.
+The outputs and inputs named for mode func above are the same in mode shift, and the latest scan output is
+scan_out[4] at every corner of both layouts. In the models of both layouts scan_en has the largest setup of all
+inputs at every corner, and its hold is below the largest hold, that of the input named for mode func.
 
 The hold slack of scan_en in the sessions, with the input delay of 0 that the budgets count from the registers'
-mean clock arrival, is the boundary's own margin. The session logs give only each session's worst hold. In run 67
-the frozen layout's shift sessions end it at SS and TT on a path from scan_en, at the SE pin of
-u_ingress.stage_flow[6][4], with 17.05 ps at SS and 10.9 ps at TT. At FF their worst hold, 5.2 ps, ends at a
-register's SI pin, so the slack of scan_en at FF was not read and is at least that. Sign-off, with a BUFx4 driving
-scan_en, read 29.4, 20.0 and 17.4 ps on scan_en, all at u_ingress.stage_flow[6][4]. A chip that meets the
-specification's minimum input delay of 0 on scan_en therefore meets the frozen models' hold check with any driver,
-and owes nothing more on scan_en.
-
-Release 1.1's ECO layout holds this too. Its shift sessions in run 59 read a worst hold of 18.5 ps at SS, 9.2 ps at
-TT and 2.2 ps at FF, at SI and D pins, so their hold slack of scan_en was not read and is at least that. Sign-off,
-with a BUFx4 driving scan_en, read 51.8, 32.6 and 24.8 ps on scan_en, at u_ingress.stage_length[2][3]. A chip that
-meets the specification's minimum input delay of 0 on scan_en therefore owes nothing more on it with either layout.
-The shift sessions read a worst setup slack of 8364.0, 8672.6 and 8814.6 ps at SS, TT and FF on the frozen layout of
-run 67 and 8763.0, 8894.1 and 8962.7 ps on release 1.1's ECO layout. The worst hold of the frozen layout's shift
-sessions equals that of mode func at FF and lies below it at SS and TT, where it ends on scan_en. Release 1.1's ECO
-shift sessions read the same worst hold as mode func.
+mean clock arrival, is the boundary's own margin. The session logs give only each session's worst hold. In runs 90
+and 91 the worst hold of every shift session of both layouts equals that of mode func and ends at a register's D or
+SI pin, so the slack of scan_en was not read and is at least that: 20.0, 11.8 and 5.2 ps at SS, TT and FF on the
+frozen layout and 20.4, 11.8 and 5.4 ps on the ECO layout. Sign-off, with a BUFx4 driving scan_en, read 59.2, 36.4
+and 25.1 ps on scan_en on the frozen layout and 61.4, 37.7 and 25.7 ps on the ECO layout, at
+u_station.bucket[3][5] at SS and u_ingress.stage_tag[6][28] at TT and FF. A chip that meets the specification's
+minimum input delay of 0 on scan_en therefore meets the models' hold check with any driver, and owes nothing more on
+scan_en with either layout. The shift sessions read a worst setup slack of 8487.9, 8738.9 and 8865.5 ps at SS, TT
+and FF on the frozen layout and 8487.7, 8732.1 and 8859.8 ps on the ECO layout.
 
 Scan definition file
 --------------------
@@ -199,28 +188,28 @@ SDFHx1_ASAP7_75t_L and SDFHx2_ASAP7_75t_L, have only an inverted output, so ever
 ScanInversion is 1 for a chain of odd length.
 
 =========================================  ==========  ================  ==========
-Chains (run 67)                            Cells       ScanInversion     Ports
+Chains (run 90, ECO run 91)                Cells       ScanInversion     Ports
 =========================================  ==========  ================  ==========
-0 to 15                                    762         0                 scan_in[i] to scan_out[i]
+0                                          761         1                 scan_in[i] to scan_out[i]
+1 to 15                                    762         0                 scan_in[i] to scan_out[i]
 =========================================  ==========  ================  ==========
 
-In run 67 the 16 chains of the frozen layout hold all 12,192 scan flip-flops, 762 each, so no chain inverts.
-Release 1.1's ECO layout has the chains of its own frozen layout, cell for cell: 762 flip-flops in chains 5, 10 and
-15 with ScanInversion 0, and 761 in the other thirteen with ScanInversion 1, 12,179 in all. The chains are stitched
-again after the clock tree, one clock leaf at a time, so a chain takes the registers of a leaf together (the
-floorplan chapter gives the order). The script takes the shift period from the clock of constraints/shift.sdc and
-the strobe from the scan outputs' budget there. Pins held by case analysis in mode shift would be held in test_setup
-and load_unload too, but that mode holds none: rst_n is synchronous and no flip-flop has an asynchronous reset, and
-the clock gates open on scan_en.
+In run 90 the 16 chains of the frozen layout hold all 12,191 scan flip-flops, 761 in chain 0, which therefore
+inverts, and 762 in each of the others. The ECO layout of run 91 has the same chains, cell for cell. The chains are
+stitched again after the clock tree, one clock leaf at a time, so a chain takes the registers of a leaf together (the
+floorplan chapter gives the order). The script takes the shift period from the clock of constraints/shift.sdc and the
+strobe from the scan outputs' budget there. Pins held by case analysis in mode shift would be held in test_setup and
+load_unload too, but that mode holds none: rst_n is synchronous and no flip-flop has an asynchronous reset, and the
+clock gates open on scan_en.
 
 =========================================  ==========  ===================================================
 Shift cycle                                Time        Reason
 =========================================  ==========  ===================================================
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against at most
-                                                       876.6 ps of setup at SS (scan_en, run 67),
-                                                       and 7.5 ns after the edge before, against at
-                                                       most 170.8 ps of hold
+                                                       760.3 ps of setup at SS (scan_en, ECO layout,
+                                                       run 91), and 7.5 ns after the edge before,
+                                                       against at most 157.6 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
 clk_core rises                             2.5 ns      a pulse of 5 ns, returning to 0 at 7.5 ns
@@ -253,11 +242,10 @@ scripts/check_views.py holds the views to each other. The LEF's signal pins must
 and direction and lie on M2 to M7, the supply pins must lie on M9, and the obstruction must cover the outline on M1
 to M8. Each Liberty file must name every port with its direction, mark clk_core as a clock with a minimum period, and
 give every output an arc from clk_core. At every output the FF model's early and late clock-to-output must both be
-below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took
-another corner's figures can differ from them in the last digits. The check prints the figures of each corner and
-ends in check_views: PASS or check_views: FAIL. The frozen views of run 67 passed it, and so did release 1.1's ECO
-views in run 59. It compares the views with each other and does not judge the layout's timing, which is left to
-sign-off.
+below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took another
+corner's figures can differ from them in the last digits. The check prints the figures of each corner and ends in
+check_views: PASS or check_views: FAIL. The frozen views passed it in run 90 and the ECO views in run 91. It compares
+the views with each other and does not judge the layout's timing, which is left to sign-off.
 
 The shift models get the same checks, and each must also give scan_en a setup and a hold check. The scan
 definition file must name every port as a signal with its direction. Its chains are compared with the hand-off
