@@ -14,7 +14,7 @@ same check. Their work files and logs go to build/views_work and build/views_eco
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
 because the frozen one holds cells that the update bans. The frozen layout is signed off in run 90 and the ECO
 layout, built from it, in run 91 (SIGNOFF PASS at both levels). Every figure in this manual comes from the views that
-make signoff wrote of the frozen layout in run 90 and of the ECO layout in run 91.
+make signoff wrote of the frozen layout in run 90 and that make views wrote of the ECO layout after run 91.
 
 Files
 -----
