@@ -243,4 +243,4 @@ mutants, all / control              29 of 30 / 18 of 20                         
 Coverage fell from 100% of lines: the set of resume_owed (rtl/kvs_response.sv) is no longer reached, since the
 bench's cases that made a resume candidate wait through the port count had a parked CAS among them. The frozen
 layout was not signed off again after aba5d42, which changes only the ECO, so no single make signoff has passed both
-levels at the final commit. The views manual and the integration notes were not renewed from these views.
+levels at the final commit.

@@ -85,7 +85,7 @@ Closed:
 - the specification, the interface manual, the floorplan chapter, the integration notes, the hand-off views manual,
   the kit update chapter and the review table (doc/), with the CAS register order and its bound, the response
   port's count, the round-robin resume and their bounds given once each; the views manual and the integration notes
-  are not yet renewed (listed under Open)
+  carry the figures of the frozen layout of run 90 and the ECO layout of run 91
 - two protocol models in Murphi (make model), the pipeline model with the early lane read, the returned words,
   parking, resume and the CAS register order (switch CAS_ORDER), with every counterexample kept as a case in
   tests/cases/ and in the bench
@@ -110,7 +110,6 @@ Closed:
 Open:
 
 - one `make signoff` on a clean clone that passes both levels has not been run at the final commit: run 90 (eeaf98b) passed the frozen layout and missed the ECO by 0.3 ps, and run 91 signed off the ECO in the same build after aba5d42; the frozen layout and its own checks were not run again after aba5d42, which changes only the ECO
-- the hand-off views manual and the integration notes still give run 67's frozen figures and release 1.1's ECO figures; the views of run 90 (frozen) and run 91 (ECO) pass their check but are not read into them
 - coverage: the bench no longer reaches a resume candidate made owed by the port count (rtl/kvs_response.sv, the set of resume_owed), which the CAS cases of release 1.2 reached, nor an idle step of the capture register (99.78% of lines, 99.37% of branches in run 90)
 - the ECO's setup margin is 4.2 ps and its hold margin 4.6 ps at FF (run 91)
 - the ECO layout's utilization is 55.1% (run 89's ECO layout, which is run 90's), above the floorplan check's band, which the ECO's own checks do
