@@ -64,7 +64,7 @@ extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertaint
 | banned cells of the kit update | none | present in the frozen design, which is built on the installed kit; the ECO replaced 1,617, 914 of them by their twin and an inverter | none (own check of the derived list) |
 | macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check); the clock tree keeps its cells, places and sinks, and no clock driver is resized |
 | SLVT share | at most 28% | 5.7% of the final standard cells | 5.9% (run 91) |
-| utilization | 54% | 53.9% placed, 54.9% final (own floorplan check, band 51% to 55%) | 55.1% final (the floorplan check's reading on run 89's ECO layout, which is run 90's; not among the ECO's own checks) |
+| utilization | 54% | 53.9% placed, 54.9% final (own floorplan check, band 51% to 55%) | 55.1% final (the floorplan check's reading on run 91's ECO layout; not among the ECO's own checks) |
 | clock | one tree, macros about 60 ps early at FF | registers within 81.7 ps at SS (48.1 ps at FF), the gates behind the advance clocked late on purpose; macros 56.3 ps early at FF (100.3 ps at SS) | registers within 82.7 ps at SS (48.2 ps at FF); macros 57.0 ps early at FF (101.7 ps at SS); own clock check passed |
 | scan | 16 chains, shifting end to end | 16 chains of 761 to 762, ordered by clock leaf, each shifted end to end on the final netlist | the same 16 chains, shifted end to end (run 91) |
 | four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the final netlist (run 91) |
@@ -112,7 +112,7 @@ Open:
 - one `make signoff` on a clean clone that passes both levels has not been run at the final commit: run 90 (eeaf98b) passed the frozen layout and missed the ECO by 0.3 ps, and run 91 signed off the ECO in the same build after aba5d42; the frozen layout and its own checks were not run again after aba5d42, which changes only the ECO
 - coverage: the bench no longer reaches a resume candidate made owed by the port count (rtl/kvs_response.sv, the set of resume_owed), which the CAS cases of release 1.2 reached, nor an idle step of the capture register (99.78% of lines, 99.37% of branches in run 90)
 - the ECO's setup margin is 4.2 ps and its hold margin 4.6 ps at FF (run 91)
-- the ECO layout's utilization is 55.1% (run 89's ECO layout, which is run 90's), above the floorplan check's band, which the ECO's own checks do
+- the ECO layout's utilization is 55.1% (the floorplan check on run 91's ECO layout), above the floorplan check's band, which the ECO's own checks do
   not run
 - the select loop: the pick keeps 138.2 ps at SS in the frozen layout and 114.9 ps in the ECO's, but make
   select-loop's lower bound over every station register is 36.7 ps and 11.0 ps, set by the link register's paths
