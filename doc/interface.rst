@@ -342,8 +342,9 @@ cycle. A successor on the same key that is a get, incr, decr or CAS takes the wo
 leaves (the value of a set, the word a get read, or miss, the result word of an incr, decr or CAS, or the word a CAS
 compared against) instead of reading the table, when forwarding is enabled. A get successor then answers without a
 table request. An incr, decr or CAS successor computes on the whole 512-bit word, lane 0 in bits 63 to 0 and the
-other 448 bits unchanged, and writes its result word to the table. A set successor and a successor on another key
-read or write the table. A head answered with engine error leaves no word, and its successor reads the table.
+other 448 bits unchanged, and writes its result word to the table. A set successor, a successor on another key and,
+while forwarding is disabled, every successor read or write the table. A head answered with engine error leaves no
+word, and its successor reads the table.
 
 With east_ready high, t is the cycle in which the head's response is transferred. For a CAS head that does not swap,
 which completes after its compare, t is two cycles before the first cycle in which east_valid is high with the
@@ -355,10 +356,12 @@ Successor, behind a get, set, incr, decr or CAS    First cycle seen at the ports
 =================================================  ==========================================================
 get taking the head's word                         east_valid high with its answer in cycle t + 3
 incr, decr or CAS taking the head's word           south_req_valid high with its write in cycle t + 8
-set, successor on another key, or the successor    south_req_valid high with its request in cycle t + 4, or t + 5
-of a head answered with engine error               behind a CAS that does not swap
+set, successor on another key, a same-key          south_req_valid high with its request in cycle t + 4, or t + 5
+successor while forwarding is disabled, or the     behind a CAS that does not swap
+successor of a head answered with engine error
 same-key successor that is not taken and reads     south_req_valid high with its table read in cycle t + 5 at
-the table (after a miss, or a CAS)                 the earliest
+the table while forwarding is enabled (after a     the earliest
+miss, or a CAS)
 =================================================  ==========================================================
 
 A chain of gets on one key answers one a cycle behind its head, each answer one cycle after the one before, while

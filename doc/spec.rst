@@ -689,8 +689,8 @@ That is 8 cycles, one within the limit of 9.
 
 A head whose response is transferred in cycle t wakes its successor through the registered compare in t + 1, and the
 select picks it in t + 1, the read stage reads key and value at the end of t + 2, the data stage loads the south
-request register at the end of t + 3, and south_req_valid is high in t + 4. This holds for a set successor and a
-successor on another key. A successor that C wakes, in the completion cycle of a head that completes in C or at a
+request register at the end of t + 3, and south_req_valid is high in t + 4. This holds for a set successor, a
+successor on another key and a same-key successor while forwarding is disabled. A successor that C wakes, in the completion cycle of a head that completes in C or at a
 hand-over that does not take it (after a miss, or a CAS), is ready from the end of that cycle and is picked in the
 next cycle at the earliest. The completion of a CAS that does not swap is in t + 1 (t as defined below), so a
 successor that it wakes is picked in t + 2 and south_req_valid is high in t + 5.

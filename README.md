@@ -10,14 +10,11 @@ cells, delivered as two layouts: the frozen design on the installed kit, and its
 
 ![Layout](runs/layout.png)
 
-Release 1.3 changes the RTL of release 1.2 for the order in which CAS operations take the four CAS registers. A CAS
-successor short of registers was parked, and the registers that its attempt found short went to whichever CAS came
-next, so a parked CAS could lose at hundreds of its turns to CAS operations accepted after it. A CAS successor is
-now never parked. C takes it at its head's hand-over while two registers are free and no CAS waits for its table
-read, and otherwise it reads the table, so every CAS that waits for a register waits in the station and is picked
-oldest first (doc/spec.rst, Forwarding, and Wake and select). A CAS that waits for a register is picked before every
-CAS accepted after it, within 13 holding times of a CAS register (interface manual, Throughput and latency). The RTL
-is frozen a fifth time at commit adf4f55.
+Release 1.3 is the RTL frozen a fifth time at commit adf4f55. A CAS successor is never parked: C takes it at its
+head's hand-over while two of the four CAS registers are free and no CAS waits for its table read, and otherwise it
+reads the table, so every CAS that waits for a CAS register waits in the station and is picked oldest first
+(specification, Forwarding, and Wake and select). A CAS that waits for a register is picked before every CAS accepted
+after it, within 13 holding times of a CAS register (interface manual, Throughput and latency).
 
 Both layouts of release 1.3 are signed off. Run 90, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
 eeaf98b, built the frozen layout, its views, the kit update, the ECO and its views from the committed files and gave
@@ -26,9 +23,7 @@ whose setup missed by 0.3 ps at one clock-gate enable. With the ECO's routed rep
 91, `make signoff-eco SIGNOFF_ECO_ARGS=--record` in the same build, redid the ECO and ended SIGNOFF PASS for
 kvsched_eco (29 passed) with every own check of the ECO passed. One `make signoff` on a clean clone that passes both
 levels at once has not been run at aba5d42 (listed under Open). Their figures are in runs/signoff.csv and
-runs/release_1_3.rst. The frozen layout's final utilization first stood at 55.3%, above the floorplan band, with
-about 900 hold buffers in front of the response path's wide registers, whose clock gates the flow had clocked later;
-the flow now clocks only the gates behind the pipeline advance later and repairs at high effort (doc/floorplan.rst).
+runs/release_1_3.rst.
 
 Release 1.2 is commit 0e80219 (RTL 8bf3a50); its layouts were signed off in runs 67 and 69, in two build folders
 (runs/release_1_2.rst). Release 1.1 is commit 59444ce (RTL 140ecd1); both of its layouts were signed off in run 59
@@ -49,9 +44,9 @@ extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertaint
 | forwarded get, west to east | at most 9 cycles | 8 cycles (bench test=forward) | 8 on the ECO netlist |
 | same-key successor selected the cycle after its head completes | t + 1 | behind every head type (get, set, incr, decr, CAS swapped and not): a get successor's answer at t + 3, an incr, decr or CAS successor's write at t + 8 (bench test=forward) | same RTL |
 | hot-key chain of gets | one a cycle | 1.00 answers a cycle where no other table request is outstanding (FIGURE chain_gets_per_cycle) | same RTL |
-| response port while a table request is outstanding | every request answered | south_rsp_ready low for at most 36 cycles in a row; 32 and 33 in the bench's liveness cases, where an incr beside a fed chain answers in 90 cycles (FIGURE fed_chain_incr_cycles) | same RTL; on RTL 140ecd1, 3,010 cycles in the same case |
-| parked successor (get, incr or decr) | taken later, bounded | attempted within 56 attempts and 2,800 cycles; 80 cycles at most in the hot-key case, where a get parked behind entry 55 answers 9 cycles after its CAS head (FIGURE hot_key_successor_wait) | same RTL; on RTL 140ecd1, 27,148 cycles |
-| CAS that waits for a CAS register | picked before every later CAS, bounded | picked before every CAS accepted after it, within 13 holding times of a register; in the bench's CAS order case 79 of 111 CAS waited, the longest 4,740 cycles, and the latest CAS successor answered 5,102 cycles after its head, against 12,656 cycles for that engine (FIGURE cas_successor_wait) | same RTL; on RTL 8bf3a50, 529 table requests of later CAS went before a waiting CAS successor in the same case |
+| response port while a table request is outstanding | every request answered | south_rsp_ready low for at most 36 cycles in a row; 32 and 33 in the bench's liveness cases, where an incr beside a fed chain answers in 90 cycles (FIGURE fed_chain_incr_cycles) | same RTL |
+| parked successor (get, incr or decr) | taken later, bounded | attempted within 56 attempts and 2,800 cycles; 80 cycles at most in the hot-key case, where a get parked behind entry 55 answers 9 cycles after its CAS head (FIGURE hot_key_successor_wait) | same RTL |
+| CAS that waits for a CAS register | picked before every later CAS, bounded | picked before every CAS accepted after it, within 13 holding times of a register; in the bench's CAS order case 79 of 111 CAS waited, the longest 4,740 cycles, and the latest CAS successor answered 5,102 cycles after its head, against 12,656 cycles for that engine (FIGURE cas_successor_wait) | same RTL |
 | instances | about 50,000 | 55,591 cells synthesized, 65,113 standard cells in the final layout | 66,027 standard cells in the final layout |
 | entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | same |
 | setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | func +35.7 ps (TT +169.9, FF +236.0); shift +8,461 ps at 10 ns | func +4.2 ps (TT +144.8, FF +213.8); shift +8,448 ps at 10 ns (run 91) |
@@ -73,7 +68,7 @@ extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertaint
 
 ## RTL freeze
 
-The RTL is frozen a fifth time at commit adf4f55, after the CAS register order (doc/design_review.rst, case 34).
+The RTL is frozen a fifth time at commit adf4f55, after the CAS register order (design review, case 34).
 The fourth freeze was commit 8bf3a50, the third 140ecd1, the second f27f7d7, the first c1c0f63. The outline is the
 one fixed at the first freeze in flow/config.mk: die 220.32 x 112.32 um (24,746.34 um2), core 216.00 x 108.00 um
 (23,328.00 um2). The frozen layout of release 1.3 is at 53.9% utilization placed and 54.9% final (run 90).
@@ -110,7 +105,7 @@ Closed:
 Open:
 
 - one `make signoff` on a clean clone that passes both levels has not been run at the final commit: run 90 (eeaf98b) passed the frozen layout and missed the ECO by 0.3 ps, and run 91 signed off the ECO in the same build after aba5d42; the frozen layout and its own checks were not run again after aba5d42, which changes only the ECO
-- coverage: the bench no longer reaches a resume candidate made owed by the port count (rtl/kvs_response.sv, the set of resume_owed), which the CAS cases of release 1.2 reached, nor an idle step of the capture register (99.78% of lines, 99.37% of branches in run 90)
+- coverage: the bench does not reach a resume candidate made owed by the port count (rtl/kvs_response.sv, the set of resume_owed), nor an idle step of the capture register (99.78% of lines, 99.37% of branches in run 90)
 - the ECO's setup margin is 4.2 ps and its hold margin 4.6 ps at FF (run 91)
 - the ECO layout's utilization is 55.1% (the floorplan check on run 91's ECO layout), above the floorplan check's band, which the ECO's own checks do
   not run
@@ -119,17 +114,16 @@ Open:
   into an entry's state and into the resume candidate, which lie outside the loop (on the layouts of run 89, which
   equal run 90's; not measured on run 91's ECO)
 - a CAS successor that C cannot take reads the table, so it takes a second round trip and holds its CAS register
-  through both; CAS-only traffic in the bench's CAS order case accepted 111 operations in 8,000 cycles, against 135 on
-  RTL 8bf3a50. The station's flag of a waiting CAS counts only entries that are ready, so in the cycle in which a
+  through both; CAS-only traffic in the bench's CAS order case accepts 111 operations in 8,000 cycles. The station's flag of a waiting CAS counts only entries that are ready, so in the cycle in which a
   CAS is woken C can still take a CAS successor, and C wakes a CAS successor even in the cycle in which the waiting
-  CAS is picked with two registers still free (doc/spec.rst, Known weaknesses)
+  CAS is picked with two registers still free (specification, Known weaknesses)
 - an incr or decr head whose write response meets a busy value read port, or waits in the skid entry, answers one
   cycle later, and its successor with it; a successor of a head that missed and that C cannot take reads the table;
-  a chain that another operation waits on stops at least every 32 closed cycles (doc/spec.rst, Known weaknesses)
+  a chain that another operation waits on stops at least every 32 closed cycles (specification, Known weaknesses)
 - the tie cells that the floorplan shares among each macro's constant inputs are split again by the resize step and
   the setup repairs, so the final layouts keep 923 tie cells (runs/release_1_3.rst)
 - the installed technology LEF sets no wire capacitance, so the kit update's derived LEF equals it, and the +10% on
-  M2 to M5 reaches the tools through the extraction rules and the layer RC alone (doc/kit_update.rst)
+  M2 to M5 reaches the tools through the extraction rules and the layer RC alone (kit update chapter)
 - DRC: the deck checks 56 of the 276 windows a draw, and each layout of release 1.3 was drawn once (the draws of
   run 90); the other windows were not checked
 - mutants: run 90 left three: in control, lost resets of an entry's phase and length bits (91, 106), which no port can show (make reset-proof, outside CI, ended undecided, so it fails; runs/signoff_rerun.rst), and of all the link register's entry stuck at 0 in the tail check (17, has_next_now of entry 52), whose term is listed as redundant
