@@ -43,26 +43,19 @@ of run 13 is 216.00 x 108.00 um (400 rows), and the die adds a margin of eight r
 covered their hold and the hold buffers went in front of register data and scan inputs instead, about 540 um2 of
 them, so the routed layout ends above the planned 53.9% (runs/clock_tree.rst).
 
-The successor forward came after the outline was fixed, and the outline was kept. Synthesis grew from 7,239 to 7,641
-um2 of standard cells (54,984 cells), and the gates behind the pipeline advance are clocked later, which costs about
-2,100 more hold buffers than the first freeze's layout. The second freeze's layout was at 53.4% placed and 57.5%
-final in run 31, above the floorplan check's band of 51% to 55%, which is read on the final DEF too
-(runs/forwarding_closure.rst). Three changes to the layout after placement then cut its hold buffers from 9,104 to
-1,639: the scan order by clock leaf below, the LVT hold buffers freed for repair from the tree on, and hold repairs
-that pad only the ends below their margin, with global route's own repair left out. The final utilization fell to
-54.7% on the same placement (runs/utilization.rst).
+The outline fixed at the first freeze stands for the fifth. Synthesis of the fifth freeze gives 7,721.2 um2 of
+standard cells (55,591 cells), 482 um2 above the budget, and the gates behind the pipeline advance are clocked later
+(Timing closure), which costs hold buffers on the paths out of their registers. The floorplan check's band of 51% to
+55% is read on the final DEF too. These steps after placement keep the final layout inside it:
 
-The third freeze, with the parking of successors and the early lane read, kept the outline again. Its first
-synthesis was 293 um2 of standard cells above the second freeze's, 185 um2 of it in the station, and its first layout
-ended at 56.5%. Finding a parked successor from its head's status instead of flags and multiplexers of its own, and
-reading the port budgets again after the late gates so that the flow no longer repaired paths that met timing,
-brought the final layout of run 51 to 54.9% (runs/release_1_1_closure.rst).
+- the scan order by clock leaf (Scan);
+- the LVT hold buffers, freed for repair from the tree on;
+- hold repairs that pad only the ends below their margin, with global route's own repair left out;
+- late clock gates for the ingress stages and the bucket images alone, with a margin of 40 ps;
+- repair after the tree at high effort, which gives slack beyond its target back for area.
 
-The fifth freeze, with the CAS register order, kept the outline too. Its first layout ended at 55.3%, with 1,906
-hold buffers after the tree, about 900 of them in front of the response path's capture and skid registers, whose
-gates the late-gate step had clocked later. With the late gates kept to the ingress and the bucket images, the
-repair after the tree at high effort and giving back spare slack, and a late-gate margin of 40 ps, the final layout
-of run 89 ended at 54.9% (runs/release_1_3.rst).
+The frozen layout is at 53.9% placed and 54.9% final (run 92). The run records give the share of each step
+(runs/utilization.rst, runs/release_1_3.rst).
 
 Macro row
 ---------
@@ -153,35 +146,33 @@ both clock pins of every macro.
   each of the 1,988 macro inputs needs 50 ps of hold plus the 10% derate. Read paths from the macros gain that
   advance and write paths into them lose it, which leaves about 995 ps for a write path. The port is the earliest
   tap there is, and the branch's own delay, about 88 ps at FF for the 25 fF of each macro clock pin, leaves an
-  advance of about 52 ps at FF (run 25). No macro input missed hold at that advance, and hold repair put no
-  buffer in front of a macro.
-- The clock gates on the wide staging registers are balanced against the free branches: their registers' mean
-  arrivals differ by 2 ps at most.
+  advance of 56.3 ps at FF (run 92).
+- The tree builder balances the gated branches against the free ones. The late gates (Timing closure) then delay
+  the registers behind them, so that the gated registers' mean arrival is 24.2 ps after the free ones' at SS.
 - After the tree the constraints are read again, so that the port budgets count from the tree's mean register
   arrival at each corner, and setup is repaired at SS and hold at FF, in function and again with the scan enable
   free for shift.
-- The tree's leaves drive at most 32 registers. Left to itself the builder clocked the third freeze's registers
-  through eight levels, 40 ps later than the six of the second freeze, and moved every port budget by as much. With
-  leaves of 32 it builds seven levels (runs/release_1_1_closure.rst).
-- The late clock gates delay most of the gated registers, which are 7,538 of the 12,236, and so the mean arrival.
+- The tree's leaves drive at most 32 registers. With the builder's own leaf size the tree had one level more and
+  clocked every register about 40 ps later, which moves every port budget by as much (runs/release_1_1_closure.rst).
+- The late clock gates delay gated registers, which are 7,538 of the 12,191, and so the mean arrival.
   The constraints are read once more after them, or the budgets would count from a reference register that the late
   gates moved, 47 ps past the mean in run 47.
 
-scripts/clock_report.tcl measures the arrival at every register and macro clock pin. On the extracted layout of
-run 25, the signed-off one:
+scripts/clock_report.tcl measures the arrival at every register and macro clock pin. On the extracted frozen layout
+of run 92:
 
 =======  =========  =====  ===============  ===========  =====================
 Corner   Group      Pins   Mean arrival ps  Skew ps      Advance of macros ps
 =======  =========  =====  ===============  ===========  =====================
-SS       registers  12008  219.6            18.1
-SS       macros     28     131.7            23.3         87.9
-FF       registers  12008  131.4            13.1
-FF       macros     28     78.9             15.0         52.5
-TT       registers  12008  162.9            14.2
-TT       macros     28     97.7             17.7         65.2
+SS       free       4653   223.5            15.1
+SS       gated      7538   247.7            81.2
+SS       registers  12191  238.5            81.7
+SS       macros     28     138.2            23.8         100.3
+FF       registers  12191  137.9            48.1
+FF       macros     28     81.6             14.8         56.3
+TT       registers  12191  174.4            58.6
+TT       macros     28     102.0            18.3         72.4
 =======  =========  =====  ===============  ===========  =====================
-
-The gated registers' mean arrival lies within 2 ps of the free ones' at every corner (219.8 against 219.2 ps at SS).
 
 Timing closure
 --------------

@@ -7,9 +7,9 @@ and their behaviour are defined in the kvsched interface manual.
 
 The block comes in two layouts with the same outline, pins and macros. A chip built on the installed kit takes the
 frozen layout, which make builds from the frozen RTL. A chip built on the updated kit of the kit update manual must
-take the ECO layout, because the frozen layout holds cells that the update bans. In run 90 the sign-off command
-passed the frozen layout, and in run 91 the ECO layout built from it. Every figure in these notes comes from those
-two runs, and the last section gives the sign-off figures of both.
+take the ECO layout, because the frozen layout holds cells that the update bans. In run 92, one make signoff on a
+clean checkout, the sign-off command passed the frozen layout and the ECO layout built from it. Every figure in these
+notes comes from that run, and the last section gives the sign-off figures of both.
 
 Neighbours and pins
 -------------------
@@ -69,11 +69,11 @@ of the 660 ps or 540 ps than a register input. The Liberty timing models of the 
 input.
 
 The block's own clock report gives the clock's arrival at the registers after the clk_core pin, the spread of that
-arrival (skew) and the advance of the macros' clock over the registers' mean. The frozen columns are those of
-run 90 and the ECO columns those of run 91, each from the report run on the layout's final database and SPEF.
+arrival (skew) and the advance of the macros' clock over the registers' mean. The frozen and the ECO columns
+are those of run 92, each from the report on the layout's final database and SPEF.
 
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
-Clock (run 90, ECO run 91)         Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Clock (run 92)                     Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =================================  ==========  ==========  ==========  ==========  ==========  ==========
 registers, mean arrival            238.5 ps    174.4 ps    137.9 ps    239.9 ps    175.4 ps    138.6 ps
 registers, skew                    81.7 ps     58.6 ps     48.1 ps     82.7 ps     58.3 ps     48.2 ps
@@ -118,17 +118,17 @@ The supply pins VDD and VSS are on M9, on a 10.8 um pitch across the block. M8 a
 only. The block is held to a static drop of 3% a rail at its workload's power, fed from its M9 pins. The chip's
 grid above the block adds its own drop, so the chip's budget for the path to the block's pins is the chip's limit
 less the block's measured drop, which sign-off reports with the workload's power, at 2 mW for each macro, fed over
-the block's 60 pin shapes of each rail. The last section gives the drop and power of the frozen layout in run 90
-and of the ECO layout in run 91. The sign-off's grid check passed on both.
+the block's 60 pin shapes of each rail. The last section gives the drop and power of both layouts in run 92. The
+sign-off's grid check passed on both.
 
 Scan
 ----
 
 Scan shift runs at 100 MHz with scan_en high. Each of the 16 chains runs from scan_in[i] to scan_out[i]. In the
-frozen layout of run 90 chain 0 holds 761 flip-flops and each of the other fifteen 762, 12,191 in all. The chains are
+frozen layout of run 92 chain 0 holds 761 flip-flops and each of the other fifteen 762, 12,191 in all. The chains are
 ordered by clock leaf, the registers of one leaf together. Every scan flip-flop inverts, so the value at scan_out[i]
 is the bit shifted in as many cycles earlier as the chain holds flip-flops, inverted when a chain's length is odd.
-Chain 0 therefore inverts the data, and the other fifteen pass it uninverted. The ECO layout of run 91 has the same
+Chain 0 therefore inverts the data, and the other fifteen pass it uninverted. The ECO layout of run 92 has the same
 chains, cell for cell. scripts/scan_shift.py writes each chain's length and inversion from the final netlist
 (build/owncheck/base/scan/chains.txt). make views writes the chains for a test tool as an IEEE 1450 STIL file
 (kvsched.stil in build/views, and in build/views_eco for the ECO layout), with every flip-flop in shift order, the
@@ -155,8 +155,8 @@ timing models. Five points concern the chip:
   west_data[543:532]) reach no register and have no check.
 - Both layouts meet hold on scan_en at the boundary with a zero input delay and an ideal driver, so a chip that
   meets the specification's minimum input delay of 0 on scan_en owes nothing more on it with either layout. The
-  frozen shift models of run 90 carry a hold check on scan_en of 149.6, 111.7 and 90.7 ps at SS, TT and FF from
-  the clock edge at the pin, and the ECO shift models of run 91 carry checks of 150.0, 111.9 and 90.8 ps. At that
+  frozen shift models of run 92 carry a hold check on scan_en of 149.6, 111.7 and 90.7 ps at SS, TT and FF from
+  the clock edge at the pin, and the ECO shift models of run 92 carry checks of 150.0, 111.9 and 90.8 ps. At that
   input delay the shift sessions did not read the hold slack on scan_en, which is at least their worst hold, 20.0,
   11.8 and 5.2 ps on the frozen layout and 20.4, 11.8 and 5.4 ps on the ECO layout. Sign-off, with a BUFx4
   driving scan_en, read 59.2, 36.4 and 25.1 ps on the frozen layout and 61.4, 37.7 and 25.7 ps on the ECO layout.
@@ -164,12 +164,12 @@ timing models. Five points concern the chip:
 Sign-off results
 ----------------
 
-The frozen layout of run 90 and the ECO layout of run 91 were judged by the sign-off command at the same limits, with
+The frozen layout and the ECO layout of run 92 were judged by the sign-off command at the same limits, with
 extracted parasitics and 5% OCV, the ECO under the derived technology LEF and extraction rules. The slack is the
 worst of each mode and corner.
 
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
-Slack (run 90, ECO run 91)  Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Slack (run 92)              Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 ==========================  ==========  ==========  ==========  ==========  ==========  ==========
 setup, mode func            35.7 ps     169.9 ps    236.0 ps    4.2 ps      144.8 ps    213.8 ps
 setup, mode shift           8460.9 ps   8723.8 ps   8854.8 ps   8448.4 ps   8716.3 ps   8849.6 ps
@@ -189,7 +189,7 @@ change to the ports, pins, pin order, outline, logic or clock tree. The block's 
 that the kit update bans remains in it.
 
 ===========================  ===================  ===================
-Figure (run 90, ECO run 91)  Frozen               ECO
+Figure (run 92)              Frozen               ECO
 ===========================  ===================  ===================
 static IR drop, VDD          1.56% (10.9 mV)      1.56% (10.9 mV)
 static IR drop, VSS          1.63% (11.4 mV)      1.63% (11.4 mV)

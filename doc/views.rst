@@ -12,9 +12,9 @@ the ECO it writes the views of the ECO layout into build/views_eco with the same
 same check. Their work files and logs go to build/views_work and build/views_eco_work.
 
 A chip built on the installed kit takes the frozen layout. A chip built on the updated kit must take the ECO layout,
-because the frozen one holds cells that the update bans. The frozen layout is signed off in run 90 and the ECO
-layout, built from it, in run 91 (SIGNOFF PASS at both levels). Every figure in this manual comes from the views that
-make signoff wrote of the frozen layout in run 90 and that make views wrote of the ECO layout after run 91.
+because the frozen one holds cells that the update bans. Both layouts, the ECO built from the frozen one, are signed
+off in run 92, one make signoff on a clean checkout (SIGNOFF PASS at both levels). Every figure in this manual comes
+from the views that make signoff wrote of both layouts in run 92.
 
 Files
 -----
@@ -66,8 +66,8 @@ extracted wires.
 
 The scan definition file is written beside the sessions, in a job of its own. The target hashes the final layout's
 files before the sessions and again after them, and fails if any changed, so that a set of views never mixes two
-layouts. It then runs the check below and prints the files and its own time, which was 58 s for the frozen layout in
-run 90 and 111 s for the ECO layout in run 91. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout
+layouts. It then runs the check below and prints the files and its own time, which was 59 s for the frozen layout and
+65 s for the ECO layout in run 92. ``make views LAYOUT_RESULTS=DIR`` writes the views of the final layout
 in DIR.
 
 Timing models
@@ -79,12 +79,12 @@ and maximum clock tree path), its minimum pulse width and the block's minimum pe
 times of an arc differ, the arc is written twice, and the copy with an sdf_cond holds the early times.
 
 The figures below are read from the tables at 20 ps of transition on clk_core and on the data pins and at 10 fF on
-the outputs, the load of the block's own sign-off. The frozen columns come from build/views of run 90 and the ECO
-columns from build/views_eco of run 91. The clock tree path is the larger of its rise and fall tables. The figures
+the outputs, the load of the block's own sign-off. The frozen columns come from build/views and the ECO columns
+from build/views_eco, both of run 92. The clock tree path is the larger of its rise and fall tables. The figures
 rest on the register-file macro's typical-only model, so they are estimates.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 90, ECO run 91)                Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 92)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 clock-to-output, latest                    483.6 ps    344.7 ps    263.6 ps    497.3 ps    353.5 ps    269.7 ps
 clock-to-output, earliest                  300.2 ps    220.0 ps    173.1 ps    300.9 ps    220.5 ps    174.0 ps
@@ -109,7 +109,7 @@ The sessions that wrote the ECO models read a worst setup slack of 12.7 ps at SS
 153.4 ps at TT and 219.3 ps at FF. Their worst hold slack is 20.4 ps at SS, 11.8 ps at TT and 5.4 ps at FF, and the
 SS minimum period of 1237.6 ps is below the 1250 ps clock. On the same layout the ECO stage's own timing read 12.6 ps
 of setup at SS. Sign-off read 4.2 ps at the gate enable of u_ingress.u_p1_gate, on the path from south_rsp_data[2],
-and a worst hold slack of 4.6 ps at FF, so the ECO layout is signed off (SIGNOFF PASS in run 91). As on the frozen
+and a worst hold slack of 4.6 ps at FF, so the ECO layout is signed off (SIGNOFF PASS in run 92). As on the frozen
 layout, the sessions' inputs switch faster than sign-off's.
 
 The ECO layout keeps the clock tree of the frozen layout as it is, with the masters, places and sinks of its 682
@@ -132,7 +132,7 @@ Shift-mode timing models
 The shift models are written like the models of mode func, one session a corner, from constraints/shift.sdc without
 its set_driving_cell line. clk_core runs at 10 ns there and scan_en is free, so the models give scan_en a setup and a
 hold check against clk_core. Every other arc equals the func model of the same corner to within 2.2 ps at 20 ps and
-10 fF in the frozen models of run 90 (0.3 ps in the ECO models of run 91), because the clock tree, the budgets and
+10 fF in the frozen models of run 92 (0.3 ps in the ECO models), because the clock tree, the budgets and
 the derates are the same in both modes.
 
 Both sets hold one cell named kvsched, and their library names tell them apart: kvsched_SS, kvsched_TT and
@@ -141,12 +141,12 @@ the func files in its functional scenarios and the shift files in its shift scen
 A tool that keeps both in one session links the kvsched instance to the library of the scenario's mode by that
 name.
 
-The figures are read as for the func models, from the frozen views of run 90 and the ECO views of run 91. The repair
+The figures are read as for the func models, from the frozen and the ECO views of run 92. The repair
 on the routed database times mode shift beside mode func, without driving cells on the ports as these models see the
 pins, and pads scan_en's input path until it meets hold at a zero input delay with an ideal driver.
 
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
-Figure (run 90, ECO run 91)                Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
+Figure (run 92)                            Frozen SS   Frozen TT   Frozen FF   ECO SS      ECO TT      ECO FF
 =========================================  ==========  ==========  ==========  ==========  ==========  ==========
 clock-to-output, latest                    483.6 ps    344.7 ps    263.6 ps    497.3 ps    353.5 ps    269.7 ps
 clock-to-output, earliest                  300.2 ps    220.0 ps    173.1 ps    300.9 ps    220.5 ps    174.0 ps
@@ -188,14 +188,14 @@ SDFHx1_ASAP7_75t_L and SDFHx2_ASAP7_75t_L, have only an inverted output, so ever
 ScanInversion is 1 for a chain of odd length.
 
 =========================================  ==========  ================  ==========
-Chains (run 90, ECO run 91)                Cells       ScanInversion     Ports
+Chains (run 92)                            Cells       ScanInversion     Ports
 =========================================  ==========  ================  ==========
 0                                          761         1                 scan_in[i] to scan_out[i]
 1 to 15                                    762         0                 scan_in[i] to scan_out[i]
 =========================================  ==========  ================  ==========
 
-In run 90 the 16 chains of the frozen layout hold all 12,191 scan flip-flops, 761 in chain 0, which therefore
-inverts, and 762 in each of the others. The ECO layout of run 91 has the same chains, cell for cell. The chains are
+In run 92 the 16 chains of the frozen layout hold all 12,191 scan flip-flops, 761 in chain 0, which therefore
+inverts, and 762 in each of the others. The ECO layout of run 92 has the same chains, cell for cell. The chains are
 stitched again after the clock tree, one clock leaf at a time, so a chain takes the registers of a leaf together (the
 floorplan chapter gives the order). The script takes the shift period from the clock of constraints/shift.sdc and the
 strobe from the scan outputs' budget there. Pins held by case analysis in mode shift would be held in test_setup and
@@ -208,7 +208,7 @@ Shift cycle                                Time        Reason
 period                                     10 ns       clk_core in mode shift
 inputs change                              0 ns        2.5 ns ahead of the edge, against at most
                                                        760.3 ps of setup at SS (scan_en, ECO layout,
-                                                       run 91), and 7.5 ns after the edge before,
+                                                       run 92), and 7.5 ns after the edge before,
                                                        against at most 157.6 ps of hold
 outputs strobed                            2 ns        9.5 ns after the edge before, which is the scan
                                                        outputs' 500 ps budget ahead of the next edge
@@ -244,7 +244,7 @@ to M8. Each Liberty file must name every port with its direction, mark clk_core 
 give every output an arc from clk_core. At every output the FF model's early and late clock-to-output must both be
 below 95% of the SS model's, and so must the FF minimum period. The margin is there because a model that took another
 corner's figures can differ from them in the last digits. The check prints the figures of each corner and ends in
-check_views: PASS or check_views: FAIL. The frozen views passed it in run 90 and the ECO views in run 91. It compares
+check_views: PASS or check_views: FAIL. The frozen and the ECO views passed it in run 92. It compares
 the views with each other and does not judge the layout's timing, which is left to sign-off.
 
 The shift models get the same checks, and each must also give scan_en a setup and a hold check. The scan
