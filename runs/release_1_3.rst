@@ -1,4 +1,4 @@
-Release 1.3, runs 71 to 91
+Release 1.3, runs 71 to 93
 ==========================
 
 Release 1.3 changes the RTL of release 1.2 (8bf3a50) for the order in which CAS operations take the four CAS
@@ -242,5 +242,60 @@ mutants, all / control              29 of 30 / 18 of 20                         
 
 Coverage fell from 100% of lines: the set of resume_owed (rtl/kvs_response.sv) is no longer reached, since the
 bench's cases that made a resume candidate wait through the port count had a parked CAS among them. The frozen
-layout was not signed off again after aba5d42, which changes only the ECO, so no single make signoff has passed both
-levels at the final commit.
+layout was not signed off again after aba5d42, which changes only the ECO, so runs 90 and 91 together are not one
+make signoff that passed both levels; runs 92 and 93 below are.
+
+Sign-off, runs 92 and 93
+------------------------
+
+Run 92 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of f235778, which changes only documents after
+aba5d42, with an empty build folder and the locked limits beside it. It took 1 h 38 min. It synthesized the fifth
+freeze, built the frozen layout, its GDS and views, the kit update, the ECO and its views, and ended:
+
+::
+
+    SIGNOFF PASS kvsched: 28 passed
+    SIGNOFF PASS kvsched_eco: 29 passed
+    make signoff: PASS (kvsched and kvsched_eco)
+
+Every own check of both layouts passed. Its final DEFs have the SHA-256 of runs 90 (frozen, 83d16339...) and 91
+(ECO, 07abba73...), and its sign-off figures, clock reports and views check lines equal theirs; runs/signoff.csv was
+written again without a change. The ECO closes in two rounds. The views took 59 s (frozen) and 65 s (ECO). After the
+run, make select-loop read the pick at 138.2 ps and the bound at 36.7 ps on the frozen layout
+(u_station.link_pending_tail[5] to u_station.state[50][1]), and 113.7 ps and 18.0 ps on the ECO layout
+(u_station.link_pending_tail[0] to u_station.state[49][1]); the floorplan check on the ECO's final DEF read 55.1%,
+outside its band. The build of run 92 was lost with its machine, so its logs are not in this record beyond these
+lines.
+
+Run 93 is the same command on a clean clone of 28c0a90, on a second build machine, which changes only documents
+after f235778. It took 56 min (synthesis 9.6 s wall) and ended with both levels passed and every own check passed.
+Lines of build/owncheck/signoff.log and signoff_eco.log and of the target's log:
+
+::
+
+    PASS  slack        36 of 36 items passed, 249 s
+    PASS  mutants      2 of 2 items passed, 738 s
+            note: survivor 17 (all): rtl/kvs_station.sv:528: u_station.has_next_now[52] stuck at 0 in '!has_next_now[e]', in the logic of u_station.tail_static_any
+            note: control: set aside by rule, without proof, and redrawn: 91. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 106 (control): rtl/kvs_station.sv:667: u_csr.reset_second inverted in 'length[e] <= '0', in the logic of u_station.length
+    SIGNOFF PASS kvsched: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  slack        36 of 36 items passed, 210 s
+    PASS  frozen       6 of 6 items passed, 334 s
+    SIGNOFF PASS kvsched_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    eco_clock_sizes: PASS (0 resized drivers, all listed in [frozen] except and no others)
+    eco_frozen_geometry: PASS (die ( 0 0 ) ( 220320 112320 ), 1184 rows, 2605 pins, 14 macros as frozen; 400731 and 400997 components)
+    vt_mix: PASS (SLVT 5.7% of 65113 standard cells, at most 28%)
+    vt_mix: PASS (SLVT 5.9% of 66027 standard cells, at most 28%)
+    make signoff: PASS (kvsched and kvsched_eco)
+
+Its final DEFs have the same SHA-256 as run 92's (83d16339e17631f5... frozen, 07abba734cf28cf6... ECO), and
+runs/signoff.csv was written again without a change, so every recorded figure equals run 92's. The views took 35 s
+(frozen) and 50 s (ECO). make select-loop on both layouts and the floorplan check on the ECO's final DEF gave the
+figures of run 92 again (138.2 and 36.7 ps, 113.7 and 18.0 ps, 55.1%).
+
+Only the mutant check differs. Run 93's control draw set mutant 91 (the lost reset of an entry's phase bits) aside
+by the sign-off command's own rule, without proof, and drew another in its place, which the bench caught: 95% (19 of
+20) in control against 90% (18 of 20) in run 92, and 96.7% (29 of 30) of all in both. Mutant 91 is not killed by any
+test; it stays a listed weakness with 17 and 106.

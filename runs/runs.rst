@@ -895,3 +895,27 @@ hold slack at FF, and Overflow is that of the routing's own global route.
      - DRC pass on 56 of 276 windows, LVS pass
      - 216.00 x 108.00
      - release_1_3.rst
+   * - 92
+     - f235778, clean clone, make signoff --record
+     - 56
+     - both layouts and their views; kvsched SIGNOFF PASS, kvsched_eco SIGNOFF PASS; every own check passed
+     - 55,591 synthesized, 65,113 frozen, 66,027 ECO
+     - +35.7 frozen, +4.2 ECO at sign-off
+     - 0.0
+     - 4.0 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - release_1_3.rst
+   * - 93
+     - 28c0a90, clean clone on a second build machine, make signoff --record
+     - 56
+     - both layouts and their views, equal to run 92's; kvsched SIGNOFF PASS, kvsched_eco SIGNOFF PASS; every own check passed
+     - 55,591 synthesized, 65,113 frozen, 66,027 ECO
+     - +35.7 frozen, +4.2 ECO at sign-off
+     - 0.0
+     - 4.0 ps
+     - 0 router violations
+     - DRC pass on 56 of 276 windows, LVS pass
+     - 216.00 x 108.00
+     - release_1_3.rst

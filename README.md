@@ -16,14 +16,13 @@ reads the table, so every CAS that waits for a CAS register waits in the station
 (specification, Forwarding, and Wake and select). A CAS that waits for a register is picked before every CAS accepted
 after it, within 13 holding times of a CAS register (interface manual, Throughput and latency).
 
-Both layouts of release 1.3 are signed off. Run 90, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-eeaf98b, built the frozen layout, its views, the kit update, the ECO and its views from the committed files and gave
-SIGNOFF PASS for kvsched (28 passed) with every own check of both layouts passed, but SIGNOFF FAIL for kvsched_eco,
-whose setup missed by 0.3 ps at one clock-gate enable. With the ECO's routed repair aiming at 12 ps (aba5d42), run
-91, `make signoff-eco SIGNOFF_ECO_ARGS=--record` in the same build, redid the ECO and ended SIGNOFF PASS for
-kvsched_eco (29 passed) with every own check of the ECO passed. One `make signoff` on a clean clone that passes both
-levels at once has not been run at aba5d42 (listed under Open). Their figures are in runs/signoff.csv and
-runs/release_1_3.rst.
+Both layouts of release 1.3 are signed off. Run 92, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+f235778, built the frozen layout, its views, the kit update, the ECO and its views from the committed files and gave
+SIGNOFF PASS for kvsched (28 passed) and for kvsched_eco (29 passed), with every own check of both layouts passed.
+Run 93, the same command on a clean clone of 28c0a90 on a second build machine, gave both SIGNOFF PASS again with
+every own check passed, with final DEFs of the same SHA-256 as run 92's and the same recorded figures; only its
+mutant draw differs (see mutants below). Later commits change documents and run records only. The figures are in
+runs/signoff.csv and runs/release_1_3.rst.
 
 Release 1.2 is commit 0e80219 (RTL 8bf3a50); its layouts were signed off in runs 67 and 69, in two build folders
 (runs/release_1_2.rst). Release 1.1 is commit 59444ce (RTL 140ecd1); both of its layouts were signed off in run 59
@@ -32,9 +31,8 @@ and it builds from its own checkout (runs/eco_release_1_1.rst). Release 1.0 is c
 
 ## Targets and results
 
-The frozen design's figures come from run 90, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-eeaf98b, and the ECO's from run 91, `make signoff-eco SIGNOFF_ECO_ARGS=--record` in the same build at aba5d42, from
-their sign-off reports and the own checks that they ran, unless the row names another source. Figures that
+The figures of both layouts come from run 92, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+f235778, from its sign-off reports and the own checks that it ran, unless the row names another source. Figures that
 rest on the register-file macros use their typical-only view and are estimates. Slack is the sign-off command's, on
 extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertainty.
 
@@ -49,29 +47,29 @@ extracted parasitics with 5% OCV and 30 ps (setup) or 10 ps (hold) of uncertaint
 | CAS that waits for a CAS register | picked before every later CAS, bounded | picked before every CAS accepted after it, within 13 holding times of a register; in the bench's CAS order case 79 of 111 CAS waited, the longest 4,740 cycles, and the latest CAS successor answered 5,102 cycles after its head, against 12,656 cycles for that engine (FIGURE cas_successor_wait) | same RTL |
 | instances | about 50,000 | 55,591 cells synthesized, 65,113 standard cells in the final layout | 66,027 standard cells in the final layout |
 | entry count | 48 to 64 | 56, full rate up to 84-cycle round trips | same |
-| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | func +35.7 ps (TT +169.9, FF +236.0); shift +8,461 ps at 10 ns | func +4.2 ps (TT +144.8, FF +213.8); shift +8,448 ps at 10 ns (run 91) |
-| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | func 18.9, 11.2, 4.0 ps; shift 18.9, 11.2, 4.0 ps | func 20.4, 11.5, 4.6 ps; shift 20.4, 11.5, 4.6 ps (run 91) |
-| select loop | 60 ps of setup slack | the pick 138.2 ps at SS; 36.7 ps over every station register, set by the link register's path into an entry's state, outside the loop (make select-loop on run 89's layout, which is run 90's) | the pick 114.9 ps at SS; 11.0 ps over every station register, from the link register into the resume candidate |
-| slew, capacitance, fanout, port buffers | Liberty and SDC | met; port-register skew 57.5 ps at SS in func against 62.5 ps | met; port-register skew 57.6 ps at SS in func (run 91) |
-| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.63% VSS at 120.9 mW of workload power | 1.56% VDD, 1.63% VSS at 121.5 mW (run 91) |
-| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw; LVS pass | 0 router violations; DRC clean on the 56 windows of its draw; LVS pass (run 91) |
+| setup at SS, 30 ps uncertainty, 5% OCV | 0 ps | func +35.7 ps (TT +169.9, FF +236.0); shift +8,461 ps at 10 ns | func +4.2 ps (TT +144.8, FF +213.8); shift +8,448 ps at 10 ns |
+| hold at SS, TT and FF, 10 ps uncertainty | 0 ps | func 18.9, 11.2, 4.0 ps; shift 18.9, 11.2, 4.0 ps | func 20.4, 11.5, 4.6 ps; shift 20.4, 11.5, 4.6 ps |
+| select loop | 60 ps of setup slack | the pick 138.2 ps at SS; 36.7 ps over every station register, set by the link register's path into an entry's state, outside the loop (make select-loop on run 92's layout) | the pick 113.7 ps at SS; 18.0 ps over every station register, from the link register into an entry's state (make select-loop on run 92's ECO layout) |
+| slew, capacitance, fanout, port buffers | Liberty and SDC | met; port-register skew 57.5 ps at SS in func against 62.5 ps | met; port-register skew 57.6 ps at SS in func |
+| static IR drop, 2 mW a macro | 3% a rail | 1.56% VDD, 1.63% VSS at 120.9 mW of workload power | 1.56% VDD, 1.63% VSS at 121.5 mW |
+| DRC, LVS, routing | clean | 0 router violations; DRC clean on the 56 of 276 windows of its draw; LVS pass | 0 router violations; DRC clean on the 56 windows of its draw; LVS pass |
 | antenna | no violation | not judged: the kit has no antenna rules | not judged |
 | banned cells of the kit update | none | present in the frozen design, which is built on the installed kit; the ECO replaced 1,617, 914 of them by their twin and an inverter | none (own check of the derived list) |
 | macros, pins and outline | as frozen | core 216.00 x 108.00 um, die 220.32 x 112.32 um (24,746 um2), fixed at the first RTL freeze | equal to the frozen DEF (own check); the clock tree keeps its cells, places and sinks, and no clock driver is resized |
-| SLVT share | at most 28% | 5.7% of the final standard cells | 5.9% (run 91) |
-| utilization | 54% | 53.9% placed, 54.9% final (own floorplan check, band 51% to 55%) | 55.1% final (the floorplan check's reading on run 91's ECO layout; not among the ECO's own checks) |
+| SLVT share | at most 28% | 5.7% of the final standard cells | 5.9% |
+| utilization | 54% | 53.9% placed, 54.9% final (own floorplan check, band 51% to 55%) | 55.1% final (the floorplan check's reading on run 92's ECO layout; not among the ECO's own checks) |
 | clock | one tree, macros about 60 ps early at FF | registers within 81.7 ps at SS (48.1 ps at FF), the gates behind the advance clocked late on purpose; macros 56.3 ps early at FF (100.3 ps at SS) | registers within 82.7 ps at SS (48.2 ps at FF); macros 57.0 ps early at FF (101.7 ps at SS); own clock check passed |
-| scan | 16 chains, shifting end to end | 16 chains of 761 to 762, ordered by clock leaf, each shifted end to end on the final netlist | the same 16 chains, shifted end to end (run 91) |
-| four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the final netlist (run 91) |
+| scan | 16 chains, shifting end to end | 16 chains of 761 to 762, ordered by clock leaf, each shifted end to end on the final netlist | the same 16 chains, shifted end to end |
+| four-state outputs after reset | none unknown | none, on the synthesized and the final netlist | none on the final netlist |
 | coverage | 90% of lines and branches | 99.78% of lines (916 of 918), 99.37% of branches (316 of 318); the bench no longer reaches a resume candidate made owed by the port count, and reaches no idle step of the capture register (listed under Open) | same RTL |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20 in control); survivors listed under Open | 96.7% and 90% in run 91, the same survivors |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20 in control); survivors listed under Open; run 93: 96.7% and 95% (19 of 20), its draw setting survivor 91 aside by the command's own rule | 96.7% and 90%, the same survivors; run 93: 96.7% and 95% |
 
 ## RTL freeze
 
 The RTL is frozen a fifth time at commit adf4f55, after the CAS register order (design review, case 34).
 The fourth freeze was commit 8bf3a50, the third 140ecd1, the second f27f7d7, the first c1c0f63. The outline is the
 one fixed at the first freeze in flow/config.mk: die 220.32 x 112.32 um (24,746.34 um2), core 216.00 x 108.00 um
-(23,328.00 um2). The frozen layout of release 1.3 is at 53.9% utilization placed and 54.9% final (run 90).
+(23,328.00 um2). The frozen layout of release 1.3 is at 53.9% utilization placed and 54.9% final (run 92).
 
 ## Closed and open
 
@@ -79,8 +77,8 @@ Closed:
 
 - the specification, the interface manual, the floorplan chapter, the integration notes, the hand-off views manual,
   the kit update chapter and the review table (doc/), with the CAS register order and its bound, the response
-  port's count, the round-robin resume and their bounds given once each; the views manual and the integration notes
-  carry the figures of the frozen layout of run 90 and the ECO layout of run 91
+  port's count, the round-robin resume and their bounds given once each; the floorplan chapter, the views manual and the
+  integration notes carry the figures of both layouts of run 92
 - two protocol models in Murphi (make model), the pipeline model with the early lane read, the returned words,
   parking, resume and the CAS register order (switch CAS_ORDER), with every counterexample kept as a case in
   tests/cases/ and in the bench
@@ -94,25 +92,25 @@ Closed:
   chains ordered by clock leaf, placement, clock tree with late gates behind the pipeline advance, routing with a
   repair on the routed database in both modes, fill, GDS and the hand-off views of both layouts (GDS, LEF, Liberty of
   func and shift at SS, TT and FF, netlist, SPEF, SDC, STIL)
-- release 1.3, sign-off of both layouts by one `make signoff SIGNOFF_ARGS=--record` on a clean clone of eeaf98b
-  (run 90): SIGNOFF PASS for kvsched and every own check of both layouts; the ECO level signed off in run 91 (SIGNOFF PASS, 29 passed) after its routed repair's margin was raised; the record is in runs/signoff.csv; the ECO resizes no clock driver, so the [frozen]
-  exceptions of kvsched_eco are empty (make eco-clock-sizes-renew)
-- the kit update's ECO on the new frozen layout closes in two rounds (run 89); no ECO script or patch became
-  unneeded, and the kit update still runs flow/eco.tcl
+- release 1.3, sign-off of both layouts by one `make signoff SIGNOFF_ARGS=--record` on a clean clone of f235778
+  (run 92): SIGNOFF PASS for kvsched (28 passed) and kvsched_eco (29 passed) and every own check of both layouts;
+  repeated by run 93 on a clean clone of 28c0a90 with the same layouts and verdicts; the record is in
+  runs/signoff.csv; the ECO resizes no clock driver, so the [frozen] exceptions of kvsched_eco are empty (make
+  eco-clock-sizes-renew)
+- the kit update's ECO on the frozen layout closes in two rounds (run 92); no ECO script or patch became unneeded,
+  and the kit update still runs flow/eco.tcl
 - release 1.2 (runs 67 and 69) and release 1.1 (runs 59 and 60), signed off on their own commits
   (runs/release_1_2.rst, runs/eco_release_1_1.rst)
 
 Open:
 
-- one `make signoff` on a clean clone that passes both levels has not been run at the final commit: run 90 (eeaf98b) passed the frozen layout and missed the ECO by 0.3 ps, and run 91 signed off the ECO in the same build after aba5d42; the frozen layout and its own checks were not run again after aba5d42, which changes only the ECO
-- coverage: the bench does not reach a resume candidate made owed by the port count (rtl/kvs_response.sv, the set of resume_owed), nor an idle step of the capture register (99.78% of lines, 99.37% of branches in run 90)
-- the ECO's setup margin is 4.2 ps and its hold margin 4.6 ps at FF (run 91)
-- the ECO layout's utilization is 55.1% (the floorplan check on run 91's ECO layout), above the floorplan check's band, which the ECO's own checks do
-  not run
-- the select loop: the pick keeps 138.2 ps at SS in the frozen layout and 114.9 ps in the ECO's, but make
-  select-loop's lower bound over every station register is 36.7 ps and 11.0 ps, set by the link register's paths
-  into an entry's state and into the resume candidate, which lie outside the loop (on the layouts of run 89, which
-  equal run 90's; not measured on run 91's ECO)
+- coverage: the bench does not reach a resume candidate made owed by the port count (rtl/kvs_response.sv, the set of resume_owed), nor an idle step of the capture register (99.78% of lines, 99.37% of branches in run 92)
+- the ECO's setup margin is 4.2 ps and its hold margin 4.6 ps at FF (run 92)
+- the ECO layout's utilization is 55.1% (the floorplan check on run 92's ECO layout), above the floorplan check's
+  band, which the ECO's own checks do not run
+- the select loop: the pick keeps 138.2 ps at SS in the frozen layout and 113.7 ps in the ECO's, but make
+  select-loop's lower bound over every station register is 36.7 ps and 18.0 ps, below the 60 ps, set by the link
+  register's paths into an entry's state, which lie outside the loop (on both layouts of run 92)
 - a CAS successor that C cannot take reads the table, so it takes a second round trip and holds its CAS register
   through both; CAS-only traffic in the bench's CAS order case accepts 111 operations in 8,000 cycles. The station's flag of a waiting CAS counts only entries that are ready, so in the cycle in which a
   CAS is woken C can still take a CAS successor, and C wakes a CAS successor even in the cycle in which the waiting
@@ -124,9 +122,9 @@ Open:
   the setup repairs, so the final layouts keep 923 tie cells (runs/release_1_3.rst)
 - the installed technology LEF sets no wire capacitance, so the kit update's derived LEF equals it, and the +10% on
   M2 to M5 reaches the tools through the extraction rules and the layer RC alone (kit update chapter)
-- DRC: the deck checks 56 of the 276 windows a draw, and each layout of release 1.3 was drawn once (the draws of
-  run 90); the other windows were not checked
-- mutants: run 90 left three: in control, lost resets of an entry's phase and length bits (91, 106), which no port can show (make reset-proof, outside CI, ended undecided, so it fails; runs/signoff_rerun.rst), and of all the link register's entry stuck at 0 in the tail check (17, has_next_now of entry 52), whose term is listed as redundant
+- DRC: the deck checks 56 of the 276 windows a draw; each layout of release 1.3 was drawn in run 92 and again in
+  run 93, whose windows were not compared with run 92's; windows outside those draws were not checked
+- mutants: run 92 left three (run 93 set 91 aside by the sign-off command's rule, without proof, and drew a mutant that the bench caught, so 91 stands as a weakness): in control, lost resets of an entry's phase and length bits (91, 106), which no port can show (make reset-proof, outside CI, ended undecided, so it fails; runs/signoff_rerun.rst), and of all the link register's entry stuck at 0 in the tail check (17, has_next_now of entry 52), whose term is listed as redundant
 - make model takes about 45 minutes at four threads, and its increment run came within 15 s of its 300 s limit on a
   loaded machine; it stays outside CI
 - two sign-off runs side by side ran out of the machine's 47 GB in runs 32 and 39; the sign-off runs one at a time
